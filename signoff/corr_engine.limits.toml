@@ -1,0 +1,35 @@
+# correlator engine partition, from the specification's targets
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# clocks: setup uncertainty 3% of each period, hold 8 ps
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["wide"]
+period_ns = 0.8146
+uncertainty_ns = [0.008, 0.0244]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["narrow"]
+period_ns = 2.4438
+uncertainty_ns = [0.008, 0.0733]
+
+[[timing.clock]]
+name = "ring_clk"
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.6]
