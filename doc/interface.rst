@@ -1,0 +1,547 @@
+Mica-BB interface
+=================
+
+This is what is seen at the ports and registers of ``mica_bb`` and of each
+``corr_engine``. Function and arithmetic are in the Mica-BB specification.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``pll_hi``
+     - in
+     - 1
+     -
+     - 1227.6 MHz source of ``core_clk`` in wide mode
+   * - ``pll_lo``
+     - in
+     - 1
+     -
+     - 409.2 MHz source of ``core_clk`` in narrow mode, from the same VCO
+   * - ``adc_clk``
+     - in
+     - 1
+     -
+     - converter clock, 122.76 MHz wide or 40.92 MHz narrow
+   * - ``adc_data``
+     - in
+     - 16
+     - ``adc_clk``
+     - one sample, ``{Q1, I1, Q0, I0}``, valid 0.5 ns to 3.6 ns after the
+       rising edge of ``adc_clk`` at the pin
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - 50 MHz ring clock
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ``ring_clk``
+     - ring input flits
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ``ring_clk``
+     - ring output flits
+   * - ``pps_out``
+     - out
+     - 1
+     - ``core_clk``
+     - PPS strobe
+   * - ``time_out``
+     - out
+     - 64
+     - ``core_clk``
+     - timescale, seconds in bits 63 to 32 and fraction in bits 31 to 0
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``adc_rst_n``
+     - in
+     - 1
+     - async
+     - converter reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 100 MHz shift clock
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - selects ``scan_clk`` on every tree, opens every clock gate and drives
+       each synchronized reset from its port
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 36
+     - ``scan_clk``
+     - chain inputs: 0 to 3 for the top, ``4 + 4 * e + n`` for chain ``n`` of
+       engine ``e``
+   * - ``scan_out``
+     - out
+     - 36
+     - ``scan_clk``
+     - chain outputs, numbered as ``scan_in``
+
+``pps_out`` rises three core cycles after the cycle in which the seconds field
+of the timescale increments, and stays high for eight core cycles.
+``time_out`` carries the timescale of that same pipeline stage, so it shows the
+new second when ``pps_out`` rises.
+
+Engine ports
+------------
+
+All engine ports are on ``core_clk`` unless stated. Inputs are registered next
+to their pins and outputs come straight from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronized core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - synchronized ring reset, active low, on ``ring_clk``
+   * - ``replay_valid``, ``replay_data``
+     - in
+     - 1, 32
+     - replay word
+   * - ``load_valid``, ``load_addr``, ``load_data``
+     - in
+     - 1, 6, 32
+     - load and swap beats
+   * - ``store_valid``, ``store_addr``, ``store_data``
+     - out
+     - 1, 6, 32
+     - store beats, two cycles after each swap beat
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ring flits, on ``ring_clk``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ring flits, on ``ring_clk``
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode, static
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 4
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs
+
+Ring
+----
+
+The ring carries register accesses from the host. It enters at ``ring_in``,
+passes the top's node (hop 0) and engines 0 to 7 (hops 1 to 8) in order, and
+leaves at ``ring_out``. All ring logic runs on ``ring_clk``.
+
+Packets
+~~~~~~~
+
+A packet is six 16-bit flits on consecutive cycles with ``valid`` high.
+Packets are separated by at least one cycle with ``valid`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Bits
+     - Field
+   * - 0
+     - 15:12
+     - hop count
+   * - 0
+     - 11:10
+     - type: 0 read request, 1 write request, 2 response
+   * - 0
+     - 9:8
+     - status in a response: 0 done, 1 not ready, 2 no register, 3 no node
+   * - 0
+     - 7:0
+     - tag, returned unchanged
+   * - 1
+     - 15:0
+     - register address
+   * - 2 to 5
+     - 15:0
+     - data bits 63:48, 47:32, 31:16 and 15:0
+
+A node consumes a request whose hop count is 0, forwards any other request
+with the hop count reduced by one, and forwards responses unchanged. The
+consuming node performs the access and later sends a response with hop count
+0, the same tag and address, and the read data (for a write, the data
+written). A request that passes every node leaves as a response with status 3.
+A request with type 3 is answered with status 2.
+
+The host keeps at most one request on the ring. It sends the next request
+only after the response to the previous one has left ``ring_out``. A node that
+receives a request while its own response is pending drops that request.
+
+Status 1 (not ready) is returned, and nothing is changed, for any register of
+a node while the core reset of that node is asserted, as seen through a
+synchronizer on ``ring_clk``. Status 2 is returned for an unmapped address and
+for a write to a read-only register.
+
+Resets
+~~~~~~
+
+``ring_rst_n`` clears every ring node and the ring side of every ring-to-core
+handshake, and the core side of each handshake is cleared by the same reset
+synchronized into ``core_clk``. A request or response on the ring while the
+ring reset is asserted is lost. The host repeats a request whose response has
+not arrived after its own time-out. A request that arrives in the first ring
+cycle after the reset ends is served.
+
+Engine registers
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x0000
+     - ``ENGINE_INFO``
+     - RO
+     - 3:0 ``TAPS``, 63:4 zero
+   * - 0x0001
+     - ``PASS_COUNT``
+     - RO
+     - 31:0 passes served since the core reset (a pass is counted at its
+       first replay word), 63:32 zero
+
+Top registers
+-------------
+
+All top registers are in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4d49434142420100
+     - block identity and version
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 capture enable, 1 mode request (1 narrow), 2 carrier loop enable,
+       3 code loop enable, 4 clock filter enable
+   * - 0x0002
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - 0 capture running, 1 narrow source selected, 2 mode change in
+       progress, 8 loop processor overrun, 9 chunk overrun, 10 FIFO overflow
+       (bits 8 to 10 are sticky and cleared by writing 1)
+   * - 0x0003
+     - ``EPOCH_CHUNKS``
+     - RW
+     - 0x2878
+     - 7:0 chunks per epoch in wide mode (120), 15:8 in narrow mode (40); 0
+       acts as 1
+   * - 0x0004
+     - ``EPOCH_COUNT``
+     - RO
+     - 0
+     - 31:0 epochs completed
+   * - 0x0005
+     - ``EPOCH_STAMP``
+     - RO
+     - 0
+     - 47:0 chunk tag of the first chunk of the current epoch
+   * - 0x0006
+     - ``EPOCH_TIME``
+     - RO
+     - 0
+     - timescale when that chunk's first word entered the chunk buffer
+   * - 0x0007
+     - ``GAP``
+     - RO
+     - 0
+     - 31:0 capture gap of the last mode change, 63:32 mux dead time, both in
+       ``pll_hi`` cycles
+   * - 0x0008
+     - ``CARRIER_GAIN``
+     - RW
+     - 0
+     - 15:0 ``KP``, 31:16 ``KI``, both signed
+   * - 0x0009
+     - ``CODE_GAIN``
+     - RW
+     - 0
+     - 15:0 ``KC``, signed
+   * - 0x000a
+     - ``CLOCK_GAIN``
+     - RW
+     - 0
+     - 15:0 ``GB``, 31:16 ``GD``, both unsigned, 2^-16
+   * - 0x000b
+     - ``CLOCK_MEAS``
+     - WO
+     -
+     - 31:0 bias measurement, signed, 2^-32 s
+   * - 0x000c
+     - ``CLOCK_STATE``
+     - RO
+     - 0
+     - 31:0 bias estimate, 63:32 drift estimate, both signed, 2^-32 s
+   * - 0x000d
+     - ``TIME_INC``
+     - RW
+     - 0x37fa8d65b
+     - 39:0 timescale increment per wide-mode core cycle, 2^-64 s
+   * - 0x000e
+     - ``TIME_SET``
+     - WO
+     -
+     - sets the timescale
+   * - 0x000f
+     - ``TIME_STEP``
+     - WO
+     -
+     - adds a signed step to the timescale
+   * - 0x0010
+     - ``TIME_NOW``
+     - RO
+     -
+     - timescale when the read is served
+   * - 0x0011
+     - ``STAGE_WORD0``
+     - RW
+     - 0
+     - staged context word 0
+   * - 0x0012
+     - ``STAGE_WORD1``
+     - RW
+     - 0
+     - staged context word 1
+   * - 0x0013
+     - ``STAGE_TARGET``
+     - RW
+     - 0
+     - 47:0 chunk tag at which the staged words apply
+   * - 0x0014
+     - ``STAGE_CONTROL``
+     - RW
+     - 0
+     - 6:0 channel, 8 arm (write 1), read: 8 armed, 9 applied, 10 late
+   * - 0x0020 + 2t
+     - ``SIGNAL_A[t]``
+     - RW
+     - 0
+     - signal type ``t`` (0 to 3): 31:0 carrier offset per wide-mode sample
+       (2^-32 cycle), 63:32 code increment per wide-mode sample (2^-32 chip)
+   * - 0x0021 + 2t
+     - ``SIGNAL_B[t]``
+     - RW
+     - 0
+     - 11:0 code length minus one, 12 BOC, 39:16 code-to-carrier ratio
+       (2^-32), 43:40 tap spacing (1/16 chip)
+   * - 0x1000 + 2c + w
+     - ``CONTEXT[c][w]``
+     - RW
+     -
+     - context word ``w`` of channel ``c``
+   * - 0x2000 + 128n + c
+     - ``HISTORY[n][c]``
+     - RO
+     -
+     - 38:0 phase history of channel ``c`` for an epoch with count ``n`` mod
+       16
+   * - 0x3000 + 256k + 2c + a
+     - ``SUM[k][c][a]``
+     - RO
+     -
+     - 31:0 I, 63:32 Q of tap ``k``, channel ``c``, antenna ``a``
+   * - 0x4000 + 1024m + 4w + q
+     - ``CODE[m][w][q]``
+     - RW
+     -
+     - chips ``64q`` to ``64q + 63`` of word ``w`` of code memory ``m`` (0
+       to 2)
+
+The signal type of a channel is bits 5 and 4 of its code select. Code ``n``
+(0 to 47) lies in code memory ``n / 16``, words ``16 * (n mod 16)`` to
+``16 * (n mod 16) + 15``, chip ``i`` in bit ``i mod 256`` of word
+``16 * (n mod 16) + i / 256``. A chip bit of 1 means -1. Writes to quarters 0
+to 2 of a code word are held, and a write to quarter 3 writes the held
+quarters and itself to the memory. A read returns the memory's quarter.
+
+Channel context
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:0
+     - carrier phase of antenna 0 (2^-32 cycle)
+   * - 0
+     - 61:32
+     - Doppler, signed, 2^-42 cycle per wide-mode sample (the upper 20 bits
+       are in carrier NCO units)
+   * - 0
+     - 62
+     - enable
+   * - 0
+     - 63
+     - carrier lock
+   * - 1
+     - 31:0
+     - code phase, chip index in 31:20 and fraction in 19:0
+   * - 1
+     - 37:32
+     - code select
+   * - 1
+     - 53:38
+     - calibrated delay, 2^-11 chip, unsigned
+   * - 1
+     - 61:54
+     - antenna 1 phase offset (2^-8 cycle)
+   * - 1
+     - 62
+     - code lock
+   * - 1
+     - 63
+     - spare, kept as written
+
+Phase history entry
+~~~~~~~~~~~~~~~~~~~
+
+The entry that the loop processor writes for channel ``c`` at the end of an
+epoch with count ``n`` (``EPOCH_COUNT`` before it increments) is
+``HISTORY[n mod 16][c]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 38:27
+     - chip index of the corrected code phase
+   * - 26:16
+     - chip fraction of the corrected code phase (2^-11 chip)
+   * - 15:0
+     - differenced prompt phase between the antennas, signed, 2^-16 cycle
+
+Competing requests
+------------------
+
+Several units can reach one memory or register in the same cycle. The outcome
+is fixed as follows, and the ring never changes the order of the block's own
+work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - context memory
+     - turnaround, loop processor, staged write, ring
+     - The turnaround goes first, then the loop processor, then the ring. A
+       turnaround store writes back only the two phase fields (bits 31:0 of
+       each word) of the channel it stores, so a ring write to any other field
+       is kept. A ring write to a phase field of a channel whose pass is under
+       way is overwritten by that pass's store, and the staged write is the way
+       to set phases. The loop processor adds its phase steps and Doppler
+       change to the values it reads back just before it writes, in adjacent
+       cycles, so a ring write that comes between is kept and the loop's change
+       is added to it.
+   * - staged write
+     - a chunk whose tag equals ``STAGE_TARGET``
+     - The staged words replace both context words of the channel before T0 of
+       that chunk, after the previous chunk's T16, so no store of an older
+       pass can overwrite them. ``STAGE_CONTROL`` then reads applied. If the
+       scheduler starts a chunk whose tag is greater than the target while the
+       write is armed, the write is dropped and reads late.
+   * - sum memories
+     - turnaround, loop processor, ring
+     - The turnaround goes first, then the loop processor, then the ring. A
+       ring read during a turnaround waits for a free cycle.
+   * - code memories
+     - turnaround window fetch, ring
+     - The window fetch goes first. A ring write to a code that a channel uses
+       takes effect for windows fetched after it, so the host changes a code
+       only while no enabled channel uses it.
+   * - history memory
+     - loop processor, ring
+     - The loop processor goes first. A ring read of the entry being written in
+       the same cycle returns the new entry.
+   * - timescale
+     - steering, ``TIME_SET``, ``TIME_STEP``, mode change
+     - ``TIME_SET`` wins over everything in its cycle. Steps from the clock
+       filter, from ``TIME_STEP`` and from the mode change's dead time in the
+       same cycle are all added.
+   * - ``CONTROL`` mode request
+     - ring write during a mode change
+     - The change under way completes. The controller then compares the
+       request with the selected source again and starts another change if
+       they differ.
+   * - any register
+     - ring access during a mode change
+     - Served. The access waits while ``core_clk`` is stopped for the mux dead
+       time.
+   * - any register
+     - ring access during ``core_rst_n``
+     - Answered with status 1 and no effect.

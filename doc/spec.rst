@@ -1,0 +1,635 @@
+Mica-BB specification
+=====================
+
+Mica-BB is the baseband of a dual-antenna carrier-phase GNSS timing receiver.
+It takes 4-bit I and Q samples from two antennas, correlates 128 channels on
+both antennas in eight correlator engines, closes the code and carrier loops
+once per epoch in a loop processor, and steers a 64-bit timescale that drives a
+PPS strobe to the chip's time-stamping unit. It is built in ASAP7 with a
+1227.6 MHz core clock in wide mode and 409.2 MHz in narrow mode, on one layout.
+
+The ports, the ring packet, the register map and the order of competing
+requests are given in the interface description (Mica-BB interface). This
+document gives the function, the timeline, the arithmetic and the physical
+plan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``mica_bb``
+     - 1
+     - capture, chunk buffers, pass scheduler, replay tree, context, code and
+       sum units, loop processor, timescale, mode controller, clock and reset
+       unit, ring node, all 15 SRAMs
+   * - partition
+     - ``corr_engine``
+     - 8 (``u_engine0`` to ``u_engine7``)
+     - one correlator engine, no SRAM
+
+Each engine is hardened once and placed eight times. The number of correlator
+taps per antenna is the package parameter ``TAPS`` (accepted range 3 to 7).
+The millisecond-sum memory holds one 256x64 SRAM per tap.
+
+Timeline
+--------
+
+Samples and words
+~~~~~~~~~~~~~~~~~
+
+The converter delivers one sample on both antennas at each rising edge of
+``adc_clk``. A sample is 16 bits, ``{Q1, I1, Q0, I0}``, each a 4-bit two's
+complement value from -8 to 7. The sample clock is the core clock divided by
+ten in both modes, 122.76 Msample/s in wide mode and 40.92 Msample/s in narrow
+mode.
+
+Capture packs two consecutive samples into a 32-bit word, the earlier sample
+in bits 15 to 0. A chunk is 1,024 samples, which is 512 words. A chunk arrives
+every 10,240 core cycles in either mode.
+
+Sample count
+~~~~~~~~~~~~
+
+The sample count is a 48-bit counter in wide-mode sample periods (8.146 ns).
+Every ``adc_clk`` edge advances it, by one in wide mode and by three in narrow
+mode, whether capture runs or not, so the first sample after ``adc_rst_n``
+ends has the count 0. The first sample of every chunk is tagged with its count
+(the chunk tag). Chunk boundaries fall every 1,024 samples, counted from the
+first sample after ``adc_rst_n`` ends and, after a mode change, from the first
+new sample. Capture always starts on a chunk boundary. Across a
+mode change the count advances by the measured capture gap, so it stays a time
+base (see Mode change). An ``adc_rst_n`` reset returns it to zero.
+
+Chunk, pass slot and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four 256x32 SRAMs form two chunk buffers used ping-pong. One chunk is written
+while the previous one is replayed. Each completed chunk is processed in 16
+pass slots, and each slot serves one channel in each engine. Channel
+``8 * slot + engine`` is served in slot ``slot`` by engine ``engine``.
+
+.. list-table:: Processing of one chunk
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Work
+   * - turnaround T0
+     - 64
+     - load the slot 0 channels
+   * - pass P0
+     - 512
+     - replay the chunk, one word per cycle to all engines
+   * - turnaround T1
+     - 64
+     - store the slot 0 channels, load the slot 1 channels
+   * - ...
+     -
+     -
+   * - pass P15
+     - 512
+     -
+   * - turnaround T16
+     - 64
+     - store the slot 15 channels
+   * - total
+     - 9,280
+     - leaves 960 cycles of each chunk as margin against the converter's
+       frequency offset and for mode changes
+
+Turnarounds are made of swap beats (see Load and store). The pass scheduler
+starts T0 when a chunk is complete and the previous chunk's T16 is over. If a
+further chunk completes before T16 of the current one, the chunk overrun flag
+is set and that chunk is dropped.
+
+Epoch
+~~~~~
+
+An epoch is a whole number of chunks, 120 in wide mode and 40 in narrow mode by
+default (1.000977 ms, 1,024 chips of a 1.023 Mchip/s code). The numbers are
+registers, so tests can use short epochs. In the first chunk of an epoch the
+engines start every channel from zero sums. After T(s+1) of the last chunk of
+an epoch, the completed sums of the slot ``s`` channels are in the sum memory,
+and the loop processor takes them.
+
+Correlator engine
+-----------------
+
+The engine serves the channel of the current pass. Its state is loaded and
+stored through swap beats in the turnaround, and it keeps nothing between
+channels.
+
+Replay word
+~~~~~~~~~~~
+
+``replay_data`` carries two samples, the earlier in bits 15 to 0, in the
+sample format above. ``replay_valid`` is high for the 512 consecutive words of
+a pass.
+
+Carrier NCO and wipe-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each antenna has a 32-bit carrier phase ``theta`` in units of 2^-32 cycle.
+Antenna 1 starts each pass at ``theta0 + (offset << 24)``, where ``offset`` is
+the 8-bit antenna 1 phase offset of the control word. The per-sample increment
+is ``inc`` from load word 33, multiplied by three in narrow mode. Sample 0 of a
+word is taken at ``theta`` and sample 1 at ``theta + inc``, and each NCO then
+advances by ``2 * inc``. All arithmetic is modulo 2^32.
+
+Wipe-off multiplies the sample by ``exp(-j theta)`` with eight phases taken
+from ``k = theta[31:29]``:
+
+.. list-table:: Wipe-off table
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - sin
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+The wiped sample is ``Iw = I * cos + Q * sin`` and ``Qw = Q * cos - I * sin``,
+each from -32 to 30.
+
+Code NCO, window and subcarrier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The code phase is a 12-bit chip index with a 32-bit fraction (units of 2^-32
+chip). It is loaded as ``{index[11:0], fraction[19:0]}`` from load word 34, and
+the 12 low fraction bits are filled with zero. The per-sample increment is the
+32-bit fraction of load word 35, multiplied by three in narrow mode. Sample 0 of
+a word is taken at phase ``phi`` and sample 1 at ``phi + cinc``, and the phase
+then advances by ``2 * cinc``. The chip index wraps at the code length ``L``
+(1,023, 2,046 or 4,092 chips) given in the control word, never at 4,096.
+
+The code window holds 64 chips, ``w[0]`` to ``w[63]``, where ``w[j]`` is chip
+``(index - 4 + j) mod L`` of the code at load time and bit ``j`` of the
+concatenation ``{word37, word36}``. A chip bit of 0 means +1 and 1 means -1.
+The window covers every chip a pass can reach at ``TAPS`` up to 7, a tap
+spacing up to 15/16 chip and a code rate up to 2.046 Mchip/s in narrow mode
+(51.2 chips in a pass).
+
+Tap ``k`` (0 to ``TAPS - 1``) is taken at the code phase
+``phi_k = phi + (P - k) * spacing * 2^-4`` chips, where ``P = (TAPS - 1) / 2``
+is the prompt tap and ``spacing`` (0 to 15) comes from the control word. Tap 0
+is the earliest replica. The chip of tap ``k`` at a sample is ``w[r]``, where
+``r`` is the whole part of ``phi_k - phi_load + 4`` and ``phi_load`` is the
+phase loaded for the pass. With BOC enabled, the replica is also multiplied by
+the sine-phased BOC(1,1) subcarrier, which is +1 when bit 31 of the fraction
+of ``phi_k`` is 0 and -1 otherwise.
+
+Taps
+~~~~
+
+Each tap has a 32-bit I and a 32-bit Q accumulator for each antenna, which
+wrap modulo 2^32. For each word of the pass, with replica values ``m0`` and
+``m1`` (+1 or -1) for the two samples, ::
+
+    acc_I[a][k] += Iw0[a] * m0[k] + Iw1[a] * m1[k]
+    acc_Q[a][k] += Qw0[a] * m0[k] + Qw1[a] * m1[k]
+
+Each accumulator is a one-cycle loop around a 32-bit add, with every operand
+registered ahead of it.
+
+Load and store
+~~~~~~~~~~~~~~
+
+Between passes the top writes load beats (``load_valid``, ``load_addr``,
+``load_data``). A load beat to a swap address also reads out the value that
+it replaces, which the engine returns as a store beat on ``store_valid``,
+``store_addr`` and ``store_data`` exactly two cycles later (the swap latency).
+
+.. list-table:: Load and store word map
+   :header-rows: 1
+
+   * - Address
+     - Load
+     - Store (swap)
+   * - ``4*k + 2*a + q`` for tap ``k``, antenna ``a``, ``q`` = 0 for I and 1
+       for Q
+     - accumulator start value
+     - the accumulator after the pass
+   * - 32
+     - carrier phase of antenna 0 at the first sample
+     - carrier phase of antenna 0 after the last sample
+   * - 33
+     - carrier increment per wide-mode sample
+     - none
+   * - 34
+     - code phase ``{index[11:0], fraction[19:0]}`` at the first sample
+     - code phase after the last sample, rounded with dither
+   * - 35
+     - code increment per wide-mode sample (fraction of a chip, 2^-32)
+     - none
+   * - 36
+     - window chips ``w[31:0]``
+     - none
+   * - 37
+     - window chips ``w[63:32]``
+     - none
+   * - 38
+     - control word, which ends the turnaround
+     - none
+
+.. list-table:: Control word (load address 38)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - narrow mode: increments are multiplied by three
+   * - 1
+     - zero
+   * - 2
+     - BOC(1,1) subcarrier on
+   * - 10:3
+     - antenna 1 phase offset (2^-8 cycle)
+   * - 22:11
+     - code length minus one
+   * - 26:23
+     - tap spacing in 1/16 chip
+   * - 27
+     - channel enable: when 0 the pass leaves the NCOs and accumulators unchanged
+   * - 31:28
+     - zero
+
+Rules for the top:
+
+* The first swap beat of a turnaround comes at least 8 cycles after the last
+  replay word, so that the accumulators have settled.
+* Swap beats to addresses 32 and 34 come before the control word, because the
+  stored code phase wraps at the old channel's code length.
+* The control word is the last load beat of a turnaround, and the next pass
+  starts at least 2 cycles after it.
+* Beats on one engine are at most one per cycle, in any order otherwise.
+* Every turnaround swaps all ``4 * TAPS`` sum addresses and both phase
+  addresses. A channel in the first chunk of an epoch is loaded with zero
+  sums. The top ignores the store beats of T0, and T16 ends with a control
+  word whose enable bit is 0.
+
+The stored code phase is rounded from a 32-bit to a 20-bit fraction with
+dither: ``(fraction + d) >> 12``, with the carry going into the chip index,
+which wraps at ``L``. ``d`` is bits 11 to 0 of the engine's dither register, a
+16-bit Fibonacci LFSR with taps 16, 14, 13 and 11
+(``next = {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]}``),
+which starts at 0xACE1 after reset and advances once at each control word.
+The rounding is applied to the value presented at the swap of address 34,
+before the LFSR advances.
+
+Engine ring node
+~~~~~~~~~~~~~~~~
+
+Each engine is one node of the ring (see the interface description). Its
+registers are the engine information and a count of passes served.
+
+Clock gating
+~~~~~~~~~~~~
+
+The NCOs and accumulators of an engine are clocked through a clock gate that
+is open during a pass of an enabled channel, during the engine's own load and
+swap beats, and while the synchronized core reset is asserted. The test enable
+of every gate is ``test_mode``.
+
+Top
+---
+
+Capture and converter crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Capture registers ``adc_data`` on every rising edge of ``adc_clk``, packs two
+samples into a word and writes the word into an 8-word asynchronous FIFO with
+Gray-coded pointers. The first word of each chunk carries a chunk-start mark,
+and the chunk tag is held in a register beside the FIFO until the core side
+has taken it. Capture writes only while ``CONTROL`` bit 0 is set, the core is
+out of reset and no mode change holds it, and it always starts on a chunk
+boundary. A word that finds the FIFO full is dropped, the FIFO overflow flag is
+set, and the chunk is discarded.
+
+Chunk control
+~~~~~~~~~~~~~
+
+Chunk control writes words into the chunk buffer being filled, two 256x32
+SRAMs per chunk, and hands a complete chunk with its tag to the pass
+scheduler. It latches the timescale in the cycle in which a chunk's first word
+is written, which is 1 to 4 core cycles after that word leaves the FIFO, and
+keeps it with the chunk. At T0 of the first chunk of an epoch these become
+``EPOCH_STAMP`` and ``EPOCH_TIME``. This ties the timescale to the sample count,
+so the host can compare the code phases of the phase history with the
+timescale at a known sample.
+
+Pass scheduler and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler runs the steps of the chunk table. It counts chunks within the
+epoch, and loads the channels of the first chunk of an epoch with zero sums.
+In each turnaround it fetches, for the channel each engine will serve:
+
+* the sums of every tap and antenna from the sum memories, or zeros,
+* context words 0 and 1,
+* the 64-chip code window from the code memories,
+* the signal settings of the channel's signal type.
+
+It then writes the load beats, and writes the store beats that come back into
+the sum memories and, by read-modify-write of bits 31:0 only, into the context
+memories.
+
+.. list-table:: Load words formed by the scheduler
+   :header-rows: 1
+
+   * - Load address
+     - Value
+   * - 33
+     - ``offset[t] + (doppler >>> 10)``, modulo 2^32
+   * - 34
+     - context word 1 bits 31:0
+   * - 35
+     - ``code_inc[t] + ((doppler * ratio[t] + (r << 26)) >>> 42)``
+   * - 36, 37
+     - window, chips ``(index - 4 + j) mod L`` for ``j`` = 0 to 63
+   * - 38
+     - narrow mode, BOC, antenna 1 offset, code length, spacing, enable
+
+``doppler`` is the signed 30-bit field of context word 0, ``t`` the channel's
+signal type, and ``r`` the scheduler's dither register, a 16-bit LFSR with the
+engine's polynomial and seed that advances once for each channel loaded, in the
+order engine 0 to engine 7 within a turnaround. The dithered rounding of the
+code Doppler and the dithered rounding of the stored code phase in the engine
+keep the mean rounding error of the code phase at zero, so the first-order
+code loop settles without a bias.
+
+Replay tree
+~~~~~~~~~~~
+
+The chunk buffer word is registered at the SRAM, at the tree root and at each
+branch, and reaches all eight engines in the same cycle. The bus runs north of
+the synthesizer keep-out.
+
+Loop processor
+~~~~~~~~~~~~~~
+
+The loop processor runs once per epoch for every channel, in pass order. It
+takes the slot ``s`` channels after T(s+1) of the last chunk of the epoch and
+needs at most 72 cycles per channel sustained, so it finishes well before the
+next chunk's T0. If any channel of the epoch is unfinished at the next chunk's
+T0, the loop processor overrun flag is set. Its clock is gated outside its
+epoch work and open while the core reset is asserted.
+
+For each channel it reads the sums of antenna 0 at the early, prompt and late
+taps (``P - 1``, ``P`` and ``P + 1``), the prompt sum of antenna 1 and both
+context words. Every sum is first scaled to 24 bits, ``v' = v >>> 8``.
+
+Carrier discriminator. The Costas arctangent discriminator is used
+(FPGA-based tracking system for GNSS receivers, section 3.3.1). With
+``(x, y) = (I'P0, Q'P0)``, negated together when ``x < 0``, a CORDIC in
+vectoring mode runs 16 iterations on 28-bit ``x`` and ``y`` with a 24-bit
+angle ``z`` in 2^-20 cycle, starting from ``z = 0``::
+
+    if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+    else:      x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+with ``A[i] = round(atan(2^-i) / (2 pi) * 2^20)`` for ``i`` = 0 to 15. The
+error is ``e = z >>> 4`` in 2^-16 cycle. When ``x`` and ``y`` are both 0,
+``e`` is 0.
+
+Code discriminator. The normalized early-minus-late power discriminator is
+used (same thesis, section 3.2.2) on antenna 0. With ``E = I'E^2 + Q'E^2`` and
+``L = I'L^2 + Q'L^2``, ``D = sign(E - L) * min(floor(|E - L| * 2^15 / (E + L)),
+2^15 - 1)``, a signed 16-bit value in 2^-15. When ``E + L`` is 0, ``D`` is 0.
+
+Differenced phase. ``re = I'0 I'1 + Q'0 Q'1`` and ``im = Q'0 I'1 - I'0 Q'1``
+form ``P0`` times the conjugate of ``P1``. With ``(x, y) = (re >>> 24,
+im >>> 24)``, a vector with ``x < 0`` is first turned by a quarter cycle,
+``(x, y, z) = (y, -x, 2^18)`` when ``y >= 0`` and ``(-y, x, -2^18)``
+otherwise, and the same 16 iterations follow. The differenced phase is
+``z >>> 4``, a signed 16-bit angle in 2^-16 cycle.
+
+Corrected code phase. The code phase ``cp`` of context word 1 is truncated to
+an 11-bit fraction, ``cp >> 9``, and the calibrated delay is subtracted, adding
+``L << 11`` when the result is negative. The 23-bit result and the differenced
+phase form the phase history entry of the epoch.
+
+Lock flags. The carrier lock flag is set when ``|e| < 4096`` (22.5 degrees) and
+the code lock flag when ``|D| < 8192``, and both are written every epoch.
+
+Carrier loop filter. The second-order filter of section 3.3.2 of the thesis,
+``F(z) = ((C1 + C2) - C1 z^-1) / (1 - z^-1)``, is split into an integrator,
+which is the Doppler word, and a proportional path, which is applied once per
+epoch as a phase step. With the carrier loop enabled (``CONTROL`` bit 2) for
+an enabled channel, ::
+
+    phase   += e * KP                          (modulo 2^32, 2^-32 cycle)
+    doppler  = sat30(doppler + e * KI)         (2^-42 cycle per sample)
+
+The host derives ``KP`` and ``KI`` from ``C1`` and ``C2``, which follow from
+the damping ratio and the noise bandwidth by equations 3.6 to 3.8 of the
+thesis. One unit of ``KI`` is 2^-26 of the NCO step of one wide-mode sample for
+an error of 2^-16 cycle. The 30-bit Doppler word keeps ten bits below the
+NCO's resolution, so a small phase error still moves the integrator at narrow
+loop bandwidths.
+
+Code loop. The code loop is first order and carrier-aided. With the code loop
+enabled (``CONTROL`` bit 3) for an enabled channel, the code phase becomes
+``cp + ((D * KC) >>> 8)`` in 2^-20 chip, wrapped into 0 to ``L * 2^20 - 1``.
+
+Write-back. The loop processor reads both context words again in the cycles
+just before it writes them, and adds the phase steps and the Doppler change to
+the values read then. A ring write between its first read and its write-back
+is therefore kept.
+
+Clock-bias filter. A two-state filter holds the bias ``b`` and the drift ``d``
+of the timescale against GNSS time, both signed 32-bit in 2^-32 s and
+saturated. At each epoch end, with the clock filter enabled (``CONTROL``
+bit 4)::
+
+    b = b + d
+    if a measurement m has arrived since the last epoch end:
+        r = m - b
+        b = b + ((r * GB) >>> 16)
+        d = d + ((r * GD) >>> 16)
+    timescale -= b
+    b = 0
+
+The timescale step makes the phase follow the estimate, and the drift, which
+returns as ``b`` at every epoch end, steers its rate.
+
+Timescale and PPS
+~~~~~~~~~~~~~~~~~
+
+The timescale is a 96-bit count, of which ``time_out`` shows the upper 64
+bits (seconds and a 32-bit fraction). Every core cycle adds ``TIME_INC`` in
+wide mode and ``3 * TIME_INC`` in narrow mode. The increment follows the
+glitch-free mux's enables, not the mode register, so it changes on the first
+edge of the new source. On that edge the mux dead time, counted in ``pll_hi``
+cycles, is also added as ``dead_time * TIME_INC``. ``pps_out`` rises a fixed
+number of core cycles, at most four and the same in both modes, after the
+cycle in which the seconds field increments, and stays high for eight core
+cycles.
+
+Mode change
+~~~~~~~~~~~
+
+A mode change is requested by writing ``CONTROL`` bit 1. It runs as follows.
+
+1. At the next epoch end, capture stops on a chunk boundary. The chunk being
+   filled is discarded. If capture is already stopped, steps 1 and 2 are
+   skipped and the change starts at once.
+2. The scheduler finishes the last chunk of the epoch and the loop processor
+   finishes its epoch work.
+3. The mode controller selects the other source. The glitch-free mux releases
+   the old source on that source's falling edge and enables the new source on
+   its own falling edge. The dead time between the two is counted on
+   ``pll_hi``.
+4. Capture waits until 16 consecutive ``adc_clk`` periods measure 10
+   ``pll_hi`` cycles (wide) or 30 (narrow), within one, and then restarts at
+   the next sample, which starts a chunk.
+5. The capture gap ``G`` is the number of ``pll_hi`` cycles between the
+   ``adc_clk`` edge of the last kept sample and that of the first new sample.
+   The first new sample gets the count ``last + (G + 5) / 10``, rounded down.
+6. Before the first pass after the change, the loop processor advances every
+   channel by ``A = first - (last + step)`` wide-mode samples, where ``step``
+   is the old mode's count step: the carrier phase by
+   ``(offset[t] + (doppler >>> 10)) * A`` and the code phase by
+   ``(code_inc[t] + ((doppler * ratio[t]) >>> 42)) * A`` in 2^-32 chip, added
+   as ``>> 12`` to the 20-bit fraction and wrapped at ``L``.
+7. The first chunk after the change starts a new epoch.
+
+``STATUS`` bit 2 is set from the request until step 7. ``GAP`` holds ``G`` and
+the dead time.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Wide
+     - Narrow
+     - Shift
+   * - ``pll_hi``
+     - port
+     - 1227.6 MHz
+     - 1227.6 MHz
+     - as wide
+   * - ``pll_lo``
+     - port
+     - 409.2 MHz
+     - 409.2 MHz
+     - as wide
+   * - ``core_clk``
+     - glitch-free mux output
+     - from ``pll_hi``
+     - from ``pll_lo``
+     - replaced by ``scan_clk``
+   * - ``adc_clk``
+     - port
+     - 122.76 MHz
+     - 40.92 MHz
+     - replaced by ``scan_clk``
+   * - ``ring_clk``
+     - port
+     - 50 MHz
+     - 50 MHz
+     - replaced by ``scan_clk``
+   * - ``scan_clk``
+     - port
+     - not used
+     - not used
+     - 100 MHz
+
+``pll_hi`` and ``pll_lo`` clock only the glitch-free mux's own synchronizers
+and the ``pll_hi`` counters of the mode controller. ``adc_clk``, ``ring_clk``
+and the PLL pair are asynchronous to ``core_clk`` and to each other. Every
+crossing has a synchronizer or is a qualified transfer of held data.
+
+Glitch-free mux
+~~~~~~~~~~~~~~~
+
+Each source has an enable synchronizer of two flip-flops on its own falling
+edge and a clock gate. The request for ``pll_hi`` is ``not narrow or core
+reset``, so ``core_clk`` runs from ``pll_hi`` from power-up and during every
+core reset. An enable rises only after the other source's enable has been seen
+low through the synchronizer. The synchronizers have no reset. Resetting them
+would either overlap the two sources or stop ``core_clk`` during reset, while
+with the request forced to ``pll_hi`` the normal release-then-enable handover
+clears ``pll_lo`` first and brings the mux to a known state from any start.
+
+Test clocks
+~~~~~~~~~~~
+
+In ``test_mode`` a clock mux at the root of each of the core, converter and
+ring trees selects ``scan_clk``, so one clock shifts every chain. The
+``pll_hi`` and ``pll_lo`` registers are on the core tree's ``scan_clk`` in
+test mode through their own test muxes.
+
+Resets
+------
+
+Each domain has its own reset port, asserted asynchronously and synchronized
+in the top. Every flip-flop uses a synchronous reset. In ``test_mode`` each
+synchronized reset is driven from its port. Engines receive the core and ring
+resets through a pipeline of registers. Both halves of every FIFO and
+handshake between two domains are reset when either domain is reset, each by
+that reset synchronized into its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - A reset of this domain alone
+   * - ``core_rst_n``
+     - Stops passes and the loop processor, clears ``CONTROL`` (so capture
+       stays stopped until the host restarts it) and returns the block to
+       wide mode. Contexts, sums, codes and history in the SRAMs are kept.
+       Ring accesses answer not ready. Capture takes no sample while the core
+       is in reset, and the FIFO is cleared on both sides.
+   * - ``adc_rst_n``
+     - Clears capture, the sample count and both sides of the FIFO. The chunk
+       being filled is discarded, and capture restarts on a chunk boundary
+       once the reset ends. Passes on the chunk already complete go on.
+   * - ``ring_rst_n``
+     - Drops the ring transactions in flight in the top and all engines. Core
+       state is kept.
+
+Every functional clock gate is open while the synchronized reset of its
+domain is asserted, so gated registers see the reset. The core reset must be
+held for at least 16 core cycles.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. Each engine has four chains and the top
+four, 36 in all. No chain ends on a synchronizer's first stage. Clock gates are
+``ICGx1`` cells behind a wrapper, with the test enable driven by
+``test_mode``. They gate the engines' NCOs and accumulators outside passes and
+their own load and swap beats, and the loop processor outside its epoch work.
