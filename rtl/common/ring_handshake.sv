@@ -1,0 +1,128 @@
+module ring_handshake (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        send,
+  output logic        done,
+  output logic        core_ready,
+  output logic [1:0]  done_status,
+  output logic [63:0] done_data,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  output logic        request_valid,
+  input  logic        response_valid,
+  input  logic [1:0]  response_status,
+  input  logic [63:0] response_data
+);
+
+  logic ring_side_reset_n;
+  logic request_level;
+  logic acknowledge_seen;
+  logic ring_ready;
+  logic core_side_reset_n;
+  logic request_seen;
+  logic acknowledge_level;
+  logic issued;
+  logic abandoned;
+  logic start;
+  logic accept;
+  logic [1:0] held_status;
+  logic [63:0] held_data;
+
+  // ring side
+  sync_bits u_core_reset_sync (
+    .clock   (ring_clk),
+    .reset_n (ring_rst_n),
+    .d       (core_rst_n),
+    .q       (core_ready)
+  );
+
+  assign ring_side_reset_n = ring_rst_n & core_ready;
+
+  sync_bits u_acknowledge_sync (
+    .clock   (ring_clk),
+    .reset_n (ring_side_reset_n),
+    .d       (acknowledge_level),
+    .q       (acknowledge_seen)
+  );
+
+  // four-phase request
+  always_ff @(posedge ring_clk) begin
+    if (!ring_side_reset_n) begin
+      request_level <= 1'b0;
+    end else if (send & ~request_level & ~acknowledge_seen) begin
+      request_level <= 1'b1;
+    end else if (request_level & acknowledge_seen) begin
+      request_level <= 1'b0;
+    end
+  end
+
+  assign done = request_level & acknowledge_seen;
+  assign done_status = held_status;
+  assign done_data = held_data;
+
+  // core side
+  sync_bits u_ring_reset_sync (
+    .clock   (core_clk),
+    .reset_n (core_rst_n),
+    .d       (ring_rst_n),
+    .q       (ring_ready)
+  );
+
+  assign core_side_reset_n = core_rst_n & ring_ready;
+
+  sync_bits u_request_sync (
+    .clock   (core_clk),
+    .reset_n (core_side_reset_n),
+    .d       (request_level),
+    .q       (request_seen)
+  );
+
+  assign start = request_seen & ~acknowledge_level & ~issued;
+  assign accept = response_valid & issued & ~abandoned & request_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_side_reset_n) begin
+      acknowledge_level <= 1'b0;
+    end else if (accept) begin
+      acknowledge_level <= 1'b1;
+    end else if (~request_seen) begin
+      acknowledge_level <= 1'b0;
+    end
+  end
+
+  // an access given up by a ring reset keeps the register port until its
+  // response returns, so that response is never taken for the next access
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      request_valid <= 1'b0;
+      issued <= 1'b0;
+      abandoned <= 1'b0;
+    end else begin
+      request_valid <= start;
+      if (start) begin
+        issued <= 1'b1;
+      end else if (response_valid) begin
+        issued <= 1'b0;
+      end
+      if (response_valid) begin
+        abandoned <= 1'b0;
+      end else if (issued & ~request_seen) begin
+        abandoned <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      held_status <= response_status;
+      held_data <= response_data;
+    end
+  end
+
+`ifndef SYNTHESIS
+  response_while_issued : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n) response_valid |-> issued
+  );
+`endif
+
+endmodule
