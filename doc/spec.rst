@@ -178,7 +178,7 @@ from ``k = theta[31:29]``:
      - -1
 
 The wiped sample is ``Iw = I * cos + Q * sin`` and ``Qw = Q * cos - I * sin``,
-each from -32 to 30.
+each from -24 to 24.
 
 Code NCO, window and subcarrier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,8 +202,10 @@ Tap ``k`` (0 to ``TAPS - 1``) is taken at the code phase
 ``phi_k = phi + (P - k) * spacing * 2^-4`` chips, where ``P = (TAPS - 1) / 2``
 is the prompt tap and ``spacing`` (0 to 15) comes from the control word. Tap 0
 is the earliest replica. The chip of tap ``k`` at a sample is ``w[r]``, where
-``r`` is the whole part of ``phi_k - phi_load + 4`` and ``phi_load`` is the
-phase loaded for the pass. With BOC enabled, the replica is also multiplied by
+``r`` is the whole part of ``phi_k - index + 4``, ``index`` is the chip index
+loaded for the pass and ``phi_k`` is counted from the loaded phase without
+wrapping at ``L``. Chip edges therefore fall where the fraction of ``phi_k``
+wraps, in step with the subcarrier. With BOC enabled, the replica is also multiplied by
 the sine-phased BOC(1,1) subcarrier, which is +1 when bit 31 of the fraction
 of ``phi_k`` is 0 and -1 otherwise.
 
@@ -380,8 +382,11 @@ memories.
 
 ``doppler`` is the signed 30-bit field of context word 0, ``t`` the channel's
 signal type, and ``r`` the scheduler's dither register, a 16-bit LFSR with the
-engine's polynomial and seed that advances once for each channel loaded, in the
-order engine 0 to engine 7 within a turnaround. The dithered rounding of the
+engine's polynomial and seed. The register's value is used first and the
+register then advances, once for each channel loaded, enabled or not, in the
+order engine 0 to engine 7 within T0 to T15. It does not advance in T16, so
+it takes 128 steps per chunk. A core reset returns both this register and the
+engines' dither registers to the seed. The dithered rounding of the
 code Doppler and the dithered rounding of the stored code phase in the engine
 keep the mean rounding error of the code phase at zero, so the first-order
 code loop settles without a bias.
@@ -405,11 +410,15 @@ epoch work and open while the core reset is asserted.
 
 For each channel it reads the sums of antenna 0 at the early, prompt and late
 taps (``P - 1``, ``P`` and ``P + 1``), the prompt sum of antenna 1 and both
-context words. Every sum is first scaled to 24 bits, ``v' = v >>> 8``.
+context words. The sums of an epoch range from a few units at a short test
+epoch to 2^31, so each group of values below is first normalized.
+``norm_b`` shifts the values of a group together, arithmetically right or
+left, so that the largest magnitude among them has its highest set bit at bit
+``b``. A group whose values are all 0 stays 0.
 
 Carrier discriminator. The Costas arctangent discriminator is used
 (FPGA-based tracking system for GNSS receivers, section 3.3.1). With
-``(x, y) = (I'P0, Q'P0)``, negated together when ``x < 0``, a CORDIC in
+``(x, y) = norm_23(IP0, QP0)``, negated together when ``x < 0``, a CORDIC in
 vectoring mode runs 16 iterations on 28-bit ``x`` and ``y`` with a 24-bit
 angle ``z`` in 2^-20 cycle, starting from ``z = 0``::
 
@@ -421,24 +430,37 @@ error is ``e = z >>> 4`` in 2^-16 cycle. When ``x`` and ``y`` are both 0,
 ``e`` is 0.
 
 Code discriminator. The normalized early-minus-late power discriminator is
-used (same thesis, section 3.2.2) on antenna 0. With ``E = I'E^2 + Q'E^2`` and
-``L = I'L^2 + Q'L^2``, ``D = sign(E - L) * min(floor(|E - L| * 2^15 / (E + L)),
-2^15 - 1)``, a signed 16-bit value in 2^-15. When ``E + L`` is 0, ``D`` is 0.
+used (same thesis, section 3.2.2) on antenna 0. With
+``(IE', QE', IL', QL') = norm_23(IE, QE, IL, QL)``, ``E = IE'^2 + QE'^2`` and
+``L = IL'^2 + QL'^2``, the discriminator is
+``D = sign(E - L) * min(floor(|E - L| * 2^15 / (E + L)), 2^15 - 1)``, a signed
+16-bit value in 2^-15. When ``E + L`` is 0, ``D`` is 0.
 
-Differenced phase. ``re = I'0 I'1 + Q'0 Q'1`` and ``im = Q'0 I'1 - I'0 Q'1``
-form ``P0`` times the conjugate of ``P1``. With ``(x, y) = (re >>> 24,
-im >>> 24)``, a vector with ``x < 0`` is first turned by a quarter cycle,
-``(x, y, z) = (y, -x, 2^18)`` when ``y >= 0`` and ``(-y, x, -2^18)``
-otherwise, and the same 16 iterations follow. The differenced phase is
-``z >>> 4``, a signed 16-bit angle in 2^-16 cycle.
+Differenced phase. With ``(I0', Q0') = norm_23(IP0, QP0)`` and
+``(I1', Q1') = norm_23(IP1, QP1)``, ``re = I0' I1' + Q0' Q1'`` and
+``im = Q0' I1' - I0' Q1'`` form ``P0`` times the conjugate of ``P1``. With
+``(x, y) = norm_24(re, im)``, a vector with ``x < 0`` is first turned by a
+quarter cycle, ``(x, y, z) = (y, -x, 2^18)`` when ``y >= 0`` and
+``(-y, x, -2^18)`` otherwise, and the same 16 iterations follow. The
+differenced phase is the low 16 bits of ``z >>> 4``, a signed angle in 2^-16
+cycle, so half a cycle reads -32768. When ``re`` and ``im`` are both 0 it is
+0.
 
-Corrected code phase. The code phase ``cp`` of context word 1 is truncated to
-an 11-bit fraction, ``cp >> 9``, and the calibrated delay is subtracted, adding
-``L << 11`` when the result is negative. The 23-bit result and the differenced
+In both CORDICs ``x`` and ``y`` wrap at 28 bits and ``z`` at 24 bits, which
+normalized inputs never reach. ``norm`` takes the true magnitude, so ``-2^k``
+has its highest set bit at ``k``, and its right shifts round toward minus
+infinity.
+
+Corrected code phase. The code phase ``cp`` of context word 1, as read before
+the epoch's code step, is truncated to an 11-bit fraction, ``cp >> 9``, and the
+calibrated delay is subtracted, adding ``L << 11`` when the result is
+negative. The 23-bit result and the differenced
 phase form the phase history entry of the epoch.
 
 Lock flags. The carrier lock flag is set when ``|e| < 4096`` (22.5 degrees) and
-the code lock flag when ``|D| < 8192``, and both are written every epoch.
+the code lock flag when ``|D| < 8192``. The flags and the history entry are
+written every epoch for every channel, enabled or not. The phase, Doppler and
+code steps below apply only to channels whose enable bit is set.
 
 Carrier loop filter. The second-order filter of section 3.3.2 of the thesis,
 ``F(z) = ((C1 + C2) - C1 z^-1) / (1 - z^-1)``, is split into an integrator,
@@ -458,12 +480,21 @@ loop bandwidths.
 
 Code loop. The code loop is first order and carrier-aided. With the code loop
 enabled (``CONTROL`` bit 3) for an enabled channel, the code phase becomes
-``cp + ((D * KC) >>> 8)`` in 2^-20 chip, wrapped into 0 to ``L * 2^20 - 1``.
+``cp + ((D * KC) >>> 8)`` in 2^-20 chip, with the step reduced modulo
+``L * 2^20`` and the sum wrapped into 0 to ``L * 2^20 - 1``.
 
-Write-back. The loop processor reads both context words again in the cycles
-just before it writes them, and adds the phase steps and the Doppler change to
-the values read then. A ring write between its first read and its write-back
-is therefore kept.
+Write-back. The steps are formed from the first read of the context, whose
+enable bit and signal type they use. The loop processor then reads both
+context words again and writes them in the next cycles, holding the context
+memory in between, and adds the phase steps and the Doppler change to the
+values read then. The lock flags are replaced and every other field keeps the
+value read again. A ring write between the first read and the write-back is
+therefore kept.
+
+Mode change advance. The advance of step 6 of the mode change is applied to
+every channel, enabled or not, with the rates taken modulo 2^32 and the code
+advance reduced modulo ``L * 2^20``. Lock flags are left alone. The advance
+waits until no epoch work is under way.
 
 Clock-bias filter. A two-state filter holds the bias ``b`` and the drift ``d``
 of the timescale against GNSS time, both signed 32-bit in 2^-32 s and
@@ -478,6 +509,12 @@ bit 4)::
     timescale -= b
     b = 0
 
+The residual ``r`` is kept at full width, the products ``r * GB`` and
+``r * GD`` are shifted with rounding toward minus infinity, and ``b`` and ``d``
+saturate to 32 bits after each update. The step is the saturated ``-b``.
+``CLOCK_STATE`` shows the ``b`` removed at the last epoch end and the current
+``d``. The latest measurement wins. With the filter disabled there is no step,
+and a pending measurement is dropped at the epoch end.
 The timescale step makes the phase follow the estimate, and the drift, which
 returns as ``b`` at every epoch end, steers its rate.
 
@@ -500,8 +537,8 @@ Mode change
 A mode change is requested by writing ``CONTROL`` bit 1. It runs as follows.
 
 1. At the next epoch end, capture stops on a chunk boundary. The chunk being
-   filled is discarded. If capture is already stopped, steps 1 and 2 are
-   skipped and the change starts at once.
+   filled is discarded. If capture is stopped, only step 3 is taken: the
+   change ends when the mux has switched, with no gap and no advance.
 2. The scheduler finishes the last chunk of the epoch and the loop processor
    finishes its epoch work.
 3. The mode controller selects the other source. The glitch-free mux releases
