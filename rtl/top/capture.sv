@@ -1,0 +1,251 @@
+module capture (
+  input  logic        adc_clock,
+  input  logic [15:0] adc_data,
+  input  logic        count_reset_n,
+  input  logic        write_reset_n,
+  input  logic        core_clk,
+  input  logic        read_reset_n,
+  input  logic        capture_enable,
+  input  logic        capture_hold,
+  input  logic        narrow_request,
+  input  logic        gap_toggle,
+  input  logic [28:0] gap_tens,
+  output logic        write_valid,
+  output logic [31:0] write_data,
+  output logic        write_chunk_start,
+  input  logic        write_ready,
+  output logic [47:0] chunk_tag,
+  output logic        adc_edge_toggle,
+  output logic        marker_toggle,
+  output logic        restart_toggle,
+  output logic        capture_running,
+  output logic        capture_held,
+  output logic        fifo_overflow
+);
+
+  logic [2:0] core_seen;
+  logic enable_seen;
+  logic hold_seen;
+  logic narrow_seen;
+  logic gap_seen;
+  logic gap_previous;
+  logic gap_arrived;
+  logic [15:0] sample;
+  logic sample_valid;
+  logic [9:0] position;
+  logic [47:0] count;
+  logic sample_writing;
+  logic holding;
+  logic writing;
+  logic rebase_pending;
+  logic restart_now;
+  logic live;
+  logic [47:0] count_now;
+  logic [9:0] position_next;
+  logic [47:0] count_next;
+  logic writing_next;
+  logic marker_next;
+  logic [47:0] last_count;
+  logic [47:0] start_count;
+  logic [47:0] start_count_now;
+  logic [15:0] earlier;
+  logic word_valid;
+  logic blocked;
+  logic overflow_now;
+  logic kill;
+  logic overflow_flag;
+  logic acknowledge_seen;
+  logic running;
+  logic [2:0] status_seen;
+  logic acknowledge;
+
+  // requests from the core
+  sync_bits #(
+    .WIDTH (3)
+  ) u_core_sync (
+    .clock   (adc_clock),
+    .reset_n (write_reset_n),
+    .d       ({narrow_request, capture_hold, capture_enable}),
+    .q       (core_seen)
+  );
+
+  assign enable_seen = core_seen[0];
+  assign hold_seen = core_seen[1];
+  assign narrow_seen = core_seen[2];
+
+  // gap from the rate monitor, held while its toggle crosses
+  sync_bits u_gap_sync (
+    .clock   (adc_clock),
+    .reset_n (write_reset_n),
+    .d       (gap_toggle),
+    .q       (gap_seen)
+  );
+
+  assign gap_arrived = rebase_pending & (gap_seen ^ gap_previous);
+  assign count_now = gap_arrived ? count + {19'd0, gap_tens} : count;
+  assign start_count_now = gap_arrived ? start_count + {19'd0, gap_tens} : start_count;
+
+  // the word on its way to the FIFO: a first chunk whose count is still unknown,
+  // or a word that finds the FIFO full, discards its chunk
+  assign blocked = word_valid & write_chunk_start & rebase_pending & ~gap_arrived;
+  assign write_valid = word_valid & ~blocked;
+  assign overflow_now = write_valid & ~write_ready;
+  assign kill = blocked | overflow_now;
+
+  // the sample taken at this edge
+  assign restart_now = holding & ~hold_seen;
+  assign live = ~hold_seen;
+
+  always_comb begin
+    if (!sample_valid) begin
+      position_next = '0;
+      count_next = '0;
+    end else if (restart_now) begin
+      position_next = '0;
+      count_next = last_count;
+    end else begin
+      position_next = position + 10'd1;
+      count_next = count_now + (narrow_seen ? 48'd3 : 48'd1);
+    end
+  end
+
+  always_comb begin
+    if (!live | !enable_seen) begin
+      writing_next = 1'b0;
+    end else if (position_next == 10'd0) begin
+      writing_next = 1'b1;
+    end else begin
+      // for the second sample of a chunk the killed word is the previous chunk's last
+      writing_next = writing & ~(kill & (position_next != 10'd1));
+    end
+  end
+
+  assign marker_next = live & (~writing_next | (position_next == 10'd1023));
+
+  // sample count and chunk position
+  always_ff @(posedge adc_clock) begin
+    sample <= adc_data;
+  end
+
+  always_ff @(posedge adc_clock) begin
+    if (!count_reset_n) begin
+      sample_valid <= 1'b0;
+      position <= '0;
+      count <= '0;
+      last_count <= '0;
+      adc_edge_toggle <= 1'b0;
+      marker_toggle <= 1'b0;
+      restart_toggle <= 1'b0;
+    end else begin
+      sample_valid <= 1'b1;
+      position <= position_next;
+      count <= count_next;
+      adc_edge_toggle <= ~adc_edge_toggle;
+      if (marker_next) begin
+        last_count <= count_next;
+        marker_toggle <= ~marker_toggle;
+      end
+      if (restart_now) begin
+        restart_toggle <= ~restart_toggle;
+      end
+    end
+  end
+
+  // run state
+  always_ff @(posedge adc_clock) begin
+    if (!write_reset_n) begin
+      gap_previous <= 1'b0;
+      holding <= 1'b0;
+      writing <= 1'b0;
+      sample_writing <= 1'b0;
+      rebase_pending <= 1'b0;
+      start_count <= '0;
+      overflow_flag <= 1'b0;
+      running <= 1'b0;
+    end else begin
+      gap_previous <= gap_seen;
+      holding <= hold_seen;
+      running <= enable_seen & ~hold_seen;
+      writing <= writing_next;
+      sample_writing <= writing_next;
+
+      if (restart_now) begin
+        rebase_pending <= 1'b1;
+      end else if (gap_arrived) begin
+        rebase_pending <= 1'b0;
+      end
+
+      if (writing_next & (position_next == 10'd0)) begin
+        start_count <= count_next;
+      end else begin
+        start_count <= start_count_now;
+      end
+
+      // an overflow while the last one is still being answered is already reported
+      if (acknowledge_seen) begin
+        overflow_flag <= 1'b0;
+      end else if (overflow_now) begin
+        overflow_flag <= 1'b1;
+      end
+    end
+  end
+
+  // two samples to a word, the earlier in 15:0
+  always_ff @(posedge adc_clock) begin
+    if (!position[0]) begin
+      earlier <= sample;
+    end else begin
+      write_data <= {sample, earlier};
+      write_chunk_start <= (position == 10'd1);
+    end
+  end
+
+  always_ff @(posedge adc_clock) begin
+    if (!write_reset_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= position[0] & sample_writing & ~kill;
+    end
+  end
+
+  // tag of the chunk whose first word enters the FIFO
+  always_ff @(posedge adc_clock) begin
+    if (!count_reset_n) begin
+      chunk_tag <= '0;
+    end else if (write_valid & write_ready & write_chunk_start) begin
+      chunk_tag <= start_count_now;
+    end
+  end
+
+  // status for the core; the overflow is a level answered from the core, so
+  // that a reset of either side alone cannot make one
+  sync_bits #(
+    .WIDTH (3)
+  ) u_status_sync (
+    .clock   (core_clk),
+    .reset_n (read_reset_n),
+    .d       ({overflow_flag, holding, running}),
+    .q       (status_seen)
+  );
+
+  assign capture_running = status_seen[0];
+  assign capture_held = status_seen[1];
+
+  always_ff @(posedge core_clk) begin
+    if (!read_reset_n) begin
+      acknowledge <= 1'b0;
+      fifo_overflow <= 1'b0;
+    end else begin
+      acknowledge <= status_seen[2];
+      fifo_overflow <= status_seen[2] & ~acknowledge;
+    end
+  end
+
+  sync_bits u_acknowledge_sync (
+    .clock   (adc_clock),
+    .reset_n (write_reset_n),
+    .d       (acknowledge),
+    .q       (acknowledge_seen)
+  );
+
+endmodule

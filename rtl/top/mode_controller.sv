@@ -1,0 +1,182 @@
+module mode_controller (
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        mode_request_narrow,
+  input  logic        epoch_end,
+  input  logic        loop_idle,
+  input  logic        advance_done,
+  input  logic        capture_running,
+  input  logic        capture_held,
+  input  logic [7:0]  dead_time,
+  input  logic        dead_time_valid,
+  input  logic        rate_stable,
+  input  logic [31:0] gap,
+  input  logic [28:0] gap_tens,
+  input  logic        gap_toggle,
+  output logic        narrow_request,
+  output logic        capture_hold,
+  output logic        rate_check,
+  output logic        change_busy,
+  output logic        advance_valid,
+  output logic [23:0] advance_samples,
+  output logic        new_epoch_after_change,
+  output logic [63:0] gap_value
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT_EPOCH,
+    STOPPING,
+    SWITCHING,
+    RATE,
+    GAP_WAIT,
+    ADVANCE
+  } state_t;
+
+  state_t state;
+  logic [1:0] monitor_seen;
+  logic stable_seen;
+  logic gap_seen;
+  logic gap_previous;
+  logic gap_arrived;
+  logic old_narrow;
+  logic skip_loop;
+  logic dead_seen;
+  logic [23:0] old_step;
+  logic [24:0] low_difference;
+  logic borrow;
+  logic tens_high;
+  logic tens_just_high;
+  logic [23:0] advance;
+
+  sync_bits #(
+    .WIDTH (2)
+  ) u_monitor_sync (
+    .clock   (core_clk),
+    .reset_n (core_reset_n),
+    .d       ({gap_toggle, rate_stable}),
+    .q       (monitor_seen)
+  );
+
+  assign stable_seen = monitor_seen[0];
+  assign gap_seen = monitor_seen[1];
+  assign gap_arrived = gap_seen ^ gap_previous;
+
+  // A = first - (last + step) = (G + 5) / 10 - step of the old mode, in 24 bits
+  // with the borrow resolved from the upper bits
+  assign old_step = old_narrow ? 24'd3 : 24'd1;
+  assign low_difference = {1'b0, gap_tens[23:0]} - {1'b0, old_step};
+  assign borrow = low_difference[24];
+  assign tens_high = (gap_tens[28:24] != 5'd0);
+  assign tens_just_high = (gap_tens[28:24] == 5'd1);
+
+  always_comb begin
+    if (!tens_high & borrow) begin
+      advance = '0;
+    end else if (tens_high & ~(tens_just_high & borrow)) begin
+      advance = 24'hff_ffff;
+    end else begin
+      advance = low_difference[23:0];
+    end
+  end
+
+  assign change_busy = (state != IDLE);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      state <= IDLE;
+      gap_previous <= 1'b0;
+      narrow_request <= 1'b0;
+      capture_hold <= 1'b0;
+      rate_check <= 1'b0;
+      old_narrow <= 1'b0;
+      skip_loop <= 1'b0;
+      dead_seen <= 1'b0;
+      advance_valid <= 1'b0;
+      advance_samples <= '0;
+      new_epoch_after_change <= 1'b0;
+      gap_value <= '0;
+    end else begin
+      gap_previous <= gap_seen;
+      advance_valid <= 1'b0;
+      new_epoch_after_change <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (mode_request_narrow != narrow_request) begin
+            old_narrow <= narrow_request;
+            if (capture_running) begin
+              state <= WAIT_EPOCH;
+            end else begin
+              capture_hold <= 1'b1;
+              skip_loop <= 1'b1;
+              state <= STOPPING;
+            end
+          end
+        end
+
+        // capture stops at the epoch end, or at once if it has stopped meanwhile
+        WAIT_EPOCH: begin
+          if (epoch_end) begin
+            capture_hold <= 1'b1;
+            skip_loop <= 1'b0;
+            state <= STOPPING;
+          end else if (!capture_running) begin
+            capture_hold <= 1'b1;
+            skip_loop <= 1'b1;
+            state <= STOPPING;
+          end
+        end
+
+        STOPPING: begin
+          if (capture_held & (skip_loop | loop_idle)) begin
+            narrow_request <= ~narrow_request;
+            dead_seen <= 1'b0;
+            state <= SWITCHING;
+          end
+        end
+
+        // the dead time comes once the new source runs
+        SWITCHING: begin
+          if (dead_time_valid) begin
+            dead_seen <= 1'b1;
+            gap_value[63:32] <= {24'd0, dead_time};
+          end
+          if ((dead_seen | dead_time_valid) & ~stable_seen) begin
+            rate_check <= 1'b1;
+            state <= RATE;
+          end
+        end
+
+        RATE: begin
+          if (stable_seen) begin
+            rate_check <= 1'b0;
+            capture_hold <= 1'b0;
+            state <= GAP_WAIT;
+          end
+        end
+
+        GAP_WAIT: begin
+          if (gap_arrived) begin
+            gap_value[31:0] <= gap;
+            advance_samples <= advance;
+            advance_valid <= 1'b1;
+            state <= ADVANCE;
+          end
+        end
+
+        ADVANCE: begin
+          if (advance_done) begin
+            new_epoch_after_change <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

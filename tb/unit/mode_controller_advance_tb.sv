@@ -1,0 +1,152 @@
+`timescale 1ps / 1ps
+
+module mode_controller_advance_tb;
+
+  logic core_clk = 1'b0;
+  logic core_reset_n = 1'b0;
+  logic mode_request_narrow = 1'b0;
+  logic capture_held = 1'b0;
+  logic dead_time_valid = 1'b0;
+  logic rate_stable = 1'b0;
+  logic [31:0] gap = '0;
+  logic [28:0] gap_tens = '0;
+  logic gap_toggle = 1'b0;
+  logic advance_done = 1'b0;
+  logic narrow_request;
+  logic capture_hold;
+  logic rate_check;
+  logic change_busy;
+  logic advance_valid;
+  logic [23:0] advance_samples;
+  logic new_epoch_after_change;
+  logic [63:0] gap_value;
+
+  int errors = 0;
+
+  mode_controller dut (
+    .core_clk               (core_clk),
+    .core_reset_n           (core_reset_n),
+    .mode_request_narrow    (mode_request_narrow),
+    .epoch_end              (1'b0),
+    .loop_idle              (1'b1),
+    .advance_done           (advance_done),
+    .capture_running        (1'b0),
+    .capture_held           (capture_held),
+    .dead_time              (8'd3),
+    .dead_time_valid        (dead_time_valid),
+    .rate_stable            (rate_stable),
+    .gap                    (gap),
+    .gap_tens               (gap_tens),
+    .gap_toggle             (gap_toggle),
+    .narrow_request         (narrow_request),
+    .capture_hold           (capture_hold),
+    .rate_check             (rate_check),
+    .change_busy            (change_busy),
+    .advance_valid          (advance_valid),
+    .advance_samples        (advance_samples),
+    .new_epoch_after_change (new_epoch_after_change),
+    .gap_value              (gap_value)
+  );
+
+  always #407 core_clk = ~core_clk;
+
+  task automatic cycles(input int number);
+    repeat (number) @(posedge core_clk);
+    #1;
+  endtask
+
+  // one change with capture stopped, answered at once by the other units
+  task automatic change(input logic narrow, input logic [28:0] tens, input logic [23:0] expected);
+    if (narrow_request === narrow) begin
+      $error("bench asks for the source already selected");
+      errors++;
+    end
+    mode_request_narrow = narrow;
+    cycles(3);
+    capture_held = 1'b1;
+    cycles(4);
+    if (narrow_request !== narrow) begin
+      $error("source not requested");
+      errors++;
+    end
+    dead_time_valid = 1'b1;
+    cycles(1);
+    dead_time_valid = 1'b0;
+    cycles(3);
+    rate_stable = 1'b1;
+    cycles(4);
+    rate_stable = 1'b0;
+    capture_held = 1'b0;
+    gap_tens = tens;
+    gap = 32'(tens) * 10;
+    cycles(1);
+    gap_toggle = ~gap_toggle;
+    for (int i = 0; i < 10 && advance_valid !== 1'b1; i++) begin
+      cycles(1);
+    end
+    if (advance_valid !== 1'b1 || advance_samples !== expected) begin
+      $error("tens %0d after narrow=%0d: A %0d, expected %0d", tens, !narrow, advance_samples, expected);
+      errors++;
+    end
+    if (gap_value !== {32'd3, 32'(tens) * 32'd10}) begin
+      $error("GAP %h", gap_value);
+      errors++;
+    end
+    cycles(5);
+    advance_done = 1'b1;
+    cycles(1);
+    advance_done = 1'b0;
+    cycles(2);
+    if (change_busy !== 1'b0) begin
+      $error("change not finished");
+      errors++;
+    end
+  endtask
+
+  initial begin
+    cycles(5);
+    core_reset_n = 1'b1;
+    cycles(5);
+
+    // A = tens - old step, zero below it, 2^24 - 1 above 24 bits
+    change(1'b1, 29'd0, 24'd0);
+    change(1'b0, 29'd2, 24'd0);
+    change(1'b1, 29'd1, 24'd0);
+    change(1'b0, 29'd3, 24'd0);
+    change(1'b1, 29'd2, 24'd1);
+    change(1'b0, 29'd4, 24'd1);
+    change(1'b1, 29'd452, 24'd451);
+    change(1'b0, 29'd1175, 24'd1172);
+    change(1'b1, 29'h100_0000, 24'hff_ffff);
+    change(1'b0, 29'h100_0002, 24'hff_ffff);
+    change(1'b1, 29'h100_0001, 24'hff_ffff);
+    change(1'b0, 29'h100_0003, 24'hff_ffff);
+    change(1'b1, 29'h0ff_ffff, 24'hff_fffe);
+    change(1'b0, 29'h100_0001, 24'hff_fffe);
+    change(1'b1, 29'h1fff_ffff, 24'hff_ffff);
+    change(1'b0, 29'h100_0000, 24'hff_fffd);
+
+    // a core reset in the middle of a change returns to wide mode at once
+    mode_request_narrow = 1'b1;
+    cycles(3);
+    capture_held = 1'b1;
+    cycles(4);
+    core_reset_n = 1'b0;
+    mode_request_narrow = 1'b0;
+    capture_held = 1'b0;
+    cycles(2);
+    if (narrow_request !== 1'b0 || capture_hold !== 1'b0 || change_busy !== 1'b0 || rate_check !== 1'b0) begin
+      $error("core reset left the change under way");
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("TEST PASS");
+    end else begin
+      $display("TEST FAIL: %0d errors", errors);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule

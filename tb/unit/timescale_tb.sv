@@ -1,0 +1,288 @@
+`timescale 1ps / 1ps
+
+module timescale_tb;
+
+  localparam logic [39:0] RESET_INC = 40'h3_7fa8_d65b;
+
+  logic core_clk = 1'b0;
+  logic core_reset_n = 1'b0;
+  logic [39:0] time_inc = RESET_INC;
+  logic narrow_selected = 1'b0;
+  logic [7:0] dead_time = '0;
+  logic dead_time_valid = 1'b0;
+  logic time_set_valid = 1'b0;
+  logic [63:0] time_set_value = '0;
+  logic time_step_valid = 1'b0;
+  logic [63:0] time_step_value = '0;
+  logic clock_step_valid = 1'b0;
+  logic [31:0] clock_step_value = '0;
+  logic [63:0] time_out;
+  logic pps_out;
+  logic [63:0] time_now;
+
+  int errors = 0;
+
+  timescale dut (
+    .core_clk         (core_clk),
+    .core_reset_n     (core_reset_n),
+    .time_inc         (time_inc),
+    .narrow_selected  (narrow_selected),
+    .dead_time        (dead_time),
+    .dead_time_valid  (dead_time_valid),
+    .time_set_valid   (time_set_valid),
+    .time_set_value   (time_set_value),
+    .time_step_valid  (time_step_valid),
+    .time_step_value  (time_step_value),
+    .clock_step_valid (clock_step_valid),
+    .clock_step_value (clock_step_value),
+    .time_out         (time_out),
+    .pps_out          (pps_out),
+    .time_now         (time_now)
+  );
+
+  always #407 core_clk = ~core_clk;
+
+  // reference count as the specification states it: the new increment from the
+  // first edge of the new source, with the dead time on that edge, and every
+  // request acting on the count two edges after it is sampled. the count starts
+  // at the second edge after reset. the bench raises
+  // narrow_selected two edges after the first new edge, as the synchronizer does.
+  logic [95:0] reference [$];
+  logic [95:0] count = '0;
+  logic [95:0] pending_add [int];
+  logic pending_set [int];
+  logic [63:0] pending_set_value [int];
+  logic reference_narrow = 1'b0;
+  logic [39:0] inc_before = RESET_INC;
+  int edge_number = 0;
+  int crossing_edges [$];
+  int pps_rise_edges [$];
+  int pps_high = 0;
+  int checked = 0;
+  bit compare = 1'b0;
+  bit pps_was = 1'b0;
+
+  logic [95:0] count_before;
+  logic [95:0] addend;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      count = '0;
+      reference.delete();
+      edge_number = 0;
+    end else begin
+      edge_number++;
+      count_before = count;
+      if (pending_set.exists(edge_number)) begin
+        count = {pending_set_value[edge_number], 32'd0};
+        pending_set.delete(edge_number);
+      end else begin
+        addend = pending_add.exists(edge_number) ? pending_add[edge_number] : 96'd0;
+        pending_add.delete(edge_number);
+        if (edge_number > 1) begin
+          addend = addend + (reference_narrow ? 96'd3 * inc_before : {56'd0, inc_before});
+        end
+        count = count + addend;
+        // the seconds field increments by a carry from the fraction
+        if (count[95:64] == count_before[95:64] + 32'd1 && addend[95:64] == 32'd0) begin
+          crossing_edges.push_back(edge_number);
+        end
+      end
+      reference.push_back(count);
+    end
+    inc_before = time_inc;
+  end
+
+  // time_now shows the count of two edges back; compare once the pay-out ends
+  int quiet = 0;
+  logic [63:0] time_now_before = '0;
+  always @(posedge core_clk) begin
+    #2;
+    if (core_reset_n && compare && reference.size() > 2) begin
+      if (quiet >= 16) begin
+        checked++;
+        if (time_now !== reference[reference.size() - 3][95:32]) begin
+          $error("edge %0d: time_now %h, expected %h", edge_number, time_now, reference[reference.size() - 3][95:32]);
+          errors++;
+        end
+      end
+    end
+    if (core_reset_n && time_out !== time_now_before) begin
+      $error("edge %0d: time_out %h, time_now a cycle earlier %h", edge_number, time_out, time_now_before);
+      errors++;
+    end
+    time_now_before = time_now;
+    if (pps_out === 1'b1 && !pps_was) begin
+      pps_rise_edges.push_back(edge_number);
+      // the strobe rises with the new second on time_out
+      if (time_out !== reference[reference.size() - 4][95:32]) begin
+        $error("time_out %h when PPS rises, the count of the crossing is %h", time_out,
+               reference[reference.size() - 4][95:32]);
+        errors++;
+      end
+    end
+    if (pps_out === 1'b1) begin
+      pps_high++;
+    end
+    pps_was = (pps_out === 1'b1);
+    if (quiet < 1000) begin
+      quiet++;
+    end
+  end
+
+  task automatic cycles(input int number);
+    repeat (number) @(posedge core_clk);
+  endtask
+
+  // a request raised now is sampled at the next edge and acts two edges later
+  task automatic add_at_next(input logic [95:0] value);
+    pending_add[edge_number + 3] = pending_add.exists(edge_number + 3) ? pending_add[edge_number + 3] + value : value;
+  endtask
+
+  task automatic set_time(input logic [63:0] value);
+    @(negedge core_clk);
+    time_set_valid = 1'b1;
+    time_set_value = value;
+    pending_set[edge_number + 3] = 1'b1;
+    pending_set_value[edge_number + 3] = value;
+    @(negedge core_clk);
+    time_set_valid = 1'b0;
+  endtask
+
+  task automatic step_time(input logic [63:0] step, input logic with_clock, input logic [31:0] clock_step, input logic with_set, input logic [63:0] set_value);
+    @(negedge core_clk);
+    time_step_valid = 1'b1;
+    time_step_value = step;
+    clock_step_valid = with_clock;
+    clock_step_value = clock_step;
+    time_set_valid = with_set;
+    time_set_value = set_value;
+    if (with_set) begin
+      pending_set[edge_number + 3] = 1'b1;
+      pending_set_value[edge_number + 3] = set_value;
+    end else begin
+      add_at_next({step, 32'd0} + (with_clock ? {{32{clock_step[31]}}, clock_step, 32'd0} : 96'd0));
+    end
+    @(negedge core_clk);
+    time_step_valid = 1'b0;
+    clock_step_valid = 1'b0;
+    time_set_valid = 1'b0;
+  endtask
+
+  // a switch: first new edge now, the synchronizer output two edges later, the
+  // dead time a few edges after that
+  task automatic switch_source(input logic narrow, input logic [7:0] dead);
+    @(negedge core_clk);
+    quiet = 0;
+    reference_narrow = narrow;
+    add_at_next(96'd0);
+    pending_add[edge_number + 1] = (pending_add.exists(edge_number + 1) ? pending_add[edge_number + 1] : 96'd0) + 96'(dead) * time_inc;
+    cycles(2);
+    @(negedge core_clk);
+    narrow_selected = narrow;
+    cycles(1 + $urandom % 4);
+    @(negedge core_clk);
+    dead_time = dead;
+    dead_time_valid = 1'b1;
+    quiet = 0;
+    @(negedge core_clk);
+    dead_time_valid = 1'b0;
+  endtask
+
+  task automatic check_pps(input string where);
+    int crossing;
+    int rise;
+    crossing_edges.delete();
+    pps_rise_edges.delete();
+    pps_high = 0;
+    cycles(60);
+    if (crossing_edges.size() != 1 || pps_rise_edges.size() != 1) begin
+      $error("%s: %0d crossings and %0d PPS rises", where, crossing_edges.size(), pps_rise_edges.size());
+      errors++;
+      return;
+    end
+    crossing = crossing_edges[0];
+    rise = pps_rise_edges[0];
+    $display("%s: count crosses the second at edge %0d, PPS rises at edge %0d, high %0d cycles", where, crossing, rise, pps_high);
+    if (rise - crossing != 3) begin
+      $error("%s: PPS latency %0d cycles", where, rise - crossing);
+      errors++;
+    end
+    if (pps_high != 8) begin
+      $error("%s: PPS high for %0d cycles", where, pps_high);
+      errors++;
+    end
+  endtask
+
+  initial begin
+    cycles(5);
+    @(negedge core_clk);
+    core_reset_n = 1'b1;
+    compare = 1'b1;
+    cycles(30);
+
+    // plain increments, wide then narrow, with a change of TIME_INC
+    cycles(50);
+    switch_source(1'b1, 8'd4);
+    cycles(50);
+    switch_source(1'b0, 8'd3);
+    cycles(50);
+    @(negedge core_clk);
+    time_inc = 40'h3_7fa8_d600;
+    cycles(50);
+    @(negedge core_clk);
+    time_inc = RESET_INC;
+    cycles(30);
+
+    // steps alone, together, and under a set
+    step_time(64'h0000_0001_8000_0000, 1'b0, 32'd0, 1'b0, 64'd0);
+    cycles(30);
+    step_time(64'hffff_ffff_ffff_fff0, 1'b1, 32'h0000_1234, 1'b0, 64'd0);
+    cycles(30);
+    step_time(64'd0, 1'b1, 32'hffff_0000, 1'b0, 64'd0);
+    cycles(30);
+    step_time(64'h0000_0000_0000_0100, 1'b1, 32'h0000_0100, 1'b1, 64'h0000_0010_0000_0000);
+    cycles(30);
+
+    // PPS in wide mode, then in narrow mode, each from a set just below the second
+    set_time(64'h0000_0020_ffff_ffe0);
+    check_pps("wide");
+    switch_source(1'b1, 8'd5);
+    cycles(30);
+    set_time(64'h0000_0030_ffff_ffc0);
+    check_pps("narrow");
+
+    // a step across the second raises PPS, a step back does not
+    set_time(64'h0000_0040_f000_0000);
+    cycles(20);
+    step_time(64'h0000_0000_1000_0000, 1'b0, 32'd0, 1'b0, 64'd0);
+    check_pps("step forward");
+    pps_rise_edges.delete();
+    step_time(64'hffff_ffff_ff00_0000, 1'b0, 32'd0, 1'b0, 64'd0);
+    cycles(20);
+    set_time(64'h0000_0050_8000_0000);
+    cycles(20);
+    step_time(64'hffff_ffff_ff00_0000, 1'b0, 32'd0, 1'b0, 64'd0);
+    cycles(40);
+    if (pps_rise_edges.size() != 0) begin
+      $error("a step back raised PPS");
+      errors++;
+    end
+    switch_source(1'b0, 8'd2);
+    cycles(40);
+
+    $display("%0d edges compared", checked);
+    if (checked < 300) begin
+      $error("too few comparisons");
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("TEST PASS");
+    end else begin
+      $display("TEST FAIL: %0d errors", errors);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule
