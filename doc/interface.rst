@@ -287,7 +287,8 @@ All top registers are in the core domain.
      - ``STATUS``
      - RO, W1C
      - 0
-     - 0 capture running, 1 narrow source selected, 2 mode change in
+     - 0 capture running (``CONTROL`` bit 0 set and no mode change holding
+       capture), 1 narrow source selected, 2 mode change in
        progress, 8 loop processor overrun, 9 chunk overrun, 10 FIFO overflow
        (bits 8 to 10 are sticky and cleared by writing 1)
    * - 0x0003
@@ -448,7 +449,9 @@ Channel context
      - carrier lock
    * - 1
      - 31:0
-     - code phase, chip index in 31:20 and fraction in 19:0
+     - code phase, chip index in 31:20 and fraction in 19:0; the index must
+       be below the code length of the channel's signal, and the block keeps
+       it there
    * - 1
      - 37:32
      - code select

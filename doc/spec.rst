@@ -537,8 +537,10 @@ Mode change
 A mode change is requested by writing ``CONTROL`` bit 1. It runs as follows.
 
 1. At the next epoch end, capture stops on a chunk boundary. The chunk being
-   filled is discarded. If capture is stopped, only step 3 is taken: the
-   change ends when the mux has switched, with no gap and no advance.
+   filled is discarded. If capture is not running (``STATUS`` bit 0 clear)
+   when the request is seen, only steps 3 and 7 are taken: the change ends
+   when the mux has switched, ``GAP`` records a gap of 0 and the dead time,
+   and no channel is advanced.
 2. The scheduler finishes the last chunk of the epoch and the loop processor
    finishes its epoch work.
 3. The mode controller selects the other source. The glitch-free mux releases

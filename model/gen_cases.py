@@ -1,0 +1,699 @@
+import argparse
+import os
+import re
+import sys
+import time
+
+import numpy as np
+
+from bits import MASK32, MASK64, Lfsr, replace_field
+from block import (
+    CARRIER_GAIN,
+    CLOCK_GAIN,
+    CLOCK_MEAS,
+    CLOCK_STATE,
+    CODE_GAIN,
+    CONTROL,
+    ENGINE_INFO,
+    EPOCH_CHUNKS,
+    EPOCH_COUNT,
+    EPOCH_STAMP,
+    EPOCH_TIME,
+    GAP,
+    PASS_COUNT,
+    STAGE_CONTROL,
+    STAGE_TARGET,
+    STAGE_WORD0,
+    STAGE_WORD1,
+    STATUS,
+    TIME_INC,
+    TIME_NOW,
+    TIME_SET,
+    TIME_STEP,
+    code_address,
+    context_address,
+    history_address,
+    signal_a,
+    signal_b,
+    sum_register,
+)
+from host import LINES_PER_CHUNK, Case, code_phase_word, context_words
+from scheduler import code_increment
+from signal_source import (
+    BEIDOU_B1I,
+    GALILEO_E1,
+    GPS_L1CA,
+    NARROW_PERIOD,
+    SIGNAL_TYPES,
+    WIDE_PERIOD,
+    WIDE_RATE,
+    Satellite,
+    constant_samples,
+    doppler_hertz,
+    doppler_word,
+    make_code,
+    synthesize,
+)
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.join(HERE, "..", "tests", "cases")
+PACKAGE = os.path.join(HERE, "..", "rtl", "common", "mica_pkg.sv")
+
+CAPTURE = 0x01
+NARROW_REQUEST = 0x02
+CARRIER_LOOP = 0x04
+CODE_LOOP = 0x08
+CLOCK_LOOP = 0x10
+
+DOPPLER_HIGH = (1 << 29) - 1
+DOPPLER_LOW = -(1 << 29)
+
+# ring cycles for the loop processor to finish after EPOCH_COUNT moves
+SETTLE_WIDE = 600
+SETTLE_NARROW = 1500
+
+SECONDS = MASK64 ^ MASK32
+
+
+def package_taps(path=PACKAGE):
+    with open(path) as handle:
+        found = re.search(r"^\s*parameter\s+int\s+TAPS\s*=\s*(\d+)\s*;", handle.read(), re.MULTILINE)
+    if found is None:
+        raise SystemExit(f"no TAPS parameter in {path}")
+    return int(found.group(1))
+
+
+def spread(index):
+    return 8 * (index % 16) + (index // 16 + 3 * index) % 8
+
+
+SPREAD_CHANNELS = [spread(index) for index in range(16)]
+
+
+def carrier_gains(samples_per_epoch, damping=0.7, bandwidth_time=0.05):
+    # keep the product of noise bandwidth and update period of the thesis example (50 Hz at 1 ms)
+    period = samples_per_epoch / WIDE_RATE
+    bandwidth = bandwidth_time / period
+    natural = 8 * damping * bandwidth / (4 * damping ** 2 + 1)
+    product = natural * period
+    denominator = 4 + 4 * damping * product + product ** 2
+    kp = round(8 * damping * product / denominator * 2 ** 16)
+    ki = round(4 * product ** 2 / denominator * 2 ** 26 / samples_per_epoch)
+    return (ki & 0xFFFF) << 16 | (kp & 0xFFFF)
+
+
+def code_gain(loop_gain, spacing=8):
+    return round(loop_gain * (1 - spacing / 16) * 2 ** 12) & 0xFFFF
+
+
+def track(satellite, delta_chips=0.0, delta_hertz=0.0, delta_cycles=0.0, delay=0, offset_step=0,
+          start_time=0.0, **flags):
+    length = satellite.kind.length
+    return context_words(
+        carrier_phase=round((satellite.carrier_phase_at(start_time) + delta_cycles) * 2 ** 32) & MASK32,
+        doppler=doppler_word(satellite.doppler + delta_hertz),
+        code_phase=code_phase_word(satellite.code_phase_at(start_time) + delta_chips, length),
+        select=satellite.select,
+        delay=delay,
+        offset=(round(satellite.baseline * 256) + offset_step) & 0xFF,
+        **flags,
+    )
+
+
+def setup_signals(case, kinds, satellites):
+    for kind in kinds:
+        case.write_signal(kind)
+    written = set()
+    for satellite in satellites:
+        if satellite.select not in written:
+            case.write_code(satellite.select, satellite.code, satellite.kind.length)
+            written.add(satellite.select)
+
+
+def read_channels(case, channels, epoch):
+    for channel in channels:
+        case.channel(channel)
+        case.read(context_address(channel, 0))
+        case.read(context_address(channel, 1))
+        case.read(history_address(epoch, channel))
+    case.channel(-1)
+
+
+def read_pass_counts(case, hops=range(1, 9)):
+    for hop in hops:
+        case.read(PASS_COUNT, hop=hop)
+    case.select_hop(0)
+
+
+def read_summary(case, stamp=True):
+    case.read(STATUS)
+    case.read(EPOCH_COUNT)
+    if stamp:
+        case.read(EPOCH_STAMP)
+
+
+def select_narrow(case):
+    case.write(CONTROL, NARROW_REQUEST)
+    case.adc_rate("narrow")
+    case.poll(STATUS, 0x6, 50)
+
+
+def require(case, *kinds):
+    found = {event[0] for event in case.events()}
+    missing = [kind for kind in kinds if kind not in found]
+    assert not missing, (case.name, missing)
+
+
+def require_valid_phases(case):
+    beyond = [event for event in case.events() if event[0] == "index_beyond_length"]
+    assert not beyond, (case.name, beyond)
+
+
+def require_lengths(case, kind, lengths):
+    found = {event[1] for event in case.events() if event[0] == kind}
+    assert set(lengths) <= found, (case.name, kind, sorted(found))
+
+
+def small_workload_satellites(seed):
+    return [
+        Satellite(GPS_L1CA, 0, make_code(1023, seed), 1830.0, 211.4, 0.42, 0.19, 1.4),
+        Satellite(BEIDOU_B1I, 32, make_code(2046, seed + 1), -2610.0, 977.7, 0.68, -0.27, 1.3),
+    ]
+
+
+def small_workload_setup(case, satellites, control):
+    case.wait_ready()
+    if control & NARROW_REQUEST:
+        select_narrow(case)
+    case.write(EPOCH_CHUNKS, 0x0202)
+    setup_signals(case, (GPS_L1CA, BEIDOU_B1I), satellites)
+    case.write(CARRIER_GAIN, carrier_gains(2 * LINES_PER_CHUNK * (3 if control & NARROW_REQUEST else 1)))
+    case.write(CODE_GAIN, code_gain(0.5))
+    for number, channel in enumerate(SPREAD_CHANNELS):
+        satellite = satellites[number % 2]
+        delta = (-0.3, -0.1, 0.1, 0.3)[(number // 2) % 4]
+        words = track(satellite, delta_chips=delta, delta_hertz=40.0 * (number - 8),
+                      delta_cycles=0.05 * number, delay=97 * number, offset_step=number % 3 - 1)
+        case.write_context(channel, words)
+    case.write(CONTROL, control)
+
+
+def rewrite_registers(case):
+    case.write(EPOCH_CHUNKS, 0x0202)
+    for kind in (GPS_L1CA, BEIDOU_B1I):
+        case.write_signal(kind)
+    case.write(CARRIER_GAIN, carrier_gains(2 * LINES_PER_CHUNK))
+    case.write(CODE_GAIN, code_gain(0.5))
+
+
+# workload
+def workload(taps):
+    case = Case("workload", "workload: 128 channels on both antennas, GPS L1 C/A, Galileo E1 and "
+                "BeiDou B1I, loops and clock filter closed, two epochs of two chunks", taps)
+    satellites = [
+        Satellite(GPS_L1CA, 0, make_code(1023, 101), 2340.0, 117.3, 0.13, 0.21, 1.2),
+        Satellite(GPS_L1CA, 1, make_code(1023, 102), -3810.0, 801.62, 0.57, -0.08, 1.0),
+        Satellite(GALILEO_E1, 16, make_code(4092, 103), 1260.0, 2049.4, 0.33, 0.37, 1.1),
+        Satellite(BEIDOU_B1I, 32, make_code(2046, 104), -5120.0, 1500.8, 0.81, 0.12, 1.0),
+    ]
+    case.wait_ready()
+    case.write(EPOCH_CHUNKS, 0x0202)
+    setup_signals(case, SIGNAL_TYPES, satellites)
+    case.write(CARRIER_GAIN, carrier_gains(2 * LINES_PER_CHUNK))
+    case.write(CODE_GAIN, code_gain(0.5))
+    case.write(CLOCK_GAIN, 0x0800 << 16 | 0x4000)
+    case.write(CLOCK_MEAS, 0x00012345)
+
+    case.comment("channels near their satellites, then channels off signal and at the Doppler limits")
+    for channel in range(128):
+        satellite = satellites[channel % 4]
+        variant = channel // 4
+        flags = {"spare": channel & 1, "carrier_lock": int(channel % 3 == 0)}
+        if variant < 20:
+            words = track(satellite, delta_chips=0.15 * (variant % 5 - 2),
+                          delta_hertz=150.0 * (variant // 5 - 2), delta_cycles=0.037 * variant,
+                          delay=(97 * channel) % 4096, offset_step=variant % 3 - 1, **flags)
+        else:
+            words = track(satellite, delta_chips=50.0 + 37.0 * variant,
+                          delta_hertz=1000.0 * (variant - 25), delay=(97 * channel) % 4096, **flags)
+        if variant >= 30:
+            limit = DOPPLER_HIGH if channel & 1 else DOPPLER_LOW
+            words = (replace_field(words[0], 32, 30, limit), words[1])
+        case.write_context(channel, words)
+    case.write(CONTROL, CAPTURE | CARRIER_LOOP | CODE_LOOP | CLOCK_LOOP)
+
+    case.add_samples(synthesize(satellites, 4 * LINES_PER_CHUNK, WIDE_PERIOD, 1.6, 11))
+    case.release_adc()
+    case.run_chunks(0, 4, 0, LINES_PER_CHUNK)
+    case.wait_epochs(2)
+    case.wait_ring(SETTLE_WIDE)
+    read_summary(case)
+    case.read(CLOCK_STATE)
+    read_pass_counts(case)
+    read_channels(case, range(128), 1)
+    case.end()
+    require(case, "doppler_saturated")
+    return case
+
+
+# code wrap
+def wrap_channels(kind, narrow, satellites, first_channel, rounding_channel):
+    pass_sat, step_up_sat, step_down_sat = satellites
+    channels = {}
+    offsets = (-0.1, 0.0, 0.1) if kind.boc else (-0.25, 0.0, 0.25)
+    number = first_channel
+    for delta in offsets:
+        channels[number] = track(pass_sat, delta_chips=delta, delay=11 * number)
+        number += 1
+    for chips in (0.2, 1.7, 3.4):
+        words = track(pass_sat, delay=11 * number)
+        phase = code_phase_word(chips, kind.length)
+        channels[number] = (words[0], words[1] & ~MASK32 | phase)
+        number += 1
+    lead = 0.14 if kind.boc else 0.3
+    channels[number] = track(step_up_sat, delta_chips=-lead, delay=11 * number)
+    channels[number + 1] = track(step_down_sat, delta_chips=lead, delay=11 * number)
+    channels[rounding_channel] = rounding_carry_channel(kind, narrow, rounding_channel)
+    return channels
+
+
+def lfsr_state(steps):
+    register = Lfsr()
+    for _ in range(steps):
+        register.advance()
+    return register.state
+
+
+def rounding_carry_channel(kind, narrow, channel):
+    # place the first stored phase just below the code length so that the dither carries into chip 0
+    slot, engine = divmod(channel, 8)
+    scheduler_dither = lfsr_state(8 * slot + engine)
+    engine_dither = lfsr_state(slot + 1) & 0xFFF
+    assert engine_dither >= 1024
+    settings = {"offset": kind.offset, "code_inc": kind.code_inc, "ratio": kind.ratio}
+    for doppler in range(doppler_word(700.0), doppler_word(1700.0), 1 << 19):
+        step = code_increment(settings, doppler, scheduler_dither)
+        if narrow:
+            step = (3 * step) & MASK32
+        if (1024 * step) % 4096 + engine_dither >= 4096:
+            break
+    else:
+        raise AssertionError("no rounding carry")
+    end = ((kind.length - 1) << 32) + (0xFFFFF << 12) + (1024 * step) % 4096
+    start = (end - 1024 * step) % (kind.length << 32)
+    assert start & 0xFFF == 0
+    return context_words(carrier_phase=0x12345678, doppler=doppler,
+                         code_phase=(start >> 32) << 20 | (start & MASK32) >> 12,
+                         select=16 * kind.number, delay=3)
+
+
+def code_wrap(taps, narrow):
+    name = "code_wrap_narrow" if narrow else "code_wrap_wide"
+    mode = "narrow" if narrow else "wide"
+    case = Case(name, f"{name}: code phases wrapping at 1023, 2046 and 4092 chips inside a pass, "
+                f"at the window start, in the dithered rounding and in the code loop step, {mode} mode", taps)
+    period = NARROW_PERIOD if narrow else WIDE_PERIOD
+    epoch_time = 2 * LINES_PER_CHUNK * period
+    chunks = 4
+
+    satellites = []
+    for kind in (GPS_L1CA, BEIDOU_B1I, GALILEO_E1):
+        pass_chips = kind.chip_rate * LINES_PER_CHUNK * period
+        base = 16 * kind.number
+        pass_sat = Satellite(kind, base, make_code(kind.length, 200 + base), 900.0,
+                             kind.length - 0.45 * pass_chips, 0.2, 0.1, 0.4)
+        # first epoch ends with these satellites just past chip 0 and just short of the length
+        up_sat = Satellite(kind, base + 1, make_code(kind.length, 201 + base), -600.0,
+                           0.0, 0.7, -0.2, 1.8)
+        edge = 0.08 if kind.boc else 0.25
+        up_sat.code_phase = (edge - up_sat.code_rate() * epoch_time) % kind.length
+        down_sat = Satellite(kind, base + 2, make_code(kind.length, 202 + base), 450.0,
+                             0.0, 0.45, 0.3, 1.8)
+        down_sat.code_phase = (kind.length - edge - down_sat.code_rate() * epoch_time) % kind.length
+        satellites.append((kind, (pass_sat, up_sat, down_sat)))
+
+    case.wait_ready()
+    if narrow:
+        select_narrow(case)
+    case.write(EPOCH_CHUNKS, 0x0202)
+    setup_signals(case, SIGNAL_TYPES, [sat for _, group in satellites for sat in group])
+    case.write(CARRIER_GAIN, carrier_gains(2 * LINES_PER_CHUNK * (3 if narrow else 1)))
+    case.write(CODE_GAIN, code_gain(1.0))
+
+    channels = {}
+    for group, (kind, group_satellites) in enumerate(satellites):
+        channels.update(wrap_channels(kind, narrow, group_satellites, 8 * group,
+                                      8 * (9 + group) + group))
+    for channel, words in channels.items():
+        case.write_context(channel, words)
+    control = CAPTURE | CARRIER_LOOP | CODE_LOOP | (NARROW_REQUEST if narrow else 0)
+    case.write(CONTROL, control)
+
+    signal_satellites = [sat for _, group in satellites for sat in group]
+    case.add_samples(synthesize(signal_satellites, chunks * LINES_PER_CHUNK, period, 1.0, 23 + narrow))
+    case.release_adc()
+    case.run_chunks(0, chunks, 0, 3 * LINES_PER_CHUNK if narrow else LINES_PER_CHUNK)
+    case.wait_epochs(2)
+    case.wait_ring(SETTLE_NARROW if narrow else SETTLE_WIDE)
+    read_summary(case)
+    read_channels(case, sorted(channels), 1)
+    case.end()
+    lengths = (1023, 2046, 4092)
+    for kind in ("pass_wrap", "round_wrap", "window_wrap", "step_wrap_up", "step_wrap_down"):
+        require_lengths(case, kind, lengths)
+    return case
+
+
+# doppler limits
+def doppler(taps):
+    case = Case("doppler", "doppler: every signal type at both ends of the Doppler field "
+                "(+-14.985 kHz), loops open, stored phases checked", taps)
+    satellites = []
+    for kind in SIGNAL_TYPES:
+        code = make_code(kind.length, 300 + kind.number)
+        for sign, word in ((1, DOPPLER_HIGH), (-1, DOPPLER_LOW)):
+            satellites.append(Satellite(kind, 16 * kind.number, code, doppler_hertz(word),
+                                        (0.31 + 0.4 * sign) * kind.length, 0.25 + 0.3 * sign,
+                                        0.15 * sign, 1.3))
+    case.wait_ready()
+    case.write(EPOCH_CHUNKS, 0x0202)
+    setup_signals(case, SIGNAL_TYPES, satellites)
+    channels = []
+    for number, satellite in enumerate(satellites):
+        for step, delta in enumerate((-0.2, 0.0, 0.2)):
+            channel = spread(len(channels))
+            channels.append(channel)
+            case.write_context(channel, track(satellite, delta_chips=delta, delay=200 * step,
+                                              offset_step=step - 1))
+    case.write(CONTROL, CAPTURE)
+    case.add_samples(synthesize(satellites, 4 * LINES_PER_CHUNK, WIDE_PERIOD, 1.4, 31))
+    case.release_adc()
+    case.run_chunks(0, 4, 0, LINES_PER_CHUNK)
+    case.wait_epochs(2)
+    case.wait_ring(SETTLE_WIDE)
+    read_summary(case)
+    read_channels(case, sorted(channels), 1)
+    case.end()
+    return case
+
+
+# resets in mid-traffic
+# samples from the end of a chunk to the middle of its pass 5
+MID_PASS_FIVE = (64 * 6 + 512 * 5 + 256) // 10
+
+
+def reset_core(taps):
+    case = Case("reset_core", "reset_core: core reset in pass 5 of chunk 2 in narrow mode, registers "
+                "cleared, wide mode selected, contexts kept, capture restarted in wide mode", taps)
+    satellites = small_workload_satellites(401)
+    small_workload_setup(case, satellites, CAPTURE | NARROW_REQUEST | CARRIER_LOOP | CODE_LOOP)
+    narrow_lines = 3 * LINES_PER_CHUNK + 512
+    case.add_samples(synthesize(satellites, narrow_lines, NARROW_PERIOD, 1.5, 41))
+    case.add_samples(synthesize(satellites, 8 * LINES_PER_CHUNK - narrow_lines, WIDE_PERIOD, 1.5, 42,
+                                first=3 * narrow_lines))
+    case.release_adc()
+    case.run_chunks(0, 2, 0, 3 * LINES_PER_CHUNK)
+    line = 2 * LINES_PER_CHUNK
+    assert not case.block.run_chunk(case.chunk(line), 3 * line, stop_in_pass=5)
+
+    case.wait_samples(3 * LINES_PER_CHUNK + MID_PASS_FIVE)
+    case.reset("core", 20)
+    case.block.reset_core()
+    case.poll(0x0000, MASK64, 20)
+    case.read(CONTROL)
+    case.read(STATUS)
+    case.read(EPOCH_COUNT)
+    case.read(signal_a(0))
+    case.read(CARRIER_GAIN)
+    case.adc_rate("wide")
+    rewrite_registers(case)
+
+    case.comment("restart capture well inside chunk 5 so that it starts with chunk 6")
+    case.wait_samples(5300)
+    case.write(CONTROL, CAPTURE | CARRIER_LOOP | CODE_LOOP)
+    # the count step changed at a line known only roughly, so the chunk tags are not checked
+    case.run_chunks(6 * LINES_PER_CHUNK, 2, 0, LINES_PER_CHUNK)
+    case.wait_epochs(1)
+    case.wait_ring(SETTLE_WIDE)
+    read_summary(case, stamp=False)
+    read_pass_counts(case, (1, 8))
+    read_channels(case, SPREAD_CHANNELS, 0)
+    case.end()
+    return case
+
+
+def reset_adc(taps):
+    case = Case("reset_adc", "reset_adc: converter reset in pass 5 of chunk 1, chunk 2 discarded, "
+                "count restarted, constant samples after the reset", taps)
+    satellites = small_workload_satellites(501)
+    small_workload_setup(case, satellites, CAPTURE | CARRIER_LOOP | CODE_LOOP)
+    case.add_samples(synthesize(satellites, 2 * LINES_PER_CHUNK, WIDE_PERIOD, 1.5, 51))
+    # the line at which the reset ends is known only to a few lines, so the samples after it are constant
+    case.add_samples(constant_samples(2 * LINES_PER_CHUNK + 650, 3, -2, -1, 2))
+    case.release_adc()
+    case.run_chunks(0, 2, 0, LINES_PER_CHUNK)
+
+    case.wait_samples(2 * LINES_PER_CHUNK + MID_PASS_FIVE)
+    case.reset("adc", 10)
+    case.read(CONTROL)
+    case.run_chunks(2 * LINES_PER_CHUNK + MID_PASS_FIVE, 2, 0, LINES_PER_CHUNK)
+    case.wait_epochs(2)
+    case.wait_ring(SETTLE_WIDE)
+    read_summary(case)
+    read_pass_counts(case, (1, 8))
+    read_channels(case, SPREAD_CHANNELS, 1)
+    case.end()
+    assert case.block.epoch_stamp == 0
+    return case
+
+
+def reset_ring(taps):
+    case = Case("reset_ring", "reset_ring: ring reset in pass 5 of chunk 1, accesses served in the "
+                "first ring cycle after it, core state kept", taps)
+    satellites = small_workload_satellites(601)
+    small_workload_setup(case, satellites, CAPTURE | CARRIER_LOOP | CODE_LOOP)
+    case.add_samples(synthesize(satellites, 4 * LINES_PER_CHUNK, WIDE_PERIOD, 1.5, 61))
+    case.release_adc()
+    case.wait_samples(2 * LINES_PER_CHUNK + MID_PASS_FIVE)
+    case.reset("ring", 10)
+    case.read(0x0000)
+    case.read(ENGINE_INFO, hop=8)
+    case.select_hop(0)
+    case.run_chunks(0, 4, 0, LINES_PER_CHUNK)
+    case.wait_epochs(2)
+    case.wait_ring(SETTLE_WIDE)
+    read_summary(case)
+    read_pass_counts(case, (1, 8))
+    read_channels(case, SPREAD_CHANNELS, 1)
+    case.end()
+    return case
+
+
+# registers
+def ring_registers(taps):
+    case = Case("ring_registers", "ring_registers: reset values, access types, unmapped addresses, "
+                "code write gather and the engine nodes; the converter stays in reset", taps)
+    case.wait_ready()
+
+    case.comment("reset values")
+    for address in (0x0000, CONTROL, STATUS, EPOCH_CHUNKS, EPOCH_COUNT, EPOCH_STAMP, EPOCH_TIME, GAP,
+                    CARRIER_GAIN, CODE_GAIN, CLOCK_GAIN, CLOCK_STATE, TIME_INC, STAGE_WORD0,
+                    STAGE_WORD1, STAGE_TARGET, STAGE_CONTROL):
+        case.read(address)
+    for t in range(4):
+        case.read(signal_a(t))
+        case.read(signal_b(t))
+
+    case.comment("read and write")
+    patterns = {
+        CONTROL: CARRIER_LOOP | CODE_LOOP | CLOCK_LOOP,
+        EPOCH_CHUNKS: 0x0305,
+        CARRIER_GAIN: 0x8001FFFE,
+        CODE_GAIN: 0x7FA5,
+        CLOCK_GAIN: 0xC3A50F0F,
+        TIME_INC: 0xA5C3E1F00F,
+        STAGE_WORD0: 0xFEDCBA9876543210,
+        STAGE_WORD1: 0x0123456789ABCDEF,
+        STAGE_TARGET: 0xA5A5F0F01234,
+        STAGE_CONTROL: 0x005A,
+    }
+    for t in range(4):
+        patterns[signal_a(t)] = (0x13579BDF << 32 | 0x2468ACE0) ^ (t * 0x1111111111111111)
+        patterns[signal_b(t)] = 0x00000A1234561ABC ^ (t << 40)
+    for address, value in patterns.items():
+        case.write(address, value)
+        case.read(address)
+    case.write(STAGE_CONTROL, 0x0107)
+    case.read(STAGE_CONTROL)
+    case.write(CONTROL, 0)
+    case.write(STATUS, 0x700)
+    case.read(STATUS)
+    case.write(TIME_INC, 0x37FA8D65B)
+    case.write(CLOCK_MEAS, 0x7FFF0000)
+    case.read(CLOCK_STATE)
+
+    case.comment("timescale seconds after a set and a step")
+    case.write(TIME_SET, 0x1234567800000000)
+    case.read(TIME_NOW, SECONDS)
+    case.write(TIME_STEP, 0x0000000100000000)
+    case.read(TIME_NOW, SECONDS)
+    case.write(TIME_STEP, (-(3 << 32)) & MASK64)
+    case.read(TIME_NOW, SECONDS)
+
+    case.comment("contexts and memories")
+    for channel, words in ((0, (0x8123456789ABCDEF, 0x7FEDCBA987654321)), (127, (MASK64, 0))):
+        case.write(context_address(channel, 0), words[0])
+        case.write(context_address(channel, 1), words[1])
+        case.read(context_address(channel, 0))
+        case.read(context_address(channel, 1))
+    case.expect_status(history_address(0, 0), 0)
+    case.expect_status(history_address(15, 127), 0)
+    case.expect_status(sum_register(0, 0, 0), 0)
+    case.expect_status(sum_register(taps - 1, 127, 1), 0)
+
+    case.comment("code memory write gather")
+    for memory, word in ((0, 5), (1, 128), (2, 255)):
+        first = [0x0F1E2D3C4B5A6978 ^ (memory << 60 | word << 8 | q) for q in range(4)]
+        second = [value ^ MASK64 for value in first]
+        for quarter in range(4):
+            case.write(code_address(memory, word, quarter), first[quarter])
+        for quarter in range(4):
+            case.read(code_address(memory, word, quarter))
+        for quarter in range(3):
+            case.write(code_address(memory, word, quarter), second[quarter])
+        case.read(code_address(memory, word, 0))
+        case.read(code_address(memory, word, 2))
+        case.write(code_address(memory, word, 3), second[3])
+        for quarter in range(4):
+            case.read(code_address(memory, word, quarter))
+
+    case.comment("unmapped addresses")
+    for address in (0x0015, 0x001F, 0x0028, 0x0FFF, 0x1100, 0x1FFF, 0x2800, 0x2FFF,
+                    sum_register(taps, 0, 0), 0x3FFF, 0x4C00, 0x8000, 0xFFFF):
+        case.expect_status(address, 2)
+
+    case.comment("engine nodes")
+    for hop in range(1, 9):
+        case.read(ENGINE_INFO, hop=hop)
+        case.read(PASS_COUNT, hop=hop)
+        case.expect_status(0x0002, 2, hop=hop)
+    case.expect_status(0x0000, 3, hop=9)
+    case.expect_status(0x0001, 3, hop=15)
+    case.select_hop(0)
+    case.read(0x0000)
+    case.end()
+    case.add_samples(np.zeros(16, dtype=np.int64))
+    return case
+
+
+# staged writes
+def staged_write(taps):
+    case = Case("staged_write", "staged_write: staged context words applied at the chunk of the "
+                "target tag, then a second write armed late", taps)
+    satellites = [
+        Satellite(GPS_L1CA, 0, make_code(1023, 701), -1420.0, 640.2, 0.11, 0.3, 1.4),
+        Satellite(GALILEO_E1, 16, make_code(4092, 702), 2790.0, 3001.6, 0.52, -0.1, 1.4),
+    ]
+    case.wait_ready()
+    case.write(EPOCH_CHUNKS, 0x0202)
+    setup_signals(case, (GPS_L1CA, GALILEO_E1), satellites)
+    case.write(CARRIER_GAIN, carrier_gains(2 * LINES_PER_CHUNK))
+    case.write(CODE_GAIN, code_gain(0.5))
+    for number, channel in enumerate(SPREAD_CHANNELS):
+        satellite = satellites[number % 2]
+        case.write_context(channel, track(satellite, delta_chips=0.05 * (number - 8),
+                                          delta_cycles=0.03 * number, delay=50 * number))
+
+    staged_channel, late_channel = SPREAD_CHANNELS[2], SPREAD_CHANNELS[5]
+    case.comment(f"channel {staged_channel} moves to the Galileo satellite at the tag of chunk 3")
+    target_time = 3 * LINES_PER_CHUNK * WIDE_PERIOD
+    staged = track(satellites[1], delta_chips=0.04, start_time=target_time, delay=1234, spare=1)
+    case.write(STAGE_WORD0, staged[0])
+    case.write(STAGE_WORD1, staged[1])
+    case.write(STAGE_TARGET, 3 * LINES_PER_CHUNK)
+    case.write(STAGE_CONTROL, 0x100 | staged_channel)
+    case.read(STAGE_CONTROL)
+    case.write(CONTROL, CAPTURE | CARRIER_LOOP | CODE_LOOP)
+
+    case.add_samples(synthesize(satellites, 6 * LINES_PER_CHUNK, WIDE_PERIOD, 1.5, 71))
+    case.release_adc()
+    case.run_chunks(0, 4, 0, LINES_PER_CHUNK)
+    case.poll(STAGE_CONTROL, 0x37F, 400)
+    case.comment("a target already passed is dropped at the next chunk")
+    case.write(STAGE_TARGET, LINES_PER_CHUNK)
+    case.write(STAGE_CONTROL, 0x100 | late_channel)
+    case.run_chunks(4 * LINES_PER_CHUNK, 2, 4 * LINES_PER_CHUNK, LINES_PER_CHUNK)
+    case.poll(STAGE_CONTROL, 0x57F, 400)
+    case.wait_epochs(3)
+    case.wait_ring(SETTLE_WIDE)
+    read_summary(case)
+    read_channels(case, SPREAD_CHANNELS, 2)
+    case.end()
+    assert case.block.stage_flags == 0x400
+    return case
+
+
+# mode change
+def mode_change(taps):
+    case = Case("mode_change", "mode_change: 128 channels for the mode change test; line n is the "
+                "signal at n wide sample periods after the converter reset ends", taps)
+    satellites = [
+        Satellite(GPS_L1CA, 2, make_code(1023, 801), 1510.0, 412.5, 0.3, 0.22, 1.2),
+        Satellite(GALILEO_E1, 18, make_code(4092, 802), -2470.0, 1733.2, 0.6, -0.31, 1.2),
+        Satellite(BEIDOU_B1I, 34, make_code(2046, 803), 3380.0, 88.9, 0.9, 0.05, 1.2),
+    ]
+    case.wait_ready()
+    case.write(EPOCH_CHUNKS, 0x0101)
+    setup_signals(case, SIGNAL_TYPES, satellites)
+    case.write(CARRIER_GAIN, carrier_gains(LINES_PER_CHUNK))
+    case.write(CODE_GAIN, code_gain(0.5))
+    for channel in range(128):
+        satellite = satellites[channel % 3]
+        delta = 0.1 * (channel // 3 % 7 - 3)
+        case.write_context(channel, track(satellite, delta_chips=delta, delay=13 * channel))
+    case.write(CONTROL, CAPTURE | CARRIER_LOOP | CODE_LOOP)
+    case.release_adc()
+    case.end()
+    case.add_samples(synthesize(satellites, 40 * LINES_PER_CHUNK, WIDE_PERIOD, 1.5, 81))
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "code_wrap_wide": lambda taps: code_wrap(taps, False),
+    "code_wrap_narrow": lambda taps: code_wrap(taps, True),
+    "doppler": doppler,
+    "reset_core": reset_core,
+    "reset_adc": reset_adc,
+    "reset_ring": reset_ring,
+    "ring_registers": ring_registers,
+    "staged_write": staged_write,
+    "mode_change": mode_change,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--package", default=PACKAGE)
+    parser.add_argument("--taps", type=int, help="overrides TAPS of the package")
+    parser.add_argument("--out", default=ROOT)
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args(argv)
+    taps = package_taps(arguments.package) if arguments.taps is None else arguments.taps
+    if not 3 <= taps <= 7:
+        raise SystemExit(f"TAPS {taps} is outside 3 to 7")
+    names = arguments.names or list(CASES)
+    print(f"TAPS {taps}")
+    total = time.time()
+    for name in names:
+        start = time.time()
+        case = CASES[name](taps)
+        require_valid_phases(case)
+        case.save(arguments.out)
+        print(f"{name:18s} {len(case.samples):6d} samples {case.accesses:4d} ring accesses "
+              f"{time.time() - start:5.2f} s")
+    print(f"total {time.time() - total:.2f} s")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,317 @@
+import math
+import os
+import tempfile
+
+import numpy as np
+
+from bits import MASK32, Lfsr
+from block import Block, context_address, signal_b
+from clock_filter import ClockFilter
+from engine import (
+    ADDRESS_CODE,
+    ADDRESS_CODE_INC,
+    ADDRESS_CONTROL,
+    ADDRESS_INC,
+    ADDRESS_PHASE,
+    ADDRESS_WINDOW_HIGH,
+    ADDRESS_WINDOW_LOW,
+    Engine,
+    control_word,
+    round_code_phase,
+    sum_address,
+    unpack_samples,
+    wipe,
+)
+from gen_cases import package_taps
+from host import context_words
+from loop import (
+    ANGLES,
+    advance_steps,
+    carrier_error,
+    channel_steps,
+    code_error,
+    corrected_code_phase,
+    differenced_phase,
+    normalize,
+    run_channel,
+    write_back,
+)
+from scheduler import code_increment, code_window
+
+
+def load(engine, beats):
+    return {address: engine.beat(address, data) for address, data in beats}
+
+
+def test_wipe_table():
+    assert wipe(3, -2, 1 << 29) == (-1, -8)
+    assert wipe(3, -2, 5 << 29) == (1, 8)
+    assert wipe(-8, -8, 0) == (-24, -8)
+
+    # every entry within 4.1 degrees of its octant's middle
+    for k in range(8):
+        cos, minus_sin = wipe(1, 0, k << 29)
+        assert cos * cos + minus_sin * minus_sin == 5
+        angle = math.degrees(math.atan2(-minus_sin, cos)) % 360
+        assert abs(angle - (45 * k + 22.5)) < 4.1
+
+
+def test_lfsr_sequence():
+    register = Lfsr()
+    states = []
+    for _ in range(3):
+        states.append(register.state)
+        register.advance()
+    assert states == [0xACE1, 0x59C3, 0xB387]
+
+
+def test_angle_table():
+    assert ANGLES[:4] == [131072, 77376, 40884, 20753]
+    assert ANGLES[15] == 5
+
+
+def test_carrier_error_within_one_lsb_of_atan2():
+    for degrees in range(-89, 90, 7):
+        angle = math.radians(degrees + 0.3)
+        i, q = round(4e6 * math.cos(angle)), round(4e6 * math.sin(angle))
+        exact = math.floor(math.atan2(q, i) / (2 * math.pi) * 2 ** 16)
+        assert abs(carrier_error(i, q) - exact) <= 1
+        assert carrier_error(-i, -q) == carrier_error(i, q)
+    assert carrier_error(0, 0) == 0
+
+
+def test_differenced_phase_within_one_lsb_of_atan2():
+    for degrees in range(-179, 180, 11):
+        angle = math.radians(degrees + 0.4)
+        i0, q0 = round(4e6 * math.cos(angle)), round(4e6 * math.sin(angle))
+        exact = math.floor(math.atan2(q0, i0) / (2 * math.pi) * 2 ** 16)
+        assert abs(differenced_phase(i0, q0, 4_000_000, 0) - exact) <= 1
+
+
+def test_normalize_rounds_toward_minus_infinity():
+    assert normalize((3, -1), 23) == [3 << 22, -(1 << 22)]
+    assert normalize((-5, 1), 1) == [-3, 0]
+    assert normalize((-(1 << 31), 7), 23) == [-(1 << 23), 0]
+    assert normalize(((1 << 25) - 1, 0), 23) == [(1 << 24) - 1, 0]
+    assert normalize((-(1 << 25) + 1, 0), 23) == [-(1 << 24), 0]
+    assert normalize((0, 0), 23) == [0, 0]
+
+
+def test_differenced_phase_of_small_sums():
+    exact = math.floor(math.atan2(4, 3) / (2 * math.pi) * 2 ** 16)
+    assert abs(differenced_phase(3, 4, 5, 0) - exact) <= 1
+    assert differenced_phase(3 << 20, 4 << 20, 5, 0) == differenced_phase(3, 4, 5, 0)
+    assert differenced_phase(-10, 37, -48, -22) == -18113
+    assert differenced_phase(22, 17, 24, 9) == 3119
+    assert differenced_phase(-5, 0, 7, 0) == -32768
+    assert differenced_phase(0, 0, 5, 5) == 0
+    assert differenced_phase(5, 5, 0, 0) == 0
+
+
+def test_code_discriminator_and_clamp():
+    assert code_error(3, 4, 0, 3) == (16 << 15) // 34
+    assert code_error(0, 3, 4, 3) == -((16 << 15) // 34)
+    assert code_error(5, 0, 0, 0) == 32767
+    assert code_error(0, 0, 0, -5) == -32767
+    assert code_error(2, 2, 2, -2) == 0
+    assert code_error(0, 0, 0, 0) == 0
+
+
+def test_corrected_code_phase_wraps_below_zero():
+    assert corrected_code_phase(0x200, 5, 1023) == (1023 << 11) - 4
+    assert corrected_code_phase((17 << 20) | (1 << 19), 3, 1023) == (17 << 11) + 1024 - 3
+
+
+def test_rounding_carry_wraps_at_code_length():
+    fraction = (0xFFFFF << 12) | 3072
+    assert round_code_phase(1022, fraction, 1023, 1024) == 0
+    assert round_code_phase(1022, fraction, 1023, 1023) == (1022 << 20) | 0xFFFFF
+    assert round_code_phase(1022, fraction, 2046, 1024) == 1023 << 20
+
+
+def test_code_phase_wraps_inside_pass():
+    engine = Engine(5)
+    beats = [
+        (ADDRESS_CODE, 1021 << 20),
+        (ADDRESS_CODE_INC, 35791393),
+        (ADDRESS_CONTROL, control_word(0, 0, 0, 1023, 8, 1)),
+    ]
+    load(engine, beats)
+    samples = np.zeros(1024, dtype=np.int64)
+    engine.run_pass(unpack_samples(samples))
+    stored = engine.beat(ADDRESS_CODE, 0)
+    # 1024 samples of about 1/120 chip end at chip 1029.533, which is chip 6 after the wrap
+    assert stored >> 20 == 6
+    assert stored & 0xFFFFF == (2290648064 + (0x59C3 & 0xFFF)) >> 12 == 559240
+
+
+def test_pass_sums_and_phase():
+    for narrow, step in ((0, 1), (1, 3)):
+        engine = Engine(5)
+        samples = np.full(1024, 0x0101, dtype=np.int64)
+        load(engine, [(ADDRESS_PHASE, 0x10000000), (ADDRESS_INC, 1),
+                      (ADDRESS_CONTROL, control_word(narrow, 0, 0x40, 1023, 8, 1))])
+        engine.run_pass(unpack_samples(samples))
+        beats = [(sum_address(2, antenna, quadrature), 0) for antenna in range(2) for quadrature in range(2)]
+        stored = load(engine, beats + [(ADDRESS_PHASE, 0)])
+        # antenna 0 stays at k = 0 and antenna 1, a quarter cycle on, at k = 2
+        assert stored[sum_address(2, 0, 0)] == 2048
+        assert stored[sum_address(2, 0, 1)] == (-1024) & MASK32
+        assert stored[sum_address(2, 1, 0)] == (-1024) & MASK32
+        assert stored[sum_address(2, 1, 1)] == (-2048) & MASK32
+        assert stored[ADDRESS_PHASE] == 0x10000000 + 1024 * step
+
+
+def test_replica_counts_from_loaded_fraction():
+    engine = Engine(5)
+    samples = np.full(1024, 0x0001, dtype=np.int64)
+    load(engine, [(ADDRESS_CODE, (10 << 20) | (3 << 18)), (ADDRESS_CODE_INC, 0),
+                  (ADDRESS_WINDOW_LOW, 1 << 5), (ADDRESS_WINDOW_HIGH, 0),
+                  (ADDRESS_CONTROL, control_word(0, 0, 0, 1023, 8, 1))])
+    engine.run_pass(unpack_samples(samples))
+    stored = load(engine, [(sum_address(tap, 0, 0), 0) for tap in range(5)])
+    # taps sit at 5.75, 5.25, 4.75, 4.25 and 3.75 chips into the window, and only w[5] is -1
+    assert [stored[sum_address(tap, 0, 0)] for tap in range(5)] == [
+        (-2048) & MASK32, (-2048) & MASK32, 2048, 2048, 2048]
+
+
+def test_boc_sign_from_fraction():
+    engine = Engine(3)
+    samples = np.full(1024, 0x0001, dtype=np.int64)
+    load(engine, [(ADDRESS_CODE, 3 << 18), (ADDRESS_CODE_INC, 0),
+                  (ADDRESS_CONTROL, control_word(0, 1, 0, 4092, 2, 1))])
+    engine.run_pass(unpack_samples(samples))
+    stored = load(engine, [(sum_address(tap, 0, 0), 0) for tap in range(3)])
+    # fractions 0.875, 0.75 and 0.625 all have bit 31 set
+    assert [stored[sum_address(tap, 0, 0)] for tap in range(3)] == [(-2048) & MASK32] * 3
+
+
+def test_code_increment_rounding():
+    settings = {"code_inc": 35791394, "ratio": 2788940}
+    assert code_increment(settings, 1 << 20, 0) == 35791394
+    assert code_increment(settings, -(1 << 20), 0) == 35791393
+    assert code_increment(settings, 1 << 29, 0xFFFF) == 35791394 + ((2788940 << 29) + (0xFFFF << 26) >> 42)
+
+
+def test_window_wraps_at_code_length():
+    block = Block()
+    block.codes[0][0] = 1 << 1
+    block.codes[0][3] = 1 << (1020 - 768) | 1 << (1023 - 768)
+    window = code_window(block, 0, 1, 1023)
+    # w[0] to w[5] are chips 1020, 1021, 1022, 0, 1 and 2; the bit of chip 1023 lies outside the code
+    assert window & 0x3F == 0b010001
+
+
+def test_code_loop_step_wraps_below_zero():
+    block = Block()
+    block.signal[0][1] = 1022
+    block.control = 0x8
+    block.code_gain = 256
+    block.context[5] = list(context_words(code_phase=0x100))
+    block.sums[block.prompt + 1][5][0] = 100 << 8
+    run_channel(block, 5, 0)
+    assert block.context[5][1] & MASK32 == (1023 << 20) + 0x100 - 32767
+
+
+def test_doppler_saturates():
+    block = Block()
+    block.signal[0][1] = 1022
+    block.control = 0x4
+    block.carrier_gain = 0x7FFF << 16
+    block.context[3] = list(context_words(doppler=(1 << 29) - 5))
+    block.sums[block.prompt][3][0] = (1000 << 8) | (1000 << 8) << 32
+    run_channel(block, 3, 0)
+    assert (block.context[3][0] >> 32) & 0x3FFFFFFF == (1 << 29) - 1
+
+
+def test_lock_flags_at_threshold():
+    q = 434000
+    while carrier_error(1 << 20, q) < 4096:
+        q += 1
+    for error, quadrature in ((4096, q), (4095, q - 1)):
+        assert carrier_error(1 << 20, quadrature) == error
+        block = Block()
+        block.signal[0][1] = 1022
+        block.context[2] = list(context_words())
+        block.sums[block.prompt][2][0] = (1 << 28) | (quadrature << 8) << 32
+        run_channel(block, 2, 0)
+        assert block.context[2][0] >> 63 == int(error < 4096)
+        assert block.context[2][1] >> 62 & 1 == 1
+
+
+def test_steps_added_to_context_read_again():
+    block = Block()
+    block.signal[0][1] = 1022
+    block.control = 0xC
+    block.carrier_gain = 3 << 16 | 2
+    block.code_gain = 256
+    block.context[4] = list(context_words(carrier_phase=10, doppler=100, code_phase=0x100))
+    block.sums[block.prompt][4][0] = 1000 | 1000 << 32
+    block.sums[block.prompt + 1][4][0] = 100
+    first = block.context[4]
+    again = context_words(carrier_phase=MASK32, doppler=-7, code_phase=50, enable=0, delay=9, spare=1,
+                          carrier_lock=1, code_lock=1)
+    history, steps = channel_steps(block, 4, first)
+    words = write_back(again, steps, [], 4)
+    assert history == (corrected_code_phase(0x100, 0, 1023) << 16) | differenced_phase(1000, 1000, 0, 0) & 0xFFFF
+    assert words[0] == context_words(carrier_phase=MASK32 + 2 * 8192, doppler=-7 + 3 * 8192, enable=0)[0]
+    assert words[1] == context_words(code_phase=(1023 << 20) + 50 - 32767, delay=9, spare=1)[1]
+
+
+def test_advance_wraps_at_code_length():
+    block = Block()
+    block.signal[1] = [35791394 << 32 | 0xFFFFF000, 1022 | 2788940 << 16]
+    words = context_words(carrier_phase=5, doppler=1 << 20, code_phase=1020 << 20, select=16,
+                          carrier_lock=1, code_lock=0)
+    steps = advance_steps(block, words, 1000)
+    assert steps.phase == ((0xFFFFF000 + 1024) & MASK32) * 1000
+    assert steps.code == (35791394 * 1000) >> 12
+    advanced = write_back(words, steps, [], 0)
+    assert advanced[0] == context_words(carrier_phase=5 - 3072 * 1000, doppler=1 << 20, carrier_lock=1)[0]
+    assert advanced[1] == context_words(code_phase=(1020 << 20) + 8738133 - (1023 << 20), select=16)[1]
+
+
+def test_clock_filter_step_saturates_and_state_shows_bias():
+    clock = ClockFilter()
+    clock.drift = -(1 << 31)
+    assert clock.epoch_end(0, True) == (1 << 31) - 1
+    assert clock.state() == (1 << 31) | (1 << 31) << 32
+    clock = ClockFilter()
+    clock.measure(0x10000)
+    assert clock.epoch_end(0xFFFF, False) == 0
+    assert clock.epoch_end(0xFFFF, True) == 0
+    clock.measure(-(1 << 16))
+    assert clock.epoch_end(0x8000_4000, True) == 1 << 14
+    assert clock.state() == ((-(1 << 14)) & MASK32) | ((-(1 << 15)) & MASK32) << 32
+
+
+def test_package_taps():
+    assert 3 <= package_taps() <= 7
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "package.sv")
+        with open(path, "w") as handle:
+            handle.write("package mica_pkg;\n  parameter int PROMPT_TAP = 3;\nendpackage\n")
+        try:
+            package_taps(path)
+        except SystemExit:
+            return
+    raise AssertionError("a package without TAPS was accepted")
+
+
+def test_ring_map():
+    block = Block()
+    assert block.ring_write(0, signal_b(1), (1 << 64) - 1) == 0
+    assert block.ring_read(0, signal_b(1)) == (0, 0x00000FFFFFFF1FFF)
+    assert block.ring_write(0, 0x0000, 1) == 2
+    assert block.ring_read(0, 0x0015)[0] == 2
+    assert block.ring_read(0, 0x3000 + 256 * block.taps)[0] == 2
+    assert block.ring_read(9, 0)[0] == 3
+    assert block.ring_write(0, context_address(7, 1), 0x1234) == 0
+    assert block.context[7][1] == 0x1234
+
+
+if __name__ == "__main__":
+    for name, test in sorted(globals().items()):
+        if name.startswith("test_") and callable(test):
+            test()
+            print("passed", name)
