@@ -1,0 +1,298 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "scan stitch: clock of [[$iterm getInst] getName] comes from [$inst getName] ($master)"
+        }
+    }
+    error "scan stitch: clock of [[$iterm getInst] getName] has no source"
+}
+
+# clocks that reach a data pin within a few gates, from registers and from timed input ports
+proc source_clocks {iterm clock_of_register clock_of_port} {
+    set found {}
+    set nets [list [$iterm getNet]]
+    for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                set name [$bterm getName]
+                if {[dict exists $clock_of_port $name]} {
+                    lappend found [dict get $clock_of_port $name]
+                }
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set inst [$driver getInst]
+                set name [$inst getName]
+                if {[dict exists $clock_of_register $name]} {
+                    lappend found [dict get $clock_of_register $name]
+                } else {
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal]} {
+                            lappend next [$input getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    lsort -unique $found
+}
+
+# input ports and their clocks, from input_clocks of the calling step
+set clock_of_port [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    dict for {clock patterns} $input_clocks {
+        if {[dict exists $clock_of_port $name]} {
+            break
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                dict set clock_of_port $name $clock
+                break
+            }
+        }
+    }
+}
+
+# scan flops with their clocks and places
+set flops {}
+set clock_of_register [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[is_flip_flop $master] && ![string match SDF* $master]} {
+        error "scan stitch: [$inst getName] is a $master, not a scan flop"
+    }
+    if {![string match SDF* $master]} {
+        continue
+    }
+    set clock [clock_root [$inst findITerm CLK]]
+    dict set clock_of_register [$inst getName] $clock
+    set box [$inst getBBox]
+    lappend flops [list $inst $clock \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# synchronizer first stages take a signal of another clock
+set first_stages [dict create]
+foreach flop $flops {
+    lassign $flop inst clock
+    set sources [source_clocks [$inst findITerm D] $clock_of_register $clock_of_port]
+    if {[llength [lsearch -all -inline -not $sources $clock]]} {
+        dict set first_stages [$inst getName] 1
+    }
+}
+
+# main clock: the one with the most flops
+set counts [dict create]
+foreach flop $flops {
+    dict incr counts [lindex $flop 1]
+}
+set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+set main_flops [lsearch -all -inline -index 1 $flops $main_clock]
+set other_flops [lsearch -all -inline -index 1 -not $flops $main_clock]
+
+# flops of other clocks close the chain of the band nearest to them, so that the only shift path between
+# the trees leaves the main tree, whose registers are clocked later
+set by_y [lsort -real -index 3 -decreasing $main_flops]
+set share [expr {double([llength $by_y]) / $scan_chain_count}]
+set extra [lrepeat $scan_chain_count 0]
+set closing [lrepeat $scan_chain_count {}]
+foreach clock [lsort [dict keys $counts]] {
+    if {$clock eq $main_clock} {
+        continue
+    }
+    set group [lsearch -all -inline -index 1 $other_flops $clock]
+    set y 0.0
+    foreach flop $group {
+        set y [expr {$y + [lindex $flop 3] / [llength $group]}]
+    }
+    set chain 0
+    while {$chain < $scan_chain_count - 1 && [lindex $by_y [expr {int(($chain + 1) * $share)}] 3] > $y} {
+        incr chain
+    }
+    lset extra $chain [expr {[lindex $extra $chain] + [llength $group]}]
+    lset closing $chain [concat [lindex $closing $chain] $group]
+}
+
+# bands from north to south, sized so that the chains come out equal; each chain runs west through the
+# lower half of its band and back east through the upper half, in columns, so both ends lie at the pin edge
+set column_width 2.0
+set per_chain [expr {int(ceil(double([llength $flops]) / $scan_chain_count))}]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set size [expr {max(0, $per_chain - [lindex $extra $chain])}]
+    if {$chain == $scan_chain_count - 1} {
+        set size [expr {[llength $by_y] - $first}]
+    }
+    set band [lrange $by_y $first [expr {$first + $size - 1}]]
+    incr first $size
+    set half [expr {[llength $band] / 2}]
+    set order {}
+    foreach part [list [lrange $band $half end] [lrange $band 0 [expr {$half - 1}]]] direction {-1 1} {
+        set columns [dict create]
+        foreach flop $part {
+            dict lappend columns [expr {int(floor([lindex $flop 2] / $column_width))}] $flop
+        }
+        set keys [lsort -integer [dict keys $columns]]
+        if {$direction < 0} {
+            set keys [lreverse $keys]
+        }
+        set up 1
+        foreach key $keys {
+            set column [lsort -real -index 3 [dict get $columns $key]]
+            if {!$up} {
+                set column [lreverse $column]
+            }
+            lappend order {*}$column
+            set up [expr {!$up}]
+        }
+    }
+
+    # the closing flops follow the nearest one each time
+    set group [lindex $closing $chain]
+    set last [lindex $order end]
+    while {[llength $group]} {
+        set best 0
+        set best_distance 1e30
+        set index 0
+        foreach flop $group {
+            set distance [expr {$last eq "" ? 0.0 : abs([lindex $flop 2] - [lindex $last 2]) + abs([lindex $flop 3] - [lindex $last 3])}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set last [lindex $group $best]
+        lappend order $last
+        set group [lreplace $group $best $best]
+    }
+    lappend chains $order
+}
+
+# no chain ends on a synchronizer's first stage
+set chain 0
+foreach order $chains {
+    if {[dict exists $first_stages [[lindex $order end 0] getName]]} {
+        for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+            if {![dict exists $first_stages [[lindex $order $index 0] getName]]} {
+                break
+            }
+        }
+        if {$index < 0} {
+            error "scan stitch: chain $chain holds only synchronizer first stages"
+        }
+        set moved [lindex $order $index]
+        set order [lreplace $order $index $index]
+        lappend order $moved
+        lset chains $chain $order
+    }
+    incr chain
+}
+
+# connect SI to the previous QN, the first SI to scan_in and the last QN to scan_out
+# QN of SDFH is the inverted stored bit, so each stage inverts the shifted data
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# the constant that synthesis gave scan_out goes, with its tie cell and buffers
+proc remove_unloaded {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads} {
+        return
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+            return
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs [$input getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_unloaded $input
+    }
+}
+
+set report [open $::env(OUT_DIR)/scan_chains.txt w]
+set chain 0
+foreach order $chains {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        error "scan stitch: no port scan_in\[$chain\] or scan_out\[$chain\]"
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$input getName]]
+        $input connect $net
+    }
+    puts $report "chain $chain [llength $order] [$input getName] [$output getName]"
+    foreach flop $order {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst]
+        puts $report "  [$inst getName] [lindex $flop 1]"
+    }
+
+    set tied [$output getNet]
+    $output disconnect
+    $output connect $net
+    if {$tied ne "NULL"} {
+        remove_unloaded $tied
+    }
+    puts "scan stitch: chain $chain has [llength $order] flops, last [[lindex $order end 0] getName]"
+    incr chain
+}
+close $report
+puts "scan stitch: [dict size $first_stages] synchronizer first stages, main clock $main_clock"
