@@ -74,6 +74,7 @@
       "rtl/top/replay_tree.sv",
       "rtl/top/reset_pipeline.sv",
       "rtl/top/ring_exit.sv",
+      "rtl/top/sum_normalizer.sv",
       "rtl/top/sum_ram.sv",
       "rtl/top/sum_unit.sv",
       "rtl/top/timescale.sv",

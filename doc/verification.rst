@@ -18,8 +18,9 @@ port's format ``{Q1, I1, Q0, I0}``. After ``adc_rst_n`` is released, the
 testbench drives line ``k`` on ``adc_data`` for the ``k``-th rising edge of
 ``adc_clk``, counting from 0 and continuing through the file across later
 converter resets. Edges while ``adc_rst_n`` is asserted take no line. After the
-last line the testbench drives four more zero samples and then stops
-``adc_clk``, so a partly filled chunk is never processed and the final state is
+last line the testbench drives sixteen more zero samples, which lets the last
+word of the last chunk pass the capture pipeline and the FIFO, and then stops
+``adc_clk``. A partly filled chunk is never processed, so the final state is
 stable.
 
 ``script.txt`` holds one host command per line. Numbers are hexadecimal

@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and reviewed again later. Each finding below was shown with a concrete failing
+case. The table gives the fix now in the specification and the test or run
+that covers it. A row whose test has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two 32-bit carrier phases, a 32-bit code phase and a Doppler word wide
+       enough for the 14.3 MHz offset between L1 and B1 exceed a 128-bit
+       context before code select, delay and flags.
+     - high
+     - One carrier phase with an 8-bit antenna 1 offset, a Doppler word
+       relative to a per-signal carrier offset, the Doppler word as the loop
+       integrator, a carrier-aided code loop and the delay in the context.
+     - Context map of the interface description. Bench cases workload and
+       doppler (not yet run).
+   * - 2
+     - An E1 channel at chip 4,090 advancing 8.53 chips is stored at chip 2.53
+       instead of 6.53 when the index wraps at 4,096.
+     - high
+     - The chip index wraps at the code length from the control word.
+     - Bench cases code_wrap_wide and code_wrap_narrow (not yet run).
+   * - 3
+     - A full load at ``TAPS`` = 7 is 35 words, beyond a 5-bit address.
+     - medium
+     - Six-bit load and store addresses. The sum memory count and the
+       floorplan follow ``TAPS``.
+     - Synthesis at the chosen ``TAPS`` (not yet run).
+   * - 4
+     - Clock gates closed outside passes leave an engine starting its next
+       channel from the previous channel's state.
+     - medium
+     - Gated groups are open during their own load and swap beats.
+     - Bench case workload, which compares every channel with the model.
+   * - 5
+     - A converter reset alone zeroes the FIFO write pointer while the read
+       pointer keeps its value, so the FIFO never realigns. A core reset alone
+       lets capture fill the FIFO while the core is in reset.
+     - high
+     - Both halves of every crossing reset when either domain resets. Capture
+       takes nothing while the core is in reset.
+     - Bench cases reset_core, reset_adc and reset_ring (not yet run).
+   * - 6
+     - The mux select is clocked by the clock it selects and its synchronizers
+       start unknown, so ``core_clk`` stays unknown in a four-state
+       simulation. A core reset in narrow mode leaves the converter in narrow
+       while the engines step in wide units.
+     - medium
+     - The select requests ``pll_hi`` during core reset, and a core reset
+       returns the block to wide mode with capture stopped. See also row 15.
+     - Four-state simulation after reset, core reset in narrow mode (not yet
+       run).
+   * - 7
+     - Capture stops for about 9,800 cycles across a mode change, so every
+       channel resumes 8 to 24 chips off.
+     - high
+     - Sample count in wide-mode sample periods, capture gap measured on
+       ``pll_hi``, and every channel advanced by the gap before the first pass.
+     - Directed mode-change test (not yet run).
+   * - 8
+     - ``core_clk`` has no edges for 4 to 7 ns at a switch, so the timescale
+       and PPS step at every change.
+     - medium
+     - Dead time counted on ``pll_hi`` and added on the first new edge, and the
+       increment follows the mux enables.
+     - Directed mode-change test, timescale against an ideal reference (not
+       yet run).
+   * - 9
+     - Counted from the PLL pin, a 700 ps tree leaves no room for the time
+       outputs' 40% budget in wide mode.
+     - not a fault
+     - Ring and time budgets count from the mean clock arrival at the
+       registers, which sit by their pins.
+     - Sign-off timing and clock checks (not yet run).
+   * - 10
+     - Side-by-side macros put pin edges against a neighbour's blockage.
+     - medium
+     - Pin edges face at least 10 um of logic space or macros stand back to
+       back.
+     - Floorplan check in CI, seen to fail on a blocked pin edge.
+   * - 11
+     - Two power-ups with identical signals but the timescale started 3 us
+       apart give identical history entries, so the host cannot see the
+       timescale's offset and the steering loop is open.
+     - high
+     - The timescale is latched when each chunk's first word enters the chunk
+       buffer, and ``EPOCH_STAMP`` and ``EPOCH_TIME`` give the host the sample
+       count and the time of each epoch.
+     - Bench case workload reads the stamps (not yet run).
+   * - 12
+     - Rounding the code phase to 20 bits at every chunk the same way drifts
+       0.053 chip/s in wide mode at zero Doppler, and the first-order code loop
+       settles 13 ns off.
+     - high
+     - Dithered rounding of the stored code phase in the engine and of the
+       code Doppler in the scheduler, each from a specified LFSR.
+     - Bench cases against the bit-exact model (not yet run). The bias itself
+       is shown by the model alone (not yet run).
+   * - 13
+     - A ring write of a channel's phases during its pass is overwritten by
+       that pass's store, and a write that survives is applied at an unknown
+       chunk.
+     - high
+     - Staged context writes applied before T0 of the chunk with the target
+       tag, reported as applied or late.
+     - Bench case staged_write (not yet run).
+   * - 14
+     - The loop processor's clock gate is closed during reset, so its
+       registers never see the synchronous reset.
+     - medium
+     - Every functional clock gate is open while its domain's synchronized
+       reset is asserted.
+     - Four-state simulation past the first epoch (not yet run).
+   * - 15
+     - Resetting the mux synchronizers either overlaps the two sources or
+       stops ``core_clk`` during reset.
+     - medium
+     - The synchronizers have no reset, and only the request is forced to
+       ``pll_hi`` during core reset.
+     - Glitch-free mux unit test with random source phases (not yet run).
+   * - 16
+     - A 20-bit Doppler integrator rounds a phase error below 0.25 rad to no
+       change at a 10 Hz loop bandwidth, so the loop acts as first order.
+     - medium
+     - The ten spare context bits extend the Doppler word to 30 bits, of which
+       the engine uses the upper 20.
+     - Bench case workload with loops closed (not yet run).
