@@ -94,3 +94,7 @@ cd "$$(realpath $(5))" && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail 
 cp $(5)/equiv.log $(5)/equivalent.log
 tail -3 $(5)/equivalent.log
 endef
+
+# simulation: $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
+VERILATOR := verilator
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
