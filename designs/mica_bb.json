@@ -44,6 +44,7 @@
     "rtl/top/register_block.sv",
     "rtl/top/replay_tree.sv",
     "rtl/top/reset_pipeline.sv",
+    "rtl/top/ring_entry.sv",
     "rtl/top/ring_exit.sv",
     "rtl/top/sum_normalizer.sv",
     "rtl/top/sum_ram.sv",

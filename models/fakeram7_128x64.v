@@ -1,0 +1,42 @@
+module fakeram7_128x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  parameter BITS = 64;
+  parameter WORD_DEPTH = 128;
+  parameter ADDR_WIDTH = 7;
+
+  output reg [BITS-1:0] rd_out;
+  input [ADDR_WIDTH-1:0] addr_in;
+  input we_in;
+  input [BITS-1:0] wd_in;
+  input clk;
+  input ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+  integer j;
+
+  // An unknown write enable or address with the macro enabled spoils every
+  // word, as the array would.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+        for (j = 0; j < WORD_DEPTH; j = j + 1) begin
+          mem[j] <= {BITS{1'bx}};
+        end
+        $display("warning: fakeram7_128x64 enabled with we_in %b, addr_in %h", we_in, addr_in);
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {BITS{1'bx}};
+    end
+  end
+
+endmodule
