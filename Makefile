@@ -5,7 +5,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 include flow/engine.mk
--include flow/top.mk
+include flow/top.mk
 include tb/tests.mk
 
 .PHONY: all place check equivalence early test ci model-test cases signoff-function clean
@@ -33,7 +33,7 @@ signoff-function:
 test: model-test cases bench
 
 ci:
-	checks/ci_steps.sh model-test cases signoff-function engine-place engine-check engine-equivalence engine-early
+	checks/ci_steps.sh model-test cases signoff-function engine-place engine-check engine-equivalence engine-early top-place top-check top-early
 
 clean:
 	rm -rf $(BUILD)/*

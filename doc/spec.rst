@@ -35,8 +35,68 @@ Levels
      - one correlator engine, no SRAM
 
 Each engine is hardened once and placed eight times. The number of correlator
-taps per antenna is the package parameter ``TAPS`` (accepted range 3 to 7).
-The millisecond-sum memory holds one 256x64 SRAM per tap.
+taps per antenna is the package parameter ``TAPS`` (accepted range 3 to 7),
+set to 7 because every accepted value leaves the engine well below the first
+estimate of 22,000 cells. The millisecond-sum memory holds one 256x64 SRAM per
+tap, so the block has 17 SRAMs.
+
+.. list-table:: Planned size, corrected to the first synthesis at ``TAPS`` = 7
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Synthesized cells
+   * - ``corr_engine``
+     - 22,000
+     - 12,449
+   * - ``mica_bb`` without the engines
+     - 16,000
+     - 38,382
+   * - block
+     - 192,000
+     - 137,974
+
+The top is larger than its estimate because the loop processor (about 9,800
+cells), the pass scheduler with its turnaround timetable (6,900) and the
+register block (4,000) were not in it, and because every flip-flop keeps the
+polarity that the RTL gives it, which costs an inverter with each ASAP7
+flip-flop.
+
+Memories
+--------
+
+Every SRAM is single-ported with one read or one write a cycle and a
+registered read, and sits behind a wrapper module. Their Liberty views are
+typical only, so they take a 10% derate and figures that depend on them are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Organization
+   * - chunk buffers
+     - ``fakeram7_256x32``
+     - 4
+     - two per chunk, one word is two samples on both antennas
+   * - channel contexts
+     - ``fakeram7_128x64``
+     - 2
+     - context word 0 and word 1 of each channel
+   * - primary codes
+     - ``fakeram7_256x256``
+     - 3
+     - 16 codes of up to 4,096 chips each, 16 words per code
+   * - millisecond sums
+     - ``fakeram_256x64``
+     - 7
+     - one per tap, address ``{channel, antenna}``, word ``{Q, I}``
+   * - phase history
+     - ``fakeram7_2048x39``
+     - 1
+     - address ``{epoch mod 16, channel}``
 
 Timeline
 --------
