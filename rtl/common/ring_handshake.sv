@@ -121,7 +121,7 @@ module ring_handshake (
 
 `ifndef SYNTHESIS
   response_while_issued : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n) response_valid |-> issued
+    @(posedge core_clk) disable iff (core_rst_n !== 1'b1) response_valid |-> issued
   );
 `endif
 

@@ -243,8 +243,9 @@ module ring_node
   assign request_data = payload;
 
 `ifndef SYNTHESIS
+  // the synchronized reset is unknown for its first edges after power-up
   never_forward_while_sending : assert property (
-    @(posedge ring_clk) disable iff (!ring_rst_n) !(forward_now & sending)
+    @(posedge ring_clk) disable iff (ring_rst_n !== 1'b1) !(forward_now & sending)
   );
 `endif
 

@@ -23,7 +23,7 @@ module async_fifo (
   logic adc_request;
   logic adc_request_seen;
   logic acknowledge_seen;
-  logic count_hold;
+  logic clear_answered;
   logic write_held;
   logic read_held;
   logic [3:0] write_pointer;
@@ -63,24 +63,25 @@ module async_fifo (
     .q       (acknowledge_seen)
   );
 
-  // converter side
+  // converter side. the clear is asked for and answered while the converter
+  // reset is still asserted, so that after a reset longer than the round trip
+  // the write side is free together with the sample count, and the first
+  // chunk after the reset can be written.
   always_ff @(posedge write_clock) begin
     if (!adc_reset_n) begin
-      adc_request <= 1'b1;
-      count_hold <= 1'b1;
+      clear_answered <= clear_answered | clear_seen;
+      adc_request <= ~clear_answered & ~clear_seen;
     end else begin
+      clear_answered <= 1'b0;
       if (clear_seen) begin
         adc_request <= 1'b0;
-      end
-      if (~adc_request & ~clear_seen) begin
-        count_hold <= 1'b0;
       end
     end
   end
 
   assign write_held = ~adc_reset_n | adc_request | clear_seen;
   assign write_reset_n = ~write_held;
-  assign count_reset_n = ~count_hold;
+  assign count_reset_n = adc_reset_n;
 
   sync_bits #(
     .WIDTH (4)

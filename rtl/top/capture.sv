@@ -31,7 +31,6 @@ module capture (
   logic gap_previous;
   logic gap_arrived;
   logic [15:0] sample;
-  logic sample_valid;
   logic [9:0] position;
   logic [47:0] count;
   logic sample_writing;
@@ -41,6 +40,7 @@ module capture (
   logic restart_now;
   logic live;
   logic [47:0] count_now;
+  logic [47:0] step;
   logic [9:0] position_next;
   logic [47:0] count_next;
   logic writing_next;
@@ -59,12 +59,13 @@ module capture (
   logic [2:0] status_seen;
   logic acknowledge;
 
-  // requests from the core
+  // requests from the core: levels of core registers, not cleared by a reset
+  // of this side, so that they hold on its first edge out of reset
   sync_bits #(
     .WIDTH (3)
   ) u_core_sync (
     .clock   (adc_clock),
-    .reset_n (write_reset_n),
+    .reset_n (1'b1),
     .d       ({narrow_request, capture_hold, capture_enable}),
     .q       (core_seen)
   );
@@ -95,24 +96,23 @@ module capture (
   // the sample taken at this edge
   assign restart_now = holding & ~hold_seen;
   assign live = ~hold_seen;
+  assign step = narrow_seen ? 48'd3 : 48'd1;
 
   always_comb begin
-    if (!sample_valid) begin
-      position_next = '0;
-      count_next = '0;
-    end else if (restart_now) begin
+    if (restart_now) begin
       position_next = '0;
       count_next = last_count;
     end else begin
       position_next = position + 10'd1;
-      count_next = count_now + (narrow_seen ? 48'd3 : 48'd1);
+      count_next = count_now + step;
     end
   end
 
+  // during the converter reset the word being formed is the first of chunk 0
   always_comb begin
     if (!live | !enable_seen) begin
       writing_next = 1'b0;
-    end else if (position_next == 10'd0) begin
+    end else if (!count_reset_n | (position_next == 10'd0)) begin
       writing_next = 1'b1;
     end else begin
       // for the second sample of a chunk the killed word is the previous chunk's last
@@ -122,22 +122,23 @@ module capture (
 
   assign marker_next = live & (~writing_next | (position_next == 10'd1023));
 
-  // sample count and chunk position
+  // sample count and chunk position. the converter reset leaves this side two
+  // edges after the pin, when the first two samples since the pin's release
+  // are already in sample and earlier, so the reset gives them positions 0
+  // and 1 and counts 0 and one step.
   always_ff @(posedge adc_clock) begin
     sample <= adc_data;
   end
 
   always_ff @(posedge adc_clock) begin
     if (!count_reset_n) begin
-      sample_valid <= 1'b0;
-      position <= '0;
-      count <= '0;
+      position <= 10'd1;
+      count <= step;
       last_count <= '0;
       adc_edge_toggle <= 1'b0;
       marker_toggle <= 1'b0;
       restart_toggle <= 1'b0;
     end else begin
-      sample_valid <= 1'b1;
       position <= position_next;
       count <= count_next;
       adc_edge_toggle <= ~adc_edge_toggle;
@@ -151,21 +152,20 @@ module capture (
     end
   end
 
-  // run state
+  // run state. chunk 0 is set to be written during the converter reset; a
+  // write side held longer than the count, by a FIFO clear, waits for the next chunk
   always_ff @(posedge adc_clock) begin
     if (!write_reset_n) begin
       gap_previous <= 1'b0;
       holding <= 1'b0;
-      writing <= 1'b0;
-      sample_writing <= 1'b0;
+      writing <= writing_next & ~count_reset_n;
+      sample_writing <= writing_next & ~count_reset_n;
       rebase_pending <= 1'b0;
       start_count <= '0;
       overflow_flag <= 1'b0;
-      running <= 1'b0;
     end else begin
       gap_previous <= gap_seen;
       holding <= hold_seen;
-      running <= enable_seen & ~hold_seen;
       writing <= writing_next;
       sample_writing <= writing_next;
 
@@ -190,9 +190,14 @@ module capture (
     end
   end
 
+  // capture running, also while this side is in reset
+  always_ff @(posedge adc_clock) begin
+    running <= enable_seen & ~hold_seen;
+  end
+
   // two samples to a word, the earlier in 15:0
   always_ff @(posedge adc_clock) begin
-    if (!position[0]) begin
+    if (!count_reset_n | !position[0]) begin
       earlier <= sample;
     end else begin
       write_data <= {sample, earlier};

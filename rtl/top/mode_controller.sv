@@ -17,6 +17,7 @@ module mode_controller (
   output logic        capture_hold,
   output logic        rate_check,
   output logic        change_busy,
+  output logic        passes_held,
   output logic        advance_valid,
   output logic [23:0] advance_samples,
   output logic        new_epoch_after_change,
@@ -28,6 +29,7 @@ module mode_controller (
     WAIT_EPOCH,
     STOPPING,
     SWITCHING,
+    SWITCHING_ONLY,
     RATE,
     GAP_WAIT,
     ADVANCE
@@ -40,7 +42,6 @@ module mode_controller (
   logic gap_previous;
   logic gap_arrived;
   logic old_narrow;
-  logic skip_loop;
   logic dead_seen;
   logic [23:0] old_step;
   logic [24:0] low_difference;
@@ -82,6 +83,9 @@ module mode_controller (
 
   assign change_busy = (state != IDLE);
 
+  // passes go on up to the epoch end and wait from then until the channels are advanced
+  assign passes_held = (state != IDLE) & (state != WAIT_EPOCH) & (state != SWITCHING_ONLY);
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       state <= IDLE;
@@ -90,7 +94,6 @@ module mode_controller (
       capture_hold <= 1'b0;
       rate_check <= 1'b0;
       old_narrow <= 1'b0;
-      skip_loop <= 1'b0;
       dead_seen <= 1'b0;
       advance_valid <= 1'b0;
       advance_samples <= '0;
@@ -102,6 +105,8 @@ module mode_controller (
       new_epoch_after_change <= 1'b0;
 
       case (state)
+        // with capture stopped only the source changes, and nothing from the
+        // converter side is waited for, since the converter may be in reset
         IDLE: begin
           if (mode_request_narrow != narrow_request) begin
             old_narrow <= narrow_request;
@@ -109,30 +114,39 @@ module mode_controller (
               state <= WAIT_EPOCH;
             end else begin
               capture_hold <= 1'b1;
-              skip_loop <= 1'b1;
-              state <= STOPPING;
+              narrow_request <= ~narrow_request;
+              state <= SWITCHING_ONLY;
             end
           end
         end
 
-        // capture stops at the epoch end, or at once if it has stopped meanwhile
+        // capture stops at the epoch end, or the change goes on without it if
+        // capture has stopped meanwhile
         WAIT_EPOCH: begin
           if (epoch_end) begin
             capture_hold <= 1'b1;
-            skip_loop <= 1'b0;
             state <= STOPPING;
           end else if (!capture_running) begin
             capture_hold <= 1'b1;
-            skip_loop <= 1'b1;
-            state <= STOPPING;
+            narrow_request <= ~narrow_request;
+            state <= SWITCHING_ONLY;
           end
         end
 
         STOPPING: begin
-          if (capture_held & (skip_loop | loop_idle)) begin
+          if (capture_held & loop_idle) begin
             narrow_request <= ~narrow_request;
             dead_seen <= 1'b0;
             state <= SWITCHING;
+          end
+        end
+
+        SWITCHING_ONLY: begin
+          if (dead_time_valid) begin
+            gap_value <= {24'd0, dead_time, 32'd0};
+            capture_hold <= 1'b0;
+            new_epoch_after_change <= 1'b1;
+            state <= IDLE;
           end
         end
 

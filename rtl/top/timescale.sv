@@ -16,13 +16,26 @@ module timescale (
   output logic [63:0] time_now
 );
 
+  logic narrow_previous;
+  logic switched;
+  logic switch_pending;
+  logic [46:0] switch_step;
+  logic [8:0] dead_remaining;
+  logic [7:0] dead_owed;
+  logic paying;
+  logic [2:0] multiple;
   logic [41:0] base_single;
   logic [41:0] base_shifted;
-  logic narrow_previous;
-  logic signed [9:0] extra;
-  logic signed [9:0] extra_change;
-  logic [2:0] multiple;
-  logic [41:0] base;
+  logic [46:0] base;
+  logic base_negative;
+  logic [17:0] inc_three_upper;
+  logic [18:0] first_correction;
+  logic [20:0] lead_correction;
+  logic lead_negative;
+  logic [2:0] lead_steps;
+  logic [12:0] correction_magnitude;
+  logic correction_negative;
+  logic [63:0] correction;
   logic set_request;
   logic [63:0] set_value;
   logic [63:0] step_a;
@@ -49,53 +62,95 @@ module timescale (
   logic second_crossed;
   logic [2:0] pps_remaining;
 
-  // increment per cycle: one or three TIME_INC, plus or minus one while a
-  // correction is paid out
-  always_comb begin
-    extra_change = '0;
-    if (narrow_selected != narrow_previous) begin
-      extra_change = narrow_selected ? 10'sd6 : -10'sd6;
-    end
-    if (dead_time_valid) begin
-      extra_change = extra_change + $signed({2'b00, dead_time});
-    end
-  end
+  // time_out shows the count three cycles after it is formed, so the count
+  // runs three core periods ahead of time_out. a switch changes that lead by
+  // six increments, and the selection is seen two edges after the first edge
+  // of the new source, three edges after the count should have taken the new
+  // increment. the count takes these twelve increments as one step, and until
+  // the step reaches time_out it is corrected by the part already due.
+  assign switched = narrow_selected ^ narrow_previous;
 
+  // the dead time arrives a few edges later and is paid out one increment per
+  // cycle. a switch to pll_hi has a dead time of three, or four when its two
+  // enable synchronizers resolve on different edges, so three go with the
+  // switch's step and only the rest is paid out.
+  assign dead_owed = narrow_selected ? dead_time : ((dead_time > 8'd3) ? dead_time - 8'd3 : 8'd0);
+  assign paying = (dead_remaining != 9'd0) & ~set_staged & ~switch_pending;
+
+  // increment per cycle: one or three TIME_INC, one more while the dead time
+  // is paid out, and on the step 15 to pll_lo or -8 to pll_hi
   always_comb begin
     multiple = narrow_selected ? 3'd3 : 3'd1;
-    if (!set_staged & (extra > 0)) begin
+    if (paying) begin
       multiple = multiple + 3'd1;
-    end else if (!set_staged & (extra < 0)) begin
-      multiple = multiple - 3'd1;
     end
   end
 
-  // zero to four times TIME_INC as one add
   assign base_single = multiple[0] ? {2'b00, time_inc} : 42'd0;
   assign base_shifted = multiple[2] ? {time_inc, 2'b00} : (multiple[1] ? {1'b0, time_inc, 1'b0} : 42'd0);
 
-  // the selection reaches the base three cycles after the first edge of the new
-  // source, so those cycles are paid back as extra increments, with the dead time.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       narrow_previous <= 1'b0;
-      extra <= '0;
+      switch_pending <= 1'b0;
+      switch_step <= '0;
+      dead_remaining <= '0;
       base <= '0;
     end else begin
       narrow_previous <= narrow_selected;
-      base <= base_single + base_shifted;
+      switch_pending <= switched;
+      if (switched) begin
+        switch_step <= (narrow_selected ? {3'd0, time_inc, 4'd0} : 47'd0)
+                       - (narrow_selected ? {7'd0, time_inc} : {4'd0, time_inc, 3'd0});
+      end
 
       if (set_staged) begin
-        extra <= '0;
-      end else if (extra > 0) begin
-        extra <= extra - 10'sd1 + extra_change;
-      end else if (extra < 0) begin
-        extra <= extra + 10'sd1 + extra_change;
+        dead_remaining <= '0;
       end else begin
-        extra <= extra_change;
+        dead_remaining <= dead_remaining - {8'd0, paying} + (dead_time_valid ? {1'b0, dead_owed} : 9'd0);
+      end
+
+      if (switch_pending) begin
+        base <= switch_step;
+      end else begin
+        base <= {5'd0, base_single + base_shifted};
       end
     end
   end
+
+  // correction of time_out while the step is on its way, in 2^-40 s: to
+  // pll_lo six increments on the edge the switch is seen, then eight, ten,
+  // twelve and twelve, until the step has passed the three segments; to
+  // pll_hi three less each time
+  always_ff @(posedge core_clk) begin
+    inc_three_upper <= {2'b00, time_inc[39:24]} + {1'b0, time_inc[39:24], 1'b0};
+  end
+
+  assign first_correction = narrow_selected ? {inc_three_upper, 1'b0} : {1'b0, inc_three_upper};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      lead_correction <= '0;
+      lead_negative <= 1'b0;
+      lead_steps <= '0;
+    end else if (switched) begin
+      lead_correction <= {2'b00, first_correction} + {4'd0, time_inc[39:24], 1'b0};
+      lead_negative <= ~narrow_selected;
+      lead_steps <= 3'd4;
+    end else if (lead_steps > 3'd2) begin
+      lead_correction <= lead_correction + {4'd0, time_inc[39:24], 1'b0};
+      lead_steps <= lead_steps - 3'd1;
+    end else if (lead_steps == 3'd2) begin
+      lead_steps <= 3'd1;
+    end else begin
+      lead_correction <= '0;
+      lead_steps <= '0;
+    end
+  end
+
+  assign correction_magnitude = switched ? {2'b00, first_correction[18:8]} : lead_correction[20:8];
+  assign correction_negative = switched ? ~narrow_selected : lead_negative;
+  assign correction = correction_negative ? ~{51'd0, correction_magnitude} : {51'd0, correction_magnitude};
 
   // requests; the set value is held once and read by each segment in turn, so
   // sets must come at least four cycles apart, which ring writes always do
@@ -127,7 +182,8 @@ module timescale (
 
   // 96-bit count in three segments, each a cycle behind the one below; a set
   // loads each segment in turn, and what the lower segments carry into it from
-  // the set's cycle is dropped there
+  // the set's cycle is dropped there. a negative base reaches the upper
+  // segment as its sign, added with the carry of the middle addend.
   assign low_sum = {1'b0, segment_low} + {1'b0, base[31:0]};
   assign middle_sum = {1'b0, segment_middle} + {1'b0, addend_middle} + {32'd0, carry_low};
 
@@ -137,6 +193,7 @@ module timescale (
       carry_low <= 1'b0;
       addend_middle <= '0;
       addend_carry <= 1'b0;
+      base_negative <= 1'b0;
       step_high <= '0;
       set_middle <= 1'b0;
       segment_middle <= '0;
@@ -152,7 +209,8 @@ module timescale (
         segment_low <= low_sum[31:0];
       end
       carry_low <= low_sum[32];
-      {addend_carry, addend_middle} <= {23'd0, base[41:32]} + {1'b0, step_low};
+      {addend_carry, addend_middle} <= {1'b0, {17{base[46]}}, base[46:32]} + {1'b0, step_low};
+      base_negative <= base[46];
       step_high <= step_high_a + {32{step_b_negative}} + {31'd0, step_carry};
       set_middle <= set_staged;
 
@@ -162,7 +220,7 @@ module timescale (
         segment_middle <= middle_sum[31:0];
       end
       carry_middle <= middle_sum[32];
-      addend_upper <= step_high + {31'd0, addend_carry};
+      addend_upper <= step_high + {{31{base_negative & ~addend_carry}}, base_negative ^ addend_carry};
       set_upper <= set_middle;
 
       if (set_upper) begin
@@ -185,7 +243,7 @@ module timescale (
       time_out <= '0;
     end else begin
       second_crossed <= ~set_upper & carry_middle & (addend_upper == 32'd0);
-      time_out <= time_now;
+      time_out <= time_now + correction + {63'd0, correction_negative};
       if (second_crossed) begin
         pps_out <= 1'b1;
         pps_remaining <= 3'd7;

@@ -180,17 +180,34 @@ module async_fifo_tb;
     end
   end
 
-  // the sample count leaves its reset only after the clear that follows a
-  // converter reset, so the first sample counted can be written
-  logic count_reset_previous = 1'b0;
-  logic write_reset_before = 1'b0;
+  // the sample count follows the converter reset, and after a converter reset
+  // long enough for the clear, with the core running, the write side is free
+  // on the same edge as the count
+  int reset_cycles = 0;
+  bit core_up_through = 1'b0;
+  int long_resets = 0;
   always @(posedge adc_clock) begin
-    if (count_reset_n === 1'b1 && count_reset_previous === 1'b0 && write_reset_before !== 1'b1 && $time > 30000) begin
-      $error("sample count released while the write side is held");
+    if (count_reset_n !== adc_reset_n && $time > 30000) begin
+      $error("sample count reset %b, converter reset %b", count_reset_n, adc_reset_n);
       errors++;
     end
-    count_reset_previous = count_reset_n;
-    write_reset_before = write_reset_n;
+    if (adc_reset_n === 1'b0) begin
+      if (reset_cycles == 0) begin
+        core_up_through = (core_reset_n === 1'b1) && core_running;
+      end else if (core_reset_n !== 1'b1 || !core_running) begin
+        core_up_through = 1'b0;
+      end
+      reset_cycles++;
+    end else begin
+      if (reset_cycles >= 8 && core_up_through) begin
+        long_resets++;
+        if (write_reset_n !== 1'b1) begin
+          $error("write side held on the first edge after a converter reset of %0d cycles", reset_cycles);
+          errors++;
+        end
+      end
+      reset_cycles = 0;
+    end
   end
 
   bit count_reset_fell = 1'b0;
@@ -211,6 +228,16 @@ module async_fifo_tb;
       $error("a converter reset did not reset the sample count");
       errors++;
     end
+
+    // converter resets longer than the clear, with either converter clock
+    pulse_adc_reset(10);
+    core_cycles(300);
+    adc_half = 12219;
+    core_cycles(300);
+    pulse_adc_reset(8);
+    core_cycles(300);
+    adc_half = 4073;
+    core_cycles(300);
 
     // core reset alone, as short as allowed, with the slow converter clock
     adc_half = 12219;
@@ -273,7 +300,7 @@ module async_fifo_tb;
 
     $display("%0d words accepted, %0d read, %0d lost to resets, %0d first-cycle writes after reset",
              accepted, popped, lost, reset_seen_writes);
-    if (popped < 400 || reset_seen_writes < 40) begin
+    if (popped < 400 || reset_seen_writes < 40 || long_resets < 2) begin
       $error("too little traffic");
       errors++;
     end

@@ -5,7 +5,8 @@ module capture_tb;
   logic adc_clock = 1'b0;
   logic core_clk = 1'b0;
   logic core_running = 1'b1;
-  logic adc_reset_n = 1'b0;
+  logic adc_rst_pin = 1'b0;
+  logic adc_reset_n;
   logic core_reset_n = 1'b0;
   logic [15:0] adc_data = '0;
   logic capture_enable = 1'b0;
@@ -60,6 +61,13 @@ module capture_tb;
     .fifo_overflow     (fifo_overflow)
   );
 
+  reset_sync u_adc_reset_sync (
+    .clock       (adc_clock),
+    .reset_n_pin (adc_rst_pin),
+    .test_mode   (1'b0),
+    .reset_n     (adc_reset_n)
+  );
+
   async_fifo u_fifo (
     .write_clock       (adc_clock),
     .adc_reset_n       (adc_reset_n),
@@ -89,12 +97,15 @@ module capture_tb;
     adc_data <= 16'(edge_index + 1);
   end
 
-  // count of every sample as the specification gives it: zero for the first
-  // sample after the converter reset, one or three per edge, and the count of
-  // the last kept sample plus (G + 5) / 10 for the first sample after a restart.
+  // count of every sample as the specification gives it: zero for the sample
+  // at the first edge after the converter reset pin is released, one or three
+  // per edge, and the count of the last kept sample plus (G + 5) / 10 for the
+  // first sample after a restart. the sample taken at an edge is the value
+  // driven at the edge before.
   longint model_count [int];
   longint count_now = 0;
   bit count_started = 1'b0;
+  int first_after_release = -1;
   int last_marked = -1;
   int step = 1;
   logic marker_previous = 1'b0;
@@ -103,31 +114,34 @@ module capture_tb;
   int tens_answer = 0;
   int answer_delay = 3000;
   int restart_edge = -1;
-  logic count_reset_before = 1'b0;
+  int taken;
+  logic pin_at_edge;
 
   always @(posedge adc_clock) begin
+    taken = int'(adc_data);
+    pin_at_edge = adc_rst_pin;
     #1;
-    if (count_reset_before !== 1'b1) begin
+    if (pin_at_edge !== 1'b1) begin
       count_started = 1'b0;
     end else begin
       if (!count_started) begin
         count_now = 0;
         count_started = 1'b1;
+        first_after_release = taken;
       end else if (restart_toggle !== restart_previous) begin
         count_now = model_count[last_marked] + tens_answer;
         restarts++;
-        restart_edge = int'(dut.sample);
+        restart_edge = taken;
       end else begin
         count_now = count_now + step;
       end
-      model_count[int'(dut.sample)] = count_now;
+      model_count[taken] = count_now;
       if (marker_toggle !== marker_previous) begin
-        last_marked = int'(dut.sample);
+        last_marked = taken;
       end
     end
     marker_previous = marker_toggle;
     restart_previous = restart_toggle;
-    count_reset_before = count_reset_n;
   end
 
   // the gap comes back from the pll_hi side some time after a restart
@@ -146,6 +160,7 @@ module capture_tb;
   int words = 0;
   int last_index = -1;
   logic [47:0] chunk_first_tag [$];
+  int chunk_first_sample [$];
   int overflows = 0;
 
   always @(posedge core_clk) begin
@@ -173,6 +188,7 @@ module capture_tb;
           errors++;
         end
         chunk_first_tag.push_back(word_chunk_tag);
+        chunk_first_sample.push_back(int'(word_data[15:0]));
       end else begin
         if (words_in_chunk < 0) begin
           $error("word %h outside a chunk", word_data);
@@ -211,6 +227,29 @@ module capture_tb;
       end
     end
     chunk_first_tag.delete();
+    chunk_first_sample.delete();
+  endtask
+
+  // a converter reset longer than the clear: chunk 0 starts with the sample at
+  // the first edge after the pin's release, with tag 0
+  task automatic check_first_chunk(input string where);
+    if (chunk_first_tag.size() == 0) begin
+      $error("%s: no chunk", where);
+      errors++;
+    end else if (chunk_first_tag[0] !== 48'd0 || chunk_first_sample[0] != first_after_release) begin
+      $error("%s: first chunk tag %0d at sample %0d, expected tag 0 at sample %0d", where, chunk_first_tag[0],
+             chunk_first_sample[0], first_after_release);
+      errors++;
+    end
+  endtask
+
+  task automatic converter_reset(input int cycles);
+    @(posedge adc_clock);
+    #1;
+    adc_rst_pin = 1'b0;
+    adc_cycles(cycles);
+    #1;
+    adc_rst_pin = 1'b1;
   endtask
 
   int words_before;
@@ -219,7 +258,7 @@ module capture_tb;
   initial begin
     #40000;
     core_reset_n = 1'b1;
-    adc_reset_n = 1'b1;
+    adc_rst_pin = 1'b1;
     adc_cycles(10);
     if (capture_running !== 1'b0) begin
       $error("capture running without enable");
@@ -311,20 +350,23 @@ module capture_tb;
     end
     check_boundaries("late gap", model_count[restart_edge]);
 
-    // converter reset mid-chunk: the count starts again at zero
+    // converter reset mid-chunk: the count starts again at zero; a short reset
+    // may lose chunk 0 to the FIFO clear, a long one keeps it
     adc_cycles(500);
-    @(posedge adc_clock);
-    #1;
-    adc_reset_n = 1'b0;
-    adc_cycles(3);
-    #1;
-    adc_reset_n = 1'b1;
+    converter_reset(3);
     adc_cycles(2200);
-    check_boundaries("converter reset", 0);
+    check_boundaries("short converter reset", 0);
     if (model_count[int'(dut.sample)] > 3000) begin
       $error("count not restarted by the converter reset");
       errors++;
     end
+    adc_cycles(300);
+    chunk_first_tag.delete();
+    chunk_first_sample.delete();
+    converter_reset(12);
+    adc_cycles(2200);
+    check_first_chunk("converter reset");
+    check_boundaries("converter reset", 0);
 
     // core reset: capture stops and stays stopped until enabled again
     @(posedge core_clk);
@@ -344,6 +386,24 @@ module capture_tb;
     core_write(capture_enable, 1'b1);
     adc_cycles(2300);
     check_boundaries("after core reset", 0);
+
+    // capture enabled while the converter is in reset, in narrow mode
+    core_write(capture_enable, 1'b0);
+    @(posedge adc_clock);
+    #1;
+    adc_rst_pin = 1'b0;
+    core_write(narrow_request, 1'b1);
+    adc_half = 12219;
+    step = 3;
+    core_write(capture_enable, 1'b1);
+    adc_cycles(10);
+    chunk_first_tag.delete();
+    chunk_first_sample.delete();
+    #1;
+    adc_rst_pin = 1'b1;
+    adc_cycles(2300);
+    check_first_chunk("enable in converter reset");
+    check_boundaries("enable in converter reset", 0);
 
     $display("%0d words, %0d whole chunks, %0d restarts, %0d overflows", words, chunks, restarts, overflows);
     if (overflows != 1) begin

@@ -159,8 +159,8 @@ module glitch_free_mux_tb;
     end
   end
 
-  // timescale against real time, in pll_hi periods: time_now shows the count
-  // of two edges back
+  // timescale against real time, in pll_hi periods: time_out shows the time
+  // of the edge at which it changes
   real edge_time [$];
   real reference_time;
   real reference_count;
@@ -183,7 +183,9 @@ module glitch_free_mux_tb;
         void'(edge_time.pop_front());
       end
       #1;
-      if (narrow_selected !== narrow_last || dead_time_valid) begin
+      // a switch starts with the first long core period, before the selection is seen
+      if (narrow_selected !== narrow_last || dead_time_valid
+          || (edge_time.size() == 3 && edge_time[2] - edge_time[1] - (edge_time[1] - edge_time[0]) > 1.0)) begin
         settled = 0;
       end else if (settled < 1000) begin
         settled++;
@@ -192,10 +194,10 @@ module glitch_free_mux_tb;
       if (edge_time.size() == 3) begin
         if (!reference_taken && settled > 20) begin
           reference_taken = 1'b1;
-          reference_time = edge_time[0];
-          reference_count = count_in_periods(time_now);
+          reference_time = edge_time[2];
+          reference_count = count_in_periods(time_out);
         end else if (reference_taken) begin
-          error_now = (count_in_periods(time_now) - reference_count) - (edge_time[0] - reference_time) / HI_PERIOD;
+          error_now = (count_in_periods(time_out) - reference_count) - (edge_time[2] - reference_time) / HI_PERIOD;
           if (settled > 40) begin
             if (error_now > worst_settled || -error_now > worst_settled) begin
               worst_settled = (error_now < 0.0) ? -error_now : error_now;

@@ -5,6 +5,8 @@ module mode_controller_advance_tb;
   logic core_clk = 1'b0;
   logic core_reset_n = 1'b0;
   logic mode_request_narrow = 1'b0;
+  logic epoch_end = 1'b0;
+  logic capture_running = 1'b1;
   logic capture_held = 1'b0;
   logic dead_time_valid = 1'b0;
   logic rate_stable = 1'b0;
@@ -27,10 +29,10 @@ module mode_controller_advance_tb;
     .core_clk               (core_clk),
     .core_reset_n           (core_reset_n),
     .mode_request_narrow    (mode_request_narrow),
-    .epoch_end              (1'b0),
+    .epoch_end              (epoch_end),
     .loop_idle              (1'b1),
     .advance_done           (advance_done),
-    .capture_running        (1'b0),
+    .capture_running        (capture_running),
     .capture_held           (capture_held),
     .dead_time              (8'd3),
     .dead_time_valid        (dead_time_valid),
@@ -55,7 +57,13 @@ module mode_controller_advance_tb;
     #1;
   endtask
 
-  // one change with capture stopped, answered at once by the other units
+  task automatic pulse_epoch_end();
+    epoch_end = 1'b1;
+    cycles(1);
+    epoch_end = 1'b0;
+  endtask
+
+  // one change under capture, answered at once by the other units
   task automatic change(input logic narrow, input logic [28:0] tens, input logic [23:0] expected);
     if (narrow_request === narrow) begin
       $error("bench asks for the source already selected");
@@ -63,6 +71,7 @@ module mode_controller_advance_tb;
     end
     mode_request_narrow = narrow;
     cycles(3);
+    pulse_epoch_end();
     capture_held = 1'b1;
     cycles(4);
     if (narrow_request !== narrow) begin
@@ -103,6 +112,49 @@ module mode_controller_advance_tb;
     end
   endtask
 
+  int advances = 0;
+  int new_epochs = 0;
+  always @(posedge core_clk) begin
+    if (advance_valid === 1'b1) begin
+      advances++;
+    end
+    if (new_epoch_after_change === 1'b1) begin
+      new_epochs++;
+    end
+  end
+
+  // the source has been requested; the dead time ends the change
+  task automatic stopped_tail(input logic narrow);
+    int advances_before;
+    int new_epochs_before;
+    advances_before = advances;
+    new_epochs_before = new_epochs;
+    cycles(2);
+    if (narrow_request !== narrow || change_busy !== 1'b1) begin
+      $error("stopped change to narrow=%0d: source %b, busy %b", narrow, narrow_request, change_busy);
+      errors++;
+    end
+    cycles(6);
+    dead_time_valid = 1'b1;
+    cycles(1);
+    dead_time_valid = 1'b0;
+    cycles(2);
+    if (change_busy !== 1'b0 || capture_hold !== 1'b0 || gap_value !== {32'd3, 32'd0}) begin
+      $error("stopped change to narrow=%0d: busy %b, hold %b, GAP %h", narrow, change_busy, capture_hold, gap_value);
+      errors++;
+    end
+    if (advances != advances_before || new_epochs != new_epochs_before + 1) begin
+      $error("stopped change to narrow=%0d: %0d advances, %0d new epochs", narrow, advances - advances_before,
+             new_epochs - new_epochs_before);
+      errors++;
+    end
+  endtask
+
+  task automatic stopped_change(input logic narrow);
+    mode_request_narrow = narrow;
+    stopped_tail(narrow);
+  endtask
+
   initial begin
     cycles(5);
     core_reset_n = 1'b1;
@@ -126,9 +178,24 @@ module mode_controller_advance_tb;
     change(1'b1, 29'h1fff_ffff, 24'hff_ffff);
     change(1'b0, 29'h100_0000, 24'hff_fffd);
 
-    // a core reset in the middle of a change returns to wide mode at once
+    // capture stopped and the converter in reset: only the source changes,
+    // with a gap of 0 and no advance, and nothing is waited for from the converter
+    capture_running = 1'b0;
+    stopped_change(1'b1);
+    stopped_change(1'b0);
+
+    // capture stops while the change waits for the epoch end
+    capture_running = 1'b1;
     mode_request_narrow = 1'b1;
+    cycles(5);
+    capture_running = 1'b0;
+    stopped_tail(1'b1);
+    capture_running = 1'b1;
+
+    // a core reset in the middle of a change returns to wide mode at once
+    mode_request_narrow = 1'b0;
     cycles(3);
+    pulse_epoch_end();
     capture_held = 1'b1;
     cycles(4);
     core_reset_n = 1'b0;

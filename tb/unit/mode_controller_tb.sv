@@ -472,6 +472,7 @@ module mode_controller_tb;
   real reference_count;
   real error_now;
   real worst_wide = 0.0;
+  real worst_settled = 0.0;
   bit reference_taken = 1'b0;
   int settled = 0;
   logic narrow_last = 1'b0;
@@ -487,20 +488,25 @@ module mode_controller_tb;
         void'(edge_times.pop_front());
       end
       #1;
-      if (narrow_selected !== narrow_last || dead_time_valid) begin
+      // a switch starts with the first long core period, before the selection is seen
+      if (narrow_selected !== narrow_last || dead_time_valid
+          || (edge_times.size() == 3 && edge_times[2] - edge_times[1] - (edge_times[1] - edge_times[0]) > 1.0)) begin
         settled = 0;
       end else if (settled < 1000) begin
         settled++;
       end
       narrow_last = narrow_selected;
-      if (edge_times.size() == 3 && settled > 40 && !narrow_selected) begin
-        if (!reference_taken) begin
+      if (edge_times.size() == 3 && settled > 40) begin
+        if (!reference_taken && !narrow_selected) begin
           reference_taken = 1'b1;
-          reference_time = edge_times[0];
-          reference_count = count_in_periods(time_now);
-        end else begin
-          error_now = (count_in_periods(time_now) - reference_count) - (edge_times[0] - reference_time) / HI_PERIOD;
-          if (error_now > worst_wide || -error_now > worst_wide) begin
+          reference_time = edge_times[2];
+          reference_count = count_in_periods(time_out);
+        end else if (reference_taken) begin
+          error_now = (count_in_periods(time_out) - reference_count) - (edge_times[2] - reference_time) / HI_PERIOD;
+          if (error_now > worst_settled || -error_now > worst_settled) begin
+            worst_settled = (error_now < 0.0) ? -error_now : error_now;
+          end
+          if (!narrow_selected && (error_now > worst_wide || -error_now > worst_wide)) begin
             worst_wide = (error_now < 0.0) ? -error_now : error_now;
           end
         end
@@ -559,9 +565,15 @@ module mode_controller_tb;
       $error("request turned back during a change not followed");
       errors++;
     end
-    $display("timescale error in wide mode over the changes: %.2f pll_hi periods", worst_wide);
+    // narrow mode shows the phase of pll_lo against pll_hi
+    $display("timescale error over the changes: %.2f pll_hi periods settled, %.2f in wide mode", worst_settled,
+             worst_wide);
     if (worst_wide > 0.6) begin
       $error("timescale drifts across the changes");
+      errors++;
+    end
+    if (worst_settled > 1.3) begin
+      $error("timescale off by %.2f pll_hi periods after a change", worst_settled);
       errors++;
     end
 

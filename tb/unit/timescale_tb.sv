@@ -42,28 +42,36 @@ module timescale_tb;
 
   always #407 core_clk = ~core_clk;
 
-  // reference count as the specification states it: the new increment from the
-  // first edge of the new source, with the dead time on that edge, and every
-  // request acting on the count two edges after it is sampled. the count starts
-  // at the second edge after reset. the bench raises
-  // narrow_selected two edges after the first new edge, as the synchronizer does.
+  // reference count: every edge adds the increment of the core period that
+  // ends three edges later, so that time_out, which shows the count three
+  // edges on, follows real time. real time is counted in wide-mode periods: a
+  // narrow period is three, and the first edge of a new source comes its own
+  // period plus the dead time after the last old edge. requests act on the
+  // count two edges after they are sampled, and the count starts at the
+  // second edge after reset. the bench raises narrow_selected two edges after
+  // the first new edge, as the synchronizer does.
   logic [95:0] reference [$];
   logic [95:0] count = '0;
   logic [95:0] pending_add [int];
   logic pending_set [int];
   logic [63:0] pending_set_value [int];
-  logic reference_narrow = 1'b0;
+  logic ahead_narrow = 1'b0;
+  int switch_edge = -1;
+  logic switch_narrow = 1'b0;
+  int switch_dead = 0;
   logic [39:0] inc_before = RESET_INC;
   int edge_number = 0;
   int crossing_edges [$];
   int pps_rise_edges [$];
   int pps_high = 0;
   int checked = 0;
+  int transient_checked = 0;
   bit compare = 1'b0;
   bit pps_was = 1'b0;
 
   logic [95:0] count_before;
   logic [95:0] addend;
+  int periods;
 
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -73,6 +81,11 @@ module timescale_tb;
     end else begin
       edge_number++;
       count_before = count;
+      periods = ahead_narrow ? 3 : 1;
+      if (edge_number + 3 == switch_edge) begin
+        ahead_narrow = switch_narrow;
+        periods = (switch_narrow ? 3 : 1) + switch_dead;
+      end
       if (pending_set.exists(edge_number)) begin
         count = {pending_set_value[edge_number], 32'd0};
         pending_set.delete(edge_number);
@@ -80,7 +93,7 @@ module timescale_tb;
         addend = pending_add.exists(edge_number) ? pending_add[edge_number] : 96'd0;
         pending_add.delete(edge_number);
         if (edge_number > 1) begin
-          addend = addend + (reference_narrow ? 96'd3 * inc_before : {56'd0, inc_before});
+          addend = addend + 96'(periods) * inc_before;
         end
         count = count + addend;
         // the seconds field increments by a carry from the fraction
@@ -93,23 +106,55 @@ module timescale_tb;
     inc_before = time_inc;
   end
 
-  // time_now shows the count of two edges back; compare once the pay-out ends
-  int quiet = 0;
+  // time_out shows the count of three edges back. from the first edge of a new
+  // source until the selection is seen it is short by the switch's increments
+  // and the dead time; after that only the dead time, less the three that a
+  // switch to pll_hi always has, until it is paid out. the correction and the
+  // count are each cut to 2^-32 s, so two units more.
+  int quiet = 1000;
+  int since_switch = 1000;
+  int bound_periods = 0;
+  logic signed [63:0] difference;
+  logic signed [63:0] bound;
   logic [63:0] time_now_before = '0;
+
   always @(posedge core_clk) begin
     #2;
-    if (core_reset_n && compare && reference.size() > 2) begin
+    if (core_reset_n && compare && reference.size() > 3) begin
+      difference = $signed(time_out - reference[reference.size() - 4][95:32]);
       if (quiet >= 16) begin
         checked++;
+        if (difference != 0) begin
+          $error("edge %0d: time_out %h, expected %h", edge_number, time_out, reference[reference.size() - 4][95:32]);
+          errors++;
+        end
         if (time_now !== reference[reference.size() - 3][95:32]) begin
           $error("edge %0d: time_now %h, expected %h", edge_number, time_now, reference[reference.size() - 3][95:32]);
           errors++;
         end
+        if (time_out !== time_now_before) begin
+          $error("edge %0d: time_out %h, time_now a cycle earlier %h", edge_number, time_out, time_now_before);
+          errors++;
+        end
+      end else if (since_switch < 40) begin
+        transient_checked++;
+        if (edge_number < switch_edge) begin
+          bound_periods = 0;
+        end else begin
+          bound_periods = switch_dead;
+          if (since_switch < 2) begin
+            bound_periods = switch_dead + 4;
+          end else if (!switch_narrow) begin
+            bound_periods = switch_dead - 3;
+          end
+        end
+        bound = $signed(64'((96'(bound_periods) * RESET_INC) >> 32)) + 64'sd2;
+        if (difference > bound || -difference > bound) begin
+          $error("edge %0d, %0d after the first new edge: time_out %h off by %0d, more than %0d", edge_number,
+                 since_switch, time_out, difference, bound);
+          errors++;
+        end
       end
-    end
-    if (core_reset_n && time_out !== time_now_before) begin
-      $error("edge %0d: time_out %h, time_now a cycle earlier %h", edge_number, time_out, time_now_before);
-      errors++;
     end
     time_now_before = time_now;
     if (pps_out === 1'b1 && !pps_was) begin
@@ -127,6 +172,9 @@ module timescale_tb;
     pps_was = (pps_out === 1'b1);
     if (quiet < 1000) begin
       quiet++;
+    end
+    if (since_switch < 1000 && edge_number >= switch_edge) begin
+      since_switch++;
     end
   end
 
@@ -169,15 +217,16 @@ module timescale_tb;
     time_set_valid = 1'b0;
   endtask
 
-  // a switch: first new edge now, the synchronizer output two edges later, the
-  // dead time a few edges after that
+  // a switch: the first new edge four edges on, the synchronizer output two
+  // edges after it, the dead time a few edges after that
   task automatic switch_source(input logic narrow, input logic [7:0] dead);
     @(negedge core_clk);
     quiet = 0;
-    reference_narrow = narrow;
-    add_at_next(96'd0);
-    pending_add[edge_number + 1] = (pending_add.exists(edge_number + 1) ? pending_add[edge_number + 1] : 96'd0) + 96'(dead) * time_inc;
-    cycles(2);
+    since_switch = 0;
+    switch_edge = edge_number + 4;
+    switch_narrow = narrow;
+    switch_dead = int'(dead);
+    cycles(5);
     @(negedge core_clk);
     narrow_selected = narrow;
     cycles(1 + $urandom % 4);
@@ -268,11 +317,11 @@ module timescale_tb;
       $error("a step back raised PPS");
       errors++;
     end
-    switch_source(1'b0, 8'd2);
+    switch_source(1'b0, 8'd4);
     cycles(40);
 
-    $display("%0d edges compared", checked);
-    if (checked < 300) begin
+    $display("%0d edges compared, %0d in switches", checked, transient_checked);
+    if (checked < 300 || transient_checked < 60) begin
       $error("too few comparisons");
       errors++;
     end
