@@ -5,6 +5,8 @@ ENGINE_RTL ?= $(filter %_pkg.sv,$(ENGINE_COMMON_RTL)) $(filter-out %_pkg.sv,$(EN
 	$(sort $(wildcard rtl/engine/*.sv))
 ENGINE_SDC := constraints/corr_engine_wide.sdc
 ENGINE_SDC_FILES := $(ENGINE_SDC) constraints/corr_engine_functional.sdc
+ENGINE_SHIFT_SDC := constraints/corr_engine_shift.sdc
+ENGINE_MODE_SDC_FILES := $(ENGINE_SDC_FILES) $(ENGINE_SHIFT_SDC)
 
 # floorplan
 ENGINE_UTILIZATION := 58
@@ -14,7 +16,7 @@ ENGINE_CORE_MARGIN := 1.08
 ENGINE_PIN_EDGE := east
 ENGINE_PIN_LAYER := M4
 ENGINE_SIGNAL_LAYERS := M2-M6
-ENGINE_CLOCK_LAYERS := M4-M6
+ENGINE_CLOCK_LAYERS := M5-M6
 ENGINE_SUPPLY_LAYER := M6
 ENGINE_TAP_CELL := TAPCELL_ASAP7_75t_R
 ENGINE_TAP_DISTANCE := 25
@@ -27,8 +29,30 @@ ENGINE_FLOORPLAN_SCRIPTS := flow/engine_floorplan.tcl flow/engine_pdn.tcl flow/s
 ENGINE_PLACE_SCRIPTS := flow/engine_place.tcl flow/scan_stitch.tcl flow/scan_cells.tcl \
 	flow/read_kit.tcl
 
+# clock tree and timing repair, in ps
+ENGINE_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+ENGINE_CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+ENGINE_CLOCK_MAX_SKEW := 20
+ENGINE_SETUP_MARGIN := 10
+ENGINE_HOLD_MARGIN := 15
+ENGINE_CTS_SCRIPTS := flow/engine_cts.tcl flow/read_corners.tcl flow/read_modes.tcl
+
+# routing and fill
+ENGINE_ROUTE_ADJUSTMENT := 0.25
+ENGINE_ROUTE_SCRIPTS := flow/engine_route.tcl flow/read_corners.tcl flow/read_modes.tcl
+ENGINE_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+ENGINE_FINISH_SCRIPTS := flow/engine_finish.tcl flow/read_corners.tcl flow/read_modes.tcl
+
+# hand-off views
+ENGINE_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+ENGINE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ENGINE_VIEW_SDC := $(ENGINE_DIR)/views/corr_engine_wide.sdc
+ENGINE_VIEWS := $(foreach corner,slow typical fast,$(ENGINE_DIR)/$(ENGINE)_$(corner).lib) $(ENGINE_DIR)/$(ENGINE).lef
+
 $(ENGINE_DIR)/%: export DESIGN := $(ENGINE)
 $(ENGINE_DIR)/%: export SDC_FILE := $(ENGINE_SDC)
+$(ENGINE_DIR)/%: export SHIFT_SDC_FILE := $(ENGINE_SHIFT_SDC)
 $(ENGINE_DIR)/%: export UTILIZATION := $(ENGINE_UTILIZATION)
 $(ENGINE_DIR)/%: export PLAN_WIDTH := $(ENGINE_PLAN_WIDTH)
 $(ENGINE_DIR)/%: export PLAN_HEIGHT := $(ENGINE_PLAN_HEIGHT)
@@ -41,12 +65,33 @@ $(ENGINE_DIR)/%: export TAP_CELL := $(ENGINE_TAP_CELL)
 $(ENGINE_DIR)/%: export TAP_DISTANCE := $(ENGINE_TAP_DISTANCE)
 $(ENGINE_DIR)/%: export PLACE_DENSITY := $(ENGINE_PLACE_DENSITY)
 $(ENGINE_DIR)/%: export SCAN_CHAINS := $(ENGINE_SCAN_CHAINS)
+$(ENGINE_DIR)/%: export FAST_LIB_FILES := $(LIBS_FF)
+$(ENGINE_DIR)/%: export CLOCK_BUFFERS := $(ENGINE_CLOCK_BUFFERS)
+$(ENGINE_DIR)/%: export CLOCK_ROOT_BUFFER := $(ENGINE_CLOCK_ROOT_BUFFER)
+$(ENGINE_DIR)/%: export CLOCK_MAX_SKEW := $(ENGINE_CLOCK_MAX_SKEW)
+$(ENGINE_DIR)/%: export SETUP_MARGIN := $(ENGINE_SETUP_MARGIN)
+$(ENGINE_DIR)/%: export HOLD_MARGIN := $(ENGINE_HOLD_MARGIN)
+$(ENGINE_DIR)/%: export ROUTE_ADJUSTMENT := $(ENGINE_ROUTE_ADJUSTMENT)
+$(ENGINE_DIR)/%: export FILL_CELLS := $(ENGINE_FILL_CELLS)
+$(ENGINE_DIR)/%: export VIEW_SDC_FILE := $(ENGINE_VIEW_SDC)
+$(ENGINE_DIR)/$(ENGINE)_slow.lib: export VIEW_CORNER := slow
+$(ENGINE_DIR)/$(ENGINE)_slow.lib: export VIEW_LIB_FILES := $(LIBS_SS)
+$(ENGINE_DIR)/$(ENGINE)_fast.lib: export VIEW_CORNER := fast
+$(ENGINE_DIR)/$(ENGINE)_fast.lib: export VIEW_LIB_FILES := $(LIBS_FF)
+$(ENGINE_DIR)/$(ENGINE)_typical.lib $(ENGINE_DIR)/$(ENGINE).lef: export VIEW_CORNER := typical
+$(ENGINE_DIR)/$(ENGINE)_typical.lib $(ENGINE_DIR)/$(ENGINE).lef: export VIEW_LIB_FILES := $(LIBS_TT)
+$(ENGINE_DIR)/$(ENGINE)_typical.lib $(ENGINE_DIR)/$(ENGINE).lef: export VIEW_LEF := $(ENGINE_DIR)/$(ENGINE).lef
 
-.PHONY: engine-synth engine-floorplan engine-place engine-check engine-equivalence engine-early
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-finish engine-views engine-check \
+	engine-equivalence engine-early
 
 engine-synth: $(ENGINE_DIR)/synth.v
 engine-floorplan: $(ENGINE_DIR)/floorplan.odb
 engine-place: $(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.png
+engine-cts: $(ENGINE_DIR)/cts.odb
+engine-route: $(ENGINE_DIR)/route.odb
+engine-finish: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds $(ENGINE_DIR)/final.png
+engine-views: $(ENGINE_VIEWS)
 engine-check: $(ENGINE_DIR)/floorplan_check.log
 engine-equivalence: $(ENGINE_DIR)/equivalence/equivalent.log
 
@@ -61,6 +106,16 @@ $(eval $(call content_stamp,$(ENGINE_DIR)/floorplan.md5,$(ENGINE_DIR)/synth.v $(
 	$(ENGINE_TAP_CELL) $(ENGINE_TAP_DISTANCE)))
 $(eval $(call content_stamp,$(ENGINE_DIR)/place.md5,$(ENGINE_DIR)/floorplan.odb $(ENGINE_SDC_FILES) \
 	$(ENGINE_PLACE_SCRIPTS),$(PNR_DONT_USE) $(ENGINE_PLACE_DENSITY) $(ENGINE_SCAN_CHAINS)))
+$(eval $(call content_stamp,$(ENGINE_DIR)/cts.md5,$(ENGINE_DIR)/place.odb $(ENGINE_MODE_SDC_FILES) $(ENGINE_CTS_SCRIPTS),\
+	$(PNR_DONT_USE) $(ENGINE_CLOCK_BUFFERS) $(ENGINE_CLOCK_ROOT_BUFFER) $(ENGINE_CLOCK_MAX_SKEW) \
+	$(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN)))
+$(eval $(call content_stamp,$(ENGINE_DIR)/route.md5,$(ENGINE_DIR)/cts.odb $(ENGINE_MODE_SDC_FILES) $(ENGINE_ROUTE_SCRIPTS),\
+	$(PNR_DONT_USE) $(ENGINE_SIGNAL_LAYERS) $(ENGINE_CLOCK_LAYERS) $(ENGINE_ROUTE_ADJUSTMENT) \
+	$(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN)))
+$(eval $(call content_stamp,$(ENGINE_DIR)/finish.md5,$(ENGINE_DIR)/route.odb $(ENGINE_MODE_SDC_FILES) $(ENGINE_FINISH_SCRIPTS),\
+	$(ENGINE_FILL_CELLS)))
+$(eval $(call content_stamp,$(ENGINE_DIR)/gds.md5,$(ENGINE_DIR)/final.def flow/def_to_gds.py $(ENGINE_GDS_TECH),$(ENGINE_CELL_GDS)))
+$(eval $(call content_stamp,$(ENGINE_DIR)/views.md5,$(ENGINE_DIR)/final.odb $(ENGINE_SDC_FILES) flow/engine_views.tcl,))
 
 $(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/synth.md5 | $(LIBS_SS)
 	$(call synthesize,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(ENGINE_DIR),)
@@ -72,6 +127,37 @@ $(ENGINE_DIR)/floorplan.odb: $(ENGINE_DIR)/floorplan.md5 | $(LIBS_SS)
 $(ENGINE_DIR)/place.odb $(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.v &: $(ENGINE_DIR)/place.md5 | $(LIBS_SS)
 	@mkdir -p $(ENGINE_DIR)/steps
 	$(call layout,flow/engine_place.tcl,$(ENGINE_DIR),place)
+
+$(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/cts.md5 | $(LIBS_SS) $(LIBS_FF)
+	$(call layout,flow/engine_cts.tcl,$(ENGINE_DIR),cts)
+
+$(ENGINE_DIR)/route.odb: $(ENGINE_DIR)/route.md5 | $(LIBS_SS) $(LIBS_FF)
+	$(call layout,flow/engine_route.tcl,$(ENGINE_DIR),route)
+
+$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v &: $(ENGINE_DIR)/finish.md5 | $(LIBS_SS) $(LIBS_FF)
+	$(call layout,flow/engine_finish.tcl,$(ENGINE_DIR),finish)
+
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/gds.md5
+	$(GDS_PYTHON) flow/def_to_gds.py --def $(ENGINE_DIR)/final.def --tech $(ENGINE_GDS_TECH) \
+		--lef $(TECH_LEF) $(CELL_LEFS) --gds $(ENGINE_CELL_GDS) --top $(ENGINE) --out $@.part \
+		> $(ENGINE_DIR)/gds.log 2>&1 || { tail -20 $(ENGINE_DIR)/gds.log; exit 1; }
+	mv $@.part $@
+	cat $(ENGINE_DIR)/gds.log
+
+$(ENGINE_DIR)/final.png: $(ENGINE_DIR)/final.def flow/picture.tcl
+	$(call picture,$<,$@)
+
+# views from a copy of the wide-mode constraints without the driving cell
+$(ENGINE_VIEW_SDC): $(ENGINE_DIR)/views.md5
+	@mkdir -p $(@D)
+	for sdc in $(ENGINE_SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
+
+$(ENGINE_DIR)/$(ENGINE)_slow.lib $(ENGINE_DIR)/$(ENGINE)_fast.lib: $(ENGINE_DIR)/$(ENGINE)_%.lib: \
+	$(ENGINE_VIEW_SDC) | $(LIBS_SS) $(LIBS_FF)
+	$(call layout,flow/engine_views.tcl,$(ENGINE_DIR),views_$*)
+
+$(ENGINE_DIR)/$(ENGINE)_typical.lib $(ENGINE_DIR)/$(ENGINE).lef &: $(ENGINE_VIEW_SDC) | $(LIBS_TT)
+	$(call layout,flow/engine_views.tcl,$(ENGINE_DIR),views_typical)
 
 $(ENGINE_DIR)/place.png: $(ENGINE_DIR)/place.def flow/picture.tcl
 	$(call picture,$<,$@)
