@@ -9,6 +9,11 @@ foreach lib $env(SYNTH_LIBS) {
 }
 set_dont_use $env(SYNTH_DONT_USE)
 
+# timing views of the black boxes that have one
+foreach lib $env(SYNTH_MACRO_LIBS) {
+    read_liberty $lib
+}
+
 # registers as written, never stored inverted, so the rtl and scan checks find them by name
 set_register_policy keep
 set_keep_registers
@@ -30,5 +35,6 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 report_results
+report_estimate -path_count 4 > $out/synth_estimate.txt
 report_cell_usage -flat
 write_netlist $out/synth.v

@@ -48,15 +48,16 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# synthesis: $(call synthesize,TOP,FILES,SDC,OUT_DIR,BLACKBOXES)
-# writes OUT_DIR/synth.v, its log and the stages that guide the equivalence check
+# synthesis: $(call synthesize,TOP,FILES,SDC,OUT_DIR,BLACKBOXES,MACRO_LIBS)
+# writes OUT_DIR/synth.v, its log, the estimate behind its timing (synth_estimate.txt) and the stages that
+# guide the equivalence check; MACRO_LIBS are the Liberty views of black boxes
 define synthesize
 @mkdir -p $(4)
 rm -rf $(4)/stages
 SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_BLACKBOXES='$(5)' \
-SYNTH_LIBS='$(LIBS_SS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(THREADS)' \
+SYNTH_LIBS='$(LIBS_SS)' SYNTH_MACRO_LIBS='$(6)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(THREADS)' \
 	$(SYNTH) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
-grep -E 'FLOW-040|PROOF-001' $(4)/synth.log || true
+grep -E 'FLOW-04[02]|PROOF-001' $(4)/synth.log || true
 endef
 
 # layout step: $(call layout,SCRIPT,OUT_DIR,LOG) with the kit and the step's settings in the environment
