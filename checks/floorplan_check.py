@@ -32,6 +32,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+INVERTER = re.compile(r"^INV")
 
 
 class CheckError(Exception):
@@ -236,9 +237,10 @@ def check_pins(rules, design, layers, misses, notes):
 
 
 class Netlist:
-    def __init__(self, design, macros):
+    def __init__(self, design, macros, tree_roots=()):
         self.design = design
         self.macros = macros
+        self.tree_roots = tree_roots
         self.net_of = {}
         self.drivers = {}
         self.loads = {}
@@ -277,22 +279,82 @@ class Netlist:
             raise CheckError("net %s has %d drivers" % (net, len(drivers)))
         return drivers[0]
 
-    def clock_root(self, instance, pin="CLK"):
+    def clock_source(self, instance, pin="CLK"):
+        """The port or tree root cell behind a clock pin, and the inversions on the way."""
         net = self.net_of.get((instance, pin))
+        inversions = 0
         for _ in range(64):
             if net is None:
                 raise CheckError("clock pin of %s is not connected" % instance)
             source, source_pin = self.driver(net)
             if source == "PIN":
-                return source_pin
+                return source_pin, inversions
+            if any(fnmatch.fnmatchcase(source, pattern) for pattern in self.tree_roots):
+                return source, inversions
             master = self.master(source)
             if CLOCK_GATE.match(master):
                 net = self.net_of.get((source, "CLK"))
             elif REPEATER.match(master):
+                if INVERTER.match(master):
+                    inversions += 1
                 net = self.net_of.get((source, "A"))
             else:
                 raise CheckError("clock of %s comes from %s (%s)" % (instance, source, master))
         raise CheckError("clock of %s does not reach a port" % instance)
+
+    def clock_root(self, instance, pin="CLK"):
+        return self.clock_source(instance, pin)[0]
+
+    def scan_loads(self, net, scan_out):
+        """SI pins and scan outputs that a net reaches, also through buffers and inverters."""
+        found = []
+        nets = [net]
+        for _ in range(64):
+            following = []
+            for each in nets:
+                for instance, pin in self.loads.get(each, []):
+                    if instance == "PIN":
+                        if pin.startswith(scan_out + "["):
+                            found.append((instance, pin))
+                    elif pin == "SI":
+                        found.append((instance, pin))
+                    elif REPEATER.match(self.master(instance)):
+                        outputs = [name for name, direction in self.macros[self.master(instance)]["pins"].items()
+                                   if direction == "OUTPUT"]
+                        following.extend(self.net_of.get((instance, name)) for name in outputs)
+            nets = [each for each in following if each is not None]
+        return found
+
+    def takes_other_clock(self, flop, clocks, port_clock):
+        """Whether a register or port of another clock reaches the D pin within four cells."""
+        found = set()
+        nets = [self.net_of.get((flop, "D"))]
+        for _ in range(4):
+            following = []
+            for net in nets:
+                if net is None:
+                    continue
+                for source, pin in self.drivers.get(net, []):
+                    if source == "PIN":
+                        if pin in port_clock:
+                            found.add(port_clock[pin])
+                    elif source in clocks:
+                        found.add(clocks[source])
+                    else:
+                        for input_pin, direction in self.macros[self.master(source)]["pins"].items():
+                            if direction == "INPUT":
+                                following.append(self.net_of.get((source, input_pin)))
+            nets = following
+        return bool(found - {clocks[flop]})
+
+
+def port_clocks(design, input_clocks):
+    port_clock = {}
+    for port in design["pins"]:
+        for clock, patterns in input_clocks.items():
+            if port not in port_clock and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+                port_clock[port] = clock
+    return port_clock
 
 
 def check_chains(rules, design, macros, misses, notes):
@@ -302,55 +364,8 @@ def check_chains(rules, design, macros, misses, notes):
     for name in plain:
         misses.append("flip-flop %s (%s) is not a scan flop" % (name, design["components"][name]["master"]))
     clocks = {name: netlist.clock_root(name) for name in flops}
-
-    port_clock = {}
-    for port in design["pins"]:
-        for clock, patterns in rules["input_clocks"].items():
-            if port not in port_clock and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
-                port_clock[port] = clock
-
-    def first_stage(flop):
-        found = set()
-        nets = [netlist.net_of.get((flop, "D"))]
-        for _ in range(4):
-            following = []
-            for net in nets:
-                if net is None:
-                    continue
-                for source, pin in netlist.drivers.get(net, []):
-                    if source == "PIN":
-                        if pin in port_clock:
-                            found.add(port_clock[pin])
-                    elif source in clocks:
-                        found.add(clocks[source])
-                    else:
-                        for input_pin, direction in macros[netlist.master(source)]["pins"].items():
-                            if direction == "INPUT":
-                                following.append(netlist.net_of.get((source, input_pin)))
-            nets = following
-        return bool(found - {clocks[flop]})
-
+    port_clock = port_clocks(design, rules["input_clocks"])
     scan_in, scan_out = rules["scan_ports"]
-
-    # SI pins and scan outputs that a net reaches, also through buffers and inverters
-    def scan_loads(net):
-        found = []
-        nets = [net]
-        for _ in range(8):
-            following = []
-            for each in nets:
-                for instance, pin in netlist.loads.get(each, []):
-                    if instance == "PIN":
-                        if pin.startswith(scan_out + "["):
-                            found.append((instance, pin))
-                    elif pin == "SI":
-                        found.append((instance, pin))
-                    elif REPEATER.match(netlist.master(instance)):
-                        outputs = [name for name, direction in macros[netlist.master(instance)]["pins"].items()
-                                   if direction == "OUTPUT"]
-                        following.extend(netlist.net_of.get((instance, name)) for name in outputs)
-            nets = [each for each in following if each is not None]
-        return found
 
     chained = {}
     count = 0
@@ -368,7 +383,7 @@ def check_chains(rules, design, macros, misses, notes):
             if net is None:
                 misses.append("chain %d is cut after %s" % (chain, last or "its input"))
                 break
-            steps = scan_loads(net)
+            steps = netlist.scan_loads(net, scan_out)
             if len(steps) != 1:
                 misses.append("chain %d forks or stops at net %s after %s" % (chain, net, last or "its input"))
                 break
@@ -388,7 +403,7 @@ def check_chains(rules, design, macros, misses, notes):
             continue
         if ending != "%s[%d]" % (scan_out, chain):
             misses.append("chain %d from %s[%d] ends at %s" % (chain, scan_in, chain, ending))
-        if last is not None and first_stage(last):
+        if last is not None and netlist.takes_other_clock(last, clocks, port_clock):
             misses.append("chain %d ends on %s, the first stage of a synchronizer" % (chain, last))
     for name in flops:
         if name not in chained:

@@ -6,7 +6,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from floorplan_check import CheckError, check_settings, read_def, read_lef, read_settings, section, side_of, statements
+from floorplan_check import (PLAIN_FLOP, REPEATER, SCAN_FLOP, CheckError, Netlist, check_settings, port_clocks, read_def,
+                             read_lef, read_settings, section, side_of, statements)
 
 RULES = {
     "aspect": (1.3, 0.01),
@@ -32,6 +33,17 @@ RULES = {
     "memory_supply_layer": "M5",
     "settings": {},
     "layer_settings": ["TOP_SIGNAL_LAYERS", "TOP_CLOCK_LAYERS"],
+    "scan_chains": 4,
+    "scan_ports": ("scan_in", "scan_out"),
+    "engine_scan_chains": 4,
+    "scan_balance_pct": 1.0,
+    "tree_roots": ("u_clock_reset.*_test_mux.u_cell",),
+    "input_clocks": {
+        "asynchronous": ["core_rst_n", "adc_rst_n", "ring_rst_n"],
+        "u_clock_reset.u_adc_test_mux.u_cell": ["adc_data*"],
+        "u_clock_reset.u_ring_test_mux.u_cell": ["ring_in_valid", "ring_in_data*"],
+        "u_clock_reset.u_core_test_mux.u_cell": ["*"],
+    },
 }
 
 
@@ -367,6 +379,109 @@ def check_routing_layers(rules, signal, layers, misses):
             return
 
 
+def reached_loads(netlist, net):
+    """Pins that a net reaches, also through buffers and inverters."""
+    found = set()
+    nets = [net]
+    for _ in range(64):
+        following = []
+        for each in nets:
+            for instance, pin in netlist.loads.get(each, []):
+                if instance != "PIN" and REPEATER.match(netlist.master(instance)):
+                    following.extend(netlist.net_of.get((instance, name))
+                                     for name, direction in netlist.macros[netlist.master(instance)]["pins"].items()
+                                     if direction == "OUTPUT")
+                else:
+                    found.add((instance, pin))
+        nets = [each for each in following if each is not None]
+    return found
+
+
+def check_scan(rules, design, macros, misses, notes):
+    """The top's chains from scan_in[n] to scan_out[n], and the engines' chains on the ports after them."""
+    netlist = Netlist(design, macros, rules["tree_roots"])
+    flops = [name for name, component in design["components"].items() if SCAN_FLOP.match(component["master"])]
+    for name, component in design["components"].items():
+        if PLAIN_FLOP.match(component["master"]):
+            misses.append("flip-flop %s (%s) is not a scan flop" % (name, component["master"]))
+    clocks = {}
+    falling = {}
+    for name in flops:
+        root, inversions = netlist.clock_source(name)
+        clocks[name] = root
+        falling[name] = design["components"][name]["master"].startswith("SDFL") != (inversions % 2 == 1)
+    port_clock = port_clocks(design, rules["input_clocks"])
+    scan_in, scan_out = rules["scan_ports"]
+
+    chained = {}
+    lengths = []
+    for chain in range(rules["scan_chains"]):
+        port = "%s[%d]" % (scan_in, chain)
+        if port not in design["pins"]:
+            misses.append("no port %s for chain %d" % (port, chain))
+            continue
+        net = design["pins"][port]["net"]
+        length = 0
+        last = None
+        ending = None
+        rising_seen = None
+        for _ in range(len(flops) + 1000):
+            if net is None:
+                misses.append("chain %d is cut after %s" % (chain, last or "its input"))
+                break
+            steps = netlist.scan_loads(net, scan_out)
+            if len(steps) != 1:
+                misses.append("chain %d forks or stops at net %s after %s" % (chain, net, last or "its input"))
+                break
+            instance, pin = steps[0]
+            if instance == "PIN":
+                ending = pin
+                break
+            if instance in chained:
+                misses.append("%s is on chains %d and %d" % (instance, chained[instance], chain))
+                break
+            if falling[instance] and rising_seen is not None:
+                misses.append("chain %d has the falling-edge flop %s behind the rising-edge flop %s"
+                              % (chain, instance, rising_seen))
+            if not falling[instance]:
+                rising_seen = instance
+            chained[instance] = chain
+            last = instance
+            length += 1
+            net = netlist.net_of.get((instance, "QN"))
+        lengths.append(length)
+        if ending is None:
+            continue
+        if ending != "%s[%d]" % (scan_out, chain):
+            misses.append("chain %d from %s ends at %s" % (chain, port, ending))
+        if last is not None and netlist.takes_other_clock(last, clocks, port_clock):
+            misses.append("chain %d ends on %s, the first stage of a synchronizer" % (chain, last))
+    for name in flops:
+        if name not in chained:
+            misses.append("scan flop %s is on no chain" % name)
+    if lengths and max(lengths) - min(lengths) > rules["scan_balance_pct"] / 100.0 * max(lengths):
+        misses.append("chain lengths %s differ by more than %.0f%%"
+                      % (" ".join(str(length) for length in lengths), rules["scan_balance_pct"]))
+
+    # each engine's chains pass through the ports that follow the top's own
+    engines = sorted((name for name, component in design["components"].items() if component["master"] == rules["engine"]),
+                     key=lambda name: int(re.search(r"(\d+)$", name).group(1)))
+    count = rules["engine_scan_chains"]
+    for index, engine in enumerate(engines):
+        for chain in range(count):
+            port = rules["scan_chains"] + count * index + chain
+            net_in = design["pins"].get("%s[%d]" % (scan_in, port), {}).get("net")
+            if net_in is None or (engine, "%s[%d]" % (scan_in, chain)) not in reached_loads(netlist, net_in):
+                misses.append("%s[%d] does not reach %s/%s[%d]" % (scan_in, port, engine, scan_in, chain))
+            net_out = netlist.net_of.get((engine, "%s[%d]" % (scan_out, chain)))
+            if net_out is None or ("PIN", "%s[%d]" % (scan_out, port)) not in reached_loads(netlist, net_out):
+                misses.append("%s/%s[%d] does not reach %s[%d]" % (engine, scan_out, chain, scan_out, port))
+    notes.append("scan chains of the top: %d, lengths %s, %d of %d scan flops chained, %d falling-edge; "
+                 "%d engines with %d chains each on the following ports"
+                 % (len(lengths), " ".join(str(length) for length in lengths), len(chained), len(flops),
+                    sum(falling.values()), len(engines), count))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the placed top and its flow settings to the floorplan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -398,6 +513,7 @@ def main():
         check_channels(RULES, design, boxes, misses, notes)
         check_supplies(RULES, design, boxes, special, layers, misses, notes)
         check_routing_layers(RULES, signal, layers, misses)
+        check_scan(RULES, design, macros, misses, notes)
     except (CheckError, OSError, ValueError, KeyError, AttributeError) as error:
         print("TOP FLOORPLAN CHECK ERROR: %s" % error)
         return 2

@@ -75,9 +75,20 @@ set_output_delay {*}$core_outside -min 0.0 $test_outputs
 # of its destination clock, inside the two cycles of the synchronizer that qualifies it.
 
 # resets, asserted asynchronously at their pins and synchronized in each domain they reach
-# They are bounded by one pll_hi period, the fastest of those domains.
+# test_mode is low in these modes, so a reset port reaches registers only at the first stages of its
+# synchronizers. The timer keeps the pin input of each AO22 test bypass open even with its select
+# constant, so that input is disabled.
+foreach reset_sync {u_core_reset_sync u_adc_reset_sync u_ring_reset_sync u_pll_hi_reset_sync} {
+  set_disable_timing -from B1 -to Y [get_cells u_clock_reset.$reset_sync.u_bypass]
+}
+
+# Each port is bounded by one period of the fastest domain that synchronizes it: core_rst_n by
+# pll_hi, which also clocks the glitch-free mux, adc_rst_n by the converter clock and ring_rst_n
+# by the ring clock.
 set reset_ports [get_ports {core_rst_n adc_rst_n ring_rst_n}]
-set_max_delay -ignore_clock_latency $pll_hi_period -from $reset_ports
+set_max_delay -ignore_clock_latency $pll_hi_period -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $adc_period -from [get_ports adc_rst_n]
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from $reset_ports
 
 # converter FIFO: Gray pointers, held words and chunk tag, capture requests and status

@@ -584,9 +584,14 @@ Timescale and PPS
 The timescale is a 96-bit count, of which ``time_out`` shows the upper 64
 bits (seconds and a 32-bit fraction). Every core cycle adds ``TIME_INC`` in
 wide mode and ``3 * TIME_INC`` in narrow mode. The increment follows the
-glitch-free mux's enables, not the mode register, so it changes on the first
-edge of the new source. On that edge the mux dead time, counted in ``pll_hi``
-cycles, is also added as ``dead_time * TIME_INC``. ``pps_out`` rises a fixed
+glitch-free mux's enables, not the mode register. The count runs three core
+cycles ahead of ``time_out``, and a switch, seen through a synchronizer two
+edges after the first edge of the new source, is applied as one step that
+includes the mux dead time counted in ``pll_hi`` cycles. ``time_out`` is
+corrected until that step reaches it. Once the switch has passed,
+``time_out`` agrees with real time within one ``pll_hi`` period. During a
+switch to narrow mode it lags by up to the dead time plus four ``TIME_INC``
+(about 6 ns), and during a switch to wide mode by about 2 ns. ``pps_out`` rises a fixed
 number of core cycles, at most four and the same in both modes, after the
 cycle in which the seconds field increments, and stays high for eight core
 cycles.

@@ -1,12 +1,23 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# clock port behind a clock pin, through clock gates, buffers and inverters
+# settings that a calling step may give: the edge of the scan pins, and cells that root a clock tree below the
+# ports, such as test clock muxes
+if {![info exists scan_pin_edge]} {
+    set scan_pin_edge east
+}
+if {![info exists tree_roots]} {
+    set tree_roots {}
+}
+
+# root of the clock tree behind a clock pin, through clock gates, buffers and inverters: a clock port or a
+# cell of tree_roots, with the count of inversions on the way
 proc clock_root {iterm} {
     set net [$iterm getNet]
+    set inversions 0
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] $inversions]
         }
         set driver ""
         foreach other [$net getITerms] {
@@ -19,9 +30,17 @@ proc clock_root {iterm} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
+        foreach pattern $::tree_roots {
+            if {[string match $pattern [$inst getName]]} {
+                return [list [$inst getName] $inversions]
+            }
+        }
         if {[string match ICG* $master]} {
             set net [[$inst findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            if {[regexp {^(INV|CKINV)} $master]} {
+                incr inversions
+            }
             set net [[$inst findITerm A] getNet]
         } else {
             error "scan stitch: clock of [[$iterm getInst] getName] comes from [$inst getName] ($master)"
@@ -85,7 +104,11 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# scan flops with their clocks and places
+# scan flops with their trees and places; a flop that takes the falling edge of its tree counts apart
+# the chains are laid out as if the scan pins stood on the east edge, so pins on the south edge turn the places
+if {$scan_pin_edge ni {east south}} {
+    error "scan stitch: no layout of chains for scan pins on the $scan_pin_edge edge"
+}
 set flops {}
 set clock_of_register [dict create]
 foreach inst [$block getInsts] {
@@ -96,19 +119,28 @@ foreach inst [$block getInsts] {
     if {![string match SDF* $master]} {
         continue
     }
-    set clock [clock_root [$inst findITerm CLK]]
-    dict set clock_of_register [$inst getName] $clock
+    lassign [clock_root [$inst findITerm CLK]] root inversions
+    dict set clock_of_register [$inst getName] $root
+    set clock $root
+    if {[string match SDFL* $master] != ($inversions % 2)} {
+        set clock "$root falling"
+    }
     set box [$inst getBBox]
-    lappend flops [list $inst $clock \
-        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$scan_pin_edge eq "south"} {
+        lassign [list [expr {-$y}] $x] x y
+    }
+    lappend flops [list $inst $clock $x $y]
 }
 
 # synchronizer first stages take a signal of another clock
 set first_stages [dict create]
 foreach flop $flops {
-    lassign $flop inst clock
+    set inst [lindex $flop 0]
+    set root [dict get $clock_of_register [$inst getName]]
     set sources [source_clocks [$inst findITerm D] $clock_of_register $clock_of_port]
-    if {[llength [lsearch -all -inline -not $sources $clock]]} {
+    if {[llength [lsearch -all -inline -not $sources $root]]} {
         dict set first_stages [$inst getName] 1
     }
 }
@@ -123,26 +155,73 @@ set main_flops [lsearch -all -inline -index 1 $flops $main_clock]
 set other_flops [lsearch -all -inline -index 1 -not $flops $main_clock]
 
 # flops of other clocks close the chain of the band nearest to them, so that the only shift path between
-# the trees leaves the main tree, whose registers are clocked later
+# the trees leaves the main tree, whose registers are clocked later; falling-edge flops open it instead, since
+# a falling-edge flop behind a rising-edge one would take the new bit in the same shift cycle. Each tree takes
+# a chain of its own where one is left, the largest first, so that a shift path joins the main tree and at
+# most one other.
 set by_y [lsort -real -index 3 -decreasing $main_flops]
 set share [expr {double([llength $by_y]) / $scan_chain_count}]
 set extra [lrepeat $scan_chain_count 0]
 set closing [lrepeat $scan_chain_count {}]
+set opening [lrepeat $scan_chain_count {}]
+set sizes {}
 foreach clock [lsort [dict keys $counts]] {
-    if {$clock eq $main_clock} {
-        continue
+    if {$clock ne $main_clock} {
+        lappend sizes [list $clock [dict get $counts $clock]]
     }
+}
+foreach entry [lsort -integer -decreasing -index 1 $sizes] {
+    set clock [lindex $entry 0]
     set group [lsearch -all -inline -index 1 $other_flops $clock]
     set y 0.0
     foreach flop $group {
         set y [expr {$y + [lindex $flop 3] / [llength $group]}]
     }
-    set chain 0
-    while {$chain < $scan_chain_count - 1 && [lindex $by_y [expr {int(($chain + 1) * $share)}] 3] > $y} {
-        incr chain
+    set nearest 0
+    while {$nearest < $scan_chain_count - 1 && [lindex $by_y [expr {int(($nearest + 1) * $share)}] 3] > $y} {
+        incr nearest
+    }
+    set falling [string match "* falling" $clock]
+    set taken [expr {$falling ? $opening : $closing}]
+    set candidates {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        lappend candidates [list $chain [expr {abs($chain - $nearest)}]]
+    }
+    set chain $nearest
+    foreach candidate [lsort -integer -index 1 $candidates] {
+        if {![llength [lindex $taken [lindex $candidate 0]]]} {
+            set chain [lindex $candidate 0]
+            break
+        }
     }
     lset extra $chain [expr {[lindex $extra $chain] + [llength $group]}]
-    lset closing $chain [concat [lindex $closing $chain] $group]
+    if {$falling} {
+        lset opening $chain [concat [lindex $opening $chain] [list $group]]
+    } else {
+        lset closing $chain [concat [lindex $closing $chain] [list $group]]
+    }
+}
+
+# a group of flops in the order of a walk to the nearest one each time, from a place
+proc nearest_walk {group last} {
+    set order {}
+    while {[llength $group]} {
+        set best 0
+        set best_distance 1e30
+        set index 0
+        foreach flop $group {
+            set distance [expr {$last eq "" ? 0.0 : abs([lindex $flop 2] - [lindex $last 2]) + abs([lindex $flop 3] - [lindex $last 3])}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set last [lindex $group $best]
+        lappend order $last
+        set group [lreplace $group $best $best]
+    }
+    return $order
 }
 
 # bands from north to south, sized so that the chains come out equal; each chain runs west through the
@@ -180,24 +259,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
     }
 
-    # the closing flops follow the nearest one each time
-    set group [lindex $closing $chain]
-    set last [lindex $order end]
-    while {[llength $group]} {
-        set best 0
-        set best_distance 1e30
-        set index 0
-        foreach flop $group {
-            set distance [expr {$last eq "" ? 0.0 : abs([lindex $flop 2] - [lindex $last 2]) + abs([lindex $flop 3] - [lindex $last 3])}]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-            incr index
-        }
-        set last [lindex $group $best]
-        lappend order $last
-        set group [lreplace $group $best $best]
+    # the closing trees follow one after the other, each flop the nearest one each time, and the opening
+    # trees lead to the band by the same walk taken backwards
+    foreach group [lindex $closing $chain] {
+        lappend order {*}[nearest_walk $group [lindex $order end]]
+    }
+    foreach group [lindex $opening $chain] {
+        set order [concat [lreverse [nearest_walk $group [lindex $order 0]]] $order]
     }
     lappend chains $order
 }

@@ -3,11 +3,13 @@ TOP_DIR := $(BUILD)/$(TOP)
 TOP_MEMORIES := fakeram7_256x32 fakeram7_128x64 fakeram7_256x256 fakeram_256x64 fakeram7_2048x39
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/engine/corr_engine.sv \
 	$(foreach memory,$(TOP_MEMORIES),models/$(memory).v)
-# the engine and the SRAMs stay boxes at their ports
+# the engine and the SRAMs stay boxes at their ports, the SRAMs timed by their typical views
 TOP_BLACKBOXES := corr_engine $(TOP_MEMORIES)
+TOP_MACRO_LIBS := $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 TOP_SDC := constraints/mica_bb_wide.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/mica_bb_functional.sdc
 TOP_MODE_SDCS := constraints/mica_bb_wide.sdc constraints/mica_bb_narrow.sdc constraints/mica_bb_shift.sdc
+TOP_SCAN_IDLE_SDC := constraints/mica_bb_scan_idle.sdc
 
 # engine abstract; the early top may point these at a stand-in of the planned size
 TOP_ENGINE_LEF ?= $(ENGINE_DIR)/corr_engine.lef
@@ -22,13 +24,15 @@ TOP_PLACE_DENSITY := 0.60
 TOP_FLOORPLAN_SCRIPTS := flow/top_floorplan.tcl flow/top_libraries.tcl flow/top_macros.tcl flow/top_keepout.tcl \
 	flow/top_pins.tcl flow/top_clock_entry.tcl flow/scan_swap.tcl flow/scan_cells.tcl flow/read_kit.tcl
 TOP_PDN_SCRIPTS := flow/top_pdn.tcl flow/top_libraries.tcl flow/read_kit.tcl
-TOP_PLACE_SCRIPTS := flow/top_place.tcl flow/top_pins.tcl flow/top_libraries.tcl flow/read_kit.tcl
+TOP_PLACE_SCRIPTS := flow/top_place.tcl flow/top_pins.tcl flow/top_libraries.tcl flow/read_kit.tcl \
+	flow/scan_cells.tcl flow/scan_stitch.tcl
 
 $(TOP_DIR)/%: export TOP_NETLIST := $(TOP_NETLIST)
 $(TOP_DIR)/%: export ENGINE_LEF := $(TOP_ENGINE_LEF)
 $(TOP_DIR)/%: export ENGINE_LIB := $(TOP_ENGINE_LIB)
 $(TOP_DIR)/%: export ENGINE_UTILIZATION := $(ENGINE_UTILIZATION)
 $(TOP_DIR)/%: export SDC_FILE := $(TOP_SDC)
+$(TOP_DIR)/%: export SCAN_IDLE_SDC := $(TOP_SCAN_IDLE_SDC)
 $(TOP_DIR)/%: export SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
 $(TOP_DIR)/%: export CLOCK_LAYERS := $(TOP_CLOCK_LAYERS)
 $(TOP_DIR)/%: export PLACE_DENSITY := $(TOP_PLACE_DENSITY)
@@ -43,16 +47,17 @@ top-check: $(TOP_DIR)/floorplan_check.log
 top-early: $(BUILD)/signoff_early_top/report.json
 
 # each stage is redone when the content of its inputs or settings changes, not their dates
-$(eval $(call content_stamp,$(TOP_DIR)/synth.md5,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl,\
+$(eval $(call content_stamp,$(TOP_DIR)/synth.md5,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_MACRO_LIBS),\
 	$(SYNTH_DONT_USE) $(LIBS_SS) $(TOP_BLACKBOXES)))
 $(eval $(call content_stamp,$(TOP_DIR)/floorplan.md5,$(TOP_NETLIST) $(TOP_ENGINE_LEF) $(TOP_FLOORPLAN_SCRIPTS),\
 	$(ENGINE_UTILIZATION)))
 $(eval $(call content_stamp,$(TOP_DIR)/pdn.md5,$(TOP_DIR)/floorplan.odb $(TOP_PDN_SCRIPTS)))
-$(eval $(call content_stamp,$(TOP_DIR)/place.md5,$(TOP_DIR)/pdn.odb $(TOP_SDC_FILES) $(TOP_PLACE_SCRIPTS) $(TOP_ENGINE_LIB),\
+$(eval $(call content_stamp,$(TOP_DIR)/place.md5,$(TOP_DIR)/pdn.odb $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) $(TOP_PLACE_SCRIPTS) \
+	$(TOP_ENGINE_LIB),\
 	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_PLACE_DENSITY)))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5 | $(LIBS_SS)
-	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_DIR),$(TOP_BLACKBOXES))
+	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_DIR),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.md5 | $(LIBS_SS)
 	$(call layout,flow/top_floorplan.tcl,$(TOP_DIR),floorplan)

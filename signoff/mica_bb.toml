@@ -32,6 +32,7 @@ output_pct = [0.0, 40.0]
 # SRAMs
 [[macro]]
 name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -39,12 +40,15 @@ model = ["models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.v"]
 
 # correlator engine, hardened once and placed eight times
 [[macro]]

@@ -8,6 +8,7 @@ module reset_sync #(
 );
 
   logic synchronized;
+  logic test_mode_n;
 
   // the chain itself is never reset, so it follows the pin with the clock running
   sync_bits #(
@@ -20,6 +21,18 @@ module reset_sync #(
     .q       (synchronized)
   );
 
-  assign reset_n = test_mode ? reset_n_pin : synchronized;
+  // test bypass as kit cells, so that the functional constraints can disable the pin's arc
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (synchronized),
+    .A2 (test_mode_n),
+    .B1 (reset_n_pin),
+    .B2 (test_mode),
+    .Y  (reset_n)
+  );
 
 endmodule

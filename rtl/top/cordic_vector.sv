@@ -13,6 +13,8 @@ module cordic_vector (
   logic signed [27:0] y;
   logic signed [19:0] z;
   logic [4:0] iteration;
+  logic [3:0] x_shift;
+  logic [3:0] y_shift;
   logic zero;
   logic signed [27:0] x_start;
   logic signed [27:0] y_start;
@@ -64,8 +66,8 @@ module cordic_vector (
     endcase
   end
 
-  assign x_shifted = x >>> iteration[3:0];
-  assign y_shifted = y >>> iteration[3:0];
+  assign x_shifted = x >>> x_shift;
+  assign y_shifted = y >>> y_shift;
 
   // iteration count, 16 means idle
   always_ff @(posedge clock) begin
@@ -75,6 +77,17 @@ module cordic_vector (
       iteration <= 5'd0;
     end else if (!iteration[4]) begin
       iteration <= iteration + 5'd1;
+    end
+  end
+
+  // Each shifter reads its own copy of the iteration count on every bit.
+  always_ff @(posedge clock) begin
+    if (start) begin
+      x_shift <= '0;
+      y_shift <= '0;
+    end else if (!iteration[4]) begin
+      x_shift <= iteration[3:0] + 4'd1;
+      y_shift <= iteration[3:0] + 4'd1;
     end
   end
 

@@ -14,7 +14,8 @@ module loop_multiplier (
   logic first_digit;
   logic part_valid;
   logic part_first;
-  logic signed [33:0] part;
+  logic signed [29:0] part_high;
+  logic signed [29:0] part_low;
 
   // The serial operand enters eight bits per cycle, top first, so that one
   // 25 x 9 array serves every product. The top digit keeps the sign. A narrow
@@ -43,17 +44,19 @@ module loop_multiplier (
     end
   end
 
-  // partial product
+  // partial products of the digit's signed top five bits and plain low four,
+  // added with the accumulation
   always_ff @(posedge clock) begin
     first_digit <= start;
-    part <= parallel_held * $signed(serial_held[32:24]);
+    part_high <= parallel_held * $signed(serial_held[32:28]);
+    part_low <= parallel_held * $signed({1'b0, serial_held[27:24]});
     part_first <= first_digit;
   end
 
   // accumulate, top digit first
   always_ff @(posedge clock) begin
     if (part_valid) begin
-      product <= (part_first ? 58'sd0 : (product <<< 8)) + 58'(part);
+      product <= (part_first ? 58'sd0 : (product <<< 8)) + (58'(part_high) <<< 4) + 58'(part_low);
     end
   end
 

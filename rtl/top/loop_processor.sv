@@ -163,6 +163,8 @@ module loop_processor
   logic sums_ready;
   logic [2:0] first_select;
   logic [2:0] second_select;
+  logic [2:0] first_select_next;
+  logic [2:0] second_select_next;
   logic signed [24:0] sum_first;
   logic signed [24:0] sum_second;
 
@@ -439,55 +441,63 @@ module loop_processor
     .valid         (sum_read_valid),
     .data          (sum_read_data),
     .ready         (sums_ready),
-    .first_select  (first_select),
-    .second_select (second_select),
+    .first_select  (first_select_next),
+    .second_select (second_select_next),
     .first         (sum_first),
     .second        (sum_second)
   );
 
-  // The operands of each sum product are selected a step ahead.
-  always_ff @(posedge gated_clock) begin
+  // The operands of each sum product are selected a step ahead, and the
+  // normalizer registers them for that step.
+  always_comb begin
+    first_select_next = first_select;
+    second_select_next = second_select;
     if (fetch_done) begin
-      first_select <= VALUE_IE;
-      second_select <= VALUE_IE;
+      first_select_next = VALUE_IE;
+      second_select_next = VALUE_IE;
     end else if (state == COMPUTE) begin
       case (step_ahead)
         STEP_CARRIER_START: begin
-          first_select <= VALUE_I0;
-          second_select <= VALUE_Q0;
+          first_select_next = VALUE_I0;
+          second_select_next = VALUE_Q0;
         end
         6'd3: begin
-          first_select <= VALUE_QE;
-          second_select <= VALUE_QE;
+          first_select_next = VALUE_QE;
+          second_select_next = VALUE_QE;
         end
         6'd6: begin
-          first_select <= VALUE_IL;
-          second_select <= VALUE_IL;
+          first_select_next = VALUE_IL;
+          second_select_next = VALUE_IL;
         end
         6'd9: begin
-          first_select <= VALUE_QL;
-          second_select <= VALUE_QL;
+          first_select_next = VALUE_QL;
+          second_select_next = VALUE_QL;
         end
         6'd12: begin
-          first_select <= VALUE_I0;
-          second_select <= VALUE_I1;
+          first_select_next = VALUE_I0;
+          second_select_next = VALUE_I1;
         end
         6'd15: begin
-          first_select <= VALUE_Q0;
-          second_select <= VALUE_Q1;
+          first_select_next = VALUE_Q0;
+          second_select_next = VALUE_Q1;
         end
         6'd18: begin
-          first_select <= VALUE_Q0;
-          second_select <= VALUE_I1;
+          first_select_next = VALUE_Q0;
+          second_select_next = VALUE_I1;
         end
         6'd21: begin
-          first_select <= VALUE_I0;
-          second_select <= VALUE_Q1;
+          first_select_next = VALUE_I0;
+          second_select_next = VALUE_Q1;
         end
         default: begin
         end
       endcase
     end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    first_select <= first_select_next;
+    second_select <= second_select_next;
   end
 
   assign fetch_done = (state == FETCH) && (advancing || sums_ready) && (first_valid || capture_first);

@@ -66,6 +66,7 @@ module mica_bb
   logic capture_hold;
   logic rate_check;
   logic change_busy;
+  logic passes_held;
   logic advance_valid;
   logic [23:0] advance_samples;
   logic advance_done;
@@ -252,8 +253,8 @@ module mica_bb
   logic [8:0] ring_hop_valid;
   logic [8:0][15:0] ring_hop_data;
 
-  // Scan chains are stitched after synthesis, which drives these outputs.
-  assign scan_out = '0;
+  // The top's four chains are stitched after placement, which then drives these outputs.
+  assign scan_out[3:0] = '0;
 
   clock_reset_unit u_clock_reset (
     .pll_hi          (pll_hi),
@@ -357,6 +358,7 @@ module mica_bb
     .capture_hold           (capture_hold),
     .rate_check             (rate_check),
     .change_busy            (change_busy),
+    .passes_held            (passes_held),
     .advance_valid          (advance_valid),
     .advance_samples        (advance_samples),
     .new_epoch_after_change (new_epoch_after_change),
@@ -569,7 +571,7 @@ module mica_bb
     .replay_ram              (replay_ram),
     .epoch_chunks            (epoch_chunks),
     .narrow                  (narrow_selected),
-    .change_busy             (change_busy),
+    .change_busy             (passes_held),
     .new_epoch_after_change  (new_epoch_after_change),
     .epoch_end               (epoch_end),
     .loop_idle               (loop_idle),
@@ -899,7 +901,7 @@ module mica_bb
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
-    .scan_out       ()
+    .scan_out       (scan_out[7:4])
   );
 
   corr_engine u_engine1 (
@@ -922,7 +924,7 @@ module mica_bb
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
-    .scan_out       ()
+    .scan_out       (scan_out[11:8])
   );
 
   corr_engine u_engine2 (
@@ -945,7 +947,7 @@ module mica_bb
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
-    .scan_out       ()
+    .scan_out       (scan_out[15:12])
   );
 
   corr_engine u_engine3 (
@@ -968,7 +970,7 @@ module mica_bb
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
-    .scan_out       ()
+    .scan_out       (scan_out[19:16])
   );
 
   corr_engine u_engine4 (
@@ -991,7 +993,7 @@ module mica_bb
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:20]),
-    .scan_out       ()
+    .scan_out       (scan_out[23:20])
   );
 
   corr_engine u_engine5 (
@@ -1014,7 +1016,7 @@ module mica_bb
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[27:24]),
-    .scan_out       ()
+    .scan_out       (scan_out[27:24])
   );
 
   corr_engine u_engine6 (
@@ -1037,7 +1039,7 @@ module mica_bb
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:28]),
-    .scan_out       ()
+    .scan_out       (scan_out[31:28])
   );
 
   corr_engine u_engine7 (
@@ -1060,7 +1062,7 @@ module mica_bb
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[35:32]),
-    .scan_out       ()
+    .scan_out       (scan_out[35:32])
   );
 
 endmodule

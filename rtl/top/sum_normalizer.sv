@@ -91,7 +91,12 @@ module sum_normalizer (
   end
 
   assign ready = (count == 3'd4) && !measure;
-  assign first = normalize(value[first_select], group_top(first_select));
-  assign second = normalize(value[second_select], group_top(second_select));
+
+  // The outputs are registered, so the selects name the values of the next
+  // cycle. The values stay unchanged from ready until the next start.
+  always_ff @(posedge clock) begin
+    first <= normalize(value[first_select], group_top(first_select));
+    second <= normalize(value[second_select], group_top(second_select));
+  end
 
 endmodule
