@@ -38,3 +38,23 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0.18 (placer)
      -
      - 1,965 cells in a 73.9 x 49.4 die
+   * - :doc:`003_top_place`
+     - c57f19e
+     - ``mica_bb``
+     - global placement with scan
+     - +37.8 (first run -704)
+     - 0 (first run -135,200)
+     - -6.1
+     - 0
+     -
+     - 24,227 cells and SRAMs in a 325.9 x 250.6 die
+   * - :doc:`004_engine_signoff`
+     - 09d5f18
+     - ``corr_engine``
+     - routed, GDS, sign-off
+     - +37.3
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 13,724 cells in a 73.9 x 49.4 die
