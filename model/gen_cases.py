@@ -3,6 +3,7 @@ import os
 import re
 import sys
 import time
+from dataclasses import replace
 
 import numpy as np
 
@@ -40,9 +41,11 @@ from block import (
 from host import LINES_PER_CHUNK, Case, code_phase_word, context_words
 from scheduler import code_increment
 from signal_source import (
+    B1,
     BEIDOU_B1I,
     GALILEO_E1,
     GPS_L1CA,
+    L1,
     NARROW_PERIOD,
     SIGNAL_TYPES,
     WIDE_PERIOD,
@@ -634,27 +637,36 @@ def staged_write(taps):
 
 
 # mode change
+# chunks of samples for the whole test: lock, four changes and their settling take about 1.6 ms
+MODE_CHANGE_CHUNKS = 224
+
+
 def mode_change(taps):
     case = Case("mode_change", "mode_change: 128 channels for the mode change test; line n is the "
-                "signal at n wide sample periods after the converter reset ends", taps)
+                "signal at n periods of the converter's wide-mode clock after the converter reset ends", taps)
+    # converter centered between B1 and L1: near zero frequency the eight-phase wipe-off does not average out in one chunk
+    gps, galileo, beidou = (replace(kind, center=(L1 + B1) / 2) for kind in SIGNAL_TYPES)
     satellites = [
-        Satellite(GPS_L1CA, 2, make_code(1023, 801), 1510.0, 412.5, 0.3, 0.22, 1.2),
-        Satellite(GALILEO_E1, 18, make_code(4092, 802), -2470.0, 1733.2, 0.6, -0.31, 1.2),
-        Satellite(BEIDOU_B1I, 34, make_code(2046, 803), 3380.0, 88.9, 0.9, 0.05, 1.2),
+        Satellite(gps, 2, make_code(1023, 801), 1510.0, 412.5, 0.3, 0.22, 1.2),
+        Satellite(galileo, 18, make_code(4092, 802), -2470.0, 1733.2, 0.6, -0.31, 1.2),
+        Satellite(beidou, 34, make_code(2046, 803), 3380.0, 88.9, 0.9, 0.05, 1.2),
     ]
     case.wait_ready()
     case.write(EPOCH_CHUNKS, 0x0101)
-    setup_signals(case, SIGNAL_TYPES, satellites)
+    setup_signals(case, (gps, galileo, beidou), satellites)
     case.write(CARRIER_GAIN, carrier_gains(LINES_PER_CHUNK))
-    case.write(CODE_GAIN, code_gain(0.5))
+    # the BOC discriminator at spacing 3 is 3.6 times steeper, so Galileo E1 gets a loop gain of 0.9
+    case.write(CODE_GAIN, code_gain(0.25))
+    # the first sample is taken 0 to 1 converter period after the reset ends
+    start = 0.5 * WIDE_PERIOD
     for channel in range(128):
         satellite = satellites[channel % 3]
         delta = 0.1 * (channel // 3 % 7 - 3)
-        case.write_context(channel, track(satellite, delta_chips=delta, delay=13 * channel))
+        case.write_context(channel, track(satellite, delta_chips=delta, delay=13 * channel, start_time=start))
     case.write(CONTROL, CAPTURE | CARRIER_LOOP | CODE_LOOP)
     case.release_adc()
     case.end()
-    case.add_samples(synthesize(satellites, 40 * LINES_PER_CHUNK, WIDE_PERIOD, 1.5, 81))
+    case.add_samples(synthesize(satellites, MODE_CHANGE_CHUNKS * LINES_PER_CHUNK, WIDE_PERIOD, 1.5, 81))
     return case
 
 

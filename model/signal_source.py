@@ -20,10 +20,11 @@ class SignalType:
     boc: bool
     carrier: float
     spacing: int
+    center: float = L1
 
     @property
     def offset(self):
-        return round((self.carrier - L1) / WIDE_RATE * 2 ** 32) % 2 ** 32
+        return round((self.carrier - self.center) / WIDE_RATE * 2 ** 32) % 2 ** 32
 
     @property
     def code_inc(self):
@@ -76,7 +77,7 @@ class Satellite:
         return (self.code_phase + self.code_rate() * time) % self.kind.length
 
     def carrier_phase_at(self, time):
-        frequency = self.kind.carrier - L1 + self.doppler
+        frequency = self.kind.carrier - self.kind.center + self.doppler
         return (self.carrier_phase + frequency * time) % 1.0
 
 
@@ -90,7 +91,7 @@ def synthesize(satellites, count, period, noise, seed, first=0):
         replica = 1.0 - 2.0 * bits[np.floor(chips).astype(np.int64) % length]
         if satellite.kind.boc:
             replica *= np.where(chips - np.floor(chips) < 0.5, 1.0, -1.0)
-        frequency = satellite.kind.carrier - L1 + satellite.doppler
+        frequency = satellite.kind.carrier - satellite.kind.center + satellite.doppler
         phase = satellite.carrier_phase + frequency * time
         for antenna, shift in enumerate((0.0, satellite.baseline)):
             antennas[antenna] += satellite.amplitude * replica * np.exp(2j * np.pi * (phase + shift))

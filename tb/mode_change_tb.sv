@@ -137,7 +137,8 @@ module mode_change_tb;
     end
   endtask
 
-  // converter: each edge takes the line nearest its time since the converter reset ended
+  // converter: each edge takes the line nearest its time since the converter reset ended, in periods of the
+  // converter's own wide-mode clock, so that wide-mode edges take consecutive lines
   logic [15:0] samples[$];
   realtime adc_release_time = -1.0;
   int last_line = 0;
@@ -155,7 +156,7 @@ module mode_change_tb;
       next_edge = $realtime + period;
       #(1.5);
       if (adc_release_time >= 0.0) begin
-        line = longint'($floor((next_edge - adc_release_time) / sample_period() + 0.5));
+        line = longint'($floor((next_edge - adc_release_time) / (sample_period() * ADC_SLOW) + 0.5));
         if (line >= samples.size()) begin
           if (!samples_exhausted)
             fail($sformatf("the sample file ends at line %0d", samples.size()));
