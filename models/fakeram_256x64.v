@@ -21,7 +21,7 @@ module fakeram_256x64 (
   reg [BITS-1:0] mem [0:WORD_DEPTH-1];
   integer j;
 
-  // An unknown write enable or address with the macro enabled spoils every
+  // an unknown write enable or address with the macro enabled spoils every
   // word, as the array would.
   always @(posedge clk) begin
     if (ce_in) begin

@@ -39,7 +39,7 @@ module chunk_control (
   logic [8:0] write_address;
   logic last_word;
 
-  // A chunk-start word restarts the chunk wherever the count stands, which
+  // a chunk-start word restarts the chunk wherever the count stands, which
   // discards a chunk cut short by a converter reset or a FIFO overflow.
   always_ff @(posedge clock) begin
     if (!reset_n) begin

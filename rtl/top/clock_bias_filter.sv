@@ -33,7 +33,7 @@ module clock_bias_filter (
     return value[31:0];
   endfunction
 
-  // A measurement that arrives in the start cycle is kept for the next epoch end.
+  // a measurement that arrives in the start cycle is kept for the next epoch end.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       pending <= 1'b0;
@@ -62,7 +62,7 @@ module clock_bias_filter (
   assign corrected = 34'($signed(clock_drift)) + 34'($signed(product[48:16]));
   assign bias_negated = -33'($signed(clock_bias));
 
-  // The bias output keeps the estimate that the last step removed, since the
+  // the bias output keeps the estimate that the last step removed, since the
   // filter state itself restarts from zero after every step.
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin

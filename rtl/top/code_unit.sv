@@ -198,7 +198,7 @@ module code_unit (
 
   assign code_word = ram_read_data[read_memory[2]];
 
-  // The segment takes 128 chips from the first word, and its upper half
+  // the segment takes 128 chips from the first word, and its upper half
   // from the next word when the window starts in the last quarter.
   always_ff @(posedge clock) begin
     if (read_step[1]) begin

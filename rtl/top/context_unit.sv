@@ -52,7 +52,7 @@ module context_unit (
   logic [2:0] ring_read_delay;
   logic ring_word_latched;
 
-  // Arbitration: turnaround, then loop processor, then ring. The ring also
+  // arbitration: turnaround, then loop processor, then ring. The ring also
   // waits in the loop processor's grant cycles, because the loop processor
   // keeps its request up from its read-back to its write.
   assign turnaround = new_read | merge_read | merge_write | stage_write;
@@ -103,7 +103,7 @@ module context_unit (
     end
   end
 
-  // The merge keeps bits 63:32 as read in the same turnaround, so a ring
+  // the merge keeps bits 63:32 as read in the same turnaround, so a ring
   // write to any other field of the channel survives the store.
   always_ff @(posedge clock) begin
     if (merge_write) begin

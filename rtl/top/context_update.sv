@@ -39,7 +39,7 @@ module context_update (
     end
   end
 
-  // A negative step can only pass below zero and any other step can only
+  // a negative step can only pass below zero and any other step can only
   // reach the length, so one add or subtract of the modulus wraps it. Both
   // candidates are formed side by side.
   assign modulus = {1'b0, code_length, 20'd0};

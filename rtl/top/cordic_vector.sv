@@ -8,7 +8,7 @@ module cordic_vector (
   output logic signed [15:0] angle
 );
 
-  // The angle keeps 20 bits, which are all that reach the result.
+  // the angle keeps 20 bits, which are all that reach the result.
   logic signed [27:0] x;
   logic signed [27:0] y;
   logic signed [19:0] z;
@@ -80,7 +80,7 @@ module cordic_vector (
     end
   end
 
-  // Each shifter reads its own copy of the iteration count on every bit.
+  // each shifter reads its own copy of the iteration count on every bit.
   always_ff @(posedge clock) begin
     if (start) begin
       x_shift <= '0;

@@ -18,7 +18,7 @@ module history_ram (
     .rd_out  (macro_data)
   );
 
-  // Readers take the output register exactly two cycles after their read,
+  // readers take the output register exactly two cycles after their read,
   // so it loads every cycle and holds nothing.
   always_ff @(posedge clock) begin
     read_data <= macro_data;

@@ -27,7 +27,7 @@ module history_unit (
   logic ring_take;
   logic [2:0] ring_read_delay;
 
-  // The loop processor goes first, so a ring read of the entry written in
+  // the loop processor goes first, so a ring read of the entry written in
   // the same cycle is served after the write and returns the new entry.
   assign loop_take = loop_request & ~loop_grant;
   assign ring_take = ring_request & ~ring_grant & ~loop_request;

@@ -17,7 +17,7 @@ module loop_multiplier (
   logic signed [29:0] part_high;
   logic signed [29:0] part_low;
 
-  // The serial operand enters eight bits per cycle, top first, so that one
+  // the serial operand enters eight bits per cycle, top first, so that one
   // 25 x 9 array serves every product. The top digit keeps the sign. A narrow
   // operand of 25 bits is moved up eight places and takes three cycles, a
   // wide one of 33 bits four.

@@ -300,7 +300,7 @@ module loop_processor
     end
   end
 
-  // An advance waits for the end of an epoch, so it never splits one.
+  // an advance waits for the end of an epoch, so it never splits one.
   assign start_advance = (state == IDLE) && (channel == 7'd0) && advance_pending;
   assign start_epoch = (state == IDLE) && !start_advance && slot_pending[channel[6:3]];
 
@@ -369,7 +369,7 @@ module loop_processor
     end
   end
 
-  // The next channel's sums are read once the multiplier has taken the
+  // the next channel's sums are read once the multiplier has taken the
   // current ones, and its first context read follows the current write.
   assign sum_ahead_start = (state == COMPUTE) && !advancing && (step == STEP_SUMS_FREE) && next_ready;
   assign sum_start = sum_ahead_start || (fetch_start && !start_advance && !advancing && !sums_ahead);
@@ -447,7 +447,7 @@ module loop_processor
     .second        (sum_second)
   );
 
-  // The operands of each sum product are selected a step ahead, and the
+  // the operands of each sum product are selected a step ahead, and the
   // normalizer registers them for that step.
   always_comb begin
     first_select_next = first_select;
@@ -502,7 +502,7 @@ module loop_processor
 
   assign fetch_done = (state == FETCH) && (advancing || sums_ready) && (first_valid || capture_first);
 
-  // Context accesses of a channel: the first read, then a re-read, hold reads
+  // context accesses of a channel: the first read, then a re-read, hold reads
   // and the write. The request stays up from the re-read to the write so that
   // no lower-priority access reaches the memory in between. Hold-read data is
   // dropped.
@@ -694,7 +694,7 @@ module loop_processor
     .product  (product)
   );
 
-  // The held sum takes E + L and then the real part, the accumulator E - L,
+  // the held sum takes E + L and then the real part, the accumulator E - L,
   // turned into its magnitude, and then the imaginary part. The controls are
   // decoded a step ahead to keep the decode out of the adder paths.
   assign step_ahead = step + 6'd1;
@@ -766,7 +766,7 @@ module loop_processor
     end
   end
 
-  // The divider also reduces the advance of the code phase modulo L * 2^20,
+  // the divider also reduces the advance of the code phase modulo L * 2^20,
   // with the modulus taken 15 places up so that 16 steps cover any advance.
   assign divider_start = (state == COMPUTE) && (step == (advancing ? ADVANCE_DIVIDE : STEP_DIVIDE));
   assign divider_dividend = advancing ? {7'd0, product[55:12]} : accumulator;
@@ -791,7 +791,7 @@ module loop_processor
     cordic_quarter_turn <= (state == COMPUTE) && (step_ahead == STEP_DIFFERENCE);
   end
 
-  // With both prompt pairs normalized, the larger of re and im has its top
+  // with both prompt pairs normalized, the larger of re and im has its top
   // bit between 45 and 49 unless both are 0, so their normalization to bit
   // 24 is a right shift by 21 to 25.
   assign real_magnitude = held_sum[50] ? -held_sum : held_sum;
@@ -822,7 +822,7 @@ module loop_processor
     .angle        (angle)
   );
 
-  // An advance parks the carrier rate and the code increment in the step
+  // an advance parks the carrier rate and the code increment in the step
   // registers, which keeps the signal tables away from the multiplier inputs.
   always_ff @(posedge gated_clock) begin
     if (state == COMPUTE) begin

@@ -253,7 +253,7 @@ module mica_bb
   logic [8:0] ring_hop_valid;
   logic [8:0][15:0] ring_hop_data;
 
-  // The top's four chains are stitched after placement, which then drives these outputs.
+  // the top's four chains are stitched after placement, which then drives these outputs.
   assign scan_out[3:0] = '0;
 
   clock_reset_unit u_clock_reset (
@@ -870,7 +870,7 @@ module mica_bb
     .pipelined_reset_n (engine_core_reset_n)
   );
 
-  // One stage only on the ring side: with the register in each engine's pins
+  // one stage only on the ring side: with the register in each engine's pins
   // it releases every engine node no later than the first flit after the
   // reset can reach it.
   reset_pipeline #(

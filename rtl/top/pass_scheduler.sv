@@ -84,7 +84,7 @@ module pass_scheduler
   output logic [7:0][31:0]       load_data
 );
 
-  // Turnaround timetable, in cycles of the turnaround counter. Each start is
+  // turnaround timetable, in cycles of the turnaround counter. Each start is
   // the cycle in which the first event of a run is decoded. SRAM accesses
   // reach the macro and load beats reach the engine pins two cycles later;
   // store beats are taken at the engine pins. Sum beats run in nine blocks of
@@ -252,7 +252,7 @@ module pass_scheduler
   assign loop_idle = ~running & ~loop_pending;
   assign chunks_per_epoch = narrow ? epoch_chunks[15:8] : epoch_chunks[7:0];
 
-  // The staged write waits for a gap in the loop processor's context
+  // the staged write waits for a gap in the loop processor's context
   // requests, so that it never falls between the loop processor's read-back
   // and its write of the same channel.
   assign starting = held & ~running & ~start_check & ~change_busy & ~loop_context_request;
@@ -524,7 +524,7 @@ module pass_scheduler
     carrier_increment <= carrier_offset + carrier_doppler;
   end
 
-  // Code increment with carrier aiding: Doppler times ratio, rounded with
+  // code increment with carrier aiding: Doppler times ratio, rounded with
   // dither. One 6-bit digit of the ratio, most significant first, is
   // multiplied in each of the lane's four cycles and added one cycle later.
   always_ff @(posedge clock) begin
@@ -671,7 +671,7 @@ module pass_scheduler
     end
   end
 
-  // Beat registers, which drive the engine pins. The last turnaround of a
+  // beat registers, which drive the engine pins. The last turnaround of a
   // chunk loads zeros and a control word with the channel disabled.
   always_ff @(posedge clock) begin
     if (!reset_n) begin

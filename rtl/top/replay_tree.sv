@@ -41,7 +41,7 @@ module replay_tree (
     root_data <= chunk_data[ram_delay[1]];
   end
 
-  // One branch for each column of four engines. The two are equal by
+  // one branch for each column of four engines. The two are equal by
   // design and must be kept apart in synthesis.
   always_ff @(posedge clock) begin
     if (!reset_n) begin

@@ -6,8 +6,8 @@ module ring_entry (
   output logic [15:0] out_data
 );
 
-  // The ring reset reaches the top node through a two-stage synchronizer.
-  // This stage, without reset, holds back the first flit after the reset
+  // the ring reset reaches the top node through a two-stage synchronizer.
+  // this stage, without reset, holds back the first flit after the reset
   // until the node has left its reset, so that the flit is served.
   always_ff @(posedge ring_clk) begin
     out_valid <= in_valid;

@@ -13,7 +13,7 @@ module ring_exit
   logic header;
   logic unanswered;
 
-  // The previous valid is kept through the reset, so that the tail of a
+  // the previous valid is kept through the reset, so that the tail of a
   // packet cut by the reset is not taken for a head.
   always_ff @(posedge ring_clk) begin
     in_valid_last <= in_valid;

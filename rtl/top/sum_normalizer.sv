@@ -32,7 +32,7 @@ module sum_normalizer (
     end
   endfunction
 
-  // Shifting the value up 23 places and then down by the top bit of its
+  // shifting the value up 23 places and then down by the top bit of its
   // group puts that top bit at bit 23, rounding toward minus infinity.
   function automatic logic signed [24:0] normalize(input logic [31:0] word, input logic [4:0] top);
     logic signed [54:0] shifted;
@@ -48,7 +48,7 @@ module sum_normalizer (
     endcase
   endfunction
 
-  // Pairs arrive in the order P0, P1, E, L and move down one place at each
+  // pairs arrive in the order P0, P1, E, L and move down one place at each
   // arrival, so that the four end in that order with I below Q. Each prompt
   // pair is a group of its own and E and L form one group. A pair is measured
   // in the cycle after its arrival, while it is in the top place.
@@ -92,7 +92,7 @@ module sum_normalizer (
 
   assign ready = (count == 3'd4) && !measure;
 
-  // The outputs are registered, so the selects name the values of the next
+  // the outputs are registered, so the selects name the values of the next
   // cycle. The values stay unchanged from ready until the next start.
   always_ff @(posedge clock) begin
     first <= normalize(value[first_select], group_top(first_select));

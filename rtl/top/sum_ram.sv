@@ -19,7 +19,7 @@ module sum_ram (
     .rd_out  (macro_data)
   );
 
-  // The macro output is valid only after a read, so the register takes it
+  // the macro output is valid only after a read, so the register takes it
   // then and holds it until the next read.
   always_ff @(posedge clock) begin
     read_done <= enable & ~write;

@@ -134,7 +134,7 @@ module loop_processor_unit_tb;
     .history_grant       (history_grant)
   );
 
-  // Grants are refused at random, and in bursts that model turnaround
+  // grants are refused at random, and in bursts that model turnaround
   // traffic, which has priority at every memory. With +registered_grant the
   // memory units take a request in one cycle and grant it in the next, as
   // the units of the top do, so a client is served at most every other cycle.
