@@ -23,26 +23,27 @@ that covers it. A row whose test has not run yet says so.
      - One carrier phase with an 8-bit antenna 1 offset, a Doppler word
        relative to a per-signal carrier offset, the Doppler word as the loop
        integrator, a carrier-aided code loop and the delay in the context.
-     - Context map of the interface description. Bench cases workload and
-       doppler (not yet run).
+     - Bench cases workload and doppler, passing against the bit-exact
+       model.
    * - 2
      - An E1 channel at chip 4,090 advancing 8.53 chips is stored at chip 2.53
        instead of 6.53 when the index wraps at 4,096.
      - high
      - The chip index wraps at the code length from the control word.
-     - Bench cases code_wrap_wide and code_wrap_narrow (not yet run).
+     - Bench cases code_wrap_wide and code_wrap_narrow, passing.
    * - 3
      - A full load at ``TAPS`` = 7 is 35 words, beyond a 5-bit address.
      - medium
      - Six-bit load and store addresses. The sum memory count and the
        floorplan follow ``TAPS``.
-     - Synthesis at the chosen ``TAPS`` (not yet run).
+     - Synthesis and the bench at ``TAPS`` = 7 (run 001).
    * - 4
      - Clock gates closed outside passes leave an engine starting its next
        channel from the previous channel's state.
      - medium
      - Gated groups are open during their own load and swap beats.
-     - Bench case workload, which compares every channel with the model.
+     - Bench case workload, which compares every channel with the model,
+       passing.
    * - 5
      - A converter reset alone zeroes the FIFO write pointer while the read
        pointer keeps its value, so the FIFO never realigns. A core reset alone
@@ -50,7 +51,8 @@ that covers it. A row whose test has not run yet says so.
      - high
      - Both halves of every crossing reset when either domain resets. Capture
        takes nothing while the core is in reset.
-     - Bench cases reset_core, reset_adc and reset_ring (not yet run).
+     - Bench cases reset_core, reset_adc and reset_ring, each with an access
+       in the first cycle after the reset ends, passing.
    * - 6
      - The mux select is clocked by the clock it selects and its synchronizers
        start unknown, so ``core_clk`` stays unknown in a four-state
@@ -59,30 +61,35 @@ that covers it. A row whose test has not run yet says so.
      - medium
      - The select requests ``pll_hi`` during core reset, and a core reset
        returns the block to wide mode with capture stopped. See also row 15.
-     - Four-state simulation after reset, core reset in narrow mode (not yet
-       run).
+     - Every bench case passes in the four-state simulator. Bench case
+       reset_core resets the core in narrow mode. The dedicated four-state
+       check of control outputs has not been written yet.
    * - 7
      - Capture stops for about 9,800 cycles across a mode change, so every
        channel resumes 8 to 24 chips off.
      - high
      - Sample count in wide-mode sample periods, capture gap measured on
        ``pll_hi``, and every channel advanced by the gap before the first pass.
-     - Directed mode-change test (not yet run).
+     - Directed mode-change test: every change completes with the code phase
+       continuous, but the test fails on single-epoch code lock flags, which
+       noise clears in 12 to 53% of one-chunk epochs (listed as a miss).
    * - 8
      - ``core_clk`` has no edges for 4 to 7 ns at a switch, so the timescale
        and PPS step at every change.
      - medium
      - Dead time counted on ``pll_hi`` and added on the first new edge, and the
        increment follows the mux enables.
-     - Directed mode-change test, timescale against an ideal reference (not
-       yet run).
+     - Directed mode-change test: after each change ``time_out`` returns to
+       the reference, but during a switch to narrow mode it lags by up to
+       5.8 ns against the test's 3 ns (listed as a miss).
    * - 9
      - Counted from the PLL pin, a 700 ps tree leaves no room for the time
        outputs' 40% budget in wide mode.
      - not a fault
      - Ring and time budgets count from the mean clock arrival at the
        registers, which sit by their pins.
-     - Sign-off timing and clock checks (not yet run).
+     - Sign-off timing and clock checks pass on the engine (run 004), and are
+       not yet run on the top.
    * - 10
      - Side-by-side macros put pin edges against a neighbour's blockage.
      - medium
@@ -97,7 +104,7 @@ that covers it. A row whose test has not run yet says so.
      - The timescale is latched when each chunk's first word enters the chunk
        buffer, and ``EPOCH_STAMP`` and ``EPOCH_TIME`` give the host the sample
        count and the time of each epoch.
-     - Bench case workload reads the stamps (not yet run).
+     - Bench case workload reads the stamps, passing.
    * - 12
      - Rounding the code phase to 20 bits at every chunk the same way drifts
        0.053 chip/s in wide mode at zero Doppler, and the first-order code loop
@@ -105,8 +112,8 @@ that covers it. A row whose test has not run yet says so.
      - high
      - Dithered rounding of the stored code phase in the engine and of the
        code Doppler in the scheduler, each from a specified LFSR.
-     - Bench cases against the bit-exact model (not yet run). The bias itself
-       is shown by the model alone (not yet run).
+     - Every bench case against the bit-exact model, passing. The removal of
+       the bias itself has not been measured.
    * - 13
      - A ring write of a channel's phases during its pass is overwritten by
        that pass's store, and a write that survives is applied at an unknown
@@ -114,25 +121,26 @@ that covers it. A row whose test has not run yet says so.
      - high
      - Staged context writes applied before T0 of the chunk with the target
        tag, reported as applied or late.
-     - Bench case staged_write (not yet run).
+     - Bench case staged_write, applied and late, passing.
    * - 14
      - The loop processor's clock gate is closed during reset, so its
        registers never see the synchronous reset.
      - medium
      - Every functional clock gate is open while its domain's synchronized
        reset is asserted.
-     - Four-state simulation past the first epoch (not yet run).
+     - Bench case workload in the four-state simulator, two epochs, passing.
    * - 15
      - Resetting the mux synchronizers either overlaps the two sources or
        stops ``core_clk`` during reset.
      - medium
      - The synchronizers have no reset, and only the request is forced to
        ``pll_hi`` during core reset.
-     - Glitch-free mux unit test with random source phases (not yet run).
+     - Glitch-free mux unit test with random source phases and an unknown
+       start, passing.
    * - 16
      - A 20-bit Doppler integrator rounds a phase error below 0.25 rad to no
        change at a 10 Hz loop bandwidth, so the loop acts as first order.
      - medium
      - The ten spare context bits extend the Doppler word to 30 bits, of which
        the engine uses the upper 20.
-     - Bench case workload with loops closed (not yet run).
+     - Bench case workload with loops closed, passing.
