@@ -96,7 +96,8 @@
       "+case=reset_adc",
       "+case=reset_ring",
       "+case=ring_registers",
-      "+case=staged_write"
+      "+case=staged_write",
+      "+case=mode_round_trip"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,8 +24,9 @@ word of the last chunk pass the capture pipeline and the FIFO, and then stops
 stable.
 
 ``script.txt`` holds one host command per line. Numbers are hexadecimal
-without a prefix, except counts, hops, channels and cycles, which are decimal.
-Lines that start with ``#`` are comments.
+without a prefix, except counts, hops, channels, cycles, bit positions, field
+bounds and picoseconds, which are decimal. Lines that start with ``#`` are
+comments.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +46,38 @@ Lines that start with ``#`` are comments.
    * - ``poll A D M N``
      - repeat a ring read of ``A`` until it answers status 0 with
        ``data & M == D & M``, at most ``N`` times
+   * - ``range A S W L H``
+     - ring read of ``A``, which must answer status 0 with bits ``S + W - 1``
+       to ``S`` from ``L`` to ``H``
+   * - ``drop_read A C N``
+     - send a ring read of ``A``, assert ``ring_rst_n`` for ``N`` ring clock
+       cycles from ``C`` cycles after the last flit, and require that no
+       response leaves ``ring_out`` up to 200 cycles after the release
+   * - ``gap_stamp N C``
+     - read ``GAP``, then repeat a read of ``EPOCH_STAMP`` until it is
+       ``B + N + (G + 5) / 10``, at most ``C`` times, where ``G`` is ``GAP``
+       bits 31 to 0, ``B`` the stamp that the previous ``gap_stamp`` expected
+       (0 before the first) and ``B + N`` the count of the last kept sample
+   * - ``time_track start``
+     - from the next change of ``time_out``, compare every change with a
+       reference that adds ``TIME_INC`` at each rising edge of ``pll_hi``;
+       ``time_out`` may be ahead or behind by one ``pll_hi`` period and one
+       unit of its lowest bit
+   * - ``time_track lag P``
+     - allow ``time_out`` to be behind the reference by up to ``P``
+       picoseconds (one ``pll_hi`` period if less) until the next
+       ``time_track lag``, and start a new record of the longest pause
+       between changes of ``time_out``
+   * - ``time_track stop``
+     - end the comparison, which a core reset, a write of ``TIME_SET``,
+       ``TIME_STEP`` or ``TIME_INC`` and a write that enables the clock
+       filter also end
+   * - ``dead_time``
+     - read ``GAP``, whose bits 63 to 32 must be within one ``pll_hi`` period
+       of the longest pause since the last ``time_track lag`` less the latest
+       period of ``time_out``; when that period is the narrow one, the lag
+       since the last ``time_track lag`` may not exceed the dead time and four
+       ``pll_hi`` periods
    * - ``channel C``
      - attribute the following ``read`` lines to channel ``C`` (``-1`` ends
        the attribution)

@@ -1,7 +1,7 @@
 from bits import MASK32, MASK64, Lfsr, field, signed
 from clock_filter import ClockFilter, Timescale
 from engine import Engine
-from loop import run_epoch
+from loop import advance_steps, run_epoch, write_back
 from scheduler import CHANNELS, ENGINES, run_chunk
 
 ID = 0x4D49434142420100
@@ -104,6 +104,8 @@ class Block:
     def reset_core(self):
         self.control = 0
         self.narrow = False
+        self.change = None
+        self.switched = False
         self.sticky = 0
         self.epoch_chunks = EPOCH_CHUNKS_RESET
         self.epoch_count = 0
@@ -153,9 +155,8 @@ class Block:
         return max(chunks, 1)
 
     def status_word(self):
-        # changes are taken only while capture is stopped, so none holds capture
-        running = self.control & 1
-        return running | int(self.narrow) << 1 | self.sticky
+        running = self.control & 1 and self.change != "held"
+        return int(running) | int(self.narrow) << 1 | int(self.change is not None) << 2 | self.sticky
 
     # timeline
     def run_chunk(self, samples, tag, stop_in_pass=None):
@@ -166,6 +167,8 @@ class Block:
         self.timescale.step(self.clock_filter.epoch_end(self.clock_gain, self.control & 0x10))
         self.epoch_count += 1
         self.chunk_in_epoch = 0
+        if self.change == "waiting":
+            self.change = "held"
 
     def apply_stage(self, tag):
         if not self.stage_flags & 0x100:
@@ -177,12 +180,36 @@ class Block:
             self.stage_flags = 0x400
 
     def request_mode(self, narrow, capture_was_running, capture_enabled):
+        if self.change is not None:
+            target = self.narrow if self.switched else not self.narrow
+            if narrow != target:
+                raise NotImplementedError("second mode request during a change")
+            return
         if narrow == self.narrow:
             return
-        if capture_was_running or capture_enabled:
-            raise NotImplementedError("mode change with capture enabled")
+        if capture_was_running:
+            # capture stops at the next epoch end
+            self.change = "waiting"
+            self.switched = False
+            return
+        if capture_enabled:
+            raise NotImplementedError("mode change in the write that enables capture")
         # with capture stopped the change ends when the mux has switched: no gap, no advance
         self.narrow = narrow
+
+    # a change with capture running: the host follows the switch, and the advance comes from the gap
+    def switch_source(self):
+        assert self.change == "held" and not self.switched
+        self.narrow = not self.narrow
+        self.switched = True
+
+    def finish_change(self, advance):
+        assert self.change == "held" and self.switched
+        for channel in range(CHANNELS):
+            steps = advance_steps(self, self.context[channel], advance)
+            self.context[channel] = write_back(self.context[channel], steps, self.events, channel)
+        self.chunk_in_epoch = 0
+        self.change = None
 
     # ring
     def ring_read(self, hop, address):

@@ -7,7 +7,7 @@ from dataclasses import replace
 
 import numpy as np
 
-from bits import MASK32, MASK64, Lfsr, replace_field
+from bits import MASK32, MASK64, Lfsr, replace_field, signed
 from block import (
     CARRIER_GAIN,
     CLOCK_GAIN,
@@ -142,6 +142,32 @@ def read_channels(case, channels, epoch):
     case.channel(-1)
 
 
+def read_sums(case, channels):
+    for channel in channels:
+        case.channel(channel)
+        for tap in range(case.block.taps):
+            for antenna in range(2):
+                case.read(sum_register(tap, channel, antenna))
+    case.channel(-1)
+
+
+# the first turnaround of a chunk starts about 3 samples after its last sample, and a read reaches
+# the sum memories about 22 samples after the line that it waits for
+TURNAROUND_FIRST = 3
+READ_REACH = 21
+SLOT_SAMPLES = 57.6
+
+
+def read_sums_in_turnarounds(case, chunk):
+    # the last slot's sums of an epoch stay in memory until T16 of the next epoch's first chunk
+    start = (chunk + 1) * LINES_PER_CHUNK + TURNAROUND_FIRST - READ_REACH
+    for number, slot in enumerate(range(0, 15, 2)):
+        engine = (3 * number) % 8
+        channel = 8 * 15 + engine
+        case.wait_samples(round(start + slot * SLOT_SAMPLES))
+        case.read(sum_register((number + 2) % case.block.taps, channel, number & 1))
+
+
 def read_pass_counts(case, hops=range(1, 9)):
     for hop in hops:
         case.read(PASS_COUNT, hop=hop)
@@ -244,16 +270,24 @@ def workload(taps):
             words = (replace_field(words[0], 32, 30, limit), words[1])
         case.write_context(channel, words)
     case.write(CONTROL, CAPTURE | CARRIER_LOOP | CODE_LOOP | CLOCK_LOOP)
+    read_pass_counts(case)
 
     case.add_samples(synthesize(satellites, 4 * LINES_PER_CHUNK, WIDE_PERIOD, 1.6, 11))
     case.release_adc()
-    case.run_chunks(0, 4, 0, LINES_PER_CHUNK)
+    case.run_chunks(0, 2, 0, LINES_PER_CHUNK)
+    case.comment("sums of the first epoch's last slot while the turnarounds of chunk 2 run")
+    read_sums_in_turnarounds(case, 2)
+    case.run_chunks(2 * LINES_PER_CHUNK, 2, 2 * LINES_PER_CHUNK, LINES_PER_CHUNK)
     case.wait_epochs(2)
     case.wait_ring(SETTLE_WIDE)
     read_summary(case)
     case.read(CLOCK_STATE)
     read_pass_counts(case)
     read_channels(case, range(128), 1)
+    case.comment("every tap and antenna of a channel in each engine, one channel twice")
+    channels = [8 * ((5 * engine + 3) % 16) + engine for engine in range(8)]
+    read_sums(case, channels)
+    read_sums(case, channels[:1])
     case.end()
     require(case, "doppler_saturated")
     return case
@@ -470,6 +504,11 @@ def reset_adc(taps):
     return case
 
 
+# reads and the ring cycles from their last flit to the reset, which find each read at its node
+DROPPED_READS = ((3, ENGINE_INFO, (3, 6)), (0, CARRIER_GAIN, (2, 5)))
+DROP_RESET_CYCLES = 4
+
+
 def reset_ring(taps):
     case = Case("reset_ring", "reset_ring: ring reset in pass 5 of chunk 1, accesses served in the "
                 "first ring cycle after it, core state kept", taps)
@@ -488,6 +527,12 @@ def reset_ring(taps):
     read_summary(case)
     read_pass_counts(case, (1, 8))
     read_channels(case, SPREAD_CHANNELS, 1)
+    case.comment("ring resets while a request is at a node: it is lost, and the repeat is served")
+    for hop, address, delays in DROPPED_READS:
+        for delay in delays:
+            case.drop_read(address, delay, DROP_RESET_CYCLES, hop=hop)
+            case.read(address, hop=hop)
+    case.select_hop(0)
     case.end()
     return case
 
@@ -636,6 +681,111 @@ def staged_write(taps):
     return case
 
 
+# mode change with capture running
+# a full-scale constant sample, so that a channel that stands still sees the same chunks whatever the gap
+ROUND_TRIP_SAMPLE = (-8, 7, 5, -6)
+ROUND_TRIP_LINES = 12000
+ROUND_TRIP_LAST = 6 * LINES_PER_CHUNK - 1
+# the gap spans at least the last chunk's processing and 16 periods of the new rate; the upper bounds
+# add a chunk period and a few microseconds for the host to follow the source with the converter
+CHUNK_CYCLES = 9280
+CHUNK_PERIOD_CYCLES = 10240
+HOST_SLACK_CYCLES = 4000
+
+
+def round_trip_channels():
+    still = {}
+    for engine in range(8):
+        channel = 8 * ((5 * engine + 2) % 16) + engine
+        still[channel] = context_words(
+            carrier_phase=engine << 29 | 0x01234567 * engine & 0x1FFFFFFF,
+            code_phase=(20 + 19 * engine) << 20 | (0x3A5C7 * (engine + 1)) & 0x7FFFF,
+            select=0, delay=211 * engine + 5, offset=37 * engine, spare=engine & 1)
+    moving = {}
+    for number, channel in enumerate((41, 86)):
+        moving[channel] = context_words(
+            carrier_phase=0x9E3779B9 * (number + 1) & MASK32, doppler=doppler_word(1700.0 + 3500.0 * number),
+            code_phase=(70 + 50 * number) << 20 | 0x40000, select=0, delay=90, offset=200)
+    return still, moving
+
+
+def mode_round_trip(taps):
+    case = Case("mode_round_trip", "mode_round_trip: capture running through a change to narrow mode and back, "
+                "with GAP, EPOCH_STAMP, STATUS and time_out checked against the reference; channels that "
+                "stand still on a constant full-scale sample are checked whole", taps)
+    still, moving = round_trip_channels()
+    case.wait_ready()
+    case.write(EPOCH_CHUNKS, 0x0106)
+    case.write(signal_a(0), 0)
+    case.write(signal_b(0), GPS_L1CA.signal_b())
+    case.write_code(0, make_code(256, 901), 256)
+    case.write(CODE_GAIN, code_gain(0.5))
+    for channel, words in {**still, **moving}.items():
+        case.write_context(channel, words)
+    case.write(CONTROL, CAPTURE | CODE_LOOP)
+    chunk = constant_samples(LINES_PER_CHUNK, *ROUND_TRIP_SAMPLE)
+    case.add_samples(constant_samples(ROUND_TRIP_LINES, *ROUND_TRIP_SAMPLE))
+    case.release_adc()
+    case.time_track("start")
+
+    case.comment("to narrow at the end of a wide epoch of six chunks")
+    case.wait_samples(300)
+    case.write(CONTROL, CAPTURE | CODE_LOOP | NARROW_REQUEST)
+    case.read(STATUS)
+    for number in range(6):
+        case.block.run_chunk(chunk, number * LINES_PER_CHUNK)
+    large = [signed(case.block.sums[case.block.prompt - 1][channel][0] >> 32, 32) for channel in still]
+    assert any(1 << 17 <= value < 1 << 18 for value in large), large
+    case.wait_samples(6900)
+    case.time_track("lag", 6500)
+    case.block.switch_source()
+    case.poll(STATUS, 0x707, 100)
+    case.adc_rate("narrow")
+    case.dead_time()
+    case.time_track("lag", 0)
+    case.block.finish_change(0)
+    case.poll(STATUS, 0x707, 100)
+    low = CHUNK_CYCLES + 16 * 30
+    case.read_range(GAP, 0, 32, low, low + CHUNK_PERIOD_CYCLES + HOST_SLACK_CYCLES)
+
+    case.comment("back to wide at the end of the narrow epoch of one chunk, which then stops capture")
+    case.write(EPOCH_CHUNKS, 0x0101)
+    case.write(CONTROL, CAPTURE | CODE_LOOP)
+    case.read(STATUS)
+    case.time_track("lag", 2500)
+    case.block.run_chunk(chunk, None)
+    case.block.switch_source()
+    case.poll(STATUS, 0x707, 120)
+    case.gap_stamp(ROUND_TRIP_LAST, 1)
+    case.dead_time()
+    case.adc_rate("wide")
+    case.time_track("lag", 0)
+    case.block.finish_change(0)
+    case.poll(STATUS, 0x707, 100)
+    low = 3 * CHUNK_CYCLES + 16 * 10
+    case.read_range(GAP, 0, 32, low, low + 3 * CHUNK_PERIOD_CYCLES + HOST_SLACK_CYCLES)
+    case.gap_stamp(3 * (LINES_PER_CHUNK - 1), 40)
+    case.write(CONTROL, CODE_LOOP)
+    case.block.run_chunk(chunk, None)
+    case.wait_epochs(3)
+    case.wait_ring(SETTLE_WIDE)
+    read_summary(case, stamp=False)
+
+    case.comment("the channels that stand still whole, the moving ones but for phases and lock flags")
+    for channel in still:
+        case.channel(channel)
+        case.read(context_address(channel, 0))
+        case.read(context_address(channel, 1))
+        for epoch in range(3):
+            case.read(history_address(epoch, channel))
+    case.channel(-1)
+    for channel in moving:
+        case.read(context_address(channel, 0), 0x7FFFFFFF00000000)
+        case.read(context_address(channel, 1), 0xBFFFFFFF00000000)
+    case.end()
+    return case
+
+
 # mode change
 # chunks of samples for the whole test: lock, four changes and their settling take about 1.6 ms
 MODE_CHANGE_CHUNKS = 224
@@ -680,6 +830,7 @@ CASES = {
     "reset_ring": reset_ring,
     "ring_registers": ring_registers,
     "staged_write": staged_write,
+    "mode_round_trip": mode_round_trip,
     "mode_change": mode_change,
 }
 

@@ -78,6 +78,33 @@ class Case:
         self.lines.append(f"poll {address:04x} {data & mask:016x} {mask:016x} {count}")
         self.accesses += 1
 
+    def read_range(self, address, shift, width, low, high, hop=0):
+        self.select_hop(hop)
+        status, _ = self.block.ring_read(hop, address)
+        assert status == 0, (self.name, hex(address), status)
+        assert 0 <= low <= high < 1 << width, (self.name, low, high)
+        self.lines.append(f"range {address:04x} {shift} {width} {low} {high}")
+        self.accesses += 1
+
+    def gap_stamp(self, last, count):
+        self.lines.append(f"gap_stamp {last} {count}")
+        self.accesses += 2
+
+    def dead_time(self):
+        self.lines.append("dead_time")
+        self.accesses += 1
+
+    def drop_read(self, address, delay, cycles, hop=0):
+        self.select_hop(hop)
+        self.lines.append(f"drop_read {address:04x} {delay} {cycles}")
+        self.accesses += 1
+
+    def time_track(self, action, picoseconds=None):
+        if picoseconds is None:
+            self.lines.append(f"time_track {action}")
+        else:
+            self.lines.append(f"time_track {action} {picoseconds}")
+
     def channel(self, number):
         self.lines.append(f"channel {number}")
 

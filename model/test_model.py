@@ -310,6 +310,29 @@ def test_ring_map():
     assert block.context[7][1] == 0x1234
 
 
+def test_mode_change_with_capture_running():
+    block = Block()
+    block.ring_write(0, 0x0003, 0x0101)
+    block.ring_write(0, context_address(3, 0), context_words(carrier_phase=5, doppler=1 << 20, enable=0)[0])
+    block.ring_write(0, context_address(3, 1), context_words(code_phase=7 << 20, select=16)[1])
+    block.signal[1] = [5 << 52 | 2, 1022 | 1 << 16]
+    block.ring_write(0, 0x0001, 0x1)
+    block.ring_write(0, 0x0001, 0x3)
+    assert block.ring_read(0, 0x0002) == (0, 0x5)
+    block.ring_write(0, 0x0001, 0x3)
+    block.end_epoch()
+    assert block.ring_read(0, 0x0002) == (0, 0x4)
+    block.switch_source()
+    assert block.ring_read(0, 0x0002) == (0, 0x6)
+    block.chunk_in_epoch = 1
+    block.finish_change(1000)
+    assert block.ring_read(0, 0x0002) == (0, 0x3)
+    assert block.chunk_in_epoch == 0
+    # every channel advances, enabled or not
+    assert block.context[3][0] & MASK32 == 5 + (2 + 1024) * 1000
+    assert block.context[3][1] & MASK32 == (7 << 20) + (5 << 20) * 1000 // 4096
+
+
 if __name__ == "__main__":
     for name, test in sorted(globals().items()):
         if name.startswith("test_") and callable(test):

@@ -3,6 +3,7 @@ module mica_bb_tb;
   timeprecision 1fs;
 
   localparam int RING_TIMEOUT_CYCLES = 1000;
+  localparam int DROP_WAIT_CYCLES = 200;
   localparam int ERROR_PRINT_LIMIT = 40;
   localparam real ADC_SLOW = 1.00002;
   localparam real CORE_SETTLE_NS = 300.0;
@@ -12,6 +13,8 @@ module mica_bb_tb;
   localparam logic [39:0] TIME_INC_RESET = 40'h37fa8d65b;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
   localparam logic [15:0] ADDRESS_EPOCH_COUNT = 16'h0004;
+  localparam logic [15:0] ADDRESS_EPOCH_STAMP = 16'h0005;
+  localparam logic [15:0] ADDRESS_GAP = 16'h0007;
   localparam logic [15:0] ADDRESS_TIME_INC = 16'h000d;
   localparam logic [15:0] ADDRESS_TIME_SET = 16'h000e;
   localparam logic [15:0] ADDRESS_TIME_STEP = 16'h000f;
@@ -228,6 +231,69 @@ module mica_bb_tb;
   realtime steering_until = -1.0;
   logic [39:0] time_increment = TIME_INC_RESET;
 
+  // timescale against a reference that counts pll_hi cycles from an anchor
+  bit time_tracking = 0;
+  bit time_tracked = 0;
+  bit time_anchor_pending = 0;
+  logic [95:0] time_reference_base;
+  longint time_edge_base;
+  real time_lag_limit_ps = 0.0;
+  real time_error_low_ps = 0.0;
+  real time_error_high_ps = 0.0;
+  real time_window_low_ps = 0.0;
+  bit time_error_reported = 0;
+  real time_pause_longest = 0.0;
+  real time_interval_last = 0.0;
+
+  function automatic longint pll_hi_edge_index(realtime now);
+    return longint'($floor((now / hi_half - 1.0) / 2.0 + 1.0e-6));
+  endfunction
+
+  function automatic void track_time();
+    logic [95:0] reference;
+    logic signed [63:0] difference;
+    real error_ps;
+    real allowed_lead_ps;
+    real allowed_lag_ps;
+    if ($isunknown(time_out))
+      return;
+    if (time_anchor_pending) begin
+      time_reference_base = {time_out, 32'h8000_0000};
+      time_edge_base = pll_hi_edge_index(time_change_time);
+      time_anchor_pending = 0;
+      time_error_low_ps = 0.0;
+      time_error_high_ps = 0.0;
+      return;
+    end
+    time_interval_last = time_change_time - time_change_before;
+    if (time_interval_last > time_pause_longest)
+      time_pause_longest = time_interval_last;
+    reference = time_reference_base
+                + 96'(pll_hi_edge_index(time_change_time) - time_edge_base) * {56'd0, time_increment};
+    difference = time_out - reference[95:32];
+    error_ps = real'(difference) * 1.0e12 / 4294967296.0;
+    if (error_ps < time_error_low_ps)
+      time_error_low_ps = error_ps;
+    if (error_ps > time_error_high_ps)
+      time_error_high_ps = error_ps;
+    if (error_ps < time_window_low_ps)
+      time_window_low_ps = error_ps;
+    // one unit of time_out either side for its truncation
+    allowed_lead_ps = 2000.0 * hi_half + 1.0e12 / 4294967296.0;
+    allowed_lag_ps = (time_lag_limit_ps > 2000.0 * hi_half ? time_lag_limit_ps : 2000.0 * hi_half)
+                     + 1.0e12 / 4294967296.0;
+    if ((error_ps > allowed_lead_ps || error_ps < -allowed_lag_ps) && !time_error_reported) begin
+      fail($sformatf("time_out %h is %0.1f ps from the reference, allowed %0.1f ps behind to %0.1f ps ahead",
+                     time_out, error_ps, allowed_lag_ps, allowed_lead_ps));
+      time_error_reported = 1;
+    end
+  endfunction
+
+  function automatic void stop_time_tracking();
+    time_tracking = 0;
+    time_anchor_pending = 0;
+  endfunction
+
   function automatic bit core_up();
     return core_rst_n === 1'b1 && ($realtime - core_release_time) > CORE_SETTLE_NS;
   endfunction
@@ -236,6 +302,8 @@ module mica_bb_tb;
   always @(time_out) begin
     time_change_before = time_change_time;
     time_change_time = $realtime;
+    if (time_tracking)
+      track_time();
     if (time_armed && (time_out < time_previous || time_out[63:32] != time_previous[63:32]
                        || pps_pending || $isunknown(time_out)))
       check_time_step();
@@ -274,6 +342,7 @@ module mica_bb_tb;
   always @(core_rst_n) begin
     time_armed = 0;
     pps_pending = 0;
+    stop_time_tracking();
     if (core_rst_n === 1'b1) begin
       #(CORE_SETTLE_NS);
       time_armed = core_rst_n === 1'b1;
@@ -346,8 +415,10 @@ module mica_bb_tb;
     bit timed_jump;
 
     timed_jump = write && target == 0 && (address == ADDRESS_TIME_SET || address == ADDRESS_TIME_STEP);
-    if (timed_jump)
+    if (timed_jump) begin
       time_jump_until = 1.0e30;
+      stop_time_tracking();
+    end
     next_tag++;
     access_count++;
     flits[0] = {target[3:0], write ? 2'd1 : 2'd0, 2'd0, next_tag};
@@ -403,13 +474,16 @@ module mica_bb_tb;
       time_jump_until = $realtime + TIME_JUMP_HOLD_NS;
     if (write && target == 0 && status == 0 && answered) begin
       if (address == ADDRESS_CONTROL) begin
-        if (data[4])
+        if (data[4]) begin
           steering_until = 1.0e30;
-        else if (steering_until > $realtime)
+          stop_time_tracking();
+        end else if (steering_until > $realtime)
           steering_until = $realtime + TIME_JUMP_HOLD_NS;
       end
-      if (address == ADDRESS_TIME_INC)
+      if (address == ADDRESS_TIME_INC) begin
         time_increment = data[39:0];
+        stop_time_tracking();
+      end
     end
     @(negedge ring_clk);
   endtask
@@ -471,6 +545,121 @@ module mica_bb_tb;
                      address, hop, status, read_data, limit, expected, mask));
   endtask
 
+  task automatic command_range(logic [15:0] address, int shift, int width, longint low, longint high);
+    int status;
+    logic [63:0] read_data;
+    bit answered;
+    longint value;
+    ring_access(hop, 0, address, '0, status, read_data, answered);
+    value = longint'((read_data >> shift) & ((64'd1 << width) - 64'd1));
+    if (answered && status != 0)
+      fail($sformatf("read %04h at hop %0d answered status %0d", address, hop, status));
+    else if (answered && (value < low || value > high))
+      fail($sformatf("read %04h at hop %0d gave %h, bits %0d to %0d are %0d, not from %0d to %0d",
+                     address, hop, read_data, shift + width - 1, shift, value, low, high));
+  endtask
+
+  // the count of a mode change's first new sample follows from the last kept one and the gap
+  logic [47:0] stamp_base = '0;
+
+  task automatic command_gap_stamp(longint last, int limit);
+    int status;
+    logic [63:0] gap;
+    logic [63:0] stamp;
+    logic [47:0] expected;
+    bit answered;
+    bit matched;
+    ring_access(0, 0, ADDRESS_GAP, '0, status, gap, answered);
+    if (!answered || status != 0) begin
+      fail($sformatf("GAP read answered status %0d", status));
+      return;
+    end
+    expected = stamp_base + 48'(last) + 48'((gap[31:0] + 64'd5) / 64'd10);
+    matched = 0;
+    for (int attempt = 0; attempt < limit && !matched; attempt++) begin
+      ring_access(0, 0, ADDRESS_EPOCH_STAMP, '0, status, stamp, answered);
+      matched = answered && status == 0 && stamp[47:0] == expected;
+    end
+    if (!matched)
+      fail($sformatf("EPOCH_STAMP %h after %0d reads, expected %h from the last kept count %h and a gap of %0d",
+                     stamp[47:0], limit, expected, stamp_base + 48'(last), gap[31:0]));
+    stamp_base = expected;
+  endtask
+
+  // the dead time is the pause of core_clk beyond the new source's period
+  task automatic command_dead_time();
+    int status;
+    logic [63:0] gap;
+    bit answered;
+    real measured;
+    real allowed_lag_ps;
+    ring_access(0, 0, ADDRESS_GAP, '0, status, gap, answered);
+    measured = (time_pause_longest - time_interval_last) / (2.0 * hi_half);
+    // a switch to narrow mode may lag by the dead time and four increments
+    allowed_lag_ps = (real'(gap[63:32]) + 4.0) * 2000.0 * hi_half + 1.0e12 / 4294967296.0;
+    if (!answered || status != 0)
+      fail($sformatf("GAP read answered status %0d", status));
+    else if (real'(gap[63:32]) > measured + 1.0 || real'(gap[63:32]) < measured - 1.0)
+      fail($sformatf("GAP dead time %0d pll_hi cycles, time_out paused for %0.3f ns against a period of %0.3f ns",
+                     gap[63:32], time_pause_longest, time_interval_last));
+    else if (time_interval_last > 4.0 * hi_half && -time_window_low_ps > allowed_lag_ps)
+      fail($sformatf("time_out lagged the reference by %0.1f ps in the switch to narrow mode, allowed %0.1f ps",
+                     -time_window_low_ps, allowed_lag_ps));
+  endtask
+
+  // a ring reset while the request is on the ring loses it, and no response may follow
+  task automatic command_drop_read(logic [15:0] address, int delay, int cycles);
+    logic [15:0] flits[6];
+    next_tag++;
+    access_count++;
+    flits[0] = {4'(hop), 2'd0, 2'd0, next_tag};
+    flits[1] = address;
+    for (int i = 2; i < 6; i++)
+      flits[i] = '0;
+    response_ready = 0;
+    outstanding_tag = next_tag;
+    request_outstanding = 1;
+    for (int i = 0; i < 6; i++) begin
+      if (i > 0)
+        @(negedge ring_clk);
+      ring_in_valid = 1;
+      ring_in_data = flits[i];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    repeat (delay) @(negedge ring_clk);
+    if (response_ready)
+      fail($sformatf("the read of %04h at hop %0d was answered before the ring reset", address, hop));
+    response_ready = 0;
+    request_outstanding = 0;
+    ring_rst_n = 0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_release_time = $realtime;
+    repeat (DROP_WAIT_CYCLES) @(negedge ring_clk);
+  endtask
+
+  task automatic command_time_track(string action, int picoseconds);
+    if (action == "start") begin
+      time_tracking = 1;
+      time_tracked = 1;
+      time_anchor_pending = 1;
+      time_lag_limit_ps = 0.0;
+      time_error_reported = 0;
+    end else if (action == "lag") begin
+      time_lag_limit_ps = real'(picoseconds);
+      time_error_reported = 0;
+      time_pause_longest = 0.0;
+      time_window_low_ps = 0.0;
+    end else if (action == "stop") begin
+      stop_time_tracking();
+    end else
+      fail($sformatf("unknown time_track action '%s'", action));
+    if (action != "stop" && !time_tracking)
+      fail("time_track without a running reference");
+  endtask
+
   task automatic command_wait_epochs(int epochs);
     int status;
     logic [63:0] read_data;
@@ -518,11 +707,16 @@ module mica_bb_tb;
   task automatic run_command(string text);
     string command;
     string word;
+    string action;
     logic [63:0] first;
     logic [63:0] second;
     logic [63:0] third;
     int number;
     int fields;
+    int shift;
+    int width;
+    longint low;
+    longint high;
 
     fields = $sscanf(text, "%s", command);
     if (fields < 1 || command.len() == 0 || command.getc(0) == "#")
@@ -556,6 +750,35 @@ module mica_bb_tb;
         fail("malformed poll");
       else
         command_poll(first[15:0], second, third, number);
+    end else if (command == "range") begin
+      fields = $sscanf(text, "%s %h %d %d %d %d", word, first, shift, width, low, high);
+      if (fields != 6)
+        fail("malformed range");
+      else
+        command_range(first[15:0], shift, width, low, high);
+    end else if (command == "gap_stamp") begin
+      fields = $sscanf(text, "%s %d %d", word, low, number);
+      if (fields != 3)
+        fail("malformed gap_stamp");
+      else
+        command_gap_stamp(low, number);
+    end else if (command == "dead_time") begin
+      command_dead_time();
+    end else if (command == "drop_read") begin
+      fields = $sscanf(text, "%s %h %d %d", word, first, shift, number);
+      if (fields != 4)
+        fail("malformed drop_read");
+      else
+        command_drop_read(first[15:0], shift, number);
+    end else if (command == "time_track") begin
+      number = 0;
+      fields = $sscanf(text, "%s %s", word, action);
+      if (fields == 2 && action == "lag" && $sscanf(text, "%s %s %d", word, action, number) != 3)
+        fields = 0;
+      if (fields != 2)
+        fail("malformed time_track");
+      else
+        command_time_track(action, number);
     end else if (command == "channel") begin
       fields = $sscanf(text, "%s %d", word, number);
       current_channel = number;
@@ -610,6 +833,8 @@ module mica_bb_tb;
       fail("pps_out did not rise after the last new second");
     if (request_outstanding)
       fail("a ring request is still outstanding");
+    if (time_tracked)
+      $display("time_out against the reference: %0.1f ps to %0.1f ps", time_error_low_ps, time_error_high_ps);
     $display("case %s: %0d commands, %0d ring accesses, %0d samples driven, %0.3f us simulated, %0d errors",
              case_name, command_count, access_count, sample_index, $realtime / 1000.0, error_count);
     $display("FIGURE channels_per_chunk %0d", channels_passed());
