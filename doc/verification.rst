@@ -110,3 +110,55 @@ Clocks of the testbench
 them that the case chooses through its seed. ``ring_clk`` runs at 20 ns.
 ``adc_clk`` runs as ``adc_rate`` sets it, starting in wide mode. The
 converter's clock is slow by 20 ppm so that it drifts against ``core_clk``.
+
+Mutants that survive
+--------------------
+
+The sign-off command's mutant draw at commit 343eea0 leaves these survivors.
+None was proved equivalent by the command. The reasons below come from
+reading the RTL and the netlist, and each is a known weakness of the tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no test catches it
+   * - top
+     - ``pass_count[16]`` stuck at 0 in an engine
+     - a long counter that needs 65,536 passes
+   * - top
+     - bit 7 of ``chunk_index``'s restart value stuck at 0
+     - needs an epoch of more than 128 chunks
+   * - top
+     - ``stage[1]`` of the mode controller's monitor synchronizer inverted
+     - the toggle is read only as a change, which the inversion keeps
+   * - top
+     - ``write_now`` of chunk control not reset
+     - the extra write lands in a chunk that is discarded and rewritten
+   * - top
+     - ``first_select`` decode stuck at 1 in the loop processor
+     - the selects it changes are set again before they are used
+   * - top
+     - ``start_valid`` stuck at 1 in the code unit's plan distance
+     - fetches are four cycles apart, and the distance is used before it
+       changes
+   * - top
+     - ``~abandoned`` stuck at 1 in an engine's ring handshake
+     - an engine answers long before a ring reset's synchronizer releases
+   * - engine
+     - bit 5 of the carrier phase inverted in the sample-1 phase
+     - changes the wipe-off sector only within 32 units of a sector edge
+   * - engine
+     - early accept in the ring handshake
+     - overwritten one cycle later, before the ring side samples it
+   * - engine
+     - control write inverted for the antenna offset and carrier step
+     - the top holds the control word on the load bus, so every cycle loads
+       the same value
+   * - engine
+     - ``store_valid`` inverted
+     - the top takes store beats by its timetable and never reads it
+   * - engine
+     - a bit of the clock gate's hold count
+     - only holds the gate open one cycle longer after a reset
