@@ -26,9 +26,11 @@ cases:
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	diff -r tests/cases $(BUILD)/cases
 
+SIGNOFF_JOBS ?= 8
+
 signoff-function:
-	signoff run signoff/corr_engine.toml --only lock,design,bench --out $(BUILD)/signoff/ci_corr_engine
-	signoff run signoff/mica_bb.toml --only lock,design,bench --out $(BUILD)/signoff/ci_mica_bb
+	signoff run signoff/corr_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_corr_engine
+	signoff run signoff/mica_bb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_mica_bb
 
 test: model-test cases bench
 
