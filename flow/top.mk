@@ -59,7 +59,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/place.md5,$(TOP_DIR)/pdn.odb $(TOP_SDC_FI
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5 | $(LIBS_SS)
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_DIR),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.md5 | $(LIBS_SS)
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.md5 $(TOP_ENGINE_LIB) | $(LIBS_SS)
 	$(call layout,flow/top_floorplan.tcl,$(TOP_DIR),floorplan)
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.md5 | $(LIBS_SS)
