@@ -687,6 +687,9 @@ low through the synchronizer. The synchronizers have no reset. Resetting them
 would either overlap the two sources or stop ``core_clk`` during reset, while
 with the request forced to ``pll_hi`` the normal release-then-enable handover
 clears ``pll_lo`` first and brings the mux to a known state from any start.
+From an arbitrary power-up state both enables may be set for up to two
+``pll_lo`` cycles before that handover, while the core reset is asserted, so
+the overlap reaches only registers that are being reset.
 
 Test clocks
 ~~~~~~~~~~~

@@ -107,9 +107,13 @@ module glitch_free_mux (
     end
   end
 
-  // the two sources are never enabled together
+  // the two sources are never enabled together once the core is out of
+  // reset; from an arbitrary power-up state both may be on until the forced
+  // pll_hi request has cleared pll_lo, which the core reset covers
   always_comb begin
-    assert (!(hi_enable === 1'b1 && lo_enable === 1'b1));
+    if (core_rst_n === 1'b1) begin
+      assert (!(hi_enable === 1'b1 && lo_enable === 1'b1));
+    end
   end
 
 endmodule
