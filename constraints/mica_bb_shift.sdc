@@ -3,7 +3,7 @@ set pll_hi_period 814.6
 set pll_lo_period 2443.8
 
 # scan clock
-# Setup uncertainty is 3% of each period, rounded up to 0.1 ps.
+# setup uncertainty is 3% of each period, rounded up to 0.1 ps.
 # test_mode selects scan_clk at the root of the core, converter, ring and PLL register trees,
 # so one clock shifts every chain.
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
@@ -26,7 +26,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # test clock muxes
-# The timer keeps the deselected input of each AO22 test mux open even with its select constant,
+# the timer keeps the deselected input of each AO22 test mux open even with its select constant,
 # so that input is disabled to keep the PLL clocks off the scan trees.
 foreach mux {u_core_test_mux u_adc_test_mux u_ring_test_mux u_pll_hi_test_mux u_pll_lo_test_mux} {
   set_disable_timing -from A1 -to Y [get_cells u_clock_reset.$mux.u_cell]
@@ -46,8 +46,8 @@ set_output_delay {*}$scan_outside -max [expr {0.40 * $scan_period}] [all_outputs
 set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
 
 # glitch-free mux enables
-# The enable synchronizers shift on scan_clk into the PLL clock gates, which test_mode holds open.
-# Each enable is bounded by one pll_hi period, and hold has no meaning between the unrelated clocks.
+# the enable synchronizers shift on scan_clk into the PLL clock gates, which test_mode holds open.
+# each enable is bounded by one pll_hi period, and hold has no meaning between the unrelated clocks.
 set_max_delay -ignore_clock_latency $pll_hi_period -from [get_clocks scan_clk] -to [get_clocks {pll_hi pll_lo}]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {pll_hi pll_lo}]
 
@@ -57,7 +57,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAMs have only a typical view, so they take twice the derate.
+# the SRAMs have only a typical view, so they take twice the derate.
 set memories [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64 */fakeram7_256x256 */fakeram_256x64 */fakeram7_2048x39}]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories

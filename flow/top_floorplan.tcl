@@ -12,7 +12,7 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 
-# Macros stand on a 2.16 um grid in y, where rows and M4 tracks meet, so that their M4 pins lie on
+# macros stand on a 2.16 um grid in y, where rows and M4 tracks meet, so that their M4 pins lie on
 # tracks; in x on 0.432 um, where sites and M5 tracks meet.
 set macro_grid_x 0.432
 set macro_grid_y 2.16
@@ -41,7 +41,7 @@ set engines [lsort -dictionary $engines]
 set engine_width [microns [$engine_master getWidth]]
 set engine_height [microns [$engine_master getHeight]]
 
-# The engine's own cells count toward the outline, not its abstract, so the top is
+# the engine's own cells count toward the outline, not its abstract, so the top is
 # sized at 52% of standard cells and SRAMs taken flat. An engine holds cells for its own
 # utilization of its outline.
 set engine_cell_area [expr {$::env(ENGINE_UTILIZATION) / 100.0 * $engine_width * $engine_height}]
@@ -63,7 +63,7 @@ set keepout_y1 0.0
 set keepout_y2 [snap_up 35.0 $row_height]
 
 # SRAM columns
-# Their heights bound the die too. They are planned once on a die of the area's aspect, which fixes
+# their heights bound the die too. They are planned once on a die of the area's aspect, which fixes
 # their rows, and again on the final die, whose keep-out may move the east column.
 set core_x1 $core_margin
 set spine_x1 [expr {$core_x1 + $engine_width}]
@@ -78,7 +78,7 @@ if {$die_height - $core_margin > $column_bottom + $column_height} {
   set engine_pitch [expr {min($engine_pitch, [snap_down [expr {$engine_height + $channel_most}] $macro_grid_y])}]
   set column_height [expr {3 * $engine_pitch + $engine_height}]
 }
-# The width is an odd multiple of 0.216 um, so that the die's center line lies on an M5 track
+# the width is an odd multiple of 0.216 um, so that the die's center line lies on an M5 track
 # and mirrors the placement sites onto each other.
 set die_width [expr {0.216 + [snap_up [expr {$aspect * $die_height - 0.216}] 0.864]}]
 set channel [expr {$engine_pitch - $engine_height}]
@@ -101,7 +101,7 @@ set core_y2 [expr {$die_height - $core_margin}]
 set spine_x2 [expr {$core_x2 - $engine_width}]
 
 # engines, two columns against the west and east edges
-# West engines stand as drawn and east engines mirrored, so every pin edge faces the spine.
+# west engines stand as drawn and east engines mirrored, so every pin edge faces the spine.
 foreach engine $engines {
   regexp {(\d+)$} $engine -> index
   if {$index < 4} {

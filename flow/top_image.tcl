@@ -8,7 +8,7 @@ foreach memory {fakeram7_256x32 fakeram7_128x64 fakeram7_256x256 fakeram_256x64 
 read_lef $::env(ENGINE_LEF)
 read_def $::env(IMAGE_DEF)
 
-# The picture leaves out the supply straps and pins, which would hide the macros and cells under them.
+# the picture leaves out the supply straps and pins, which would hide the macros and cells under them.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {

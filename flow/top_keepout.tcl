@@ -5,7 +5,7 @@ proc database_units {values} {
 # no cells in the keep-out
 create_blockage -region $keepout
 
-# Rows are split a row height and four sites clear of the keep-out, so that no follow-pin rail
+# rows are split a row height and four sites clear of the keep-out, so that no follow-pin rail
 # reaches into it and none is cut by its obstructions.
 lassign [database_units [list [expr {$keepout_x1 - 4 * $site_width}] $keepout_y1 \
   [expr {$keepout_x2 + 4 * $site_width}] [expr {$keepout_y2 + $row_height}]]] cut_x1 cut_y1 cut_x2 cut_y2
@@ -34,8 +34,8 @@ foreach row [$block getRows] {
 }
 
 # no wires in the keep-out but the two PLL legs
-# Each PLL pin gets a slit five M5 tracks wide through the obstructions, so the legs run straight north.
-# The legs stand 62 tracks either side of the axis, apart enough to keep the two clocks from coupling.
+# each PLL pin gets a slit five M5 tracks wide through the obstructions, so the legs run straight north.
+# the legs stand 62 tracks either side of the axis, apart enough to keep the two clocks from coupling.
 set pll_offset [expr {62 * 0.048}]
 set pll_layer M5
 set slit_half 0.108
@@ -61,7 +61,7 @@ foreach pin {pll_hi pll_lo} {
 }
 
 # channels between macros
-# Soft blockages keep logic out of gaps under 10 um between macros, engines and the keep-out,
+# soft blockages keep logic out of gaps under 10 um between macros, engines and the keep-out,
 # where it would only crowd the routes into them.
 set obstacles [list $keepout]
 foreach inst [$block getInsts] {

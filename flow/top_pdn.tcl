@@ -17,7 +17,7 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offs
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# Vias between M6 and M7 go at a 78 nm cut pitch, because the default array breaks the V6 spacing rule.
+# vias between M6 and M7 go at a 78 nm cut pitch, because the default array breaks the V6 spacing rule.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 
 # engines: their M6 supply straps meet the top's M7 straps

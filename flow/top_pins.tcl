@@ -45,11 +45,11 @@ set_io_pin_constraint -region top:[expr {$pin_spine_x1 + 10}]-[expr {$pin_spine_
   -pin_names [concat ring_clk ring_in_valid ring_out_valid [bus ring_in_data 0 15] [bus ring_out_data 0 15]]
 
 # resets and test, south, either side of the keep-out
-# The top's chains and engines 0 to 3 sit west of the keep-out, engines 4 to 7 east of it.
+# the top's chains and engines 0 to 3 sit west of the keep-out, engines 4 to 7 east of it.
 set_io_pin_constraint -region bottom:[expr {$pin_spine_x1 + 2}]-[expr {$pin_keepout_x1 - 2}] \
   -pin_names [concat core_rst_n adc_rst_n ring_rst_n [bus scan_in 0 19] [bus scan_out 0 19]]
 set_io_pin_constraint -region bottom:[expr {$pin_keepout_x2 + 2}]-[expr {$pin_spine_x2 - 2}] \
   -pin_names [concat scan_clk test_mode scan_en [bus scan_in 20 35] [bus scan_out 20 35]]
 
-# The east time bus has 65 pins in one channel, so pins on the west and east edges use M4 and M6.
+# the east time bus has 65 pins in one channel, so pins on the west and east edges use M4 and M6.
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
