@@ -72,3 +72,23 @@ and power and IR need that bench's workload. The configuration now names the
 project's SRAM models. ``record`` needs the first recorded run.
 
 .. image:: img/corr_engine_final.png
+
+Second whole run
+----------------
+
+After the bench gained the SRAM models and the new cases, and the
+glitch-free mux's assertion was scoped to the end of core reset (gate-level
+runs from an all-ones start had set both enables at power-up), the whole run
+was repeated at commit 77bdc9a with ``--record``. It took 37 minutes at six
+cores::
+
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS corr_engine: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``: setup slack +37.3 ps, hold +13.9 ps,
+power 0.93 mW on the workload, 12,449 synthesized cells.

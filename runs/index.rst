@@ -49,9 +49,9 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      -
      - 24,227 cells and SRAMs in a 325.9 x 250.6 die
    * - :doc:`004_engine_signoff`
-     - 09d5f18
+     - 09d5f18, 77bdc9a
      - ``corr_engine``
-     - routed, GDS, sign-off
+     - routed, GDS, SIGNOFF PASS
      - +37.3
      - 0
      - +13.9 (FF)

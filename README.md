@@ -19,10 +19,10 @@ are in [doc/interface.rst](doc/interface.rst), the verification plan in
 
 ## Status
 
-The block is not signed off. The engine has passed every sign-off check, in
-one whole run and a rerun of gate-level simulation after a fix (run 004 and
-[runs/signoff.csv](runs/signoff.csv)). The top is placed within its clock
-and has a first routed layout, and its sign-off has not yet been run whole.
+The block is not signed off. The engine `corr_engine` gave SIGNOFF PASS in a
+whole run at commit 77bdc9a (run 004, figures in
+[runs/signoff.csv](runs/signoff.csv)). The top `mica_bb` is placed within its
+clock with scan, and its clock trees, routing and sign-off are still to come.
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 The RTL is not frozen.
 
