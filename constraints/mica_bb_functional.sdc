@@ -18,8 +18,10 @@ set_clock_uncertainty -hold 8.0 [get_clocks pll_lo]
 # of it at the mux output.
 create_generated_clock -name core_clk -source [get_ports $core_source] -master_clock $core_source -combinational \
   [get_pins $glitch_free_mux.u_output/Y]
-# Both PLL clocks stop at the mux output, so that core_clk alone clocks the core tree.
-set_sense -type clock -stop_propagation -clocks [get_clocks {pll_hi pll_lo}] [get_pins $glitch_free_mux.u_output/Y]
+# Both PLL clocks stop at the test clock mux behind the glitch-free mux, so that core_clk alone clocks the core
+# tree. Stopped at the glitch-free mux output itself, they would not reach the generated clock's pin, and
+# core_clk would lose the PLL leg from its source latency.
+set_sense -type clock -stop_propagation -clocks [get_clocks {pll_hi pll_lo}] [get_pins u_clock_reset.u_core_test_mux.u_cell/A1]
 set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks core_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
 

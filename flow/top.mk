@@ -27,6 +27,29 @@ TOP_PDN_SCRIPTS := flow/top_pdn.tcl flow/top_libraries.tcl flow/read_kit.tcl
 TOP_PLACE_SCRIPTS := flow/top_place.tcl flow/top_pins.tcl flow/top_libraries.tcl flow/read_kit.tcl \
 	flow/scan_cells.tcl flow/scan_stitch.tcl
 
+# clock trees and timing repair, in ps
+TOP_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+TOP_CLOCK_BRANCH_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+TOP_CLOCK_MAX_SKEW := 30
+TOP_MEMORY_CLOCK_LEAD := 5
+TOP_SETUP_MARGIN := 10
+TOP_HOLD_MARGIN := 15
+TOP_CORNER_SCRIPTS := flow/top_corners.tcl flow/top_modes.tcl
+TOP_CTS_SCRIPTS := flow/top_cts.tcl flow/top_clock_balance.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS)
+
+# routing, fill and the layout
+TOP_ROUTE_ADJUSTMENT := 0.25
+TOP_ROUTE_SCRIPTS := flow/top_route.tcl $(TOP_CORNER_SCRIPTS)
+TOP_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_FINISH_SCRIPTS := flow/top_finish.tcl $(TOP_CORNER_SCRIPTS)
+TOP_ENGINE_FAST_LIB ?= $(ENGINE_DIR)/$(ENGINE)_fast.lib
+TOP_ENGINE_GDS ?= $(ENGINE_DIR)/final.gds
+TOP_MEMORY_LEFS := $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+TOP_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 $(TOP_DIR)/%: export TOP_NETLIST := $(TOP_NETLIST)
 $(TOP_DIR)/%: export ENGINE_LEF := $(TOP_ENGINE_LEF)
 $(TOP_DIR)/%: export ENGINE_LIB := $(TOP_ENGINE_LIB)
@@ -36,8 +59,24 @@ $(TOP_DIR)/%: export SCAN_IDLE_SDC := $(TOP_SCAN_IDLE_SDC)
 $(TOP_DIR)/%: export SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
 $(TOP_DIR)/%: export CLOCK_LAYERS := $(TOP_CLOCK_LAYERS)
 $(TOP_DIR)/%: export PLACE_DENSITY := $(TOP_PLACE_DENSITY)
+$(TOP_DIR)/%: export FAST_LIB_FILES := $(LIBS_FF)
+$(TOP_DIR)/%: export MACRO_LEFS := $(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF)
+$(TOP_DIR)/%: export SLOW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(TOP_ENGINE_LIB)
+$(TOP_DIR)/%: export FAST_MACRO_LIBS := $(TOP_MACRO_LIBS) $(TOP_ENGINE_FAST_LIB)
+$(TOP_DIR)/%: export NARROW_SDC_FILE := constraints/mica_bb_narrow.sdc
+$(TOP_DIR)/%: export SHIFT_SDC_FILE := constraints/mica_bb_shift.sdc
+$(TOP_DIR)/%: export CLOCK_BUFFERS := $(TOP_CLOCK_BUFFERS)
+$(TOP_DIR)/%: export CLOCK_ROOT_BUFFER := $(TOP_CLOCK_ROOT_BUFFER)
+$(TOP_DIR)/%: export CLOCK_BRANCH_BUFFER := $(TOP_CLOCK_BRANCH_BUFFER)
+$(TOP_DIR)/%: export CLOCK_DELAY_BUFFER := $(TOP_CLOCK_DELAY_BUFFER)
+$(TOP_DIR)/%: export CLOCK_MAX_SKEW := $(TOP_CLOCK_MAX_SKEW)
+$(TOP_DIR)/%: export MEMORY_CLOCK_LEAD := $(TOP_MEMORY_CLOCK_LEAD)
+$(TOP_DIR)/%: export SETUP_MARGIN := $(TOP_SETUP_MARGIN)
+$(TOP_DIR)/%: export HOLD_MARGIN := $(TOP_HOLD_MARGIN)
+$(TOP_DIR)/%: export ROUTE_ADJUSTMENT := $(TOP_ROUTE_ADJUSTMENT)
+$(TOP_DIR)/%: export FILL_CELLS := $(TOP_FILL_CELLS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-check top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-check top-early top-cts top-route top-finish
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -45,6 +84,9 @@ top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.def $(TOP_DIR)/place.png
 top-check: $(TOP_DIR)/floorplan_check.log
 top-early: $(BUILD)/signoff_early_top/report.json
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+top-finish: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # each stage is redone when the content of its inputs or settings changes, not their dates
 $(eval $(call content_stamp,$(TOP_DIR)/synth.md5,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_MACRO_LIBS),\
@@ -55,6 +97,17 @@ $(eval $(call content_stamp,$(TOP_DIR)/pdn.md5,$(TOP_DIR)/floorplan.odb $(TOP_PD
 $(eval $(call content_stamp,$(TOP_DIR)/place.md5,$(TOP_DIR)/pdn.odb $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) $(TOP_PLACE_SCRIPTS) \
 	$(TOP_ENGINE_LIB),\
 	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_PLACE_DENSITY)))
+$(eval $(call content_stamp,$(TOP_DIR)/cts.md5,$(TOP_DIR)/place.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) \
+	$(TOP_CTS_SCRIPTS) $(TOP_ENGINE_LIB) $(TOP_ENGINE_FAST_LIB),\
+	$(PNR_DONT_USE) $(TOP_CLOCK_BUFFERS) $(TOP_CLOCK_ROOT_BUFFER) $(TOP_CLOCK_BRANCH_BUFFER) $(TOP_CLOCK_DELAY_BUFFER) \
+	$(TOP_CLOCK_MAX_SKEW) $(TOP_MEMORY_CLOCK_LEAD) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)))
+$(eval $(call content_stamp,$(TOP_DIR)/route.md5,$(TOP_DIR)/cts.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) \
+	$(TOP_ROUTE_SCRIPTS),\
+	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)))
+$(eval $(call content_stamp,$(TOP_DIR)/finish.md5,$(TOP_DIR)/route.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) \
+	$(TOP_FINISH_SCRIPTS),$(TOP_FILL_CELLS)))
+$(eval $(call content_stamp,$(TOP_DIR)/gds.md5,$(TOP_DIR)/final.def $(TOP_DIR)/memories.gds $(TOP_ENGINE_GDS) \
+	flow/def_to_gds.py $(TOP_GDS_TECH),$(TOP_CELL_GDS)))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5 | $(LIBS_SS)
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_DIR),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))
@@ -68,10 +121,34 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.md5 | $(LIBS_SS)
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def $(TOP_DIR)/place.v &: $(TOP_DIR)/place.md5 | $(LIBS_SS)
 	$(call layout,flow/top_place.tcl,$(TOP_DIR),place)
 
-# picture of the placed top, with the SRAMs and engines
-$(TOP_DIR)/place.png: $(TOP_DIR)/place.def flow/top_image.tcl
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.md5 | $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(TOP_DIR)/steps
+	$(call layout,flow/top_cts.tcl,$(TOP_DIR),cts)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5 | $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(TOP_DIR)/steps
+	$(call layout,flow/top_route.tcl,$(TOP_DIR),route)
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/finish.md5 | $(LIBS_SS) $(LIBS_FF)
+	$(call layout,flow/top_finish.tcl,$(TOP_DIR),finish)
+
+# the SRAMs' outlines, which the GDS takes in place of layouts that the kit does not have
+$(TOP_DIR)/memories.gds: flow/top_memory_outlines.py $(TOP_MEMORY_LEFS)
+	$(GDS_PYTHON) flow/top_memory_outlines.py --lef $(TOP_MEMORY_LEFS) --out $@
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.md5
+	$(GDS_PYTHON) flow/def_to_gds.py --def $(TOP_DIR)/final.def --tech $(TOP_GDS_TECH) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF) \
+		--gds $(TOP_CELL_GDS) $(TOP_ENGINE_GDS) $(TOP_DIR)/memories.gds --top $(TOP) --out $@.part \
+		> $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	mv $@.part $@
+	cat $(TOP_DIR)/gds.log
+
+# pictures of the placed and finished top, with the SRAMs and engines
+$(TOP_DIR)/place.png $(TOP_DIR)/final.png: $(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/top_image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
-	IMAGE_DEF='$<' IMAGE_PNG='$@' $(OPENROAD) flow/top_image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	IMAGE_DEF='$<' IMAGE_PNG='$@' $(OPENROAD) flow/top_image.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
 
 $(TOP_DIR)/floorplan_check.log: $(TOP_DIR)/place.def checks/top_floorplan_check.py checks/floorplan_check.py flow/top.mk
 	$(PYTHON) checks/top_floorplan_check.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_ENGINE_LEF) \

@@ -9,6 +9,28 @@ proc pll_loads {port} {
   lsort -dictionary $loads
 }
 
+# the flop that drives a net through inverters and buffers
+proc driving_flop {net} {
+  while 1 {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[is_flip_flop $master]} {
+      return $driver
+    }
+    if {![regexp {^(INV|BUF)} $master]} {
+      error "[$net getName] comes from [$driver getName] ($master), not from a flip-flop"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# the enable synchronizer of a clock gate: the flop that drives its enable, and the flop before it
+proc enable_synchronizer {gate} {
+  set last [driving_flop [[$gate findITerm ENA] getNet]]
+  set first [driving_flop [[$last findITerm D] getNet]]
+  list [$last getName] [$first getName]
+}
+
 proc row_at {y} {
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
@@ -30,8 +52,13 @@ proc overlaps_placed {x1 y1 x2 y2} {
   return 0
 }
 
+# the enable synchronizers follow, so that each enable reaches its clock gate within half a source period
 set hi_loads [pll_loads pll_hi]
 set lo_loads [pll_loads pll_lo]
+foreach gate {u_clock_reset.u_glitch_free_mux.u_hi_gate.u_icg u_clock_reset.u_glitch_free_mux.u_lo_gate.u_icg} \
+  loads {hi_loads lo_loads} {
+  lappend $loads {*}[enable_synchronizer [$block findInst $gate]]
+}
 if {[llength $hi_loads] != [llength $lo_loads]} {
   error "pll_hi has [llength $hi_loads] loads and pll_lo [llength $lo_loads]: the legs can't be mirrored"
 }
@@ -43,6 +70,7 @@ foreach hi $hi_loads lo $lo_loads {
   set hi_inst [$block findInst $hi]
   set lo_inst [$block findInst $lo]
   set width [[$hi_inst getMaster] getWidth]
+  set lo_width [[$lo_inst getMaster] getWidth]
   while 1 {
     set row [row_at $row_y]
     set orient [$row getOrient]
@@ -51,7 +79,7 @@ foreach hi $hi_loads lo $lo_loads {
     set x1 [expr {$origin + (($axis_dbu - $gap - $width - $origin) / $pitch) * $pitch}]
     set x2 [expr {2 * $axis_dbu - $x1 - $width}]
     if {![overlaps_placed $x1 $row_y [expr {$x1 + $width}] [expr {$row_y + $row_dbu}]] &&
-        ![overlaps_placed $x2 $row_y [expr {$x2 + $width}] [expr {$row_y + $row_dbu}]]} {
+        ![overlaps_placed $x2 $row_y [expr {$x2 + $lo_width}] [expr {$row_y + $row_dbu}]]} {
       break
     }
     set row_y [expr {$row_y + $row_dbu}]

@@ -16,8 +16,16 @@ proc master_size {name} {
 
 # Stacks rows of macros upward from y on the macro grid, each row a list of name, orientation and x,
 # adds them to the plan and returns the top of the stack.
+# Rows never abut: a pin at the end of an SRAM's pin edge is reached on a track that runs into the
+# obstruction of a macro standing right on top of it.
+set stack_gap 0.2
 proc stack_rows {rows y} {
+  set first 1
   foreach row $rows {
+    if {!$first} {
+      set y [expr {$y + $::stack_gap}]
+    }
+    set first 0
     set y [snap_up $y $::macro_grid_y]
     set height 0.0
     foreach {name orientation x} $row {

@@ -1,0 +1,52 @@
+source flow/top_corners.tcl
+
+set out $::env(OUT_DIR)
+read_db $out/cts.odb
+source flow/top_modes.tcl
+source $::env(RC_SCRIPT)
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# global route
+# without -allow_congestion the router stops on any overflow, so a routed database has none
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_report_file $out/congestion.rpt
+write_db $out/steps/5_1_global_route.odb
+
+# repair on the global routes, then route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+write_db $out/steps/5_2_repair_timing.odb
+
+estimate_parasitics -global_routing
+foreach scene {slow fast narrow_slow narrow_fast shift_slow shift_fast} {
+  puts "scene $scene at global route"
+  report_checks -path_delay min_max -scenes $scene -format slack_only
+}
+
+# detailed route
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer \
+  -output_drc $out/route_drc.rpt \
+  -verbose 1
+write_db $out/steps/5_3_detailed_route.odb
+
+check_antennas -report_file $out/antenna.rpt
+
+# the stage fails on any marker that the router leaves
+set markers [detailed_route_num_drvs]
+puts "router markers: $markers"
+if {$markers > 0} {
+  error "detailed route left $markers markers, see $out/route_drc.rpt"
+}
+
+write_db $out/route.odb
