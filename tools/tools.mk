@@ -4,6 +4,8 @@ PNR := laypnr -exit
 SIM := poppy
 EQUIV := eqcheck
 OPENROAD := openroad -exit -no_init
+# settings that the project's own timing scripts source in the router's timer
+TIMER_SETTINGS := tools/timer_settings.tcl
 PYTHON := python3
 
 # kit
@@ -99,3 +101,6 @@ endef
 # simulation: $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
 VERILATOR := verilator
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
+# simulator options: its thread count, and a netlist run without delays, with specify paths and timing checks off
+SIM_THREADS = --threads $(THREADS)
+SIM_NETLIST = +nospecify
