@@ -5,7 +5,7 @@ set -uo pipefail
 passed=0
 failed=0
 failures=()
-log_dir=${BUILD:-build}/ci
+log_dir=${STEP_LOG_DIR:-${BUILD:-build}/ci}
 mkdir -p "$log_dir"
 
 for target in "$@"; do
