@@ -8,7 +8,11 @@ Mica-BB specification.
 Views
 -----
 
-``make`` builds every view from the repository into ``build/``.
+``make`` (the ``views`` target) builds every view from the repository into
+``build/``. The Liberty views are written in wide mode, one corner per
+session, from copies of the constraints without ``set_driving_cell``. The
+SRAMs have typical views only, so the top's slow and fast views are
+estimates where a path meets an SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -18,19 +22,25 @@ Views
      - Top
    * - netlist
      - ``build/corr_engine/final.v``
-     - built with the top's back end
+     - ``build/mica_bb/final.v``
    * - DEF and GDS
      - ``build/corr_engine/final.def``, ``final.gds``
-     - built with the top's back end
+     - ``build/mica_bb/final.def``, ``final.gds``
+   * - SPEF
+     - ``build/corr_engine/final.spef``
+     - ``build/mica_bb/final.spef``
    * - LEF abstract
      - ``build/corr_engine/corr_engine.lef``
-     - built with the top's back end
+     - ``build/mica_bb/mica_bb.lef``
    * - Liberty, SS, TT and FF
      - ``build/corr_engine/corr_engine_{slow,typical,fast}.lib``
-     - built with the top's back end
+     - ``build/mica_bb/mica_bb_{slow,typical,fast}.lib``
    * - constraints
      - ``constraints/corr_engine_{wide,narrow,shift}.sdc``
      - ``constraints/mica_bb_{wide,narrow,shift}.sdc``
+
+The top's GDS holds the engines' layout and, for each SRAM, only its outline on
+the cell boundary layer, since the kit has no SRAM layout.
 
 The constraints of each mode are complete in themselves. The wide and
 narrow sign-off modes also read ``*_scan_idle.sdc``, which holds ``scan_en``
@@ -39,7 +49,7 @@ low.
 Placement and pins
 ------------------
 
-The block is a 325.9 x 250.6 um rectangle, wider east-west. The converter
+The block is a 328.5 x 252.7 um rectangle, wider east-west. The converter
 pins are on the west edge, the ring pins on the north edge, the time outputs
 on the east edge, and the resets and test pins on the south edge outside the
 synthesizer keep-out. ``pll_hi`` and ``pll_lo`` enter through the keep-out, a
