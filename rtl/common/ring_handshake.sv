@@ -120,8 +120,18 @@ module ring_handshake (
   end
 
 `ifndef SYNTHESIS
+  // From an arbitrary power-up state the synchronized reset may read released before the port reset reaches
+  // it, so the check starts after the first reset.
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   response_while_issued : assert property (
-    @(posedge core_clk) disable iff (core_rst_n !== 1'b1) response_valid |-> issued
+    @(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !core_reset_seen) response_valid |-> issued
   );
 `endif
 

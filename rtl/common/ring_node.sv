@@ -243,9 +243,18 @@ module ring_node
   assign request_data = payload;
 
 `ifndef SYNTHESIS
-  // the synchronized reset is unknown for its first edges after power-up
+  // the synchronized reset is unknown for its first edges after power-up, and may read released before the
+  // port reset reaches it, so the check starts after the first reset
+  logic ring_reset_seen = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b0) begin
+      ring_reset_seen <= 1'b1;
+    end
+  end
+
   never_forward_while_sending : assert property (
-    @(posedge ring_clk) disable iff (ring_rst_n !== 1'b1) !(forward_now & sending)
+    @(posedge ring_clk) disable iff (ring_rst_n !== 1'b1 || !ring_reset_seen) !(forward_now & sending)
   );
 `endif
 

@@ -219,9 +219,20 @@ module corr_engine
   );
 
 `ifndef SYNTHESIS
+  // From an arbitrary power-up state the reset pipeline may read released before the port reset reaches it,
+  // so the check starts after the first reset.
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n === 1'b0) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // swap and load beats only once the pipeline has drained
   no_load_in_pass : assert property (
-    @(posedge core_clk) disable iff (!core_reset_n) load_valid_q |-> !(replay_valid_q | (|stage_valid[5:1]))
+    @(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
+      load_valid_q |-> !(replay_valid_q | (|stage_valid[5:1]))
   );
 `endif
 
