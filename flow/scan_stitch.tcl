@@ -50,12 +50,14 @@ proc clock_root {iterm} {
 }
 
 # clocks that reach a data pin within a few gates, from registers and from timed input ports
+# Buffers and inverters count as no gate, since repair can put a string of them on any net.
 proc source_clocks {iterm clock_of_register clock_of_port} {
     set found {}
     set nets [list [$iterm getNet]]
     for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
         set next {}
-        foreach net $nets {
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            set net [lindex $nets $index]
             if {$net eq "NULL"} {
                 continue
             }
@@ -73,6 +75,8 @@ proc source_clocks {iterm clock_of_register clock_of_port} {
                 set name [$inst getName]
                 if {[dict exists $clock_of_register $name]} {
                     lappend found [dict get $clock_of_register $name]
+                } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm A] getNet]
                 } else {
                     foreach input [$inst getITerms] {
                         if {[$input isInputSignal]} {
