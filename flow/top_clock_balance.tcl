@@ -44,10 +44,11 @@ proc tree_registers {net} {
 # The engines' registers lie behind their clock pins by the insertion that the engine's view gives at the pin's slew.
 proc engine_insertion {lib_file pin slew} {
   set text [read [open $lib_file]]
-  regexp {index_1\s*\("([^"]*)"\)} [string range $text [string first "lu_table_template(template_2)" $text] end] -> index
   set start [string first "pin(\"$pin\")" $text]
   set start [string first "max_clock_tree_path" $text $start]
-  regexp {cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"\)} [string range $text $start end] -> values
+  regexp {cell_rise\(([^)]*)\)\s*\{\s*values\("([^"]*)"\)} [string range $text $start end] -> template values
+  set table [string first "lu_table_template($template)" $text]
+  regexp {index_1\s*\("([^"]*)"\)} [string range $text $table end] -> index
   set index [split $index ,]
   set values [split $values ,]
   for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
@@ -115,4 +116,19 @@ proc balance_core_branches {{wires -placement}} {
   foreach branch $branches {
     pad_branch {*}$branch $latest $wires
   }
+}
+
+# Mean arrival at the engines' registers of one clock pin in shift: the clock arrival of the hold check at one of
+# the pin's inputs, and the insertion that the engine's fast view gives.
+proc engine_shift_arrival {clock_pin data_pin} {
+  set lib_file [lsearch -inline $::env(FAST_MACRO_LIBS) *corr_engine*]
+  set sum 0.0
+  set engines [get_cells -filter "ref_name == corr_engine" *]
+  foreach engine $engines {
+    set name [get_full_name $engine]
+    set path_end [find_timing_paths -path_delay min -scenes shift_fast -to [get_pins $name/$data_pin]]
+    set slew [get_property [get_pins $name/$clock_pin] slew_max_rise]
+    set sum [expr {$sum + 1e12 * [$path_end target_clk_delay] + [engine_insertion $lib_file $clock_pin $slew]}]
+  }
+  expr {$sum / [llength $engines]}
 }

@@ -82,6 +82,26 @@ proc net_buffer {name cell net x y} {
 
 set fixed_boxes [fixed_boxes]
 
+# buffers that a net drives, through buffers
+proc buffers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend found $inst
+      set found [concat $found [buffers_below [output_net $inst]]]
+    }
+  }
+  return $found
+}
+
+# scan_clk is no clock in the functional modes, so placement repair may have buffered it as data; those buffers
+# go, and the scan clock feeds below take their place
+set placed_scan_buffers [lmap inst [buffers_below [[$block findBTerm scan_clk] getNet]] {$inst getName}]
+if {[llength $placed_scan_buffers]} {
+  remove_buffers {*}$placed_scan_buffers
+}
+
 # port buffers
 # Every port that switches meets a buffer first. The PLL legs take theirs in mirrored places, in the free row
 # between their clock gates and test clock muxes just north of the keep-out; other ports take one at the pin.
@@ -110,6 +130,28 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [$net getName] -location [list $x $y] \
       -buffer_name port_buffer -net_name port_buffer
   }
+}
+
+# scan clock feeds
+# scan_clk runs from its port buffer to the test clock muxes of the ring and converter trees, far north and west,
+# through buffers at most feed_step um apart, which repair then leaves alone, so that the shift balance holds.
+# A straight feed crosses SRAMs, so the legalizer takes these buffers to the nearest free rows.
+set scan_port_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set feed_step 45.0
+foreach mux {ring adc} {
+  set input [[$block findInst u_clock_reset.u_${mux}_test_mux.u_cell] findITerm B1]
+  lassign [pin_center $input] x1 y1
+  lassign [pin_center [$scan_port_buffer findITerm Y]] x0 y0
+  set stages [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $feed_step))}]
+  set loads [list [[$input getInst] getName]/B1]
+  for {set stage $stages} {$stage > 0} {incr stage -1} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / ($stages + 1.0)}]
+    set y [expr {$y0 + ($y1 - $y0) * $stage / ($stages + 1.0)}]
+    set feed [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name shift_feed_$mux -net_name shift_feed_$mux]
+    set loads [list [$feed getName]/A]
+  }
+  puts [format "scan clock feed to the %s tree: %d buffers" $mux $stages]
 }
 
 # core clock sinks
@@ -317,6 +359,9 @@ foreach iterm $memory_pins {
     $memory_buffer setLocation [expr {round($half_x * $dbu)}] [expr {round($half_y * $dbu)}]
     estimate_parasitics -placement
   }
+  # a feed from higher up can come far too early, so delay buffers then bring it back toward the lead
+  pad_branch core_memory [$memory_buffer findITerm A] [list mean_arrival [list $name]] \
+    [expr {$register_mean - $memory_lead}] -placement
   puts [format "%s from %s, %.1f ps before the mean register" $name [$best getName] \
     [expr {$register_mean - [get_property [get_pins $name] arrival_max_rise]}]]
 }
@@ -333,8 +378,10 @@ estimate_parasitics -placement
 
 # shift balance
 # In shift, scan_clk reaches every tree through its test clock mux, and the paths between trees are timed as
-# ordinary ones. Delay buffers on scan_clk ahead of each test clock mux but the core's bring the registers of
-# every tree to the core tree's mean arrival there, so that these paths need no hold buffers.
+# ordinary ones. Inside an engine they are not seen here, and the engine was closed with its two clock pins on one
+# edge, so the core and ring trees are first matched at the engines' registers, with delay buffers ahead of
+# whichever test clock mux comes early. Delay buffers ahead of the other muxes then bring the registers of their
+# trees to the core tree's mean arrival, so that these paths need few hold buffers.
 proc shift_arrival {pins} {
   set sum 0.0
   set count 0
@@ -356,8 +403,18 @@ proc scan_inputs {net} {
   return $pins
 }
 
+set engine_core [list engine_shift_arrival core_clk load_valid]
+set engine_ring [list engine_shift_arrival ring_clk ring_in_valid]
+set ring_mux [$block findInst u_clock_reset.u_ring_test_mux.u_cell]
+if {[{*}$engine_ring] > [{*}$engine_core]} {
+  pad_branch shift_core [$core_mux findITerm B1] $engine_core [{*}$engine_ring] -placement
+} else {
+  pad_branch shift_ring [$ring_mux findITerm B1] $engine_ring [{*}$engine_core] -placement
+}
+puts [format "shift at the engines' registers: core %.1f ps, ring %.1f ps" [{*}$engine_core] [{*}$engine_ring]]
+
 set core_scan [shift_arrival [scan_inputs [output_net $core_mux]]]
-foreach mux {adc ring pll_hi pll_lo} {
+foreach mux {adc pll_hi pll_lo} {
   set inst [$block findInst u_clock_reset.u_${mux}_test_mux.u_cell]
   pad_branch shift_$mux [$inst findITerm B1] [list shift_arrival [scan_inputs [output_net $inst]]] $core_scan -placement
 }
@@ -379,6 +436,12 @@ foreach inst $hand_built {
 }
 foreach port {pll_hi pll_lo} {
   set_dont_touch [get_nets [[[$block findBTerm $port] getNet] getName]]
+}
+set scan_net [[$block findBTerm scan_clk] getNet]
+set_dont_touch [get_nets [$scan_net getName]]
+foreach inst [buffers_below $scan_net] {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[output_net $inst] getName]]
 }
 detailed_placement
 estimate_parasitics -placement
