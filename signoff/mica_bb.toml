@@ -66,14 +66,15 @@ reason = "outside pins, asserted asynchronously and synchronized in every domain
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.u_core_reset_sync.u_sync.stage*", "u_clock_reset.u_adc_reset_sync.u_sync.stage*", "u_clock_reset.u_ring_reset_sync.u_sync.stage*"]
+from = ["u_clock_reset.u_core_reset_sync.u_sync.stage*", "u_clock_reset.u_ring_reset_sync.u_sync.stage*"]
 reason = "a synchronized reset into the other domain of a FIFO or handshake, so that both halves clear together"
 
 # converter FIFO
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_adc_fifo.write_gray*", "u_adc_fifo.read_gray*"]
-reason = "Gray-coded write and read pointers"
+gated_by = ["u_adc_fifo.clear", "u_adc_fifo.u_clear_sync.stage*", "u_adc_fifo.adc_request", "u_adc_fifo.u_acknowledge_sync.stage*"]
+reason = "Gray-coded write and read pointers; each pointer synchronizer is cleared by its own half's clear"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -88,7 +89,8 @@ reason = "FIFO words written before the write pointer moves, and the chunk tag h
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_capture.overflow_flag*", "u_capture.holding*", "u_capture.running*", "u_capture.acknowledge*"]
-reason = "capture status levels into the core and the overflow acknowledge back"
+gated_by = ["u_adc_fifo.clear", "u_adc_fifo.u_clear_sync.stage*", "u_adc_fifo.adc_request", "u_adc_fifo.u_acknowledge_sync.stage*"]
+reason = "capture status levels into the core and the overflow acknowledge back; the FIFO clear of the receiving half clears each synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -104,7 +106,8 @@ reason = "converter edge, marker and restart toggles into the pll_hi counters"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rate_monitor.gap_toggle*", "u_rate_monitor.rate_stable*"]
-reason = "gap toggle and rate level from the pll_hi counters"
+gated_by = ["u_adc_fifo.clear", "u_adc_fifo.u_clear_sync.stage*", "u_adc_fifo.adc_request", "u_adc_fifo.u_acknowledge_sync.stage*"]
+reason = "gap toggle and rate level from the pll_hi counters; the FIFO clear of the receiving half clears each synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -114,7 +117,7 @@ reason = "gap results held from before the gap toggle until the next restart"
 # glitch-free mux and mode controller
 [[crossing]]
 scheme = "other"
-from = ["u_mode.narrow_request*", "u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*", "core_rst_n"]
+from = ["u_mode.narrow_request*", "u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
 to = ["u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
 modes = ["wide", "narrow"]
 reason = "the mux handover: each enable synchronizer takes the select with the other source's enable, so that a source starts only after the other is seen stopped; the mode-change test covers it"
@@ -137,10 +140,17 @@ reason = "four-phase request and acknowledge levels"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.address*", "u_ring.payload*", "u_ring.u_handshake.held_status*", "u_ring.u_handshake.held_data*"]
+from = ["u_ring.address*", "u_ring.write*", "u_ring.payload*", "u_ring.u_handshake.held_status*", "u_ring.u_handshake.held_data*"]
 reason = "request fields held from before the request level rises until the acknowledge returns, and response fields held until the next request"
 
 # shift
+[[crossing]]
+scheme = "other"
+from = ["u_engine*.scan_out", "u_clock_reset.u_pll_hi_reset_sync.u_sync.stage[1]", "u_ring.out_data[12]"]
+to = ["scan_out"]
+modes = ["wide", "narrow"]
+reason = "chain ends: the last register of a chain that closes on the ring or pll_hi tree (an engine's ring tree, or the top's) drives a scan_out port, which the functional modes time on core_clk; scan_out is read only in shift, where scan_clk clocks every tree. The names follow the chain lists that placement writes."
+
 [[crossing]]
 scheme = "other"
 from = ["u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
