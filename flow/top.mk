@@ -35,7 +35,7 @@ TOP_CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 TOP_CLOCK_MAX_SKEW := 30
 TOP_MEMORY_CLOCK_LEAD := 5
 TOP_SETUP_MARGIN := 10
-TOP_HOLD_MARGIN := 15
+TOP_HOLD_MARGIN := 20
 TOP_CORNER_SCRIPTS := flow/top_corners.tcl flow/top_modes.tcl
 TOP_CTS_SCRIPTS := flow/top_cts.tcl flow/top_clock_balance.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS)
 
