@@ -740,3 +740,93 @@ four, 36 in all. No chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx1`` cells behind a wrapper, with the test enable driven by
 ``test_mode``. They gate the engines' NCOs and accumulators outside passes and
 their own load and swap beats, and the loop processor outside its epoch work.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from the measured cell areas, the utilization targets
+(58% in the engine, 52% at the top) and the 1.3:1 aspect. Areas are those of
+the synthesized netlists after every flip-flop is swapped for its scan twin,
+so scan is counted. The floorplan scripts compute the same figures from the
+netlist on every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Engine
+     - Top
+   * - standard cells after the scan swap
+     - 1,965 um2
+     - 6,385 um2
+   * - SRAMs
+     -
+     - 18,808 um2 (17 macros)
+   * - engines, counted as 58% of each outline
+     -
+     - 8 x 2,119 um2
+   * - area to place at the target utilization
+     - 1,965 / 0.58 = 3,389 um2
+     - 42,141 / 0.52 = 81,040 um2
+   * - core
+     - 71.766 x 47.250 um
+     - 326.376 x 250.560 um
+   * - die, with a 1.08 um margin
+     - 73.926 x 49.410 um (3,653 um2)
+     - 328.536 x 252.720 um (83,027 um2)
+
+The engine's core is 175 rows of 0.27 um and 1,329 sites of 0.054 um. The top's
+area gives a core 249.7 um tall at 1.3:1. The die height is that height plus
+the margins, rounded up to the 2.16 um grid on which rows and M4 tracks meet,
+and the width is 1.3 times the height. Two columns of four engines need
+233.0 um with channels of at least 5 um, and the SRAM columns 221.3 um, so the
+area decides the height, and the engine channels open to 11.07 um, under the
+12 um limit. At the floorplan the flat utilization is 50.8%, which placement,
+the scan chains, the clock trees and repair raise to 55.7% when routed; the
+engine goes from 58.0% to 62.3%.
+
+The die outline of the top is 328.536 x 252.720 um (83,027 um2), wider
+east-west, and the engine's is 73.926 x 49.410 um. These are the goals that
+join the limits with the RTL freeze.
+
+Placement
+~~~~~~~~~
+
+The engines stand in two columns of four, west and east, with their pins
+facing the spine between them. The spine holds the 17 SRAMs in columns, with
+their pin edges toward the logic that uses them, and the top's logic between
+them. The replay tree runs along the spine, north of the synthesizer
+keep-out. The keep-out is 40 x 35 um, centred on the south edge, and holds no
+cell and no signal wire other than ``pll_hi`` and ``pll_lo``, which enter
+through it and meet their test clock muxes, enable synchronizers and clock
+gates placed mirror-image about its axis just north of it. The converter pins
+are on the west edge, the ring pins on the north edge and the time outputs on
+the east edge.
+
+Power grid
+~~~~~~~~~~
+
+The engine has M1 and M2 rails on every row, M5 straps every 2.7 um and M6
+straps every 5.4 um across the full die, which are its supply pins. The top
+has the same rails, M5 and M6 straps every 5.4 um and M7 straps every 10.8 um.
+The M7 straps cross the engines' M6 pins, and each SRAM's M4 supply pins meet
+M5 straps of its own grid every 2.7 um.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` leaves the test clock mux behind the glitch-free mux, just north
+of the keep-out, and one trunk runs north on the die's axis to the root at
+the height of the engines' clock pins. From the root an H-tree reaches the
+eight engine clock pins with equal wire: a branch buffer at each column, and
+a buffer midway between each pair of engines. The top's registers hang on a
+tree of their own from the same root, and each SRAM clock pin takes a buffer
+of its own from that tree, clocked 5 ps ahead of the mean register. Each
+clock gate takes its clock from a buffer at the root. ``adc_clk``,
+``ring_clk`` and ``scan_clk`` have small trees of their own from their test
+clock muxes. In shift mode, delay buffers on ``scan_clk`` bring every tree to
+the core tree's mean arrival, so the paths between trees need no hold
+buffers.

@@ -111,6 +111,64 @@ them that the case chooses through its seed. ``ring_clk`` runs at 20 ns.
 ``adc_clk`` runs as ``adc_rate`` sets it, starting in wide mode. The
 converter's clock is slow by 20 ppm so that it drifts against ``core_clk``.
 
+Checks beyond the testbench
+---------------------------
+
+Four checks of the project's own cover what the sign-off command does not.
+Each has a target that feeds it a bad input and passes only when the check
+reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Bad input
+   * - ``make scan-shift``
+     - Shifts a pseudo-random stream through every chain of the engine
+       netlist and all 36 chains of the top netlist with its engines, in the
+       simulator with ``test_mode`` and ``scan_en`` high, and checks each
+       chain's length and inversion against the chain lists of placement.
+     - ``scan-shift-bad``: a copy of each netlist with one link cut, two
+       links swapped and an inverter in a third.
+   * - ``make four-state``
+     - Runs the top's routed netlist with the engines' routed netlists from
+       an unknown state in four states through a reset, a time set that
+       pulses ``pps_out`` and one epoch with capture and both loops on, and
+       fails on any unknown ``pps_out``, ``ring_out_valid`` or ``time_out``
+       bit at any sample, or ``ring_out_data`` while valid.
+     - ``four-state-bad``: the ring reset is never asserted.
+   * - ``make targets``
+     - Block and engine ``core_clk`` skew, insertion from each PLL pin, PPS
+       clock to pin across modes at each corner, SLVT share, utilization,
+       channel widths and the keep-out's cells and wires, one corner a
+       session.
+     - ``targets-bad``: impossible limits, a cell and a wire moved into the
+       keep-out, a figure file cut short and a tightened clock.
+   * - ``make flat-timing``
+     - Both levels' routed netlists and parasitics, with ``read_spef -path``
+       for each engine, in every mode at SS and FF, against each engine
+       alone.
+     - in ``targets-bad``.
+
+Their weaknesses, all known and not yet covered:
+
+* The scan shift runs on copies of the kit's cell models with the timing
+  checks taken out and a 20 ps clock-to-output added, and the LVT and SLVT
+  cells are renamed copies of the RVT models. Clock skew and shift hold are
+  left to the timing checks. ``scan_en`` stays high, so no capture cycle is
+  run, and the expected lengths come from the chain lists, so a stitch that
+  the list records faithfully is not questioned.
+* The four-state run covers wide mode, one ``pll_lo`` phase and one reset
+  order (all three released together), with zero delay; an unknown that
+  clears between two samples is not seen. The engines' own outputs and
+  ``scan_out`` are not checked.
+* Flat timing and the target checks read the flow's parasitics, not the
+  sign-off command's own extraction, and 473 drivers of the flat top have no
+  parasitics (38 in each engine, as in the engine alone). Clock figures are
+  nominal, midway between early and late arrival. Utilization is held to the
+  band that the floorplan checks accept.
+
 Mutants that survive
 --------------------
 
