@@ -243,12 +243,17 @@ module ring_node
   assign request_data = payload;
 
 `ifndef SYNTHESIS
-  // the synchronized reset is unknown for its first edges after power-up, and may read released before the
-  // port reset reaches it, so the check starts after the first reset
+  // From an arbitrary power-up state the reset pipeline may read asserted or released for a few edges before
+  // the port reset reaches it, so the check starts once the reset has been held for 8 edges in a row.
+  int unsigned ring_reset_cycles = 0;
   logic ring_reset_seen = 1'b0;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n === 1'b0) begin
+    if (ring_rst_n !== 1'b0) begin
+      ring_reset_cycles <= 0;
+    end else if (ring_reset_cycles < 8) begin
+      ring_reset_cycles <= ring_reset_cycles + 1;
+    end else begin
       ring_reset_seen <= 1'b1;
     end
   end

@@ -219,12 +219,17 @@ module corr_engine
   );
 
 `ifndef SYNTHESIS
-  // From an arbitrary power-up state the reset pipeline may read released before the port reset reaches it,
-  // so the check starts after the first reset.
+  // From an arbitrary power-up state the reset pipeline may read asserted or released for a few edges before
+  // the port reset reaches it, so the check starts once the reset has been held for 16 edges in a row.
+  int unsigned core_reset_cycles = 0;
   logic core_reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset_n === 1'b0) begin
+    if (core_reset_n !== 1'b0) begin
+      core_reset_cycles <= 0;
+    end else if (core_reset_cycles < 16) begin
+      core_reset_cycles <= core_reset_cycles + 1;
+    end else begin
       core_reset_seen <= 1'b1;
     end
   end
