@@ -58,3 +58,23 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0
      - 13,724 cells in a 73.9 x 49.4 die
+   * - :doc:`005_top_backend`
+     - 24f2b8f to ca10228
+     - ``mica_bb``
+     - routed, GDS, first whole sign-off (crossings and gatesim failed)
+     - +9.2 (first route) to +19.6
+     - 0
+     - +2.0 (first route) to +17.3 (FF)
+     - 0
+     - 0 router markers
+     - 57,871 with macros in a 328.5 x 252.7 die
+   * - :doc:`006_signoff`
+     - ca10228 (layout), a67509a (run)
+     - ``corr_engine``, ``mica_bb``
+     - whole sign-off of both levels, own checks
+     - +25.6 (top), +41.1 (engine)
+     - 0
+     - +12.7 (top), +11.5 (engine)
+     - 0
+     - 0 judged
+     - 13,849 engine cells; 71,637 top cells

@@ -13,3 +13,17 @@ corr_engine,setup_slack_ns,0.041125
 corr_engine,synth_cells,12449
 corr_engine,timed_endpoints,16696
 corr_engine,wire_length_um,58027
+mica_bb,bench_channels_per_chunk,128
+mica_bb,cell_area_um2,9591.04
+mica_bb,core_area_um2,81776.8
+mica_bb,die_area_um2,83027.6
+mica_bb,excepted_endpoints,2212
+mica_bb,exceptions,39
+mica_bb,hold_slack_ns,0.012667
+mica_bb,max_delays_ns,62.3592
+mica_bb,period_ns,0.8146
+mica_bb,power_mw,129.123
+mica_bb,setup_slack_ns,0.025565
+mica_bb,synth_cells,39244
+mica_bb,timed_endpoints,61013
+mica_bb,wire_length_um,858805

@@ -8,7 +8,7 @@ epoch, and steers a 64-bit timescale with a PPS strobe. The top `mica_bb`
 holds the loop processor, the pass scheduler, the timescale and 17 SRAMs. The
 correlator engine `corr_engine` is hardened once and placed eight times.
 
-![Top level after global placement](runs/img/mica_bb_place.png)
+![Top level after routing](runs/img/mica_bb_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the verification plan in
@@ -19,43 +19,67 @@ are in [doc/interface.rst](doc/interface.rst), the verification plan in
 
 ## Status
 
-The block is not signed off. The engine `corr_engine` gave SIGNOFF PASS in a
-whole run at commit 77bdc9a (run 004, figures in
-[runs/signoff.csv](runs/signoff.csv)). The top `mica_bb` is placed within its
-clock with scan, and its clock trees, routing and sign-off are still to come.
-Open items stand in [signoff/pending](signoff/pending) with their figures.
-The RTL is not frozen.
+The block is not signed off. The engine `corr_engine` gives SIGNOFF PASS in
+a whole run at commit ca10228 (run 006, figures in
+[runs/signoff.csv](runs/signoff.csv)); its function checks (design,
+structure, bench, coverage, rtl, gatesim and mutants) passed again at
+a67509a after a simulation-only assertion change, and a whole engine run at
+that commit is the next step. The top `mica_bb` passes 27 checks of its
+whole run at a67509a, including crossings, slack in every mode at SS and
+FF, DRC, LVS, gatesim and mutants. It misses the static drop share on VDD
+(1.69% against 1.4%, pending), and its `levels` check fails because the
+engine's sign-off report predates that assertion change.
 
-Figures below come from commit 343eea0 and later, in the runs named.
+Both levels are routed to GDS with LEF and SS, TT and FF Liberty views. The
+project's own checks pass on the same layouts: the scan shift through all 36
+chains, the four-state run of the routed netlists, flat timing of the top
+with its eight engines in every mode at SS and FF, and the target checks.
+Open items stand in [signoff/pending](signoff/pending) with their figures:
+the top's static drop on VDD, and two points on which the directed
+mode-change test still fails.
+
+The RTL is frozen at commit a67509a. From here an RTL change needs a reason
+from a report, a review or a failing test. With the freeze the die outline
+is 328.536 x 252.720 um (83,027 um2) for the top and 73.926 x 49.410 um for
+the engine, derived in the specification (Floorplan, Outline) from the
+measured areas, the 1.3:1 aspect and the 58% and 52% utilization targets.
+
+Figures below come from commit a67509a (layout as built at ca10228; the later commits change simulation code and documents only), built with `make views` at the
+default four threads, and from the runs named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| engine setup, wide, SS, 5% OCV | 0 ps | +37.3 ps routed | 004 |
-| engine hold, FF | 0 ps | +13.9 ps routed | 004 |
-| top setup, wide, SS | 0 ps | +37.8 ps placed, ideal clocks | 003 |
-| engine clock skew | 80 ps | 71 ps (sign-off figure), 29 ps among registers | 004 |
-| SLVT share | at most 35% | engine 6% of cells | 004 |
-| engine utilization | 58% | 58.2% of the core at floorplan | 002 |
-| top utilization | 52% | 51.5% at floorplan | 003 |
-| outline | 1.3:1, wider east-west | 325.9 x 250.6 um (1.30:1) | 003 |
-| channels between partitions | at most 12 um | 11.1 um | 003 |
-| keep-out | 40 x 35 um, only pll_hi and pll_lo | floorplan check passes | 003 |
-| layers | partitions M1-M6, top M1-M7 | engine routed on M2-M6; top check passes | 003, 004 |
-| engine IR drop share | 0.6% | within limit at sign-off | 004 |
+| setup, every mode, SS, 5% OCV | 0 ps | +25.6 ps top, +41.1 ps engine | sign-off, 006 |
+| hold, every mode, FF | 0 ps | +12.7 ps top, +11.5 ps engine | sign-off, 006 |
+| flat timing, every mode, SS and FF | 0 ps | setup +20.0 ps, hold +6.5 ps | `make flat-timing`, 006 |
+| core_clk skew in an engine | 80 ps | 8.1 ps | `make targets`, 006 |
+| core_clk skew across the block | 100 ps | 69.3 ps | `make targets`, 006 |
+| insertion from either PLL pin | 700 ps | 558.9 ps (pll_hi), 562.4 ps (pll_lo) | `make targets`, 006 |
+| PPS clock to pin across modes | 20 ps at each corner | 3.5 ps SS, 0.9 ps FF | `make targets`, 006 |
+| SLVT share of cells | at most 35% | engine 9.2%, top 21.3%, block 13.9% | `make targets`, 006 |
+| engine utilization | 58% | 58.0% at floorplan, 62.3% routed | 002, 006 |
+| top utilization, flat | 52% | 50.8% at floorplan, 55.7% routed | 006 |
+| outline | 1.3:1, wider east-west | 328.5 x 252.7 um (1.30:1) | 006 |
+| channels between partitions | at most 12 um | 11.07 um | `make targets`, 006 |
+| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 006 |
+| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off |
+| IR drop | 0.6% engine, 1.4% top | engine 0.135%; top VDD 1.69% (missed, pending), VSS 1.27% | sign-off |
+| DRC, LVS | clean | both levels pass (ASAP7 stock-block rule classes not judged) | sign-off |
+| coverage | 90% of lines and branches | top 98.3% lines, 97.6% branches; engine 95.5%, 95.4% | sign-off |
+| mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 15 of 20; engine 29 of 30, 15 of 20 | sign-off |
 | channels per chunk | at least 128 | 128 | bench |
-| mutants caught | 85% of 30, 70% of 20 | top 93% and 75%, engine 97% and 75% | bench |
-| block skew, insertion delay, top IR drop, PPS match | requirements | not measured yet | |
-
-The directed mode-change test runs every change under load with no lost
-ring access, no corrupted context and no short clock pulse, but fails on two
-points listed in the pending file.
 
 ## Building
 
-`make` rebuilds every result from the committed files into `build/`, which may
-be a link to a cache folder. `make test` runs the model's tests, checks that
-the committed test cases equal what the generator makes, and runs the
-testbench on every case. `make mode-change` runs the directed mode-change
-test. `.ci/run` runs `make ci`. The tools, their versions and the step each
-one runs are in [tools/README.rst](tools/README.rst). The machine's `signoff`
-command is the project's sign-off and must be installed.
+`make` rebuilds every level from the committed files to GDS and writes the
+hand-off views into `build/`, which may be a link to a cache folder.
+`make signoff` does the same, runs the sign-off command on both levels and
+then the project's own checks (`make scan-shift`, `make four-state`,
+`make targets`, `make flat-timing`), and fails if any step failed. Each own
+check has a `-bad` target that shows it failing on a bad input. `make test`
+runs the model's tests, checks that the committed test cases equal what the
+generator makes, and runs the testbench on every case. `make mode-change`
+runs the directed mode-change test. `.ci/run` runs `make ci`. The tools,
+their versions and the step each one runs are in
+[tools/README.rst](tools/README.rst). The machine's `signoff` command is the
+project's sign-off and must be installed.
