@@ -69,7 +69,7 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0 router markers
      - 57,871 with macros in a 328.5 x 252.7 die
    * - :doc:`006_signoff`
-     - ca10228 (layout), a67509a (run)
+     - ca10228 (layout), a67509a (runs)
      - ``corr_engine``, ``mica_bb``
      - whole sign-off of both levels, own checks
      - +25.6 (top), +41.1 (engine)
