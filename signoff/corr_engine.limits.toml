@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.0733]
 name = "ring_clk"
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.6]
+
+# outline at RTL freeze: 73.926 x 49.410 um, from 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3653

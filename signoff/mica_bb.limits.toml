@@ -105,3 +105,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_channels_per_chunk"
 min = 128
+
+# outline at RTL freeze: 328.536 x 252.720 um, from 52% utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 83028
