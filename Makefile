@@ -2,6 +2,9 @@
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
+# synthesis and layout run at a fixed thread count, which every stage's stamp holds, so that a rebuild repeats
+# its layout exactly
+LAYOUT_THREADS := 4
 
 include tools/tools.mk
 include flow/engine.mk

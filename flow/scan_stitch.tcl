@@ -158,16 +158,15 @@ set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0
 set main_flops [lsearch -all -inline -index 1 $flops $main_clock]
 set other_flops [lsearch -all -inline -index 1 -not $flops $main_clock]
 
-# flops of other clocks close the chain of the band nearest to them, so that the only shift path between
-# the trees leaves the main tree, whose registers are clocked later; falling-edge flops open it instead, since
-# a falling-edge flop behind a rising-edge one would take the new bit in the same shift cycle. Each tree takes
-# a chain of its own where one is left, the largest first, so that a shift path joins the main tree and at
-# most one other.
+# flops of other clocks open the chain of the band nearest to them, so that every chain ends on the main tree
+# and scan_out keeps the main clock in every mode. Falling-edge flops lead, since a falling-edge flop behind a
+# rising-edge one would take the new bit in the same shift cycle. Each tree takes a chain of its own where one
+# is left, the largest first, so that a shift path joins the main tree and at most one other.
 set by_y [lsort -real -index 3 -decreasing $main_flops]
 set share [expr {double([llength $by_y]) / $scan_chain_count}]
 set extra [lrepeat $scan_chain_count 0]
-set closing [lrepeat $scan_chain_count {}]
-set opening [lrepeat $scan_chain_count {}]
+set rising [lrepeat $scan_chain_count {}]
+set falling_groups [lrepeat $scan_chain_count {}]
 set sizes {}
 foreach clock [lsort [dict keys $counts]] {
     if {$clock ne $main_clock} {
@@ -186,7 +185,7 @@ foreach entry [lsort -integer -decreasing -index 1 $sizes] {
         incr nearest
     }
     set falling [string match "* falling" $clock]
-    set taken [expr {$falling ? $opening : $closing}]
+    set taken [expr {$falling ? $falling_groups : $rising}]
     set candidates {}
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         lappend candidates [list $chain [expr {abs($chain - $nearest)}]]
@@ -200,9 +199,9 @@ foreach entry [lsort -integer -decreasing -index 1 $sizes] {
     }
     lset extra $chain [expr {[lindex $extra $chain] + [llength $group]}]
     if {$falling} {
-        lset opening $chain [concat [lindex $opening $chain] [list $group]]
+        lset falling_groups $chain [concat [lindex $falling_groups $chain] [list $group]]
     } else {
-        lset closing $chain [concat [lindex $closing $chain] [list $group]]
+        lset rising $chain [concat [lindex $rising $chain] [list $group]]
     }
 }
 
@@ -263,12 +262,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
     }
 
-    # the closing trees follow one after the other, each flop the nearest one each time, and the opening
-    # trees lead to the band by the same walk taken backwards
-    foreach group [lindex $closing $chain] {
-        lappend order {*}[nearest_walk $group [lindex $order end]]
-    }
-    foreach group [lindex $opening $chain] {
+    # the other trees lead to the band, each by a walk to the nearest flop each time taken backwards, and the
+    # falling-edge trees ahead of them
+    foreach group [concat [lindex $rising $chain] [lindex $falling_groups $chain]] {
         set order [concat [lreverse [nearest_walk $group [lindex $order 0]]] $order]
     }
     lappend chains $order

@@ -25,8 +25,10 @@ define_pdn_grid -name engines -voltage_domains CORE -macro -cells corr_engine -h
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: their M4 supply pins meet M5 straps of their own grid
+# The grid's halo stays inside the 2 um that the rows keep from an SRAM. With both at 2 um, the standard-cell
+# straps lost their vias to the first rail past the halo, which was then fed only beside the SRAM, 40 um away.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram7_256x32 fakeram7_128x64 fakeram7_256x256 fakeram_256x64 fakeram7_2048x39} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_256x32 fakeram7_128x64 fakeram7_256x256 fakeram_256x64 fakeram7_2048x39} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -80,12 +80,6 @@ model = ["models/fakeram7_2048x39.v"]
 
 # crossings between ring_clk and core_clk, all in the ring node's handshake
 [[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "the chain that holds the ring registers ends on one of them; scan_out carries data only in shift, where scan_clk drives both trees"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.u_handshake.request_level*"]
 reason = "four-phase request level into the core side"

@@ -146,13 +146,6 @@ reason = "request fields held from before the request level rises until the ackn
 # shift
 [[crossing]]
 scheme = "other"
-from = ["u_engine*.scan_out", "u_clock_reset.u_pll_hi_reset_sync.u_sync.stage[1]", "u_ring.out_data[12]", "u_capture.start_count[45]"]
-to = ["scan_out"]
-modes = ["wide", "narrow"]
-reason = "chain ends: the last register of a chain that closes on the ring, converter or pll_hi tree (an engine's ring tree, or the top's) drives a scan_out port, which the functional modes time on core_clk; scan_out is read only in shift, where scan_clk clocks every tree. The names follow the chain lists that placement writes."
-
-[[crossing]]
-scheme = "other"
 from = ["u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
 modes = ["shift"]
 reason = "the enable flops shift on scan_clk into the PLL clock gates, which test_mode holds open"
