@@ -43,7 +43,7 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo '$(strip $(3))'; } > $$@.new
+	@{ md5sum $(2); echo '$(strip $(3))'; echo 'threads $(LAYOUT_THREADS)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
 endef
 
@@ -57,7 +57,7 @@ define synthesize
 @mkdir -p $(4)
 rm -rf $(4)/stages
 SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_BLACKBOXES='$(5)' \
-SYNTH_LIBS='$(LIBS_SS)' SYNTH_MACRO_LIBS='$(6)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(THREADS)' \
+SYNTH_LIBS='$(LIBS_SS)' SYNTH_MACRO_LIBS='$(6)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(LAYOUT_THREADS)' \
 	$(SYNTH) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
 grep -E 'FLOW-04[02]|PROOF-001' $(4)/synth.log || true
 endef
@@ -66,7 +66,7 @@ endef
 define layout
 @mkdir -p $(2)
 TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' LIB_FILES='$(LIBS_SS)' RC_SCRIPT='$(RC_SCRIPT)' \
-DONT_USE='$(PNR_DONT_USE)' THREADS='$(THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)' OUT_DIR='$(2)' \
+DONT_USE='$(PNR_DONT_USE)' THREADS='$(LAYOUT_THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)' OUT_DIR='$(2)' \
 	$(PNR) $(1) > $(2)/$(3).log 2>&1 || { tail -40 $(2)/$(3).log; exit 1; }
 endef
 
