@@ -48,6 +48,7 @@ ENGINE_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 ENGINE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ENGINE_VIEW_SDC := $(ENGINE_DIR)/views/corr_engine_wide.sdc
+ENGINE_HANDOFF_SDC_FILES := $(ENGINE_MODE_SDC_FILES) constraints/corr_engine_narrow.sdc constraints/corr_engine_scan_idle.sdc
 ENGINE_VIEWS := $(foreach corner,slow typical fast,$(ENGINE_DIR)/$(ENGINE)_$(corner).lib) $(ENGINE_DIR)/$(ENGINE).lef
 
 $(ENGINE_DIR)/%: export DESIGN := $(ENGINE)
@@ -115,7 +116,7 @@ $(eval $(call content_stamp,$(ENGINE_DIR)/route.md5,$(ENGINE_DIR)/cts.odb $(ENGI
 $(eval $(call content_stamp,$(ENGINE_DIR)/finish.md5,$(ENGINE_DIR)/route.odb $(ENGINE_MODE_SDC_FILES) $(ENGINE_FINISH_SCRIPTS),\
 	$(ENGINE_FILL_CELLS)))
 $(eval $(call content_stamp,$(ENGINE_DIR)/gds.md5,$(ENGINE_DIR)/final.def flow/def_to_gds.py $(ENGINE_GDS_TECH),$(ENGINE_CELL_GDS)))
-$(eval $(call content_stamp,$(ENGINE_DIR)/views.md5,$(ENGINE_DIR)/final.odb $(ENGINE_SDC_FILES) flow/engine_views.tcl,))
+$(eval $(call content_stamp,$(ENGINE_DIR)/views.md5,$(ENGINE_DIR)/final.odb $(ENGINE_HANDOFF_SDC_FILES) flow/engine_views.tcl,))
 
 $(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/synth.md5 | $(LIBS_SS)
 	$(call synthesize,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(ENGINE_DIR),)
@@ -147,10 +148,12 @@ $(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/gds.md5
 $(ENGINE_DIR)/final.png: $(ENGINE_DIR)/final.def flow/picture.tcl
 	$(call picture,$<,$@)
 
-# views from a copy of the wide-mode constraints without the driving cell
+# views from a copy of the wide-mode constraints without the driving cell, which serve the narrow mode too,
+# since the modes differ only in the core period; the hand-off takes every mode's constraints as they are
 $(ENGINE_VIEW_SDC): $(ENGINE_DIR)/views.md5
-	@mkdir -p $(@D)
+	@mkdir -p $(@D)/constraints
 	for sdc in $(ENGINE_SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
+	cp $(ENGINE_HANDOFF_SDC_FILES) $(@D)/constraints/
 
 $(ENGINE_DIR)/$(ENGINE)_slow.lib $(ENGINE_DIR)/$(ENGINE)_fast.lib: $(ENGINE_DIR)/$(ENGINE)_%.lib: \
 	$(ENGINE_VIEW_SDC) | $(LIBS_SS) $(LIBS_FF)

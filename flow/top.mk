@@ -50,23 +50,29 @@ TOP_MEMORY_LEFS := $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory
 TOP_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# hand-off views, in wide mode, from copies of its constraints without the driving cell
+# hand-off views: Liberty for each mode at each corner, from copies of the modes' constraints without the
+# driving cell; the wide-mode session of a corner extracts its SPEF, which the other modes read
+TOP_VIEW_MODES := wide narrow shift
 TOP_VIEW_SDC := $(TOP_DIR)/views/mica_bb_wide.sdc
-TOP_VIEWS := $(foreach corner,slow typical fast,$(TOP_DIR)/$(TOP)_$(corner).lib) $(TOP_DIR)/$(TOP).lef
+TOP_VIEWS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,slow typical fast,$(TOP_DIR)/$(TOP)_$(mode)_$(corner).lib)) \
+	$(TOP_DIR)/$(TOP).lef
 
 $(TOP_DIR)/%: export TOP_NETLIST := $(TOP_NETLIST)
 $(TOP_DIR)/%: export ENGINE_LEF := $(TOP_ENGINE_LEF)
-$(TOP_DIR)/mica_bb_slow.lib: export VIEW_CORNER := slow
-$(TOP_DIR)/mica_bb_slow.lib: export VIEW_LIB_FILES := $(LIBS_SS)
-$(TOP_DIR)/mica_bb_slow.lib: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_slow.lib
-$(TOP_DIR)/mica_bb_fast.lib: export VIEW_CORNER := fast
-$(TOP_DIR)/mica_bb_fast.lib: export VIEW_LIB_FILES := $(LIBS_FF)
-$(TOP_DIR)/mica_bb_fast.lib: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_fast.lib
-$(TOP_DIR)/mica_bb_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_CORNER := typical
-$(TOP_DIR)/mica_bb_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_LIB_FILES := $(LIBS_TT)
-$(TOP_DIR)/mica_bb_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) \
+$(TOP_DIR)/mica_bb_%_slow.lib: export VIEW_CORNER := slow
+$(TOP_DIR)/mica_bb_%_slow.lib: export VIEW_LIB_FILES := $(LIBS_SS)
+$(TOP_DIR)/mica_bb_%_slow.lib: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_slow.lib
+$(TOP_DIR)/mica_bb_%_fast.lib: export VIEW_CORNER := fast
+$(TOP_DIR)/mica_bb_%_fast.lib: export VIEW_LIB_FILES := $(LIBS_FF)
+$(TOP_DIR)/mica_bb_%_fast.lib: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_fast.lib
+$(TOP_DIR)/mica_bb_%_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_CORNER := typical
+$(TOP_DIR)/mica_bb_%_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_LIB_FILES := $(LIBS_TT)
+$(TOP_DIR)/mica_bb_%_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) \
 	$(ENGINE_DIR)/$(ENGINE)_typical.lib
-$(TOP_DIR)/mica_bb_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_LEF := $(TOP_DIR)/mica_bb.lef
+$(TOP_DIR)/mica_bb_wide_%.lib $(TOP_DIR)/mica_bb.lef: export VIEW_MODE := wide
+$(TOP_DIR)/mica_bb_narrow_%.lib: export VIEW_MODE := narrow
+$(TOP_DIR)/mica_bb_shift_%.lib: export VIEW_MODE := shift
+$(TOP_DIR)/mica_bb_wide_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_LEF := $(TOP_DIR)/mica_bb.lef
 $(TOP_DIR)/%: export ENGINE_LIB := $(TOP_ENGINE_LIB)
 $(TOP_DIR)/%: export ENGINE_UTILIZATION := $(ENGINE_UTILIZATION)
 $(TOP_DIR)/%: export SDC_FILE := $(TOP_SDC)
@@ -122,8 +128,8 @@ $(eval $(call content_stamp,$(TOP_DIR)/route.md5,$(TOP_DIR)/cts.odb $(TOP_MODE_S
 	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)))
 $(eval $(call content_stamp,$(TOP_DIR)/finish.md5,$(TOP_DIR)/route.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) \
 	$(TOP_FINISH_SCRIPTS),$(TOP_FILL_CELLS)))
-$(eval $(call content_stamp,$(TOP_DIR)/views.md5,$(TOP_DIR)/final.odb $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) \
-	flow/top_views.tcl $(ENGINE_VIEWS),))
+$(eval $(call content_stamp,$(TOP_DIR)/views.md5,$(TOP_DIR)/final.odb $(TOP_SDC_FILES) $(TOP_MODE_SDCS) \
+	$(TOP_SCAN_IDLE_SDC) flow/top_views.tcl $(ENGINE_VIEWS),))
 $(eval $(call content_stamp,$(TOP_DIR)/gds.md5,$(TOP_DIR)/final.def $(TOP_DIR)/memories.gds $(TOP_ENGINE_GDS) \
 	flow/def_to_gds.py $(TOP_GDS_TECH),$(TOP_CELL_GDS)))
 
@@ -151,14 +157,22 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/finis
 	$(call layout,flow/top_finish.tcl,$(TOP_DIR),finish)
 
 $(TOP_VIEW_SDC): $(TOP_DIR)/views.md5
-	@mkdir -p $(@D)
-	for sdc in $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC); do grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
+	@mkdir -p $(@D)/constraints
+	for sdc in $(TOP_SDC_FILES) $(TOP_MODE_SDCS) $(TOP_SCAN_IDLE_SDC); do \
+	  grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); cp $$sdc $(@D)/constraints/; done
 
-$(TOP_DIR)/$(TOP)_slow.lib $(TOP_DIR)/$(TOP)_fast.lib: $(TOP_DIR)/$(TOP)_%.lib: $(TOP_VIEW_SDC) | $(LIBS_SS) $(LIBS_FF)
-	$(call layout,flow/top_views.tcl,$(TOP_DIR),views_$*)
+$(TOP_DIR)/$(TOP)_wide_slow.lib $(TOP_DIR)/$(TOP)_wide_fast.lib: $(TOP_DIR)/$(TOP)_wide_%.lib: $(TOP_VIEW_SDC) \
+		| $(LIBS_SS) $(LIBS_FF)
+	$(call layout,flow/top_views.tcl,$(TOP_DIR),views_wide_$*)
 
-$(TOP_DIR)/$(TOP)_typical.lib $(TOP_DIR)/$(TOP).lef &: $(TOP_VIEW_SDC) | $(LIBS_TT)
-	$(call layout,flow/top_views.tcl,$(TOP_DIR),views_typical)
+$(TOP_DIR)/$(TOP)_wide_typical.lib $(TOP_DIR)/$(TOP).lef &: $(TOP_VIEW_SDC) | $(LIBS_TT)
+	$(call layout,flow/top_views.tcl,$(TOP_DIR),views_wide_typical)
+
+$(TOP_DIR)/$(TOP)_narrow_%.lib: $(TOP_DIR)/$(TOP)_wide_%.lib | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+	$(call layout,flow/top_views.tcl,$(TOP_DIR),views_narrow_$*)
+
+$(TOP_DIR)/$(TOP)_shift_%.lib: $(TOP_DIR)/$(TOP)_wide_%.lib | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+	$(call layout,flow/top_views.tcl,$(TOP_DIR),views_shift_$*)
 
 # the SRAMs' outlines, which the GDS takes in place of layouts that the kit does not have
 $(TOP_DIR)/memories.gds: flow/top_memory_outlines.py $(TOP_MEMORY_LEFS)

@@ -13,23 +13,28 @@ foreach lib [concat $::env(VIEW_LIB_FILES) $::env(VIEW_MACRO_LIBS)] {
 set out $::env(OUT_DIR)
 read_db $out/final.odb
 
-source $::env(RC_SCRIPT)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/views/$corner.spef
+set mode $::env(VIEW_MODE)
+if {$mode eq "wide"} {
+  source $::env(RC_SCRIPT)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/views/$corner.spef
+}
 read_spef $out/views/$corner.spef
 
-# wide mode, from copies of its constraints without set_driving_cell
+# copies of the mode's constraints without set_driving_cell
 # the parasitics are read again after the constraints' set_load
 set ::clock_tree_built 1
-read_sdc $out/views/mica_bb_wide.sdc
-read_sdc $out/views/mica_bb_scan_idle.sdc
+read_sdc $out/views/mica_bb_$mode.sdc
+if {$mode ne "shift"} {
+  read_sdc $out/views/mica_bb_scan_idle.sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $out/views/$corner.spef
 
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name mica_bb_$corner -cell_name mica_bb $out/mica_bb_$corner.lib
+write_timing_model -library_name mica_bb_${mode}_$corner -cell_name mica_bb $out/mica_bb_${mode}_$corner.lib
 
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
