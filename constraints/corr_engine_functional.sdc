@@ -72,16 +72,19 @@ set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $test_output
 set_output_delay {*}$core_outside -min 0.0 $test_outputs
 
 # scan paths between the core and ring trees
-# they carry data only in shift, where scan_clk drives both trees and the shift constraints time them
-# here they get the bound of the other crossings and no hold check; the chain that holds the ring
-# registers enters them from the core registers and leaves them for scan_out
+# They carry data only in shift, where scan_clk drives both trees and the shift constraints time them.
+# Here they get the bound of the other crossings and no hold check. The chain that holds the ring
+# registers enters them from scan_in and leaves them for a core register.
 set ring_scan_pins [get_pins -quiet -of_objects [all_registers -clock ring_clk -cells] -filter "name == SI || name == SE"]
 if {[llength $ring_scan_pins]} {
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to $ring_scan_pins
     set_false_path -hold -from [get_clocks core_clk] -to $ring_scan_pins
 }
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_ports scan_out[*]]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_ports scan_out[*]]
+set core_scan_pins [get_pins -quiet -of_objects [all_registers -clock core_clk -cells] -filter "name == SI"]
+if {[llength $core_scan_pins]} {
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $core_scan_pins
+    set_false_path -hold -from [get_clocks ring_clk] -to $core_scan_pins
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
