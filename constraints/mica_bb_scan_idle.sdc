@@ -2,8 +2,8 @@
 set_case_analysis 0 [get_ports scan_en]
 
 # In these modes the scan pin of a register in a PLL domain is not selected, and the cell checks that pin only
-# while SE is high, so the timer leaves it without a check. A chain still reaches it from the core register or
-# scan input ahead of it, and that crossing takes a bound at the pin, as every other crossing into the PLL
+# while SE is high, so the timer leaves it without a check. A chain still reaches it from the scan input or the
+# register ahead of it, and that crossing takes a bound at the pin, as every other crossing into the PLL
 # domains does. The bound is two core periods: a scan input's budget counts from the core tree's mean arrival,
 # which the bound leaves out, and takes 40% of a core period after it.
 set scan_pin_bound [expr {2 * [get_property [get_clocks core_clk] period]}]
