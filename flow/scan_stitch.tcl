@@ -160,22 +160,24 @@ set other_flops [lsearch -all -inline -index 1 -not $flops $main_clock]
 
 # flops of other clocks open the chain of the band nearest to them, so that every chain ends on the main tree
 # and scan_out keeps the main clock in every mode. Falling-edge flops lead, since a falling-edge flop behind a
-# rising-edge one would take the new bit in the same shift cycle. Each tree takes a chain of its own where one
-# is left, the largest first, so that a shift path joins the main tree and at most one other.
+# rising-edge one would take the new bit in the same shift cycle. The trees, with both their edges, go to chains
+# largest first, each to a chain that holds no other tree where one is left, so that every shift path between
+# trees joins the main tree.
 set by_y [lsort -real -index 3 -decreasing $main_flops]
 set share [expr {double([llength $by_y]) / $scan_chain_count}]
 set extra [lrepeat $scan_chain_count 0]
 set rising [lrepeat $scan_chain_count {}]
 set falling_groups [lrepeat $scan_chain_count {}]
-set sizes {}
-foreach clock [lsort [dict keys $counts]] {
+set trees [lrepeat $scan_chain_count 0]
+set root_counts [dict create]
+foreach clock [dict keys $counts] {
     if {$clock ne $main_clock} {
-        lappend sizes [list $clock [dict get $counts $clock]]
+        dict incr root_counts [lindex $clock 0] [dict get $counts $clock]
     }
 }
-foreach entry [lsort -integer -decreasing -index 1 $sizes] {
-    set clock [lindex $entry 0]
-    set group [lsearch -all -inline -index 1 $other_flops $clock]
+foreach root [dict keys [lsort -stride 2 -index 1 -integer -decreasing $root_counts]] {
+    set group [concat [lsearch -all -inline -index 1 -exact $other_flops $root] \
+        [lsearch -all -inline -index 1 -exact $other_flops "$root falling"]]
     set y 0.0
     foreach flop $group {
         set y [expr {$y + [lindex $flop 3] / [llength $group]}]
@@ -184,24 +186,26 @@ foreach entry [lsort -integer -decreasing -index 1 $sizes] {
     while {$nearest < $scan_chain_count - 1 && [lindex $by_y [expr {int(($nearest + 1) * $share)}] 3] > $y} {
         incr nearest
     }
-    set falling [string match "* falling" $clock]
-    set taken [expr {$falling ? $falling_groups : $rising}]
     set candidates {}
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-        lappend candidates [list $chain [expr {abs($chain - $nearest)}]]
+        lappend candidates [list $chain [expr {1000 * [lindex $trees $chain] + abs($chain - $nearest)}]]
     }
-    set chain $nearest
-    foreach candidate [lsort -integer -index 1 $candidates] {
-        if {![llength [lindex $taken [lindex $candidate 0]]]} {
-            set chain [lindex $candidate 0]
-            break
-        }
+    set chain [lindex [lsort -integer -index 1 $candidates] 0 0]
+    if {[lindex $trees $chain]} {
+        error "scan stitch: more trees than chains, so chain $chain would join the tree of $root to another"
     }
+    lset trees $chain [expr {[lindex $trees $chain] + 1}]
     lset extra $chain [expr {[lindex $extra $chain] + [llength $group]}]
-    if {$falling} {
-        lset falling_groups $chain [concat [lindex $falling_groups $chain] [list $group]]
-    } else {
-        lset rising $chain [concat [lindex $rising $chain] [list $group]]
+    foreach edge [list $root "$root falling"] {
+        if {![dict exists $counts $edge]} {
+            continue
+        }
+        set edge_group [lsearch -all -inline -index 1 -exact $other_flops $edge]
+        if {$edge eq $root} {
+            lset rising $chain [concat [lindex $rising $chain] [list $edge_group]]
+        } else {
+            lset falling_groups $chain [concat [lindex $falling_groups $chain] [list $edge_group]]
+        }
     }
 }
 
