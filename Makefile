@@ -48,16 +48,18 @@ views: engine-finish engine-views top-finish top-views
 # every level from the RTL to GDS, the sign-off command on each, then the project's own checks; every step runs,
 # and the target fails if any step failed
 SIGNOFF_WHOLE_JOBS ?= 4
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_STEPS ?= signoff-engine signoff-top scan-shift four-state targets flat-timing
 
 signoff:
 	STEP_LOG_DIR=$(BUILD)/signoff/steps checks/ci_steps.sh $(SIGNOFF_STEPS)
 
 signoff-engine: engine-finish engine-views
-	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_WHOLE_JOBS) --out $(BUILD)/signoff/$(ENGINE)
+	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(ENGINE)
 
 signoff-top: views
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
 ci:
 	checks/ci_steps.sh model-test cases signoff-function engine-place engine-check engine-equivalence engine-early top-place top-check top-early
