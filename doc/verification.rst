@@ -132,12 +132,14 @@ reports it.
      - ``scan-shift-bad``: a copy of each netlist with one link cut, two
        links swapped and an inverter in a third.
    * - ``make four-state``
-     - Runs the top's routed netlist with the engines' routed netlists from
-       an unknown state in four states through a reset, a time set that
-       pulses ``pps_out`` and one epoch with capture and both loops on, and
+     - Runs the top's routed netlist with the engines' routed netlists in
+       four states from an unknown state, once for each reset released
+       first, through epochs with the loop processor and both modes, and
        fails on any unknown ``pps_out``, ``ring_out_valid`` or ``time_out``
-       bit at any sample, or ``ring_out_data`` while valid.
-     - ``four-state-bad``: the ring reset is never asserted.
+       bit at any sample, or ``ring_out_data`` while valid (see Four-state
+       runs). ``make four-state-rtl`` runs the RTL the same way.
+     - ``four-state-bad``: the ring reset is never asserted, and in a second
+       run the code of the set-up channel is never written.
    * - ``make targets``
      - Block and engine ``core_clk`` skew, insertion from each PLL pin, PPS
        clock to pin across modes at each corner, SLVT share, utilization,
@@ -159,15 +161,151 @@ Their weaknesses, all known and not yet covered:
   left to the timing checks. ``scan_en`` stays high, so no capture cycle is
   run, and the expected lengths come from the chain lists, so a stitch that
   the list records faithfully is not questioned.
-* The four-state run covers wide mode, one ``pll_lo`` phase and one reset
-  order (all three released together), with zero delay; an unknown that
-  clears between two samples is not seen. The engines' own outputs and
-  ``scan_out`` are not checked.
+* The gaps of the four-state runs are listed under Four-state runs.
 * Flat timing and the target checks read the flow's parasitics, not the
   sign-off command's own extraction, and 473 drivers of the flat top have no
   parasitics (38 in each engine, as in the engine alone). Clock figures are
   nominal, midway between early and late arrival. Utilization is held to the
   band that the floorplan checks accept.
+
+Four-state runs
+---------------
+
+Every register and SRAM word starts unknown. All three resets are held for 8
+ring cycles with every clock running and are then released one at a time, 8
+ring cycles apart, in the order of the run. From the first release on, the
+outputs are sampled at every falling edge of ``pll_hi``, which is three
+samples to a narrow-mode core cycle. The first ring access comes in the first
+ring cycle after the last release. Where the ring is released first, a read
+of the top and one of engine 7 are sent while the core is still in reset and
+must be answered with status 1.
+
+The host then sets up one channel and leaves the contexts of the other 127,
+the rest of the code memories, the sums and the history at their unknown
+power-up content. It writes the time 512 units of 2^-32 s before a second,
+one chunk to an epoch in both modes, signal type 0 (``SIGNAL_A`` and
+``SIGNAL_B`` as in the bench cases), the four quarters of word 0 of code 0,
+both context words of channel 0 (enabled, code 0, chip index 100, so its
+window lies in that word), the carrier and code gains, ``GB`` and ``GD`` of
+0x4000 and 0x1000, and a bias measurement of 0x1000. It then sets
+``CONTROL`` with capture and all three loops on and holds ``adc_rst_n`` for
+16 ring cycles, so that capture starts at the end of that reset. Once
+``EPOCH_COUNT`` reads 1, ``CLOCK_STATE`` must read a bias of 0x400 and a
+drift of 0x100, and channel 0's history entry and both context words must
+read back with every bit known. The history memory holds nothing known
+until the loop processor writes it, so a known entry shows that the loop
+processor ran. After its last mode change each run writes the time again, so
+``pps_out`` pulses once in each mode, and each pulse must last eight core
+cycles of its mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Released in order
+     - Modes
+     - ``pll_lo`` phase
+   * - ``core_first``
+     - ``core_rst_n``, ``adc_rst_n``, ``ring_rst_n``
+     - Starts wide. The change to narrow mode is requested after the first
+       epoch and taken with capture running at the end of the second, with
+       the rate check, the capture restart and the loop processor's advance
+       of every channel. ``CLOCK_STATE`` then reads a bias of 0x100, and the
+       second epoch's history entry is read.
+     - 0.9 ns
+   * - ``ring_first``
+     - ``ring_rst_n``, ``core_rst_n``, ``adc_rst_n``
+     - as ``core_first``
+     - 1.7 ns
+   * - ``converter_first``
+     - ``adc_rst_n``, ``core_rst_n``, ``ring_rst_n``
+     - Switches to narrow mode with capture stopped before the set-up, runs
+       one narrow epoch, then stops capture and switches back to wide mode.
+     - 0.3 ns
+
+``four-state-bad`` runs ``core_first`` with ``ring_rst_n`` never asserted,
+which must give an unknown ``ring_out_valid``, and ``converter_first``
+without the code writes. Channel 0's window then comes from the code
+memory's power-up content, so its narrow-mode sums and the loop processor's
+results for it are unknown. That run must first report an unknown
+``ring_out_data``, and only after ``EPOCH_COUNT`` has read 1. Both did, the
+second at the read of the history entry.
+
+The figures below are those of ``make four-state``, ``make four-state-rtl``
+and ``make four-state-bad`` on the routed netlists whose MD5 sums begin
+with ab56760b (``corr_engine``) and 3718286e (``mica_bb``). The runs of
+each target go side by side with one simulator thread each. The RTL runs
+give the same samples and read the same values on the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Samples
+     - In narrow mode
+     - After the first epoch
+     - ``ring_out_valid`` high
+     - Unknown
+     - Gate-level wall time
+   * - ``core_first``
+     - 75,032
+     - 27,917
+     - 37,910
+     - 11,784
+     - 0
+     - 135 s
+   * - ``ring_first``
+     - 76,652
+     - 27,917
+     - 37,909
+     - 12,081
+     - 0
+     - 127 s
+   * - ``converter_first``
+     - 90,549
+     - 76,848
+     - 11,492
+     - 14,287
+     - 0
+     - 103 s
+   * - ``no_ring_reset`` (bad)
+     - 2,284
+     - 0
+     - 0
+     - 0
+     - 2,284 ``ring_out_valid``, 2,214 each ``pps_out`` and ``time_out``
+     - 33 s
+   * - ``no_code`` (bad)
+     - 80,458
+     - 73,116
+     - 5,133
+     - 12,668
+     - 25 ``ring_out_data``
+     - 106 s
+
+``make four-state`` took 2 min 17 s of wall time, ``make four-state-bad``
+1 min 48 s and ``make four-state-rtl`` 4 s.
+
+These are not covered:
+
+* The netlists run with zero delay and without timing checks, so an unknown
+  that clears between two samples is not seen.
+* Only channel 0 is set up, and only its results are read. For the other
+  channels the runs show only that their unknown contexts, windows and sums
+  reach neither the control logic, nor the timescale, nor channel 0.
+* The SRAM models take an unknown chip enable as no access, and the unknown
+  code selects of the other channels give the code memories such enables. A
+  read is harmless, but a write under an unknown enable would not be seen.
+* The change to wide mode is taken only with capture stopped. No narrow
+  epoch follows a change under capture, since the wide-start runs end after
+  the advance.
+* Apart from the power-on reset, only the converter reset that starts
+  capture is run. Core and ring resets during traffic are left to the reset
+  cases of the testbench.
+* The converter clock runs at exactly 10 or 30 ``pll_hi`` periods, with one
+  ``pll_lo`` phase to a run.
+* ``test_mode`` stays low, and neither ``scan_out`` nor the engines' own
+  outputs are checked.
 
 Mutants that survive
 --------------------
