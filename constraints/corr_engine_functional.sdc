@@ -74,7 +74,7 @@ set_output_delay {*}$core_outside -min 0.0 $test_outputs
 # scan paths between the core and ring trees
 # They carry data only in shift, where scan_clk drives both trees and the shift constraints time them.
 # Here they get the bound of the other crossings and no hold check. The chain that holds the ring
-# registers enters them from scan_in and leaves them for a core register.
+# registers enters them from a core register and leaves them for another.
 set ring_scan_pins [get_pins -quiet -of_objects [all_registers -clock ring_clk -cells] -filter "name == SI || name == SE"]
 if {[llength $ring_scan_pins]} {
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to $ring_scan_pins

@@ -158,11 +158,11 @@ set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0
 set main_flops [lsearch -all -inline -index 1 $flops $main_clock]
 set other_flops [lsearch -all -inline -index 1 -not $flops $main_clock]
 
-# flops of other clocks open the chain of the band nearest to them, so that every chain ends on the main tree
-# and scan_out keeps the main clock in every mode. Falling-edge flops lead, since a falling-edge flop behind a
-# rising-edge one would take the new bit in the same shift cycle. The trees, with both their edges, go to chains
-# largest first, each to a chain that holds no other tree where one is left, so that every shift path between
-# trees joins the main tree.
+# flops of other clocks join the chain of the band nearest to them. Rising-edge flops go inside the chain, so
+# that it begins and ends on the main tree and a hardened block's scan pins keep the main clock. Falling-edge
+# flops lead instead, since a falling-edge flop behind a rising-edge one would take the new bit in the same
+# shift cycle. The trees, with both their edges, go to chains largest first, each to a chain that holds no
+# other tree where one is left, so that every shift path between trees joins the main tree.
 set by_y [lsort -real -index 3 -decreasing $main_flops]
 set share [expr {double([llength $by_y]) / $scan_chain_count}]
 set extra [lrepeat $scan_chain_count 0]
@@ -266,9 +266,25 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
     }
 
-    # the other trees lead to the band, each by a walk to the nearest flop each time taken backwards, and the
-    # falling-edge trees ahead of them
-    foreach group [concat [lindex $rising $chain] [lindex $falling_groups $chain]] {
+    # the rising-edge flops of another tree join the band where it passes nearest to them, by a walk to the
+    # nearest flop each time, so that both ends of the chain stay on the main tree; the falling-edge trees lead
+    foreach group [lindex $rising $chain] {
+        set best_index 0
+        set best_distance 1e30
+        for {set index 0} {$index < [llength $order] - 1} {incr index} {
+            set flop [lindex $order $index]
+            foreach other $group {
+                set distance [expr {abs([lindex $flop 2] - [lindex $other 2]) + abs([lindex $flop 3] - [lindex $other 3])}]
+                if {$distance < $best_distance} {
+                    set best_index $index
+                    set best_distance $distance
+                }
+            }
+        }
+        set walk [nearest_walk $group [lindex $order $best_index]]
+        set order [concat [lrange $order 0 $best_index] $walk [lrange $order [expr {$best_index + 1}] end]]
+    }
+    foreach group [lindex $falling_groups $chain] {
         set order [concat [lreverse [nearest_walk $group [lindex $order 0]]] $order]
     }
     lappend chains $order
