@@ -33,11 +33,22 @@ cases:
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	diff -r tests/cases $(BUILD)/cases
 
-SIGNOFF_JOBS ?= 8
+# function checks of sign-off at each level. The top's mutants take about twice the engine's work, so the two levels
+# share the cores 2:1 when CI runs them side by side.
+SIGNOFF_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+SIGNOFF_ENGINE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 8
 
-signoff-function:
-	signoff run signoff/corr_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_corr_engine
-	signoff run signoff/mica_bb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_mica_bb
+.PHONY: signoff-function-engine signoff-function-top
+
+signoff-function: signoff-function-engine signoff-function-top
+
+signoff-function-engine:
+	signoff run signoff/$(ENGINE).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_ENGINE_JOBS) \
+		--out $(BUILD)/signoff/ci_$(ENGINE)
+
+signoff-function-top:
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/ci_$(TOP)
 
 test: model-test cases bench
 
@@ -61,8 +72,14 @@ signoff-engine: engine-finish engine-views
 signoff-top: views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
+# three lanes side by side, for 15 cores: the function checks of each level, and the layout through placement with
+# its checks, the equivalence proof and the early sign-off of both levels
+CI_LAYOUT_THREADS ?= 3
+
 ci:
-	checks/ci_steps.sh model-test cases signoff-function engine-place engine-check engine-equivalence engine-early top-place top-check top-early
+	checks/ci_lanes.sh signoff-function-top signoff-function-engine \
+		"THREADS=$(CI_LAYOUT_THREADS) model-test cases engine-place engine-check engine-equivalence engine-early top-place \
+		top-check top-early"
 
 clean:
 	rm -rf $(BUILD)/*
