@@ -114,6 +114,7 @@
       "+case=reset_core",
       "+case=reset_adc",
       "+case=reset_ring",
+      "+case=reset_traffic",
       "+case=ring_registers",
       "+case=staged_write",
       "+case=mode_round_trip"

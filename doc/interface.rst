@@ -234,10 +234,32 @@ Resets
 
 ``ring_rst_n`` clears every ring node and the ring side of every ring-to-core
 handshake, and the core side of each handshake is cleared by the same reset
-synchronized into ``core_clk``. A request or response on the ring while the
-ring reset is asserted is lost. The host repeats a request whose response has
-not arrived after its own time-out. A request that arrives in the first ring
-cycle after the reset ends is served.
+synchronized into ``core_clk``. The ring reset ends at the first rising edge
+of ``ring_clk`` at which the first stage of its synchronizer takes the port
+high. That is the first edge after the release, or the next one when the
+release falls in the setup window of that edge. Every node, the top's and each
+engine's, leaves the reset in time for a request whose first flit is taken at
+``ring_in`` on that edge, so such a request is served. A request or response on
+the ring while the reset is asserted is lost without an answer, and so is a
+request whose first flit is taken before the reset ends, even when its later
+flits come after. The host repeats a request whose response has not arrived
+after its own time-out.
+
+A node sees its core reset through a synchronizer on ``ring_clk``. It answers
+status 1 to a request when it sees the core reset asserted at the request's
+last flit, or in any cycle after that until the core's answer arrives. A
+request that the node receives while it sees the core reset changes nothing.
+A write that has reached the core before the core reset is asserted can still
+be done although it is answered with status 1. The reset clears every
+register, so this matters only for the context and code memories, and the
+host reads such a word back after the reset. A node sees the end of the core
+reset within four ring cycles of the release of ``core_rst_n``, before the
+last flit of a request sent in the first ring cycle after the release reaches
+it, so that request is served at the top and at every engine.
+
+The converter reset reaches neither the ring nor the core side of any
+handshake. Requests while ``adc_rst_n`` is asserted, and in the first ring
+cycle after its release, are served as at any other time.
 
 Engine registers
 ----------------

@@ -43,6 +43,8 @@ comments.
        ``data & M == D & M``
    * - ``status A S``
      - ring read of register ``A``, which must answer status ``S``
+   * - ``write_status A D S``
+     - ring write of ``D`` to register ``A``, which must answer status ``S``
    * - ``poll A D M N``
      - repeat a ring read of ``A`` until it answers status 0 with
        ``data & M == D & M``, at most ``N`` times
@@ -53,6 +55,10 @@ comments.
      - send a ring read of ``A``, assert ``ring_rst_n`` for ``N`` ring clock
        cycles from ``C`` cycles after the last flit, and require that no
        response leaves ``ring_out`` up to 200 cycles after the release
+   * - ``lost_read A N``
+     - send a ring read of ``A`` and require that no response to it leaves
+       ``ring_out`` within ``N`` ring clock cycles of its last flit; a later
+       response fails as one that answers no outstanding request
    * - ``gap_stamp N C``
      - read ``GAP``, then repeat a read of ``EPOCH_STAMP`` until it is
        ``B + N + (G + 5) / 10``, at most ``C`` times, where ``G`` is ``GAP``
@@ -95,6 +101,12 @@ comments.
    * - ``reset core N``, ``reset adc N``, ``reset ring N``
      - assert that reset for ``N`` ring clock cycles and release it, and start
        the next command in the first ring cycle after the release
+   * - ``reset_assert R C``, ``reset_release R C``
+     - assert or release reset ``R`` (``core``, ``adc`` or ``ring``) ``C`` ring
+       clock cycles from now, or at once for a ``C`` of 0, and go on with the
+       next command at once, so that the change lands in the accesses that
+       follow; after a release with ``C`` of 0 the next command starts in the
+       first ring cycle after it
    * - ``end``
      - finish the case
 
@@ -102,6 +114,78 @@ At the end the testbench prints ``FIGURE channels_per_chunk N``, where ``N``
 counts the channels whose attributed reads all matched (every chunk serves
 every channel, so this is the number of channels processed correctly in each
 chunk), then ``BENCH PASS`` if every command passed.
+
+Resets
+------
+
+Each reset is asserted alone in mid-traffic, with capture, passes and ring
+accesses running, and released with a request in the first ring cycle after
+it. The testbench releases a reset half a ring cycle before a rising edge of
+``ring_clk``, so the ring reset ends at that edge. The engine's sign-off runs
+the same cases with engine 0 as the design, which is why ``reset_traffic``
+sends the first request after each reset to engine 0 as well as to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Case
+     - What it checks
+   * - ``ring_rst_n``
+     - ``reset_ring``
+     - Reset in pass 5 of chunk 1. A read of ``ID`` in the first ring cycle
+       after the release is served. Channel results after two epochs equal
+       the model's, so core state is kept. Reads that a ring reset catches at
+       a node get no response, and their repeats are served.
+   * - ``ring_rst_n``
+     - ``reset_traffic``
+     - Reset in pass 5 of chunk 1 with a read on its way to engine 0, which
+       gets no response. A read of engine 0 in the first ring cycle after the
+       release is served, and ``PASS_COUNT`` shows its passes going on. A
+       request whose first flit comes in the last cycle of a ring reset gets
+       no response, at engine 0 and at the top. A write to the top in the
+       first ring cycle after a ring reset is served and read back.
+   * - ``adc_rst_n``
+     - ``reset_adc``
+     - Reset in pass 5 of chunk 1. ``CONTROL`` reads unchanged in the first
+       ring cycle after the release. The chunk being filled is discarded, the
+       count starts again (``EPOCH_STAMP`` 0), and channel results after two
+       epochs equal the model's.
+   * - ``adc_rst_n``
+     - ``reset_traffic``
+     - Reset in pass 5 of chunk 3 with a read of engine 0 on its way. That
+       read and reads of the top while the reset is held are served, and so
+       is a read of engine 0 in the first ring cycle after the release.
+       ``PASS_COUNT`` shows the passes of the complete chunk going on, and
+       ``EPOCH_STAMP`` is 0 once the next chunk starts.
+   * - ``core_rst_n``
+     - ``reset_core``
+     - Reset in pass 5 of chunk 2 in narrow mode, with ``ID`` polled (at most
+       20 reads) after it. Registers are cleared and wide mode is selected.
+       Capture restarted in wide mode gives channel results that equal the
+       model's, so contexts are kept.
+   * - ``core_rst_n``
+     - ``reset_traffic``
+     - Reset in pass 5 of the first chunk of an epoch, while a read waits for
+       engine 0's core, which is answered status 1. A read of engine 0, a
+       write to a context word and a read of the top while the reset is held
+       are answered status 1, and the word is unchanged afterwards.
+       ``PASS_COUNT`` of engine 0 reads 0 in the first ring cycle after the
+       release. Registers read their reset values, while contexts, the
+       history, the sums of a complete, an interrupted and an untouched pass
+       and a code word equal the model's. A write to the top in the first
+       ring cycle after a second core reset is served and read back.
+
+These are not covered:
+
+* A release inside the setup window of the ring reset synchronizer, which
+  ends the reset one edge later, is not simulated.
+* A write that reaches the core just before the core reset is asserted, and
+  is done although answered with status 1, is not checked, because the
+  window is a fraction of a ring cycle wide.
+* A core reset in the last chunk of an epoch, where the loop processor has
+  already updated the slots stored before the reset, is not run: the model
+  runs the loop processor only at the end of an epoch.
 
 Clocks of the testbench
 -----------------------

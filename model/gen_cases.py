@@ -537,6 +537,120 @@ def reset_ring(taps):
     return case
 
 
+# each reset alone while capture, passes and ring accesses run
+def reset_edge(case, action, domain, cycles=0):
+    case.lines.append(f"reset_{action} {domain} {cycles}")
+
+
+def lost_read(case, address, cycles, hop=0):
+    case.select_hop(hop)
+    case.lines.append(f"lost_read {address:04x} {cycles}")
+    case.accesses += 1
+
+
+def refused_read(case, address, hop=0):
+    case.select_hop(hop)
+    case.lines.append(f"status {address:04x} 1")
+    case.accesses += 1
+
+
+def refused_write(case, address, data, hop=0):
+    case.select_hop(hop)
+    case.lines.append(f"write_status {address:04x} {data & MASK64:016x} 1")
+    case.accesses += 1
+
+
+RESET_ADC_LINE = 4 * LINES_PER_CHUNK + MID_PASS_FIVE
+# the converter reset is asserted about five lines after its line, and the first chunk after it
+# starts two or three lines after the release
+RESTART_LINE = RESET_ADC_LINE + 8
+# the core reset comes in the first chunk of an epoch, whose passes leave the loop processor idle
+RESET_CORE_LINE = RESTART_LINE + LINES_PER_CHUNK + MID_PASS_FIVE
+RESET_ASSERT_CYCLES = 2
+# a core reset this many ring cycles after a read's first flit finds it waiting for engine 0's core
+CORE_RESET_WAIT_CYCLES = 9
+RING_PERIOD = 20e-9
+LOST_WAIT_CYCLES = 60
+
+
+def reset_traffic(taps):
+    case = Case("reset_traffic", "reset_traffic: ring, converter and core reset each alone while capture, "
+                "passes and ring accesses run, a request on the ring as each reset is asserted, and one "
+                "in the first ring cycle after each release, at engine 0 and at the top", taps)
+    satellites = small_workload_satellites(1001)
+    small_workload_setup(case, satellites, CAPTURE | CARRIER_LOOP | CODE_LOOP)
+    case.add_samples(synthesize(satellites, 4 * LINES_PER_CHUNK, WIDE_PERIOD, 1.5, 101))
+    case.add_samples(constant_samples(2 * LINES_PER_CHUNK, -3, 2, 1, -2))
+    case.release_adc()
+
+    case.comment("ring reset in pass 5 of chunk 1, with a read on its way to engine 0")
+    case.wait_samples(2 * LINES_PER_CHUNK + MID_PASS_FIVE)
+    reset_edge(case, "assert", "ring", 3)
+    lost_read(case, PASS_COUNT, 12, hop=1)
+    reset_edge(case, "release", "ring")
+    case.read(ENGINE_INFO, hop=1)
+    case.read_range(PASS_COUNT, 0, 32, LINES_PER_CHUNK // 64 + 1, 2 * (LINES_PER_CHUNK // 64), hop=1)
+    case.comment("a request whose first flit comes in the last cycle of a ring reset is lost")
+    for hop, address in ((1, ENGINE_INFO), (0, 0x0000)):
+        reset_edge(case, "assert", "ring")
+        case.wait_ring(4)
+        reset_edge(case, "release", "ring", 1)
+        lost_read(case, address, LOST_WAIT_CYCLES, hop=hop)
+    case.comment("the top's node in the first cycle after a ring reset")
+    reset_edge(case, "assert", "ring")
+    case.wait_ring(4)
+    reset_edge(case, "release", "ring")
+    case.write(STAGE_WORD0, 0x5A5A0F0FC3C3A5A5)
+    case.read(STAGE_WORD0)
+    case.read(CONTROL)
+    case.run_chunks(0, 4, 0, LINES_PER_CHUNK)
+
+    case.comment("converter reset in pass 5 of chunk 3, the ring served while it is held")
+    case.wait_samples(RESET_ADC_LINE)
+    reset_edge(case, "assert", "adc", RESET_ASSERT_CYCLES)
+    case.read(ENGINE_INFO, hop=1)
+    case.read(CONTROL)
+    case.read(STATUS)
+    reset_edge(case, "release", "adc")
+    case.read_range(PASS_COUNT, 0, 32, 3 * (LINES_PER_CHUNK // 64) + 1, 4 * (LINES_PER_CHUNK // 64), hop=1)
+    case.read(CONTROL)
+
+    case.comment("core reset in pass 5 of the first chunk after it, requests refused while it is held")
+    # chunk 4 is discarded, and the count starts again with the first chunk after the reset
+    assert not case.block.run_chunk(case.chunk(RESTART_LINE), 0, stop_in_pass=5)
+    kept = case.block.context[SPREAD_CHANNELS[0]][1]
+    case.wait_samples(RESTART_LINE + LINES_PER_CHUNK + 40)
+    case.read(EPOCH_STAMP)
+    case.read(EPOCH_COUNT)
+    case.wait_samples(RESET_CORE_LINE - round(CORE_RESET_WAIT_CYCLES * RING_PERIOD / WIDE_PERIOD))
+    case.block.reset_core()
+    reset_edge(case, "assert", "core", CORE_RESET_WAIT_CYCLES)
+    refused_read(case, PASS_COUNT, hop=1)
+    refused_read(case, ENGINE_INFO, hop=1)
+    refused_write(case, context_address(SPREAD_CHANNELS[0], 1), kept ^ MASK32)
+    refused_read(case, CONTROL)
+    reset_edge(case, "release", "core")
+    case.read(PASS_COUNT, hop=1)
+    case.read(PASS_COUNT, hop=8)
+    case.comment("registers cleared, contexts, history, sums and codes kept")
+    for address in (CONTROL, STATUS, EPOCH_COUNT, EPOCH_STAMP, EPOCH_CHUNKS, CARRIER_GAIN, CODE_GAIN,
+                    signal_a(0), signal_b(0), STAGE_WORD0):
+        case.read(address)
+    read_channels(case, SPREAD_CHANNELS, 1)
+    read_sums(case, SPREAD_CHANNELS[3:8:2])
+    for quarter in range(4):
+        case.read(code_address(0, 0, quarter))
+
+    case.comment("the top's node in the first cycle after a core reset")
+    reset_edge(case, "assert", "core", RESET_ASSERT_CYCLES)
+    refused_read(case, 0x0000)
+    reset_edge(case, "release", "core")
+    case.write(STAGE_WORD0, 0x0123456789ABCDEF)
+    case.read(STAGE_WORD0)
+    case.end()
+    return case
+
+
 # registers
 def ring_registers(taps):
     case = Case("ring_registers", "ring_registers: reset values, access types, unmapped addresses, "
@@ -828,6 +942,7 @@ CASES = {
     "reset_core": reset_core,
     "reset_adc": reset_adc,
     "reset_ring": reset_ring,
+    "reset_traffic": reset_traffic,
     "ring_registers": ring_registers,
     "staged_write": staged_write,
     "mode_round_trip": mode_round_trip,

@@ -530,6 +530,15 @@ module mica_bb_tb;
       fail($sformatf("read %04h at hop %0d answered status %0d, expected %0d", address, hop, status, expected));
   endtask
 
+  task automatic command_write_status(logic [15:0] address, logic [63:0] data, int expected);
+    int status;
+    logic [63:0] read_data;
+    bit answered;
+    ring_access(hop, 1, address, data, status, read_data, answered);
+    if (answered && status != expected)
+      fail($sformatf("write %04h at hop %0d answered status %0d, expected %0d", address, hop, status, expected));
+  endtask
+
   task automatic command_poll(logic [15:0] address, logic [63:0] expected, logic [63:0] mask, int limit);
     int status;
     logic [63:0] read_data;
@@ -607,8 +616,8 @@ module mica_bb_tb;
                      -time_window_low_ps, allowed_lag_ps));
   endtask
 
-  // a ring reset while the request is on the ring loses it, and no response may follow
-  task automatic command_drop_read(logic [15:0] address, int delay, int cycles);
+  // a read sent without waiting for its response
+  task automatic send_read(logic [15:0] address);
     logic [15:0] flits[6];
     next_tag++;
     access_count++;
@@ -628,16 +637,30 @@ module mica_bb_tb;
     @(negedge ring_clk);
     ring_in_valid = 0;
     ring_in_data = '0;
+  endtask
+
+  // a ring reset while the request is on the ring loses it, and no response may follow
+  task automatic command_drop_read(logic [15:0] address, int delay, int cycles);
+    send_read(address);
     repeat (delay) @(negedge ring_clk);
     if (response_ready)
       fail($sformatf("the read of %04h at hop %0d was answered before the ring reset", address, hop));
     response_ready = 0;
     request_outstanding = 0;
-    ring_rst_n = 0;
+    assert_reset("ring");
     repeat (cycles) @(negedge ring_clk);
-    ring_rst_n = 1;
-    ring_release_time = $realtime;
+    release_reset("ring");
     repeat (DROP_WAIT_CYCLES) @(negedge ring_clk);
+  endtask
+
+  // the reset that loses this read is scheduled beforehand; a late response fails in the monitor
+  task automatic command_lost_read(logic [15:0] address, int cycles);
+    send_read(address);
+    repeat (cycles) @(negedge ring_clk);
+    if (response_ready)
+      fail($sformatf("the read of %04h at hop %0d was answered, though a ring reset should have lost it", address, hop));
+    response_ready = 0;
+    request_outstanding = 0;
   endtask
 
   task automatic command_time_track(string action, int picoseconds);
@@ -679,18 +702,33 @@ module mica_bb_tb;
     end
   endtask
 
-  task automatic command_reset(string domain, int cycles);
+  // reset ports
+  int resets_scheduled = 0;
+
+  function automatic bit reset_domain_known(string domain);
+    return domain == "core" || domain == "adc" || domain == "ring";
+  endfunction
+
+  function automatic bit reset_asserted(string domain);
+    if (domain == "core")
+      return core_rst_n === 1'b0;
+    if (domain == "adc")
+      return adc_rst_n === 1'b0;
+    return ring_rst_n === 1'b0;
+  endfunction
+
+  function automatic void assert_reset(string domain);
     if (domain == "core")
       core_rst_n = 0;
     else if (domain == "adc")
       adc_rst_n = 0;
-    else if (domain == "ring")
+    else
       ring_rst_n = 0;
-    else begin
-      fail($sformatf("unknown reset domain '%s'", domain));
-      return;
-    end
-    repeat (cycles) @(negedge ring_clk);
+  endfunction
+
+  function automatic void release_reset(string domain);
+    if (!reset_asserted(domain))
+      fail($sformatf("%s reset released while not asserted", domain));
     if (domain == "core") begin
       core_rst_n = 1;
       core_release_time = $realtime;
@@ -702,6 +740,45 @@ module mica_bb_tb;
       ring_rst_n = 1;
       ring_release_time = $realtime;
     end
+  endfunction
+
+  task automatic command_reset(string domain, int cycles);
+    if (!reset_domain_known(domain)) begin
+      fail($sformatf("unknown reset domain '%s'", domain));
+      return;
+    end
+    assert_reset(domain);
+    repeat (cycles) @(negedge ring_clk);
+    release_reset(domain);
+  endtask
+
+  // a change of a reset port some ring cycles ahead, so that it lands in the accesses that follow
+  task automatic command_reset_edge(string domain, bit rising, int cycles);
+    if (!reset_domain_known(domain)) begin
+      fail($sformatf("unknown reset domain '%s'", domain));
+      return;
+    end
+    if (cycles == 0) begin
+      if (rising)
+        release_reset(domain);
+      else
+        assert_reset(domain);
+      return;
+    end
+    resets_scheduled++;
+    fork
+      automatic string scheduled_domain = domain;
+      automatic bit scheduled_rising = rising;
+      automatic int scheduled_cycles = cycles;
+      begin
+        repeat (scheduled_cycles) @(negedge ring_clk);
+        if (scheduled_rising)
+          release_reset(scheduled_domain);
+        else
+          assert_reset(scheduled_domain);
+        resets_scheduled--;
+      end
+    join_none
   endtask
 
   task automatic run_command(string text);
@@ -744,6 +821,12 @@ module mica_bb_tb;
         fail("malformed status");
       else
         command_status(first[15:0], number);
+    end else if (command == "write_status") begin
+      fields = $sscanf(text, "%s %h %h %d", word, first, second, number);
+      if (fields != 4)
+        fail("malformed write_status");
+      else
+        command_write_status(first[15:0], second, number);
     end else if (command == "poll") begin
       fields = $sscanf(text, "%s %h %h %h %d", word, first, second, third, number);
       if (fields != 5)
@@ -770,6 +853,12 @@ module mica_bb_tb;
         fail("malformed drop_read");
       else
         command_drop_read(first[15:0], shift, number);
+    end else if (command == "lost_read") begin
+      fields = $sscanf(text, "%s %h %d", word, first, number);
+      if (fields != 3)
+        fail("malformed lost_read");
+      else
+        command_lost_read(first[15:0], number);
     end else if (command == "time_track") begin
       number = 0;
       fields = $sscanf(text, "%s %s", word, action);
@@ -810,6 +899,12 @@ module mica_bb_tb;
         fail("malformed reset");
       else
         command_reset(word, number);
+    end else if (command == "reset_assert" || command == "reset_release") begin
+      fields = $sscanf(text, "%s %s %d", word, action, number);
+      if (fields != 3)
+        fail($sformatf("malformed %s", command));
+      else
+        command_reset_edge(action, command == "reset_release", number);
     end else if (command == "end") begin
       case_finished = 1;
     end else
@@ -833,6 +928,8 @@ module mica_bb_tb;
       fail("pps_out did not rise after the last new second");
     if (request_outstanding)
       fail("a ring request is still outstanding");
+    if (resets_scheduled > 0)
+      fail($sformatf("%0d scheduled reset changes did not happen", resets_scheduled));
     if (time_tracked)
       $display("time_out against the reference: %0.1f ps to %0.1f ps", time_error_low_ps, time_error_high_ps);
     $display("case %s: %0d commands, %0d ring accesses, %0d samples driven, %0.3f us simulated, %0d errors",
