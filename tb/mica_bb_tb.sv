@@ -450,10 +450,11 @@ module mica_bb_tb;
     answered = response_ready;
     status = 0;
     read_data = '0;
+    // a ring that stops answering fails every later access too, so the case ends at the first
     if (!response_ready) begin
       request_outstanding = 0;
-      fail($sformatf("no response within %0d ring cycles to the %s of %04h at hop %0d (tag %02h)",
-                     RING_TIMEOUT_CYCLES, access_name(write), address, target, outstanding_tag));
+      finish_case($sformatf("no response within %0d ring cycles to the %s of %04h at hop %0d (tag %02h)",
+                            RING_TIMEOUT_CYCLES, access_name(write), address, target, outstanding_tag));
     end else begin
       response_ready = 0;
       status = int'(response[0][9:8]);
