@@ -78,3 +78,33 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 judged
      - 13,849 engine cells; 71,637 top cells
+   * - :doc:`008_reset_access`
+     - 5e9f9a3
+     - ``corr_engine``, ``mica_bb``
+     - RTL bench and function sign-off, case ``reset_traffic``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`009_static_drop`
+     - 00b9465
+     - ``mica_bb``
+     - routed, ``--only crossings,slack,ir,clocks``
+     - +17.2
+     - 0
+     - +15.4 (FF)
+     - 0
+     - 0 router markers
+     -
+   * - :doc:`010_chain_ends`
+     - 52d04d9 to 88d8fc3
+     - ``corr_engine``, ``mica_bb``
+     - routed, ``--only crossings`` (both) and ``slack`` (engine), own checks
+     - +40.1 (flow), +33.2 (engine)
+     - 0
+     - +16.5 (flow), +11.5 (engine)
+     - 0
+     - 0 router markers
+     -
