@@ -584,17 +584,32 @@ Timescale and PPS
 The timescale is a 96-bit count, of which ``time_out`` shows the upper 64
 bits (seconds and a 32-bit fraction). Every core cycle adds ``TIME_INC`` in
 wide mode and ``3 * TIME_INC`` in narrow mode. The increment follows the
-glitch-free mux's enables, not the mode register. The count runs three core
-cycles ahead of ``time_out``, and a switch, seen through a synchronizer two
-edges after the first edge of the new source, is applied as one step that
-includes the mux dead time counted in ``pll_hi`` cycles. ``time_out`` is
-corrected until that step reaches it. Once the switch has passed,
-``time_out`` agrees with real time within one ``pll_hi`` period. During a
-switch to narrow mode it lags by up to the dead time plus four ``TIME_INC``
-(about 6 ns), and during a switch to wide mode by about 2 ns. ``pps_out`` rises a fixed
-number of core cycles, at most four and the same in both modes, after the
-cycle in which the seconds field increments, and stays high for eight core
-cycles.
+``pll_lo`` enable of the glitch-free mux, not the mode register, and the
+enable is read on every core clock edge without a synchronizer. This is safe
+because it rises only while ``core_clk`` is stopped and falls only on a
+falling edge of ``pll_lo`` while ``pll_lo`` drives ``core_clk``, so it never
+changes near a core clock edge. The first edge of the new source therefore
+counts in the new mode, and it also adds the mux dead time. The dead time is
+counted on ``pll_hi`` only after that edge, so the switch takes it as three
+``pll_hi`` periods. When the measured dead time arrives, a few core cycles
+later, the difference is added or taken back one ``TIME_INC`` per core cycle.
+The count runs four core cycles ahead of ``time_out``, and ``time_out`` is
+corrected on the first five edges of the new source until the switch has
+reached it.
+
+Outside a switch ``time_out`` agrees with real time within one ``pll_hi``
+period. From the first edge of a new source until the measured dead time has
+been paid out, it is further off by the difference between that dead time and
+three periods. That is at most one period, because the dead time is three
+periods on a switch to ``pll_hi``, or four when the mux's two ``pll_hi``
+synchronizers of the ``pll_lo`` enable resolve on different edges, and two to
+four on a switch to ``pll_lo``, depending on where the switch falls within a
+``pll_lo`` period.
+Across a switch the directed mode-change test sees ``time_out`` spread by
+1.16 ns against real time when the source changes to ``pll_lo`` and 0.23 ns
+when it changes to ``pll_hi`` (run 007). ``pps_out`` rises a fixed number of
+core cycles, at most four and the same in both modes, after the cycle in
+which the seconds field increments, and stays high for eight core cycles.
 
 Mode change
 ~~~~~~~~~~~

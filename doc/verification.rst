@@ -195,6 +195,102 @@ them that the case chooses through its seed. ``ring_clk`` runs at 20 ns.
 ``adc_clk`` runs as ``adc_rate`` sets it, starting in wide mode. The
 converter's clock is slow by 20 ppm so that it drifts against ``core_clk``.
 
+Mode-change test
+----------------
+
+``make mode-change`` runs ``tb/mode_change_tb.sv`` on the case
+``mode_change``. The clocks are those above with seed 1. After the case's
+script has set up 128 channels on three signals and released the converter,
+the testbench waits twelve epochs for the loops to lock and reads every
+context. It then changes the mode four times, to narrow and back twice, each
+under full load: capture and all 128 channels run with both loops on, and ring
+accesses follow each other throughout. Each change is requested by a
+``CONTROL`` write, and the same request is written again once the source has
+switched. The converter follows the source that ``STATUS`` shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bound
+   * - every ring access during the whole run
+     - answered within 1,000 ring cycles, with status 0
+   * - ``core_clk`` at the glitch-free mux output
+     - no phase shorter than the high phase of ``pll_hi``
+   * - ``time_out`` against a count of ``TIME_INC`` on every ``pll_hi`` edge
+     - spread of at most 3 ns from the request of a change until its
+       third epoch
+   * - a change
+     - complete within 400 us and one epoch of its request, then ``STATUS``
+       shows the new source and no change under way
+   * - code phase of eight channels across a change, from the phase history
+     - the step that the rates and ``GAP`` predict, within twice the spread
+       of the steps on either side plus 16/2048 chip
+   * - differenced phase of the same channels after a change
+     - within four times its spread before the change plus 512
+   * - lock flags of the eight channels from the switch to the third epoch,
+       and of all 128 channels before the first change and three epochs
+       after the third epoch of each change
+     - set on every read
+   * - every context word read
+     - equal, bit for bit, to a state of that channel's context that the
+       model gives for the same samples and can be in the memory at the time
+       of the read
+
+For the context check the testbench logs every converter edge with the line
+it drove, the epoch count and ``GAP`` of each change, and every context read
+with its start and end. At the end it writes the chunks that capture took,
+each 1,024 edges from the first edge after the converter reset, and after a
+change from the edge nearest the last kept sample plus ``G`` periods of
+``pll_hi``, and runs ``model/mode_change_check.py`` on the log. The model
+replays these chunks and each change, with the advance ``A`` from ``GAP``, and
+keeps every state of every context with the earliest and latest time of the
+write that makes it. Slot ``s`` stores in turnaround ``T(s+1)``, from
+``576 * (s + 1)`` core cycles after the chunk's last sample to 128 core cycles
+and four converter periods after that. The loop processor's write and the
+advance come between two stores. A read passes when it equals a state that
+can be in the memory during the read, mostly one state and at most four, and
+no state older than one that an earlier read of the same word returned.
+
+Epoch length and spacings of the case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock flag check needs the code discriminator ``D`` inside the code lock
+bound of 1/4 (Mica-BB specification, Loop processor) in every epoch that a read sees, so
+``D`` must stay about four standard deviations inside it. The case runs
+epochs of 24 wide or 8 narrow chunks, 196 us in both modes, and tracks GPS
+L1 C/A and BeiDou B1I at ``spacing`` 4 (1/4 chip) and Galileo E1 at
+``spacing`` 1 (1/16 chip). The figures below come from the reference model on
+the case's signals.
+
+Spread with the epoch length. In an epoch of one wide chunk, 8.5 chips of a
+1.023 Mchip/s code, ``D`` of GPS L1 C/A has a standard deviation of 0.30 at
+the half-chip spacing. Most of it is the partial correlation with Galileo E1,
+which shares the carrier, and of the code with itself over so few chips. Both
+grow with the signal, so a stronger signal does not help (0.31 at 1.5 times
+the amplitude). The spread falls with the square root of the chips in an
+epoch, and four standard deviations within 1/4 need
+``(4 * 0.30 / 0.25)^2 = 23`` wide chunks. A narrow chunk covers three times
+the chips, so 8 narrow chunks match 24 wide ones.
+
+Steps of the sample grid. A chip is exactly 120 wide or 40 narrow samples (60
+and 20 for B1I), so ``D`` moves in steps of its slope times a sample. The loop
+holds ``D`` on the step nearest zero, up to half a step away, and after a
+switch it can start one step further out for a few epochs, since a step is
+wider than its correction per epoch. In narrow mode the steps are 0.12 for
+GPS and 0.19 for B1I at the half-chip spacing, and 0.34 for the BOC
+discriminator of E1 at 3/16 chip, which then cycles between 0.17 and -0.17.
+At the case's spacings they are 0.08, 0.12 and 0.18.
+
+Pull-in. The case starts channels up to 0.3 chip off. The code loop moves
+about 1/16 chip an epoch while ``D`` is saturated, and the model has every
+code flag set from the ninth epoch on, so the first lock read waits twelve.
+
+With one-chunk epochs and the spacings of the other cases the model set the
+code flag of as few as 6 of 128 channels in one epoch, 77 on average before
+the first change, and every context that the RTL returned equalled the
+model's.
+
 Checks beyond the testbench
 ---------------------------
 
@@ -394,7 +490,8 @@ These are not covered:
 Mutants that survive
 --------------------
 
-The sign-off command's mutant draw at commit 343eea0 leaves these survivors.
+The sign-off command's mutant draw at commit 343eea0 leaves these survivors,
+and the timescale change of run 007 adds one at the top.
 None was proved equivalent by the command. The reasons below come from
 reading the RTL and the netlist, and each is a known weakness of the tests.
 
@@ -426,6 +523,13 @@ reading the RTL and the netlist, and each is a known weakness of the tests.
    * - top
      - ``~abandoned`` stuck at 1 in an engine's ring handshake
      - an engine answers long before a ring reset's synchronizer releases
+   * - top
+     - bit 1 of ``multiple - 1`` stuck at 1 in the timescale
+     - acts only when a dead time below three ``pll_hi`` periods is paid out
+       in wide mode, which the mux never produces; the timescale's unit
+       testbench switches to wide mode with a dead time of two and catches
+       it, and the mutant draw of the sign-off command runs only the
+       top-level testbench
    * - engine
      - bit 5 of the carrier phase inverted in the sample-1 phase
      - changes the wipe-off sector only within 32 units of a sector edge

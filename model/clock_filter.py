@@ -41,3 +41,20 @@ class Timescale:
 
     def step(self, value):
         self.count = (self.count + (signed(value, 64) << 32)) % (1 << self.WIDTH)
+
+
+# the edges after a switch of the core clock's source: the first new edge is counted with a dead time of three
+# pll_hi periods, and the measured dead time, taken on a later edge, is paid out one TIME_INC per edge from the next
+# edge on; a paid increment reaches time_out four edges after it is added
+ASSUMED_DEAD_TIME = 3
+PAYMENT_DELAY = 5
+
+
+def switch_time_error(time_inc, dead_time, measured_edge, edges):
+    """time_out less real time, in 2^-64 s, at each core edge from the first new one"""
+    owed = dead_time - ASSUMED_DEAD_TIME
+    errors = []
+    for edge in range(edges):
+        paid = min(max(edge - measured_edge - PAYMENT_DELAY + 1, 0), abs(owed))
+        errors.append(-(abs(owed) - paid) * (1 if owed > 0 else -1) * time_inc)
+    return errors

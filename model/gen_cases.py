@@ -901,26 +901,33 @@ def mode_round_trip(taps):
 
 
 # mode change
-# chunks of samples for the whole test: lock, four changes and their settling take about 1.6 ms
-MODE_CHANGE_CHUNKS = 224
+# chunks of samples for the whole test: lock, four changes and their settling take about 9 ms
+MODE_CHANGE_CHUNKS = 1100
+
+# epochs of 24 wide or 8 narrow chunks (196 us): the code discriminator's spread falls with the chips an epoch
+# covers, and this length keeps single-epoch code lock flags set (Verification plan, Mode-change test)
+MODE_CHANGE_EPOCH_CHUNKS = 0x0818
 
 
 def mode_change(taps):
     case = Case("mode_change", "mode_change: 128 channels for the mode change test; line n is the "
                 "signal at n periods of the converter's wide-mode clock after the converter reset ends", taps)
-    # converter centered between B1 and L1: near zero frequency the eight-phase wipe-off does not average out in one chunk
-    gps, galileo, beidou = (replace(kind, center=(L1 + B1) / 2) for kind in SIGNAL_TYPES)
+    # converter centered between B1 and L1: near zero frequency the eight-phase wipe-off does not average out in one
+    # chunk. Narrow spacings keep the steps that the narrow-mode sample grid puts into the code discriminator
+    # small (Verification plan, Mode-change test)
+    gps, galileo, beidou = (replace(kind, center=(L1 + B1) / 2, spacing=spacing)
+                            for kind, spacing in zip(SIGNAL_TYPES, (4, 1, 4)))
     satellites = [
         Satellite(gps, 2, make_code(1023, 801), 1510.0, 412.5, 0.3, 0.22, 1.2),
         Satellite(galileo, 18, make_code(4092, 802), -2470.0, 1733.2, 0.6, -0.31, 1.2),
         Satellite(beidou, 34, make_code(2046, 803), 3380.0, 88.9, 0.9, 0.05, 1.2),
     ]
     case.wait_ready()
-    case.write(EPOCH_CHUNKS, 0x0101)
+    case.write(EPOCH_CHUNKS, MODE_CHANGE_EPOCH_CHUNKS)
     setup_signals(case, (gps, galileo, beidou), satellites)
-    case.write(CARRIER_GAIN, carrier_gains(LINES_PER_CHUNK))
-    # the BOC discriminator at spacing 3 is 3.6 times steeper, so Galileo E1 gets a loop gain of 0.9
-    case.write(CODE_GAIN, code_gain(0.25))
+    case.write(CARRIER_GAIN, carrier_gains(LINES_PER_CHUNK * (MODE_CHANGE_EPOCH_CHUNKS & 0xFF)))
+    # the BOC discriminator at spacing 1 is about three times as steep, so Galileo E1 gets a loop gain near 0.75
+    case.write(CODE_GAIN, code_gain(0.25, spacing=4))
     # the first sample is taken 0 to 1 converter period after the reset ends
     start = 0.5 * WIDE_PERIOD
     for channel in range(128):

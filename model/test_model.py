@@ -6,7 +6,7 @@ import numpy as np
 
 from bits import MASK32, Lfsr
 from block import Block, context_address, signal_b
-from clock_filter import ClockFilter
+from clock_filter import ClockFilter, switch_time_error
 from engine import (
     ADDRESS_CODE,
     ADDRESS_CODE_INC,
@@ -331,6 +331,16 @@ def test_mode_change_with_capture_running():
     # every channel advances, enabled or not
     assert block.context[3][0] & MASK32 == 5 + (2 + 1024) * 1000
     assert block.context[3][1] & MASK32 == (7 << 20) + (5 << 20) * 1000 // 4096
+
+
+def test_time_out_across_a_switch():
+    inc = 0x37FA8D65B
+    assert switch_time_error(inc, 3, 2, 20) == [0] * 20
+    # a dead time of four is one TIME_INC more than counted until it has been paid and reached time_out
+    late = switch_time_error(inc, 4, 2, 20)
+    assert late[:7] == [-inc] * 7 and late[7:] == [0] * 13
+    early = switch_time_error(inc, 1, 4, 20)
+    assert early[:9] == [2 * inc] * 9 and early[9] == inc and early[10:] == [0] * 10
 
 
 if __name__ == "__main__":

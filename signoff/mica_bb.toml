@@ -123,6 +123,13 @@ modes = ["wide", "narrow"]
 reason = "the mux handover: each enable synchronizer takes the select with the other source's enable, so that a source starts only after the other is seen stopped; the mode-change test covers it"
 
 [[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
+to = ["u_timescale.*"]
+modes = ["wide", "narrow"]
+reason = "the pll_lo enable, read by the timescale without a synchronizer so that the first edge of the new source counts in its mode: it rises only while core_clk is stopped, half a pll_lo period before the first pll_lo edge, and falls only on a falling edge of pll_lo while pll_lo drives core_clk, so it is settled at every core_clk edge; the mode-change test and the timescale and mode controller unit tests cover it"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_mode.narrow_request*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*", "u_clock_reset.u_glitch_free_mux.dead_toggle*"]
 reason = "selected source and mode request levels, and the dead time toggle"

@@ -6,10 +6,11 @@ module mode_change_tb;
   localparam int RING_TIMEOUT_CYCLES = 1000;
   localparam int ERROR_PRINT_LIMIT = 60;
   localparam int TRACKED_CHANNELS = 8;
-  localparam int LOCK_EPOCHS = 8;
+  localparam int LOCK_EPOCHS = 12;
   localparam int SETTLE_EPOCHS = 3;
   localparam real ADC_SLOW = 1.00002;
   localparam real CHANGE_LIMIT_NS = 400000.0;
+  localparam int CHUNK_CYCLES = 10240;
   localparam real TIME_STEP_LIMIT_NS = 3.0;
   localparam real PHASE_SLACK_CHIPS = 16.0 / 2048.0;
   localparam int DIFFERENCE_SLACK = 512;
@@ -18,6 +19,7 @@ module mode_change_tb;
   localparam logic [63:0] WORD1_FIXED = 64'hbfff_ffff_0000_0000;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0002;
+  localparam logic [15:0] ADDRESS_EPOCH_CHUNKS = 16'h0003;
   localparam logic [15:0] ADDRESS_EPOCH_COUNT = 16'h0004;
   localparam logic [15:0] ADDRESS_GAP = 16'h0007;
   localparam logic [15:0] ADDRESS_CARRIER_GAIN = 16'h0008;
@@ -68,15 +70,21 @@ module mode_change_tb;
     .scan_out(scan_out)
   );
 
-  // the glitch-free mux output, ahead of the test clock mux
+  // the glitch-free mux output, ahead of the test clock mux; a routed netlist keeps only the mux's output gate
+`ifdef NETLIST
+  wire core_clock = dut.\u_clock_reset.u_glitch_free_mux.u_output .Y;
+`else
   wire core_clock = dut.u_clock_reset.u_glitch_free_mux.clock;
+`endif
 
   // run settings
   string case_name = "mode_change";
   string case_root = "tests/cases";
   int seed = 1;
   real period_ns = 0.8146;
-  real watchdog_us = 5000.0;
+  real watchdog_us = 20000.0;
+  string check_log = "";
+  string check_command = "python3 model/mode_change_check.py";
   bit verbose = 0;
 
   real hi_half;
@@ -142,7 +150,10 @@ module mode_change_tb;
   logic [15:0] samples[$];
   realtime adc_release_time = -1.0;
   int last_line = 0;
+  int line_now = 0;
   bit samples_exhausted = 0;
+  real edge_time[$];
+  int edge_line[$];
 
   task automatic run_converter();
     real period;
@@ -153,6 +164,10 @@ module mode_change_tb;
     forever begin
       period = (adc_narrow ? 3.0 : 1.0) * sample_period() * ADC_SLOW;
       adc_clk = 1;
+      if (adc_release_time >= 0.0) begin
+        edge_time.push_back($realtime);
+        edge_line.push_back(line_now);
+      end
       next_edge = $realtime + period;
       #(1.5);
       if (adc_release_time >= 0.0) begin
@@ -162,9 +177,11 @@ module mode_change_tb;
             fail($sformatf("the sample file ends at line %0d", samples.size()));
           samples_exhausted = 1;
           adc_data = '0;
+          line_now = -1;
         end else begin
           adc_data = samples[line];
           last_line = int'(line);
+          line_now = int'(line);
         end
       end
       #(period / 2.0 - 1.5);
@@ -372,6 +389,8 @@ module mode_change_tb;
   logic [63:0] signal_b_written[4];
   logic [63:0] control_written = '0;
   logic [63:0] carrier_gain_written = '0;
+  int chunks_wide = 1;
+  int chunks_narrow = 1;
 
   function automatic void note_write(logic [15:0] address, logic [63:0] data);
     if (address >= 16'h1000 && address < 16'h1100)
@@ -384,6 +403,10 @@ module mode_change_tb;
       carrier_gain_written = data;
     else if (address == ADDRESS_TIME_INC)
       time_increment = data[39:0];
+    else if (address == ADDRESS_EPOCH_CHUNKS) begin
+      chunks_wide = data[7:0] == 0 ? 1 : int'(data[7:0]);
+      chunks_narrow = data[15:8] == 0 ? 1 : int'(data[15:8]);
+    end
   endfunction
 
   // context checks
@@ -416,10 +439,16 @@ module mode_change_tb;
     return locked;
   endfunction
 
+  int check_file = 0;
+
   task automatic read_context(int channel, int word, bit need_lock, output bit locked);
     logic [63:0] value;
+    realtime start;
+    start = $realtime;
     top_read(16'h1000 + 16'(2 * channel + word), value);
     locked = check_context(channel, word, value, need_lock);
+    if (check_file != 0)
+      $fdisplay(check_file, "read %0.3f %0.3f %0d %0d %h", start, $realtime, channel, word, value);
   endtask
 
   // busy traffic between the steps of the test
@@ -560,6 +589,7 @@ module mode_change_tb;
 
   change_result_t results[CHANGES];
   int changes_done = 0;
+  real change_limit_ns = CHANGE_LIMIT_NS;
   int tracked[TRACKED_CHANNELS];
 
   function automatic int angle_between(int a, int b);
@@ -571,7 +601,8 @@ module mode_change_tb;
   endfunction
 
   // code phase continuity from the phase history around the change
-  task automatic check_history(int index, int epoch, int step_old, int step_new, logic [31:0] gap);
+  task automatic check_history(int index, int epoch, int step_old, int step_new, int chunks_old, int chunks_new,
+                               logic [31:0] gap);
     logic [63:0] entry;
     longint phase[6];
     int difference[6];
@@ -603,8 +634,9 @@ module mode_change_tb;
         delta[e] = (phase[e + 1] - phase[e] + modulus) % modulus;
 
       // rates in 2^-11 chip per wide sample from the steady epochs on each side
-      rate = (real'(delta[0] + delta[1]) / (2048.0 * step_old) + real'(delta[3] + delta[4]) / (2048.0 * step_new)) / 2.0;
-      predicted = rate * (advance + 1024 * step_new);
+      rate = (real'(delta[0] + delta[1]) / (2048.0 * chunks_old * step_old)
+              + real'(delta[3] + delta[4]) / (2048.0 * chunks_new * step_new)) / 2.0;
+      predicted = rate * (advance + 1024 * chunks_new * step_new);
       error = real'(delta[2]) - predicted;
       if (error > modulus / 2)
         error -= modulus;
@@ -709,8 +741,8 @@ module mode_change_tb;
         break;
       if (!value[2] && !switched)
         fail($sformatf("STATUS %h shows no change in progress before the source switched", value));
-      if ($realtime - results[index].request_time > CHANGE_LIMIT_NS) begin
-        fail($sformatf("change not complete after %0.1f us, STATUS %h", CHANGE_LIMIT_NS / 1000.0, value));
+      if ($realtime - results[index].request_time > change_limit_ns) begin
+        fail($sformatf("change not complete after %0.1f us, STATUS %h", change_limit_ns / 1000.0, value));
         break;
       end
 
@@ -730,6 +762,9 @@ module mode_change_tb;
     top_read(ADDRESS_GAP, value);
     results[index].gap = value[31:0];
     results[index].dead_time = value[63:32];
+    if (check_file != 0)
+      $fdisplay(check_file, "change %0d %0d %0d %0d", index, to_narrow, results[index].epoch_at_switch,
+                results[index].gap);
 
     // tracked channels through the first epochs in the new mode
     while (1) begin
@@ -750,7 +785,8 @@ module mode_change_tb;
       fail($sformatf("timescale moved by %0.3f ns against the reference across the change (%0.3f to %0.3f ns)",
                      time_error_high - time_error_low, time_error_low, time_error_high));
 
-    check_history(index, results[index].epoch_at_switch, step_old, step_new, results[index].gap);
+    check_history(index, results[index].epoch_at_switch, step_old, step_new, to_narrow ? chunks_wide : chunks_narrow,
+                  to_narrow ? chunks_narrow : chunks_wide, results[index].gap);
 
     // settled
     wait_epochs_busy(results[index].epoch_at_switch + 3 + SETTLE_EPOCHS);
@@ -787,10 +823,86 @@ module mode_change_tb;
     $display("tracked channels; phase is the worst code phase step error in chips; locked counts channels of 128");
   endtask
 
+  // the converter edges that capture took, chunk by chunk, for the model: from the first edge after the converter
+  // reset, and after each change from the edge nearest the last kept one plus G pll_hi periods
+  function automatic real distance(real a, real b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  task automatic write_chunk(int first, bit narrow);
+    bit regular;
+    string text;
+    regular = 1;
+    for (int i = 1; i < 1024; i++)
+      if (edge_line[first + i] != edge_line[first] + i * (narrow ? 3 : 1))
+        regular = 0;
+    if (regular) begin
+      $fdisplay(check_file, "chunk %0.3f %0d", edge_time[first + 1023], edge_line[first]);
+    end else begin
+      text = $sformatf("lines %0.3f", edge_time[first + 1023]);
+      for (int i = 0; i < 1024; i++)
+        text = {text, $sformatf(" %0d", edge_line[first + i])};
+      $fdisplay(check_file, "%s", text);
+    end
+  endtask
+
+  task automatic write_chunks();
+    int first;
+    int chunks;
+    int epoch_start;
+    int last_kept;
+    int best;
+    bit narrow;
+    real target;
+    first = 0;
+    epoch_start = 0;
+    narrow = 0;
+    for (int s = 0; s <= changes_done; s++) begin
+      if (s < changes_done)
+        chunks = (results[s].epoch_at_switch - epoch_start) * (narrow ? chunks_narrow : chunks_wide);
+      else
+        chunks = (edge_time.size() - first) / 1024;
+      if (first + 1024 * chunks > edge_time.size()) begin
+        fail($sformatf("segment %0d needs %0d chunks, the converter made %0d edges", s, chunks, edge_time.size()));
+        return;
+      end
+      $fdisplay(check_file, "segment %0d %0d %0d", s, narrow, chunks);
+      for (int c = 0; c < chunks; c++)
+        write_chunk(first + 1024 * c, narrow);
+      if (s < changes_done) begin
+        last_kept = first + 1024 * chunks - 1;
+        target = edge_time[last_kept] + real'(results[s].gap) * 2.0 * hi_half;
+        best = last_kept + 1;
+        for (int j = last_kept + 1; j < edge_time.size() && edge_time[j] < target + 100.0; j++)
+          if (distance(edge_time[j], target) < distance(edge_time[best], target))
+            best = j;
+        if (best >= edge_time.size() || distance(edge_time[best], target) > 4.0 * hi_half) begin
+          fail($sformatf("no converter edge within two pll_hi periods of the restart that GAP %0d gives",
+                         results[s].gap));
+          return;
+        end
+        $fdisplay(check_file, "restart %0.3f %0.3f", edge_time[best], (edge_time[best] - target) / (2.0 * hi_half));
+        first = best;
+        epoch_start = results[s].epoch_at_switch;
+        narrow = !narrow;
+      end
+    end
+  endtask
+
   task automatic finish_test(string reason);
+    int status;
     if (reason != "")
       fail(reason);
     print_results();
+    if (check_file != 0) begin
+      write_chunks();
+      $fclose(check_file);
+      check_file = 0;
+      $fflush();
+      status = $system({check_command, " ", check_log});
+      if (status != 0)
+        fail($sformatf("the model's context check failed (%s %s, status %0d)", check_command, check_log, status));
+    end
     $display("%0d ring accesses, %0d context reads, %0.1f us simulated, last sample line %0d of %0d, %0d errors",
              access_count, context_reads, $realtime / 1000.0, last_line, samples.size(), error_count);
     if (error_count == 0)
@@ -818,6 +930,8 @@ module mode_change_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("check_log=%s", check_log));
+    void'($value$plusargs("check_command=%s", check_command));
     verbose = $test$plusargs("verbose");
 
     hi_half_fs = $floor(period_ns * 1.0e6 / 2.0 + 0.5);
@@ -825,6 +939,8 @@ module mode_change_tb;
     lo_half = 3.0 * hi_half;
     mix = (longint'(seed) * 64'd2654435761) & 64'hffff_ffff;
     lo_phase = $floor(real'(mix) / 4294967296.0 * 2.0 * lo_half * 1000.0) / 1000.0;
+    if (check_log == "")
+      check_log = $sformatf("/tmp/%s_%0d.check", case_name, seed);
 
     file = $fopen({case_root, "/", case_name, "/samples.hex"}, "r");
     if (file == 0)
@@ -866,6 +982,14 @@ module mode_change_tb;
     $fclose(file);
     if (adc_release_time < 0.0)
       finish_test("the setup script does not release the converter");
+    change_limit_ns = CHANGE_LIMIT_NS + 2.0 * hi_half * CHUNK_CYCLES * (chunks_wide > 3 * chunks_narrow ? chunks_wide
+                                                                          : 3 * chunks_narrow);
+
+    // every context read and the chunks that capture took go to the model at the end
+    check_file = $fopen(check_log, "w");
+    if (check_file == 0)
+      finish_test($sformatf("cannot write %s", check_log));
+    $fdisplay(check_file, "case %s/%s", case_root, case_name);
 
     // lock in wide mode
     phase_name = "lock in wide mode";

@@ -66,13 +66,15 @@ bench-sim: $(BENCH_DIR)/mica_bb_tb.f
 
 mode-change: $(BENCH_DIR)/mode_change_tb/Vmode_change_tb
 	@mkdir -p $(BENCH_DIR)/logs
-	$(BENCH_DIR)/mode_change_tb/Vmode_change_tb +case=$(MODE_CASE) +seed=$(BENCH_SEED) > $(BENCH_DIR)/logs/mode_change.log 2>&1; \
+	$(BENCH_DIR)/mode_change_tb/Vmode_change_tb +case=$(MODE_CASE) +seed=$(BENCH_SEED) \
+	  +check_log=$(BENCH_DIR)/logs/mode_change.check > $(BENCH_DIR)/logs/mode_change.log 2>&1; \
 	  sed -n '/^mode change results/,$$p' $(BENCH_DIR)/logs/mode_change.log; \
 	  grep -v '^- ' $(BENCH_DIR)/logs/mode_change.log | tail -n 1 | grep -qx 'MODE TEST PASS'
 
 mode-change-sim: $(BENCH_DIR)/mode_change_tb.f
 	@mkdir -p $(BENCH_DIR)/logs
-	$(call simulate,$(BENCH_DIR)/mode_change_tb.f,mode_change_tb,$(BENCH_SEED),+case=$(MODE_CASE) +seed=$(BENCH_SEED)) \
+	$(call simulate,$(BENCH_DIR)/mode_change_tb.f,mode_change_tb,$(BENCH_SEED),+case=$(MODE_CASE) +seed=$(BENCH_SEED) \
+	  +check_log=$(BENCH_DIR)/logs/mode_change.sim.check) \
 	  > $(BENCH_DIR)/logs/mode_change.sim.log 2>&1; \
 	  status=$$?; sed -n '/^mode change results/,$$p' $(BENCH_DIR)/logs/mode_change.sim.log; \
 	  [ $$status -eq 0 ] && grep -v '^- ' $(BENCH_DIR)/logs/mode_change.sim.log | tail -n 1 | grep -qx 'MODE TEST PASS'

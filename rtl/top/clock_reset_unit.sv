@@ -18,6 +18,7 @@ module clock_reset_unit (
   output logic       ring_reset_n,
   output logic       pll_hi_reset_n,
   output logic       narrow_selected,
+  output logic       narrow_enabled,
   output logic [7:0] dead_time,
   output logic       dead_time_valid
 );
@@ -110,6 +111,9 @@ module clock_reset_unit (
     .test_mode   (test_mode),
     .reset_n     (pll_hi_reset_n)
   );
+
+  // pll_lo enable, raw for the timescale
+  assign narrow_enabled = lo_enable;
 
   // selected source into the core
   sync_bits u_narrow_sync (

@@ -32,6 +32,7 @@ module mica_bb
   logic ring_reset_n;
   logic pll_hi_reset_n;
   logic narrow_selected;
+  logic narrow_enabled;
   logic [7:0] dead_time;
   logic dead_time_valid;
   logic engine_core_reset_n;
@@ -276,6 +277,7 @@ module mica_bb
     .ring_reset_n    (ring_reset_n),
     .pll_hi_reset_n  (pll_hi_reset_n),
     .narrow_selected (narrow_selected),
+    .narrow_enabled  (narrow_enabled),
     .dead_time       (dead_time),
     .dead_time_valid (dead_time_valid)
   );
@@ -369,7 +371,7 @@ module mica_bb
     .core_clk         (core_clock),
     .core_reset_n     (core_reset_n),
     .time_inc         (time_inc),
-    .narrow_selected  (narrow_selected),
+    .narrow_enabled   (narrow_enabled),
     .dead_time        (dead_time),
     .dead_time_valid  (dead_time_valid),
     .time_set_valid   (time_set_valid),

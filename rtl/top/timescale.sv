@@ -2,7 +2,7 @@ module timescale (
   input  logic        core_clk,
   input  logic        core_reset_n,
   input  logic [39:0] time_inc,
-  input  logic        narrow_selected,
+  input  logic        narrow_enabled,
   input  logic [7:0]  dead_time,
   input  logic        dead_time_valid,
   input  logic        time_set_valid,
@@ -16,26 +16,29 @@ module timescale (
   output logic [63:0] time_now
 );
 
-  logic narrow_previous;
-  logic switched;
+  logic narrow_now;
+  logic switching;
   logic switch_pending;
+  logic [42:0] inc_six;
   logic [46:0] switch_step;
-  logic [8:0] dead_remaining;
-  logic [7:0] dead_owed;
-  logic paying;
+  logic [17:0] inc_two;
+  logic [19:0] inc_five;
+  logic signed [21:0] first_correction;
+  logic signed [21:0] lead_correction;
+  logic [2:0] lead_steps;
+  logic signed [13:0] first_shifted;
+  logic signed [13:0] lead_shifted;
+  logic [63:0] time_first;
+  logic [63:0] time_lead;
+  logic signed [9:0] dead_remaining;
+  logic signed [8:0] dead_owed;
+  logic paying_up;
+  logic paying_down;
   logic [2:0] multiple;
   logic [41:0] base_single;
   logic [41:0] base_shifted;
   logic [46:0] base;
   logic base_negative;
-  logic [17:0] inc_three_upper;
-  logic [18:0] first_correction;
-  logic [20:0] lead_correction;
-  logic lead_negative;
-  logic [2:0] lead_steps;
-  logic [12:0] correction_magnitude;
-  logic correction_negative;
-  logic [63:0] correction;
   logic set_request;
   logic [63:0] set_value;
   logic [63:0] step_a;
@@ -62,52 +65,68 @@ module timescale (
   logic second_crossed;
   logic [2:0] pps_remaining;
 
-  // time_out shows the count three cycles after it is formed, so the count
-  // runs three core periods ahead of time_out. a switch changes that lead by
-  // six increments, and the selection is seen two edges after the first edge
-  // of the new source, three edges after the count should have taken the new
-  // increment. the count takes these twelve increments as one step, and until
-  // the step reaches time_out it is corrected by the part already due.
-  assign switched = narrow_selected ^ narrow_previous;
+  // narrow_enabled is the pll_lo enable of the glitch-free mux, taken without
+  // a synchronizer so that the first edge of the new source already counts in
+  // its own mode. this is safe because the enable only rises while core_clk is
+  // stopped, half a pll_lo period before the first pll_lo edge, and only falls
+  // on a falling edge of pll_lo while pll_lo drives core_clk, well after that
+  // source's last rising edge; at every core_clk edge it is settled.
+  assign switching = narrow_enabled ^ narrow_now;
 
-  // the dead time arrives a few edges later and is paid out one increment per
-  // cycle. a switch to pll_hi has a dead time of three, or four when its two
-  // enable synchronizers resolve on different edges, so three go with the
-  // switch's step and only the rest is paid out.
-  assign dead_owed = narrow_selected ? dead_time : ((dead_time > 8'd3) ? dead_time - 8'd3 : 8'd0);
-  assign paying = (dead_remaining != 9'd0) & ~set_staged & ~switch_pending;
+  // the dead time is measured after the first new edge, so the switch is
+  // applied with three pll_hi periods, the dead time to pll_hi and the middle
+  // of the two to four seen to pll_lo, and the difference is paid out once the
+  // measured one arrives, one increment per cycle either way
+  assign dead_owed = $signed({1'b0, dead_time}) - 9'sd3;
+  assign paying_up = (dead_remaining > 10'sd0) & ~set_staged & ~switch_pending;
+  assign paying_down = (dead_remaining < 10'sd0) & ~set_staged & ~switch_pending;
 
-  // increment per cycle: one or three TIME_INC, one more while the dead time
-  // is paid out, and on the step 15 to pll_lo or -8 to pll_hi
+  // increment per cycle: one or three TIME_INC, one more or one less while a
+  // dead time difference is paid out, and the switch's step on the cycle after
+  // its first edge
   always_comb begin
-    multiple = narrow_selected ? 3'd3 : 3'd1;
-    if (paying) begin
+    multiple = narrow_now ? 3'd3 : 3'd1;
+    if (paying_up) begin
       multiple = multiple + 3'd1;
+    end
+    if (paying_down) begin
+      multiple = multiple - 3'd1;
     end
   end
 
   assign base_single = multiple[0] ? {2'b00, time_inc} : 42'd0;
   assign base_shifted = multiple[2] ? {time_inc, 2'b00} : (multiple[1] ? {1'b0, time_inc, 1'b0} : 42'd0);
 
+  // the count runs four edges ahead of time_out and takes the switch on the
+  // edge after the first new one, so the step is the new increment, five
+  // times the change of increment and the dead time: 16 TIME_INC to pll_lo,
+  // -6 to pll_hi
+  assign inc_six = {1'b0, time_inc, 2'd0} + {2'd0, time_inc, 1'b0};
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      narrow_previous <= 1'b0;
+      narrow_now <= 1'b0;
       switch_pending <= 1'b0;
       switch_step <= '0;
       dead_remaining <= '0;
       base <= '0;
     end else begin
-      narrow_previous <= narrow_selected;
-      switch_pending <= switched;
-      if (switched) begin
-        switch_step <= (narrow_selected ? {3'd0, time_inc, 4'd0} : 47'd0)
-                       - (narrow_selected ? {7'd0, time_inc} : {4'd0, time_inc, 3'd0});
+      narrow_now <= narrow_enabled;
+      switch_pending <= switching;
+      if (narrow_now) begin
+        switch_step <= -{4'd0, inc_six};
+      end else begin
+        switch_step <= {3'd0, time_inc, 4'd0};
       end
 
       if (set_staged) begin
         dead_remaining <= '0;
-      end else begin
-        dead_remaining <= dead_remaining - {8'd0, paying} + (dead_time_valid ? {1'b0, dead_owed} : 9'd0);
+      end else if (dead_time_valid) begin
+        dead_remaining <= dead_remaining + {dead_owed[8], dead_owed};
+      end else if (paying_up) begin
+        dead_remaining <= dead_remaining - 10'sd1;
+      end else if (paying_down) begin
+        dead_remaining <= dead_remaining + 10'sd1;
       end
 
       if (switch_pending) begin
@@ -118,39 +137,49 @@ module timescale (
     end
   end
 
-  // correction of time_out while the step is on its way, in 2^-40 s: to
-  // pll_lo six increments on the edge the switch is seen, then eight, ten,
-  // twelve and twelve, until the step has passed the three segments; to
-  // pll_hi three less each time
-  always_ff @(posedge core_clk) begin
-    inc_three_upper <= {2'b00, time_inc[39:24]} + {1'b0, time_inc[39:24], 1'b0};
-  end
+  // correction of time_out while the step is on its way, in 2^-40 s: on the
+  // first new edge the change of increment and the dead time, five TIME_INC to
+  // pll_lo and one to pll_hi, then two more or two less each edge, for five edges
+  assign inc_two = {1'b0, time_inc[39:24], 1'b0};
+  assign inc_five = {2'd0, time_inc[39:24], 2'd0} + {4'd0, time_inc[39:24]};
 
-  assign first_correction = narrow_selected ? {inc_three_upper, 1'b0} : {1'b0, inc_three_upper};
+  always_ff @(posedge core_clk) begin
+    if (narrow_now) begin
+      first_correction <= $signed({6'd0, time_inc[39:24]});
+    end else begin
+      first_correction <= $signed({2'd0, inc_five});
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       lead_correction <= '0;
-      lead_negative <= 1'b0;
       lead_steps <= '0;
-    end else if (switched) begin
-      lead_correction <= {2'b00, first_correction} + {4'd0, time_inc[39:24], 1'b0};
-      lead_negative <= ~narrow_selected;
+    end else if (switching) begin
+      if (narrow_now) begin
+        lead_correction <= first_correction - $signed({4'd0, inc_two});
+      end else begin
+        lead_correction <= first_correction + $signed({4'd0, inc_two});
+      end
       lead_steps <= 3'd4;
-    end else if (lead_steps > 3'd2) begin
-      lead_correction <= lead_correction + {4'd0, time_inc[39:24], 1'b0};
+    end else if (lead_steps > 3'd1) begin
+      if (narrow_now) begin
+        lead_correction <= lead_correction + $signed({4'd0, inc_two});
+      end else begin
+        lead_correction <= lead_correction - $signed({4'd0, inc_two});
+      end
       lead_steps <= lead_steps - 3'd1;
-    end else if (lead_steps == 3'd2) begin
-      lead_steps <= 3'd1;
     end else begin
       lead_correction <= '0;
       lead_steps <= '0;
     end
   end
 
-  assign correction_magnitude = switched ? {2'b00, first_correction[18:8]} : lead_correction[20:8];
-  assign correction_negative = switched ? ~narrow_selected : lead_negative;
-  assign correction = correction_negative ? ~{51'd0, correction_magnitude} : {51'd0, correction_magnitude};
+  // both sums are formed and the enable picks one, so that it only drives a select
+  assign first_shifted = first_correction[21:8];
+  assign lead_shifted = lead_correction[21:8];
+  assign time_first = time_now + {{50{first_shifted[13]}}, first_shifted};
+  assign time_lead = time_now + {{50{lead_shifted[13]}}, lead_shifted};
 
   // requests; the set value is held once and read by each segment in turn, so
   // sets must come at least four cycles apart, which ring writes always do
@@ -243,7 +272,11 @@ module timescale (
       time_out <= '0;
     end else begin
       second_crossed <= ~set_upper & carry_middle & (addend_upper == 32'd0);
-      time_out <= time_now + correction + {63'd0, correction_negative};
+      if (switching) begin
+        time_out <= time_first;
+      end else begin
+        time_out <= time_lead;
+      end
       if (second_crossed) begin
         pps_out <= 1'b1;
         pps_remaining <= 3'd7;

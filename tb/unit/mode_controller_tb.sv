@@ -30,6 +30,7 @@ module mode_controller_tb;
   logic ring_reset_n;
   logic pll_hi_reset_n;
   logic narrow_selected;
+  logic narrow_enabled;
   logic [7:0] dead_time;
   logic dead_time_valid;
   logic narrow_request;
@@ -88,6 +89,7 @@ module mode_controller_tb;
     .ring_reset_n    (ring_reset_n),
     .pll_hi_reset_n  (pll_hi_reset_n),
     .narrow_selected (narrow_selected),
+    .narrow_enabled  (narrow_enabled),
     .dead_time       (dead_time),
     .dead_time_valid (dead_time_valid)
   );
@@ -179,7 +181,7 @@ module mode_controller_tb;
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
     .time_inc         (TIME_INC),
-    .narrow_selected  (narrow_selected),
+    .narrow_enabled   (narrow_enabled),
     .dead_time        (dead_time),
     .dead_time_valid  (dead_time_valid),
     .time_set_valid   (1'b0),
@@ -473,6 +475,7 @@ module mode_controller_tb;
   real error_now;
   real worst_wide = 0.0;
   real worst_settled = 0.0;
+  real worst_switching = 0.0;
   bit reference_taken = 1'b0;
   int settled = 0;
   logic narrow_last = 1'b0;
@@ -496,6 +499,12 @@ module mode_controller_tb;
         settled++;
       end
       narrow_last = narrow_selected;
+      if (edge_times.size() == 3 && reference_taken) begin
+        error_now = (count_in_periods(time_out) - reference_count) - (edge_times[2] - reference_time) / HI_PERIOD;
+        if (error_now > worst_switching || -error_now > worst_switching) begin
+          worst_switching = (error_now < 0.0) ? -error_now : error_now;
+        end
+      end
       if (edge_times.size() == 3 && settled > 40) begin
         if (!reference_taken && !narrow_selected) begin
           reference_taken = 1'b1;
@@ -566,14 +575,19 @@ module mode_controller_tb;
       errors++;
     end
     // narrow mode shows the phase of pll_lo against pll_hi
-    $display("timescale error over the changes: %.2f pll_hi periods settled, %.2f in wide mode", worst_settled,
-             worst_wide);
+    $display("timescale error over the changes: %.2f pll_hi periods settled, %.2f in wide mode, %.2f at any edge",
+             worst_settled, worst_wide, worst_switching);
     if (worst_wide > 0.6) begin
       $error("timescale drifts across the changes");
       errors++;
     end
     if (worst_settled > 1.3) begin
       $error("timescale off by %.2f pll_hi periods after a change", worst_settled);
+      errors++;
+    end
+    // during a switch also the dead time, taken as three until it is measured, and two to four to pll_lo
+    if (worst_switching > 2.3) begin
+      $error("timescale off by %.2f pll_hi periods during a change", worst_switching);
       errors++;
     end
 

@@ -7,7 +7,7 @@ module timescale_tb;
   logic core_clk = 1'b0;
   logic core_reset_n = 1'b0;
   logic [39:0] time_inc = RESET_INC;
-  logic narrow_selected = 1'b0;
+  logic narrow_enabled = 1'b0;
   logic [7:0] dead_time = '0;
   logic dead_time_valid = 1'b0;
   logic time_set_valid = 1'b0;
@@ -26,7 +26,7 @@ module timescale_tb;
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
     .time_inc         (time_inc),
-    .narrow_selected  (narrow_selected),
+    .narrow_enabled   (narrow_enabled),
     .dead_time        (dead_time),
     .dead_time_valid  (dead_time_valid),
     .time_set_valid   (time_set_valid),
@@ -48,8 +48,8 @@ module timescale_tb;
   // narrow period is three, and the first edge of a new source comes its own
   // period plus the dead time after the last old edge. requests act on the
   // count two edges after they are sampled, and the count starts at the
-  // second edge after reset. the bench raises narrow_selected two edges after
-  // the first new edge, as the synchronizer does.
+  // second edge after reset. the bench changes narrow_enabled just before the
+  // first new edge, as the mux's enable does.
   logic [95:0] reference [$];
   logic [95:0] count = '0;
   logic [95:0] pending_add [int];
@@ -107,13 +107,14 @@ module timescale_tb;
   end
 
   // time_out shows the count of three edges back. from the first edge of a new
-  // source until the selection is seen it is short by the switch's increments
-  // and the dead time; after that only the dead time, less the three that a
-  // switch to pll_hi always has, until it is paid out. the correction and the
-  // count are each cut to 2^-32 s, so two units more.
+  // source it is off by the dead time less three until the measured dead time
+  // has been paid out and has reached time_out; elsewhere it is exact. the
+  // correction and the count are each cut to 2^-32 s, so two units more while
+  // the switch is on its way.
   int quiet = 1000;
   int since_switch = 1000;
   int bound_periods = 0;
+  int window_end = 0;
   logic signed [63:0] difference;
   logic signed [63:0] bound;
   logic [63:0] time_now_before = '0;
@@ -136,22 +137,20 @@ module timescale_tb;
           $error("edge %0d: time_out %h, time_now a cycle earlier %h", edge_number, time_out, time_now_before);
           errors++;
         end
-      end else if (since_switch < 40) begin
+      end else if (edge_number >= switch_edge && edge_number < window_end) begin
         transient_checked++;
-        if (edge_number < switch_edge) begin
-          bound_periods = 0;
-        end else begin
-          bound_periods = switch_dead;
-          if (since_switch < 2) begin
-            bound_periods = switch_dead + 4;
-          end else if (!switch_narrow) begin
-            bound_periods = switch_dead - 3;
-          end
-        end
+        bound_periods = bound_periods_of(switch_dead);
         bound = $signed(64'((96'(bound_periods) * RESET_INC) >> 32)) + 64'sd2;
         if (difference > bound || -difference > bound) begin
           $error("edge %0d, %0d after the first new edge: time_out %h off by %0d, more than %0d", edge_number,
-                 since_switch, time_out, difference, bound);
+                 edge_number - switch_edge, time_out, difference, bound);
+          errors++;
+        end
+      end else begin
+        transient_checked++;
+        if (difference != 0) begin
+          $error("edge %0d, %0d after the first new edge: time_out %h off by %0d", edge_number,
+                 edge_number - switch_edge, time_out, difference);
           errors++;
         end
       end
@@ -176,7 +175,14 @@ module timescale_tb;
     if (since_switch < 1000 && edge_number >= switch_edge) begin
       since_switch++;
     end
+    if (dead_time_valid === 1'b1) begin
+      window_end = edge_number + bound_periods_of(switch_dead) + 6;
+    end
   end
+
+  function automatic int bound_periods_of(input int dead);
+    return (dead > 3) ? dead - 3 : 3 - dead;
+  endfunction
 
   task automatic cycles(input int number);
     repeat (number) @(posedge core_clk);
@@ -217,25 +223,27 @@ module timescale_tb;
     time_set_valid = 1'b0;
   endtask
 
-  // a switch: the first new edge four edges on, the synchronizer output two
-  // edges after it, the dead time a few edges after that
+  // a switch: the first new edge four edges on, with the enable changing just
+  // before it, and the measured dead time a few edges after it
   task automatic switch_source(input logic narrow, input logic [7:0] dead);
     @(negedge core_clk);
     quiet = 0;
     since_switch = 0;
     switch_edge = edge_number + 4;
+    window_end = switch_edge + 1000;
     switch_narrow = narrow;
     switch_dead = int'(dead);
-    cycles(5);
+    cycles(3);
     @(negedge core_clk);
-    narrow_selected = narrow;
-    cycles(1 + $urandom % 4);
+    narrow_enabled = narrow;
+    cycles(2 + $urandom % 4);
     @(negedge core_clk);
     dead_time = dead;
     dead_time_valid = 1'b1;
-    quiet = 0;
     @(negedge core_clk);
     dead_time_valid = 1'b0;
+    cycles(12);
+    quiet = 0;
   endtask
 
   task automatic check_pps(input string where);
@@ -272,9 +280,17 @@ module timescale_tb;
 
     // plain increments, wide then narrow, with a change of TIME_INC
     cycles(50);
-    switch_source(1'b1, 8'd4);
+    switch_source(1'b1, 8'd3);
     cycles(50);
     switch_source(1'b0, 8'd3);
+    cycles(50);
+    switch_source(1'b1, 8'd2);
+    cycles(50);
+    switch_source(1'b0, 8'd4);
+    cycles(50);
+    switch_source(1'b1, 8'd4);
+    cycles(50);
+    switch_source(1'b0, 8'd2);
     cycles(50);
     @(negedge core_clk);
     time_inc = 40'h3_7fa8_d600;
@@ -321,7 +337,7 @@ module timescale_tb;
     cycles(40);
 
     $display("%0d edges compared, %0d in switches", checked, transient_checked);
-    if (checked < 300 || transient_checked < 60) begin
+    if (checked < 300 || transient_checked < 80) begin
       $error("too few comparisons");
       errors++;
     end
