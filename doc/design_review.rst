@@ -52,7 +52,9 @@ that covers it. A row whose test has not run yet says so.
      - Both halves of every crossing reset when either domain resets. Capture
        takes nothing while the core is in reset.
      - Bench cases reset_core, reset_adc and reset_ring, each with an access
-       in the first cycle after the reset ends, passing.
+       in the first cycle after the reset ends, and reset_traffic, which
+       asserts each reset alone in mid-traffic, passing at both levels
+       (run 008).
    * - 6
      - The mux select is clocked by the clock it selects and its synchronizers
        start unknown, so ``core_clk`` stays unknown in a four-state
@@ -62,34 +64,37 @@ that covers it. A row whose test has not run yet says so.
      - The select requests ``pll_hi`` during core reset, and a core reset
        returns the block to wide mode with capture stopped. See also row 15.
      - Every bench case passes in the four-state simulator. Bench case
-       reset_core resets the core in narrow mode. The dedicated four-state
-       check of control outputs has not been written yet.
+       reset_core resets the core in narrow mode. ``make four-state`` runs
+       the routed netlists from an unknown state once for each reset
+       released first, in both modes, with no unknown control output
+       (run 012).
    * - 7
      - Capture stops for about 9,800 cycles across a mode change, so every
        channel resumes 8 to 24 chips off.
      - high
      - Sample count in wide-mode sample periods, capture gap measured on
        ``pll_hi``, and every channel advanced by the gap before the first pass.
-     - Directed mode-change test: every change completes with the code phase
-       continuous, but the test fails on single-epoch code lock flags, which
-       noise clears in 12 to 53% of one-chunk epochs (listed as a miss).
+     - Directed mode-change test, passing: every change completes with the
+       code phase continuous, 128 of 128 channels locked before and after
+       each change, and every context read equal to the reference model's
+       (run 007).
    * - 8
      - ``core_clk`` has no edges for 4 to 7 ns at a switch, so the timescale
        and PPS step at every change.
      - medium
      - Dead time counted on ``pll_hi`` and added on the first new edge, and the
        increment follows the mux enables.
-     - Directed mode-change test: after each change ``time_out`` returns to
-       the reference, but during a switch to narrow mode it lags by up to
-       5.8 ns against the test's 3 ns (listed as a miss).
+     - Directed mode-change test, passing: ``time_out`` spreads by 1.16 ns
+       against real time across a switch to narrow mode and 0.23 ns across a
+       switch to wide mode, against the test's 3 ns (run 007).
    * - 9
      - Counted from the PLL pin, a 700 ps tree leaves no room for the time
        outputs' 40% budget in wide mode.
      - not a fault
      - Ring and time budgets count from the mean clock arrival at the
        registers, which sit by their pins.
-     - Sign-off timing and clock checks pass on the engine (run 004), and are
-       not yet run on the top.
+     - Sign-off timing and clock checks pass on the engine and on the top
+       (run 012).
    * - 10
      - Side-by-side macros put pin edges against a neighbour's blockage.
      - medium

@@ -8,43 +8,59 @@ Mica-BB specification.
 Views
 -----
 
-``make`` (the ``views`` target) builds every view from the repository into
-``build/``. The Liberty views are written in wide mode, one corner per
-session, from copies of the constraints without ``set_driving_cell``. The
-SRAMs have typical views only, so the top's slow and fast views are
-estimates where a path meets an SRAM.
+``make views`` builds every view from the repository into ``build/``, one
+corner per session. The views of release 1.0 come from the run named in the
+README's release section, at the commit it gives. The Liberty views are
+written from copies of each mode's constraints without ``set_driving_cell``,
+because the timing model would otherwise count the driver into every arc. The
+SRAMs have typical views only, so the top's slow and fast views are estimates
+where a path meets an SRAM.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Engine
-     - Top
+     - Engine (``build/corr_engine/``)
+     - Top (``build/mica_bb/``)
+   * - routed database, DEF
+     - ``final.odb``, ``final.def``
+     - ``final.odb``, ``final.def``
+   * - GDS
+     - ``final.gds``
+     - ``final.gds``, with the engines' layout and the SRAMs' outlines
    * - netlist
-     - ``build/corr_engine/final.v``
-     - ``build/mica_bb/final.v``
-   * - DEF and GDS
-     - ``build/corr_engine/final.def``, ``final.gds``
-     - ``build/mica_bb/final.def``, ``final.gds``
-   * - SPEF
-     - ``build/corr_engine/final.spef``
-     - ``build/mica_bb/final.spef``
+     - ``final.v``
+     - ``final.v``
+   * - SPEF, one for each corner
+     - ``views/{slow,typical,fast}.spef``
+     - ``views/{slow,typical,fast}.spef``
    * - LEF abstract
-     - ``build/corr_engine/corr_engine.lef``
-     - ``build/mica_bb/mica_bb.lef``
+     - ``corr_engine.lef``
+     - ``mica_bb.lef``
    * - Liberty, SS, TT and FF
-     - ``build/corr_engine/corr_engine_{slow,typical,fast}.lib``
-     - ``build/mica_bb/mica_bb_{slow,typical,fast}.lib``
-   * - constraints
-     - ``constraints/corr_engine_{wide,narrow,shift}.sdc``
-     - ``constraints/mica_bb_{wide,narrow,shift}.sdc``
+     - ``corr_engine_{slow,typical,fast}.lib``, for every mode
+     - ``mica_bb_{wide,narrow,shift}_{slow,typical,fast}.lib``
+   * - constraints, as the sign-off reads them
+     - ``views/constraints/``
+     - ``views/constraints/``
 
-The top's GDS holds the engines' layout and, for each SRAM, only its outline on
-the cell boundary layer, since the kit has no SRAM layout.
+The routed databases are the router's own format. The DEF, with the kit's
+LEF, carries the same layout for other tools. The SPEF files of the three
+corners are extracted with the same rules, since the kit gives one set, and
+so are equal; each corner's timing comes from its Liberty.
 
-The constraints of each mode are complete in themselves. The wide and
-narrow sign-off modes also read ``*_scan_idle.sdc``, which holds ``scan_en``
-low.
+The engine has one Liberty view for each corner. Its wide and narrow modes
+differ only in the core period and its setup uncertainty, which a timing model
+does not hold, and its view, written with ``scan_en`` free, has the shift arcs
+as well. The top's modes differ in where the core clock comes from
+(``pll_hi`` in wide mode, ``pll_lo`` in narrow mode, ``scan_clk`` in shift), so
+it has a view for each mode. Nothing in this repository reads the top's
+Liberty, LEF or SPEF, so they have not been checked by a consumer.
+
+Each mode's constraints are in ``views/constraints/``. Wide mode reads
+``*_wide.sdc``, which sources ``*_functional.sdc``, and ``*_scan_idle.sdc``,
+which holds ``scan_en`` low. Narrow mode reads ``*_narrow.sdc`` and
+``*_scan_idle.sdc``. Shift reads ``*_shift.sdc`` alone.
 
 Placement and pins
 ------------------
@@ -69,48 +85,152 @@ the converter data, and switches it when ``STATUS`` shows the new source. The
 ring clock runs at 50 MHz and the scan clock at 100 MHz. All clocks are
 asynchronous to each other, and the block synchronizes every crossing.
 
+Each PLL pin meets a buffer in the row just north of the keep-out, and the two
+legs run in mirrored places to the mux, so that the chip sees the same load
+and the same delay on both. From the mux one trunk runs north on the die's
+axis to an H-tree that reaches the eight engines' clock pins and to the tree
+of the top's own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - insertion from ``pll_hi`` to the latest register, slow corner
+     - 700 ps
+     - 501.4 ps (run 012)
+   * - insertion from ``pll_lo`` to the latest register, slow corner
+     - 700 ps
+     - 502.8 ps (run 012)
+   * - ``core_clk`` skew across the block, registers of the top and engines
+     - 100 ps
+     - 61.5 ps (run 012)
+   * - PPS clock to pin, wide against narrow
+     - 20 ps at each corner
+     - 1.5 ps at SS, 0.1 ps at FF (run 012)
+
+The chip balances its own registers that talk to the block against these
+insertion figures. Only ``adc_clk`` is timed against its pin.
+
 Port timing
 -----------
+
+The port budgets that the top was closed to are below. The chip must meet
+the rest of each period outside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget
+     - Budget inside the block
      - Counted from
+     - The chip must meet
    * - ``adc_data``
-     - valid 0.5 ns to 3.6 ns after ``adc_clk``
+     - captured when valid from 0.5 ns to 3.6 ns after ``adc_clk``
      - the ``adc_clk`` pin
-   * - ``ring_in_*``, ``ring_out_*``
-     - 9 ns input and output delay
+     - data valid in that window at the pins, with ``adc_clk`` forwarded
+       beside the data
+   * - ``ring_in_*``
+     - 9 ns input delay
      - the mean ``ring_clk`` arrival at the block's registers
+     - the rest of the 20 ns period from the chip's ring register to the pin
+   * - ``ring_out_*``
+     - 9 ns output delay
+     - the mean ``ring_clk`` arrival at the block's registers
+     - the rest of the period from the pin to the chip's ring register
    * - ``pps_out``, ``time_out``
      - output delay 40% of the core period
      - the mean ``core_clk`` arrival at the block's registers
+     - 60% of the core period from the pin to the time-stamping unit's
+       register, counted from the same arrival
    * - scan ports in shift
      - 40% of the scan period
      - the mean ``scan_clk`` arrival
+     - the rest of the 10 ns period on the tester's side
    * - resets
-     - asynchronous, held at least 16 cycles of their domain
-     -
+     - asynchronous assertion, synchronized release
+     - each reset's own domain
+     - each reset held for at least 16 cycles of its domain
 
-Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
-with 5 fF.
+Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as
+loaded with 5 fF.
+
+Resets and mode changes
+-----------------------
+
+The three resets are independent. At power-up all three are asserted with the
+clocks running and may be released in any order. A request on the ring in the
+first ring cycle after ``ring_rst_n`` ends is served; one whose first flit
+comes while the ring reset is asserted is lost and must be repeated after the
+host's time-out. While the core reset is asserted every ring access answers
+status 1 (not ready). A core reset alone returns the block to wide mode with
+capture stopped, and keeps the contexts, sums, codes and history.
+
+A mode change is requested by the host through ``CONTROL`` bit 1 and runs by
+itself. The chip switches ``adc_clk`` to the new rate once ``STATUS`` shows the
+new source, and capture restarts when 16 converter periods measure the new
+rate. ``time_out`` stays within one ``pll_hi`` period of real time outside a
+switch and within 1.16 ns of it across a switch to narrow mode and 0.23 ns across a switch to wide mode (run 007).
 
 Power
 -----
 
-The top routes signals on M1 to M7 and carries its supply on M7 straps,
-which also join the engines' M6 supply pins. The static IR drop limit of 2%
-is shared as 1.4% for the top and 0.6% inside each engine, counting 2 mW for
-each small SRAM and 5 mW for each 256x256 and the 2048x39.
+The block has one supply, VDD at 0.7 V, with VSS. The top carries its grid on
+M1 and M2 rails, M5 and M6 straps every 5.4 um and M7 straps every 10.8 um,
+which are its supply pins, 30 for VDD and 31 for VSS. The M7 straps also join
+the engines' M6 supply pins. The chip feeds the M7 straps from above. The
+static drop limit of 2% is shared as 1.4% for the top and 0.6% inside each
+engine. At the workload's power (129.0 mW, an estimate, since the SRAMs and
+engines count with their views) the top drops 0.89% on VDD and 0.94% on
+VSS, fed over all M7 straps, and an engine drops 0.14% (run 012) inside itself.
 
 Test
 ----
 
 ``test_mode`` selects ``scan_clk`` at the root of every clock tree, opens every
-clock gate and drives each synchronized reset from its port. The 36 chains
-run from ``scan_in[n]`` to ``scan_out[n]``: 0 to 3 in the top and
-``4 + 4 * e + n`` for chain ``n`` of engine ``e``. ASAP7's scan flip-flop has
-only an inverted output, so a chain's polarity follows from its length and
-is listed in ``build/*/scan_chains.txt``.
+clock gate and drives each synchronized reset from its port; ``scan_en``
+selects shift. The 36 chains run from ``scan_in[n]`` to ``scan_out[n]``: 0 to
+3 in the top and ``4 + 4 * e + n`` for chain ``n`` of engine ``e``. Every
+chain begins and ends on a register of the core tree, except those of the top
+that begin on the falling-edge registers of the glitch-free mux, so each scan
+port is timed against ``core_clk`` in the functional modes. Delay buffers on
+``scan_clk`` bring every tree to the core tree's arrival in shift. ASAP7's
+scan flip-flop has only an inverted output, so a chain's polarity follows
+from its length. The lengths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+   * - top, 0 to 3
+     - 2,223, 2,223, 2,223 and 2,221
+   * - each engine, 0 to 3
+     - 594, 594, 594 and 592
+
+Both lists, with every register in order, are written to
+``build/*/scan_chains.txt``.
+
+Known limits
+------------
+
+The block signs off at both levels (run 012). What integration should know:
+
+* The SRAMs have typical views only. Timing into and out of them at SS and FF
+  takes twice the derate, and the power and static drop figures count the
+  SRAMs and engines with their views, so those figures are estimates.
+* The timescale reads the glitch-free mux's ``pll_lo`` enable without a
+  synchronizer, which is safe only because the enable changes while
+  ``core_clk`` is stopped or on a falling edge of ``pll_lo``. A change to the
+  mux must keep that property (specification, Timescale and PPS).
+* ``make flat-timing`` of the top with its eight engines leaves +27.6 ps of
+  setup (wide, SS) and +13.2 ps of hold (FF), from the flow's parasitics
+  with 506 drivers not annotated (run 012).
+* The kit's DRC deck reports 94,762 markers at the top in rule classes that
+  the kit's own blocks also break, which the sign-off command does not judge.
+* Scan has been shown to shift through every chain. No capture pattern or
+  fault coverage exists.
+* The top's Liberty, LEF and SPEF views have no reader in this repository.
+* The four-state runs and the directed mode-change test each run one seed;
+  the verification plan lists what they leave out.

@@ -828,7 +828,9 @@ The engine has M1 and M2 rails on every row, M5 straps every 2.7 um and M6
 straps every 5.4 um across the full die, which are its supply pins. The top
 has the same rails, M5 and M6 straps every 5.4 um and M7 straps every 10.8 um.
 The M7 straps cross the engines' M6 pins, and each SRAM's M4 supply pins meet
-M5 straps of its own grid every 2.7 um.
+M5 straps of its own grid every 2.7 um. That grid keeps the standard-cell
+straps 1 um from an SRAM, inside the 2 um that the rows keep, so every rail
+that holds cells has vias up to M5 at the standard-cell strap pitch.
 
 Clock trees
 ~~~~~~~~~~~

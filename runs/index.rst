@@ -78,6 +78,16 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 judged
      - 13,849 engine cells; 71,637 top cells
+   * - :doc:`007_mode_change`
+     - 50f8b4c
+     - ``mica_bb``
+     - RTL and routed netlist, directed mode-change test passing
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`008_reset_access`
      - 5e9f9a3
      - ``corr_engine``, ``mica_bb``
@@ -108,3 +118,24 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers
      -
+   * - :doc:`011_ci`
+     - 03dfad9
+     - ``corr_engine``, ``mica_bb``
+     - CI in three lanes, clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`012_release`
+     - 50f8b4c
+     - ``corr_engine``, ``mica_bb``
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels, own
+       checks passing
+     - +54.0 (top), +33.2 (engine)
+     - 0
+     - +16.9 (top), +11.5 (engine)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 13,891 engine cells; 67,330 top cells

@@ -1,29 +1,29 @@
 name,figure,value
 corr_engine,bench_channels_per_chunk,128
-corr_engine,cell_area_um2,2097.6
+corr_engine,cell_area_um2,2098.22
 corr_engine,core_area_um2,3390.94
 corr_engine,die_area_um2,3652.68
-corr_engine,excepted_endpoints,424
+corr_engine,excepted_endpoints,420
 corr_engine,exceptions,19
-corr_engine,hold_slack_ns,0.011479
+corr_engine,hold_slack_ns,0.011473
 corr_engine,max_delays_ns,3.2584
 corr_engine,period_ns,0.8146
-corr_engine,power_mw,0.941933
-corr_engine,setup_slack_ns,0.041125
+corr_engine,power_mw,0.937086
+corr_engine,setup_slack_ns,0.033165
 corr_engine,synth_cells,12449
 corr_engine,timed_endpoints,16696
-corr_engine,wire_length_um,58027
+corr_engine,wire_length_um,57311.5
 mica_bb,bench_channels_per_chunk,128
-mica_bb,cell_area_um2,9591.04
+mica_bb,cell_area_um2,9274.86
 mica_bb,core_area_um2,81776.8
 mica_bb,die_area_um2,83027.6
-mica_bb,excepted_endpoints,2212
+mica_bb,excepted_endpoints,2544
 mica_bb,exceptions,39
-mica_bb,hold_slack_ns,0.012667
+mica_bb,hold_slack_ns,0.016939
 mica_bb,max_delays_ns,62.3592
 mica_bb,period_ns,0.8146
-mica_bb,power_mw,129.123
-mica_bb,setup_slack_ns,0.025565
-mica_bb,synth_cells,39244
-mica_bb,timed_endpoints,61013
-mica_bb,wire_length_um,858805
+mica_bb,power_mw,129.049
+mica_bb,setup_slack_ns,0.054004
+mica_bb,synth_cells,38919
+mica_bb,timed_endpoints,61025
+mica_bb,wire_length_um,813440
