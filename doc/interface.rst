@@ -224,9 +224,10 @@ The host keeps at most one request on the ring. It sends the next request
 only after the response to the previous one has left ``ring_out``. A node that
 receives a request while its own response is pending drops that request.
 
-Status 1 (not ready) is returned, and nothing is changed, for any register of
-a node while the core reset of that node is asserted, as seen through a
-synchronizer on ``ring_clk``. Status 2 is returned for an unmapped address and
+Status 1 (not ready) is returned for any register of a node while the core
+reset of that node is asserted, as seen through a synchronizer on
+``ring_clk``. A request received then changes nothing; the one exception, a
+write already taken by the core, is described under Resets. Status 2 is returned for an unmapped address and
 for a write to a read-only register.
 
 Resets
@@ -569,4 +570,5 @@ work.
        time.
    * - any register
      - ring access during ``core_rst_n``
-     - Answered with status 1 and no effect.
+     - Answered with status 1 and no effect, except a write that the core
+       took before the reset (see Resets).

@@ -733,8 +733,11 @@ that reset synchronized into its own domain.
      - Stops passes and the loop processor, clears ``CONTROL`` (so capture
        stays stopped until the host restarts it) and returns the block to
        wide mode. Contexts, sums, codes and history in the SRAMs are kept.
-       Ring accesses answer not ready. Capture takes no sample while the core
-       is in reset, and the FIFO is cleared on both sides.
+       In the last chunk of an epoch the loop processor has already updated
+       the contexts of the slots stored before the reset, and those updates
+       stay although ``EPOCH_COUNT`` does not advance. Ring accesses answer
+       not ready. Capture takes no sample while the core is in reset, and the
+       FIFO is cleared on both sides.
    * - ``adc_rst_n``
      - Clears capture, the sample count and both sides of the FIFO. The chunk
        being filled is discarded, and capture restarts on a chunk boundary
