@@ -851,7 +851,7 @@ def mode_round_trip(taps):
     large = [signed(case.block.sums[case.block.prompt - 1][channel][0] >> 32, 32) for channel in still]
     assert any(1 << 17 <= value < 1 << 18 for value in large), large
     case.wait_samples(6900)
-    case.time_track("lag", 6500)
+    case.time_track("lag", 1500)
     case.block.switch_source()
     case.poll(STATUS, 0x707, 100)
     case.adc_rate("narrow")
@@ -866,7 +866,7 @@ def mode_round_trip(taps):
     case.write(EPOCH_CHUNKS, 0x0101)
     case.write(CONTROL, CAPTURE | CODE_LOOP)
     case.read(STATUS)
-    case.time_track("lag", 2500)
+    case.time_track("lag", 1500)
     case.block.run_chunk(chunk, None)
     case.block.switch_source()
     case.poll(STATUS, 0x707, 120)
