@@ -51,7 +51,10 @@ the routed netlists of that run (run 007). `signoff/pending` is empty.
 
 The RTL was frozen at a67509a. One change followed, for the failing
 mode-change test: the timescale now counts the new clock source from its
-first edge (run 007). Later commits change documents and records only.
+first edge (run 007). Later commits change documents and records, and
+tighten the case `mode_round_trip`, which now allows `time_out` 1.5 ns of lag
+across a switch instead of 6.5 and 2.5 ns; the case passed at that bound over
+twelve `pll_lo` phases, but it has not run inside a whole sign-off.
 
 ## Release 1.0
 
