@@ -70,6 +70,8 @@ and 98.3% and 97.6% at the top; mutants 29 of 30 and 15 of 20 at the engine,
 Not checked
 -----------
 
-The lanes' time on an idle machine was not measured. The runs above predate
-the timescale change and the case ``reset_traffic``; the CI run of each later
-commit is the record of its own time.
+The runs above predate the timescale change and the case ``reset_traffic``.
+Later, ``.ci/run`` in a clean clone of 7a294cb, with no other job on the
+machine, passed all 11 steps in 561 s: the top's function checks 503 s, the
+engine's 509 s, and the layout lane 555 s (engine early sign-off 181 s, top
+placement 122 s, top early sign-off 217 s).

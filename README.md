@@ -105,8 +105,9 @@ coverage and mutant checks of each level in a lane of its own (the top at 8
 cores, the engine at 4), beside a lane that runs the model tests, the case
 check, the engine's placement with its floorplan check, the equivalence proof
 and early sign-off, and the top's placement, floorplan check and early
-sign-off. From a clean clone of 50f8b4c it passed in 10.6 minutes on 15 cores
-that the release run shared (run 011 has the earlier figures).
+sign-off. From a clean clone of 7a294cb with an empty HOME it passed in
+9.4 minutes (561 s) on 15 cores with no other job running, the top's function
+checks being the longest lane (503 s); run 011 has the earlier figures.
 
 The tools, their versions and the step each one runs are in
 [tools/README.rst](tools/README.rst). The machine's `signoff` command is the
