@@ -54,7 +54,8 @@ mode-change test: the timescale now counts the new clock source from its
 first edge (run 007). Later commits change documents and records, and
 tighten the case `mode_round_trip`, which now allows `time_out` 1.5 ns of lag
 across a switch instead of 6.5 and 2.5 ns; the case passed at that bound over
-twelve `pll_lo` phases, but it has not run inside a whole sign-off.
+twelve `pll_lo` phases and in CI's sign-off bench, coverage and mutant checks
+at 7a294cb, but not inside a whole sign-off.
 
 ## Release 1.0
 
@@ -73,7 +74,8 @@ its figure, are in the integration notes (Known limits): SRAM timing and
 power rest on typical-only views, the timescale's read of the mux enable is
 safe by construction rather than by a synchronizer, scan has no capture
 patterns, and the top's views have no reader here. The commits after 50f8b4c
-add the record of run 012, the recorded figures and these documents.
+add the record of run 012, the recorded figures, these documents and the
+tighter `mode_round_trip` case.
 
 ## Documents
 
