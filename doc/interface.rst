@@ -109,6 +109,13 @@ of the timescale increments, and stays high for eight core cycles.
 ``time_out`` carries the timescale of that same pipeline stage, so it shows the
 new second when ``pps_out`` rises.
 
+A pulse starts at a second crossing only if ``CONTROL`` bit 5 (PPS enable) is
+set in the cycle in which the seconds field increments. The bit is clear after
+reset, so no strobe is given for a timescale that software has not yet set or
+steered. A pulse that has started always runs its eight core cycles. Clearing
+the bit never shortens a pulse, and setting it never starts one between
+crossings. ``time_out`` is not gated.
+
 Engine ports
 ------------
 
@@ -298,14 +305,16 @@ All top registers are in the core domain.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4d49434142420100
-     - block identity and version
+     - 0x4d49434142420101
+     - block identity and version (release 1.1; release 1.0 reads
+       0x4d49434142420100)
    * - 0x0001
      - ``CONTROL``
      - RW
      - 0
      - 0 capture enable, 1 mode request (1 narrow), 2 carrier loop enable,
-       3 code loop enable, 4 clock filter enable
+       3 code loop enable, 4 clock filter enable, 5 PPS enable (release
+       1.1)
    * - 0x0002
      - ``STATUS``
      - RO, W1C
@@ -572,3 +581,12 @@ work.
      - ring access during ``core_rst_n``
      - Answered with status 1 and no effect, except a write that the core
        took before the reset (see Resets).
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds ``CONTROL`` bit 5 (PPS enable) and reads 0x4d49434142420101
+at ``ID``. In release 1.0 ``CONTROL`` bit 5 is not stored (it reads 0),
+``pps_out`` pulses at every second crossing from reset, and ``ID`` reads
+0x4d49434142420100. Everything else, the timing of ``pps_out`` included, is
+the same in both releases.
