@@ -39,11 +39,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* D
 # cells barred in layout; scan flops are free to be sized
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 
-# content stamp: $(1) lists the md5 of the files $(2) and the words $(3), and is rewritten only when that list changes
+# content stamp: $(1) lists the md5 of the files $(2) and the words $(3), and is rewritten only when that list changes.
+# It holds no folder names, so the same tree built in another folder or under another BUILD finds its stages done.
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo '$(strip $(3))'; echo 'threads $(LAYOUT_THREADS)'; } > $$@.new
+	@{ md5sum $(2) | cut -d ' ' -f 1; echo '$(notdir $(strip $(3)))'; echo 'threads $(LAYOUT_THREADS)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
 endef
 
