@@ -202,4 +202,4 @@ $(TOP_DIR)/floorplan_check.log: $(TOP_DIR)/place.def checks/top_floorplan_check.
 # constraints and taps of the placed top, before routing
 $(BUILD)/signoff_early_top/report.json: $(TOP_DIR)/place.def $(TOP_MODE_SDCS) constraints/mica_bb_functional.sdc \
 		constraints/mica_bb_scan_idle.sdc signoff/mica_bb.toml $(ENGINE_VIEWS)
-	signoff run signoff/mica_bb.toml --early $< --out $(BUILD)/signoff_early_top $(TOP_SIGNOFF_DEFINES)
+	signoff run signoff/mica_bb.toml --early $< --out $(BUILD)/signoff_early_top -j $(THREADS) $(TOP_SIGNOFF_DEFINES)
