@@ -9,13 +9,14 @@ LAYOUT_THREADS := 4
 include tools/tools.mk
 include flow/engine.mk
 include flow/top.mk
+include flow/eco.mk
 include tb/tests.mk
 include checks/targets.mk
 include checks/scan.mk
 include checks/four_state.mk
 
 .PHONY: all place check equivalence early test ci model-test cases signoff-function clean views signoff \
-	signoff-engine signoff-top
+	signoff-engine signoff-top signoff-eco
 
 all: views
 
@@ -56,12 +57,12 @@ test: model-test cases bench
 # written from
 views: engine-finish engine-views top-finish top-views
 
-# every level from the RTL to GDS, the sign-off command on each, then the project's own checks; every step runs,
-# and the target fails if any step failed
+# every level from the RTL to GDS, the ECO included, the sign-off command on the engine and on the ECO's top, then
+# the project's own checks on them; every step runs, and the target fails if any step failed
 SIGNOFF_WHOLE_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_STEPS ?= signoff-engine signoff-top scan-shift four-state targets flat-timing
+SIGNOFF_STEPS ?= signoff-engine signoff-eco scan-shift four-state targets flat-timing
 
 signoff:
 	STEP_LOG_DIR=$(BUILD)/signoff/steps checks/ci_steps.sh $(SIGNOFF_STEPS)
@@ -69,8 +70,13 @@ signoff:
 signoff-engine: engine-finish engine-views
 	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(ENGINE)
 
+# release 1.0's top, which the ECO starts from
 signoff-top: views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)
+
+# release 1.1's top: the ECO on release 1.0's routed top
+signoff-eco: engine-finish engine-views eco-finish
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
 # three lanes side by side, for 15 cores: the function checks of each level, and the layout through placement with
 # its checks, the equivalence proof and the early sign-off of both levels

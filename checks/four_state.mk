@@ -3,7 +3,7 @@ FOUR_STATE_SEED ?= 1
 FOUR_STATE_TB := checks/four_state_tb.sv
 
 # routed netlists as they stand, since this check never rebuilds the layout
-FOUR_STATE_NETLISTS ?= $(BUILD)/corr_engine/final.v $(BUILD)/mica_bb/final.v
+FOUR_STATE_NETLISTS ?= $(ENGINE_DIR)/final.v $(SIGNED_TOP_DIR)/final.v
 FOUR_STATE_SRAMS := $(addprefix models/,fakeram7_256x32.v fakeram7_128x64.v fakeram7_256x256.v fakeram_256x64.v fakeram7_2048x39.v)
 
 # kit cell models

@@ -7,8 +7,8 @@ SCAN_CELL_SOURCES := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
 SCAN_MEMORY_MODELS := $(sort $(wildcard models/fakeram*.v))
 SCAN_ENGINE_NETLIST := $(ENGINE_DIR)/final.v
 SCAN_ENGINE_CHAINS := $(ENGINE_DIR)/scan_chains.txt
-SCAN_TOP_NETLIST := $(TOP_DIR)/final.v
-SCAN_TOP_CHAINS := $(TOP_DIR)/scan_chains.txt
+SCAN_TOP_NETLIST := $(SIGNED_TOP_DIR)/final.v
+SCAN_TOP_CHAINS := $(SIGNED_TOP_DIR)/scan_chains.txt
 
 $(SCAN_DIR)/cells.v: tb/scan/cell_models.py $(SCAN_CELL_SOURCES)
 	@mkdir -p $(@D)

@@ -23,13 +23,13 @@ keepout_um = $(shell $(PYTHON) checks/targets.py setting $(1) keepout.width_um k
 SESSION_engine = DESIGN=$(ENGINE) NETLISTS='$(ENGINE_DIR)/final.v' SPEF='$(ENGINE_DIR)/final.spef' \
 	PARTITION= PARTITION_SPEF= MEMORY_LIBS= CORE_CLOCK=core_clk PLL_CLOCK= PPS_PORT= \
 	SDC_FILES='$(call mode_sdcs,$(ENGINE)) $(EXTRA_SDC)'
-SESSION_block = DESIGN=$(TOP) NETLISTS='$(TOP_DIR)/final.v $(ENGINE_DIR)/final.v' SPEF='$(TOP_DIR)/final.spef' \
+SESSION_block = DESIGN=$(TOP) NETLISTS='$(SIGNED_TOP_DIR)/final.v $(ENGINE_DIR)/final.v' SPEF='$(SIGNED_TOP_DIR)/final.spef' \
 	PARTITION=$(ENGINE) PARTITION_SPEF='$(ENGINE_DIR)/final.spef' MEMORY_LIBS='$(TOP_MACRO_LIBS)' \
 	CORE_CLOCK=core_clk PLL_CLOCK='$(TARGET_PLL_$(session_mode))' PPS_PORT=pps_out \
 	SDC_FILES='$(call mode_sdcs,$(TOP))'
 ENGINE_TIMING_INPUTS := $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef $(wildcard constraints/$(ENGINE)_*.sdc) \
 	signoff/$(ENGINE).toml checks/read_timing.tcl $(TIMER_SETTINGS)
-BLOCK_TIMING_INPUTS := $(ENGINE_TIMING_INPUTS) $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+BLOCK_TIMING_INPUTS := $(ENGINE_TIMING_INPUTS) $(SIGNED_TOP_DIR)/final.v $(SIGNED_TOP_DIR)/final.spef \
 	$(wildcard constraints/$(TOP)_*.sdc) signoff/$(TOP).toml
 
 # one session a corner and mode: $(call timing_session,SCRIPT,LEVEL), the stem being CORNER_MODE
@@ -79,7 +79,7 @@ $(filter $(FLAT_DIR)/block_%,$(FLAT_FIGURES)): $(FLAT_DIR)/block_%.txt: checks/f
 $(TARGETS_DIR)/engine_layout.txt: $(ENGINE_DIR)/final.odb checks/targets.tcl
 	$(call layout_session,LAYOUT_ODB='$<' KEEPOUT_UM=)
 
-$(TARGETS_DIR)/top_layout.txt: $(TOP_DIR)/final.odb checks/targets.tcl $(TARGET_SETTINGS)
+$(TARGETS_DIR)/top_layout.txt: $(SIGNED_TOP_DIR)/final.odb checks/targets.tcl $(TARGET_SETTINGS)
 	$(call layout_session,LAYOUT_ODB='$<' KEEPOUT_UM='$(call keepout_um,$(TARGET_SETTINGS))')
 
 .PHONY: targets flat-timing targets-bad
@@ -102,11 +102,11 @@ FLAT_BAD_DIR := $(FLAT_DIR)/bad
 TARGET_CUT := $(TARGET_BAD_DIR)/$(notdir $(firstword $(TARGET_BLOCK_CLOCK)))
 
 # limits that no layout meets, with a keep-out that covers the die
-$(TARGET_BAD_DIR)/top_layout.txt: $(TOP_DIR)/final.odb checks/targets.tcl $(TARGET_BAD_SETTINGS)
+$(TARGET_BAD_DIR)/top_layout.txt: $(SIGNED_TOP_DIR)/final.odb checks/targets.tcl $(TARGET_BAD_SETTINGS)
 	$(call layout_session,LAYOUT_ODB='$<' KEEPOUT_UM='$(call keepout_um,$(TARGET_BAD_SETTINGS))')
 
 # a copy of the top with a cell and a wire of another net moved into the keep-out
-$(TARGET_BAD_DIR)/keepout.def: $(TOP_DIR)/final.def checks/targets.py $(TARGET_SETTINGS)
+$(TARGET_BAD_DIR)/keepout.def: $(SIGNED_TOP_DIR)/final.def checks/targets.py $(TARGET_SETTINGS)
 	@mkdir -p $(@D)
 	$(PYTHON) checks/targets.py intrude --settings $(TARGET_SETTINGS) --def $< --out $@.part
 	mv $@.part $@

@@ -1,0 +1,101 @@
+ECO := pps_enable
+ECO_DIR := $(BUILD)/$(TOP)_eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_PATCH := eco/$(ECO).patch
+# the top that the project's own checks judge: the ECO's, which release 1.1 signs; SIGNED_TOP_DIR=$(TOP_DIR) judges
+# the release 1.0 top
+SIGNED_TOP_DIR ?= $(ECO_DIR)
+ECO_TREE_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.sv tb/*/*.v tb/*/*.py tests/cases/*/*))
+# the patched RTL in the top's order; the engine's files are taken from the tree as released
+ECO_RTL := $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(filter rtl/%,$(TOP_RTL))) $(filter-out rtl/%,$(TOP_RTL))
+
+.PHONY: eco-tree eco-synth
+
+eco-tree: $(ECO_DIR)/tree.done
+eco-synth: $(ECO_DIR)/synth.v
+
+# the ECO's RTL and tests: a copy of rtl/, tb/ and tests/ with the patch applied
+$(eval $(call content_stamp,$(ECO_DIR)/tree.md5,$(ECO_PATCH) $(ECO_TREE_SOURCES),))
+
+$(ECO_DIR)/tree.done: $(ECO_DIR)/tree.md5
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	cp -r rtl tb tests $(ECO_TREE)/
+	patch -p1 -d $(ECO_TREE) --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+# the patched RTL synthesized as the release was; its netlist is the source of the new logic and the reference of
+# the equivalence proof
+$(eval $(call content_stamp,$(ECO_DIR)/synth.md5,$(ECO_PATCH) $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_MACRO_LIBS),\
+	$(SYNTH_DONT_USE) $(LIBS_SS) $(TOP_BLACKBOXES)))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.md5 $(ECO_DIR)/tree.done | $(LIBS_SS)
+	$(call synthesize,$(TOP),$(ECO_RTL),$(TOP_SDC),$(ECO_DIR),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))
+
+# the registers whose next state the patch changes, each named as synthesis names it; a new register enters the
+# clock leaf, scan enable and chain of the register given beside it. The equivalence proof of the ECO's netlist
+# against the patched RTL shows that the list is complete.
+ECO_REGISTERS := u_registers.control[5] u_registers.response_data[0] u_registers.response_data[5] \
+	u_timescale.second_crossed
+ECO_NEIGHBOURS := u_registers.control[5] u_registers.control[4]
+
+.PHONY: eco-cones eco-route eco-finish
+
+eco-cones: $(ECO_DIR)/cones.tcl
+eco-route: $(ECO_DIR)/route.odb
+eco-finish: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+
+$(ECO_DIR)/%: export ECO_NETLIST := $(ECO_DIR)/synth.v
+$(ECO_DIR)/%: export ECO_CONES := $(ECO_DIR)/cones.tcl
+$(ECO_DIR)/%: export ECO_REGISTERS := $(ECO_REGISTERS)
+$(ECO_DIR)/%: export ECO_NEIGHBOURS := $(ECO_NEIGHBOURS)
+$(ECO_DIR)/%: export ECO := $(ECO)
+$(ECO_DIR)/%: export ECO_START := $(TOP_DIR)/final.odb
+$(ECO_DIR)/%: export ECO_START_CHAINS := $(TOP_DIR)/scan_chains.txt
+$(ECO_DIR)/%: export MACRO_LEFS := $(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF)
+$(ECO_DIR)/%: export ENGINE_LEF := $(TOP_ENGINE_LEF)
+$(ECO_DIR)/%: export SLOW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(TOP_ENGINE_LIB)
+$(ECO_DIR)/%: export FAST_MACRO_LIBS := $(TOP_MACRO_LIBS) $(TOP_ENGINE_FAST_LIB)
+$(ECO_DIR)/%: export FAST_LIB_FILES := $(LIBS_FF)
+$(ECO_DIR)/%: export SDC_FILE := $(TOP_SDC)
+$(ECO_DIR)/%: export NARROW_SDC_FILE := constraints/mica_bb_narrow.sdc
+$(ECO_DIR)/%: export SHIFT_SDC_FILE := constraints/mica_bb_shift.sdc
+$(ECO_DIR)/%: export SCAN_IDLE_SDC := $(TOP_SCAN_IDLE_SDC)
+$(ECO_DIR)/%: export SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
+$(ECO_DIR)/%: export CLOCK_LAYERS := $(TOP_CLOCK_LAYERS)
+$(ECO_DIR)/%: export FILL_CELLS := $(TOP_FILL_CELLS)
+$(ECO_DIR)/%: export SETUP_MARGIN := $(TOP_SETUP_MARGIN)
+$(ECO_DIR)/%: export HOLD_MARGIN := $(TOP_HOLD_MARGIN)
+
+$(eval $(call content_stamp,$(ECO_DIR)/cones.md5,$(ECO_DIR)/synth.v flow/eco_cones.tcl flow/scan_cells.tcl,\
+	$(ECO_REGISTERS)))
+$(eval $(call content_stamp,$(ECO_DIR)/route.md5,$(ECO_DIR)/cones.tcl $(TOP_DIR)/final.odb $(TOP_DIR)/scan_chains.txt \
+	$(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) flow/eco_top.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS),\
+	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(ECO_NEIGHBOURS)))
+$(eval $(call content_stamp,$(ECO_DIR)/finish.md5,$(ECO_DIR)/route.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) \
+	$(TOP_SCAN_IDLE_SDC) $(TOP_FINISH_SCRIPTS),$(TOP_FILL_CELLS)))
+$(eval $(call content_stamp,$(ECO_DIR)/gds.md5,$(ECO_DIR)/final.def $(TOP_DIR)/memories.gds $(TOP_ENGINE_GDS) \
+	flow/def_to_gds.py $(TOP_GDS_TECH),$(TOP_CELL_GDS)))
+
+$(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.md5 | $(LIBS_SS)
+	$(call layout,flow/eco_cones.tcl,$(ECO_DIR),cones)
+
+# the ECO on the release's routed top: new cones in, old ones swept, new cells placed legally with every other
+# cell held, then incremental routing; the finish stage of the release fills it and writes the layout
+$(ECO_DIR)/route.odb $(ECO_DIR)/scan_chains.txt &: $(ECO_DIR)/route.md5 | $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(ECO_DIR)/steps
+	$(call layout,flow/eco_top.tcl,$(ECO_DIR),route)
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/finish.md5 | $(LIBS_SS) $(LIBS_FF)
+	$(call layout,flow/top_finish.tcl,$(ECO_DIR),finish)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.md5
+	$(GDS_PYTHON) flow/def_to_gds.py --def $(ECO_DIR)/final.def --tech $(TOP_GDS_TECH) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF) \
+		--gds $(TOP_CELL_GDS) $(TOP_ENGINE_GDS) $(TOP_DIR)/memories.gds --top $(TOP) --out $@.part \
+		> $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	mv $@.part $@
+	cat $(ECO_DIR)/gds.log
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.def flow/top_image.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	IMAGE_DEF='$<' IMAGE_PNG='$@' $(OPENROAD) flow/top_image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }

@@ -1,0 +1,213 @@
+include = "signoff/mica_bb.limits.toml"
+design = "designs/mica_bb_eco.json"
+
+[vars]
+engine_views = "build/corr_engine"
+
+# release 1.1: the PPS-enable ECO on the routed top of release 1.0; the reference netlist is the patched RTL
+# resynthesized as the release was
+[files]
+synth = "build/mica_bb_eco/synth.v"
+def = "build/mica_bb_eco/final.def"
+gds = "build/mica_bb_eco/final.gds"
+
+[frozen]
+start = "build/mica_bb/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# the old fan-in cones' cells that drive nothing once the new cones are in; the ECO stage lists each as it
+# removes it
+except = [
+  "_46910_", "_46915_", "_46979_", "_46980_", "_46981_", "_47005_", "_47006_", "_47012_", "_47013_", "_47016_",
+  "_47017_", "_47018_", "_47071_", "_47073_", "_47074_", "_47077_", "_47078_", "_47081_", "_47082_", "_47083_",
+  "_47084_", "_47086_", "_47216_", "_47217_", "_47218_", "_47219_", "_47220_", "_47221_", "_47230_", "_47231_",
+  "_47232_", "_47233_", "_47234_", "_47235_", "_47236_", "_47237_", "_47238_", "_47239_", "_47240_", "_47241_",
+  "_47242_", "_47243_", "_47244_", "_47245_", "_71680_", "_71681_", "_71682_", "_71683_", "_71684_", "_71685_",
+  "_71686_", "_71687_", "_71688_", "_71689_", "_71690_", "load_slew35840", "load_slew35845", "load_slew36301",
+  "load_slew36307", "load_slew36849", "load_slew37660", "load_slew38502", "load_slew38820", "load_slew39721",
+  "load_slew40719", "load_slew40832", "max_length36969", "max_length37620", "max_length39066", "max_length40899",
+  "rebuffer10062", "rebuffer10063", "rebuffer10064", "rebuffer1009", "rebuffer1010", "rebuffer1030", "rebuffer1033",
+  "rebuffer13048", "rebuffer13049", "rebuffer13138", "rebuffer15485", "rebuffer15490", "rebuffer15491",
+  "rebuffer16251", "rebuffer21161", "rebuffer22668", "rebuffer23036", "rebuffer23529", "rebuffer2576",
+  "rebuffer26358", "rebuffer27603", "rebuffer28374", "rebuffer679", "remap31802"
+]
+reason = "cells of the release's fan-in cones of the changed registers, left without a load by the new cones"
+
+# the patch needs the new cones (216 cells in 375 nets, with the clock, scan enable and two chain nets of the
+# new register) and buffers for them; up to two buffers a cone cell are allowed, since the cones read 160
+# registers spread over the whole top, against 0.7 a cell that the release's repairs added on average. Rerouted
+# nets are bounded at twice the patch's nets and buffers, for the router's rip-up around them. Only the old
+# cones may go, and no cell of the release may move or change size.
+[[goal]]
+figure = "cells_added"
+max = 650
+
+[[goal]]
+figure = "cells_removed"
+max = 444
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1650
+
+# modes
+[[mode]]
+name = "wide"
+sdc = ["constraints/mica_bb_wide.sdc", "constraints/mica_bb_scan_idle.sdc"]
+
+[[mode]]
+name = "narrow"
+sdc = ["constraints/mica_bb_narrow.sdc", "constraints/mica_bb_scan_idle.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mica_bb_shift.sdc"]
+
+# scan ports in the functional modes, where the flow times the chain ends on the core clock
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["wide", "narrow"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# SRAMs
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.v"]
+
+# correlator engine, hardened once and placed eight times
+[[macro]]
+name = "corr_engine"
+lef = "$engine_views/corr_engine.lef"
+gds = "$engine_views/final.gds"
+lib = { slow = "$engine_views/corr_engine_slow.lib", typical = "$engine_views/corr_engine_typical.lib", fast = "$engine_views/corr_engine_fast.lib" }
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_rst_n", "ring_rst_n"]
+modes = ["wide", "narrow"]
+reason = "outside pins, asserted asynchronously and synchronized in every domain that they reach"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_reset_sync.u_sync.stage*", "u_clock_reset.u_ring_reset_sync.u_sync.stage*"]
+reason = "a synchronized reset into the other domain of a FIFO or handshake, so that both halves clear together"
+
+# converter FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.write_gray*", "u_adc_fifo.read_gray*"]
+gated_by = ["u_adc_fifo.clear", "u_adc_fifo.u_clear_sync.stage*", "u_adc_fifo.adc_request", "u_adc_fifo.u_acknowledge_sync.stage*"]
+reason = "Gray-coded write and read pointers; each pointer synchronizer is cleared by its own half's clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.clear*", "u_adc_fifo.adc_request*", "u_adc_fifo.u_clear_sync.stage*"]
+reason = "clear request and acknowledge between the FIFO halves"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo.memory*", "u_capture.chunk_tag*"]
+reason = "FIFO words written before the write pointer moves, and the chunk tag held until the core side takes it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.overflow_flag*", "u_capture.holding*", "u_capture.running*", "u_capture.acknowledge*"]
+gated_by = ["u_adc_fifo.clear", "u_adc_fifo.u_clear_sync.stage*", "u_adc_fifo.adc_request", "u_adc_fifo.u_acknowledge_sync.stage*"]
+reason = "capture status levels into the core and the overflow acknowledge back; the FIFO clear of the receiving half clears each synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.control*", "u_mode.capture_hold*", "u_mode.rate_check*"]
+reason = "capture enable, hold and rate check levels from the core"
+
+# rate monitor
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.adc_edge_toggle*", "u_capture.marker_toggle*", "u_capture.restart_toggle*"]
+reason = "converter edge, marker and restart toggles into the pll_hi counters"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_monitor.gap_toggle*", "u_rate_monitor.rate_stable*"]
+gated_by = ["u_adc_fifo.clear", "u_adc_fifo.u_clear_sync.stage*", "u_adc_fifo.adc_request", "u_adc_fifo.u_acknowledge_sync.stage*"]
+reason = "gap toggle and rate level from the pll_hi counters; the FIFO clear of the receiving half clears each synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rate_monitor.gap", "u_rate_monitor.gap_tens"]
+reason = "gap results held from before the gap toggle until the next restart"
+
+# glitch-free mux and mode controller
+[[crossing]]
+scheme = "other"
+from = ["u_mode.narrow_request*", "u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
+to = ["u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
+modes = ["wide", "narrow"]
+reason = "the mux handover: each enable synchronizer takes the select with the other source's enable, so that a source starts only after the other is seen stopped; the mode-change test covers it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
+to = ["u_timescale.*"]
+modes = ["wide", "narrow"]
+reason = "the pll_lo enable, read by the timescale without a synchronizer so that the first edge of the new source counts in its mode: it rises only while core_clk is stopped, half a pll_lo period before the first pll_lo edge, and falls only on a falling edge of pll_lo while pll_lo drives core_clk, so it is settled at every core_clk edge; the mode-change test and the timescale and mode controller unit tests cover it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mode.narrow_request*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*", "u_clock_reset.u_glitch_free_mux.dead_toggle*"]
+reason = "selected source and mode request levels, and the dead time toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clock_reset.u_glitch_free_mux.dead_time"]
+reason = "dead time held from before its toggle until the next switch"
+
+# ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_handshake.request_level*", "u_ring.u_handshake.acknowledge_level*"]
+reason = "four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.address*", "u_ring.write*", "u_ring.payload*", "u_ring.u_handshake.held_status*", "u_ring.u_handshake.held_data*"]
+reason = "request fields held from before the request level rises until the acknowledge returns, and response fields held until the next request"
+
+# shift
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
+modes = ["shift"]
+reason = "the enable flops shift on scan_clk into the PLL clock gates, which test_mode holds open"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin at the floorplan; the RTL leaves scan_in unread and ties scan_out low"
