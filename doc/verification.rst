@@ -45,6 +45,7 @@ comments.
      - ring read of register ``A``, which must answer status ``S``
    * - ``write_status A D S``
      - ring write of ``D`` to register ``A``, which must answer status ``S``
+       with ``D`` in its data flits
    * - ``poll A D M N``
      - repeat a ring read of ``A`` until it answers status 0 with
        ``data & M == D & M``, at most ``N`` times

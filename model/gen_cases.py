@@ -560,6 +560,14 @@ def refused_write(case, address, data, hop=0):
     case.accesses += 1
 
 
+def expect_write_status(case, address, data, status, hop=0):
+    case.select_hop(hop)
+    answer = case.block.ring_write(hop, address, data)
+    assert answer == status, (case.name, hex(address), answer, status)
+    case.lines.append(f"write_status {address:04x} {data & MASK64:016x} {status}")
+    case.accesses += 1
+
+
 RESET_ADC_LINE = 4 * LINES_PER_CHUNK + MID_PASS_FIVE
 # the converter reset is asserted about five lines after its line, and the first chunk after it
 # starts two or three lines after the release
@@ -741,11 +749,27 @@ def ring_registers(taps):
         case.expect_status(0x0002, 2, hop=hop)
     case.expect_status(0x0000, 3, hop=9)
     case.expect_status(0x0001, 3, hop=15)
+    engine_writes(case)
     case.select_hop(0)
     case.read(0x0000)
     case.end()
     case.add_samples(np.zeros(16, dtype=np.int64))
     return case
+
+
+# an alias of PASS_COUNT for a decoder that drops bit 15
+ENGINE_UNMAPPED = 0x8001
+
+
+def engine_writes(case):
+    case.comment("engine registers are read-only: writes answer status 2 and change nothing")
+    for hop in range(1, 9):
+        patterns = ((ENGINE_INFO, MASK64 ^ hop), (PASS_COUNT, 0x5A5A5A5AA5A5A5A5 ^ hop << 8),
+                    (ENGINE_UNMAPPED, 0x0123456789ABCDEF ^ hop))
+        for address, data in patterns:
+            expect_write_status(case, address, data, 2, hop=hop)
+        case.read(ENGINE_INFO, hop=hop)
+        case.read(PASS_COUNT, hop=hop)
 
 
 # staged writes

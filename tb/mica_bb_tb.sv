@@ -538,6 +538,9 @@ module mica_bb_tb;
     ring_access(hop, 1, address, data, status, read_data, answered);
     if (answered && status != expected)
       fail($sformatf("write %04h at hop %0d answered status %0d, expected %0d", address, hop, status, expected));
+    // every write response carries the data written, whatever its status
+    if (answered && read_data != data)
+      fail($sformatf("write response to %04h at hop %0d carries %h, written %h", address, hop, read_data, data));
   endtask
 
   task automatic command_poll(logic [15:0] address, logic [63:0] expected, logic [63:0] mask, int limit);
