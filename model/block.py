@@ -159,8 +159,8 @@ class Block:
         return int(running) | int(self.narrow) << 1 | int(self.change is not None) << 2 | self.sticky
 
     # timeline
-    def run_chunk(self, samples, tag, stop_in_pass=None):
-        return run_chunk(self, samples, tag, stop_in_pass)
+    def run_chunk(self, samples, tag, stop_in_pass=None, after_pass=None):
+        return run_chunk(self, samples, tag, stop_in_pass, after_pass)
 
     def end_epoch(self):
         run_epoch(self, self.epoch_count)

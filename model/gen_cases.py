@@ -39,7 +39,7 @@ from block import (
     sum_register,
 )
 from host import LINES_PER_CHUNK, Case, code_phase_word, context_words
-from scheduler import code_increment
+from scheduler import carrier_increment, code_increment
 from signal_source import (
     B1,
     BEIDOU_B1I,
@@ -404,7 +404,8 @@ def code_wrap(taps, narrow):
 # doppler limits
 def doppler(taps):
     case = Case("doppler", "doppler: every signal type at both ends of the Doppler field "
-                "(+-14.985 kHz), loops open, stored phases checked", taps)
+                "(+-14.985 kHz), loops open, stored phases checked; a sample-1 phase at a sector edge, and a "
+                "switch to narrow mode in pass 5 of the last chunk with capture stopped", taps)
     satellites = []
     for kind in SIGNAL_TYPES:
         code = make_code(kind.length, 300 + kind.number)
@@ -422,16 +423,73 @@ def doppler(taps):
             channels.append(channel)
             case.write_context(channel, track(satellite, delta_chips=delta, delay=200 * step,
                                               offset_step=step - 1))
+    sector_edge_channel(case, satellites[0])
+    case.write_context(SWITCH_CHANNEL, track(satellites[4], delta_chips=0.1, delay=321, offset_step=3))
     case.write(CONTROL, CAPTURE)
     case.add_samples(synthesize(satellites, 4 * LINES_PER_CHUNK, WIDE_PERIOD, 1.4, 31))
+    case.add_samples(synthesize(satellites, LINES_PER_CHUNK // 2, WIDE_PERIOD, 1.4, 32, first=4 * LINES_PER_CHUNK))
     case.release_adc()
-    case.run_chunks(0, 4, 0, LINES_PER_CHUNK)
+    case.run_chunks(0, 3, 0, LINES_PER_CHUNK)
+    switch_in_pass_five(case)
     case.wait_epochs(2)
-    case.wait_ring(SETTLE_WIDE)
+    case.wait_ring(SETTLE_NARROW)
     read_summary(case)
     read_channels(case, sorted(channels), 1)
+    sector_edge_results(case)
+    read_channels(case, [SWITCH_CHANNEL], 1)
+    read_sums(case, [SWITCH_CHANNEL])
     case.end()
     return case
+
+
+# with capture stopped a mode change switches the source at once, here in pass 5 of the last chunk, whose
+# passes go on. That pass keeps the wide increments of its control word, and the later passes of the chunk
+# take narrow ones. The write reaches the clock mux about this many lines after its wait.
+SWITCH_CHANNEL = 40
+SWITCH_REACH = 18
+
+
+def switch_in_pass_five(case):
+    case.comment("capture stopped while chunk 4 fills, and the source switched to narrow in pass 5 of chunk 3")
+    case.wait_samples(4 * LINES_PER_CHUNK + 40)
+    case.write(CONTROL, 0)
+    case.wait_samples(4 * LINES_PER_CHUNK + MID_PASS_FIVE - SWITCH_REACH)
+
+    def switch(slot):
+        if slot == 5:
+            case.write(CONTROL, NARROW_REQUEST)
+
+    case.block.run_chunk(case.chunk(3 * LINES_PER_CHUNK), 3 * LINES_PER_CHUNK, after_pass=switch)
+    case.poll(STATUS, 0x6, 50)
+
+
+# one word's sample-1 phase lies just below a sector edge and its sample-0 phase has bit 5 clear, so the sector
+# of sample 1 turns on the carry of phase + increment alone; the word is 300 of chunk 2, in engine 0
+SECTOR_EDGE_CHANNEL = 120
+SECTOR_EDGE_LINE = 2 * LINES_PER_CHUNK + 2 * 300 + 1
+SECTOR_EDGE = 5 << 29
+
+
+def sector_edge_channel(case, satellite):
+    settings = case.block.signal_settings(satellite.kind.number)
+    doppler = doppler_word(satellite.doppler)
+    while carrier_increment(settings, doppler) % 64 == 0:
+        doppler -= 1 << 10
+    step = carrier_increment(settings, doppler)
+    below = next(units for units in range(1, 33) if not (SECTOR_EDGE - units - step) >> 5 & 1)
+    word_phase = (SECTOR_EDGE - below - step) & MASK32
+    assert (word_phase + step) >> 29 != ((word_phase ^ 32) + step) >> 29
+    words = track(satellite, delay=2345)
+    start = (word_phase - (SECTOR_EDGE_LINE - 1) * step) & MASK32
+    case.write_context(SECTOR_EDGE_CHANNEL, (replace_field(replace_field(words[0], 0, 32, start), 32, 30, doppler),
+                                             words[1]))
+
+
+def sector_edge_results(case):
+    sample = int(case.samples[SECTOR_EDGE_LINE])
+    assert sample & 0xFF != 0, hex(sample)
+    read_channels(case, [SECTOR_EDGE_CHANNEL], 1)
+    read_sums(case, [SECTOR_EDGE_CHANNEL])
 
 
 # resets in mid-traffic

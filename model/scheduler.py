@@ -112,7 +112,7 @@ def turnaround(block, slot, zero_sums):
             write_back(block, ENGINES * (slot - 1) + engine_number, stored)
 
 
-def run_chunk(block, samples, tag, stop_in_pass=None):
+def run_chunk(block, samples, tag, stop_in_pass=None, after_pass=None):
     block.apply_stage(tag)
     zero_sums = block.chunk_in_epoch == 0
     if zero_sums:
@@ -125,6 +125,8 @@ def run_chunk(block, samples, tag, stop_in_pass=None):
         if slot < SLOTS:
             for engine in block.engines:
                 engine.run_pass(antennas)
+            if after_pass is not None:
+                after_pass(slot)
     block.chunk_in_epoch += 1
     if block.chunk_in_epoch >= block.epoch_length():
         block.end_epoch()
