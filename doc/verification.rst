@@ -532,18 +532,81 @@ reading the RTL and the netlist, and each is a known weakness of the tests.
        it, and the mutant draw of the sign-off command runs only the
        top-level testbench
    * - engine
-     - bit 5 of the carrier phase inverted in the sample-1 phase
-     - changes the wipe-off sector only within 32 units of a sector edge
-   * - engine
      - early accept in the ring handshake
-     - overwritten one cycle later, before the ring side samples it
+     - no legal input (see Engine survivors)
    * - engine
-     - control write inverted for the antenna offset and carrier step
-     - the top holds the control word on the load bus, so every cycle loads
-       the same value
+     - control write inverted for the antenna offset
+     - no legal input (see Engine survivors)
    * - engine
      - ``store_valid`` inverted
-     - the top takes store beats by its timetable and never reads it
+     - no legal input (see Engine survivors)
    * - engine
-     - a bit of the clock gate's hold count
-     - only holds the gate open one cycle longer after a reset
+     - bit 0 of the reset value of the clock gate's hold count
+     - no legal input (see Engine survivors)
+
+Engine survivors
+~~~~~~~~~~~~~~~~
+
+The engine's mutants run inside the top-level testbench, so the top drives
+every engine input and reads the engine's outputs. The release 1.0 draw
+(run 012) left six survivors in the engine. Two of them now fail the case
+``doppler``:
+
+* Mutant 23, bit 5 of the carrier phase inverted in the sample-1 phase. One
+  channel of engine 0 puts the sample-1 phase of one word just below a
+  sector edge while bit 5 of the word's phase is clear, so only the carry of
+  the add decides the sector, and its sums are read.
+* Mutant 102, the control write inverted for the carrier and code steps. The
+  host stops capture and requests narrow mode in pass 5 of the last chunk,
+  so the source switches while the passes go on. That pass must keep the
+  wide steps of its control word, and the mutant takes the narrow bit from
+  the idle load bus in mid-pass.
+
+With these, the engine's sign-off function checks (lock, design, bench,
+coverage and mutants) on commit 9a82625 catch 30 of 30 drawn mutants and 16
+of 20 in control logic. No legal input at the top exposes the other four.
+Each is listed below with the input that would expose it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the top cannot expose it
+     - What would expose it
+   * - 90, ``response_valid`` stuck at 1 in the handshake's ``accept``
+     - The handshake takes the response one core cycle early, with the
+       previous response's status and data. The engine's registers answer
+       in the next core cycle, which replaces both. The ring side reads them
+       two ring cycles (40 ns) after the acknowledge, through its
+       synchronizer, and ``core_clk`` never stops that long while the core
+       is out of reset. A core reset asserted between the two cycles can
+       turn the design's status 1 into status 0 with the right data, and
+       both are allowed, since a node answers status 1 only until the
+       core's answer arrives.
+     - A register port that answers two or more ring cycles after the
+       request, or a core clock stopped for that long between request and
+       response.
+   * - 95, control write inverted as the condition of the antenna offset
+     - The offset is loaded in every gated cycle but the control beat. The
+       top drives the same control word on the load bus from the cycle after
+       the control beat until the next turnaround, so the offset is right
+       from the second cycle after that beat, long before the pass starts.
+       It never changes during a pass, because the top changes the control
+       fields only in a turnaround, and a mode change keeps them.
+     - A load bus that carries other data while ``load_valid`` is low, as a
+       testbench of the engine alone can drive it.
+   * - 104, ``store_valid`` inverted
+     - No pin of the top reads ``store_valid`` or ``store_addr``. The top
+       takes store beats at fixed cycles of its turnaround timetable, so
+       their data are checked, but not the flag.
+     - A check of ``store_valid`` against every swap beat two cycles earlier
+       at the engine pins.
+   * - 105, ``hold`` reset to 1 instead of 0
+     - The main clock gate stays open for one more cycle after a core reset.
+       No beat or replay word can arrive in that cycle, because the top's
+       scheduler needs a complete chunk first. Every register behind the gate
+       either has an enable that is low then, or is a pipeline stage that
+       settled during the reset and is refilled before a beat or an
+       accumulation uses it. No engine output changes.
+     - A check of the gated clock or of the gate's enable, such as the
+       activity of the engine after a reset.
