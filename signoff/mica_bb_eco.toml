@@ -14,9 +14,10 @@ gds = "build/mica_bb_eco/final.gds"
 [frozen]
 start = "build/mica_bb/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the old fan-in cones' cells that drive nothing once the new cones are in; the ECO stage lists each as it
-# removes it
+# the new register on the core clock tree, and the old fan-in cones' cells that drive nothing once the new cones
+# are in; the ECO stage lists each as it removes it
 except = [
+  "u_registers.control[5]$_SDFFE_PP0P_",
   "_46910_", "_46915_", "_46979_", "_46980_", "_46981_", "_47005_", "_47006_", "_47012_", "_47013_", "_47016_",
   "_47017_", "_47018_", "_47071_", "_47073_", "_47074_", "_47077_", "_47078_", "_47081_", "_47082_", "_47083_",
   "_47084_", "_47086_", "_47216_", "_47217_", "_47218_", "_47219_", "_47220_", "_47221_", "_47230_", "_47231_",
@@ -30,7 +31,7 @@ except = [
   "rebuffer16251", "rebuffer21161", "rebuffer22668", "rebuffer23036", "rebuffer23529", "rebuffer2576",
   "rebuffer26358", "rebuffer27603", "rebuffer28374", "rebuffer679", "remap31802"
 ]
-reason = "cells of the release's fan-in cones of the changed registers, left without a load by the new cones"
+reason = "CONTROL bit 5 is a new register, a sink of the core tree; the other cells belong to the release's fan-in cones of the changed registers and are left without a load by the new cones"
 
 # the patch needs the new cones (216 cells in 375 nets, with the clock, scan enable and two chain nets of the
 # new register) and buffers for them; up to two buffers a cone cell are allowed, since the cones read 160
