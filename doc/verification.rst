@@ -487,13 +487,119 @@ These are not covered:
 * ``test_mode`` stays low, and neither ``scan_out`` nor the engines' own
   outputs are checked.
 
-Mutants that survive
---------------------
+Mutants that survive at the top
+-------------------------------
 
-The sign-off command's mutant draw at commit 343eea0 leaves these survivors,
-and the timescale change of run 007 adds one at the top.
-None was proved equivalent by the command. The reasons below come from
-reading the RTL and the netlist, and each is a known weakness of the tests.
+The sign-off command's mutant draw on the top catches 27 of 30 mutants over
+all modules and 15 of 20 in control logic, in run 012 of release 1.0 and
+again, with the same numbering, at commit 028320e (``signoff run
+signoff/mica_bb.toml --only lock,design,bench,coverage,mutants -j 4``). None
+of the eight survivors was proved equivalent by the command, whose proof
+stops after about a minute on a design of this size. Six of them change
+nothing at the ports for any input, as argued below from the RTL. The other
+two are counter bits that only a run far longer than the bench can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+     - What would expose it
+   * - 7: ``pass_count[16]`` of engine 3 stuck at 0
+     - The bit first rises after 65,536 passes, which are 4,096 chunks or
+       34 ms of wide-mode capture. The eleven runs of the bench simulate
+       3.2 ms together.
+     - A run of more than 4,096 chunks that reads ``PASS_COUNT`` at hop 4,
+       about three minutes of RTL simulation.
+   * - 108: bit 7 of ``chunk_index`` cleared at each chunk start in the pass
+       scheduler
+     - The index reaches 128 only in an epoch of more than 128 chunks. With
+       an ``EPOCH_CHUNKS`` field of 129 the last chunk is marked before the
+       bit is cleared, so only an epoch of 130 chunks or more (1.09 ms in
+       wide mode) moves its end. Sign-off timed the eleven runs at 31.4 s of
+       RTL simulation against the 40 s allowed, and such a run takes 6 to
+       8 s more, so the bench leaves it out.
+     - One epoch of 130 chunks, with ``EPOCH_COUNT`` read after its last
+       chunk. A case of one wide epoch of 130 chunks of constant samples with
+       no channel enabled, run outside the repository's cases, passed in 6 s
+       on the RTL and failed under this mutant, where ``EPOCH_COUNT`` stayed
+       0.
+   * - 30: the gap toggle inverted between the two stages of the mode
+       controller's monitor synchronizer
+     - The controller reads the toggle only as ``gap_arrived``, the
+       exclusive OR of two successive samples, which the inversion keeps, so
+       ``GAP_WAIT`` sees every toggle at the same edge. The only other change
+       is one extra pulse of ``gap_arrived`` in the first cycles after a
+       core reset, while the controller is in ``IDLE``, where it is not read.
+       The controller leaves ``IDLE`` only on a mode request, which takes a
+       ring write.
+     - Nothing at the ports. A probe of ``gap_seen`` shows the inversion.
+   * - 93: ``write_now`` of chunk control not cleared by the core reset
+     - A word that arrives in the last cycle before a core reset is then
+       written into buffer 0 in the first cycle of the reset, since
+       ``fill_buffer`` is already cleared. That content is never replayed. The reset also clears the
+       pass scheduler and ``chunk_valid``, capture is off until the host
+       enables it again, and a chunk is handed over only after all 512 of
+       its words have been written, starting with a chunk-start word at word
+       0 of buffer 0.
+     - Nothing at the ports. Only a read of the chunk buffer between the
+       reset and the end of the next chunk shows the extra word.
+   * - 94: ``state == COMPUTE`` stuck at 1 in the operand selects of the
+       loop processor's sum normalizer
+     - The selects then also change in ``FETCH``, ``FILTER`` and ``IDLE``
+       when the step count matches a product step. The normalized operands
+       are read only by the multiplier and CORDIC starts of ``COMPUTE``, and
+       the last cycle of ``FETCH`` (``fetch_done``) sets both selects ahead
+       of the first product in either design.
+     - Nothing at the ports. A probe of the selects shows it.
+   * - 98: ``start_valid`` stuck at 1 as the load condition of
+       ``plan_distance`` in the code unit
+     - ``distance`` depends only on ``start`` and ``start_length``, which
+       change only after a fetch, in the cycle that ``start_valid`` loads
+       ``plan_distance`` anyway. From the first fetch after a core reset on,
+       both designs hold the same ``plan_distance`` in every cycle, and
+       before it ``plan_distance`` is not read, since its only reader waits
+       three cycles after a ``start_valid``. The mutant is equivalent to the
+       design.
+     - Nothing.
+   * - 105: ``~abandoned`` stuck at 1 in the ring handshake of engine 5
+     - The mutant acts only when a response to an abandoned access arrives
+       while ``request_seen`` is high again. An engine answers in the second
+       core cycle after it starts an access, so ``request_seen`` would have
+       to read high, low and high on three successive core edges. It is the
+       output of a two-flop synchronizer, which a reset clears whole, and its
+       input, the request level on ``ring_clk``, can rise again only after a
+       ring reset and a new six-flit request, several ring cycles of 20 ns.
+       The longest pause of ``core_clk``, the dead time of a switch, is a
+       few nanoseconds (at most 3.95 ns in the mode-change test, run 007).
+     - A register port that answers later than a ring reset and a new
+       request take to pass the synchronizer, which no engine has. The top's
+       ring node, whose register block can take longer, has its own
+       handshake, which this mutant does not touch.
+   * - 27: bit 1 of ``multiple`` stuck at 1 where the timescale's
+       decrement reads it
+     - The mutant acts only while a negative dead-time remainder is paid
+       out in wide mode, where it gives two increments a cycle instead of
+       none. A switch to ``pll_hi`` reports the count plus three, so its
+       remainder is never negative. A switch to ``pll_lo`` leaves at most
+       three to pay back, one a cycle from the cycle after its dead time
+       arrives, in narrow mode, where the bit is 1 anyway. Even with a
+       request back to wide mode already waiting, the mode controller turns
+       in that cycle and the ``pll_lo`` enable falls at the second falling
+       edge of ``pll_lo`` after it, so three narrow cycles pay the remainder
+       before the first ``pll_hi`` edge. A core reset clears it.
+     - A switch to ``pll_hi`` that reports a dead time below three. The
+       timescale's unit testbench drives a dead time of two into a switch to
+       wide mode and catches it, but the mutant draw of the sign-off command
+       runs only the top-level testbench.
+
+Mutants that survive in the engine
+----------------------------------
+
+The sign-off command's mutant draw on the engine at commit 343eea0 leaves
+these survivors. None was proved equivalent by the command. The reasons
+below come from reading the RTL and the netlist, and each is a known
+weakness of the tests.
 
 .. list-table::
    :header-rows: 1
@@ -501,35 +607,6 @@ reading the RTL and the netlist, and each is a known weakness of the tests.
    * - Level
      - Mutant
      - Why no test catches it
-   * - top
-     - ``pass_count[16]`` stuck at 0 in an engine
-     - a long counter that needs 65,536 passes
-   * - top
-     - bit 7 of ``chunk_index``'s restart value stuck at 0
-     - needs an epoch of more than 128 chunks
-   * - top
-     - ``stage[1]`` of the mode controller's monitor synchronizer inverted
-     - the toggle is read only as a change, which the inversion keeps
-   * - top
-     - ``write_now`` of chunk control not reset
-     - the extra write lands in a chunk that is discarded and rewritten
-   * - top
-     - ``first_select`` decode stuck at 1 in the loop processor
-     - the selects it changes are set again before they are used
-   * - top
-     - ``start_valid`` stuck at 1 in the code unit's plan distance
-     - fetches are four cycles apart, and the distance is used before it
-       changes
-   * - top
-     - ``~abandoned`` stuck at 1 in an engine's ring handshake
-     - an engine answers long before a ring reset's synchronizer releases
-   * - top
-     - bit 1 of ``multiple - 1`` stuck at 1 in the timescale
-     - acts only when a dead time below three ``pll_hi`` periods is paid out
-       in wide mode, which the mux never produces; the timescale's unit
-       testbench switches to wide mode with a dead time of two and catches
-       it, and the mutant draw of the sign-off command runs only the
-       top-level testbench
    * - engine
      - bit 5 of the carrier phase inverted in the sample-1 phase
      - changes the wipe-off sector only within 32 units of a sector edge
