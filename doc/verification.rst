@@ -252,6 +252,41 @@ advance come between two stores. A read passes when it equals a state that
 can be in the memory during the read, mostly one state and at most four, and
 no state older than one that an earlier read of the same word returned.
 
+Lost writes
+~~~~~~~~~~~
+
+Of the 3,378 context reads of the test, 446 have two to four states in their
+window, and 194 equal an older state than the newest one. Such a read would
+pass as well if the newest write had been lost. The loss does not stay
+hidden, because every write to a context in this test starts from the
+memory's content: a pass store, the loop processor's update and the advance
+each read the word before they write it, and the ring writes contexts only
+during the setup. A lost write leaves the channel behind the model from then
+on, so the next read of the word equals no state.
+
+``make mode-change-bad`` shows this. It runs the test with ``+lose_read=400``:
+from the start of the 400th context read on, the testbench undoes the next
+write to that read's word in the memory model, so that the channel loses one
+store inside one chunk. The target passes only when the model check reports
+reads that equal no state and the test fails. In its run the undone write was
+a store of channel 67, word 1, at 2,645.6 us, 0.55 us after read 400 of the
+same word had started, which passed. The next read of the channel, 148 us
+later, and 47 more equalled no state, and the channel's lock flags were
+found clear from the first change on. ``make mode-change`` on the same
+testbench passed with the figures of run 007. The planted loss reaches into
+the RTL's memory models, so the netlist runs cannot take it.
+
+The context check still cannot see:
+
+* a read answered with an older state than the memory held, where both can
+  be in the memory during the read, such as a read that misses a store it
+  should follow;
+* a write that lands later than it should but inside its window, which for a
+  store is 128 core cycles and four converter periods wide;
+* a lost write whose value equals the word that it replaces;
+* writes after the last read of their word, in the lock read that ends the
+  test.
+
 Epoch length and spacings of the case
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -165,7 +165,7 @@ def replay(record, block, samples, pll_hi_ns):
 
 
 def match_reads(record, history):
-    results = {"reads": 0, "newest": 0, "older": 0, "failed": []}
+    results = {"reads": 0, "newest": 0, "older": 0, "failed": [], "open": 0, "widest": 1}
     last_match = {}
     for start, end, channel, word, value in record["reads"]:
         states = history.states[channel]
@@ -177,6 +177,9 @@ def match_reads(record, history):
         floor = last_match.get((channel, word), 0)
         candidates = [j for j in candidates if j >= floor]
         results["reads"] += 1
+        if newest > oldest:
+            results["open"] += 1
+            results["widest"] = max(results["widest"], newest - oldest + 1)
         if not candidates:
             results["failed"].append((start, channel, word, value, [(states[j][3], states[j][2][word])
                                                                     for j in range(oldest, newest + 1)]))
@@ -216,6 +219,8 @@ def main(argv=None):
           f"{arguments.locked_from}")
     print(f"model check: {results['reads']} context reads, {results['newest']} equal the model's latest state, "
           f"{results['older']} an earlier state within its window, {len(results['failed'])} equal no state")
+    print(f"model check: {results['open']} reads with more than one state in their window, at most "
+          f"{results['widest']}")
     for start, channel, word, value, candidates in results["failed"][:10]:
         print(f"model check: read at {start:.1f} ns, channel {channel} word {word} is {value & MASK64:016x}; "
               + ", ".join(f"{label} {words & MASK64:016x}" for label, words in candidates))

@@ -441,10 +441,48 @@ module mode_change_tb;
 
   int check_file = 0;
 
+  // deliberate bug for mode-change-bad: the first write to the word of the chosen context read, from the read's
+  // start on, is undone in the memory model, so that the channel loses one store
+  int lose_read = 0;
+  int lose_channel = 0;
+  int lose_word = 0;
+  bit lose_armed = 0;
+  bit lose_pending = 0;
+  bit lose_done = 0;
+  realtime lose_armed_time = 0;
+  logic [63:0] lose_kept;
+
+`ifndef NETLIST
+  always @(negedge core_clock) begin
+    if (lose_pending) begin
+      if (lose_word == 0)
+        dut.u_context_ram0.u_macro.mem[lose_channel] = lose_kept;
+      else
+        dut.u_context_ram1.u_macro.mem[lose_channel] = lose_kept;
+      lose_pending = 0;
+      lose_done = 1;
+      $display("planted bug: a write of channel %0d word %0d undone at %0.3f ns, armed by context read %0d at %0.3f ns",
+               lose_channel, lose_word, $realtime, lose_read, lose_armed_time);
+    end else if (lose_armed && dut.context_enable[lose_word] && dut.context_write[lose_word]
+                 && dut.context_address == 7'(lose_channel)) begin
+      lose_kept = lose_word == 0 ? dut.u_context_ram0.u_macro.mem[lose_channel]
+                                 : dut.u_context_ram1.u_macro.mem[lose_channel];
+      lose_armed = 0;
+      lose_pending = 1;
+    end
+  end
+`endif
+
   task automatic read_context(int channel, int word, bit need_lock, output bit locked);
     logic [63:0] value;
     realtime start;
     start = $realtime;
+    if (lose_read > 0 && context_reads + 1 == lose_read) begin
+      lose_channel = channel;
+      lose_word = word;
+      lose_armed = 1;
+      lose_armed_time = start;
+    end
     top_read(16'h1000 + 16'(2 * channel + word), value);
     locked = check_context(channel, word, value, need_lock);
     if (check_file != 0)
@@ -894,6 +932,8 @@ module mode_change_tb;
     if (reason != "")
       fail(reason);
     print_results();
+    if (lose_read > 0 && !lose_done)
+      fail($sformatf("the planted write loss armed by context read %0d did not happen", lose_read));
     if (check_file != 0) begin
       write_chunks();
       $fclose(check_file);
@@ -932,6 +972,7 @@ module mode_change_tb;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     void'($value$plusargs("check_log=%s", check_log));
     void'($value$plusargs("check_command=%s", check_command));
+    void'($value$plusargs("lose_read=%d", lose_read));
     verbose = $test$plusargs("verbose");
 
     hi_half_fs = $floor(period_ns * 1.0e6 / 2.0 + 0.5);
@@ -941,6 +982,10 @@ module mode_change_tb;
     lo_phase = $floor(real'(mix) / 4294967296.0 * 2.0 * lo_half * 1000.0) / 1000.0;
     if (check_log == "")
       check_log = $sformatf("/tmp/%s_%0d.check", case_name, seed);
+`ifdef NETLIST
+    if (lose_read > 0)
+      finish_test("the planted write loss needs the RTL's memory models");
+`endif
 
     file = $fopen({case_root, "/", case_name, "/samples.hex"}, "r");
     if (file == 0)

@@ -40,7 +40,7 @@ $(eval $(call bench_file_list,mode_change_tb))
 # a case passes when the last line of its log is BENCH PASS
 bench_verdict = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 
-.PHONY: bench bench-sim mode-change mode-change-sim
+.PHONY: bench bench-sim mode-change mode-change-sim mode-change-bad
 
 bench: $(BENCH_DIR)/mica_bb_tb/Vmica_bb_tb
 	@mkdir -p $(BENCH_DIR)/logs
@@ -70,6 +70,19 @@ mode-change: $(BENCH_DIR)/mode_change_tb/Vmode_change_tb
 	  +check_log=$(BENCH_DIR)/logs/mode_change.check > $(BENCH_DIR)/logs/mode_change.log 2>&1; \
 	  sed -n '/^mode change results/,$$p' $(BENCH_DIR)/logs/mode_change.log; \
 	  grep -v '^- ' $(BENCH_DIR)/logs/mode_change.log | tail -n 1 | grep -qx 'MODE TEST PASS'
+
+# one context write undone in the memory model, from the start of the chosen context read on; the model's context
+# check must find reads that equal no state
+MODE_LOSE_READ ?= 400
+
+mode-change-bad: $(BENCH_DIR)/mode_change_tb/Vmode_change_tb
+	@mkdir -p $(BENCH_DIR)/logs
+	$(BENCH_DIR)/mode_change_tb/Vmode_change_tb +case=$(MODE_CASE) +seed=$(BENCH_SEED) +lose_read=$(MODE_LOSE_READ) \
+	  +check_log=$(BENCH_DIR)/logs/mode_change_bad.check > $(BENCH_DIR)/logs/mode_change_bad.log 2>&1; \
+	  grep -E '^(planted bug|model check)' $(BENCH_DIR)/logs/mode_change_bad.log; \
+	  grep -q '^planted bug: ' $(BENCH_DIR)/logs/mode_change_bad.log && \
+	  grep -Eq '^model check: [0-9]+ context reads, .*, [1-9][0-9]* equal no state$$' $(BENCH_DIR)/logs/mode_change_bad.log && \
+	  grep -v '^- ' $(BENCH_DIR)/logs/mode_change_bad.log | tail -n 1 | grep -qx 'MODE TEST FAIL'
 
 mode-change-sim: $(BENCH_DIR)/mode_change_tb.f
 	@mkdir -p $(BENCH_DIR)/logs
