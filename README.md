@@ -100,7 +100,8 @@ then the project's own checks (`make scan-shift`, `make four-state`,
 `-bad` target that shows it failing on a bad input. `make test` runs the
 model's tests, checks that the committed test cases equal what the generator
 makes, and runs the testbench on every case. `make mode-change` runs the
-directed mode-change test.
+directed mode-change test, and `make mode-change-bad` runs it with one
+context store undone, which its context check must report.
 
 `.ci/run` runs `make ci`: the sign-off command's lock, design, bench,
 coverage and mutant checks of each level in a lane of its own (the top at 8
