@@ -255,8 +255,9 @@ no state older than one that an earlier read of the same word returned.
 Lost writes
 ~~~~~~~~~~~
 
-Of the 3,378 context reads of the test, 446 have two to four states in their
-window, and 194 equal an older state than the newest one. Such a read would
+Of the 3,378 context reads of the test (``make mode-change`` at commit
+6327311), 446 have two to four states in their window, and 194 equal an older
+state than the newest one. Such a read would
 pass as well if the newest write had been lost. The loss does not stay
 hidden, because every write to a context in this test starts from the
 memory's content: a pass store, the loop processor's update and the advance
@@ -272,8 +273,8 @@ reads that equal no state and the test fails. In its run the undone write was
 a store of channel 67, word 1, at 2,645.6 us, 0.55 us after read 400 of the
 same word had started, which passed. The next read of the channel, 148 us
 later, and 47 more equalled no state, and the channel's lock flags were
-found clear from the first change on. ``make mode-change`` on the same
-testbench passed with the figures of run 007. The planted loss reaches into
+found clear from the first change on. ``make mode-change`` at the same
+commit passed with the figures of run 007. The planted loss reaches into
 the RTL's memory models, so the netlist runs cannot take it.
 
 The context check still cannot see:
@@ -527,8 +528,9 @@ Mutants that survive at the top
 
 The sign-off command's mutant draw on the top catches 27 of 30 mutants over
 all modules and 15 of 20 in control logic, in run 012 of release 1.0 and
-again, with the same numbering, at commit 028320e (``signoff run
-signoff/mica_bb.toml --only lock,design,bench,coverage,mutants -j 4``). None
+again, with the same numbering and the same survivors, at commits 028320e
+and 3580536 (``signoff run signoff/mica_bb.toml --only
+lock,design,bench,coverage,mutants -j 4``). None
 of the eight survivors was proved equivalent by the command, whose proof
 stops after about a minute on a design of this size. Six of them change
 nothing at the ports for any input, as argued below from the RTL. The other
@@ -551,9 +553,10 @@ two are counter bits that only a run far longer than the bench can reach.
      - The index reaches 128 only in an epoch of more than 128 chunks. With
        an ``EPOCH_CHUNKS`` field of 129 the last chunk is marked before the
        bit is cleared, so only an epoch of 130 chunks or more (1.09 ms in
-       wide mode) moves its end. Sign-off timed the eleven runs at 31.4 s of
-       RTL simulation against the 40 s allowed, and such a run takes 6 to
-       8 s more, so the bench leaves it out.
+       wide mode) moves its end. Sign-off timed the eleven runs at 30.6 s
+       and 31.4 s of RTL simulation in those two runs, against the 40 s
+       allowed, and such a run takes 6 to 8 s more, so the bench leaves it
+       out.
      - One epoch of 130 chunks, with ``EPOCH_COUNT`` read after its last
        chunk. A case of one wide epoch of 130 chunks of constant samples with
        no channel enabled, run outside the repository's cases, passed in 6 s
