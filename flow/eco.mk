@@ -31,11 +31,13 @@ $(eval $(call content_stamp,$(ECO_DIR)/synth.md5,$(ECO_PATCH) $(TOP_RTL) $(TOP_S
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.md5 $(ECO_DIR)/tree.done | $(LIBS_SS)
 	$(call synthesize,$(TOP),$(ECO_RTL),$(TOP_SDC),$(ECO_DIR),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))
 
-# the registers whose next state the patch changes, each named as synthesis names it; a new register enters the
-# clock leaf, scan enable and chain of the register given beside it. The equivalence proof of the ECO's netlist
-# against the patched RTL shows that the list is complete.
+# the registers whose next state differs between the release's netlist and the patched RTL's, each named as
+# synthesis names it: those that the patch changes, and response data bits 3, 4 and 6, which the new synthesis
+# resolves differently for target codes that the RTL never sets (the equivalence proof against the resynthesized
+# netlist compares them from every state). A new register enters the clock leaf, scan enable and chain of the
+# register given beside it. The equivalence proof shows that the list is complete.
 ECO_REGISTERS := u_registers.control[5] u_registers.response_data[0] u_registers.response_data[5] \
-	u_timescale.second_crossed
+	u_timescale.second_crossed u_registers.response_data[3] u_registers.response_data[4] u_registers.response_data[6]
 ECO_NEIGHBOURS := u_registers.control[5] u_registers.control[4]
 
 .PHONY: eco-cones eco-route eco-finish
