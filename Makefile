@@ -28,10 +28,12 @@ early: engine-early
 model-test:
 	$(PYTHON) model/test_model.py
 
-# the committed cases must equal what the generator makes now
+# the committed cases must equal what the generator makes now, for the release that tests/cases holds
+CASES_RELEASE ?= 1.0
+
 cases:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
-	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --release $(CASES_RELEASE) --out $(BUILD)/cases
 	diff -r tests/cases $(BUILD)/cases
 
 # function checks of sign-off at each level. The top's mutants take about twice the engine's work, so the two levels

@@ -13,6 +13,14 @@ Test cases
 A case is a folder ``tests/cases/NAME/`` with two files. Both are made by the
 case generator of the model and committed with it.
 
+The generator writes the cases of one release. By default it writes those of
+release 1.0, and ``model/gen_cases.py --release 1.1`` writes those of release
+1.1, which read the new ``ID``, check ``CONTROL`` bit 5 in every read of
+``CONTROL``, set the bit in ``ring_registers`` and ``reset_core`` and add the
+case ``pps_enable``. ``make cases`` compares ``tests/cases`` with the
+generator's output for ``CASES_RELEASE``, which is 1.0 unless the testbench's
+make include sets it to the release of its cases.
+
 ``samples.hex`` holds one converter sample per line, four hex digits in the
 port's format ``{Q1, I1, Q0, I0}``. After ``adc_rst_n`` is released, the
 testbench drives line ``k`` on ``adc_data`` for the ``k``-th rising edge of
@@ -108,6 +116,20 @@ comments.
        next command at once, so that the change lands in the accesses that
        follow; after a release with ``C`` of 0 the next command starts in the
        first ring cycle after it
+   * - ``write_spaced A D K``
+     - ring write of ``D`` to register ``A`` of the top, which must answer
+       status 0, with its first flit ``K`` ring clock cycles after the first
+       flit of the previous request, whose response must have arrived by then
+   * - ``pps_seen C P``
+     - since the previous ``pps_seen`` or ``pps_sweep``, ``time_out`` has
+       shown ``C`` new seconds, not counting those within 200 ns of the
+       response to a write of ``TIME_SET`` or ``TIME_STEP``, and ``pps_out``
+       has risen ``P`` times
+   * - ``pps_sweep start``, ``pps_sweep end P M``
+     - record whether ``pps_out`` rises with each new second counted as for
+       ``pps_seen`` from the start to the end, and require at least ``P``
+       with a pulse and ``M`` without, and no pulse after a second without
+       one
    * - ``end``
      - finish the case
 
@@ -187,6 +209,124 @@ These are not covered:
 * A core reset in the last chunk of an epoch, where the loop processor has
   already updated the slots stored before the reset, is not run: the model
   runs the loop processor only at the end of an epoch.
+
+PPS strobe
+----------
+
+In every case the testbench checks ``pps_out`` against ``time_out`` and
+against the PPS enable (``CONTROL`` bit 5) that the host has written. Each
+pulse must rise on the core clock edge at which ``time_out`` shows a new
+second, one more than the last, and must last eight core cycles of the mode.
+Whether a new second must start a pulse depends on the enable over the four
+core cycles before it, which hold the cycle in which the seconds field
+increments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable over the four cycles before the new second
+     - ``pps_out`` with the new second
+   * - set
+     - must rise, unless the new second comes within 200 ns of the response
+       to a write of ``TIME_SET`` or ``TIME_STEP``
+   * - clear
+     - must not rise
+   * - unknown
+     - may rise or not, and a pulse that rises is held to the same edge and
+       width
+
+The testbench follows the enable from the ``CONTROL`` writes to the top that
+pass ``ring_in``. A write may take effect at any cycle from its first flit to
+its response, since the interface gives no latency for it, so the enable is
+unknown over that span. It is clear from reset, and a core reset clears it at
+once. A write answered with a
+status other than done leaves it as it was. In release 1.0 the strobe has no
+enable, and the testbench of that release requires a pulse with every new
+second.
+
+The case ``pps_enable`` runs with the converter in reset and ``TIME_INC`` at
+2^39 (2^-25 s, 128 units of the lowest bit of ``time_out`` a wide-mode
+cycle). Each crossing is placed by a ``TIME_SET`` some cycles before a whole
+second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Check
+   * - ``ID`` polled at the start and read at the end
+     - 0x4d49434142420101
+   * - the enable clear from reset, a crossing 2,000 cycles after a
+       ``TIME_SET``
+     - ``pps_seen 1 0``: ``time_out`` shows the new second, and no pulse
+   * - ``CONTROL`` written with bit 5 and read back, then 150 ring cycles
+       without a crossing
+     - ``pps_seen 0 0``: setting the enable starts no pulse
+   * - a crossing 2,000 cycles after the next ``TIME_SET``
+     - ``pps_seen 1 1``: a pulse with the new second, eight cycles wide
+   * - 16 attempts, each setting the enable, writing ``TIME_SET`` and
+       clearing the enable with ``write_spaced`` 50 ring cycles after the
+       ``TIME_SET``
+     - ``pps_sweep end 3 1``, and every pulse eight cycles wide
+
+The two writes of an attempt take the same path to the same register block,
+so the clear lands about 50 ring periods, 1,228 wide-mode cycles, after the
+set. The crossings of the attempts are placed 1,196 to 1,256 cycles after the
+set, 4 cycles apart, so they move across the cycle in which the clear lands.
+An attempt gives a pulse when the clear lands after the cycle in which the
+enable is taken, so the pulses come first. Counted from that cycle, the last
+attempt with a pulse had its clear land 1 to 5 cycles later and the one
+before it 5 to 9 cycles later, allowing one cycle for the crossing of the ring
+clock into the core clock. The pulse rises 1 to 3 cycles after that cycle and
+is high for 8, so one of the two clears, at least, lands while the pulse is
+high. The copy of the RTL below whose enable gates a running pulse confirms
+it, with pulses of 6 and 2 cycles in those two attempts. On the RTL of
+release 1.1 the first 7 attempts gave a pulse and the other 9 none, with
+seeds 1 to 5.
+
+The case was run once on each of five broken copies of the RTL of release 1.1,
+each in a copy of the tree outside the repository, with
+``make bench BUILD=<copy>/build BENCH_CASES=pps_enable``. Each failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the RTL
+     - First failure
+   * - enable ignored (the timescale's ``pps_enable`` input tied high)
+     - pulse at the crossing with the enable clear
+   * - enable gates the pulse while it runs (``pps_remaining`` counts down
+       only while the enable is set)
+     - pulses of 6 and 2 core cycles in the sweep
+   * - setting the enable starts a pulse
+     - a pulse 2.1 us after the last new second
+   * - ``CONTROL`` bit 5 not stored
+     - ``CONTROL`` read back without bit 5, and no pulse with the enable set
+   * - ``ID`` of release 1.0
+     - the poll of ``ID``
+
+A sixth copy, whose core reset leaves ``CONTROL`` bit 5 set, passes
+``pps_enable`` and fails ``reset_core``, which sets the bit before its core
+reset and reads ``CONTROL`` as 0 after it. The timescale's unit bench drives
+the enable directly: clear at a crossing, set between crossings, and cleared
+two cycles into a pulse. It fails with the enable ignored and with the
+gating of a running pulse above. The sign-off command's mutant draw on the
+testbench and cases of commit e0edf6e (``--only
+lock,design,bench,coverage,mutants``) caught 27 of 30 and 15 of 20, and drew
+no mutant in the enable or in ``ID``. Its twelve bench runs took 26.5 s
+together, of which ``pps_enable`` took 0.6 s.
+
+These are not covered:
+
+* The cycle in which the enable is taken is known only to the span of a
+  ring write and the four cycles before a new second, so a strobe that takes
+  the enable a few cycles early or late passes. The RTL takes it at the edge
+  one cycle before ``pps_out`` rises, two cycles after the increment. A run of
+  the timescale alone, with the enable cleared one and two cycles after the
+  increment, gave no pulse and a pulse.
+* The enable is changed only in wide mode.
+* A crossing with a step under way, and a core reset during a pulse, are not
+  run with the enable.
 
 Clocks of the testbench
 -----------------------

@@ -4,7 +4,10 @@ from engine import Engine
 from loop import advance_steps, run_epoch, write_back
 from scheduler import CHANNELS, ENGINES, run_chunk
 
-ID = 0x4D49434142420100
+RELEASES = ("1.0", "1.1")
+IDENTITY = {"1.0": 0x4D49434142420100, "1.1": 0x4D49434142420101}
+# release 1.1 stores bit 5 of CONTROL, the PPS enable
+CONTROL_BITS = {"1.0": 0x1F, "1.1": 0x3F}
 EPOCH_CHUNKS_RESET = 0x2878
 TIME_INC_RESET = 0x37FA8D65B
 
@@ -52,9 +55,11 @@ SIGNAL_B_MASK = 0x00000FFFFFFF1FFF
 HISTORY_MASK = (1 << 39) - 1
 
 
-def field_mask(hop, address):
+def field_mask(hop, address, release="1.0"):
     if hop != 0:
         return MASK64
+    if address == CONTROL:
+        return CONTROL_BITS[release]
     if address in FIELD_MASKS:
         return FIELD_MASKS[address]
     if 0x0020 <= address < 0x0028:
@@ -89,7 +94,10 @@ def code_address(memory, word, quarter):
 
 
 class Block:
-    def __init__(self, taps=5):
+    def __init__(self, taps=5, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
         self.taps = taps
         self.prompt = (taps - 1) // 2
         self.context = [[0, 0] for _ in range(CHANNELS)]
@@ -249,7 +257,7 @@ class Block:
     def top_read(self, address):
         kind, index = self.decode(address)
         values = {
-            0x0000: ID,
+            0x0000: IDENTITY[self.release],
             CONTROL: self.control,
             STATUS: self.status_word(),
             EPOCH_CHUNKS: self.epoch_chunks,
@@ -291,7 +299,7 @@ class Block:
         kind, index = self.decode(address)
         if kind == CONTROL:
             running = self.control & 1
-            self.control = data & 0x1F
+            self.control = data & CONTROL_BITS[self.release]
             self.request_mode(bool(data & 2), running, data & 1)
         elif kind == STATUS:
             self.sticky &= ~(data & 0x700)

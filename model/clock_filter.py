@@ -58,3 +58,19 @@ def switch_time_error(time_inc, dead_time, measured_edge, edges):
         paid = min(max(edge - measured_edge - PAYMENT_DELAY + 1, 0), abs(owed))
         errors.append(-(abs(owed) - paid) * (1 if owed > 0 else -1) * time_inc)
     return errors
+
+
+# pps_out rises three core cycles after a cycle in which the seconds field increments and stays high for eight; from
+# release 1.1 a pulse starts only where CONTROL bit 5 is set in that cycle, and what the bit does later is ignored
+PPS_DELAY = 3
+PPS_WIDTH = 8
+
+
+def pps_levels(crossings, enables, release="1.0"):
+    """pps_out at each core cycle, from the cycles with a seconds increment and the PPS enable in each cycle"""
+    levels = [0] * len(crossings)
+    for cycle, crossed in enumerate(crossings):
+        if crossed and (release == "1.0" or enables[cycle]):
+            for high in range(cycle + PPS_DELAY, min(cycle + PPS_DELAY + PPS_WIDTH, len(levels))):
+                levels[high] = 1
+    return levels

@@ -22,6 +22,7 @@ from block import (
     EPOCH_TIME,
     GAP,
     PASS_COUNT,
+    RELEASES,
     STAGE_CONTROL,
     STAGE_TARGET,
     STAGE_WORD0,
@@ -38,6 +39,7 @@ from block import (
     signal_b,
     sum_register,
 )
+import host
 from host import LINES_PER_CHUNK, Case, code_phase_word, context_words
 from scheduler import carrier_increment, code_increment
 from signal_source import (
@@ -67,6 +69,11 @@ NARROW_REQUEST = 0x02
 CARRIER_LOOP = 0x04
 CODE_LOOP = 0x08
 CLOCK_LOOP = 0x10
+PPS_ENABLE = 0x20
+
+
+def pps_enable():
+    return PPS_ENABLE if host.RELEASE != "1.0" else 0
 
 DOPPLER_HIGH = (1 << 29) - 1
 DOPPLER_LOW = -(1 << 29)
@@ -501,7 +508,7 @@ def reset_core(taps):
     case = Case("reset_core", "reset_core: core reset in pass 5 of chunk 2 in narrow mode, registers "
                 "cleared, wide mode selected, contexts kept, capture restarted in wide mode", taps)
     satellites = small_workload_satellites(401)
-    small_workload_setup(case, satellites, CAPTURE | NARROW_REQUEST | CARRIER_LOOP | CODE_LOOP)
+    small_workload_setup(case, satellites, CAPTURE | NARROW_REQUEST | CARRIER_LOOP | CODE_LOOP | pps_enable())
     narrow_lines = 3 * LINES_PER_CHUNK + 512
     case.add_samples(synthesize(satellites, narrow_lines, NARROW_PERIOD, 1.5, 41))
     case.add_samples(synthesize(satellites, 8 * LINES_PER_CHUNK - narrow_lines, WIDE_PERIOD, 1.5, 42,
@@ -734,7 +741,7 @@ def ring_registers(taps):
 
     case.comment("read and write")
     patterns = {
-        CONTROL: CARRIER_LOOP | CODE_LOOP | CLOCK_LOOP,
+        CONTROL: CARRIER_LOOP | CODE_LOOP | CLOCK_LOOP | pps_enable(),
         EPOCH_CHUNKS: 0x0305,
         CARRIER_GAIN: 0x8001FFFE,
         CODE_GAIN: 0x7FA5,
@@ -1023,6 +1030,64 @@ def mode_change(taps):
     return case
 
 
+# PPS enable, release 1.1: TIME_SET puts each crossing a chosen number of cycles ahead, at an increment of 2^-25 s a
+# wide-mode cycle, 128 units of time_out's lowest bit
+PPS_TIME_INC = 1 << 39
+PPS_UNITS_PER_CYCLE = PPS_TIME_INC >> 32
+# past the testbench's hold of 200 ns after the response to a TIME_SET
+PPS_LEAD_CYCLES = 2000
+PPS_SETTLE_RING = 150
+# the clearing write goes a fixed number of ring cycles after the TIME_SET, on the same path to the same register block,
+# so it lands that many ring periods after the set. The crossing moves later by PPS_SWEEP_STEP wide-mode cycles from one
+# attempt to the next, across the cycle in which the clear lands, so that at least two clears land in a pulse
+# (Verification plan, PPS enable)
+RING_PERIOD_NS = 20.0
+CORE_PERIOD_NS = WIDE_PERIOD * 1e9 / 10
+PPS_SWEEP_SPACING = 50
+PPS_SWEEP_STEP = 4
+PPS_SWEEP_ATTEMPTS = 16
+PPS_SWEEP_FIRST = round(PPS_SWEEP_SPACING * RING_PERIOD_NS / CORE_PERIOD_NS) - PPS_SWEEP_STEP * PPS_SWEEP_ATTEMPTS // 2
+
+
+def time_before_second(second, cycles):
+    return (second << 32) - cycles * PPS_UNITS_PER_CYCLE
+
+
+def pps_enable_case(taps):
+    case = Case("pps_enable", "pps_enable: pps_out gated by CONTROL bit 5, a crossing while it is clear, the first "
+                "pulse after it is set, and clears swept across a pulse; the converter stays in reset", taps)
+    case.wait_ready()
+    case.write(TIME_INC, PPS_TIME_INC)
+
+    case.comment("a crossing with the enable clear gives no pulse, and time_out goes on")
+    case.write(TIME_SET, time_before_second(5, PPS_LEAD_CYCLES))
+    case.wait_ring(PPS_SETTLE_RING)
+    case.pps_seen(1, 0)
+
+    case.comment("setting the enable between crossings starts no pulse, and the next crossing gives one")
+    case.write(CONTROL, PPS_ENABLE)
+    case.read(CONTROL)
+    case.wait_ring(PPS_SETTLE_RING)
+    case.pps_seen(0, 0)
+    case.write(TIME_SET, time_before_second(6, PPS_LEAD_CYCLES))
+    case.wait_ring(PPS_SETTLE_RING)
+    case.pps_seen(1, 1)
+
+    case.comment("the enable cleared ever later against the crossing, through the pulse")
+    case.pps_sweep("start")
+    for attempt in range(PPS_SWEEP_ATTEMPTS):
+        case.write(CONTROL, PPS_ENABLE)
+        case.write(TIME_SET, time_before_second(7 + attempt, PPS_SWEEP_FIRST + PPS_SWEEP_STEP * attempt))
+        case.write_spaced(CONTROL, 0, PPS_SWEEP_SPACING)
+        case.wait_ring(PPS_SETTLE_RING // 3)
+    case.pps_sweep("end", 3, 1)
+    case.read(CONTROL)
+    case.read(0x0000)
+    case.end()
+    case.add_samples(np.zeros(16, dtype=np.int64))
+    return case
+
+
 CASES = {
     "workload": workload,
     "code_wrap_wide": lambda taps: code_wrap(taps, False),
@@ -1037,6 +1102,9 @@ CASES = {
     "mode_round_trip": mode_round_trip,
     "mode_change": mode_change,
 }
+RELEASE_CASES = {
+    "pps_enable": pps_enable_case,
+}
 
 
 def main(argv=None):
@@ -1044,17 +1112,21 @@ def main(argv=None):
     parser.add_argument("--package", default=PACKAGE)
     parser.add_argument("--taps", type=int, help="overrides TAPS of the package")
     parser.add_argument("--out", default=ROOT)
+    parser.add_argument("--release", choices=RELEASES, default="1.0",
+                        help="register map and cases of this release; 1.1 adds the case pps_enable")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args(argv)
+    host.RELEASE = arguments.release
+    cases = dict(CASES, **(RELEASE_CASES if arguments.release != "1.0" else {}))
     taps = package_taps(arguments.package) if arguments.taps is None else arguments.taps
     if not 3 <= taps <= 7:
         raise SystemExit(f"TAPS {taps} is outside 3 to 7")
-    names = arguments.names or list(CASES)
+    names = arguments.names or list(cases)
     print(f"TAPS {taps}")
     total = time.time()
     for name in names:
         start = time.time()
-        case = CASES[name](taps)
+        case = cases[name](taps)
         require_valid_phases(case)
         case.save(arguments.out)
         print(f"{name:18s} {len(case.samples):6d} samples {case.accesses:4d} ring accesses "

@@ -29,10 +29,14 @@ def code_phase_word(chips, length):
     return index << 20 | fraction
 
 
+# the release whose register map the cases follow; the case generator sets it
+RELEASE = "1.0"
+
+
 class Case:
     def __init__(self, name, title, taps):
         self.name = name
-        self.block = Block(taps)
+        self.block = Block(taps, RELEASE)
         self.lines = ["# made by model/gen_cases.py", "# " + title]
         self.samples = np.zeros(0, dtype=np.int64)
         self.hop = None
@@ -57,7 +61,7 @@ class Case:
     def read(self, address, mask=None, hop=0):
         self.select_hop(hop)
         if mask is None:
-            mask = field_mask(hop, address)
+            mask = field_mask(hop, address, self.block.release)
         status, data = self.block.ring_read(hop, address)
         assert status == 0, (self.name, hex(address), status)
         self.lines.append(f"read {address:04x} {data & mask:016x} {mask:016x}")
@@ -104,6 +108,22 @@ class Case:
             self.lines.append(f"time_track {action}")
         else:
             self.lines.append(f"time_track {action} {picoseconds}")
+
+    def write_spaced(self, address, data, cycles):
+        self.select_hop(0)
+        status = self.block.ring_write(0, address, data)
+        assert status == 0, (self.name, hex(address), status)
+        self.lines.append(f"write_spaced {address:04x} {data & MASK64:016x} {cycles}")
+        self.accesses += 1
+
+    def pps_seen(self, crossings, pulses):
+        self.lines.append(f"pps_seen {crossings} {pulses}")
+
+    def pps_sweep(self, action, pulses=None, misses=None):
+        if action == "start":
+            self.lines.append("pps_sweep start")
+        else:
+            self.lines.append(f"pps_sweep end {pulses} {misses}")
 
     def channel(self, number):
         self.lines.append(f"channel {number}")

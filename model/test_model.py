@@ -6,7 +6,7 @@ import numpy as np
 
 from bits import MASK32, Lfsr
 from block import Block, context_address, signal_b
-from clock_filter import ClockFilter, switch_time_error
+from clock_filter import PPS_DELAY, PPS_WIDTH, ClockFilter, pps_levels, switch_time_error
 from engine import (
     ADDRESS_CODE,
     ADDRESS_CODE_INC,
@@ -341,6 +341,53 @@ def test_time_out_across_a_switch():
     assert late[:7] == [-inc] * 7 and late[7:] == [0] * 13
     early = switch_time_error(inc, 1, 4, 20)
     assert early[:9] == [2 * inc] * 9 and early[9] == inc and early[10:] == [0] * 10
+
+
+def test_identity_and_pps_enable_by_release():
+    old, new = Block(release="1.0"), Block(release="1.1")
+    assert old.ring_read(0, 0x0000) == (0, 0x4D49434142420100)
+    assert new.ring_read(0, 0x0000) == (0, 0x4D49434142420101)
+    for block in (old, new):
+        assert block.ring_read(0, 0x0001) == (0, 0)
+        assert block.ring_write(0, 0x0001, (1 << 64) - 1 & ~0x2) == 0
+    assert old.ring_read(0, 0x0001) == (0, 0x1D)
+    assert new.ring_read(0, 0x0001) == (0, 0x3D)
+    new.reset_core()
+    assert new.ring_read(0, 0x0001) == (0, 0)
+    try:
+        Block(release="1.2")
+    except ValueError:
+        return
+    raise AssertionError("an unknown release was accepted")
+
+
+def pulses(levels):
+    """(first cycle, width) of each pulse"""
+    found = []
+    for cycle, level in enumerate(levels):
+        if level and (cycle == 0 or not levels[cycle - 1]):
+            found.append([cycle, 0])
+        if level:
+            found[-1][1] += 1
+    return [tuple(pulse) for pulse in found]
+
+
+def test_pps_enable():
+    cycles = 120
+    crossings = [cycle in (10, 40, 70, 100) for cycle in range(cycles)]
+    # clear at the first crossing, set between the first two, cleared the cycle after the third and in the fourth's
+    # pulse
+    enables = [20 <= cycle <= 70 or 95 <= cycle <= 104 for cycle in range(cycles)]
+    assert pulses(pps_levels(crossings, enables, "1.0")) == [(10 + PPS_DELAY, PPS_WIDTH), (40 + PPS_DELAY, PPS_WIDTH),
+                                                             (70 + PPS_DELAY, PPS_WIDTH), (100 + PPS_DELAY, PPS_WIDTH)]
+    assert pulses(pps_levels(crossings, enables, "1.1")) == [(40 + PPS_DELAY, PPS_WIDTH), (70 + PPS_DELAY, PPS_WIDTH),
+                                                             (100 + PPS_DELAY, PPS_WIDTH)]
+    # a bit set only between crossings starts nothing, and time goes on without the strobe
+    between = [15 <= cycle <= 35 for cycle in range(cycles)]
+    assert pulses(pps_levels(crossings, between, "1.1")) == []
+    # set in the crossing cycle alone is enough
+    only = [cycle == 40 for cycle in range(cycles)]
+    assert pulses(pps_levels(crossings, only, "1.1")) == [(40 + PPS_DELAY, PPS_WIDTH)]
 
 
 if __name__ == "__main__":
