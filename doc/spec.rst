@@ -612,11 +612,12 @@ core cycles, at most four and the same in both modes, after the cycle in
 which the seconds field increments, and stays high for eight core cycles.
 
 In release 1.1 the strobe is gated by ``CONTROL`` bit 5 (PPS enable), which
-is clear after reset. The crossing flag that starts a pulse is taken only when
-the bit is set in the cycle in which the seconds field increments, so the
-gate adds one AND term ahead of that flag and leaves the register that drives
-``pps_out``, its clock and its path to the pin as they are. A started pulse
-always runs its eight cycles. Release 1.0 pulses at every crossing from reset.
+is clear after reset. The enable is taken in the cycle in which the count's
+seconds field increments, at the low segment of the carry pipeline, and
+carried two stages down to the crossing flag, which starts a pulse only when
+that taken value is set. The register that drives ``pps_out``, its clock and
+its path to the pin stay as they are. A started pulse always runs its eight
+cycles. Release 1.0 pulses at every crossing from reset.
 
 Mode change
 ~~~~~~~~~~~
