@@ -1,6 +1,6 @@
 FOUR_STATE_DIR ?= $(BUILD)/four_state
 FOUR_STATE_SEED ?= 1
-FOUR_STATE_TB := checks/four_state_tb.sv
+FOUR_STATE_TB ?= checks/four_state_tb.sv
 
 # routed netlists as they stand, since this check never rebuilds the layout
 FOUR_STATE_NETLISTS ?= $(ENGINE_DIR)/final.v $(SIGNED_TOP_DIR)/final.v
@@ -33,7 +33,7 @@ four_state_args_no_code := $(four_state_args_converter_first) +skip_code
 FOUR_STATE_THREADS ?= 1
 FOUR_STATE_OPTIONS = $(foreach THREADS,$(FOUR_STATE_THREADS),$(SIM_THREADS))
 FOUR_STATE_NETLIST_OPTIONS = $(FOUR_STATE_OPTIONS) $(SIM_NETLIST)
-FOUR_STATE_GATE_PREREQUISITES := four-state-netlists $(FOUR_STATE_DIR)/gate.f $(FOUR_STATE_DIR)/cells/cells_L.v \
+FOUR_STATE_GATE_PREREQUISITES := four-state-netlists $(FOUR_STATE_TB) $(FOUR_STATE_DIR)/gate.f $(FOUR_STATE_DIR)/cells/cells_L.v \
   $(FOUR_STATE_DIR)/cells/cells_SL.v
 
 $(FOUR_STATE_DIR)/gate.f: FORCE
@@ -113,3 +113,23 @@ four-state-bad: $(FOUR_STATE_GATE_PREREQUISITES)
 	  && grep -m 1 '^unknown' $(FOUR_STATE_DIR)/gate_no_code.log | grep -q '^unknown ring_out_data' \
 	  || { echo "four-state-bad: the run without the code did not first fail on ring_out_data after the first epoch"; exit 1; }
 	@echo "four-state-bad: both bad inputs were reported, as expected"
+
+# the directed mode-change test on routed netlists, with the cell models of the gate-level runs above, in the
+# simulator without delays
+MODE_NETLISTS ?= $(ENGINE_DIR)/final.v $(SIGNED_TOP_DIR)/final.v
+MODE_NETLIST_THREADS ?= 4
+
+.PHONY: mode-change-netlist
+
+mode-change-netlist: $(FOUR_STATE_DIR)/cells/cells_L.v $(FOUR_STATE_DIR)/cells/cells_SL.v
+	@for netlist in $(MODE_NETLISTS); do \
+	  [ -s $$netlist ] || { echo "mode change: $$netlist is missing"; exit 1; }; \
+	done
+	@mkdir -p $(BENCH_DIR)/logs
+	@printf '%s\n' $(FOUR_STATE_CELLS) $(FOUR_STATE_SRAMS) $(MODE_NETLISTS) tb/mode_change_tb.sv > $(BENCH_DIR)/mode_change_netlist.f
+	md5sum $(MODE_NETLISTS)
+	$(call simulate,$(BENCH_DIR)/mode_change_netlist.f,mode_change_tb,$(BENCH_SEED),$(foreach THREADS,$(MODE_NETLIST_THREADS),$(SIM_THREADS)) \
+	  $(SIM_NETLIST) +case=$(MODE_CASE) +seed=$(BENCH_SEED) +check_log=$(BENCH_DIR)/logs/mode_change_netlist.check) \
+	  > $(BENCH_DIR)/logs/mode_change_netlist.log 2>&1; \
+	  status=$$?; sed -n '/^mode change results/,$$p' $(BENCH_DIR)/logs/mode_change_netlist.log; \
+	  [ $$status -eq 0 ] && grep -v '^- ' $(BENCH_DIR)/logs/mode_change_netlist.log | tail -n 1 | grep -qx 'MODE TEST PASS'

@@ -5,40 +5,62 @@ ECO_PATCH := eco/$(ECO).patch
 # the top that the project's own checks judge: the ECO's, which release 1.1 signs; SIGNED_TOP_DIR=$(TOP_DIR) judges
 # the release 1.0 top
 SIGNED_TOP_DIR ?= $(ECO_DIR)
-ECO_TREE_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.sv tb/*/*.v tb/*/*.py tests/cases/*/*))
+ECO_TREE_SOURCES := $(shell git ls-files 2>/dev/null)
 # the patched RTL in the top's order; the engine's files are taken from the tree as released
 ECO_RTL := $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(filter rtl/%,$(TOP_RTL))) $(filter-out rtl/%,$(TOP_RTL))
 
-.PHONY: eco-tree eco-synth
+.PHONY: eco-tree eco-synth eco-bench eco-mode-change eco-mode-change-netlist
 
 eco-tree: $(ECO_DIR)/tree.done
 eco-synth: $(ECO_DIR)/synth.v
 
-# the ECO's RTL and tests: a copy of rtl/, tb/ and tests/ with the patch applied
-$(eval $(call content_stamp,$(ECO_DIR)/tree.md5,$(ECO_PATCH) $(ECO_TREE_SOURCES),))
+# the ECO's tree: a copy of the committed files with the patch applied, which builds and tests release 1.1 as the
+# project itself builds and tests release 1.0
+$(eval $(call content_stamp,$(ECO_DIR)/tree.md5,$(ECO_TREE_SOURCES),))
 
 $(ECO_DIR)/tree.done: $(ECO_DIR)/tree.md5
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
-	cp -r rtl tb tests $(ECO_TREE)/
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_TREE)
 	patch -p1 -d $(ECO_TREE) --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
+
+# the bench and the mode-change test of release 1.1, in the tree, on its RTL or on the ECO's routed netlists
+eco-bench: $(ECO_DIR)/tree.done
+	$(MAKE) -C $(ECO_TREE) model-test cases bench THREADS=$(THREADS)
+
+eco-mode-change: $(ECO_DIR)/tree.done
+	$(MAKE) -C $(ECO_TREE) mode-change THREADS=$(THREADS)
+
+eco-mode-change-netlist: $(ECO_DIR)/tree.done $(ECO_DIR)/final.v
+	$(MAKE) -C $(ECO_TREE) mode-change-netlist THREADS=$(THREADS) \
+		MODE_NETLISTS='$(abspath $(ENGINE_DIR)/final.v $(ECO_DIR)/final.v)'
+
+# the four-state check of release 1.1 runs the tree's bench
+ifeq ($(SIGNED_TOP_DIR),$(ECO_DIR))
+FOUR_STATE_TB ?= $(ECO_TREE)/checks/four_state_tb.sv
+endif
+
+$(ECO_TREE)/checks/four_state_tb.sv: $(ECO_DIR)/tree.done
+	@test -s $@
 
 # the patched RTL synthesized as the release was; its netlist is the source of the new logic and the reference of
 # the equivalence proof
 $(eval $(call content_stamp,$(ECO_DIR)/synth.md5,$(ECO_PATCH) $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_MACRO_LIBS),\
 	$(SYNTH_DONT_USE) $(LIBS_SS) $(TOP_BLACKBOXES)))
 
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.md5 $(ECO_DIR)/tree.done | $(LIBS_SS)
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.md5 | $(LIBS_SS) $(ECO_DIR)/tree.done
 	$(call synthesize,$(TOP),$(ECO_RTL),$(TOP_SDC),$(ECO_DIR),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))
 
 # the registers whose next state differs between the release's netlist and the patched RTL's, each named as
-# synthesis names it: those that the patch changes, and response data bits 3, 4 and 6, which the new synthesis
-# resolves differently for target codes that the RTL never sets (the equivalence proof against the resynthesized
-# netlist compares them from every state). A new register enters the clock leaf, scan enable and chain of the
-# register given beside it. The equivalence proof shows that the list is complete.
-ECO_REGISTERS := u_registers.control[5] u_registers.response_data[0] u_registers.response_data[5] \
-	u_timescale.second_crossed u_registers.response_data[3] u_registers.response_data[4] u_registers.response_data[6]
-ECO_NEIGHBOURS := u_registers.control[5] u_registers.control[4]
+# synthesis names it: those that the patch adds or changes, and response data bits 3, 4 and 6, which the new
+# synthesis resolves differently for target codes that the RTL never sets (the equivalence proof against the
+# resynthesized netlist compares them from every state). A new register enters the clock leaf, scan enable and
+# chain of the register given beside it. The equivalence proof shows that the list is complete.
+ECO_REGISTERS := u_registers.control[5] u_timescale.pps_enable_stage[0] u_timescale.pps_enable_stage[1] \
+	u_timescale.second_crossed u_registers.response_data[0] u_registers.response_data[5] \
+	u_registers.response_data[3] u_registers.response_data[4] u_registers.response_data[6]
+ECO_NEIGHBOURS := u_registers.control[5] u_registers.control[4] u_timescale.pps_enable_stage[0] \
+	u_timescale.second_crossed u_timescale.pps_enable_stage[1] u_timescale.second_crossed
 
 .PHONY: eco-cones eco-route eco-finish
 
