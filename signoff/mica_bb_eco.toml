@@ -14,23 +14,24 @@ gds = "build/mica_bb_eco/final.gds"
 [frozen]
 start = "build/mica_bb/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the new register on the core clock tree, and the old fan-in cones' cells that drive nothing once the new cones
-# are in; the ECO stage lists each as it removes it
+# the three new registers on the core clock tree, and the old fan-in cones' cells that drive nothing once the new
+# cones are in; the ECO stage lists each as it removes it
 except = [
-  "u_registers.control[5]$_SDFFE_PP0P_", "_46910_", "_46915_", "_46979_", "_46980_", "_46981_", "_47005_", "_47006_",
-  "_47012_", "_47013_", "_47016_", "_47017_", "_47018_", "_47071_", "_47073_", "_47074_", "_47077_", "_47078_",
-  "_47081_", "_47082_", "_47083_", "_47084_", "_47086_", "_47150_", "_47151_", "_47152_", "_47153_", "_47154_",
-  "_47155_", "_47156_", "_47157_", "_47158_", "_47159_", "_47160_", "_47161_", "_47162_", "_47163_", "_47166_",
-  "_47170_", "_47173_", "_47174_", "_47175_", "_47176_", "_47177_", "_47178_", "_47179_", "_47180_", "_47181_",
-  "_47182_", "_47183_", "_47184_", "_47185_", "_47186_", "_47187_", "_47188_", "_47189_", "_47190_", "_47191_",
-  "_47192_", "_47193_", "_47194_", "_47195_", "_47196_", "_47197_", "_47206_", "_47207_", "_47208_", "_47209_",
-  "_47210_", "_47211_", "_47212_", "_47213_", "_47214_", "_47215_", "_47216_", "_47217_", "_47218_", "_47219_",
-  "_47220_", "_47221_", "_47230_", "_47231_", "_47232_", "_47233_", "_47234_", "_47235_", "_47236_", "_47237_",
-  "_47238_", "_47239_", "_47240_", "_47241_", "_47242_", "_47243_", "_47244_", "_47245_", "_47246_", "_47247_",
-  "_47248_", "_47249_", "_47250_", "_47251_", "_47252_", "_47253_", "_47254_", "_47255_", "_47256_", "_47257_",
-  "_47258_", "_47262_", "_47265_", "_47266_", "_47267_", "_47268_", "_47269_", "_47270_", "_47271_", "_47272_",
-  "_47273_", "_47274_", "_71680_", "_71681_", "_71682_", "_71683_", "_71684_", "_71685_", "_71686_", "_71687_",
-  "_71688_", "_71689_", "_71690_", "load_slew35840", "load_slew35843", "load_slew35844", "load_slew35845",
+  "u_registers.control[5]$_SDFFE_PP0P_", "u_timescale.pps_enable_stage[0]$_SDFF_PP0_",
+  "u_timescale.pps_enable_stage[1]$_SDFF_PP0_", "_46910_", "_46915_", "_46979_", "_46980_", "_46981_", "_47005_",
+  "_47006_", "_47012_", "_47013_", "_47016_", "_47017_", "_47018_", "_47071_", "_47073_", "_47074_", "_47077_",
+  "_47078_", "_47081_", "_47082_", "_47083_", "_47084_", "_47086_", "_47150_", "_47151_", "_47152_", "_47153_",
+  "_47154_", "_47155_", "_47156_", "_47157_", "_47158_", "_47159_", "_47160_", "_47161_", "_47162_", "_47163_",
+  "_47166_", "_47170_", "_47173_", "_47174_", "_47175_", "_47176_", "_47177_", "_47178_", "_47179_", "_47180_",
+  "_47181_", "_47182_", "_47183_", "_47184_", "_47185_", "_47186_", "_47187_", "_47188_", "_47189_", "_47190_",
+  "_47191_", "_47192_", "_47193_", "_47194_", "_47195_", "_47196_", "_47197_", "_47206_", "_47207_", "_47208_",
+  "_47209_", "_47210_", "_47211_", "_47212_", "_47213_", "_47214_", "_47215_", "_47216_", "_47217_", "_47218_",
+  "_47219_", "_47220_", "_47221_", "_47230_", "_47231_", "_47232_", "_47233_", "_47234_", "_47235_", "_47236_",
+  "_47237_", "_47238_", "_47239_", "_47240_", "_47241_", "_47242_", "_47243_", "_47244_", "_47245_", "_47246_",
+  "_47247_", "_47248_", "_47249_", "_47250_", "_47251_", "_47252_", "_47253_", "_47254_", "_47255_", "_47256_",
+  "_47257_", "_47258_", "_47262_", "_47265_", "_47266_", "_47267_", "_47268_", "_47269_", "_47270_", "_47271_",
+  "_47272_", "_47273_", "_47274_", "_71680_", "_71681_", "_71682_", "_71683_", "_71684_", "_71685_", "_71686_",
+  "_71687_", "_71688_", "_71689_", "_71690_", "load_slew35840", "load_slew35843", "load_slew35844", "load_slew35845",
   "load_slew35846", "load_slew36300", "load_slew36301", "load_slew36307", "load_slew36322", "load_slew36335",
   "load_slew36849", "load_slew36941", "load_slew37195", "load_slew37200", "load_slew37303", "load_slew37609",
   "load_slew37660", "load_slew37985", "load_slew38089", "load_slew38502", "load_slew38820", "load_slew39302",
@@ -47,16 +48,17 @@ except = [
   "rebuffer26358", "rebuffer27603", "rebuffer28374", "rebuffer28589", "rebuffer42436", "rebuffer42610",
   "rebuffer488", "rebuffer5919", "rebuffer679", "rebuffer682", "remap31802"
 ]
-reason = "CONTROL bit 5 is a new register, a sink of the core tree; the other cells belong to the release's fan-in cones of the changed registers and are left without a load by the new cones"
+reason = "CONTROL bit 5 and the two stages of the PPS enable are new registers, sinks of the core tree; the other cells belong to the release's fan-in cones of the changed registers and are left without a load by the new cones"
 
-# the patch needs the new cones (287 cells, the new register among them, in 593 nets with the new register's
-# clock, scan enable and two chain nets) and buffers for them; up to two buffers a cone cell are allowed, since
-# the cones read 303 register and macro outputs spread over the whole top, against 0.7 a cell that the release's
-# repairs added on average. Rerouted nets are bounded at twice the patch's nets and buffers, for the router's
-# rip-up around them. Only cells of the old cones (722) may go, and no cell of the release may move or change size.
+# the patch needs the new cones (303 cells, the three new registers among them, in 611 nets with the new
+# registers' clock, scan enable and chain nets) and buffers for them; up to two buffers a cone cell are allowed,
+# since the cones read 305 register and macro outputs spread over the whole top, against 0.7 a cell that the
+# release's repairs added on average. Rerouted nets are bounded at twice the patch's nets and buffers, for the
+# router's rip-up around them. Only cells of the old cones (722) may go, and no cell of the release may move or
+# change size.
 [[goal]]
 figure = "cells_added"
-max = 861
+max = 909
 
 [[goal]]
 figure = "cells_removed"
@@ -72,7 +74,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2334
+max = 2434
 
 # modes
 [[mode]]
