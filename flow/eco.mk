@@ -31,7 +31,8 @@ eco-bench: $(ECO_DIR)/tree.done
 eco-mode-change: $(ECO_DIR)/tree.done
 	$(MAKE) -C $(ECO_TREE) mode-change THREADS=$(THREADS)
 
-eco-mode-change-netlist: $(ECO_DIR)/tree.done $(ECO_DIR)/final.v
+# the routed netlists are only read, so that this test never starts a layout
+eco-mode-change-netlist: $(ECO_DIR)/tree.done
 	$(MAKE) -C $(ECO_TREE) mode-change-netlist THREADS=$(THREADS) \
 		MODE_NETLISTS='$(abspath $(ENGINE_DIR)/final.v $(ECO_DIR)/final.v)'
 
