@@ -126,7 +126,8 @@ mode-change-netlist: $(FOUR_STATE_DIR)/cells/cells_L.v $(FOUR_STATE_DIR)/cells/c
 	  [ -s $$netlist ] || { echo "mode change: $$netlist is missing"; exit 1; }; \
 	done
 	@mkdir -p $(BENCH_DIR)/logs
-	@printf '%s\n' $(FOUR_STATE_CELLS) $(FOUR_STATE_SRAMS) $(MODE_NETLISTS) tb/mode_change_tb.sv > $(BENCH_DIR)/mode_change_netlist.f
+	@printf '%s\n' +define+NETLIST $(FOUR_STATE_CELLS) $(FOUR_STATE_SRAMS) $(MODE_NETLISTS) tb/mode_change_tb.sv \
+	  > $(BENCH_DIR)/mode_change_netlist.f
 	md5sum $(MODE_NETLISTS)
 	$(call simulate,$(BENCH_DIR)/mode_change_netlist.f,mode_change_tb,$(BENCH_SEED),$(foreach THREADS,$(MODE_NETLIST_THREADS),$(SIM_THREADS)) \
 	  $(SIM_NETLIST) +case=$(MODE_CASE) +seed=$(BENCH_SEED) +check_log=$(BENCH_DIR)/logs/mode_change_netlist.check) \
