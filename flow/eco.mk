@@ -67,7 +67,7 @@ ECO_NEIGHBOURS := u_registers.control[5] u_registers.control[4] u_timescale.pps_
 
 eco-cones: $(ECO_DIR)/cones.tcl
 eco-route: $(ECO_DIR)/route.odb
-eco-finish: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+eco-finish: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_DIR)/eco.png
 
 $(ECO_DIR)/%: export ECO_NETLIST := $(ECO_DIR)/synth.v
 $(ECO_DIR)/%: export ECO_CONES := $(ECO_DIR)/cones.tcl
@@ -124,3 +124,9 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.md5
 $(ECO_DIR)/final.png: $(ECO_DIR)/final.def flow/top_image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 	IMAGE_DEF='$<' IMAGE_PNG='$@' $(OPENROAD) flow/top_image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# the ECO's own cells and their wires over the macros
+$(ECO_DIR)/eco.png: $(ECO_DIR)/final.def $(TOP_DIR)/final.def flow/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	IMAGE_DEF='$<' START_DEF='$(TOP_DIR)/final.def' IMAGE_PNG='$@' $(OPENROAD) flow/eco_image.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
