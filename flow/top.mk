@@ -51,28 +51,40 @@ TOP_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # hand-off views: Liberty for each mode at each corner, from copies of the modes' constraints without the
-# driving cell; the wide-mode session of a corner extracts its SPEF, which the other modes read
+# driving cell; the wide-mode session of a corner extracts its SPEF, which the other modes read. TOP_VIEW_DIR holds
+# the database that the views are written from, and takes the views.
+TOP_VIEW_DIR ?= $(TOP_DIR)
 TOP_VIEW_MODES := wide narrow shift
-TOP_VIEW_SDC := $(TOP_DIR)/views/mica_bb_wide.sdc
-TOP_VIEWS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,slow typical fast,$(TOP_DIR)/$(TOP)_$(mode)_$(corner).lib)) \
-	$(TOP_DIR)/$(TOP).lef
+TOP_MODEL_SDC_DIR := $(TOP_VIEW_DIR)/model_constraints
+TOP_MODEL_SDC := $(TOP_MODEL_SDC_DIR)/mica_bb_wide.sdc
+# Each mode's session at this corner also writes the mode's constraints for the hand-off, with the port budgets'
+# reference pins as that corner resolves them and the driving cells put back.
+TOP_HANDOFF_SDC_CORNER := slow
+TOP_HANDOFF_SDCS := $(foreach mode,$(TOP_VIEW_MODES),$(TOP_VIEW_DIR)/views/$(TOP)_$(mode).sdc)
+TOP_MODE_FILES_wide := constraints/mica_bb_wide.sdc constraints/mica_bb_functional.sdc
+TOP_MODE_FILES_narrow := constraints/mica_bb_narrow.sdc constraints/mica_bb_functional.sdc
+TOP_MODE_FILES_shift := constraints/mica_bb_shift.sdc
+TOP_VIEWS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,slow typical fast,\
+	$(TOP_VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib)) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_HANDOFF_SDCS)
 
 $(TOP_DIR)/%: export TOP_NETLIST := $(TOP_NETLIST)
 $(TOP_DIR)/%: export ENGINE_LEF := $(TOP_ENGINE_LEF)
-$(TOP_DIR)/mica_bb_%_slow.lib: export VIEW_CORNER := slow
-$(TOP_DIR)/mica_bb_%_slow.lib: export VIEW_LIB_FILES := $(LIBS_SS)
-$(TOP_DIR)/mica_bb_%_slow.lib: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_slow.lib
-$(TOP_DIR)/mica_bb_%_fast.lib: export VIEW_CORNER := fast
-$(TOP_DIR)/mica_bb_%_fast.lib: export VIEW_LIB_FILES := $(LIBS_FF)
-$(TOP_DIR)/mica_bb_%_fast.lib: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_fast.lib
-$(TOP_DIR)/mica_bb_%_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_CORNER := typical
-$(TOP_DIR)/mica_bb_%_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_LIB_FILES := $(LIBS_TT)
-$(TOP_DIR)/mica_bb_%_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) \
+$(TOP_VIEW_DIR)/%: export MACRO_LEFS := $(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF)
+$(TOP_VIEW_DIR)/%: export HANDOFF_SDC_CORNER := $(TOP_HANDOFF_SDC_CORNER)
+$(TOP_VIEW_DIR)/mica_bb_%_slow.lib: export VIEW_CORNER := slow
+$(TOP_VIEW_DIR)/mica_bb_%_slow.lib: export VIEW_LIB_FILES := $(LIBS_SS)
+$(TOP_VIEW_DIR)/mica_bb_%_slow.lib: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_slow.lib
+$(TOP_VIEW_DIR)/mica_bb_%_fast.lib: export VIEW_CORNER := fast
+$(TOP_VIEW_DIR)/mica_bb_%_fast.lib: export VIEW_LIB_FILES := $(LIBS_FF)
+$(TOP_VIEW_DIR)/mica_bb_%_fast.lib: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_fast.lib
+$(TOP_VIEW_DIR)/mica_bb_%_typical.lib $(TOP_VIEW_DIR)/mica_bb.lef: export VIEW_CORNER := typical
+$(TOP_VIEW_DIR)/mica_bb_%_typical.lib $(TOP_VIEW_DIR)/mica_bb.lef: export VIEW_LIB_FILES := $(LIBS_TT)
+$(TOP_VIEW_DIR)/mica_bb_%_typical.lib $(TOP_VIEW_DIR)/mica_bb.lef: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) \
 	$(ENGINE_DIR)/$(ENGINE)_typical.lib
-$(TOP_DIR)/mica_bb_wide_%.lib $(TOP_DIR)/mica_bb.lef: export VIEW_MODE := wide
-$(TOP_DIR)/mica_bb_narrow_%.lib: export VIEW_MODE := narrow
-$(TOP_DIR)/mica_bb_shift_%.lib: export VIEW_MODE := shift
-$(TOP_DIR)/mica_bb_wide_typical.lib $(TOP_DIR)/mica_bb.lef: export VIEW_LEF := $(TOP_DIR)/mica_bb.lef
+$(TOP_VIEW_DIR)/mica_bb_wide_%.lib $(TOP_VIEW_DIR)/mica_bb.lef: export VIEW_MODE := wide
+$(TOP_VIEW_DIR)/mica_bb_narrow_%.lib: export VIEW_MODE := narrow
+$(TOP_VIEW_DIR)/mica_bb_shift_%.lib: export VIEW_MODE := shift
+$(TOP_VIEW_DIR)/mica_bb_wide_typical.lib $(TOP_VIEW_DIR)/mica_bb.lef: export VIEW_LEF := $(TOP_VIEW_DIR)/mica_bb.lef
 $(TOP_DIR)/%: export ENGINE_LIB := $(TOP_ENGINE_LIB)
 $(TOP_DIR)/%: export ENGINE_UTILIZATION := $(ENGINE_UTILIZATION)
 $(TOP_DIR)/%: export SDC_FILE := $(TOP_SDC)
@@ -128,8 +140,8 @@ $(eval $(call content_stamp,$(TOP_DIR)/route.md5,$(TOP_DIR)/cts.odb $(TOP_MODE_S
 	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)))
 $(eval $(call content_stamp,$(TOP_DIR)/finish.md5,$(TOP_DIR)/route.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) \
 	$(TOP_FINISH_SCRIPTS),$(TOP_FILL_CELLS)))
-$(eval $(call content_stamp,$(TOP_DIR)/views.md5,$(TOP_DIR)/final.odb $(TOP_SDC_FILES) $(TOP_MODE_SDCS) \
-	$(TOP_SCAN_IDLE_SDC) flow/top_views.tcl $(ENGINE_VIEWS),))
+$(eval $(call content_stamp,$(TOP_VIEW_DIR)/views.md5,$(TOP_VIEW_DIR)/final.odb $(TOP_SDC_FILES) $(TOP_MODE_SDCS) \
+	$(TOP_SCAN_IDLE_SDC) flow/top_views.tcl $(ENGINE_VIEWS),$(TOP_HANDOFF_SDC_CORNER)))
 $(eval $(call content_stamp,$(TOP_DIR)/gds.md5,$(TOP_DIR)/final.def $(TOP_DIR)/memories.gds $(TOP_ENGINE_GDS) \
 	flow/def_to_gds.py $(TOP_GDS_TECH),$(TOP_CELL_GDS)))
 
@@ -156,23 +168,31 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5 | $(LIBS_SS) $(LIBS_FF)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/finish.md5 | $(LIBS_SS) $(LIBS_FF)
 	$(call layout,flow/top_finish.tcl,$(TOP_DIR),finish)
 
-$(TOP_VIEW_SDC): $(TOP_DIR)/views.md5
-	@mkdir -p $(@D)/constraints
+# the hand-off folder keeps only what the sessions write, so that no older copy of the constraints stays there
+$(TOP_MODEL_SDC): $(TOP_VIEW_DIR)/views.md5
+	@mkdir -p $(TOP_MODEL_SDC_DIR) $(TOP_VIEW_DIR)/views
+	rm -rf $(TOP_VIEW_DIR)/views/constraints $(TOP_VIEW_DIR)/views/*.sdc
 	for sdc in $(TOP_SDC_FILES) $(TOP_MODE_SDCS) $(TOP_SCAN_IDLE_SDC); do \
-	  grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); cp $$sdc $(@D)/constraints/; done
+	  grep -v '^ *set_driving_cell' $$sdc > $(TOP_MODEL_SDC_DIR)/$$(basename $$sdc); done
+	$(foreach mode,$(TOP_VIEW_MODES),grep -h '^ *set_driving_cell' $(TOP_MODE_FILES_$(mode)) \
+	  > $(TOP_MODEL_SDC_DIR)/$(TOP)_$(mode)_driving.sdc;)
 
-$(TOP_DIR)/$(TOP)_wide_slow.lib $(TOP_DIR)/$(TOP)_wide_fast.lib: $(TOP_DIR)/$(TOP)_wide_%.lib: $(TOP_VIEW_SDC) \
-		| $(LIBS_SS) $(LIBS_FF)
-	$(call layout,flow/top_views.tcl,$(TOP_DIR),views_wide_$*)
+$(TOP_VIEW_DIR)/$(TOP)_wide_slow.lib $(TOP_VIEW_DIR)/$(TOP)_wide_fast.lib: $(TOP_VIEW_DIR)/$(TOP)_wide_%.lib: \
+		$(TOP_MODEL_SDC) | $(LIBS_SS) $(LIBS_FF)
+	$(call layout,flow/top_views.tcl,$(TOP_VIEW_DIR),views_wide_$*)
 
-$(TOP_DIR)/$(TOP)_wide_typical.lib $(TOP_DIR)/$(TOP).lef &: $(TOP_VIEW_SDC) | $(LIBS_TT)
-	$(call layout,flow/top_views.tcl,$(TOP_DIR),views_wide_typical)
+$(TOP_VIEW_DIR)/$(TOP)_wide_typical.lib $(TOP_VIEW_DIR)/$(TOP).lef &: $(TOP_MODEL_SDC) | $(LIBS_TT)
+	$(call layout,flow/top_views.tcl,$(TOP_VIEW_DIR),views_wide_typical)
 
-$(TOP_DIR)/$(TOP)_narrow_%.lib: $(TOP_DIR)/$(TOP)_wide_%.lib | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
-	$(call layout,flow/top_views.tcl,$(TOP_DIR),views_narrow_$*)
+$(TOP_VIEW_DIR)/$(TOP)_narrow_%.lib: $(TOP_VIEW_DIR)/$(TOP)_wide_%.lib | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+	$(call layout,flow/top_views.tcl,$(TOP_VIEW_DIR),views_narrow_$*)
 
-$(TOP_DIR)/$(TOP)_shift_%.lib: $(TOP_DIR)/$(TOP)_wide_%.lib | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
-	$(call layout,flow/top_views.tcl,$(TOP_DIR),views_shift_$*)
+$(TOP_VIEW_DIR)/$(TOP)_shift_%.lib: $(TOP_VIEW_DIR)/$(TOP)_wide_%.lib | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+	$(call layout,flow/top_views.tcl,$(TOP_VIEW_DIR),views_shift_$*)
+
+# written by the mode's session after its Liberty
+$(TOP_HANDOFF_SDCS): $(TOP_VIEW_DIR)/views/$(TOP)_%.sdc: $(TOP_VIEW_DIR)/$(TOP)_%_$(TOP_HANDOFF_SDC_CORNER).lib
+	@test -s $@ || { echo "$@ was not written with $<: remove $< and make it again"; exit 1; }
 
 # the SRAMs' outlines, which the GDS takes in place of layouts that the kit does not have
 $(TOP_DIR)/memories.gds: flow/top_memory_outlines.py $(TOP_MEMORY_LEFS)

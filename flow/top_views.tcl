@@ -24,9 +24,10 @@ read_spef $out/views/$corner.spef
 # copies of the mode's constraints without set_driving_cell
 # the parasitics are read again after the constraints' set_load
 set ::clock_tree_built 1
-read_sdc $out/views/mica_bb_$mode.sdc
+set constraints $out/model_constraints
+read_sdc $constraints/mica_bb_$mode.sdc
 if {$mode ne "shift"} {
-  read_sdc $out/views/mica_bb_scan_idle.sdc
+  read_sdc $constraints/mica_bb_scan_idle.sdc
 }
 set_propagated_clock [all_clocks]
 read_spef $out/views/$corner.spef
@@ -38,4 +39,20 @@ write_timing_model -library_name mica_bb_${mode}_$corner -cell_name mica_bb $out
 
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+
+# hand-off constraints of the mode, with the driving cells back
+# The writer lists the session's Liberty files in a comment, which is dropped, so that the file names nothing outside
+# the hand-off.
+if {$corner eq $::env(HANDOFF_SDC_CORNER)} {
+  read_sdc $constraints/mica_bb_${mode}_driving.sdc
+  set sdc $out/views/mica_bb_$mode.sdc
+  write_sdc -digits 6 $sdc.part
+  set written [open $sdc.part]
+  set lines [split [read -nonewline $written] "\n"]
+  close $written
+  set handoff [open $sdc w]
+  puts $handoff [join [lsearch -all -inline -not -glob $lines {# libraries:*}] "\n"]
+  close $handoff
+  file delete $sdc.part
 }
