@@ -57,20 +57,23 @@ TOP_VIEW_DIR ?= $(TOP_DIR)
 TOP_VIEW_MODES := wide narrow shift
 TOP_MODEL_SDC_DIR := $(TOP_VIEW_DIR)/model_constraints
 TOP_MODEL_SDC := $(TOP_MODEL_SDC_DIR)/mica_bb_wide.sdc
-# Each mode's session at this corner also writes the mode's constraints for the hand-off, with the port budgets'
-# reference pins as that corner resolves them and the driving cells put back.
-TOP_HANDOFF_SDC_CORNER := slow
-TOP_HANDOFF_SDCS := $(foreach mode,$(TOP_VIEW_MODES),$(TOP_VIEW_DIR)/views/$(TOP)_$(mode).sdc)
-TOP_MODE_FILES_wide := constraints/mica_bb_wide.sdc constraints/mica_bb_functional.sdc
-TOP_MODE_FILES_narrow := constraints/mica_bb_narrow.sdc constraints/mica_bb_functional.sdc
-TOP_MODE_FILES_shift := constraints/mica_bb_shift.sdc
+# Each mode's constraints for the hand-off, one file a corner, written in a session that reads them as sign-off
+# does, so that every port budget names the reference pin that the sign-off helper picks at that corner and nothing
+# else is sourced.
+TOP_HANDOFF_SDCS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,slow typical fast,\
+	$(TOP_VIEW_DIR)/views/$(TOP)_$(mode)_$(corner).sdc))
+TOP_SIGNOFF_SDCS_wide := constraints/mica_bb_wide.sdc $(TOP_SCAN_IDLE_SDC)
+TOP_SIGNOFF_SDCS_narrow := constraints/mica_bb_narrow.sdc $(TOP_SCAN_IDLE_SDC)
+TOP_SIGNOFF_SDCS_shift := constraints/mica_bb_shift.sdc
+TOP_CORNER_LIBS_slow := $(LIBS_SS)
+TOP_CORNER_LIBS_typical := $(LIBS_TT)
+TOP_CORNER_LIBS_fast := $(LIBS_FF)
 TOP_VIEWS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,slow typical fast,\
 	$(TOP_VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib)) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_HANDOFF_SDCS)
 
 $(TOP_DIR)/%: export TOP_NETLIST := $(TOP_NETLIST)
 $(TOP_DIR)/%: export ENGINE_LEF := $(TOP_ENGINE_LEF)
 $(TOP_VIEW_DIR)/%: export MACRO_LEFS := $(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF)
-$(TOP_VIEW_DIR)/%: export HANDOFF_SDC_CORNER := $(TOP_HANDOFF_SDC_CORNER)
 $(TOP_VIEW_DIR)/mica_bb_%_slow.lib: export VIEW_CORNER := slow
 $(TOP_VIEW_DIR)/mica_bb_%_slow.lib: export VIEW_LIB_FILES := $(LIBS_SS)
 $(TOP_VIEW_DIR)/mica_bb_%_slow.lib: export VIEW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_slow.lib
@@ -141,7 +144,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/route.md5,$(TOP_DIR)/cts.odb $(TOP_MODE_S
 $(eval $(call content_stamp,$(TOP_DIR)/finish.md5,$(TOP_DIR)/route.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) \
 	$(TOP_FINISH_SCRIPTS),$(TOP_FILL_CELLS)))
 $(eval $(call content_stamp,$(TOP_VIEW_DIR)/views.md5,$(TOP_VIEW_DIR)/final.odb $(TOP_SDC_FILES) $(TOP_MODE_SDCS) \
-	$(TOP_SCAN_IDLE_SDC) flow/top_views.tcl $(ENGINE_VIEWS),$(TOP_HANDOFF_SDC_CORNER)))
+	$(TOP_SCAN_IDLE_SDC) flow/top_views.tcl flow/top_views_sdc.tcl $(ENGINE_VIEWS),))
 $(eval $(call content_stamp,$(TOP_DIR)/gds.md5,$(TOP_DIR)/final.def $(TOP_DIR)/memories.gds $(TOP_ENGINE_GDS) \
 	flow/def_to_gds.py $(TOP_GDS_TECH),$(TOP_CELL_GDS)))
 
@@ -170,12 +173,10 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/finis
 
 # the hand-off folder keeps only what the sessions write, so that no older copy of the constraints stays there
 $(TOP_MODEL_SDC): $(TOP_VIEW_DIR)/views.md5
+	rm -rf $(TOP_MODEL_SDC_DIR) $(TOP_VIEW_DIR)/views/constraints $(TOP_VIEW_DIR)/views/*.sdc
 	@mkdir -p $(TOP_MODEL_SDC_DIR) $(TOP_VIEW_DIR)/views
-	rm -rf $(TOP_VIEW_DIR)/views/constraints $(TOP_VIEW_DIR)/views/*.sdc
 	for sdc in $(TOP_SDC_FILES) $(TOP_MODE_SDCS) $(TOP_SCAN_IDLE_SDC); do \
 	  grep -v '^ *set_driving_cell' $$sdc > $(TOP_MODEL_SDC_DIR)/$$(basename $$sdc); done
-	$(foreach mode,$(TOP_VIEW_MODES),grep -h '^ *set_driving_cell' $(TOP_MODE_FILES_$(mode)) \
-	  > $(TOP_MODEL_SDC_DIR)/$(TOP)_$(mode)_driving.sdc;)
 
 $(TOP_VIEW_DIR)/$(TOP)_wide_slow.lib $(TOP_VIEW_DIR)/$(TOP)_wide_fast.lib: $(TOP_VIEW_DIR)/$(TOP)_wide_%.lib: \
 		$(TOP_MODEL_SDC) | $(LIBS_SS) $(LIBS_FF)
@@ -190,9 +191,16 @@ $(TOP_VIEW_DIR)/$(TOP)_narrow_%.lib: $(TOP_VIEW_DIR)/$(TOP)_wide_%.lib | $(LIBS_
 $(TOP_VIEW_DIR)/$(TOP)_shift_%.lib: $(TOP_VIEW_DIR)/$(TOP)_wide_%.lib | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
 	$(call layout,flow/top_views.tcl,$(TOP_VIEW_DIR),views_shift_$*)
 
-# written by the mode's session after its Liberty
-$(TOP_HANDOFF_SDCS): $(TOP_VIEW_DIR)/views/$(TOP)_%.sdc: $(TOP_VIEW_DIR)/$(TOP)_%_$(TOP_HANDOFF_SDC_CORNER).lib
-	@test -s $@ || { echo "$@ was not written with $<: remove $< and make it again"; exit 1; }
+# the stem is MODE_CORNER; the Liberty session of the same mode and corner comes first, for the corner's SPEF
+$(TOP_HANDOFF_SDCS): $(TOP_VIEW_DIR)/views/$(TOP)_%.sdc: $(TOP_VIEW_DIR)/$(TOP)_%.lib | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF)' \
+	CORNER_LIBS='$(TOP_CORNER_LIBS_$(lastword $(subst _, ,$*)))' \
+	MACRO_LIBS='$(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_$(lastword $(subst _, ,$*)).lib' \
+	NETLIST='$(TOP_VIEW_DIR)/final.v' SPEF='$(TOP_VIEW_DIR)/views/$(lastword $(subst _, ,$*)).spef' \
+	SDC_FILES='$(TOP_SIGNOFF_SDCS_$(firstword $(subst _, ,$*)))' OUT_FILE='$@.part' \
+		$(OPENROAD) flow/top_views_sdc.tcl > $(TOP_VIEW_DIR)/views_sdc_$*.log 2>&1 \
+		|| { tail -20 $(TOP_VIEW_DIR)/views_sdc_$*.log; exit 1; }
+	mv $@.part $@
 
 # the SRAMs' outlines, which the GDS takes in place of layouts that the kit does not have
 $(TOP_DIR)/memories.gds: flow/top_memory_outlines.py $(TOP_MEMORY_LEFS)

@@ -41,18 +41,3 @@ if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
 
-# hand-off constraints of the mode, with the driving cells back
-# The writer lists the session's Liberty files in a comment, which is dropped, so that the file names nothing outside
-# the hand-off.
-if {$corner eq $::env(HANDOFF_SDC_CORNER)} {
-  read_sdc $constraints/mica_bb_${mode}_driving.sdc
-  set sdc $out/views/mica_bb_$mode.sdc
-  write_sdc -digits 6 $sdc.part
-  set written [open $sdc.part]
-  set lines [split [read -nonewline $written] "\n"]
-  close $written
-  set handoff [open $sdc w]
-  puts $handoff [join [lsearch -all -inline -not -glob $lines {# libraries:*}] "\n"]
-  close $handoff
-  file delete $sdc.part
-}
