@@ -11,6 +11,7 @@ include flow/engine.mk
 include flow/top.mk
 include tb/tests.mk
 include checks/targets.mk
+include checks/views_sdc.mk
 include checks/scan.mk
 include checks/four_state.mk
 
@@ -61,7 +62,7 @@ views: engine-finish engine-views top-finish top-views
 SIGNOFF_WHOLE_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_STEPS ?= signoff-engine signoff-top scan-shift four-state targets flat-timing
+SIGNOFF_STEPS ?= signoff-engine signoff-top scan-shift four-state targets flat-timing views-sdc
 
 signoff:
 	STEP_LOG_DIR=$(BUILD)/signoff/steps checks/ci_steps.sh $(SIGNOFF_STEPS)
