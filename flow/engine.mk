@@ -47,9 +47,31 @@ ENGINE_FINISH_SCRIPTS := flow/engine_finish.tcl flow/read_corners.tcl flow/read_
 ENGINE_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 ENGINE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-ENGINE_VIEW_SDC := $(ENGINE_DIR)/views/corr_engine_wide.sdc
+ENGINE_VIEW_SDC := $(ENGINE_DIR)/model_constraints/corr_engine_wide.sdc
 ENGINE_HANDOFF_SDC_FILES := $(ENGINE_MODE_SDC_FILES) constraints/corr_engine_narrow.sdc constraints/corr_engine_scan_idle.sdc
 ENGINE_VIEWS := $(foreach corner,slow typical fast,$(ENGINE_DIR)/$(ENGINE)_$(corner).lib) $(ENGINE_DIR)/$(ENGINE).lef
+ENGINE_VIEW_MODES := wide narrow shift
+ENGINE_HANDOFF_SDCS := $(foreach mode,$(ENGINE_VIEW_MODES),$(foreach corner,slow typical fast,\
+	$(ENGINE_DIR)/views/$(ENGINE)_$(mode)_$(corner).sdc))
+ENGINE_SIGNOFF_SDCS_wide := constraints/corr_engine_wide.sdc constraints/corr_engine_scan_idle.sdc
+ENGINE_SIGNOFF_SDCS_narrow := constraints/corr_engine_narrow.sdc constraints/corr_engine_scan_idle.sdc
+ENGINE_SIGNOFF_SDCS_shift := $(ENGINE_SHIFT_SDC)
+VIEW_CORNER_LIBS_slow := $(LIBS_SS)
+VIEW_CORNER_LIBS_typical := $(LIBS_TT)
+VIEW_CORNER_LIBS_fast := $(LIBS_FF)
+
+# hand-off constraints of a mode at a corner, the stem being MODE_CORNER:
+# $(call handoff_sdc,DESIGN,DATABASE_DIR,MODE_SDCS,MACRO_LEFS,MACRO_LIBS)
+# Each is written by write_sdc in a session that reads the final netlist, the corner's SPEF and the mode's constraints
+# as sign-off does, so that every port budget names the reference pin picked at that corner and nothing is sourced.
+handoff_corner = $(lastword $(subst _, ,$*))
+define handoff_sdc
+TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(4)' CORNER_LIBS='$(VIEW_CORNER_LIBS_$(handoff_corner))' \
+MACRO_LIBS='$(5)' DESIGN=$(1) NETLIST='$(2)/final.v' SPEF='$(2)/views/$(handoff_corner).spef' SDC_FILES='$(3)' \
+OUT_FILE='$@.part' $(OPENROAD) flow/handoff_sdc.tcl > $(2)/handoff_sdc_$*.log 2>&1 \
+	|| { tail -20 $(2)/handoff_sdc_$*.log; exit 1; }
+mv $@.part $@
+endef
 
 $(ENGINE_DIR)/%: export DESIGN := $(ENGINE)
 $(ENGINE_DIR)/%: export SDC_FILE := $(ENGINE_SDC)
@@ -92,7 +114,7 @@ engine-place: $(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.png
 engine-cts: $(ENGINE_DIR)/cts.odb
 engine-route: $(ENGINE_DIR)/route.odb
 engine-finish: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds $(ENGINE_DIR)/final.png
-engine-views: $(ENGINE_VIEWS)
+engine-views: $(ENGINE_VIEWS) $(ENGINE_HANDOFF_SDCS)
 engine-check: $(ENGINE_DIR)/floorplan_check.log
 engine-equivalence: $(ENGINE_DIR)/equivalence/equivalent.log
 
@@ -116,7 +138,8 @@ $(eval $(call content_stamp,$(ENGINE_DIR)/route.md5,$(ENGINE_DIR)/cts.odb $(ENGI
 $(eval $(call content_stamp,$(ENGINE_DIR)/finish.md5,$(ENGINE_DIR)/route.odb $(ENGINE_MODE_SDC_FILES) $(ENGINE_FINISH_SCRIPTS),\
 	$(ENGINE_FILL_CELLS)))
 $(eval $(call content_stamp,$(ENGINE_DIR)/gds.md5,$(ENGINE_DIR)/final.def flow/def_to_gds.py $(ENGINE_GDS_TECH),$(ENGINE_CELL_GDS)))
-$(eval $(call content_stamp,$(ENGINE_DIR)/views.md5,$(ENGINE_DIR)/final.odb $(ENGINE_HANDOFF_SDC_FILES) flow/engine_views.tcl,))
+$(eval $(call content_stamp,$(ENGINE_DIR)/views.md5,$(ENGINE_DIR)/final.odb $(ENGINE_HANDOFF_SDC_FILES) flow/engine_views.tcl \
+	flow/handoff_sdc.tcl,))
 
 $(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/synth.md5 | $(LIBS_SS)
 	$(call synthesize,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(ENGINE_DIR),)
@@ -149,11 +172,11 @@ $(ENGINE_DIR)/final.png: $(ENGINE_DIR)/final.def flow/picture.tcl
 	$(call picture,$<,$@)
 
 # views from a copy of the wide-mode constraints without the driving cell, which serve the narrow mode too,
-# since the modes differ only in the core period; the hand-off takes every mode's constraints as they are
+# since the modes differ only in the core period; the views folder keeps only what the sessions write
 $(ENGINE_VIEW_SDC): $(ENGINE_DIR)/views.md5
-	@mkdir -p $(@D)/constraints
+	rm -rf $(@D) $(ENGINE_DIR)/views/constraints $(ENGINE_DIR)/views/*.sdc
+	@mkdir -p $(@D) $(ENGINE_DIR)/views
 	for sdc in $(ENGINE_SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
-	cp $(ENGINE_HANDOFF_SDC_FILES) $(@D)/constraints/
 
 $(ENGINE_DIR)/$(ENGINE)_slow.lib $(ENGINE_DIR)/$(ENGINE)_fast.lib: $(ENGINE_DIR)/$(ENGINE)_%.lib: \
 	$(ENGINE_VIEW_SDC) | $(LIBS_SS) $(LIBS_FF)
@@ -161,6 +184,10 @@ $(ENGINE_DIR)/$(ENGINE)_slow.lib $(ENGINE_DIR)/$(ENGINE)_fast.lib: $(ENGINE_DIR)
 
 $(ENGINE_DIR)/$(ENGINE)_typical.lib $(ENGINE_DIR)/$(ENGINE).lef &: $(ENGINE_VIEW_SDC) | $(LIBS_TT)
 	$(call layout,flow/engine_views.tcl,$(ENGINE_DIR),views_typical)
+
+# after the Liberty sessions, which write each corner's SPEF
+$(ENGINE_HANDOFF_SDCS): $(ENGINE_DIR)/views/$(ENGINE)_%.sdc: $(filter %.lib,$(ENGINE_VIEWS)) | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+	$(call handoff_sdc,$(ENGINE),$(ENGINE_DIR),$(ENGINE_SIGNOFF_SDCS_$(firstword $(subst _, ,$*))),,)
 
 $(ENGINE_DIR)/place.png: $(ENGINE_DIR)/place.def flow/picture.tcl
 	$(call picture,$<,$@)

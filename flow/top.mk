@@ -57,17 +57,12 @@ TOP_VIEW_DIR ?= $(TOP_DIR)
 TOP_VIEW_MODES := wide narrow shift
 TOP_MODEL_SDC_DIR := $(TOP_VIEW_DIR)/model_constraints
 TOP_MODEL_SDC := $(TOP_MODEL_SDC_DIR)/mica_bb_wide.sdc
-# Each mode's constraints for the hand-off, one file a corner, written in a session that reads them as sign-off
-# does, so that every port budget names the reference pin that the sign-off helper picks at that corner and nothing
-# else is sourced.
+# each mode's constraints for the hand-off, one file a corner
 TOP_HANDOFF_SDCS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,slow typical fast,\
 	$(TOP_VIEW_DIR)/views/$(TOP)_$(mode)_$(corner).sdc))
 TOP_SIGNOFF_SDCS_wide := constraints/mica_bb_wide.sdc $(TOP_SCAN_IDLE_SDC)
 TOP_SIGNOFF_SDCS_narrow := constraints/mica_bb_narrow.sdc $(TOP_SCAN_IDLE_SDC)
 TOP_SIGNOFF_SDCS_shift := constraints/mica_bb_shift.sdc
-TOP_CORNER_LIBS_slow := $(LIBS_SS)
-TOP_CORNER_LIBS_typical := $(LIBS_TT)
-TOP_CORNER_LIBS_fast := $(LIBS_FF)
 TOP_VIEWS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,slow typical fast,\
 	$(TOP_VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib)) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_HANDOFF_SDCS)
 
@@ -144,7 +139,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/route.md5,$(TOP_DIR)/cts.odb $(TOP_MODE_S
 $(eval $(call content_stamp,$(TOP_DIR)/finish.md5,$(TOP_DIR)/route.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) \
 	$(TOP_FINISH_SCRIPTS),$(TOP_FILL_CELLS)))
 $(eval $(call content_stamp,$(TOP_VIEW_DIR)/views.md5,$(TOP_VIEW_DIR)/final.odb $(TOP_SDC_FILES) $(TOP_MODE_SDCS) \
-	$(TOP_SCAN_IDLE_SDC) flow/top_views.tcl flow/top_views_sdc.tcl $(ENGINE_VIEWS),))
+	$(TOP_SCAN_IDLE_SDC) flow/top_views.tcl flow/handoff_sdc.tcl $(ENGINE_VIEWS),))
 $(eval $(call content_stamp,$(TOP_DIR)/gds.md5,$(TOP_DIR)/final.def $(TOP_DIR)/memories.gds $(TOP_ENGINE_GDS) \
 	flow/def_to_gds.py $(TOP_GDS_TECH),$(TOP_CELL_GDS)))
 
@@ -191,16 +186,10 @@ $(TOP_VIEW_DIR)/$(TOP)_narrow_%.lib: $(TOP_VIEW_DIR)/$(TOP)_wide_%.lib | $(LIBS_
 $(TOP_VIEW_DIR)/$(TOP)_shift_%.lib: $(TOP_VIEW_DIR)/$(TOP)_wide_%.lib | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
 	$(call layout,flow/top_views.tcl,$(TOP_VIEW_DIR),views_shift_$*)
 
-# the stem is MODE_CORNER; the Liberty session of the same mode and corner comes first, for the corner's SPEF
+# after the Liberty session of the same mode and corner, for the corner's SPEF
 $(TOP_HANDOFF_SDCS): $(TOP_VIEW_DIR)/views/$(TOP)_%.sdc: $(TOP_VIEW_DIR)/$(TOP)_%.lib | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
-	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF)' \
-	CORNER_LIBS='$(TOP_CORNER_LIBS_$(lastword $(subst _, ,$*)))' \
-	MACRO_LIBS='$(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_$(lastword $(subst _, ,$*)).lib' \
-	NETLIST='$(TOP_VIEW_DIR)/final.v' SPEF='$(TOP_VIEW_DIR)/views/$(lastword $(subst _, ,$*)).spef' \
-	SDC_FILES='$(TOP_SIGNOFF_SDCS_$(firstword $(subst _, ,$*)))' OUT_FILE='$@.part' \
-		$(OPENROAD) flow/top_views_sdc.tcl > $(TOP_VIEW_DIR)/views_sdc_$*.log 2>&1 \
-		|| { tail -20 $(TOP_VIEW_DIR)/views_sdc_$*.log; exit 1; }
-	mv $@.part $@
+	$(call handoff_sdc,$(TOP),$(TOP_VIEW_DIR),$(TOP_SIGNOFF_SDCS_$(firstword $(subst _, ,$*))),\
+		$(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF),$(TOP_MACRO_LIBS) $(ENGINE_DIR)/$(ENGINE)_$(handoff_corner).lib)
 
 # the SRAMs' outlines, which the GDS takes in place of layouts that the kit does not have
 $(TOP_DIR)/memories.gds: flow/top_memory_outlines.py $(TOP_MEMORY_LEFS)

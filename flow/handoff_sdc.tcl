@@ -6,7 +6,7 @@ foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_verilog $::env(NETLIST)
-link_design mica_bb
+link_design $::env(DESIGN)
 read_spef $::env(SPEF)
 
 # the mode's constraints as sign-off reads them, after the tree, with the parasitics read again after set_load
