@@ -40,9 +40,9 @@ where a path meets an SRAM.
    * - Liberty, SS, TT and FF
      - ``corr_engine_{slow,typical,fast}.lib``, for every mode
      - ``mica_bb_{wide,narrow,shift}_{slow,typical,fast}.lib``
-   * - constraints, as the sign-off reads them
-     - ``views/constraints/``
-     - ``views/constraints/``
+   * - constraints, one file a mode and corner
+     - ``views/corr_engine_{wide,narrow,shift}_{slow,typical,fast}.sdc``
+     - ``views/mica_bb_{wide,narrow,shift}_{slow,typical,fast}.sdc``
 
 The routed databases are the router's own format. The DEF, with the kit's
 LEF, carries the same layout for other tools. The SPEF files of the three
@@ -55,12 +55,80 @@ does not hold, and its view, written with ``scan_en`` free, has the shift arcs
 as well. The top's modes differ in where the core clock comes from
 (``pll_hi`` in wide mode, ``pll_lo`` in narrow mode, ``scan_clk`` in shift), so
 it has a view for each mode. Nothing in this repository reads the top's
-Liberty, LEF or SPEF, so they have not been checked by a consumer.
+Liberty or LEF, so they have not been checked by a consumer. Its SPEF is read
+only by the check of the constraints below.
 
-Each mode's constraints are in ``views/constraints/``. Wide mode reads
-``*_wide.sdc``, which sources ``*_functional.sdc``, and ``*_scan_idle.sdc``,
-which holds ``scan_en`` low. Narrow mode reads ``*_narrow.sdc`` and
-``*_scan_idle.sdc``. Shift reads ``*_shift.sdc`` alone.
+Constraints
+-----------
+
+Each mode's constraints are handed over as one file a corner, for the modes
+wide, narrow and shift at the slow, typical and fast corners. A file stands
+alone: it sources nothing and names no other file. The files of the wide and
+narrow modes include the scan-idle constraints (``scan_en`` held low and the
+bounds on the scan pins of the PLL and converter domains), so one file is read
+for each mode and corner. Clocks are set propagated, as for a routed block,
+and every input is driven by ``BUFx4_ASAP7_75t_R`` as in the project's
+constraints.
+
+The project's constraints count each port budget from the mean clock arrival
+at the block's registers. A helper of the sign-off installation resolves that
+arrival in the timing session, as the clock pin of the register nearest the
+mean, and that register differs between corners. The hand-off files hold the
+resolved form: every port delay that counts from the mean arrival carries
+``-reference_pin`` with that clock pin. Each file is written by ``write_sdc``
+in an openroad session that reads the final netlist, the corner's SPEF and
+the mode's constraints as sign-off lists them (``flow/handoff_sdc.tcl``). The
+files of one mode differ only in their reference pins and the order of a few
+lines. The reference pins
+name registers of the final netlist, so a changed database needs its own
+files. ``TOP_VIEW_DIR`` points the views rules at another top database.
+
+The Liberty views are written in sessions of their own, in the router's
+timer, where the helper picks the reference register by another rule and
+without driving cells. Files written from those sessions moved port slacks by
+up to 6.7 ps in shift mode against the project's constraints, which is why
+the hand-off files come from separate sessions (run 013).
+
+``make views-sdc`` shows that each file times the block as the project's
+constraints do. For each level, mode and corner it reads the final netlist and
+the corner's SPEF in two openroad sessions, one under the constraints that
+sign-off lists for the mode and one under the hand-off file. It then compares
+the clocks, the worst setup and hold slack of every path group and of every
+endpoint, which must agree within 0.01 ps, and the unconstrained endpoints,
+and it fails on a line that sources or names another file. On the views of
+the release 1.0 databases all 18 files passed with no difference at any
+endpoint (run 013):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Modes
+     - Endpoint slacks compared at each corner
+     - Largest difference
+   * - ``mica_bb``
+     - wide, narrow
+     - 40,660
+     - 0.0000 ps
+   * - ``mica_bb``
+     - shift
+     - 34,902
+     - 0.0000 ps
+   * - ``corr_engine``
+     - wide, narrow
+     - 9,546
+     - 0.0000 ps
+   * - ``corr_engine``
+     - shift
+     - 2,628
+     - 0.0000 ps
+
+``make views-sdc-bad`` gives it two copies of the top's wide-mode slow file,
+one without the setup output delay of ``pps_out`` and one with ``ring_clk``
+at 19 ns, and both fail the comparison. The check does not use sign-off's own
+extraction, so the figures above show that the files time as the project's
+constraints do on the views' SPEF, not that sign-off would pick the same
+reference pins from its parasitics.
 
 Placement and pins
 ------------------
@@ -231,6 +299,7 @@ The block signs off at both levels (run 012). What integration should know:
   the kit's own blocks also break, which the sign-off command does not judge.
 * Scan has been shown to shift through every chain. No capture pattern or
   fault coverage exists.
-* The top's Liberty, LEF and SPEF views have no reader in this repository.
+* The top's Liberty and LEF views have no reader in this repository. Its
+  SPEF and the hand-off constraints are read back by ``make views-sdc`` only.
 * The four-state runs and the directed mode-change test each run one seed;
   the verification plan lists what they leave out.

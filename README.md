@@ -57,6 +57,13 @@ across a switch instead of 6.5 and 2.5 ns; the case passed at that bound over
 twelve `pll_lo` phases and in CI's sign-off bench, coverage and mutant checks
 at 7a294cb, but not inside a whole sign-off.
 
+The hand-off constraints of 1.0 sourced a helper of the sign-off installation
+and could not be read alone. `make views` now writes each mode's constraints
+at each corner as self-contained files, with the port budgets' reference pins
+resolved, and `make views-sdc` shows that every file times the release
+databases as the project's constraints do (run 013). The layout and its
+databases are unchanged, and no whole sign-off has run since.
+
 ## Release 1.0
 
 Release 1.0 is commit 50f8b4c, the commit of run 012. It contains the
@@ -95,7 +102,8 @@ Synthesis and layout run at a fixed thread count (`LAYOUT_THREADS`, 4), which
 every stage's stamp holds, so a rebuild repeats the layout exactly.
 `make signoff` does the same, runs the sign-off command on both levels and
 then the project's own checks (`make scan-shift`, `make four-state`,
-`make targets`, `make flat-timing`), and fails if any step failed;
+`make targets`, `make flat-timing`, `make views-sdc`), and fails if any step
+failed;
 `SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv`. Each own check has a
 `-bad` target that shows it failing on a bad input. `make test` runs the
 model's tests, checks that the committed test cases equal what the generator
