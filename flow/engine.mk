@@ -59,6 +59,8 @@ ENGINE_SIGNOFF_SDCS_shift := $(ENGINE_SHIFT_SDC)
 VIEW_CORNER_LIBS_slow := $(LIBS_SS)
 VIEW_CORNER_LIBS_typical := $(LIBS_TT)
 VIEW_CORNER_LIBS_fast := $(LIBS_FF)
+# the constraint sessions run on one thread each, so four go side by side
+HANDOFF_SDC_SESSIONS ?= 4
 
 # hand-off constraints of a mode at a corner, the stem being MODE_CORNER:
 # $(call handoff_sdc,DESIGN,DATABASE_DIR,MODE_SDCS,MACRO_LEFS,MACRO_LIBS)
@@ -106,7 +108,7 @@ $(ENGINE_DIR)/$(ENGINE)_typical.lib $(ENGINE_DIR)/$(ENGINE).lef: export VIEW_LIB
 $(ENGINE_DIR)/$(ENGINE)_typical.lib $(ENGINE_DIR)/$(ENGINE).lef: export VIEW_LEF := $(ENGINE_DIR)/$(ENGINE).lef
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-finish engine-views engine-check \
-	engine-equivalence engine-early
+	engine-equivalence engine-early engine-handoff-sdc
 
 engine-synth: $(ENGINE_DIR)/synth.v
 engine-floorplan: $(ENGINE_DIR)/floorplan.odb
@@ -114,7 +116,9 @@ engine-place: $(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.png
 engine-cts: $(ENGINE_DIR)/cts.odb
 engine-route: $(ENGINE_DIR)/route.odb
 engine-finish: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds $(ENGINE_DIR)/final.png
-engine-views: $(ENGINE_VIEWS) $(ENGINE_HANDOFF_SDCS)
+engine-views: $(ENGINE_VIEWS)
+	$(MAKE) --no-print-directory -j $(HANDOFF_SDC_SESSIONS) engine-handoff-sdc
+engine-handoff-sdc: $(ENGINE_HANDOFF_SDCS)
 engine-check: $(ENGINE_DIR)/floorplan_check.log
 engine-equivalence: $(ENGINE_DIR)/equivalence/equivalent.log
 

@@ -64,7 +64,7 @@ TOP_SIGNOFF_SDCS_wide := constraints/mica_bb_wide.sdc $(TOP_SCAN_IDLE_SDC)
 TOP_SIGNOFF_SDCS_narrow := constraints/mica_bb_narrow.sdc $(TOP_SCAN_IDLE_SDC)
 TOP_SIGNOFF_SDCS_shift := constraints/mica_bb_shift.sdc
 TOP_VIEWS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,slow typical fast,\
-	$(TOP_VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib)) $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_HANDOFF_SDCS)
+	$(TOP_VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib)) $(TOP_VIEW_DIR)/$(TOP).lef
 
 $(TOP_DIR)/%: export TOP_NETLIST := $(TOP_NETLIST)
 $(TOP_DIR)/%: export ENGINE_LEF := $(TOP_ENGINE_LEF)
@@ -107,7 +107,8 @@ $(TOP_DIR)/%: export HOLD_MARGIN := $(TOP_HOLD_MARGIN)
 $(TOP_DIR)/%: export ROUTE_ADJUSTMENT := $(TOP_ROUTE_ADJUSTMENT)
 $(TOP_DIR)/%: export FILL_CELLS := $(TOP_FILL_CELLS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-check top-early top-cts top-route top-finish top-views
+.PHONY: top-synth top-floorplan top-pdn top-place top-check top-early top-cts top-route top-finish top-views \
+	top-handoff-sdc
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -119,6 +120,8 @@ top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
 top-finish: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 top-views: $(TOP_VIEWS)
+	$(MAKE) --no-print-directory -j $(HANDOFF_SDC_SESSIONS) top-handoff-sdc
+top-handoff-sdc: $(TOP_HANDOFF_SDCS)
 
 # each stage is redone when the content of its inputs or settings changes, not their dates
 $(eval $(call content_stamp,$(TOP_DIR)/synth.md5,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_MACRO_LIBS),\
