@@ -59,13 +59,18 @@ level and no longer copies the constraints into the views folder. The views
 rules of the top read their database from ``TOP_VIEW_DIR``, so that another
 top database can be given. A top session takes about 1.5 minutes. The
 rebuild at d2b715b, with the Liberty sessions one at a time and the 18
-files' sessions four side by side, took 7 min 23 s.
+files' sessions four side by side, took 7 min 23 s. Since 893ea5d each level
+runs its constraint sessions in a sub-make of four, and writing all 18 files
+from scratch took 6 min 30 s. The new files equalled the earlier ones except
+for the order of four derate lines in the top's shift file at the slow
+corner, since ``write_sdc`` does not keep a fixed order there.
 
 Result
 ------
 
 ``make views-sdc`` at d2b715b ran 36 openroad sessions (four side by side, 8
-min 55 s) and passed: for both levels, all three modes and the slow, typical
+min 55 s) and passed, and again on the files rewritten at 893ea5d (18 sessions
+on the hand-off files, 5 min 25 s): for both levels, all three modes and the slow, typical
 and fast corners, the hand-off file and the project's constraints gave the
 same clocks, the same worst slack of every path group and of every endpoint
 (largest difference 0.0000 ps against a tolerance of 0.01 ps) and the same
@@ -97,6 +102,7 @@ reference registers from its parasitics. The slacks above are not sign-off
 figures. Under the project's own constraints this reading leaves 4
 unconstrained endpoints at the top in the functional modes (the first stages
 of the reset synchronizers), 1,707 at the top in shift and 2,587 at the
-engine in shift; they are the same under the hand-off files and were not
-looked into here. The files name registers of the release 1.0 netlists and
+engine in shift, mainly the ``SI`` and ``D`` pins of the loop processor's
+and the engine taps' registers. They are the same under the hand-off files and
+were not looked into here. The files name registers of the release 1.0 netlists and
 must be written again for a changed database.

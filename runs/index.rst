@@ -140,7 +140,7 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0 router markers; DRC and LVS pass
      - 13,891 engine cells; 67,330 top cells
    * - :doc:`013_handoff_constraints`
-     - 2b0c230 to d2b715b
+     - 2b0c230 to 893ea5d
      - ``corr_engine``, ``mica_bb``
      - hand-off views of the release databases, ``make views-sdc``
      -
