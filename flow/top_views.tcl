@@ -40,4 +40,3 @@ write_timing_model -library_name mica_bb_${mode}_$corner -cell_name mica_bb $out
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
-
