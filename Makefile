@@ -12,6 +12,7 @@ include flow/top.mk
 include flow/eco.mk
 include tb/tests.mk
 include checks/targets.mk
+include checks/views_sdc.mk
 include checks/scan.mk
 include checks/four_state.mk
 
@@ -55,16 +56,16 @@ signoff-function-top:
 
 test: model-test cases bench
 
-# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC copies they were
-# written from
-views: engine-finish engine-views top-finish top-views
+# hand-off views of the engine and of release 1.1's top (the ECO's): GDS, LEF, Liberty, netlist, SPEF and
+# self-contained constraints for each mode and corner
+views: engine-finish engine-views top-finish eco-finish top-views
 
 # every level from the RTL to GDS, the ECO included, the sign-off command on the engine and on the ECO's top, then
 # the project's own checks on them; every step runs, and the target fails if any step failed
 SIGNOFF_WHOLE_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_STEPS ?= signoff-engine signoff-eco scan-shift four-state targets flat-timing
+SIGNOFF_STEPS ?= signoff-engine signoff-eco scan-shift four-state targets flat-timing views-sdc
 
 signoff:
 	STEP_LOG_DIR=$(BUILD)/signoff/steps checks/ci_steps.sh $(SIGNOFF_STEPS)
@@ -73,7 +74,7 @@ signoff-engine: engine-finish engine-views
 	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(ENGINE)
 
 # release 1.0's top, which the ECO starts from
-signoff-top: views
+signoff-top: engine-finish engine-views top-finish
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
 # release 1.1's top: the ECO on release 1.0's routed top

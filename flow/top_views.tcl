@@ -24,9 +24,10 @@ read_spef $out/views/$corner.spef
 # copies of the mode's constraints without set_driving_cell
 # the parasitics are read again after the constraints' set_load
 set ::clock_tree_built 1
-read_sdc $out/views/mica_bb_$mode.sdc
+set constraints $out/model_constraints
+read_sdc $constraints/mica_bb_$mode.sdc
 if {$mode ne "shift"} {
-  read_sdc $out/views/mica_bb_scan_idle.sdc
+  read_sdc $constraints/mica_bb_scan_idle.sdc
 }
 set_propagated_clock [all_clocks]
 read_spef $out/views/$corner.spef
