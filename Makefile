@@ -43,7 +43,7 @@ SIGNOFF_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_ENGINE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 8
 
-.PHONY: signoff-function-engine signoff-function-top
+.PHONY: signoff-function-engine signoff-function-top signoff-function-eco
 
 signoff-function: signoff-function-engine signoff-function-top
 
@@ -53,6 +53,11 @@ signoff-function-engine:
 
 signoff-function-top:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/ci_$(TOP)
+
+# release 1.1's top, from the ECO's tree
+signoff-function-eco: eco-tree
+	signoff run signoff/$(TOP)_eco.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_TOP_JOBS) \
+		--out $(BUILD)/signoff/ci_$(TOP)_eco
 
 test: model-test cases bench
 
@@ -81,14 +86,15 @@ signoff-top: engine-finish engine-views top-finish
 signoff-eco: engine-finish engine-views eco-finish
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
-# three lanes side by side, for 15 cores: the function checks of each level, and the layout through placement with
-# its checks, the equivalence proof and the early sign-off of both levels
+# three lanes side by side, for 15 cores: the function checks of the top of each release in turn, those of the
+# engine, and the model, the cases and bench of both releases with the layout through placement, its checks, the
+# equivalence proof and the early sign-off of both levels
 CI_LAYOUT_THREADS ?= 3
 
 ci:
-	checks/ci_lanes.sh signoff-function-top signoff-function-engine \
-		"THREADS=$(CI_LAYOUT_THREADS) model-test cases engine-place engine-check engine-equivalence engine-early top-place \
-		top-check top-early"
+	checks/ci_lanes.sh "signoff-function-top signoff-function-eco" signoff-function-engine \
+		"THREADS=$(CI_LAYOUT_THREADS) model-test cases eco-bench engine-place engine-check engine-equivalence engine-early \
+		top-place top-check top-early"
 
 clean:
 	rm -rf $(BUILD)/*
