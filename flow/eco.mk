@@ -130,3 +130,7 @@ $(ECO_DIR)/eco.png: $(ECO_DIR)/final.def $(TOP_DIR)/final.def flow/eco_image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 	IMAGE_DEF='$<' START_DEF='$(TOP_DIR)/final.def' IMAGE_PNG='$@' $(OPENROAD) flow/eco_image.tcl > $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
+
+# the release's chain list, which its placement writes
+$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/place.odb
+	@test -s $@
