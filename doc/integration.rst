@@ -9,8 +9,11 @@ Views
 -----
 
 ``make views`` builds every view from the repository into ``build/``, one
-corner per session. The views of release 1.0 come from the run named in the
-README's release section, at the commit it gives. The Liberty views are
+corner per session. The top's views are those of release 1.1, written from
+the ECO's database in ``build/mica_bb_eco/``; ``make views
+TOP_VIEW_DIR=build/mica_bb`` writes release 1.0's from its own top. The views
+of each release come from the run named in the README's release section, at
+the commit it gives. The Liberty views are
 written from copies of each mode's constraints without ``set_driving_cell``,
 because the timing model would otherwise count the driver into every arc. The
 SRAMs have typical views only, so the top's slow and fast views are estimates
@@ -21,7 +24,7 @@ where a path meets an SRAM.
 
    * - View
      - Engine (``build/corr_engine/``)
-     - Top (``build/mica_bb/``)
+     - Top (``build/mica_bb_eco/``)
    * - routed database, DEF
      - ``final.odb``, ``final.def``
      - ``final.odb``, ``final.def``
@@ -273,12 +276,32 @@ from its length. The lengths are:
    * - Chains
      - Flops
    * - top, 0 to 3
-     - 2,223, 2,223, 2,223 and 2,221
+     - 2,223, 2,224, 2,223 and 2,223 (release 1.0: 2,223, 2,223, 2,223 and
+       2,221)
    * - each engine, 0 to 3
      - 594, 594, 594 and 592
 
 Both lists, with every register in order, are written to
 ``build/*/scan_chains.txt``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``CONTROL`` bit 5 (PPS enable), which is clear after reset.
+``pps_out`` stays low until software sets it, so the chip's time-stamping
+unit sees no strobe for a timescale that has not been set or steered. The
+strobe's timing and its path to the pin are those of release 1.0. ``ID``
+reads 0x4d49434142420101. Software written for 1.0 must set the bit, or no
+strobe comes.
+
+The change was made as an ECO on the routed top of release 1.0 (run 014),
+with the engines, the floorplan, the pins, the clock trees and every placed
+cell of 1.0 kept. Three registers were added, all on the core tree:
+``CONTROL`` bit 5 ahead of bit 4 in top chain 1, which is one flop longer,
+and the two stages of the enable ahead of the timescale's crossing flag in
+top chain 3, which is two longer. The netlist,
+DEF, GDS, SPEF, Liberty and constraints of the top are new files; the engine's
+are unchanged.
 
 Known limits
 ------------

@@ -26,7 +26,7 @@ The ECO stage (``flow/eco_cones.tcl``, ``flow/eco_top.tcl``) ran as follows.
 4. Each new register is the scan twin of its flip-flop, clocked from the
    clock leaf of a register of the core tree beside it and inserted into that
    register's chain just ahead of it: ``CONTROL`` bit 5 ahead of bit 4 (chain
-   1), both enable stages ahead of ``second_crossed`` (chain 1). Every chain
+   1), both enable stages ahead of ``second_crossed`` (chain 3). Every chain
    still ends on the main tree.
 5. Every release cell was locked and marked do-not-touch, and every release
    net that the edits did not touch was marked do-not-touch, so that the
