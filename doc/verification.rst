@@ -318,12 +318,16 @@ together, of which ``pps_enable`` took 0.6 s.
 
 These are not covered:
 
-* The cycle in which the enable is taken is known only to the span of a
-  ring write and the four cycles before a new second, so a strobe that takes
-  the enable a few cycles early or late passes. The RTL takes it at the edge
-  one cycle before ``pps_out`` rises, two cycles after the increment. A run of
-  the timescale alone, with the enable cleared one and two cycles after the
-  increment, gave no pulse and a pulse.
+* At the ports, the cycle in which the enable is taken is known only to the
+  span of a ring write and the four cycles before a new second, so the bench
+  would pass a strobe that takes the enable a few cycles early or late. The
+  timescale's unit bench pins it: after a set of the timescale it finds the
+  edge at which its model's seconds field increments, then repeats the set
+  twice, once with the enable set only in the cycle that ends at that edge
+  (a pulse must follow) and once with it set in every other cycle (none may
+  follow). The first RTL of release 1.1 took the enable two cycles after the
+  increment, and failed both runs; the RTL now carries it from the
+  increment cycle in two stages, and passes.
 * The enable is changed only in wide mode.
 * A crossing with a step under way, and a core reset during a pulse, are not
   run with the enable.
