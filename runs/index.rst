@@ -149,3 +149,14 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      -
      -
      -
+   * - :doc:`014_eco_pps_enable`
+     - 3472e11 to a6c3f28
+     - ``mica_bb`` (ECO)
+     - PPS-enable ECO on the routed top of 1.0 to GDS; ``frozen`` and
+       ``equiv`` pass
+     - +34.5 (flow report)
+     - 0
+     - +18.2 (flow report)
+     - 0
+     - 0 router markers
+     - 848 cells added, 225 removed, 0 moved
