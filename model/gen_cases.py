@@ -165,14 +165,14 @@ READ_REACH = 21
 SLOT_SAMPLES = 57.6
 
 
-def read_sums_in_turnarounds(case, chunk):
-    # the last slot's sums of an epoch stay in memory until T16 of the next epoch's first chunk
+def read_sums_in_turnarounds(case, chunk, tap=None):
+    # the last slot's sums of a chunk stay in memory until T16 of the next chunk
     start = (chunk + 1) * LINES_PER_CHUNK + TURNAROUND_FIRST - READ_REACH
     for number, slot in enumerate(range(0, 15, 2)):
         engine = (3 * number) % 8
         channel = 8 * 15 + engine
         case.wait_samples(round(start + slot * SLOT_SAMPLES))
-        case.read(sum_register((number + 2) % case.block.taps, channel, number & 1))
+        case.read(sum_register((number + 2) % case.block.taps if tap is None else tap, channel, number & 1))
 
 
 def read_pass_counts(case, hops=range(1, 9)):
@@ -281,7 +281,12 @@ def workload(taps):
 
     case.add_samples(synthesize(satellites, 4 * LINES_PER_CHUNK, WIDE_PERIOD, 1.6, 11))
     case.release_adc()
-    case.run_chunks(0, 2, 0, LINES_PER_CHUNK)
+    case.run_chunks(0, 1, 0, LINES_PER_CHUNK)
+    # chunk 1 loads sums in its turnarounds, and a read that took a free cycle of a memory right after a load
+    # would replace the Q word of that load. Prompt reads put such a fault into the loops' inputs.
+    case.comment("prompt sums of chunk 0's last slot while the turnarounds of chunk 1 load the other slots")
+    read_sums_in_turnarounds(case, 1, case.block.prompt)
+    case.run_chunks(LINES_PER_CHUNK, 1, LINES_PER_CHUNK, LINES_PER_CHUNK)
     case.comment("sums of the first epoch's last slot while the turnarounds of chunk 2 run")
     read_sums_in_turnarounds(case, 2)
     case.run_chunks(2 * LINES_PER_CHUNK, 2, 2 * LINES_PER_CHUNK, LINES_PER_CHUNK)
