@@ -905,7 +905,7 @@ index 785ec78..7267118 100644
  write 0020 0222222200000000
  write 0021 0000082a8e4c03fe
 diff --git a/tests/cases/workload/script.txt b/tests/cases/workload/script.txt
-index 6606aaa..78dd452 100644
+index d9a8fe3..6b5ab5c 100644
 --- a/tests/cases/workload/script.txt
 +++ b/tests/cases/workload/script.txt
 @@ -1,7 +1,7 @@
