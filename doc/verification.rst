@@ -776,6 +776,41 @@ two are counter bits that only a run far longer than the bench can reach.
        wide mode and catches it, but the mutant draw of the sign-off command
        runs only the top-level testbench.
 
+Release 1.1's draw
+~~~~~~~~~~~~~~~~~~
+
+The draw on the top of release 1.1 (``signoff/mica_bb_eco.toml``) numbers its
+mutants anew, because the RTL differs. Its mutant 111 holds the comparison
+``tick <= SUM_RESERVED_LAST`` of the pass scheduler at 0, so ``sum_reserved``
+never rises, and the loop processor and the ring can then take a sum memory
+in any turnaround cycle in which that memory has no load or store. In a chunk
+that loads sums (every chunk of an epoch but the first) a load reads the
+memory in one cycle, and its load beats take the I half of the output
+register two cycles later and the Q half three cycles later. A ring read of
+the same memory in the cycle right after the load replaces the register
+before the Q half is taken, so the engine starts its pass from the Q sum of
+the word that the ring read. With the window, a ring read waits until
+turnaround cycle 46.
+
+The mutant survived while the workload case read sums in turnarounds only in
+chunk 2, which is the first of its epoch and loads zeros. The case now also
+reads eight prompt sums of the last slot of chunk 0 in the turnarounds of the
+even slots 0 to 14 of chunk 1, the last chunk of the first epoch, where sums
+are loaded. The reads reach the sum unit between turnaround cycles 5 and 28, and
+those values stay unchanged until that chunk's turnaround 16. In a copy of the
+RTL with the comparison held at 0, run outside the repository, six of the
+eight reads were granted in the cycle after a load of the prompt memory, and
+the case failed with 5 errors in the final context and history reads of two
+channels, since the corrupted prompt sums feed the loops. The case's simulated
+time is unchanged (740.2 us).
+
+The sign-off command's function checks of release 1.1 on the testbench and
+cases of commit e8e198b (``signoff run signoff/mica_bb_eco.toml --only
+lock,design,bench,coverage,mutants -j 4``) caught mutant 111 in the workload
+case, with the same five errors, and caught 27 of 30 and 16 of 20 (15 of 20
+before), with every other verdict unchanged. Their twelve bench runs took 32.3 s together
+on a shared machine, of which the workload took 7.9 s.
+
 Mutants that survive in the engine
 ----------------------------------
 
