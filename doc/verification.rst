@@ -673,8 +673,8 @@ Mutants that survive at the top
 
 The sign-off command's mutant draw on the top catches 27 of 30 mutants over
 all modules and 15 of 20 in control logic, in run 012 of release 1.0 and
-again, with the same numbering and the same survivors, at commits 028320e
-and 3580536 (``signoff run signoff/mica_bb.toml --only
+again, with the same numbering and the same survivors, at commits 028320e,
+3580536 and e8e198b (``signoff run signoff/mica_bb.toml --only
 lock,design,bench,coverage,mutants -j 4``). None
 of the eight survivors was proved equivalent by the command, whose proof
 stops after about a minute on a design of this size. Six of them change
