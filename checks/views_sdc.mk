@@ -37,8 +37,9 @@ mv $@.part $@
 endef
 
 # the project's constraints as sign-off reads each mode, and the mode's hand-off file; the stem is CORNER_MODE
+# the project's side reads the SPEF that the views' sessions extract, so it waits for the views
 define views_sdc_rules
-$(VIEWS_SDC_DIR)/project_$(1)_%.txt: checks/views_sdc.tcl $(VIEWS_SDC_FOLDER_$(1))/final.v \
+$(VIEWS_SDC_DIR)/project_$(1)_%.txt: checks/views_sdc.tcl $(VIEWS_SDC_FOLDER_$(1))/final.v $(VIEWS_SDC_HANDOFF_$(1)) \
 		$(wildcard constraints/$(VIEWS_SDC_DESIGN_$(1))_*.sdc) signoff/$(VIEWS_SDC_DESIGN_$(1)).toml | $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
 	$$(call views_sdc_session,$(1),$$(call mode_sdcs,$(VIEWS_SDC_DESIGN_$(1))),$$(session_corner))
 
