@@ -170,16 +170,16 @@ of the top's own registers.
      - Measured
    * - insertion from ``pll_hi`` to the latest register, slow corner
      - 700 ps
-     - 501.4 ps (run 012)
+     - 501.9 ps (run 015)
    * - insertion from ``pll_lo`` to the latest register, slow corner
      - 700 ps
-     - 502.8 ps (run 012)
+     - 503.4 ps (run 015)
    * - ``core_clk`` skew across the block, registers of the top and engines
      - 100 ps
-     - 61.5 ps (run 012)
+     - 61.7 ps (run 015)
    * - PPS clock to pin, wide against narrow
      - 20 ps at each corner
-     - 1.5 ps at SS, 0.1 ps at FF (run 012)
+     - 1.4 ps at SS, 0.1 ps at FF (run 015)
 
 The chip balances its own registers that talk to the block against these
 insertion figures. Only ``adc_clk`` is timed against its pin.
@@ -252,9 +252,10 @@ M1 and M2 rails, M5 and M6 straps every 5.4 um and M7 straps every 10.8 um,
 which are its supply pins, 30 for VDD and 31 for VSS. The M7 straps also join
 the engines' M6 supply pins. The chip feeds the M7 straps from above. The
 static drop limit of 2% is shared as 1.4% for the top and 0.6% inside each
-engine. At the workload's power (129.0 mW, an estimate, since the SRAMs and
+engine. At the workload's power (129.1 mW, an estimate, since the SRAMs and
 engines count with their views) the top drops 0.89% on VDD and 0.94% on
-VSS, fed over all M7 straps, and an engine drops 0.14% (run 012) inside itself.
+VSS, fed over all M7 straps, and an engine drops 0.14% inside itself (run
+015).
 
 Test
 ----
@@ -306,7 +307,8 @@ are unchanged.
 Known limits
 ------------
 
-The block signs off at both levels (run 012). What integration should know:
+Release 1.1 signs off at both levels (run 015), as release 1.0 did (run
+012). What integration should know:
 
 * The SRAMs have typical views only. Timing into and out of them at SS and FF
   takes twice the derate, and the power and static drop figures count the
@@ -317,7 +319,7 @@ The block signs off at both levels (run 012). What integration should know:
   mux must keep that property (specification, Timescale and PPS).
 * ``make flat-timing`` of the top with its eight engines leaves +27.6 ps of
   setup (wide, SS) and +13.2 ps of hold (FF), from the flow's parasitics
-  with 506 drivers not annotated (run 012).
+  with 506 drivers not annotated (run 015).
 * The kit's DRC deck reports 94,762 markers at the top in rule classes that
   the kit's own blocks also break, which the sign-off command does not judge.
 * Scan has been shown to shift through every chain. No capture pattern or

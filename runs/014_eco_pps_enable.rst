@@ -11,7 +11,8 @@ cases, the unit benches and the four-state bench of release 1.1. ``make``
 applies it to a copy of the committed files (``build/mica_bb_eco/tree``), and
 ``rtl/`` stays as released.
 
-The ECO stage (``flow/eco_cones.tcl``, ``flow/eco_top.tcl``) ran as follows.
+The ECO stage (``flow/eco_cones.tcl``, ``flow/eco_top.tcl``) ran as follows,
+in under three minutes at four threads.
 
 1. The patched RTL was synthesized as the release was: 39,132 cells with
    8,893 registers, against 38,944 and 8,890 for release 1.0.
@@ -52,6 +53,12 @@ The ECO stage (``flow/eco_cones.tcl``, ``flow/eco_top.tcl``) ran as follows.
    * - router markers
      - 0
      - 0
+   * - setup, every mode, SS, sign-off
+     - +54.0 ps (run 012)
+     - +40.7 ps (run 015)
+   * - hold, every mode, FF, sign-off
+     - +16.9 ps (run 012)
+     - +16.9 ps (run 015)
    * - setup, SS, wide, flow report
      - +44.95 ps
      - +34.53 ps

@@ -160,3 +160,14 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers
      - 848 cells added, 225 removed, 0 moved
+   * - :doc:`015_release_1_1`
+     - a6c3f28
+     - ``corr_engine``, ``mica_bb_eco``
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS at the engine and the
+       ECO's top, own checks passing (``views-sdc`` after a rule fix)
+     - +40.7 (top), +33.2 (engine)
+     - 0
+     - +16.9 (top), +11.5 (engine)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 13,891 engine cells; 67,953 top cells
