@@ -74,7 +74,7 @@ and every input is driven by ``BUFx4_ASAP7_75t_R`` as in the project's
 constraints.
 
 The project's constraints count each port budget from the mean clock arrival
-at the block's registers. A helper of the sign-off installation resolves that
+at the block's registers. A procedure of the sign-off installation resolves that
 arrival in the timing session, as the clock pin of the register nearest the
 mean, and that register differs between corners. The hand-off files hold the
 resolved form: every port delay that counts from the mean arrival carries
@@ -87,7 +87,7 @@ name registers of the final netlist, so a changed database needs its own
 files. ``TOP_VIEW_DIR`` points the views rules at another top database.
 
 The Liberty views are written in sessions of their own, in the router's
-timer, where the helper picks the reference register by another rule and
+timer, where the procedure picks the reference register by another rule and
 without driving cells. Files written from those sessions moved port slacks by
 up to 6.7 ps in shift mode against the project's constraints, which is why
 the hand-off files come from separate sessions (run 013).

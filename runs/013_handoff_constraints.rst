@@ -4,7 +4,7 @@ Hand-off constraints
 The release 1.0 views held each mode's constraints as the repository has
 them, copied into ``views/constraints/`` at both levels, and the copies
 without ``set_driving_cell`` from which the Liberty views are written. All of
-them source the sign-off installation's helper that resolves each port budget
+them source the sign-off installation's procedure that resolves each port budget
 against the mean clock arrival, so chip integration could not read them
 alone. The layout and its databases were not touched: every run below reads
 the release 1.0 ``final.odb`` and ``final.v`` of both levels, and the Liberty,
@@ -38,7 +38,7 @@ only) showed that these files did not time as the project's constraints:
      - 3,059
      - 4.41 ps, ``ring_out_valid``
 
-The helper takes one branch in the router's timer and another in openroad,
+The procedure takes one branch in the router's timer and another in openroad,
 which sign-off runs. In the router's timer it ranks only rising-edge registers
 outside macros and clock gates, and the Liberty sessions read their
 constraints without driving cells, so it picked other reference registers
