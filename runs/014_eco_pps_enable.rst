@@ -87,6 +87,14 @@ the three new registers are the ``[frozen]`` exceptions of
 before the final layout (three cells a cone cell, the old cones' 722 cells,
 twice the patch's nets and buffers).
 
+The directed mode-change test passed on the 1.1 RTL (``make
+eco-mode-change``) and on the ECO's routed netlist with the engine's
+(``make eco-mode-change-netlist``, netlist MD5 ``c8946cae``, 21 minutes in
+the simulator at four threads without delays), both with the figures of run
+007: ``time_out`` spread by 1.164 ns to narrow and 0.233 ns to wide, 128 of
+128 channels locked, and 3,378 of 3,378 context reads equal to a state of the
+model, 0 errors.
+
 .. image:: img/mica_bb_eco.png
    :width: 600
 
