@@ -142,10 +142,13 @@ Own checks on the ECO's top
        endpoints a top functional mode and 34,914 in shift, with the same
        unconstrained endpoints (4 and 1,707)
 
-The bad input of each own check was run once on the ECO's top of an earlier
-build with the same netlists: ``make scan-shift-bad`` (3 of 4 engine chains
-and 3 of 36 top chains fail as predicted) and ``make four-state-bad`` (both
-bad runs report the unknown they cause). The directed mode-change test passed
+The bad input of each own check was run once on the ECO's top:
+``make scan-shift-bad`` (3 of 4 engine chains and 3 of 36 top chains fail as
+predicted) and ``make four-state-bad`` (both bad runs report the unknown they
+cause) on an earlier build with the same netlists, and ``make targets-bad``
+(every expected miss reported) and ``make views-sdc-bad`` (both bad copies
+caught) in this run's build at commit a0b6c90. ``make mode-change-bad`` in the
+1.1 tree fails its context check as it must. The directed mode-change test passed
 on the 1.1 RTL and on the ECO's routed netlists (run 014).
 
 Not checked
