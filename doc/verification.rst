@@ -277,14 +277,15 @@ An attempt gives a pulse when the clear lands after the cycle in which the
 enable is taken, so the pulses come first. Counted from that cycle, the last
 attempt with a pulse had its clear land 1 to 5 cycles later and the one
 before it 5 to 9 cycles later, allowing one cycle for the crossing of the ring
-clock into the core clock. The pulse rises 1 to 3 cycles after that cycle and
-is high for 8, so one of the two clears, at least, lands while the pulse is
-high. The copy of the RTL below whose enable gates a running pulse confirms
-it, with pulses of 6 and 2 cycles in those two attempts. On the RTL of
-release 1.1 the first 7 attempts gave a pulse and the other 9 none, with
-seeds 1 to 5.
+clock into the core clock. The pulse rises 3 cycles after that cycle and is
+high for 8, so the earlier of the two clears lands while the pulse is high.
+On the RTL of release 1.1 the first 8 attempts gave a pulse and the other 8
+none, with seeds 1 to 5. The first RTL of the release, which took the enable
+two cycles later, gave 7 and 9, and the copy of it below whose enable gates a
+running pulse showed the overlap, with pulses of 6 and 2 cycles in those two
+attempts.
 
-The case was run once on each of five broken copies of the RTL of release 1.1,
+The case was run once on each of five broken copies of the first RTL of release 1.1,
 each in a copy of the tree outside the repository, with
 ``make bench BUILD=<copy>/build BENCH_CASES=pps_enable``. Each failed:
 
@@ -313,8 +314,9 @@ two cycles into a pulse. It fails with the enable ignored and with the
 gating of a running pulse above. The sign-off command's mutant draw on the
 testbench and cases of commit e0edf6e (``--only
 lock,design,bench,coverage,mutants``) caught 27 of 30 and 15 of 20, and drew
-no mutant in the enable or in ``ID``. Its twelve bench runs took 26.5 s
-together, of which ``pps_enable`` took 0.6 s.
+no mutant in the enable or in ``ID``, and neither did the draw of run 015
+on the final RTL. Its twelve bench runs took 26.5 s together, of which
+``pps_enable`` took 0.6 s.
 
 These are not covered:
 
