@@ -285,8 +285,8 @@ two cycles later, gave 7 and 9, and the copy of it below whose enable gates a
 running pulse showed the overlap, with pulses of 6 and 2 cycles in those two
 attempts.
 
-The case was run once on each of five broken copies of the first RTL of release 1.1,
-each in a copy of the tree outside the repository, with
+The case was run once on each of five broken copies of the first RTL of
+release 1.1, each in a copy of the tree outside the repository, with
 ``make bench BUILD=<copy>/build BENCH_CASES=pps_enable``. Each failed:
 
 .. list-table::
