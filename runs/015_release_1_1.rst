@@ -151,6 +151,21 @@ caught) in this run's build at commit a0b6c90. ``make mode-change-bad`` in the
 1.1 tree fails its context check as it must. The directed mode-change test passed
 on the 1.1 RTL and on the ECO's routed netlists (run 014).
 
+After the release commit
+------------------------
+
+The workload case gained eight ring reads of sums during turnarounds, which
+catch mutant 111. At commit a0b6c90 ``make signoff-eco
+SIGNOFF_WHOLE_JOBS=8`` ran the sign-off command on the ECO's top again in the
+same build, in 52 minutes, with nothing rebuilt::
+
+    SIGNOFF PASS mica_bb_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` passed against the rows committed from the release run, and the
+figures were those above, power (129.07 mW) included. The mutant draw caught
+27 of 30 and 16 of 20, with 111 caught in ``case=workload``. The engine was
+not signed again on the changed workload.
+
 Not checked
 -----------
 

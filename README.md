@@ -31,7 +31,7 @@ of release 1.0.
 | static IR drop | 0.6% engine, 1.4% top | engine 0.14%, top 0.94% (VSS), 0.89% (VDD) | sign-off, 015 |
 | DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 015 |
 | coverage | 90% of lines and branches | top 98.9%, 98.2%; engine 98.1%, 97.4% | sign-off, 015 |
-| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 15 of 20 (16 of 20 at e8e198b); engine 30 of 30, 16 of 20 | sign-off, 015 |
+| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 15 of 20 (16 of 20 at a0b6c90); engine 30 of 30, 16 of 20 | sign-off, 015 |
 | channels per chunk | at least 128 | 128 | sign-off bench, 015 |
 | time_out across a mode change | 3 ns (directed test) | 1.16 ns to narrow, 0.23 ns to wide | `make eco-mode-change`, `make eco-mode-change-netlist`, 014 |
 | ECO: cells added, removed, moved | goals from the patch: 909, 722, 0 | 848, 225, 0 | sign-off `frozen`, 015 |
@@ -69,8 +69,11 @@ add a workload test that catches mutant 111 of the 1.1 draw (the sum
 memories' reserved window), with which the function checks of both tops
 passed at e8e198b (1.1: 27 of 30, 16 of 20), the verification plan's note on
 the cycle in which the PPS enable is taken, the records and these documents.
-No whole sign-off has run on the changed workload, so the power figure is
-that of the workload of a6c3f28.
+At a0b6c90, with that workload, the sign-off command ran once more on the
+ECO's top in the release build (`make signoff-eco`) and gave SIGNOFF PASS
+with 31 checks passed, `record` among them: the same slacks, drop and power
+(129.1 mW), and 27 of 30 and 16 of 20 mutants caught (run 015). The engine
+was not signed again on that workload.
 
 ## Releases
 
