@@ -30,7 +30,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # the committed cases must equal what the generator makes now, for the release that tests/cases holds
-CASES_RELEASE ?= 1.0
+CASES_RELEASE ?= 1.2
 
 cases:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
@@ -54,23 +54,23 @@ signoff-function-engine:
 signoff-function-top:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/ci_$(TOP)
 
-# release 1.1's top, from the ECO's tree
+# an ECO's top, from the ECO's tree (make ECO=NAME)
 signoff-function-eco: eco-tree
 	signoff run signoff/$(TOP)_eco.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_TOP_JOBS) \
 		--out $(BUILD)/signoff/ci_$(TOP)_eco
 
 test: model-test cases bench
 
-# hand-off views of the engine and of release 1.1's top (the ECO's): GDS, LEF, Liberty, netlist, SPEF and
-# self-contained constraints for each mode and corner
-views: engine-finish engine-views top-finish eco-finish top-views
+# hand-off views of the engine and of the top: GDS, LEF, Liberty, netlist, SPEF and self-contained constraints for
+# each mode and corner
+views: engine-finish engine-views top-finish top-views
 
-# every level from the RTL to GDS, the ECO included, the sign-off command on the engine and on the ECO's top, then
-# the project's own checks on them; every step runs, and the target fails if any step failed
+# every level from the RTL to GDS, the sign-off command on the engine and on the top, then the project's own checks
+# on them; every step runs, and the target fails if any step failed
 SIGNOFF_WHOLE_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_STEPS ?= signoff-engine signoff-eco scan-shift four-state targets flat-timing views-sdc
+SIGNOFF_STEPS ?= signoff-engine signoff-top scan-shift four-state targets flat-timing views-sdc
 
 signoff:
 	STEP_LOG_DIR=$(BUILD)/signoff/steps checks/ci_steps.sh $(SIGNOFF_STEPS)
@@ -78,22 +78,21 @@ signoff:
 signoff-engine: engine-finish engine-views
 	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(ENGINE)
 
-# release 1.0's top, which the ECO starts from
 signoff-top: engine-finish engine-views top-finish
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
-# release 1.1's top: the ECO on release 1.0's routed top
+# an ECO's top, on this checkout's routed top (make ECO=NAME)
 signoff-eco: engine-finish engine-views eco-finish
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
-# three lanes side by side, for 15 cores: the function checks of the top of each release in turn, those of the
-# engine, and the model, the cases and bench of both releases with the layout through placement, its checks, the
-# equivalence proof and the early sign-off of both levels
+# three lanes side by side, for 15 cores: the function checks of the top, those of the engine, and the model, the
+# cases and bench with the layout through placement, its checks, the equivalence proof and the early sign-off of both
+# levels
 CI_LAYOUT_THREADS ?= 3
 
 ci:
-	checks/ci_lanes.sh "signoff-function-top signoff-function-eco" signoff-function-engine \
-		"THREADS=$(CI_LAYOUT_THREADS) model-test cases eco-bench engine-place engine-check engine-equivalence engine-early \
+	checks/ci_lanes.sh signoff-function-top signoff-function-engine \
+		"THREADS=$(CI_LAYOUT_THREADS) model-test cases bench engine-place engine-check engine-equivalence engine-early \
 		top-place top-check top-early"
 
 clean:

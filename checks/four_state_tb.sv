@@ -43,14 +43,14 @@ module four_state_tb;
   localparam logic [15:0] ENGINE_INFO = 16'h0000;
   localparam logic [15:0] PASS_COUNT = 16'h0001;
 
-  localparam logic [63:0] ID_VALUE = 64'h4d49434142420100;
+  localparam logic [63:0] ID_VALUE = 64'h4d49434142420102;
   localparam logic [63:0] ENGINE_INFO_VALUE = 64'h7;
 
   // CONTROL words
-  localparam logic [63:0] CONTROL_NARROW_ONLY = 64'h02;
-  localparam logic [63:0] CONTROL_WIDE_RUN = 64'h1d;
-  localparam logic [63:0] CONTROL_NARROW_RUN = 64'h1f;
-  localparam logic [63:0] CONTROL_WIDE_STOPPED = 64'h1c;
+  localparam logic [63:0] CONTROL_NARROW_ONLY = 64'h22;
+  localparam logic [63:0] CONTROL_WIDE_RUN = 64'h3d;
+  localparam logic [63:0] CONTROL_NARROW_RUN = 64'h3f;
+  localparam logic [63:0] CONTROL_WIDE_STOPPED = 64'h3c;
 
   // STATUS bits 0 to 2 and the sticky flags
   localparam logic [63:0] STATUS_MASK = 64'h707;
@@ -464,6 +464,7 @@ module four_state_tb;
 
   // wide start: two epochs, the second ended by a change to narrow mode with capture running
   task automatic wide_start();
+    expect_write(CONTROL, 64'h20);
     expect_write(TIME_SET, FIRST_TIME);
     set_up_channel();
     expect_write(CONTROL, CONTROL_WIDE_RUN);

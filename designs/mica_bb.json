@@ -117,7 +117,8 @@
       "+case=reset_traffic",
       "+case=ring_registers",
       "+case=staged_write",
-      "+case=mode_round_trip"
+      "+case=mode_round_trip",
+      "+case=pps_enable"
     ]
   },
   "spec": "doc/spec.rst",

@@ -305,9 +305,9 @@ All top registers are in the core domain.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4d49434142420101
-     - block identity and version (release 1.1; release 1.0 reads
-       0x4d49434142420100)
+     - 0x4d49434142420102
+     - block identity and version (release 1.2; release 1.1 reads
+       0x4d49434142420101 and release 1.0 reads 0x4d49434142420100)
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -582,10 +582,11 @@ work.
      - Answered with status 1 and no effect, except a write that the core
        took before the reset (see Resets).
 
-Changes from release 1.0
+Changes between releases
 ------------------------
 
-Release 1.1 adds ``CONTROL`` bit 5 (PPS enable) and reads 0x4d49434142420101
+Release 1.2 has the function and register map of release 1.1 and reads
+0x4d49434142420102 at ``ID``. Release 1.1 adds ``CONTROL`` bit 5 (PPS enable) and reads 0x4d49434142420101
 at ``ID``. In release 1.0 ``CONTROL`` bit 5 is not stored (it reads 0),
 ``pps_out`` pulses at every second crossing from reset, and ``ID`` reads
 0x4d49434142420100. Everything else, the timing of ``pps_out`` included, is

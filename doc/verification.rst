@@ -13,13 +13,14 @@ Test cases
 A case is a folder ``tests/cases/NAME/`` with two files. Both are made by the
 case generator of the model and committed with it.
 
-The generator writes the cases of one release. By default it writes those of
-release 1.0, and ``model/gen_cases.py --release 1.1`` writes those of release
-1.1, which read the new ``ID``, check ``CONTROL`` bit 5 in every read of
-``CONTROL``, set the bit in ``ring_registers`` and ``reset_core`` and add the
-case ``pps_enable``. ``make cases`` compares ``tests/cases`` with the
-generator's output for ``CASES_RELEASE``, which is 1.0 unless the testbench's
-make include sets it to the release of its cases.
+The generator writes the cases of one release, by default those of release
+1.2, which ``tests/cases`` holds. Those of release 1.1 (``--release 1.1``)
+differ only in the ``ID`` lines. Release 1.1's cases read the new ``ID``, check
+``CONTROL`` bit 5 in every read of ``CONTROL``, set the bit in
+``ring_registers`` and ``reset_core`` and add the case ``pps_enable``; those of
+release 1.0 (``--release 1.0``) have none of these. ``make cases`` compares
+``tests/cases`` with the generator's output for ``CASES_RELEASE``, 1.2 by
+default.
 
 ``samples.hex`` holds one converter sample per line, four hex digits in the
 port's format ``{Q1, I1, Q0, I0}``. After ``adc_rst_n`` is released, the
@@ -255,7 +256,7 @@ second.
    * - Step
      - Check
    * - ``ID`` polled at the start and read at the end
-     - 0x4d49434142420101
+     - 0x4d49434142420102 (0x4d49434142420101 in release 1.1's cases)
    * - the enable clear from reset, a crossing 2,000 cycles after a
        ``TIME_SET``
      - ``pps_seen 1 0``: ``time_out`` shows the new second, and no pulse

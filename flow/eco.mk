@@ -1,30 +1,44 @@
-ECO := pps_enable
+# The block's ECO stage: a change to a routed release, given as eco/NAME.patch (RTL, benches and cases, applied to a
+# copy of the committed files) and eco/NAME.mk (ECO_REGISTERS, the registers whose next state the patch changes, as
+# synthesis names them, and ECO_NEIGHBOURS, each new register with the register whose clock leaf, scan enable and
+# chain it joins). The start is the routed top of this checkout's build (ECO_START_DIR), and the ECO's own sign-off
+# configuration is signoff/$(TOP)_eco.toml with its design description designs/$(TOP)_eco.json. Run with ECO=NAME;
+# without it the stage's targets stop.
+ECO ?=
 ECO_DIR := $(BUILD)/$(TOP)_eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCH := eco/$(ECO).patch
-# the top that the project's own checks judge: the ECO's, which release 1.1 signs; SIGNED_TOP_DIR=$(TOP_DIR) judges
-# the release 1.0 top
-SIGNED_TOP_DIR ?= $(ECO_DIR)
+ECO_START_DIR ?= $(TOP_DIR)
+ifneq ($(ECO),)
+include eco/$(ECO).mk
+endif
+# the top that the project's own checks judge; SIGNED_TOP_DIR=$(ECO_DIR) judges an ECO's top
+SIGNED_TOP_DIR ?= $(TOP_DIR)
 ECO_TREE_SOURCES := $(shell git ls-files 2>/dev/null)
 # the patched RTL in the top's order; the engine's files are taken from the tree as released
 ECO_RTL := $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(filter rtl/%,$(TOP_RTL))) $(filter-out rtl/%,$(TOP_RTL))
+
+.PHONY: eco-given
+eco-given:
+	@test -n "$(ECO)" || { echo "no ECO given: make ECO=NAME, with eco/NAME.patch and eco/NAME.mk"; exit 1; }
+	@test -s $(ECO_PATCH) && test -n "$(ECO_REGISTERS)" || { echo "ECO $(ECO): $(ECO_PATCH) or ECO_REGISTERS missing"; exit 1; }
 
 .PHONY: eco-tree eco-synth eco-bench eco-mode-change eco-mode-change-netlist
 
 eco-tree: $(ECO_DIR)/tree.done
 eco-synth: $(ECO_DIR)/synth.v
 
-# the ECO's tree: a copy of the committed files with the patch applied, which builds and tests release 1.1 as the
-# project itself builds and tests release 1.0
-$(eval $(call content_stamp,$(ECO_DIR)/tree.md5,$(ECO_TREE_SOURCES),))
+# the ECO's tree: a copy of the committed files with the patch applied, which builds and tests the changed release as
+# the project itself builds and tests this one
+$(eval $(call content_stamp,$(ECO_DIR)/tree.md5,$(ECO_TREE_SOURCES),$(ECO)))
 
-$(ECO_DIR)/tree.done: $(ECO_DIR)/tree.md5
+$(ECO_DIR)/tree.done: $(ECO_DIR)/tree.md5 | eco-given
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_TREE)
 	patch -p1 -d $(ECO_TREE) --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
-# the bench and the mode-change test of release 1.1, in the tree, on its RTL or on the ECO's routed netlists
+# the bench and the mode-change test of the changed release, in the tree, on its RTL or on the ECO's routed netlists
 eco-bench: $(ECO_DIR)/tree.done
 	$(MAKE) -C $(ECO_TREE) model-test cases bench THREADS=$(THREADS)
 
@@ -36,7 +50,7 @@ eco-mode-change-netlist: $(ECO_DIR)/tree.done
 	$(MAKE) -C $(ECO_TREE) mode-change-netlist THREADS=$(THREADS) \
 		MODE_NETLISTS='$(abspath $(ENGINE_DIR)/final.v $(ECO_DIR)/final.v)'
 
-# the four-state check of release 1.1 runs the tree's bench
+# the four-state check of an ECO's top runs the tree's bench
 ifeq ($(SIGNED_TOP_DIR),$(ECO_DIR))
 FOUR_STATE_TB ?= $(ECO_TREE)/checks/four_state_tb.sv
 endif
@@ -52,17 +66,6 @@ $(eval $(call content_stamp,$(ECO_DIR)/synth.md5,$(ECO_PATCH) $(TOP_RTL) $(TOP_S
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.md5 | $(LIBS_SS) $(ECO_DIR)/tree.done
 	$(call synthesize,$(TOP),$(ECO_RTL),$(TOP_SDC),$(ECO_DIR),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))
 
-# the registers whose next state differs between the release's netlist and the patched RTL's, each named as
-# synthesis names it: those that the patch adds or changes, and response data bits 3, 4 and 6, which the new
-# synthesis resolves differently for target codes that the RTL never sets (the equivalence proof against the
-# resynthesized netlist compares them from every state). A new register enters the clock leaf, scan enable and
-# chain of the register given beside it. The equivalence proof shows that the list is complete.
-ECO_REGISTERS := u_registers.control[5] u_timescale.pps_enable_stage[0] u_timescale.pps_enable_stage[1] \
-	u_timescale.second_crossed u_registers.response_data[0] u_registers.response_data[5] \
-	u_registers.response_data[3] u_registers.response_data[4] u_registers.response_data[6]
-ECO_NEIGHBOURS := u_registers.control[5] u_registers.control[4] u_timescale.pps_enable_stage[0] \
-	u_timescale.second_crossed u_timescale.pps_enable_stage[1] u_timescale.second_crossed
-
 .PHONY: eco-cones eco-route eco-finish
 
 eco-cones: $(ECO_DIR)/cones.tcl
@@ -74,8 +77,8 @@ $(ECO_DIR)/%: export ECO_CONES := $(ECO_DIR)/cones.tcl
 $(ECO_DIR)/%: export ECO_REGISTERS := $(ECO_REGISTERS)
 $(ECO_DIR)/%: export ECO_NEIGHBOURS := $(ECO_NEIGHBOURS)
 $(ECO_DIR)/%: export ECO := $(ECO)
-$(ECO_DIR)/%: export ECO_START := $(TOP_DIR)/final.odb
-$(ECO_DIR)/%: export ECO_START_CHAINS := $(TOP_DIR)/scan_chains.txt
+$(ECO_DIR)/%: export ECO_START := $(ECO_START_DIR)/final.odb
+$(ECO_DIR)/%: export ECO_START_CHAINS := $(ECO_START_DIR)/scan_chains.txt
 $(ECO_DIR)/%: export MACRO_LEFS := $(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF)
 $(ECO_DIR)/%: export ENGINE_LEF := $(TOP_ENGINE_LEF)
 $(ECO_DIR)/%: export SLOW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(TOP_ENGINE_LIB)
@@ -93,7 +96,7 @@ $(ECO_DIR)/%: export HOLD_MARGIN := $(TOP_HOLD_MARGIN)
 
 $(eval $(call content_stamp,$(ECO_DIR)/cones.md5,$(ECO_DIR)/synth.v flow/eco_cones.tcl flow/scan_cells.tcl,\
 	$(ECO_REGISTERS)))
-$(eval $(call content_stamp,$(ECO_DIR)/route.md5,$(ECO_DIR)/cones.tcl $(TOP_DIR)/final.odb $(TOP_DIR)/scan_chains.txt \
+$(eval $(call content_stamp,$(ECO_DIR)/route.md5,$(ECO_DIR)/cones.tcl $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/scan_chains.txt \
 	$(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) flow/eco_top.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS),\
 	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(ECO_NEIGHBOURS)))
 $(eval $(call content_stamp,$(ECO_DIR)/finish.md5,$(ECO_DIR)/route.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) \
@@ -126,9 +129,9 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/final.def flow/top_image.tcl
 	IMAGE_DEF='$<' IMAGE_PNG='$@' $(OPENROAD) flow/top_image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # the ECO's own cells and their wires over the macros
-$(ECO_DIR)/eco.png: $(ECO_DIR)/final.def $(TOP_DIR)/final.def flow/eco_image.tcl
+$(ECO_DIR)/eco.png: $(ECO_DIR)/final.def $(ECO_START_DIR)/final.def flow/eco_image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
-	IMAGE_DEF='$<' START_DEF='$(TOP_DIR)/final.def' IMAGE_PNG='$@' $(OPENROAD) flow/eco_image.tcl > $@.log 2>&1 \
+	IMAGE_DEF='$<' START_DEF='$(ECO_START_DIR)/final.def' IMAGE_PNG='$@' $(OPENROAD) flow/eco_image.tcl > $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
 
 # the release's chain list, which its placement writes

@@ -52,9 +52,8 @@ TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 
 # hand-off views: Liberty for each mode at each corner, from copies of the modes' constraints without the
 # driving cell; the wide-mode session of a corner extracts its SPEF, which the other modes read. TOP_VIEW_DIR holds
-# the database that the views are written from, and takes the views.
-# Release 1.1's views come from the ECO's top; TOP_VIEW_DIR=$(TOP_DIR) writes release 1.0's.
-TOP_VIEW_DIR ?= $(BUILD)/$(TOP)_eco
+# the database that the views are written from, and takes the views; TOP_VIEW_DIR=$(ECO_DIR) writes an ECO's.
+TOP_VIEW_DIR ?= $(TOP_DIR)
 TOP_VIEW_MODES := wide narrow shift
 TOP_MODEL_SDC_DIR := $(TOP_VIEW_DIR)/model_constraints
 TOP_MODEL_SDC := $(TOP_MODEL_SDC_DIR)/mica_bb_wide.sdc

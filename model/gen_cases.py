@@ -1117,8 +1117,9 @@ def main(argv=None):
     parser.add_argument("--package", default=PACKAGE)
     parser.add_argument("--taps", type=int, help="overrides TAPS of the package")
     parser.add_argument("--out", default=ROOT)
-    parser.add_argument("--release", choices=RELEASES, default="1.0",
-                        help="register map and cases of this release; 1.1 adds the case pps_enable")
+    parser.add_argument("--release", choices=RELEASES, default=RELEASES[-1],
+                        help="register map and cases of this release; 1.1 adds the case pps_enable, and 1.2 "
+                        "differs from 1.1 only in ID")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args(argv)
     host.RELEASE = arguments.release

@@ -344,18 +344,20 @@ def test_time_out_across_a_switch():
 
 
 def test_identity_and_pps_enable_by_release():
-    old, new = Block(release="1.0"), Block(release="1.1")
+    old, new, now = Block(release="1.0"), Block(release="1.1"), Block(release="1.2")
     assert old.ring_read(0, 0x0000) == (0, 0x4D49434142420100)
     assert new.ring_read(0, 0x0000) == (0, 0x4D49434142420101)
-    for block in (old, new):
+    assert now.ring_read(0, 0x0000) == (0, 0x4D49434142420102)
+    for block in (old, new, now):
         assert block.ring_read(0, 0x0001) == (0, 0)
         assert block.ring_write(0, 0x0001, (1 << 64) - 1 & ~0x2) == 0
     assert old.ring_read(0, 0x0001) == (0, 0x1D)
     assert new.ring_read(0, 0x0001) == (0, 0x3D)
+    assert now.ring_read(0, 0x0001) == (0, 0x3D)
     new.reset_core()
     assert new.ring_read(0, 0x0001) == (0, 0)
     try:
-        Block(release="1.2")
+        Block(release="1.3")
     except ValueError:
         return
     raise AssertionError("an unknown release was accepted")

@@ -328,7 +328,8 @@ module mica_bb_tb;
     if (time_out[63:32] != time_previous[63:32]) begin
       second_change_time = now;
       core_period_seen = now - time_change_before < 3.0 * lo_half ? now - time_change_before : 2.0 * lo_half;
-      if (time_out[63:32] == time_previous[63:32] + 32'd1 && now > time_jump_until) begin
+      if (time_out[63:32] == time_previous[63:32] + 32'd1 && now > time_jump_until
+          && pps_enable_at(now - 4.0 * core_period_seen - 0.001, now + 0.001) == 1) begin
         pps_pending = 1;
         pps_due = now + 4.0 * core_period_seen + 0.001;
       end
@@ -395,6 +396,239 @@ module mica_bb_tb;
       time_stall_reported = 1;
     end
   end
+
+  // pps enable as the host sets it: a CONTROL write may take effect anywhere from its first flit to its response, so
+  // the enable is unknown in that span, and a core reset clears it at once
+  typedef struct {
+    realtime start;
+    realtime finish;
+    int value;
+  } enable_change_t;
+
+  localparam int ENABLE_UNKNOWN = 2;
+  localparam int PPS_ENABLE_BIT = 5;
+
+  enable_change_t enable_changes[$];
+
+  // the enable from early to late, from the changes before limit (all of them for -1)
+  function automatic int pps_enable_at(realtime early, realtime late, int limit = -1);
+    int value;
+    value = 0;
+    foreach (enable_changes[i]) begin
+      if (limit >= 0 && i >= limit)
+        break;
+      if (enable_changes[i].start > late)
+        continue;
+      if (enable_changes[i].finish < early)
+        value = enable_changes[i].value;
+      else if (enable_changes[i].value != value)
+        return ENABLE_UNKNOWN;
+    end
+    return value;
+  endfunction
+
+  always @(negedge core_rst_n)
+    enable_changes.push_back('{$realtime, $realtime, 0});
+
+  // CONTROL writes to the top, taken from ring_in as the top's node takes them
+  logic [15:0] request_flits[6];
+  int request_length = 0;
+  realtime request_start = 0;
+  realtime request_first_flit = -1.0;
+  bit control_write_pending = 0;
+  logic [7:0] control_write_tag;
+  int control_write_index;
+
+  always @(posedge ring_in_valid)
+    request_first_flit = $realtime;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      request_length = 0;
+    end else if (ring_in_valid === 1'b1) begin
+      if (request_length == 0)
+        request_start = $realtime;
+      if (request_length < 6)
+        request_flits[request_length] = ring_in_data;
+      request_length++;
+      if (request_length == 6 && request_flits[0][15:10] == {4'd0, 2'd1} && request_flits[1] == ADDRESS_CONTROL) begin
+        if (control_write_pending)
+          enable_changes[control_write_index].value = ENABLE_UNKNOWN;
+        enable_changes.push_back('{request_start, 1.0e30, int'(request_flits[5][PPS_ENABLE_BIT])});
+        control_write_index = enable_changes.size() - 1;
+        control_write_tag = request_flits[0][7:0];
+        control_write_pending = 1;
+      end
+    end else begin
+      request_length = 0;
+    end
+  end
+
+  // a write answered with any status but done changes nothing
+  logic [15:0] answer_flits[6];
+  int answer_length = 0;
+
+  always @(negedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      answer_length = 0;
+    end else if (ring_out_valid === 1'b1) begin
+      if (answer_length < 6)
+        answer_flits[answer_length] = ring_out_data;
+      answer_length++;
+      if (answer_length == 6 && control_write_pending && answer_flits[0][11:10] == 2'd2
+          && answer_flits[0][7:0] == control_write_tag) begin
+        control_write_pending = 0;
+        enable_changes[control_write_index].finish = $realtime;
+        if (answer_flits[0][9:8] != 2'd0)
+          enable_changes[control_write_index].value = pps_enable_at(enable_changes[control_write_index].start,
+                                                                    enable_changes[control_write_index].start,
+                                                                    control_write_index);
+      end
+    end else begin
+      answer_length = 0;
+    end
+  end
+
+  // a pulse must rise with each new second on time_out where the enable was set over the four cycles before, which
+  // hold the cycle of the increment, and must not where it was clear; it rises only with a new second
+  logic [31:0] seconds_previous = '0;
+  realtime seconds_change = -1.0;
+  realtime crossing_time = -1.0;
+  realtime pps_rise_seen = -1.0;
+  int crossings_counted = 0;
+  int pulses_counted = 0;
+  bit sweep_running = 0;
+  bit sweep_outcomes[$];
+
+  always @(time_out) begin
+    realtime now;
+    real cycle;
+    int enable;
+    bit counted;
+    now = $realtime;
+    if (!$isunknown(time_out) && time_out[63:32] != seconds_previous) begin
+      if (core_up() && time_out[63:32] == seconds_previous + 32'd1) begin
+        crossing_time = now;
+        cycle = now - time_change_before < 3.0 * lo_half ? now - time_change_before : 2.0 * lo_half;
+        enable = pps_enable_at(now - 4.0 * cycle - 0.001, now + 0.001);
+        counted = now > time_jump_until;
+        if (counted)
+          crossings_counted++;
+        fork
+          automatic realtime crossed = now;
+          automatic int enabled = enable;
+          automatic bit required = counted;
+          automatic logic [31:0] second = time_out[63:32];
+          begin
+            #(0.002);
+            if (pps_rise_seen == crossed && enabled == 0)
+              fail($sformatf("pps_out rose with second %0d although the PPS enable was clear", second));
+            if (pps_rise_seen != crossed && enabled == 1 && required)
+              fail($sformatf("pps_out did not rise with second %0d although the PPS enable was set", second));
+            if (sweep_running && required)
+              sweep_outcomes.push_back(pps_rise_seen == crossed);
+            if (verbose)
+              $display("%0.3f ns: second %0d, PPS enable %0d, pulse %0d", crossed, second, enabled,
+                       pps_rise_seen == crossed);
+          end
+        join_none
+      end
+      seconds_change = now;
+    end
+    if (!$isunknown(time_out))
+      seconds_previous = time_out[63:32];
+  end
+
+  always @(posedge pps_out) begin
+    realtime rise;
+    rise = $realtime;
+    #(0.001);
+    if (core_up() && pps_out === 1'b1) begin
+      pulses_counted++;
+      if (crossing_time != rise)
+        fail($sformatf("pps_out rose %0.3f ns after time_out last showed a new second", rise - crossing_time));
+      pps_rise_seen = rise;
+    end
+  end
+
+  // a write whose first flit goes a set number of ring cycles after the first flit of the previous request
+  task automatic command_write_spaced(logic [15:0] address, logic [63:0] data, int cycles);
+    realtime due;
+    due = request_first_flit + cycles * ring_period;
+    if ($realtime > due + 0.001)
+      fail($sformatf("write of %04h due %0.1f ns after the previous request is %0.1f ns late",
+                     address, cycles * ring_period, $realtime - due));
+    while ($realtime < due - 0.001)
+      @(negedge ring_clk);
+    command_write(address, data);
+  endtask
+
+  task automatic command_pps_seen(int crossings, int pulses);
+    if (crossings_counted != crossings || pulses_counted != pulses)
+      fail($sformatf("%0d new seconds and %0d PPS pulses since the last count, expected %0d and %0d",
+                     crossings_counted, pulses_counted, crossings, pulses));
+    crossings_counted = 0;
+    pulses_counted = 0;
+  endtask
+
+  // the crossings of a sweep move later against a write that clears the enable, so pulses must come first
+  task automatic command_pps_sweep_end(int pulses, int misses);
+    int pulsed;
+    int missed;
+    bit ordered;
+    pulsed = 0;
+    missed = 0;
+    ordered = 1;
+    foreach (sweep_outcomes[i]) begin
+      if (sweep_outcomes[i]) begin
+        pulsed++;
+        if (missed > 0)
+          ordered = 0;
+      end else
+        missed++;
+    end
+    if (!ordered)
+      fail($sformatf("PPS sweep of %0d crossings gave a pulse after a crossing without one", sweep_outcomes.size()));
+    if (pulsed < pulses || missed < misses)
+      fail($sformatf("PPS sweep of %0d crossings gave %0d pulses and %0d without, expected at least %0d and %0d",
+                     sweep_outcomes.size(), pulsed, missed, pulses, misses));
+    $display("PPS sweep: %0d crossings, the first %0d with a pulse", sweep_outcomes.size(), pulsed);
+    sweep_running = 0;
+    sweep_outcomes.delete();
+    crossings_counted = 0;
+    pulses_counted = 0;
+  endtask
+
+  task automatic run_pps_command(string text, string command);
+    string word;
+    string action;
+    logic [63:0] first;
+    logic [63:0] second;
+    int count;
+    int other;
+    if (command == "write_spaced") begin
+      if ($sscanf(text, "%s %h %h %d", word, first, second, count) != 4)
+        fail("malformed write_spaced");
+      else
+        command_write_spaced(first[15:0], second, count);
+    end else if (command == "pps_seen") begin
+      if ($sscanf(text, "%s %d %d", word, count, other) != 3)
+        fail("malformed pps_seen");
+      else
+        command_pps_seen(count, other);
+    end else if (command == "pps_sweep") begin
+      if ($sscanf(text, "%s %s", word, action) == 2 && action == "start") begin
+        sweep_running = 1;
+        sweep_outcomes.delete();
+        crossings_counted = 0;
+        pulses_counted = 0;
+      end else if ($sscanf(text, "%s %s %d %d", word, action, count, other) == 4 && action == "end")
+        command_pps_sweep_end(count, other);
+      else
+        fail("malformed pps_sweep");
+    end else
+      fail($sformatf("unknown command '%s'", command));
+  endtask
 
   // ring host
   function automatic string access_name(bit write);
@@ -909,6 +1143,8 @@ module mica_bb_tb;
         fail($sformatf("malformed %s", command));
       else
         command_reset_edge(action, command == "reset_release", number);
+    end else if (command == "write_spaced" || command == "pps_seen" || command == "pps_sweep") begin
+      run_pps_command(text, command);
     end else if (command == "end") begin
       case_finished = 1;
     end else

@@ -76,7 +76,7 @@ module mica_bb
   logic [63:0] time_now;
 
   // registers
-  logic [4:0] control;
+  logic [5:0] control;
   logic [15:0] epoch_chunks;
   logic [31:0] carrier_gain;
   logic [15:0] code_gain;
@@ -380,6 +380,7 @@ module mica_bb
     .time_step_value  (time_step_value),
     .clock_step_valid (clock_step_valid),
     .clock_step_value (clock_step),
+    .pps_enable       (control[5]),
     .time_out         (time_out),
     .pps_out          (pps_out),
     .time_now         (time_now)

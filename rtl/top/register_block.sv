@@ -14,7 +14,7 @@ module register_block
   output logic [63:0]         response_data,
 
   // settings
-  output logic [4:0]          control,
+  output logic [5:0]          control,
   output logic [15:0]         epoch_chunks,
   output logic [31:0]         carrier_gain,
   output logic [15:0]         code_gain,
@@ -90,7 +90,7 @@ module register_block
   input  logic [63:0]         code_read_data
 );
 
-  localparam logic [63:0] IDENTITY = 64'h4d49434142420100;
+  localparam logic [63:0] IDENTITY = 64'h4d49434142420102;
   localparam logic [15:0] EPOCH_CHUNKS_RESET = 16'h2878;
   localparam logic [39:0] TIME_INC_RESET = 40'h37fa8d65b;
 
@@ -334,7 +334,7 @@ module register_block
         end
       end else begin
         case (offset)
-          REGISTER_CONTROL: control <= data[4:0];
+          REGISTER_CONTROL: control <= data[5:0];
           REGISTER_EPOCH_CHUNKS: epoch_chunks <= data[15:0];
           REGISTER_CARRIER_GAIN: carrier_gain <= data[31:0];
           REGISTER_CODE_GAIN: code_gain <= data[15:0];

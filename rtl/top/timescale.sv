@@ -11,6 +11,7 @@ module timescale (
   input  logic [63:0] time_step_value,
   input  logic        clock_step_valid,
   input  logic [31:0] clock_step_value,
+  input  logic        pps_enable,
   output logic [63:0] time_out,
   output logic        pps_out,
   output logic [63:0] time_now
@@ -63,6 +64,7 @@ module timescale (
   logic addend_carry;
   logic [31:0] addend_upper;
   logic second_crossed;
+  logic [1:0] pps_enable_stage;
   logic [2:0] pps_remaining;
 
   // narrow_enabled is the pll_lo enable of the glitch-free mux, taken without
@@ -263,15 +265,19 @@ module timescale (
 
   assign time_now = {segment_upper, segment_middle_delayed};
 
-  // PPS three cycles after the count's seconds field increments
+  // PPS three cycles after the count's seconds field increments. The enable
+  // is taken in the cycle of that increment, at the low segment, and carried
+  // down the carry pipeline to the crossing flag two cycles later.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
+      pps_enable_stage <= '0;
       second_crossed <= 1'b0;
       pps_remaining <= '0;
       pps_out <= 1'b0;
       time_out <= '0;
     end else begin
-      second_crossed <= ~set_upper & carry_middle & (addend_upper == 32'd0);
+      pps_enable_stage <= {pps_enable_stage[0], pps_enable};
+      second_crossed <= pps_enable_stage[1] & ~set_upper & carry_middle & (addend_upper == 32'd0);
       if (switching) begin
         time_out <= time_first;
       end else begin

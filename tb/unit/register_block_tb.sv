@@ -16,7 +16,7 @@ module register_block_tb;
   logic [63:0] response_data;
 
   // settings and strobes
-  logic [4:0] control;
+  logic [5:0] control;
   logic [15:0] epoch_chunks;
   logic [31:0] carrier_gain;
   logic [15:0] code_gain;
@@ -460,7 +460,7 @@ module register_block_tb;
     reset_n = 1'b1;
 
     // identity and reset values
-    expect_read(16'h0000, 64'h4d49434142420100);
+    expect_read(16'h0000, 64'h4d49434142420102);
     expect_read(16'h0001, 64'd0);
     expect_read(16'h0003, 64'h2878);
     expect_read(16'h000d, 64'h37fa8d65b);
@@ -468,8 +468,8 @@ module register_block_tb;
 
     // read-write registers keep their own width
     expect_write(16'h0001, 64'hffff_ffff_ffff_ffff);
-    expect_read(16'h0001, 64'h1f);
-    if (control !== 5'h1f) begin
+    expect_read(16'h0001, 64'h3f);
+    if (control !== 6'h3f) begin
       errors++;
       $display("ERROR control output %02h", control);
     end
@@ -525,7 +525,7 @@ module register_block_tb;
     expect_write(16'h0007, 64'd1, STATUS_NO_REGISTER);
     expect_write(16'h000c, 64'd1, STATUS_NO_REGISTER);
     expect_write(16'h0010, 64'd1, STATUS_NO_REGISTER);
-    expect_read(16'h0000, 64'h4d49434142420100);
+    expect_read(16'h0000, 64'h4d49434142420102);
 
     // write-only registers give pulses and read as zero
     expect_write(16'h000b, 64'h0000_0000_fedc_ba98);

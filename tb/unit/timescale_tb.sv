@@ -16,6 +16,7 @@ module timescale_tb;
   logic [63:0] time_step_value = '0;
   logic clock_step_valid = 1'b0;
   logic [31:0] clock_step_value = '0;
+  logic pps_enable = 1'b1;
   logic [63:0] time_out;
   logic pps_out;
   logic [63:0] time_now;
@@ -35,6 +36,7 @@ module timescale_tb;
     .time_step_value  (time_step_value),
     .clock_step_valid (clock_step_valid),
     .clock_step_value (clock_step_value),
+    .pps_enable       (pps_enable),
     .time_out         (time_out),
     .pps_out          (pps_out),
     .time_now         (time_now)
@@ -271,6 +273,65 @@ module timescale_tb;
     end
   endtask
 
+  task automatic check_no_pps(input string where, input int crossings);
+    crossing_edges.delete();
+    pps_rise_edges.delete();
+    cycles(60);
+    $display("%s: %0d crossings, %0d PPS rises", where, crossing_edges.size(), pps_rise_edges.size());
+    if (crossing_edges.size() != crossings || pps_rise_edges.size() != 0) begin
+      $error("%s: %0d crossings and %0d PPS rises, expected %0d and none", where, crossing_edges.size(),
+             pps_rise_edges.size(), crossings);
+      errors++;
+    end
+  endtask
+
+  // the enable decides a pulse in the cycle that ends with the count's crossing edge and in no other: a first run
+  // finds that edge after a set, and the runs that follow repeat the set and move the enable around it
+  int decision_offset;
+
+  task automatic find_crossing(input logic [63:0] value);
+    int start;
+    @(negedge core_clk);
+    pps_enable = 1'b1;
+    crossing_edges.delete();
+    pps_rise_edges.delete();
+    start = edge_number;
+    set_time(value);
+    cycles(60);
+    if (crossing_edges.size() != 1 || pps_rise_edges.size() != 1) begin
+      $error("decision: %0d crossings and %0d PPS rises in the first run", crossing_edges.size(), pps_rise_edges.size());
+      errors++;
+      decision_offset = 20;
+      return;
+    end
+    decision_offset = crossing_edges[0] - start;
+  endtask
+
+  task automatic decision_run(input string where, input logic [63:0] value, input bit only_then);
+    int start;
+    @(negedge core_clk);
+    pps_enable = ~only_then;
+    crossing_edges.delete();
+    pps_rise_edges.delete();
+    start = edge_number;
+    set_time(value);
+    wait (edge_number == start + decision_offset - 1);
+    @(negedge core_clk);
+    pps_enable = only_then;
+    @(negedge core_clk);
+    pps_enable = ~only_then;
+    cycles(60);
+    $display("%s: crossing at edge %0d, %0d PPS rises", where, start + decision_offset, pps_rise_edges.size());
+    if (crossing_edges.size() != 1 || crossing_edges[0] != start + decision_offset) begin
+      $error("%s: the crossing moved", where);
+      errors++;
+    end
+    if (pps_rise_edges.size() != (only_then ? 1 : 0)) begin
+      $error("%s: %0d PPS rises, expected %0d", where, pps_rise_edges.size(), only_then ? 1 : 0);
+      errors++;
+    end
+  endtask
+
   initial begin
     cycles(5);
     @(negedge core_clk);
@@ -333,6 +394,30 @@ module timescale_tb;
       $error("a step back raised PPS");
       errors++;
     end
+
+    // pps enable clear at a crossing, set between crossings, and cleared inside a pulse
+    @(negedge core_clk);
+    pps_enable = 1'b0;
+    set_time(64'h0000_0060_ffff_ffc0);
+    check_no_pps("enable clear", 1);
+    @(negedge core_clk);
+    pps_enable = 1'b1;
+    check_no_pps("enable set between crossings", 0);
+    fork
+      begin
+        wait (pps_out === 1'b1);
+        cycles(2);
+        @(negedge core_clk);
+        pps_enable = 1'b0;
+      end
+    join_none
+    set_time(64'h0000_0070_ffff_ffc0);
+    check_pps("enable cleared in the pulse");
+    find_crossing(64'h0000_0090_ffff_ffc0);
+    decision_run("enable only in the crossing cycle", 64'h0000_0090_ffff_ffc0, 1'b1);
+    decision_run("enable in every cycle but the crossing cycle", 64'h0000_0090_ffff_ffc0, 1'b0);
+    @(negedge core_clk);
+    pps_enable = 1'b1;
     switch_source(1'b0, 8'd4);
     cycles(40);
 
