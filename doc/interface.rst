@@ -109,6 +109,17 @@ of the timescale increments, and stays high for eight core cycles.
 ``time_out`` carries the timescale of that same pipeline stage, so it shows the
 new second when ``pps_out`` rises.
 
+A second crossing is a cycle in which the seconds field of the timescale
+increments by one through the carry of its fraction, while everything added to
+the timescale in that cycle, its increment with any step from ``TIME_STEP`` or
+the clock filter, is at least 0 and below one second. A step forward of less
+than a second that carries the fraction over is therefore a crossing and
+pulses as one, and ``time_out`` shows its new second as ``pps_out`` rises. A
+step of one second or more, a negative step and a ``TIME_SET`` start no pulse
+in the cycle in which they land, even where the seconds field moves on by one.
+A second that a negative step has taken the timescale back below is crossed
+again when the timescale reaches it.
+
 A pulse starts at a second crossing only if ``CONTROL`` bit 5 (PPS enable) is
 set in the cycle in which the seconds field increments. The bit is clear after
 reset, so no strobe is given for a timescale that software has not yet set or
@@ -223,9 +234,9 @@ Packets are separated by at least one cycle with ``valid`` low.
 A node consumes a request whose hop count is 0, forwards any other request
 with the hop count reduced by one, and forwards responses unchanged. The
 consuming node performs the access and later sends a response with hop count
-0, the same tag and address, and the read data (for a write, the data
-written). A request that passes every node leaves as a response with status 3.
-A request with type 3 is answered with status 2.
+0 and the same tag and address. A request with a hop count above 8 passes
+every node and leaves as a response with status 3, hop count 0 and its own
+tag, address and data.
 
 The host keeps at most one request on the ring. It sends the next request
 only after the response to the previous one has left ``ring_out``. A node that
@@ -234,8 +245,57 @@ receives a request while its own response is pending drops that request.
 Status 1 (not ready) is returned for any register of a node while the core
 reset of that node is asserted, as seen through a synchronizer on
 ``ring_clk``. A request received then changes nothing; the one exception, a
-write already taken by the core, is described under Resets. Status 2 is returned for an unmapped address and
-for a write to a read-only register.
+write already taken by the core, is described under Resets.
+
+Responses
+~~~~~~~~~
+
+Every request that is neither lost nor dropped gets one response. Its status, its effect and
+the data flits of the response are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Status
+     - Effect
+     - Data flits
+   * - read of a register or memory word that the node maps
+     - 0
+     - none
+     - the value read, 0 for a write-only register (``CLOCK_MEAS``,
+       ``TIME_SET``, ``TIME_STEP``)
+   * - write of a register or memory word that the node maps, other than a
+       read-only one
+     - 0
+     - written, and for ``STATUS`` the sticky bits written with 1 are cleared
+     - the data written
+   * - write of a read-only register (access RO) or of a ``HISTORY`` or
+       ``SUM`` word
+     - 2
+     - none
+     - the data written
+   * - read or write of an address that the node does not map
+     - 2
+     - none
+     - for a write the data written, for a read not defined
+   * - type 3, at any node
+     - 2
+     - none
+     - the request's data flits
+   * - any, at a node that sees its core reset
+     - 1
+     - none, except a write that the core took before the reset (see
+       Resets)
+     - for a write the data written, for a read not defined
+   * - any, with a hop count above 8
+     - 3
+     - none
+     - the request's data flits
+
+The host ignores the data flits of a read response whose status is not 0.
+``STATUS`` is the one register of access RO that takes writes, for its
+write-1-to-clear bits.
 
 Resets
 ~~~~~~
@@ -552,8 +612,13 @@ work.
        write is armed, the write is dropped and reads late.
    * - sum memories
      - turnaround, loop processor, ring
-     - The turnaround goes first, then the loop processor, then the ring. A
-       ring read during a turnaround waits for a free cycle.
+     - The turnaround goes first, then the loop processor, then the ring.
+       Neither the loop processor nor the ring takes a sum memory in cycles
+       4 to 45 of a turnaround (counted from 0), whether or not the
+       turnaround uses that memory in the cycle, so an access that reaches
+       the memories then waits for cycle 46. A ring read in that window
+       returns the sums as the turnaround leaves them, those it stores
+       included.
    * - code memories
      - turnaround window fetch, ring
      - The window fetch goes first. A ring write to a code that a channel uses
@@ -582,6 +647,48 @@ work.
      - Answered with status 1 and no effect, except a write that the core
        took before the reset (see Resets).
 
+Mode change with capture stopped
+--------------------------------
+
+A mode change requested while ``STATUS`` bit 0 is clear only switches the
+source (Mica-BB specification, Mode change). It holds no pass, so the chunks
+that capture completed before the request are processed across the switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Outcome
+   * - pass under way at the switch
+     - Runs with the increments of the mode in its control word, the mode
+       selected when its turnaround wrote that word. ``core_clk`` stops for
+       the dead time, which changes none of its sums.
+   * - pass whose turnaround follows the switch
+     - Runs with the increments of the new mode, also where its chunk was
+       captured in the old one.
+   * - chunk complete but not yet started
+     - Waits until ``STATUS`` bit 2 clears, then runs in the new mode.
+   * - epoch
+     - The chunk under way keeps the place in its epoch that was fixed when
+       it started, from the old mode's field of ``EPOCH_CHUNKS``. The first
+       chunk to start after the change begins a new epoch: its tag becomes
+       ``EPOCH_STAMP`` and its channels start from zero sums. An epoch that
+       the chunk under way does not end is left unfinished, so the loop
+       processor does not run for it and ``EPOCH_COUNT`` does not advance.
+   * - channels
+     - Not advanced.
+   * - ``GAP``
+     - Bits 31:0 read 0 and bits 63:32 the dead time.
+   * - sample count
+     - With the converter running, the first sample after the switch starts
+       a chunk and takes the count of the last sample before it plus
+       ``(G + 5) / 10``, as in a change under capture, although ``GAP`` does
+       not show this ``G``.
+
+To keep the results of every channel, the host requests such a change only
+after the passes of the last chunk captured are over, which is at most two
+chunk periods after it clears ``CONTROL`` bit 0.
+
 Changes between releases
 ------------------------
 
@@ -590,4 +697,7 @@ Release 1.2 has the function and register map of release 1.1 and reads
 at ``ID``. In release 1.0 ``CONTROL`` bit 5 is not stored (it reads 0),
 ``pps_out`` pulses at every second crossing from reset, and ``ID`` reads
 0x4d49434142420100. Everything else, the timing of ``pps_out`` included, is
-the same in both releases.
+the same in both releases. The responses, the second crossings by a step,
+the sum memories' window and the mode change with capture stopped are
+described from release 1.2 on, and releases 1.0 and 1.1 behave in the same
+way.
