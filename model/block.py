@@ -15,6 +15,11 @@ STATUS_DONE = 0
 STATUS_NO_REGISTER = 2
 STATUS_NO_NODE = 3
 
+RING_READ = 0
+RING_WRITE = 1
+RING_UNDEFINED = 3
+PPS_ENABLE = 0x20
+
 CONTROL = 0x0001
 STATUS = 0x0002
 EPOCH_CHUNKS = 0x0003
@@ -106,6 +111,7 @@ class Block:
         self.history = [[0] * CHANNELS for _ in range(16)]
         self.engines = [Engine(taps) for _ in range(ENGINES)]
         self.events = []
+        self.pps_pulses = 0
         self.reset_core()
 
     # core reset
@@ -119,6 +125,7 @@ class Block:
         self.epoch_count = 0
         self.epoch_stamp = 0
         self.chunk_in_epoch = 0
+        self.restart_epoch = False
         self.carrier_gain = 0
         self.code_gain = 0
         self.clock_gain = 0
@@ -167,12 +174,19 @@ class Block:
         return int(running) | int(self.narrow) << 1 | int(self.change is not None) << 2 | self.sticky
 
     # timeline
-    def run_chunk(self, samples, tag, stop_in_pass=None, after_pass=None):
-        return run_chunk(self, samples, tag, stop_in_pass, after_pass)
+    def run_chunk(self, samples, tag, stop_in_pass=None, after_pass=None, in_turnaround=None):
+        return run_chunk(self, samples, tag, stop_in_pass, after_pass, in_turnaround)
+
+    def pps_enabled(self):
+        return self.release == "1.0" or bool(self.control & PPS_ENABLE)
+
+    def step_time(self, value):
+        if self.timescale.step(value) and self.pps_enabled():
+            self.pps_pulses += 1
 
     def end_epoch(self):
         run_epoch(self, self.epoch_count)
-        self.timescale.step(self.clock_filter.epoch_end(self.clock_gain, self.control & 0x10))
+        self.step_time(self.clock_filter.epoch_end(self.clock_gain, self.control & 0x10))
         self.epoch_count += 1
         self.chunk_in_epoch = 0
         if self.change == "waiting":
@@ -202,8 +216,10 @@ class Block:
             return
         if capture_enabled:
             raise NotImplementedError("mode change in the write that enables capture")
-        # with capture stopped the change ends when the mux has switched: no gap, no advance
+        # with capture stopped the change ends when the mux has switched: no gap, no advance, and the next chunk to
+        # start begins a new epoch, while a chunk already under way keeps its own
         self.narrow = narrow
+        self.restart_epoch = True
 
     # a change with capture running: the host follows the switch, and the advance comes from the gap
     def switch_source(self):
@@ -220,6 +236,17 @@ class Block:
         self.change = None
 
     # ring
+    def ring_request(self, hop, kind, address, data=0):
+        """status and data flits of the response, with None for data that are not defined"""
+        if hop > ENGINES:
+            return STATUS_NO_NODE, data
+        if kind == RING_UNDEFINED:
+            return STATUS_NO_REGISTER, data
+        if kind == RING_WRITE:
+            return self.ring_write(hop, address, data), data
+        status, value = self.ring_read(hop, address)
+        return status, value if status == STATUS_DONE else None
+
     def ring_read(self, hop, address):
         if hop == 0:
             return self.top_read(address)
@@ -268,8 +295,11 @@ class Block:
             CARRIER_GAIN: self.carrier_gain,
             CODE_GAIN: self.code_gain,
             CLOCK_GAIN: self.clock_gain,
+            CLOCK_MEAS: 0,
             CLOCK_STATE: self.clock_filter.state(),
             TIME_INC: self.time_inc,
+            TIME_SET: 0,
+            TIME_STEP: 0,
             TIME_NOW: self.timescale.count >> 32,
             STAGE_WORD0: self.stage_words[0],
             STAGE_WORD1: self.stage_words[1],
@@ -318,7 +348,7 @@ class Block:
         elif kind == TIME_SET:
             self.timescale.set(data)
         elif kind == TIME_STEP:
-            self.timescale.step(data)
+            self.step_time(data)
         elif kind == STAGE_WORD0:
             self.stage_words[0] = data
         elif kind == STAGE_WORD1:

@@ -39,8 +39,13 @@ class Timescale:
     def set(self, value):
         self.count = (value & MASK64) << 32
 
+    # a step carries the fraction into the next second as a crossing only when it adds less than a second and is
+    # not negative; the count does not advance between accesses here, so the cycle's own increment is left out
     def step(self, value):
-        self.count = (self.count + (signed(value, 64) << 32)) % (1 << self.WIDTH)
+        step = signed(value, 64)
+        fraction = (self.count >> 32) & MASK32
+        self.count = (self.count + (step << 32)) % (1 << self.WIDTH)
+        return 0 <= step <= MASK32 and fraction + step > MASK32
 
 
 # the edges after a switch of the core clock's source: the first new edge is counted with a dead time of three

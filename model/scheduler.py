@@ -112,14 +112,23 @@ def turnaround(block, slot, zero_sums):
             write_back(block, ENGINES * (slot - 1) + engine_number, stored)
 
 
-def run_chunk(block, samples, tag, stop_in_pass=None, after_pass=None):
+# in_turnaround(slot) sees the memories as turnaround slot leaves them, which is what a ring read of a sum gets
+# anywhere in that turnaround's window; after_pass(slot) comes once the pass of that slot is over
+def run_chunk(block, samples, tag, stop_in_pass=None, after_pass=None, in_turnaround=None):
     block.apply_stage(tag)
+    if block.restart_epoch:
+        block.chunk_in_epoch = 0
+        block.restart_epoch = False
     zero_sums = block.chunk_in_epoch == 0
     if zero_sums:
         block.epoch_stamp = tag
+    # the chunk's place in its epoch is fixed as it starts, in the mode of that moment
+    last = block.chunk_in_epoch + 1 >= block.epoch_length()
     antennas = unpack_samples(samples)
     for slot in range(SLOTS + 1):
         turnaround(block, slot, zero_sums)
+        if in_turnaround is not None:
+            in_turnaround(slot)
         if slot == stop_in_pass:
             return False
         if slot < SLOTS:
@@ -128,6 +137,6 @@ def run_chunk(block, samples, tag, stop_in_pass=None, after_pass=None):
             if after_pass is not None:
                 after_pass(slot)
     block.chunk_in_epoch += 1
-    if block.chunk_in_epoch >= block.epoch_length():
+    if last:
         block.end_epoch()
     return True

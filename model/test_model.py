@@ -4,9 +4,18 @@ import tempfile
 
 import numpy as np
 
-from bits import MASK32, Lfsr
-from block import Block, context_address, signal_b
-from clock_filter import PPS_DELAY, PPS_WIDTH, ClockFilter, pps_levels, switch_time_error
+from bits import MASK32, MASK64, Lfsr
+from block import (
+    RING_READ,
+    RING_UNDEFINED,
+    RING_WRITE,
+    Block,
+    context_address,
+    history_address,
+    signal_b,
+    sum_register,
+)
+from clock_filter import PPS_DELAY, PPS_WIDTH, ClockFilter, Timescale, pps_levels, switch_time_error
 from engine import (
     ADDRESS_CODE,
     ADDRESS_CODE_INC,
@@ -308,6 +317,105 @@ def test_ring_map():
     assert block.ring_read(9, 0)[0] == 3
     assert block.ring_write(0, context_address(7, 1), 0x1234) == 0
     assert block.context[7][1] == 0x1234
+
+
+def test_ring_responses():
+    block = Block(release="1.2")
+    pattern = 0x0123456789ABCDEF
+    # a write to a read-only register or memory word is refused and changes nothing
+    for address in (0x0000, 0x0004, 0x0005, 0x0006, 0x0007, 0x000C, 0x0010, history_address(3, 9),
+                    sum_register(2, 9, 1)):
+        before = block.ring_read(0, address)
+        assert block.ring_request(0, RING_WRITE, address, pattern) == (2, pattern)
+        assert block.ring_read(0, address) == before
+    for hop in (1, 8):
+        assert block.ring_request(hop, RING_WRITE, 0x0001, pattern) == (2, pattern)
+        assert block.ring_read(hop, 0x0001) == (0, 0)
+    # write-only registers read 0
+    for address in (0x000B, 0x000E, 0x000F):
+        assert block.ring_request(0, RING_WRITE, address, pattern) == (0, pattern)
+        assert block.ring_request(0, RING_READ, address) == (0, 0)
+    # read data of a refused read are not defined; type 3 and a request past the last node come back whole
+    assert block.ring_request(0, RING_READ, 0x0028) == (2, None)
+    assert block.ring_request(4, RING_READ, 0x0002) == (2, None)
+    for hop in (0, 5):
+        assert block.ring_request(hop, RING_UNDEFINED, 0x0001, pattern) == (2, pattern)
+    assert block.ring_read(0, 0x0001) == (0, 0)
+    assert block.ring_request(9, RING_WRITE, 0x0001, pattern) == (3, pattern)
+    assert block.ring_request(15, RING_READ, 0x0000, MASK64) == (3, MASK64)
+
+
+def test_time_step_across_a_second():
+    timescale = Timescale()
+    timescale.set(40 << 32 | 0x8000_0000)
+    assert timescale.step(0xC000_0000)
+    assert timescale.count >> 32 == 41 << 32 | 0x4000_0000
+    assert not timescale.step(1 << 32)
+    assert not timescale.step(-(1 << 31) & MASK64)
+    assert not timescale.step(0x3FFF_FFFF)
+    assert timescale.count >> 32 == 41 << 32 | MASK32
+    assert timescale.step(1)
+    assert not timescale.step(0x1_8000_0000)
+
+    # a step that pulses must find the enable set, except in release 1.0
+    for release, enable, pulses in (("1.0", 0, 1), ("1.2", 0, 0), ("1.2", 0x20, 1)):
+        block = Block(release=release)
+        block.ring_write(0, 0x0001, enable)
+        block.ring_write(0, 0x000E, 7 << 32 | 0xF000_0000)
+        block.ring_write(0, 0x000F, 0x2000_0000)
+        block.ring_write(0, 0x000F, (-(1 << 32)) & MASK64)
+        assert block.pps_pulses == pulses
+        assert block.ring_read(0, 0x0010)[1] >> 32 == 7
+
+    # a positive step of the clock filter is a step like any other
+    block = Block(release="1.2")
+    block.ring_write(0, 0x0001, 0x30)
+    block.ring_write(0, 0x000E, 3 << 32 | 0xFFFF_FF00)
+    block.clock_filter.drift = -0x200
+    block.step_time(block.clock_filter.epoch_end(0, True))
+    assert block.pps_pulses == 1
+
+
+def test_epoch_after_a_change_with_capture_stopped():
+    samples = np.full(1024, 0x1111, dtype=np.int64)
+    block = Block()
+    block.ring_write(0, 0x0003, 0x0202)
+    block.run_chunk(samples, 0)
+    assert block.chunk_in_epoch == 1
+
+    # the change comes in pass 5 of the second chunk, whose place in the epoch stays, so it ends the epoch
+    block.ring_write(0, 0x0003, 0x0302)
+    block.run_chunk(samples, 1024, after_pass=lambda slot: slot == 5 and block.ring_write(0, 0x0001, 0x2))
+    assert block.narrow and block.epoch_count == 1 and block.chunk_in_epoch == 0
+
+    # a change in the middle of an epoch leaves that epoch unfinished, and the next chunk starts anew
+    block.run_chunk(samples, 4096)
+    assert block.chunk_in_epoch == 1 and block.epoch_stamp == 4096
+    block.ring_write(0, 0x0001, 0x0)
+    assert not block.narrow
+    block.run_chunk(samples, 7168)
+    assert block.epoch_count == 1 and block.chunk_in_epoch == 1 and block.epoch_stamp == 7168
+    block.run_chunk(samples, 8192)
+    assert block.epoch_count == 2
+
+
+def test_sums_seen_in_a_turnaround():
+    samples = np.full(1024, 0x1111, dtype=np.int64)
+    block = Block()
+    block.ring_write(0, 0x0022, 1022)
+    for channel in (6, 14):
+        block.ring_write(0, context_address(channel, 0), context_words(doppler=1 << 22)[0])
+        block.ring_write(0, context_address(channel, 1), context_words(select=16)[1])
+    seen = {}
+
+    # a read in turnaround s finds the slot s - 1 sums that this turnaround stores
+    def read(slot):
+        if slot in (1, 2):
+            seen[slot] = block.ring_read(0, sum_register(0, 8 * slot - 2, 0))
+
+    block.run_chunk(samples, 0, in_turnaround=read)
+    assert seen[1] == (0, block.sums[0][6][0]) and seen[1][1] != 0
+    assert seen[2] == (0, block.sums[0][14][0]) and seen[2][1] != 0
 
 
 def test_mode_change_with_capture_running():
