@@ -175,6 +175,26 @@ def read_sums_in_turnarounds(case, chunk, tap=None):
         case.read(sum_register((number + 2) % case.block.taps if tap is None else tap, channel, number & 1))
 
 
+# a turnaround writes antenna 1 of tap k for engine 6 - k last, in its cycle 46, so a read of that word that
+# reaches the memories in the window returns the new sums only because it waits for the window's end. These
+# reads go a sample later than those above, towards the middle of the window.
+STORED_READ_DELAY = 1
+
+
+def read_sums_as_stored(case, chunk, samples, tag):
+    start = (chunk + 1) * LINES_PER_CHUNK + TURNAROUND_FIRST - READ_REACH + STORED_READ_DELAY
+
+    def read(slot):
+        if slot % 2 == 0:
+            return
+        tap = (slot // 2) % case.block.taps
+        address = sum_register(tap, 8 * (slot - 1) + 6 - tap, 1)
+        case.wait_samples(round(start + slot * SLOT_SAMPLES))
+        assert case.read(address) != 0, (case.name, hex(address))
+
+    case.block.run_chunk(samples, tag, in_turnaround=read)
+
+
 def read_pass_counts(case, hops=range(1, 9)):
     for hop in hops:
         case.read(PASS_COUNT, hop=hop)
@@ -281,7 +301,8 @@ def workload(taps):
 
     case.add_samples(synthesize(satellites, 4 * LINES_PER_CHUNK, WIDE_PERIOD, 1.6, 11))
     case.release_adc()
-    case.run_chunks(0, 1, 0, LINES_PER_CHUNK)
+    case.comment("in the odd turnarounds of chunk 0, the sums that each stores")
+    read_sums_as_stored(case, 0, case.chunk(0), 0)
     # chunk 1 loads sums in its turnarounds, and a read that took a free cycle of a memory right after a load
     # would replace the Q word of that load. Prompt reads put such a fault into the loops' inputs.
     case.comment("prompt sums of chunk 0's last slot while the turnarounds of chunk 1 load the other slots")
@@ -811,6 +832,7 @@ def ring_registers(taps):
     for address in (0x0015, 0x001F, 0x0028, 0x0FFF, 0x1100, 0x1FFF, 0x2800, 0x2FFF,
                     sum_register(taps, 0, 0), 0x3FFF, 0x4C00, 0x8000, 0xFFFF):
         case.expect_status(address, 2)
+    read_only_writes(case)
 
     case.comment("engine nodes")
     for hop in range(1, 9):
@@ -825,6 +847,26 @@ def ring_registers(taps):
     case.end()
     case.add_samples(np.zeros(16, dtype=np.int64))
     return case
+
+
+READ_ONLY_REGISTERS = (0x0000, EPOCH_COUNT, EPOCH_STAMP, EPOCH_TIME, GAP, CLOCK_STATE, TIME_NOW)
+
+
+def read_only_writes(case):
+    case.comment("writes to read-only registers and memories answer status 2 with the data written and change "
+                 "nothing; write-only registers read 0; a write past the last node comes back with its data")
+    for number, address in enumerate(READ_ONLY_REGISTERS):
+        expect_write_status(case, address, 0xC3A55A3C0FF0F00F ^ number * 0x0101010101010101, 2)
+        case.read(address, SECONDS if address == TIME_NOW else None)
+    # these memories are never written in this case, so their words are read for the status alone
+    for address in (history_address(7, 33), sum_register(1, 33, 1)):
+        expect_write_status(case, address, 0x0123456789ABCDEF ^ address, 2)
+        case.expect_status(address, 0)
+    for address in (CLOCK_MEAS, TIME_SET, TIME_STEP):
+        case.read(address)
+    expect_write_status(case, CONTROL, 0x5A5A5A5A5A5A5A5A, 3, hop=9)
+    case.select_hop(0)
+    case.read(CONTROL)
 
 
 # an alias of PASS_COUNT for a decoder that drops bit 15
@@ -892,7 +934,8 @@ def staged_write(taps):
 # mode change with capture running
 # a full-scale constant sample, so that a channel that stands still sees the same chunks whatever the gap
 ROUND_TRIP_SAMPLE = (-8, 7, 5, -6)
-ROUND_TRIP_LINES = 12000
+# lines for the round trip and for the two chunks around the change with capture stopped
+ROUND_TRIP_LINES = 24000
 ROUND_TRIP_LAST = 6 * LINES_PER_CHUNK - 1
 # the gap spans at least the last chunk's processing and 16 periods of the new rate; the upper bounds
 # add a chunk period and a few microseconds for the host to follow the source with the converter
@@ -990,8 +1033,56 @@ def mode_round_trip(taps):
     for channel in moving:
         case.read(context_address(channel, 0), 0x7FFFFFFF00000000)
         case.read(context_address(channel, 1), 0xBFFFFFFF00000000)
+
+    change_with_capture_stopped(case, chunk, still)
     case.end()
     return case
+
+
+# capture runs for exactly one chunk, whose start is known only to within a chunk: it stops once that chunk's pass 8
+# has begun, a little over half way into the next chunk, which is then discarded
+STOP_POLLS = 160
+CHUNK_TAIL_RING = 100
+
+
+def capture_one_chunk(case, chunk, control):
+    passes = case.block.engines[0].passes
+    case.write(CONTROL, CAPTURE | control)
+
+    def stop(slot):
+        if slot == 7:
+            case.poll(PASS_COUNT, 0xFFFFFFF8, STOP_POLLS, hop=1)
+            case.write(CONTROL, control)
+
+    case.block.run_chunk(chunk, None, after_pass=stop)
+    case.poll(PASS_COUNT, 0xFFFFFFF0, STOP_POLLS, hop=1)
+    assert case.block.engines[0].passes == passes + 16
+    case.select_hop(0)
+    case.wait_ring(CHUNK_TAIL_RING)
+
+
+def change_with_capture_stopped(case, chunk, still):
+    case.comment("a change to narrow with capture stopped between the two chunks of an epoch, so the next chunk "
+                 "starts a new epoch from zero sums and no epoch ends")
+    case.write(EPOCH_CHUNKS, 0x0202)
+    capture_one_chunk(case, chunk, CODE_LOOP)
+    count = case.block.epoch_count
+    assert case.block.chunk_in_epoch == 1
+    case.time_track("lag", 1500)
+    case.write(CONTROL, CODE_LOOP | NARROW_REQUEST)
+    case.poll(STATUS, 0x707, 100)
+    case.adc_rate("narrow")
+    case.dead_time()
+    case.time_track("lag", 0)
+    case.read_range(GAP, 0, 32, 0, 0)
+    capture_one_chunk(case, chunk, CODE_LOOP | NARROW_REQUEST)
+    assert case.block.epoch_count == count and case.block.chunk_in_epoch == 1
+    read_summary(case, stamp=False)
+    for channel in still:
+        case.channel(channel)
+        for antenna in range(2):
+            case.read(sum_register(case.block.prompt, channel, antenna))
+    case.channel(-1)
 
 
 # mode change
@@ -1058,6 +1149,30 @@ def time_before_second(second, cycles):
     return (second << 32) - cycles * PPS_UNITS_PER_CYCLE
 
 
+# steps taken from 41.25 s, each landing a quarter of a second or more from a whole second
+STEPS_WITHOUT_PULSE = (1 << 32, -(1 << 31), 0x1_8000_0000)
+
+
+def step_across_second(case):
+    case.comment("a step of less than a second that carries the fraction into the next second pulses as a crossing "
+                 "does; steps of a whole second, back, or of more than a second do not, nor any with the enable clear")
+    case.write(CONTROL, PPS_ENABLE)
+    case.write(TIME_SET, 40 << 32 | 0x8000_0000)
+    pulses = case.block.pps_pulses
+    case.write(TIME_STEP, 0xC000_0000)
+    case.wait_ring(PPS_SETTLE_RING)
+    assert case.block.pps_pulses == pulses + 1
+    case.pps_seen(0, 1)
+    for step in STEPS_WITHOUT_PULSE:
+        case.write(TIME_STEP, step & MASK64)
+    case.write(CONTROL, 0)
+    case.write(TIME_STEP, 0xC000_0000)
+    case.wait_ring(PPS_SETTLE_RING)
+    assert case.block.pps_pulses == pulses + 1
+    case.pps_seen(0, 0)
+    case.read(TIME_NOW, SECONDS)
+
+
 def pps_enable_case(taps):
     case = Case("pps_enable", "pps_enable: pps_out gated by CONTROL bit 5, a crossing while it is clear, the first "
                 "pulse after it is set, and clears swept across a pulse; the converter stays in reset", taps)
@@ -1086,6 +1201,7 @@ def pps_enable_case(taps):
         case.write_spaced(CONTROL, 0, PPS_SWEEP_SPACING)
         case.wait_ring(PPS_SETTLE_RING // 3)
     case.pps_sweep("end", 3, 1)
+    step_across_second(case)
     case.read(CONTROL)
     case.read(0x0000)
     case.end()
