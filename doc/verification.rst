@@ -269,6 +269,12 @@ second.
        clearing the enable with ``write_spaced`` 50 ring cycles after the
        ``TIME_SET``
      - ``pps_sweep end 3 1``, and every pulse eight cycles wide
+   * - steps from 40.5 s: forward by 0.75 s with the enable set, then forward
+       by 1 s, back by 0.5 s and forward by 1.5 s, then forward by 0.75 s with
+       the enable clear
+     - ``pps_seen 0 1`` after the first step, whose pulse rises with the new
+       second that the step shows, ``pps_seen 0 0`` after the others, and
+       ``TIME_NOW`` at second 44
 
 The two writes of an attempt take the same path to the same register block,
 so the clear lands about 50 ring periods, 1,228 wide-mode cycles, after the
@@ -332,8 +338,108 @@ These are not covered:
   increment, and failed both runs; the RTL now carries it from the
   increment cycle in two stages, and passes.
 * The enable is changed only in wide mode.
-* A crossing with a step under way, and a core reset during a pulse, are not
-  run with the enable.
+* A core reset during a pulse is not run with the enable.
+* Steps across a second are run only in wide mode, with the timescale a
+  quarter of a second or more from a whole second before and after each
+  step. A step
+  that lands in the same cycle as a carry of the increment, and a step of
+  the clock filter across a second, are not run. The timescale's unit bench
+  has a forward step across the second and a step back.
+* A switch to wide mode whose first ``pll_hi`` edge comes in the cycle of a
+  crossing of the count or the cycle before it stretches the pulse to 12 or
+  14 core cycles, against the eight that the interface gives. The switch's
+  step of -6 ``TIME_INC`` takes the count back below the second, which it
+  then crosses a second time, and the crossing flag reloads the pulse
+  counter. ``time_out`` shows the new second once. A copy of the timescale's
+  unit bench, run outside the repository, swept the switch over 13 cycles
+  around a crossing in narrow mode and saw this in two of them. No bench of
+  the repository places a switch there, since the window is two narrow
+  cycles a second.
+
+Responses, sum window and changes with capture stopped
+-------------------------------------------------------
+
+The outcomes that the interface gives for responses, for the sum memories'
+window and for a mode change with capture stopped are checked in three of the
+cases, and the steps across a second in ``pps_enable`` (see PPS strobe). Each
+check was run once on a broken copy of the RTL, in a copy of the tree outside
+the repository, and failed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+     - Broken copy
+     - First failure
+   * - ``ring_registers``
+     - Writes to ``ID``, ``EPOCH_COUNT``, ``EPOCH_STAMP``, ``EPOCH_TIME``,
+       ``GAP``, ``CLOCK_STATE`` and ``TIME_NOW`` answer status 2 with the
+       data written, and each register then reads as before. Writes to a
+       ``HISTORY`` and a ``SUM`` word answer status 2 with the data written.
+       ``CLOCK_MEAS``, ``TIME_SET`` and ``TIME_STEP`` read 0, and a write
+       with hop count 9 answers status 3 with its data.
+     - read-only flag of the register targets held at 0
+     - the write to ``ID`` answered status 0 (7 errors)
+   * - ``pps_enable``
+     - steps across a second
+     - crossing flag held clear for six cycles after each ``TIME_STEP``
+     - no pulse after the step of 0.75 s
+   * - ``pps_enable``
+     - steps across a second
+     - crossing flag also set where the seconds field moves on by one from
+       the step's own seconds
+     - a pulse with the step of one second
+   * - ``workload``
+     - In the odd turnarounds T1 to T15 of chunk 0, a read of the sum that
+       the turnaround writes last, in its cycle 46: tap ``k``, antenna 1, of
+       engine ``6 - k`` in the slot that it stores. The reads reach the sum
+       unit in cycles 15 to 43, so each must return the new sums.
+     - sum window never open (``sum_reserved`` held at 0)
+     - the eight reads returned 0, the memory's content before the stores
+   * - ``mode_round_trip``
+     - After the round trip, with ``EPOCH_CHUNKS`` at 0x0202, one wide
+       chunk, then a change to narrow with capture stopped (``STATUS``, the
+       dead time against ``time_out`` and 0 in ``GAP`` bits 31:0), then one
+       narrow chunk. ``EPOCH_COUNT`` stays 3, and the prompt sums of the
+       eight channels that stand still equal those of one chunk.
+     - no new epoch after a change with capture stopped
+     - ``EPOCH_COUNT`` 4, and prompt sums of two chunks
+
+In ``mode_round_trip`` capture runs for exactly one chunk each time. The host
+stops it once ``PASS_COUNT`` of engine 0 shows that chunk's pass 8, a little
+over half way into the next chunk, which is then discarded, and waits for the
+chunk's last pass before the change. The still channels have no increments,
+so the mode of a pass does not change their sums. The case's simulated time
+grows from 197.6 us to 305.5 us, that of ``pps_enable`` from 70.8 us to
+83.5 us and that of ``ring_registers`` from 164.1 us to 180.9 us, and that of
+``workload`` stays 740.2 us. Counted in instructions of the testbench's
+simulation (callgrind, on the cases of commits 41d39bb and 70a6b43), the
+three cases cost 44%, 18% and 10% more. Their wall times on the shared machine
+varied by up to 40% from one run of the same case to the next, so they are not
+compared. A copy of the testbench that sends type 3 for
+one address, run outside the repository, saw status 2 with the data flits
+returned at the top and at engine 3. It also showed that a read of an
+unmapped address of the top returns the value of the register whose address
+has the same bits 5:0, or 0 where there is none (``ID`` for 0x0040,
+``SIGNAL_A[0]`` for 0x0028), data that the interface leaves undefined.
+
+These are not covered:
+
+* A request of type 3 is not sent by any case. The testbench forms flit 0
+  from a read or write flag, so it can send types 0 and 1 only.
+* The data flits of a read answered with status 1 or 2, which the interface
+  leaves undefined, are not compared. The testbench checks the data of every
+  write response, whatever its status.
+* A ring read that reaches the sum unit before cycle 4 of a turnaround, which
+  is served at once, is not placed on purpose. The loop processor's wait for
+  the window shows at no port.
+* With capture stopped, only two changes are run: one in pass 5 of the last
+  chunk of an epoch (``doppler``), and one between two chunks
+  (``mode_round_trip``). A chunk that is waiting during the change, a pass
+  under way at a change that leaves its epoch unfinished, and the count and
+  ``EPOCH_STAMP`` after such a change with the converter running are not
+  checked.
 
 Clocks of the testbench
 -----------------------
