@@ -417,7 +417,10 @@ grows from 197.6 us to 305.5 us, that of ``pps_enable`` from 70.8 us to
 simulation (callgrind, on the cases of commits 41d39bb and 70a6b43), the
 three cases cost 44%, 18% and 10% more. Their wall times on the shared machine
 varied by up to 40% from one run of the same case to the next, so they are not
-compared. A copy of the testbench that sends type 3 for
+compared. The sign-off command's bench check on these cases (``signoff run
+signoff/mica_bb.toml --only lock,design,bench -j 3`` at commit 460a23d) passed
+all twelve runs with 33.3 s of RTL simulation against the 40 s allowed, on the
+shared machine. A copy of the testbench that sends type 3 for
 one address, run outside the repository, saw status 2 with the data flits
 returned at the top and at engine 3. It also showed that a read of an
 unmapped address of the top returns the value of the register whose address
