@@ -651,8 +651,10 @@ Mode change with capture stopped
 --------------------------------
 
 A mode change requested while ``STATUS`` bit 0 is clear only switches the
-source (Mica-BB specification, Mode change). It holds no pass, so the chunks
-that capture completed before the request are processed across the switch.
+source (Mica-BB specification, Mode change), and so does a change whose
+capture the host stops before the epoch end that it waits for. Such a change
+holds no pass, so the chunks that capture completed before it are processed
+across the switch.
 
 .. list-table::
    :header-rows: 1
@@ -681,9 +683,9 @@ that capture completed before the request are processed across the switch.
      - Bits 31:0 read 0 and bits 63:32 the dead time.
    * - sample count
      - With the converter running, the first sample after the switch starts
-       a chunk and takes the count of the last sample before it plus
-       ``(G + 5) / 10``, as in a change under capture, although ``GAP`` does
-       not show this ``G``.
+       a chunk. Its count is that of the last sample before the request plus
+       ``(G + 5) / 10``, with ``G`` measured as in a change under capture,
+       although ``GAP`` does not show it.
 
 To keep the results of every channel, the host requests such a change only
 after the passes of the last chunk captured are over, which is at most two

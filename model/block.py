@@ -330,6 +330,11 @@ class Block:
         if kind == CONTROL:
             running = self.control & 1
             self.control = data & CONTROL_BITS[self.release]
+            if self.change == "waiting" and not data & 1:
+                # capture stopped before the epoch end that the change waits for: it goes on as one with capture stopped
+                self.change = None
+                self.narrow = not self.narrow
+                self.restart_epoch = True
             self.request_mode(bool(data & 2), running, data & 1)
         elif kind == STATUS:
             self.sticky &= ~(data & 0x700)

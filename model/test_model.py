@@ -398,6 +398,16 @@ def test_epoch_after_a_change_with_capture_stopped():
     block.run_chunk(samples, 8192)
     assert block.epoch_count == 2
 
+    # a change that waits for the epoch end goes on at once where capture stops first
+    block.run_chunk(samples, 9216)
+    block.ring_write(0, 0x0001, 0x1)
+    block.ring_write(0, 0x0001, 0x3)
+    assert block.ring_read(0, 0x0002) == (0, 0x5)
+    block.ring_write(0, 0x0001, 0x2)
+    assert block.ring_read(0, 0x0002) == (0, 0x2)
+    block.run_chunk(samples, 10240)
+    assert block.epoch_stamp == 10240 and block.chunk_in_epoch == 1 and block.epoch_count == 2
+
 
 def test_sums_seen_in_a_turnaround():
     samples = np.full(1024, 0x1111, dtype=np.int64)
