@@ -626,9 +626,9 @@ A mode change is requested by writing ``CONTROL`` bit 1. It runs as follows.
 
 1. At the next epoch end, capture stops on a chunk boundary. The chunk being
    filled is discarded. If capture is not running (``STATUS`` bit 0 clear)
-   when the request is seen, only steps 3 and 7 are taken: the change ends
-   when the mux has switched, ``GAP`` records a gap of 0 and the dead time,
-   and no channel is advanced.
+   when the request is seen, or stops before that epoch end, only steps 3
+   and 7 are taken: the change ends when the mux has switched, ``GAP``
+   records a gap of 0 and the dead time, and no channel is advanced.
 2. The scheduler finishes the last chunk of the epoch and the loop processor
    finishes its epoch work.
 3. The mode controller selects the other source. The glitch-free mux releases

@@ -440,7 +440,8 @@ These are not covered:
 * With capture stopped, only two changes are run: one in pass 5 of the last
   chunk of an epoch (``doppler``), and one between two chunks
   (``mode_round_trip``). A chunk that is waiting during the change, a pass
-  under way at a change that leaves its epoch unfinished, and the count and
+  under way at a change that leaves its epoch unfinished, a change that waits
+  for an epoch end and whose capture stops first, and the count and
   ``EPOCH_STAMP`` after such a change with the converter running are not
   checked.
 
