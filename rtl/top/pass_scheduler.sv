@@ -213,8 +213,8 @@ module pass_scheduler
   beat_kind_t [7:0] beat_kind;
   logic [7:0][2:0] beat_tap;
   logic [7:0][5:0] beat_address;
-  logic beat_quadrature;
-  logic beat_zero;
+  logic [TAPS-1:0] beat_quadrature;
+  logic [TAPS-1:0] beat_zero;
   logic beat_loading;
   logic [TAPS-1:0][31:0] sum_beat;
 
@@ -642,10 +642,11 @@ module pass_scheduler
     end
   end
 
+  // the half and zero selects are kept once a sum memory, so that each drives only its own tap's 32 bits
   always_ff @(posedge clock) begin
-    beat_zero <= zero_sums;
+    beat_zero <= {TAPS{zero_sums}};
     beat_loading <= loading;
-    beat_quadrature <= sum_beat_offset[0];
+    beat_quadrature <= {TAPS{sum_beat_offset[0]}};
     for (int e = 0; e < 8; e++) begin
       beat_tap[e] <= engine_tap[e][2:0];
       if (control_now) begin
@@ -661,9 +662,9 @@ module pass_scheduler
   // every sum memory is at the same beat of its block, I or Q
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      if (beat_zero) begin
+      if (beat_zero[k]) begin
         sum_beat[k] = '0;
-      end else if (beat_quadrature) begin
+      end else if (beat_quadrature[k]) begin
         sum_beat[k] = sum_data[k][63:32];
       end else begin
         sum_beat[k] = sum_data[k][31:0];
