@@ -1093,8 +1093,87 @@ def pps_enable_case(taps):
     return case
 
 
+# sustained traffic for power. Only the settings, codes and contexts that 128 tracking channels need are written, and
+# the epoch keeps its reset length, so no epoch ends within the case. The samples end with chunk SUSTAINED_CHUNKS - 1.
+SUSTAINED_CHUNKS = 8
+
+
+def sustained_satellites():
+    return [
+        Satellite(GPS_L1CA, 0, make_code(1023, 1101), 2210.0, 344.6, 0.27, 0.18, 1.2),
+        Satellite(GALILEO_E1, 16, make_code(4092, 1102), -1730.0, 1877.3, 0.61, -0.24, 1.2),
+        Satellite(BEIDOU_B1I, 32, make_code(2046, 1103), 3120.0, 905.2, 0.44, 0.09, 1.2),
+    ]
+
+
+def sustained_setup(case, satellites, narrow):
+    case.wait_ready()
+    if narrow:
+        select_narrow(case)
+    setup_signals(case, SIGNAL_TYPES, satellites)
+    for channel in range(128):
+        satellite = satellites[channel % 3]
+        variant = channel // 3
+        words = track(satellite, delta_chips=0.1 * (variant % 7 - 3), delta_hertz=60.0 * (variant % 11 - 5),
+                      delta_cycles=0.029 * variant, delay=(37 * channel) % 4096, offset_step=variant % 5 - 2)
+        case.write_context(channel, words)
+
+
+def read_contexts(case, channels):
+    for channel in channels:
+        case.channel(channel)
+        case.read(context_address(channel, 0))
+        case.read(context_address(channel, 1))
+    case.channel(-1)
+
+
+def sustained(taps, narrow):
+    mode = "narrow" if narrow else "wide"
+    case = Case(f"sustained_{mode}", f"sustained_{mode}: all 128 channels on both antennas in {mode} mode, GPS L1 C/A, "
+                f"Galileo E1 and BeiDou B1I, {SUSTAINED_CHUNKS} chunks without an epoch end, loops open; "
+                "the activity for power", taps)
+    satellites = sustained_satellites()
+    sustained_setup(case, satellites, narrow)
+    case.write(CONTROL, CAPTURE | (NARROW_REQUEST if narrow else 0))
+    period = NARROW_PERIOD if narrow else WIDE_PERIOD
+    case.add_samples(synthesize(satellites, SUSTAINED_CHUNKS * LINES_PER_CHUNK, period, 1.5, 1111 + narrow))
+    case.release_adc()
+    case.run_chunks(0, SUSTAINED_CHUNKS, 0, (3 if narrow else 1) * LINES_PER_CHUNK)
+
+    case.comment("one chunk period after the last chunk is complete, its passes are over")
+    case.wait_samples(SUSTAINED_CHUNKS * LINES_PER_CHUNK)
+    case.wait_ring(int(np.ceil(CHUNK_PERIOD_CYCLES * CORE_PERIOD_NS * (3 if narrow else 1) / RING_PERIOD_NS)))
+    read_summary(case)
+    read_pass_counts(case)
+    read_contexts(case, range(128))
+    case.comment("every tap and antenna of a channel in each engine")
+    read_sums(case, [8 * ((5 * engine + 3) % 16) + engine for engine in range(8)])
+    case.end()
+    assert all(engine.passes == 16 * SUSTAINED_CHUNKS for engine in case.block.engines)
+    return case
+
+
+def idle(taps):
+    case = Case("idle", f"idle: the channels of sustained_wide set up, capture stopped, the converter running for "
+                f"{SUSTAINED_CHUNKS} chunks, wide mode; the activity for power", taps)
+    satellites = sustained_satellites()
+    sustained_setup(case, satellites, False)
+    case.add_samples(synthesize(satellites, SUSTAINED_CHUNKS * LINES_PER_CHUNK, WIDE_PERIOD, 1.5, 1111))
+    case.release_adc()
+    case.wait_samples(SUSTAINED_CHUNKS * LINES_PER_CHUNK)
+    read_summary(case)
+    read_pass_counts(case)
+    read_contexts(case, SPREAD_CHANNELS)
+    case.end()
+    assert all(engine.passes == 0 for engine in case.block.engines)
+    return case
+
+
 CASES = {
     "workload": workload,
+    "sustained_wide": lambda taps: sustained(taps, False),
+    "sustained_narrow": lambda taps: sustained(taps, True),
+    "idle": idle,
     "code_wrap_wide": lambda taps: code_wrap(taps, False),
     "code_wrap_narrow": lambda taps: code_wrap(taps, True),
     "doppler": doppler,
