@@ -1,10 +1,17 @@
-include = "signoff/corr_engine.limits.toml"
+include = ["signoff/corr_engine.limits.toml", "signoff/power/$power.toml"]
 design = "designs/corr_engine.json"
 
+# power is measured on one traffic of signoff/power/ (wide, narrow or idle), and another build or case folder can be
+# named, such as a release's (-D engine_dir=DIR)
+[vars]
+engine_dir = "build/corr_engine"
+power = "wide"
+case_root = "tests/cases"
+
 [files]
-synth = "build/corr_engine/synth.v"
-def = "build/corr_engine/final.def"
-gds = "build/corr_engine/final.gds"
+synth = "$engine_dir/synth.v"
+def = "$engine_dir/final.def"
+gds = "$engine_dir/final.gds"
 
 # modes
 [[mode]]

@@ -1,13 +1,22 @@
-include = "signoff/mica_bb.limits.toml"
+include = ["signoff/mica_bb.limits.toml", "signoff/power/mica_bb_$power.toml", "$engine_power"]
 design = "designs/mica_bb.json"
 
+# Power is measured on one traffic of signoff/power/ (wide, narrow or idle), with its goal, and another build or case
+# folder can be named, such as a release's (-D top_dir=DIR). Each engine counts at the power of the engine's whole run,
+# which is on sustained wide traffic. For another traffic, engine_power names a file with [power.macro_mw]
+# corr_engine from the engine's run on it, which make power writes; by default it names a file already read, which
+# adds nothing.
 [vars]
 engine_views = "build/corr_engine"
+engine_power = "signoff/power/$power.toml"
+top_dir = "build/mica_bb"
+power = "wide"
+case_root = "tests/cases"
 
 [files]
-synth = "build/mica_bb/synth.v"
-def = "build/mica_bb/final.def"
-gds = "build/mica_bb/final.gds"
+synth = "$top_dir/synth.v"
+def = "$top_dir/final.def"
+gds = "$top_dir/final.gds"
 
 # modes
 [[mode]]
