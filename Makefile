@@ -15,6 +15,7 @@ include checks/targets.mk
 include checks/views_sdc.mk
 include checks/scan.mk
 include checks/four_state.mk
+include checks/power.mk
 
 .PHONY: all place check equivalence early test ci model-test cases signoff-function clean views signoff \
 	signoff-engine signoff-top signoff-eco
