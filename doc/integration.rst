@@ -257,6 +257,28 @@ engines count with their views) the top drops 0.89% on VDD and 0.94% on
 VSS, fed over all M7 straps, and an engine drops 0.14% inside itself (run
 015).
 
+The workload's figure is an average over a run that spends most of its time
+loading channels over the ring. On sustained traffic and idle, release 1.1
+draws the following at TT, by the method of the specification (Mica-BB
+specification, Power). The top's figures hold the eight engines and the 46 mW
+of fixed SRAM power, and are estimates for the same reasons.
+
+.. list-table:: Release 1.1 on sustained traffic (run 016)
+   :header-rows: 1
+
+   * - Traffic
+     - Top
+     - Each engine
+   * - wide mode, 128 channels
+     - 175.9 mW
+     - 6.32 mW
+   * - narrow mode, 128 channels
+     - 91.7 mW
+     - 2.15 mW
+   * - idle, wide mode, capture stopped
+     - 127.2 mW
+     - 0.69 mW
+
 Test
 ----
 

@@ -767,6 +767,92 @@ four, 36 in all. No chain ends on a synchronizer's first stage. Clock gates are
 ``test_mode``. They gate the engines' NCOs and accumulators outside passes and
 their own load and swap beats, and the loop processor outside its epoch work.
 
+Power
+-----
+
+Power is given for each mode on sustained traffic, and for an idle block. Each
+figure is the power check of the sign-off command on the routed netlist of a
+level, with the parasitics that the command extracts, at the typical corner
+(TT, 0.7 V, 25 C). The activity comes from one testbench case run on that
+netlist without cell delays, so glitches are not counted, and is averaged over
+a window of the run. The top counts each engine at the engine's own figure on
+the same case and window. Each SRAM counts at its typical Liberty view, whose
+clock pin draws 1.345 pJ at every edge, plus the fixed power of the limits:
+2 mW for each small SRAM and 5 mW for each 256x256 and for the 2048x39, 46 mW
+in all. Figures that include SRAMs are therefore estimates.
+
+.. list-table:: Traffic and windows
+   :header-rows: 1
+
+   * - Traffic
+     - Case
+     - Mode
+     - Window of the run
+   * - wide
+     - ``sustained_wide``
+     - wide
+     - 295,138.3 to 345,188.4 ns
+   * - narrow
+     - ``sustained_narrow``
+     - narrow
+     - 337,345.0 to 487,495.1 ns
+   * - idle
+     - ``idle``
+     - wide
+     - 294,398.3 to 344,448.4 ns
+
+The sustained cases serve all 128 channels on both antennas, a third on each
+signal type, for eight chunks. Before the converter is released the host
+writes only what the channels need: the settings of the three signal types,
+one code of each and both context words of every channel, which takes about
+376 ring accesses and 280 us. The epoch keeps its reset length, so no epoch
+ends and the loop processor stays gated. The idle case writes the same and
+then runs the converter with capture stopped, in wide mode.
+
+The window holds steady traffic alone. It starts two chunk periods after the
+converter is released, which leaves out reset, loading, the capture of chunk
+0, during which no pass runs, and the passes of chunk 0, which load zero sums
+as the first chunk of every epoch does. It ends as the last sample is taken.
+It therefore holds six whole chunk periods, each with the capture of one chunk
+and the 16 passes of the one before, and no ring access. An average over whole
+periods does not depend on where in a period the window starts. The release
+comes in the ring cycle in which the write before it is answered, so the
+window starts 2,048 converter periods of the testbench (8.14616 ns wide,
+24.43849 ns narrow) after that response and ends 8,192 periods after it. The
+idle window lies where it does in ``sustained_wide``.
+
+An average over a whole case would not serve. In the case ``workload``,
+loading over the ring takes most of the 740 us, while the engines' clocks are
+gated, so its figure follows the length of the script rather than the
+traffic. The windows leave out the loop processor, which runs at most 72
+cycles a channel once an epoch (9,216 of the 1,228,800 core cycles of a wide
+epoch, 0.75%), and ring traffic.
+
+Release 1.2 must draw at most 80% of release 1.1's logic power in wide mode
+and in narrow mode, in the same window of the same case at the same corner.
+Logic power is the top's power less the 46 mW of fixed SRAM power, with the
+engines counted as above. Idle power is reported beside the goals.
+
+.. list-table:: Power goals of release 1.2, from release 1.1 (run 016)
+   :header-rows: 1
+
+   * - Traffic
+     - Release 1.1, top
+     - Release 1.1, logic
+     - Goal, top
+   * - wide
+     - 175.90 mW
+     - 129.90 mW
+     - 149.92 mW
+   * - narrow
+     - 91.73 mW
+     - 45.73 mW
+     - 82.58 mW
+   * - idle
+     - 127.21 mW
+     - 81.21 mW
+     -
+
 Floorplan
 ---------
 

@@ -139,6 +139,26 @@ counts the channels whose attributed reads all matched (every chunk serves
 every channel, so this is the number of channels processed correctly in each
 chunk), then ``BENCH PASS`` if every command passed.
 
+Traffic for power
+~~~~~~~~~~~~~~~~~
+
+The cases ``sustained_wide``, ``sustained_narrow`` and ``idle`` give the
+activity for power (Mica-BB specification, Power). The sustained cases set up
+all 128 channels on three satellites, one of each signal type, and capture
+eight chunks in their mode. They then read ``STATUS``, which must show no
+overrun or overflow, every engine's ``PASS_COUNT`` (128), both context words
+of every channel, and every tap and antenna of one channel in each engine.
+``idle`` sets up the same channels and runs the converter for eight chunks
+with capture stopped, then reads that no pass ran and that the contexts of 16
+channels are kept. No epoch ends in these cases, so the loops do not run.
+
+The sign-off bench holds twelve runs, its limit, so these three cases are not
+in it. ``make bench`` runs them with the others, and the power runs of the
+sign-off command run them on the routed netlists. The sums of the sustained
+cases depend on the samples: ``sustained_wide`` run with the samples of
+``sustained_narrow`` failed all 112 sum reads, while every context read
+matched, since the phases do not depend on the samples.
+
 Resets
 ------
 
@@ -478,7 +498,7 @@ model's.
 Checks beyond the testbench
 ---------------------------
 
-Four checks of the project's own cover what the sign-off command does not.
+Six checks of the project's own cover what the sign-off command does not.
 Each has a target that feeds it a bad input and passes only when the check
 reports it.
 
@@ -516,6 +536,20 @@ reports it.
        for each engine, in every mode at SS and FF, against each engine
        alone.
      - in ``targets-bad``.
+   * - ``make power-windows``
+     - Runs each power case on the RTL with ``+verbose`` and derives its
+       window from the response before ``release_adc`` and the chunk count,
+       which must equal the window of ``signoff/power/`` within 0.5 ns and
+       hold no ring access. Each power run checks its own netlist run alike.
+     - ``power-windows-bad``: the wide window moved by one chunk period, and
+       a read moved into the window.
+   * - ``checks/power_units.py``
+     - Rolls up a power run's instance table by unit, SRAM type and clock
+       tree, with the fixed SRAM power and the engines, and requires the
+       totals and the clock, sequential, combinational and macro parts to
+       equal the report's. ``make power`` runs it on every power run.
+     - ``power-units-bad``: a copy of the table with a line cut short, one
+       with an SRAM's power doubled, and a run without the table.
 
 Their weaknesses, all known and not yet covered:
 
@@ -531,6 +565,14 @@ Their weaknesses, all known and not yet covered:
   parasitics (38 in each engine, as in the engine alone). Clock figures are
   nominal, midway between early and late arrival. Utilization is held to the
   band that the floorplan checks accept.
+* The window check takes the converter's release from the printed time of
+  the write before it, which the testbench's code puts in the same ring
+  cycle, and places the chunk boundaries within one converter period of the
+  release. It does not look at the capture itself, and it checks one seed.
+* The roll-up takes its clock, sequential and combinational groups from the
+  power check's own session log, so it repeats that grouping rather than
+  judging it. The SRAM clock-pin figure uses the mean of the Liberty energy
+  table, which is flat in these views.
 
 Four-state runs
 ---------------
