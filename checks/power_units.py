@@ -17,12 +17,15 @@ CLOCK_TREES = [
     ("clock feeds and delays of shift", r"shift_"),
 ]
 FLOW_CELLS = [
-    ("repair buffers", r"(rebuffer|load_slew|max_length|wire|split|remap)\d+$"),
+    ("repair buffers", r"(rebuffer|load_slew|max_length|wire|split)\d+$"),
+    ("gates remapped by repair", r"remap\d+$"),
     ("hold buffers", r"hold\d+$"),
     ("port buffers", r"(port_buffer|input|output|test_mode_buffer)\d*$"),
     ("fill, tap and decap cells", r"(FILLER|TAP|DECAP|PHY)"),
     ("ECO cells", r"eco_"),
-    ("registers and logic of the level's own module", r"_\d+_$|.*\$_"),
+    # synthesis flattens the units' gates under plain numbers, while registers keep their unit's name
+    ("gates without a unit in their name", r"_\d+_$"),
+    ("registers of the level's own module", r".*\$_"),
 ]
 
 
