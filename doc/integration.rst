@@ -279,6 +279,10 @@ of fixed SRAM power, and are estimates for the same reasons.
      - 127.2 mW
      - 0.69 mW
 
+At the sustained wide power the top drops 0.94% on VDD and 1.04% on VSS, and
+an engine 0.14% and 0.15% inside itself (run 016). The worst points are clock
+buffers, whose current does not change with the traffic.
+
 Test
 ----
 

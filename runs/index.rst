@@ -171,3 +171,14 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers; DRC and LVS pass
      - 13,891 engine cells; 67,953 top cells
+   * - :doc:`016_power_baseline`
+     - 438c44b
+     - ``corr_engine``, ``mica_bb_eco`` (release 1.1 build of run 015)
+     - ``--only power`` on sustained wide and narrow traffic and idle: 175.9,
+       91.7 and 127.2 mW top, 6.32, 2.15 and 0.69 mW engine (TT, estimates)
+     -
+     -
+     -
+     -
+     -
+     -
