@@ -149,3 +149,61 @@ that covers it. A row whose test has not run yet says so.
      - The ten spare context bits extend the Doppler word to 30 bits, of which
        the engine uses the upper 20.
      - Bench case workload with loops closed, passing.
+
+Release 1.2: SRAM clock gates
+-----------------------------
+
+The plan for release 1.2 clocks each SRAM through a gate of its own that opens
+only in the cycles in which the SRAM is accessed, since each SRAM view charges
+2.69 pJ for every clock cycle whatever its chip enable does. The plan was
+reviewed before its RTL was written, with these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - An ``ICGx1`` driving an SRAM clock pin (25 fF) directly gives a 357 ps
+       transition and 179 ps of delay at SS, over the SRAM's 227 ps slew
+       limit and longer than the 407 ps high phase at 1227.6 MHz.
+     - high
+     - A ``BUFx12f`` between each gate and its SRAM's clock pin, placed at
+       the pin; the lead search measures through the gate and the buffer.
+     - Sign-off slew and timing checks of the release 1.2 top, every mode and
+       corner; not run yet.
+   * - 18
+     - The only power run is the 740 us workload, 95% idle, so the saving in
+       sustained traffic and in narrow mode is never measured.
+     - low
+     - Sustained wide and narrow cases and an idle case, with power taken over
+       a window of steady traffic in each.
+     - Power runs of the baseline and of release 1.2, per mode; not run yet.
+   * - 19
+     - The specification says every functional clock gate is open during
+       reset and takes its clock from a buffer at the root, and that an SRAM
+       edge with the chip enable low leaves its output unknown; the SRAM
+       gates follow the chip enable, which is low in reset, and hang on the
+       register tree.
+     - low
+     - The clock gating, reset and clock tree sections name the SRAM gates as
+       the exception, and the memory models' note says what the gate changes.
+     - The specification and the models' note.
+   * - 20
+     - The tree script finds SRAM clock pins as macros on the core net; with
+       the gates no SRAM is on it, so every gate would take a root feed, and
+       the branch balance would divide by zero registers behind it.
+     - low
+     - The script finds each gate whose output reaches an SRAM clock pin, takes
+       it off the core net before the tree is built, and hangs it on the
+       register tree afterwards.
+     - The release 1.2 top's clock tree stage; not run yet.
+
+The enable of each gate is taken at the gate's clock pin, which the SRAM's
+clock trails by the gate and its buffer, so the enable paths lose about 86 ps
+at SS against the SRAM's chip enable. Their slacks before and after the change
+are given in the run record of the change.
