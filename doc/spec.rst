@@ -66,9 +66,12 @@ Memories
 --------
 
 Every SRAM is single-ported with one read or one write a cycle and a
-registered read, and sits behind a wrapper module. Their Liberty views are
-typical only, so they take a 10% derate and figures that depend on them are
-estimates.
+registered read, and sits behind a wrapper module. The wrapper clocks the SRAM
+through a clock gate whose enable is the SRAM's chip enable, so the SRAM sees
+a clock edge only in a cycle in which it is accessed. Each SRAM view charges
+its clock energy at every edge whatever the chip enable does. Their Liberty
+views are typical only, so they take a 10% derate and figures that depend on
+them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -754,8 +757,10 @@ that reset synchronized into its own domain.
      - Drops the ring transactions in flight in the top and all engines. Core
        state is kept.
 
-Every functional clock gate is open while the synchronized reset of its
-domain is asserted, so gated registers see the reset. The core reset must be
+Every clock gate in front of registers is open while the synchronized reset
+of its domain is asserted, so gated registers see the reset. The SRAM clock
+gates follow the chip enables, which are low during reset, so the SRAMs keep
+their contents. The core reset must be
 held for at least 16 core cycles.
 
 Scan and clock gating
@@ -765,7 +770,8 @@ Every flip-flop is a scan flip-flop. Each engine has four chains and the top
 four, 36 in all. No chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx1`` cells behind a wrapper, with the test enable driven by
 ``test_mode``. They gate the engines' NCOs and accumulators outside passes and
-their own load and swap beats, and the loop processor outside its epoch work.
+their own load and swap beats, the loop processor outside its epoch work, and
+each SRAM outside its accesses.
 
 Power
 -----
@@ -937,9 +943,11 @@ of the keep-out, and one trunk runs north on the die's axis to the root at
 the height of the engines' clock pins. From the root an H-tree reaches the
 eight engine clock pins with equal wire: a branch buffer at each column, and
 a buffer midway between each pair of engines. The top's registers hang on a
-tree of their own from the same root, and each SRAM clock pin takes a buffer
-of its own from that tree, clocked 5 ps ahead of the mean register. Each
-clock gate takes its clock from a buffer at the root. ``adc_clk``,
+tree of their own from the same root. Each SRAM clock gate stands beside its
+SRAM, drives the clock pin through a branch buffer and takes a buffer of its
+own from the register tree, so that the SRAM is clocked 5 ps ahead of the mean
+register. The loop processor's clock gate takes its clock from a buffer at the
+root. ``adc_clk``,
 ``ring_clk`` and ``scan_clk`` have small trees of their own from their test
 clock muxes. In shift mode, delay buffers on ``scan_clk`` bring every tree to
 the core tree's mean arrival, so the paths between trees need no hold

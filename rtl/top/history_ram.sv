@@ -1,5 +1,6 @@
 module history_ram (
   input  logic         clock,
+  input  logic         test_mode,
   input  logic         enable,
   input  logic         write,
   input  logic [10:0]  address,
@@ -7,10 +8,19 @@ module history_ram (
   output logic [38:0]  read_data
 );
 
+  logic macro_clock;
   logic [38:0] macro_data;
 
+  // the macro sees a clock edge only in a cycle in which it is accessed
+  clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (enable),
+    .test_enable (test_mode),
+    .gated_clock (macro_clock)
+  );
+
   fakeram7_2048x39 u_macro (
-    .clk     (clock),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

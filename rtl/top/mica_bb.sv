@@ -526,6 +526,7 @@ module mica_bb
 
   chunk_ram u_chunk_ram0 (
     .clock      (core_clock),
+    .test_mode  (test_mode),
     .enable     (chunk_enable[0]),
     .write      (chunk_write[0]),
     .address    (chunk_address[0]),
@@ -535,6 +536,7 @@ module mica_bb
 
   chunk_ram u_chunk_ram1 (
     .clock      (core_clock),
+    .test_mode  (test_mode),
     .enable     (chunk_enable[1]),
     .write      (chunk_write[1]),
     .address    (chunk_address[1]),
@@ -544,6 +546,7 @@ module mica_bb
 
   chunk_ram u_chunk_ram2 (
     .clock      (core_clock),
+    .test_mode  (test_mode),
     .enable     (chunk_enable[2]),
     .write      (chunk_write[2]),
     .address    (chunk_address[2]),
@@ -553,6 +556,7 @@ module mica_bb
 
   chunk_ram u_chunk_ram3 (
     .clock      (core_clock),
+    .test_mode  (test_mode),
     .enable     (chunk_enable[3]),
     .write      (chunk_write[3]),
     .address    (chunk_address[3]),
@@ -676,6 +680,7 @@ module mica_bb
 
   context_ram u_context_ram0 (
     .clock      (core_clock),
+    .test_mode  (test_mode),
     .enable     (context_enable[0]),
     .write      (context_write[0]),
     .address    (context_address),
@@ -685,6 +690,7 @@ module mica_bb
 
   context_ram u_context_ram1 (
     .clock      (core_clock),
+    .test_mode  (test_mode),
     .enable     (context_enable[1]),
     .write      (context_write[1]),
     .address    (context_address),
@@ -728,6 +734,7 @@ module mica_bb
   for (genvar k = 0; k < TAPS; k++) begin : g_sum
     sum_ram u_sum_ram (
       .clock      (core_clock),
+      .test_mode  (test_mode),
       .enable     (sum_enable[k]),
       .write      (sum_write[k]),
       .address    (sum_address[k]),
@@ -764,6 +771,7 @@ module mica_bb
 
   code_ram u_code_ram0 (
     .clock      (core_clock),
+    .test_mode  (test_mode),
     .enable     (code_enable[0]),
     .write      (code_write[0]),
     .address    (code_address),
@@ -773,6 +781,7 @@ module mica_bb
 
   code_ram u_code_ram1 (
     .clock      (core_clock),
+    .test_mode  (test_mode),
     .enable     (code_enable[1]),
     .write      (code_write[1]),
     .address    (code_address),
@@ -782,6 +791,7 @@ module mica_bb
 
   code_ram u_code_ram2 (
     .clock      (core_clock),
+    .test_mode  (test_mode),
     .enable     (code_enable[2]),
     .write      (code_write[2]),
     .address    (code_address),
@@ -811,6 +821,7 @@ module mica_bb
 
   history_ram u_history_ram (
     .clock      (core_clock),
+    .test_mode  (test_mode),
     .enable     (history_enable),
     .write      (history_write),
     .address    (history_address),
