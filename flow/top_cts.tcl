@@ -160,14 +160,16 @@ set core_net [output_net $core_mux]
 set engine_pins {}
 set memory_pins {}
 foreach iterm [$core_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
   if {[$master getName] eq "corr_engine"} {
     lappend engine_pins $iterm
-  } else {
-    lappend memory_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    foreach load [[output_net $inst] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend memory_pins [list $iterm $load]
+      }
+    }
   }
 }
 
@@ -191,10 +193,21 @@ for {set stage 0} {$stage < $trunk_stages} {incr stage} {
 }
 puts [format "core trunk: %d buffers from %.1f to %.1f um on x %.1f um" $trunk_stages $mux_y $root_y $trunk_x]
 
-# SRAM clock pins leave the tree until it is built, so that the tree builder does not put them on a tree of
-# their own with the engines; they hang on the register tree afterwards
-foreach iterm $memory_pins {
-  $iterm disconnect
+# SRAM clock gates
+# Each SRAM is clocked through a gate of its own, which stands beside the SRAM's clock pin. The gates leave the
+# tree until it is built, so that the tree builder does not put them on a tree of their own with the engines;
+# they hang on the register tree afterwards.
+# A gate cannot drive the 25 fF of an SRAM clock pin within the pin's slew limit at SS, so a branch buffer at the
+# pin stands between them.
+foreach pair $memory_pins {
+  lassign $pair gate_clock memory_clock
+  $gate_clock disconnect
+  set gate [$gate_clock getInst]
+  lassign [pin_center $memory_clock] x y
+  clock_buffer core_memory_gated $::env(CLOCK_BRANCH_BUFFER) \
+    [list [[$memory_clock getInst] getName]/[[$memory_clock getMTerm] getName]] $x $y
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
 }
 
 # the top's own registers, on a tree below their own root buffer
@@ -319,11 +332,12 @@ proc tree_buffers {net} {
   return $found
 }
 
-# SRAM clock pins back on the register tree
-# Each SRAM gets a buffer of its own, fed from the nearest buffer of the register tree, or from one further up
-# until the SRAM is clocked memory_lead ps before the mean register: the SRAMs need 50 ps of hold at every
-# corner. The buffer stands halfway between the tree buffer that feeds it and the SRAM: nearer the tree, its
-# feed would slow that part of the tree less, but the buffers would crowd the supply by the tree buffers.
+# SRAM clock gates back on the register tree
+# Each SRAM gate gets a buffer of its own, fed from the nearest buffer of the register tree, or from one further
+# up until the SRAM behind the gate is clocked memory_lead ps before the mean register: the SRAMs need 50 ps of
+# hold at every corner. The buffer stands halfway between the tree buffer that feeds it and the gate: nearer the
+# tree, its feed would slow that part of the tree less, but the buffers would crowd the supply by the tree
+# buffers.
 proc halfway {inst x y} {
   lassign [pin_center [$inst findITerm Y]] tree_x tree_y
   list [expr {($tree_x + $x) / 2}] [expr {($tree_y + $y) / 2}]
@@ -333,7 +347,8 @@ set register_pins [tree_registers $register_net]
 set register_mean [mean_arrival $register_pins]
 set buffers [tree_buffers $register_net]
 set memory_lead $::env(MEMORY_CLOCK_LEAD)
-foreach iterm $memory_pins {
+foreach pair $memory_pins {
+  lassign $pair iterm memory_clock
   lassign [pin_center $iterm] x y
   set best ""
   foreach candidate $buffers {
@@ -346,8 +361,9 @@ foreach iterm $memory_pins {
     }
   }
   $iterm connect [output_net $best]
-  set name [[$iterm getInst] getName]/clk
-  set memory_buffer [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -load_pins [list $name] \
+  set gate_pin [[$iterm getInst] getName]/CLK
+  set name [[$memory_clock getInst] getName]/clk
+  set memory_buffer [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -load_pins [list $gate_pin] \
     -location [halfway $best $x $y] -buffer_name core_memory_clock -net_name core_memory_clock]
   set feed [$memory_buffer findITerm A]
   estimate_parasitics -placement
