@@ -204,8 +204,9 @@ foreach pair $memory_pins {
   $gate_clock disconnect
   set gate [$gate_clock getInst]
   lassign [pin_center $memory_clock] x y
-  clock_buffer core_memory_gated $::env(CLOCK_BRANCH_BUFFER) \
-    [list [[$memory_clock getInst] getName]/[[$memory_clock getMTerm] getName]] $x $y
+  insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) \
+    -load_pins [list [[$memory_clock getInst] getName]/[[$memory_clock getMTerm] getName]] \
+    -location [list $x $y] -buffer_name core_memory_gated -net_name core_memory_gated
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $gate setPlacementStatus PLACED
 }
