@@ -67,11 +67,13 @@ test: model-test cases bench
 views: engine-finish engine-views top-finish top-views
 
 # every level from the RTL to GDS, the sign-off command on the engine and on the top, then the project's own checks
-# on them; every step runs, and the target fails if any step failed
+# on them, the power of each traffic and the mode-change test on the RTL and on the routed netlists; every step
+# runs, and the target fails if any step failed
 SIGNOFF_WHOLE_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_STEPS ?= signoff-engine signoff-top scan-shift four-state targets flat-timing views-sdc
+SIGNOFF_STEPS ?= signoff-engine signoff-top scan-shift four-state targets flat-timing views-sdc power mode-change \
+	mode-change-netlist
 
 signoff:
 	STEP_LOG_DIR=$(BUILD)/signoff/steps checks/ci_steps.sh $(SIGNOFF_STEPS)

@@ -26,7 +26,7 @@ endef
 # each traffic of signoff/power/ on the routed engine and then on the top, which counts every engine at the engine's
 # figure on the same traffic through power.macro_mw, since the top takes an engine's own figure only from a whole run
 power: engine-finish engine-views top-finish
-	$(MAKE) power-runs
+	$(MAKE) -j $(words $(POWER_TRAFFIC)) power-runs
 
 power-runs: $(addprefix power-,$(POWER_TRAFFIC))
 
