@@ -182,3 +182,16 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      -
      -
      -
+   * - :doc:`017_release_1_1_rebuild`
+     - b583ac4
+     - ``corr_engine``, ``mica_bb_eco``
+     - ``make signoff`` from a fresh clone: both levels pass every check but
+       ``lock`` (the testbench locked after release 1.1) and, at the top,
+       ``levels``; every own check passes; netlists, DEFs and views equal run
+       015's
+     - +40.7 (top), +33.2 (engine)
+     - 0
+     - +16.9 (top), +11.5 (engine)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - as run 015
