@@ -195,3 +195,15 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers; DRC and LVS pass
      - as run 015
+   * - :doc:`018_sram_clock_gates`
+     - 7af7cab (development build)
+     - ``mica_bb``
+     - SRAM clock gates; first build stopped at global route (overflow), then
+       routed with the pass scheduler's selects kept once a tap; timing
+       passes; 124.19 mW wide and 74.49 mW narrow (TT, estimates)
+     - +69.6 (first build -74 at global route)
+     - 0
+     - +16.8
+     - 0 (first build: GRT-0232)
+     - 0 router markers
+     - 9,703 um2 of cells
