@@ -9,11 +9,10 @@ Views
 -----
 
 ``make views`` builds every view from the repository into ``build/``, one
-corner per session. The top's views are those of release 1.1, written from
-the ECO's database in ``build/mica_bb_eco/``; ``make views
-TOP_VIEW_DIR=build/mica_bb`` writes release 1.0's from its own top. The views
-of each release come from the run named in the README's release section, at
-the commit it gives. The Liberty views are
+corner per session. The views of each release come from the run named in the
+README's release section, at the commit it gives; those of release 1.2 are
+written from the top in ``build/mica_bb/``. Two builds of one commit give the
+same views byte for byte (run 017). The Liberty views are
 written from copies of each mode's constraints without ``set_driving_cell``,
 because the timing model would otherwise count the driver into every arc. The
 SRAMs have typical views only, so the top's slow and fast views are estimates
@@ -24,7 +23,7 @@ where a path meets an SRAM.
 
    * - View
      - Engine (``build/corr_engine/``)
-     - Top (``build/mica_bb_eco/``)
+     - Top (``build/mica_bb/``)
    * - routed database, DEF
      - ``final.odb``, ``final.def``
      - ``final.odb``, ``final.def``

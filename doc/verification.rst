@@ -465,6 +465,21 @@ These are not covered:
   ``EPOCH_STAMP`` after such a change with the converter running are not
   checked.
 
+SRAM clock gates
+----------------
+
+From release 1.2 each SRAM is clocked only in the cycles in which its chip
+enable is high. The memory models drive an unknown output after an edge with
+the chip enable low, so that a reader taking the output in the wrong cycle
+saw an unknown in releases 1.0 and 1.1. With the gates the macro sees no such
+edge, and its output holds the last word read. A reader one cycle off now
+takes a stale word instead of an unknown, which the cases catch only where
+the stale word differs from the right one in a checked result. Every case
+passed on the gated RTL. A copy of the RTL outside the repository, with the
+sum memories' gate enable tied to 0, failed ``workload`` (534 errors) and
+``sustained_wide`` (112 errors). ``test_mode`` holds the gates open, and no
+case runs with it.
+
 Clocks of the testbench
 -----------------------
 
