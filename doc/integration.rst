@@ -12,7 +12,13 @@ Views
 corner per session. The views of each release come from the run named in the
 README's release section, at the commit it gives; those of release 1.2 are
 written from the top in ``build/mica_bb/``. Two builds of one commit give the
-same views byte for byte (run 017). The Liberty views are
+same views byte for byte (run 017), except the order of some lines in the
+top's constraints: in two builds of release 1.2 (run 019), three of the top's
+nine constraint files listed the SRAMs' ``set_timing_derate -cell_delay``
+lines in another order, since ``write_sdc`` writes the library cells of one
+derate in no fixed order. Sorted, the files are equal, and every other view
+of both levels, the top's Liberty and LEF included, is equal byte for byte.
+The Liberty views are
 written from copies of each mode's constraints without ``set_driving_cell``,
 because the timing model would otherwise count the driver into every arc. The
 SRAMs have typical views only, so the top's slow and fast views are estimates
@@ -169,16 +175,16 @@ of the top's own registers.
      - Measured
    * - insertion from ``pll_hi`` to the latest register, slow corner
      - 700 ps
-     - 501.9 ps (run 015)
+     - 548.9 ps (run 019)
    * - insertion from ``pll_lo`` to the latest register, slow corner
      - 700 ps
-     - 503.4 ps (run 015)
+     - 538.0 ps (run 019)
    * - ``core_clk`` skew across the block, registers of the top and engines
      - 100 ps
-     - 61.7 ps (run 015)
+     - 99.2 ps (run 019)
    * - PPS clock to pin, wide against narrow
      - 20 ps at each corner
-     - 1.4 ps at SS, 0.1 ps at FF (run 015)
+     - 10.9 ps at SS, 4.9 ps at FF (run 019)
 
 The chip balances its own registers that talk to the block against these
 insertion figures. Only ``adc_clk`` is timed against its pin.
@@ -251,10 +257,10 @@ M1 and M2 rails, M5 and M6 straps every 5.4 um and M7 straps every 10.8 um,
 which are its supply pins, 30 for VDD and 31 for VSS. The M7 straps also join
 the engines' M6 supply pins. The chip feeds the M7 straps from above. The
 static drop limit of 2% is shared as 1.4% for the top and 0.6% inside each
-engine. At the workload's power (129.1 mW, an estimate, since the SRAMs and
-engines count with their views) the top drops 0.89% on VDD and 0.94% on
-VSS, fed over all M7 straps, and an engine drops 0.14% inside itself (run
-015).
+engine. At release 1.2's sustained wide power (124.2 mW, an estimate, since
+the SRAMs and engines count with their views) the top drops 0.91% on VDD and
+0.81% on VSS, fed over all M7 straps, and an engine drops 0.14% and 0.15%
+inside itself (run 019). The worst points are clock buffers.
 
 The workload's figure is an average over a run that spends most of its time
 loading channels over the ring. On sustained traffic and idle, release 1.1
@@ -302,8 +308,8 @@ from its length. The lengths are:
    * - Chains
      - Flops
    * - top, 0 to 3
-     - 2,223, 2,224, 2,223 and 2,223 (release 1.0: 2,223, 2,223, 2,223 and
-       2,221)
+     - 2,227, 2,227, 2,227 and 2,224 (release 1.1: 2,223, 2,224, 2,223 and
+       2,223)
    * - each engine, 0 to 3
      - 594, 594, 594 and 592
 
@@ -329,11 +335,58 @@ top chain 3, which is two longer. The netlist,
 DEF, GDS, SPEF, Liberty and constraints of the top are new files; the engine's
 are unchanged.
 
+Release 1.2
+-----------
+
+Release 1.2 has the function, ports, register map and port timing of
+release 1.1 and reads 0x4d49434142420102 at ``ID``. Each SRAM is clocked
+through a clock gate enabled by its chip enable, so it sees a clock edge only
+in a cycle in which it is accessed; ``test_mode`` holds the gates open. The
+top was laid out afresh from its RTL, so its netlist, DEF, GDS, SPEF, Liberty,
+LEF, constraints and chain lists are new files. The engine's RTL and layout
+are those of releases 1.0 and 1.1. The top's chains hold twelve more flops
+than in release 1.1, the added copies of two selects of the pass scheduler,
+which now keeps one of each a sum memory to shorten its worst path.
+
+On sustained traffic and idle, by the method of the specification (Mica-BB
+specification, Power), release 1.2 draws the following at TT, in the release
+run of release 1.2 (run 019), beside release 1.1 (run 016). Logic power is
+the top's power less the 46 mW of fixed SRAM power; all figures count the
+SRAMs and the engines with their views and are estimates.
+
+.. list-table:: Release 1.2 on sustained traffic (run 019)
+   :header-rows: 1
+
+   * - Traffic
+     - Top
+     - Logic power
+     - Release 1.1, top and logic
+     - Each engine
+   * - wide mode, 128 channels
+     - 124.2 mW
+     - 78.2 mW (60.2% of 1.1's)
+     - 175.9 mW, 129.9 mW
+     - 6.32 mW
+   * - narrow mode, 128 channels
+     - 74.5 mW
+     - 28.5 mW (62.3% of 1.1's)
+     - 91.7 mW, 45.7 mW
+     - 2.15 mW
+   * - idle, wide mode, capture stopped
+     - 71.1 mW
+     - 25.1 mW
+     - 127.2 mW, 81.2 mW
+     - 0.69 mW
+
+The SRAMs' clocked power, which release 1.1 drew at every edge whatever
+their chip enables did, is now drawn only in the cycles of an access. The
+engines are unchanged and are 40.7% of the top's wide-mode power.
+
 Known limits
 ------------
 
-Release 1.1 signs off at both levels (run 015), as release 1.0 did (run
-012). What integration should know:
+Release 1.2 signs off at both levels (run 019), as release 1.1 did (run
+015) and release 1.0 (run 012). What integration should know:
 
 * The SRAMs have typical views only. Timing into and out of them at SS and FF
   takes twice the derate, and the power and static drop figures count the
@@ -342,11 +395,22 @@ Release 1.1 signs off at both levels (run 015), as release 1.0 did (run
   synchronizer, which is safe only because the enable changes while
   ``core_clk`` is stopped or on a falling edge of ``pll_lo``. A change to the
   mux must keep that property (specification, Timescale and PPS).
-* ``make flat-timing`` of the top with its eight engines leaves +27.6 ps of
-  setup (wide, SS) and +13.2 ps of hold (FF), from the flow's parasitics
-  with 506 drivers not annotated (run 015).
-* The kit's DRC deck reports 94,762 markers at the top in rule classes that
-  the kit's own blocks also break, which the sign-off command does not judge.
+* ``make flat-timing`` of the top with its eight engines leaves +26.3 ps of
+  setup (wide, SS) and +7.4 ps of hold (shift, FF; +13.2 ps in wide and
+  narrow mode), from the flow's parasitics with 503 drivers not annotated
+  (run 019).
+* ``core_clk`` skew across the block is 99.2 ps against the limit of 100 ps
+  (slow corner, narrow mode; run 019), against 61.7 ps in release 1.1. The
+  latest register is ``g_sum[4].u_sum_ram.read_data[13]``, a read-data
+  register of sum memory 4. The margin is 0.8 ps.
+* A switch to wide mode whose first ``pll_hi`` edge comes in the cycle of a
+  crossing of the second or the cycle before it stretches that PPS pulse to
+  12 or 14 core cycles, against eight. The window is two narrow cycles a
+  second, and no bench of the repository places a switch there (Mica-BB
+  verification plan, PPS strobe).
+* The kit's DRC deck reports 102,977 markers at the top and 19,855 in the
+  engine, in rule classes that the kit's own blocks also break, which the
+  sign-off command does not judge (run 019).
 * Scan has been shown to shift through every chain. No capture pattern or
   fault coverage exists.
 * The top's Liberty and LEF views have no reader in this repository. Its
