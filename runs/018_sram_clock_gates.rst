@@ -51,13 +51,23 @@ marker, and sign-off timing passed every item:
      - Development build with the gates
    * - setup, wide, SS
      - +40.7 ps
-     - +69.6 ps
+     - +30.0 ps (first given here as +69.6 ps; see Correction)
    * - hold, every mode, FF
      - +16.9 ps
-     - +16.8 ps (shift), +19.4 ps (wide and narrow)
+     - +16.8 ps in every mode (first given here as +16.8 ps in shift and
+       +19.4 ps in wide and narrow mode)
    * - worst SRAM chip-enable path, wide, SS
      - +140.8 ps (``u_chunk_ram2``, ``ce_in``)
      - +154.2 ps (``u_chunk_ram0``, gate enable); +184.4 ps at ``ce_in``
+
+Correction (run 019): the setup figure of +69.6 ps and the hold figure of
++19.4 ps were read from the first path of the timing reports, which list the
+path-delay group first, and not from the worst path. The release run, whose
+top has the same layout, gives +30.0 ps of setup in wide mode (from engine
+3's ``store_data`` output to ``u_context.ram_write_data[74]``) and +16.8 ps of
+hold in every mode, and the same ``--only`` run of the sign-off command on
+that build reads the same +30.0 ps, with the path-delay group's +69.6 ps
+listed first. Release 1.1's +40.7 ps is the sign-off command's own figure.
 
 The gate's enable is timed at the gate's clock pin, which the SRAM's clock
 trails by the gate and its buffer; the worst enable path still keeps

@@ -201,9 +201,21 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - SRAM clock gates; first build stopped at global route (overflow), then
        routed with the pass scheduler's selects kept once a tap; timing
        passes; 124.19 mW wide and 74.49 mW narrow (TT, estimates)
-     - +69.6 (first build -74 at global route)
+     - +30.0, first given as +69.6 (first build -74 at global route)
      - 0
      - +16.8
      - 0 (first build: GRT-0232)
      - 0 router markers
      - 9,703 um2 of cells
+   * - :doc:`019_release_1_2`
+     - a9a7096
+     - ``corr_engine``, ``mica_bb``
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels, every
+       own check, power and the mode-change test passing; 124.2, 74.5 and
+       71.1 mW wide, narrow and idle (TT, estimates)
+     - +30.0 (top), +33.2 (engine)
+     - 0
+     - +16.8 (top), +11.5 (engine)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 13,891 engine cells; 71,943 top cells, 9,703 um2
