@@ -847,7 +847,10 @@ again, with the same numbering and the same survivors, at commits 028320e,
 3580536 and e8e198b (``signoff run signoff/mica_bb.toml --only
 lock,design,bench,coverage,mutants -j 4``). None
 of the eight survivors was proved equivalent by the command, whose proof
-stops after about a minute on a design of this size. Six of them change
+stops after about a minute on a design of this size. In the release run of
+release 1.2 (run 019) the draw, with the same numbering, caught 27 of 30 and
+16 of 20: the command proved mutant 94 equivalent there, and the other seven
+survived as below. Six of them change
 nothing at the ports for any input, as argued below from the RTL. The other
 two are counter bits that only a run far longer than the bench can reach.
 

@@ -160,9 +160,14 @@ the limit. The latest register at the slow corner is
 ``g_sum[4].u_sum_ram.read_data[13]`` at 549 ps, against 449 ps for the
 earliest, ``u_loop.held_sum[40]``. The insertion rose by 47 ps and the PPS
 clock-to-pin difference from 1.4 to 10.9 ps at SS; both stay inside their
-limits. The tree script's lead search for the SRAM gates (run 018) is where
-the trees changed; the cause of the late read-data register was not traced
-in this run.
+limits. A timing session of the project's own (``checks/read_timing.tcl``
+with a clock-expanded path report, slow corner, narrow mode) shows where the
+late branch loses its time: the tree builder's second-level buffer
+``clkbuf_2_0_0__10865_`` is a ``BUFx8`` and takes 96.0 ps, wire from the root
+buffer included, where ``clkbuf_2_2_0__10865_``, a ``BUFx12f`` of a
+neighbouring branch, takes 68.7 ps; the levels below take 30 to 44 ps on both.
+That buffer also feeds the feed buffer of one SRAM gate
+(``core_memory_clock28755``). Nothing was changed for it in this release.
 
 Power
 -----
