@@ -4,105 +4,122 @@ Mica-BB is the dual-antenna carrier-phase baseband of a GNSS timing receiver
 in ASAP7. It captures 4-bit I and Q samples from two antennas, correlates 128
 channels on both antennas in eight correlator engines at 1227.6 MHz in wide
 mode or 409.2 MHz in narrow mode, closes the code and carrier loops once per
-epoch, and steers a 64-bit timescale with a PPS strobe, which software enables
-in release 1.1. The top `mica_bb` holds the loop processor, the pass
-scheduler, the timescale and 17 SRAMs. The correlator engine `corr_engine` is
-hardened once and placed eight times. Release 1.1 is an ECO on the routed top
-of release 1.0.
+epoch, and steers a 64-bit timescale with a PPS strobe that software enables.
+The top `mica_bb` holds the loop processor, the pass scheduler, the timescale
+and 17 SRAMs. The correlator engine `corr_engine` is hardened once and placed
+eight times. This checkout builds release 1.2, which has the function of
+release 1.1 and clocks each SRAM only in the cycles in which it is accessed.
 
-![Top level of release 1.1 after routing](runs/img/mica_bb_eco_final.png)
+![Top level of release 1.2 after routing](runs/img/mica_bb_1_2_final.png)
+
+![Correlator engine after routing, releases 1.0 to 1.2](runs/img/corr_engine_final.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +40.7 ps top, +33.2 ps engine | sign-off, 015 |
-| hold, every mode, FF | 0 ps | +16.9 ps top, +11.5 ps engine | sign-off, 015 |
-| flat timing, every mode, SS and FF | 0 ps | setup +27.6 ps, hold +13.2 ps | `make flat-timing`, 015 |
-| core_clk skew in an engine | 80 ps | 6.7 ps | `make targets`, 015 |
-| core_clk skew across the block | 100 ps | 61.7 ps | `make targets`, 015 |
-| insertion from either PLL pin | 700 ps | 501.9 ps (pll_hi), 503.4 ps (pll_lo) | `make targets`, 015 |
-| PPS clock to pin across modes | 20 ps at each corner | 1.4 ps SS, 0.1 ps FF | `make targets`, 015 |
-| SLVT share of cells | at most 35% | engine 4.8%, top 17.0%, block 9.5% | `make targets`, 015 |
-| engine utilization | 58% | 60.3% placed, 62.3% routed | CI floorplan check at 50f8b4c, `make targets`, 015 |
-| top utilization, flat | 52% | 54.1% placed, 55.4% routed | CI floorplan check at 50f8b4c, `make targets`, 015 |
-| outline | 1.3:1, wider east-west | 328.536 x 252.720 um (1.30:1), 83,027.6 um2 | sign-off goals, 015 |
-| channels between partitions | at most 12 um | 11.07 um | `make targets`, 015 |
-| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 015 |
-| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off, 015 |
-| static IR drop | 0.6% engine, 1.4% top | engine 0.14%, top 0.94% (VSS), 0.89% (VDD) | sign-off, 015 |
-| DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 015 |
-| coverage | 90% of lines and branches | top 98.9%, 98.2%; engine 98.1%, 97.4% | sign-off, 015 |
-| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 15 of 20 (16 of 20 at a0b6c90); engine 30 of 30, 16 of 20 | sign-off, 015 |
-| channels per chunk | at least 128 | 128 | sign-off bench, 015 |
-| time_out across a mode change | 3 ns (directed test) | 1.16 ns to narrow, 0.23 ns to wide | `make eco-mode-change`, `make eco-mode-change-netlist`, 014 |
-| ECO: cells added, removed, moved | goals from the patch: 909, 722, 0 | 848, 225, 0 | sign-off `frozen`, 015 |
-| power on the workload | | 129.1 mW top (estimate), 0.94 mW engine | sign-off, 015 |
+| setup, every mode, SS, 5% OCV | 0 ps | +30.0 ps top, +33.2 ps engine | sign-off, 019 |
+| hold, every mode, FF | 0 ps | +16.8 ps top, +11.5 ps engine | sign-off, 019 |
+| flat timing, every mode, SS and FF | 0 ps | setup +26.3 ps, hold +7.4 ps | `make flat-timing`, 019 |
+| core_clk skew in an engine | 80 ps | 6.7 ps | `make targets`, 019 |
+| core_clk skew across the block | 100 ps | 99.2 ps | `make targets`, 019 |
+| insertion from either PLL pin | 700 ps | 548.9 ps (pll_hi), 538.0 ps (pll_lo) | `make targets`, 019 |
+| PPS clock to pin across modes | 20 ps at each corner | 10.9 ps SS, 4.9 ps FF | `make targets`, 019 |
+| SLVT share of cells | at most 35% | engine 4.8%, top 15.6%, block 9.0% | `make targets`, 019 |
+| engine utilization | 58% of the rows, from the cell area after the scan swap, sizes the floorplan; the placed and routed engine is held to 57% to 63% | 60.3% placed, 62.3% routed | floorplan check (`make engine-check`) on the second build of a9a7096 and `make targets`, 019 |
+| top utilization, flat | 52% of the core, from the cell areas after the scan swap, sizes the outline; the placed and routed top is held to 50% to 57% | 54.2% placed, 55.8% routed | floorplan check (`make top-check`) on the second build of a9a7096 and `make targets`, 019 |
+| outline | 1.3:1, wider east-west | 328.536 x 252.720 um (1.30:1), 83,027.6 um2 | sign-off goals, 019 |
+| channels between partitions | at most 12 um | 11.07 um | `make targets`, 019 |
+| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 019 |
+| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off, 019 |
+| static IR drop | 0.6% engine, 1.4% top | engine 0.15% (VSS), 0.14% (VDD); top 0.91% (VDD), 0.81% (VSS), on sustained wide traffic | sign-off, 019 |
+| DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 019 |
+| coverage | 90% of lines and branches | top 98.9%, 98.2%; engine 98.1%, 97.4% | sign-off, 019 |
+| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 16 of 20; engine 30 of 30, 16 of 20 | sign-off, 019 |
+| channels per chunk | at least 128 | 128 | sign-off bench, 019 |
+| time_out across a mode change | 3 ns (directed test) | 1.164 ns to narrow, 0.233 ns to wide, on the RTL and on the routed netlists | `make mode-change`, `make mode-change-netlist`, 019 |
+| power, sustained wide traffic, TT | logic power at most 80% of release 1.1's: top at most 149.92 mW | 124.2 mW top, logic 78.2 mW (60.2% of 1.1: 175.9 mW, logic 129.9 mW); engine 6.32 mW | sign-off, 019; 1.1: 016 |
+| power, sustained narrow traffic, TT | top at most 82.58 mW | 74.5 mW top, logic 28.5 mW (62.3% of 1.1: 91.7 mW, logic 45.7 mW); engine 2.15 mW | `make power`, 019; 1.1: 016 |
+| power, idle (capture stopped), TT | reported | 71.1 mW top, logic 25.1 mW (1.1: 127.2 mW, logic 81.2 mW); engine 0.69 mW | `make power`, 019; 1.1: 016 |
 
-Every figure above comes from the release run of release 1.1 (run 015,
-`make signoff` from a fresh clone of commit a6c3f28), except where the table
-names another run. Figures that rest on the SRAMs' typical-only views or the
-engine's abstract are estimates.
+Every figure above comes from the release run of release 1.2 (run 019,
+`make signoff` from a fresh clone of commit a9a7096 with an empty build
+folder), except the placed utilizations, which the floorplan checks gave on
+a second build of the same commit whose layouts equal the run's by checksum. Power and drop figures rest on the SRAMs' typical-only views and the
+engine's own figure, so they are estimates; logic power is the top's power
+less the 46 mW of fixed SRAM power of the specification's limits.
 
 ## Status
 
-Release 1.1 is signed off. One `make signoff`, run from a fresh clone of
-commit a6c3f28 with an empty build folder (run 015), rebuilt both levels of
-release 1.0 and the ECO, and gave SIGNOFF PASS for `corr_engine` and for the
-ECO's top `mica_bb_eco`, and the project's own checks passed on the ECO's
-top: the scan shift through all 40 chain lists, the four-state runs of the
-routed netlists, the target checks, flat timing and the check of the hand-off
-constraints. The directed mode-change test passes on the 1.1 RTL and on the
-ECO's routed netlists (run 014). `signoff/pending` is empty.
+Release 1.2 is signed off. One `make signoff`, run from a fresh clone of
+commit a9a7096 with an empty build folder (run 019, 102 minutes), rebuilt
+both levels from the RTL to GDS and gave SIGNOFF PASS for `corr_engine` and
+for `mica_bb`. The project's own checks passed on them: the scan shift
+through all 40 chain lists, the four-state runs of the routed netlists, the
+target checks, flat timing and the check of the hand-off constraints. `make
+power` measured sustained wide and narrow traffic and idle at both levels,
+and both power goals passed: logic power is 60.2% of release 1.1's in wide
+mode and 62.3% in narrow mode, against at most 80%. The directed mode-change
+test passed on the RTL and on the routed netlists. `signoff/pending` is
+empty. The commits after a9a7096 add the run's record and the documents,
+and change no file that the build reads; `runs/signoff.csv` now holds the
+run's figures, against which the sign-off command's `record` check compares
+a later run.
 
-Run 015 signed the engine (`build/corr_engine`) and the ECO's top
-(`build/mica_bb_eco`). Release 1.0's top (`build/mica_bb`) was signed by run
-012; `make signoff-top` runs the sign-off command on it again, and the own
-checks judge it with `SIGNED_TOP_DIR=build/mica_bb`. Run 015 rebuilt release
-1.0's netlists and DEFs of both levels identical, by checksum, to those of run
-012.
+The power came down at the cause that the baseline showed (run 016): the
+SRAMs were clocked at every edge, and now each is clocked through a gate
+enabled by its chip enable (run 018). The review of that change is in the
+design review (rows 17 to 20).
 
-In the release run the step `views-sdc` could not run its sessions of the
-top: their make rule did not wait for the views whose sessions extract the
-SPEF they read, and the clean build had no views yet. After the rule was
-fixed (2cc3bc5), `make views-sdc` ran again in the same build, on the same
-databases and views, and passed (run 015). The other commits after a6c3f28
-add a workload test that catches mutant 111 of the 1.1 draw (the sum
-memories' reserved window), with which the function checks of both tops
-passed at e8e198b (1.1: 27 of 30, 16 of 20), the verification plan's note on
-the cycle in which the PPS enable is taken, the records and these documents.
-At a0b6c90, with that workload, the sign-off command ran once more on the
-ECO's top in the release build (`make signoff-eco`) and gave SIGNOFF PASS
-with 31 checks passed, `record` among them: the same slacks, drop and power
-(129.1 mW), and 27 of 30 and 16 of 20 mutants caught (run 015). The engine
-was not signed again on that workload.
+Open, each with its figure in the integration notes (Known limits):
+
+- The block's `core_clk` skew is 99.2 ps against 100 ps, 0.8 ps of margin;
+  it was 61.7 ps in release 1.1. The late branch passes a second-level tree
+  buffer that takes 27 ps more than that of a neighbouring branch (run 019).
+- A switch to wide mode in the cycle of a second's crossing, or the cycle
+  before, stretches that PPS pulse to 12 or 14 core cycles against eight.
+  It is not fixed, and no bench of the repository drives it.
+- Release 1.2 changed only the SRAMs' clocking. The engines (40.7% of wide
+  power) and the top's clock trees and registers, which draw most of the
+  idle power after the SRAMs' fixed 46 mW (71.1 mW in all), are those of
+  release 1.1.
+- The top's hand-off constraints repeat from build to build except for the
+  order of the SRAMs' derate lines in some files.
+- Scan has no capture patterns; the top's Liberty and LEF views have no
+  reader here; SRAM timing and all power and drop figures rest on the SRAMs'
+  typical-only views and are estimates.
 
 ## Releases
 
-Release 1.0 is commit 50f8b4c, signed off by run 012. It contains the RTL of
-both levels, the reference model and test cases, the testbenches, the
-constraints of the wide, narrow and shift modes, the layout flow that
-rebuilds both levels to GDS, the sign-off configurations and limits, the
-project's own checks and the documents. `make` still rebuilds its databases
-exactly.
+| Release | Commit | Rebuilt and signed by | Run |
+|---|---|---|---|
+| 1.0 | 50f8b4c | `make signoff` at that commit | 012 |
+| 1.1 | b583ac4 | `make signoff` at that commit | 015, rebuilt by 017 |
+| 1.2 | a9a7096 | `make signoff` at that commit, or at this checkout | 019 |
 
-Release 1.1 is commit a6c3f28, signed off by run 015. It adds the PPS enable
-(`CONTROL` bit 5) and reads a new `ID`, as an ECO on release 1.0's routed top:
-`eco/pps_enable.patch` holds the RTL, testbench, case and four-state bench
-changes, which `make` applies to a copy of the tree, and the ECO stage
-(`flow/eco_cones.tcl`, `flow/eco_top.tcl`) copies the changed registers'
-cones into the release database with every release cell held in place. It has
-its own sign-off configuration (`signoff/mica_bb_eco.toml`) with the locked
-top limits, a `[frozen]` table on release 1.0's layout and goals on the
-change. It also brings self-contained hand-off constraints for each mode and
-corner (run 013), stage stamps that hold contents only, and tests that write
-every engine register and plant a lost context write. `make views` writes the
-hand-off views of the engine and of the 1.1 top; the integration notes list
-them, with the new register bit and the chain change.
+Release 1.0 is the RTL of both levels, the reference model and test cases,
+the testbenches, the constraints of the wide, narrow and shift modes, the
+layout flow to GDS, the sign-off configurations and limits, the project's own
+checks and the documents. Its databases rebuild exactly (runs 015 and
+017). Its testbench is release 1.0's, so the sign-off command's `lock` check
+fails there as it did at b583ac4 (run 017), since the specification's locked
+testbench is release 1.1's.
+
+Release 1.1 adds the PPS enable (`CONTROL` bit 5), made as an ECO on release
+1.0's routed top. Commit a6c3f28 was signed by run 015. Commit b583ac4, its
+last, rebuilds it exactly with `make signoff`: every step passes, `views-sdc`
+in a clean build too, except the sign-off command's `lock`, since the
+testbench was locked after that commit, and at the top `levels`, which needs
+a passing engine report (run 017).
+
+Release 1.2 folds the ECO's patch into the RTL, the testbenches and the cases,
+reads 0x4d49434142420102 at `ID`, and gates each SRAM's clock with its chip
+enable. The top was laid out afresh; the engine is that of 1.0 and 1.1,
+rebuilt identically. Its test cases differ from release 1.1's only in the
+`ID` lines (run 019). The ECO stage (`flow/eco.mk`) stays for the next change
+to a routed release: `make ECO=NAME` with `eco/NAME.patch`, `eco/NAME.mk`
+and the ECO's own sign-off configuration.
 
 The known limits, each with its figure, are in the integration notes (Known
-limits): SRAM timing and power rest on typical-only views, the timescale's
-read of the mux enable is safe by construction rather than by a synchronizer,
-scan has no capture patterns, and the top's Liberty and LEF have no reader
-here.
+limits).
 
 ## Documents
 
@@ -116,35 +133,33 @@ are in [doc/interface.rst](doc/interface.rst), the verification plan in
 
 ## Building
 
-`make` rebuilds every level from the committed files to GDS, the ECO
-included, and writes the hand-off views into `build/`, which may be a link to
-a cache folder. Synthesis and layout run at a fixed thread count
-(`LAYOUT_THREADS`, 4), and each stage is redone only when the contents of its
-inputs or settings change, so a rebuild repeats the layout exactly, in any
-folder. `make signoff` does the same, runs the sign-off command on the engine
-and on the ECO's top, and then the project's own checks on them (`make
-scan-shift`, `make four-state`, `make targets`, `make flat-timing`, `make
-views-sdc`), and fails if any step failed; `SIGNOFF_RUN_FLAGS=--record` renews
-`runs/signoff.csv`. Each own check has a `-bad` target that shows it failing
-on a bad input. `make signoff-top` signs release 1.0's top.
+`make` rebuilds both levels from the committed files to GDS and writes the
+hand-off views into `build/`, which may be a link to a cache folder.
+Synthesis and layout run at a fixed thread count (`LAYOUT_THREADS`, 4), and
+each stage is redone only when the contents of its inputs or settings change,
+so a rebuild repeats the layout exactly, in any folder. `make signoff` does
+the same, runs the sign-off command on the engine and on the top, then the
+project's own checks (`make scan-shift`, `make four-state`, `make targets`,
+`make flat-timing`, `make views-sdc`), the power of each traffic (`make
+power`) and the directed mode-change test on the RTL and on the routed
+netlists (`make mode-change`, `make mode-change-netlist`), and fails if any
+step failed; `SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv`. Each own
+check has a `-bad` target that shows it failing on a bad input.
 
 `make test` runs the model's tests, checks that the committed test cases
-equal what the generator makes, and runs the testbench on every case, all for
-release 1.0. `make eco-bench` does the same for release 1.1 in the ECO's tree.
-`make mode-change` runs the directed mode-change test, `make mode-change-bad`
-runs it with one context store undone, which its context check must report,
-and `make eco-mode-change` and `make eco-mode-change-netlist` run it on the
-1.1 RTL and on the ECO's routed netlists.
+equal what the generator makes, and runs the testbench on every case.
+`make mode-change-bad` runs the mode-change test with one context store
+undone, which its context check must report.
 
 `.ci/run` runs `make ci` in three lanes: the sign-off command's lock, design,
-bench, coverage and mutant checks of release 1.0's top and then of release
-1.1's top (8 cores), the same checks of the engine (4 cores), and a lane
-that runs the model tests, the case check, the 1.1 tree's bench, the engine's
-placement with its floorplan check, the equivalence proof and early sign-off,
-and the top's placement, floorplan check and early sign-off. From a clean
-clone of e54a2cb with an empty HOME it passed in 18.4 minutes (1,103 s) on
-15 cores, which a rerun of `make views-sdc` shared for its first minutes; the
-lane of the two tops was the longest (1,095 s).
+bench, coverage and mutant checks of the top (8 cores) and of the engine (4
+cores), and a lane that runs the model tests, the case check, the bench, the
+engine's placement with its floorplan check, the equivalence proof and early
+sign-off, and the top's placement, floorplan check and early sign-off.
+From a clean clone of 2ec5966 with an empty HOME it passed in 11.4 minutes
+(685 s) on 15 cores with nothing else running; the layout lane was the
+longest (677 s, of which the top's early sign-off took 333 s), the top's
+function checks took 488 s and the engine's 385 s.
 
 The tools, their versions and the step each one runs are in
 [tools/README.rst](tools/README.rst). The machine's `signoff` command is the
