@@ -403,7 +403,8 @@ Release 1.2 signs off at both levels (run 019), as release 1.1 did (run
   (slow corner, narrow mode; run 019), against 61.7 ps in release 1.1. The
   latest register is ``g_sum[4].u_sum_ram.read_data[13]``, a read-data
   register of sum memory 4, behind a second-level tree buffer that takes
-  27 ps more than that of a neighbouring branch. The margin is 0.8 ps.
+  27 ps more than that of a neighbouring branch, under a root buffer that
+  most of the SRAM gates' feeds load. The margin is 0.8 ps.
 * A switch to wide mode whose first ``pll_hi`` edge comes in the cycle of a
   crossing of the second or the cycle before it stretches that PPS pulse to
   12 or 14 core cycles, against eight. The window is two narrow cycles a

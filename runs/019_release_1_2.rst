@@ -167,7 +167,16 @@ late branch loses its time: the tree builder's second-level buffer
 buffer included, where ``clkbuf_2_2_0__10865_``, a ``BUFx12f`` of a
 neighbouring branch, takes 68.7 ps; the levels below take 30 to 44 ps on both.
 That buffer also feeds the feed buffer of one SRAM gate
-(``core_memory_clock28755``). Nothing was changed for it in this release.
+(``core_memory_clock28755``). The tree stage's log shows where the SRAM
+gates' feeds went: to reach the lead of 5 ps before the mean register through
+the gate and its buffer, 13 of the 17 climbed to the register tree's root
+buffer ``clkbuf_0__10865_``, and three to second-level buffers. Each feed's
+wire runs halfway to its SRAM, so the root's net, built by the tree builder
+before the feeds were hung on it, carries 73 fF over 17 loads with 70 ps of
+slew at the slow corner, and the second-level buffers, of two sizes and at
+different distances from it, answer that slew differently. A dedicated
+branch for the SRAM gates above the root buffer would leave the register
+tree as the tree builder balanced it; it was not tried in this release.
 
 Power
 -----

@@ -73,7 +73,8 @@ Open, each with its figure in the integration notes (Known limits):
 
 - The block's `core_clk` skew is 99.2 ps against 100 ps, 0.8 ps of margin;
   it was 61.7 ps in release 1.1. The late branch passes a second-level tree
-  buffer that takes 27 ps more than that of a neighbouring branch (run 019).
+  buffer that takes 27 ps more than that of a neighbouring branch, under a
+  root buffer that 13 of the 17 SRAM gates' feeds load (run 019).
 - A switch to wide mode in the cycle of a second's crossing, or the cycle
   before, stretches that PPS pulse to 12 or 14 core cycles against eight.
   It is not fixed, and no bench of the repository drives it.
