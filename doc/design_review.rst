@@ -175,14 +175,22 @@ reviewed before its RTL was written, with these findings.
      - A ``BUFx12f`` between each gate and its SRAM's clock pin, placed at
        the pin; the lead search measures through the gate and the buffer.
      - Sign-off slew and timing checks of the release 1.2 top, every mode and
-       corner; not run yet.
+       corner, passing (run 019). No pin is over its slew limit, the SRAM
+       clock pins' 227 ps included. The worst pin is a tree buffer's input at
+       158.3 ps against 320 ps at SS. Setup keeps +30.0 ps (wide, SS) and hold
+       +16.8 ps (FF).
    * - 18
      - The only power run is the 740 us workload, 95% idle, so the saving in
        sustained traffic and in narrow mode is never measured.
      - low
      - Sustained wide and narrow cases and an idle case, with power taken over
        a window of steady traffic in each.
-     - Power runs of the baseline and of release 1.2, per mode; not run yet.
+     - Power runs of the baseline (run 016) and of release 1.2 (run 019) on
+       sustained wide and narrow traffic and idle: 175.9, 91.7 and 127.2 mW
+       for release 1.1 against 124.2, 74.5 and 71.1 mW, the logic power being
+       60.2% of 1.1's in wide mode and 62.3% in narrow mode. The figures rest
+       on the SRAMs' typical views and are estimates, and the saving is the
+       views' clock energy (Mica-BB integration notes, SRAM clock power).
    * - 19
      - The specification says every functional clock gate is open during
        reset and takes its clock from a buffer at the root, and that an SRAM
@@ -201,7 +209,12 @@ reviewed before its RTL was written, with these findings.
      - The script finds each gate whose output reaches an SRAM clock pin, takes
        it off the core net before the tree is built, and hangs it on the
        register tree afterwards.
-     - The release 1.2 top's clock tree stage; not run yet.
+     - The release 1.2 top's clock tree stage in run 019. All 17 gates were
+       found and hung on the register tree, 13 on its root buffer and four on
+       second-level buffers, with each SRAM clock between 11.0 ps after and
+       12.4 ps before the mean register. The sign-off clock checks passed.
+       The block skew rose to 99.2 ps against the limit of 100 ps, which the
+       run traces to the feeds' load on the root buffer (run 019).
 
 The enable of each gate is taken at the gate's clock pin, which the SRAM's
 clock trails by the gate and its buffer, so the enable paths lose about 86 ps

@@ -232,6 +232,78 @@ the rest of each period outside the block.
 Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as
 loaded with 5 fF.
 
+Flat timing
+-----------
+
+``make flat-timing`` times the top with its eight engines in one session for
+each mode at SS and FF, and the engine alone beside it. The engine's netlist
+stays a module, so that each copy takes its own parasitics. The top's SPEF
+covers the top's nets, those that reach the engine pins included, and the
+engine's SPEF is read for each copy with ``read_spef -path``. Both are the
+flow's extraction, and the SRAMs take their typical views at both corners.
+Release 1.2 gives the following (run 019):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, FF
+   * - wide
+     - +26.3 ps
+     - +13.2 ps
+   * - narrow
+     - +57.2 ps
+     - +13.2 ps
+   * - shift
+     - +198.0 ps
+     - +7.4 ps
+
+The worst setup path ends at the top's ``u_adc_fifo.word_data[18]``, and the
+worst inside an engine copy keeps +27.6 ps, as the engine alone does. The
+worst hold, in shift mode, is at ``u_engine4/u_ring_node.payload[22]``,
+4.0 ps less than in the engine timed alone (+11.4 ps).
+
+Every session of the top reports 503 drivers without parasitics, in every mode
+and at both corners, and every session of the engine alone reports 41 (run
+019). They were listed in a session with the inputs of ``make flat-timing``
+(run 019's netlists and SPEF, the constraints of its commit, SS, wide mode),
+which read the same 503 and the same slacks and then ran
+``report_parasitic_annotation -report_unannotated``. Every listed driver is the
+inverted carry output (``CON``) of an ``FAx1`` full adder whose sum output
+alone is used, and none has a load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unannotated drivers
+     - Top
+     - Each engine copy
+     - All
+   * - ``FAx1`` ``CON`` on a net with no other pin
+     - 141
+     - 38
+     - 445
+   * - ``FAx1`` ``CON`` left unconnected
+     - 34
+     - 3
+     - 58
+   * - all
+     - 175
+     - 41
+     - 503
+
+None is partly annotated. No tie cell, port, SRAM pin, net inside an engine
+or net between the top and an engine is among them. A carry output without a
+load has no wire in the routed DEF and nothing to drive, so its parasitics
+would be empty, and the zero load that the timer takes for it is exact. No
+path is timed through it, and the adder's sum arcs depend only on the sum
+output's own load. These drivers need no parasitics, and the figures above
+stand as computed. The sign-off command's parasitics check of the same top
+finds none of its 74,826 loaded nets without parasitics at any corner (run
+019). A change in the count, or a listed driver that has a load, points to a
+net that the extraction missed.
+
 Resets and mode changes
 -----------------------
 
@@ -287,6 +359,91 @@ of fixed SRAM power, and are estimates for the same reasons.
 At the sustained wide power the top drops 0.94% on VDD and 1.04% on VSS, and
 an engine 0.14% and 0.15% inside itself (run 016). The worst points are clock
 buffers, whose current does not change with the traffic.
+
+SRAM clock power
+~~~~~~~~~~~~~~~~
+
+The SRAM clock gates of release 1.2 save what the SRAM views charge, not
+what a measured macro draws. Each view (the platform's ``fakeram7_*`` and
+``fakeram_256x64`` Liberty files) charges 1.345 pJ of internal energy at every
+rising and every falling edge of ``clk``, in a table without a ``when``
+condition, so a cycle costs 2.69 pJ whether ``ce_in`` is high or low. The
+only conditional power in the views is that of ``wd_in``, on ``we_in``.
+Ungated, the 17 clock pins drew 56.14 mW in wide mode and 18.71 mW in narrow
+mode (run 016). Gated, a clock pin sees edges only in the cycles of an access,
+and the SRAMs' internal power falls to the figures below, taken from the
+roll-up by instance of ``make power`` (run 019). The gate chain of each SRAM
+is its feed buffer on the register tree, which runs in every cycle, its
+``ICGx1`` and the ``BUFx12f`` at its clock pin.
+
+.. list-table:: SRAM clock power at TT, in mW
+   :header-rows: 1
+
+   * - Traffic
+     - Clock pins, release 1.1 (run 016)
+     - SRAM internal power, release 1.2 (run 019)
+     - Drop on the views
+     - Gate chains, release 1.2 (run 019)
+   * - wide
+     - 56.14
+     - 4.27
+     - 51.87
+     - 0.26
+   * - narrow
+     - 18.71
+     - 1.43
+     - 17.28
+     - 0.09
+   * - idle
+     - 56.14
+     - 0.00
+     - 56.14
+     - 0.22
+
+A compiled SRAM commonly stops its internal clock while its chip enable is
+low. Take f as the fraction of its clock energy of an access cycle that such a
+macro draws in a cycle without access. Release 1.1 on that macro would have
+drawn 4.27 + 51.87 f mW on the clock pins in wide mode, and release 1.2 still
+draws 4.27 mW, so the gates keep 51.87 f mW of the drop (17.28 f mW in narrow
+mode and 56.14 f mW idle). Besides that, the gates change only the clock
+wiring. They add the chains above, and they take the 17 clock pins of 25 fF
+off the ungated tree, which saves about 0.26 mW in wide mode (17 x 25 fF x
+(0.7 V)^2 x 1227.6 MHz, wire not counted). The two nearly cancel, so the
+wiring adds less than 0.3 mW either way to the saving below.
+
+.. list-table:: Saving of the SRAM clock gates against f, in mW
+   :header-rows: 1
+
+   * - f
+     - Wide
+     - Narrow
+     - Idle
+   * - 0
+     - 0
+     - 0
+     - 0
+   * - 0.1
+     - 5.2
+     - 1.7
+     - 5.6
+   * - 0.25
+     - 13.0
+     - 4.3
+     - 14.0
+   * - 0.5
+     - 25.9
+     - 8.6
+     - 28.1
+   * - 1, as in the views
+     - 51.9
+     - 17.3
+     - 56.1
+
+At f = 0, release 1.1's logic power would have been 78.0 mW in wide mode,
+28.4 mW in narrow mode and 25.1 mW idle, against release 1.2's 78.2, 28.5 and
+25.1 mW. Release 1.2's power goals, 80% of release 1.1's logic power, were
+set on the views. Against a release 1.1 on the production macro they are met
+only where f is at least 0.38 in wide mode and 0.41 in narrow mode.
 
 Test
 ----
@@ -379,8 +536,75 @@ SRAMs and the engines with their views and are estimates.
      - 0.69 mW
 
 The SRAMs' clocked power, which release 1.1 drew at every edge whatever
-their chip enables did, is now drawn only in the cycles of an access. The
-engines are unchanged and are 40.7% of the top's wide-mode power.
+their chip enables did, is now drawn only in the cycles of an access. That
+saving is what the SRAM views charge, and a production SRAM keeps only part
+of it (SRAM clock power, under Power). The engines are unchanged and are
+40.7% of the top's wide-mode power.
+
+Making an ECO
+-------------
+
+A change to a routed release can be made as an ECO on its database, so that
+the release's RTL, scripts and layout stay as they are. The change is given as
+two files, and make is run with ``ECO=NAME``. Without it the stage's targets
+stop with a message.
+
+* ``eco/NAME.patch`` changes the RTL, the testbenches and the cases. It is
+  applied to a copy of the committed files in ``build/mica_bb_eco/tree``,
+  and ``rtl/`` keeps the release.
+* ``eco/NAME.mk`` sets ``ECO_REGISTERS``, the registers whose next state the
+  patch changes, as synthesis names them, and ``ECO_NEIGHBOURS``, which pairs
+  each new register with the register whose clock leaf, scan enable and chain
+  it joins.
+
+The ECO starts from the routed top in ``ECO_START_DIR``, by default the
+top of this checkout's build (``build/mica_bb``). It is signed off with a
+configuration of its own, ``signoff/mica_bb_eco.toml``, and its own design
+description, ``designs/mica_bb_eco.json``, which the ECO adds. The
+configuration takes the top's limits, a ``[frozen]`` table that starts from
+the release's DEF and lists the new registers and the removed cells as its
+exceptions, and goals of its own for the cells added, removed, moved and
+resized and the nets rerouted. Release 1.1 was made this way (run 014),
+and its patch and configuration were removed when release 1.2 took the
+change into the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``eco-tree``
+     - the copy of the committed files with the patch applied
+   * - ``eco-synth``
+     - the patched RTL synthesized as the release was
+       (``build/mica_bb_eco/synth.v``), the source of the new logic and the
+       reference of the equivalence proof
+   * - ``eco-cones``
+     - the fan-in cones of ``ECO_REGISTERS`` in that netlist
+   * - ``eco-route``
+     - the cones copied into the start's routed database with every release
+       cell held, the old cones swept, the new registers placed in their
+       neighbours' chains, then repair and incremental routing
+   * - ``eco-finish``
+     - the filled layout, its DEF, netlist and GDS, a picture of the top and
+       one of the ECO's own cells and wires
+   * - ``eco-bench``
+     - the model tests, the case check and the testbench in the patched copy
+   * - ``eco-mode-change``
+     - the directed mode-change test on the patched RTL
+   * - ``eco-mode-change-netlist``
+     - the same test on the ECO's routed netlist with the engine's, which are
+       only read
+   * - ``signoff-eco``
+     - the sign-off command on the ECO's top, after the engine's layout and
+       views and ``eco-finish``
+   * - ``signoff-function-eco``
+     - the sign-off command's lock, design, bench, coverage and mutant checks
+       of the ECO's top, from the patched copy
+
+The project's own checks judge the ECO's top when make is also given
+``SIGNED_TOP_DIR=build/mica_bb_eco``, and the four-state check then runs the
+patched copy's bench.
 
 Known limits
 ------------
@@ -398,7 +622,8 @@ Release 1.2 signs off at both levels (run 019), as release 1.1 did (run
 * ``make flat-timing`` of the top with its eight engines leaves +26.3 ps of
   setup (wide, SS) and +7.4 ps of hold (shift, FF; +13.2 ps in wide and
   narrow mode), from the flow's parasitics with 503 drivers not annotated
-  (run 019).
+  (run 019). Each of the 503 is a full adder's carry output without a load,
+  which needs none (Flat timing).
 * ``core_clk`` skew across the block is 99.2 ps against the limit of 100 ps
   (slow corner, narrow mode; run 019), against 61.7 ps in release 1.1. The
   latest register is ``g_sum[4].u_sum_ram.read_data[13]``, a read-data
