@@ -1,4 +1,5 @@
 # build/ may be a link to a cache folder; every result below is rebuilt from committed files
+.DELETE_ON_ERROR:
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4

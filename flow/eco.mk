@@ -1,10 +1,5 @@
-# The block's ECO stage: a change to a routed release, given as eco/NAME.patch (RTL, benches and cases, applied to a
-# copy of the committed files) and eco/NAME.mk (ECO_REGISTERS, the registers whose next state the patch changes, as
-# synthesis names them, and ECO_NEIGHBOURS, each new register with the register whose clock leaf, scan enable and
-# chain it joins). The start is the routed top of this checkout's build (ECO_START_DIR), and the ECO's own sign-off
-# configuration is signoff/$(TOP)_eco.toml with its design description designs/$(TOP)_eco.json. Run with ECO=NAME;
-# without it the stage's targets stop.
 ECO ?=
+ECO_CLOCK_SCRIPT ?=
 ECO_DIR := $(BUILD)/$(TOP)_eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCH := eco/$(ECO).patch
@@ -30,7 +25,7 @@ eco-synth: $(ECO_DIR)/synth.v
 
 # the ECO's tree: a copy of the committed files with the patch applied, which builds and tests the changed release as
 # the project itself builds and tests this one
-$(eval $(call content_stamp,$(ECO_DIR)/tree.md5,$(ECO_TREE_SOURCES),$(ECO)))
+$(eval $(call content_stamp,$(ECO_DIR)/tree.md5,$(ECO_TREE_SOURCES) $(ECO_PATCH),$(ECO)))
 
 $(ECO_DIR)/tree.done: $(ECO_DIR)/tree.md5 | eco-given
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
@@ -60,7 +55,7 @@ $(ECO_TREE)/checks/four_state_tb.sv: $(ECO_DIR)/tree.done
 
 # the patched RTL synthesized as the release was; its netlist is the source of the new logic and the reference of
 # the equivalence proof
-$(eval $(call content_stamp,$(ECO_DIR)/synth.md5,$(ECO_PATCH) $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_MACRO_LIBS),\
+$(eval $(call content_stamp,$(ECO_DIR)/synth.md5,$(ECO_DIR)/tree.md5 $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_MACRO_LIBS),\
 	$(SYNTH_DONT_USE) $(LIBS_SS) $(TOP_BLACKBOXES)))
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.md5 | $(LIBS_SS) $(ECO_DIR)/tree.done
@@ -76,9 +71,11 @@ $(ECO_DIR)/%: export ECO_NETLIST := $(ECO_DIR)/synth.v
 $(ECO_DIR)/%: export ECO_CONES := $(ECO_DIR)/cones.tcl
 $(ECO_DIR)/%: export ECO_REGISTERS := $(ECO_REGISTERS)
 $(ECO_DIR)/%: export ECO_NEIGHBOURS := $(ECO_NEIGHBOURS)
+$(ECO_DIR)/%: export ECO_CLOCK_SCRIPT := $(ECO_CLOCK_SCRIPT)
 $(ECO_DIR)/%: export ECO := $(ECO)
 $(ECO_DIR)/%: export ECO_START := $(ECO_START_DIR)/final.odb
 $(ECO_DIR)/%: export ECO_START_CHAINS := $(ECO_START_DIR)/scan_chains.txt
+$(ECO_DIR)/%: export ECO_START_SPEF := $(ECO_START_DIR)/final.spef
 $(ECO_DIR)/%: export MACRO_LEFS := $(TOP_MEMORY_LEFS) $(TOP_ENGINE_LEF)
 $(ECO_DIR)/%: export ENGINE_LEF := $(TOP_ENGINE_LEF)
 $(ECO_DIR)/%: export SLOW_MACRO_LIBS := $(TOP_MACRO_LIBS) $(TOP_ENGINE_LIB)
@@ -97,7 +94,9 @@ $(ECO_DIR)/%: export HOLD_MARGIN := $(TOP_HOLD_MARGIN)
 $(eval $(call content_stamp,$(ECO_DIR)/cones.md5,$(ECO_DIR)/synth.v flow/eco_cones.tcl flow/scan_cells.tcl,\
 	$(ECO_REGISTERS)))
 $(eval $(call content_stamp,$(ECO_DIR)/route.md5,$(ECO_DIR)/cones.tcl $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/scan_chains.txt \
-	$(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) flow/eco_top.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS),\
+	$(ECO_START_DIR)/final.spef \
+	$(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) flow/eco_top.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS) \
+	$(ECO_CLOCK_SCRIPT),\
 	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(ECO_NEIGHBOURS)))
 $(eval $(call content_stamp,$(ECO_DIR)/finish.md5,$(ECO_DIR)/route.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) \
 	$(TOP_SCAN_IDLE_SDC) $(TOP_FINISH_SCRIPTS),$(TOP_FILL_CELLS)))

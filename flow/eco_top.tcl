@@ -276,6 +276,11 @@ dict for {name inst} $new_insts {
     error "eco: $name connects to no placed cell"
   }
 }
+
+# a change to the clock tree that the ECO makes with the cones, placed by its own script
+if {$::env(ECO_CLOCK_SCRIPT) ne ""} {
+  source $::env(ECO_CLOCK_SCRIPT)
+}
 global_connect
 
 # every cell of the release is held where it is and left as it is, and so is every net that the edits did not
