@@ -7,6 +7,21 @@ THREADS ?= 4
 # its layout exactly
 LAYOUT_THREADS := 4
 
+# make ECO=NAME builds an ECO's top on this checkout's routed top (eco/NAME.patch, eco/NAME.mk) and makes it the
+# top that the project's own checks, the power runs, the hand-off views and make signoff judge
+ECO ?=
+ifneq ($(ECO),)
+ECO_TOP_DIR := $(BUILD)/mica_bb_eco
+SIGNED_TOP_DIR ?= $(ECO_TOP_DIR)
+TOP_VIEW_DIR ?= $(ECO_TOP_DIR)
+POWER_TOP_DIR ?= $(ECO_TOP_DIR)
+POWER_TOP_CASES ?= $(ECO_TOP_DIR)/tree/tests/cases
+POWER_TOP_CONFIG ?= signoff/mica_bb_eco.toml
+POWER_TOP_CHECKS ?= power,bench,placement,frozen,goals
+SIGNOFF_STEPS ?= signoff-engine eco-start signoff-eco scan-shift four-state targets flat-timing views-sdc power \
+	eco-bench eco-unit eco-reproduce eco-mode-change eco-mode-change-netlist
+endif
+
 include tools/tools.mk
 include flow/engine.mk
 include flow/top.mk
@@ -65,7 +80,7 @@ test: model-test cases bench
 
 # hand-off views of the engine and of the top: GDS, LEF, Liberty, netlist, SPEF and self-contained constraints for
 # each mode and corner
-views: engine-finish engine-views top-finish top-views
+views: engine-finish engine-views $(TOP_VIEW_DIR)/final.def top-views
 
 # every level from the RTL to GDS, the sign-off command on the engine and on the top, then the project's own checks
 # on them, the power of each traffic and the mode-change test on the RTL and on the routed netlists; every step
@@ -89,15 +104,16 @@ signoff-top: engine-finish engine-views top-finish
 signoff-eco: engine-finish engine-views eco-finish
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
-# three lanes side by side, for 15 cores: the function checks of the top, those of the engine, and the model, the
-# cases and bench with the layout through placement, its checks, the equivalence proof and the early sign-off of both
-# levels
+# four lanes side by side, for 15 cores: the function checks of the top, those of the engine, the model, the cases
+# and bench with the layout through placement, its checks, the equivalence proof and the early sign-off of both
+# levels, and the tests of release 1.3's ECO in its tree with the reproduction of the fault that it fixes
 CI_LAYOUT_THREADS ?= 3
 
 ci:
 	checks/ci_lanes.sh signoff-function-top signoff-function-engine \
 		"THREADS=$(CI_LAYOUT_THREADS) model-test cases bench engine-place engine-check engine-equivalence engine-early \
-		top-place top-check top-early"
+		top-place top-check top-early" \
+		"ECO=pps_once THREADS=1 eco-bench eco-unit eco-reproduce"
 
 clean:
 	rm -rf $(BUILD)/*

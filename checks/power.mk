@@ -5,6 +5,7 @@ POWER_ENGINE_DIR ?= $(ENGINE_DIR)
 POWER_TOP_DIR ?= $(TOP_DIR)
 POWER_ENGINE_CASES ?= tests/cases
 POWER_TOP_CASES ?= tests/cases
+POWER_TOP_CONFIG ?= signoff/$(TOP).toml
 # the top's goals on power stand in signoff/power/; the goals check needs the figures of every goal of the
 # configuration, which bench and placement give
 POWER_TOP_CHECKS ?= power,bench,placement,goals
@@ -25,7 +26,7 @@ endef
 
 # each traffic of signoff/power/ on the routed engine and then on the top, which counts every engine at the engine's
 # figure on the same traffic through power.macro_mw, since the top takes an engine's own figure only from a whole run
-power: engine-finish engine-views top-finish
+power: engine-finish engine-views $(POWER_TOP_DIR)/final.def
 	$(MAKE) -j $(words $(POWER_TRAFFIC)) power-runs
 
 power-runs: $(addprefix power-,$(POWER_TRAFFIC))
@@ -40,7 +41,7 @@ $(addprefix power-,$(POWER_TRAFFIC)): power-%:
 		|| { cat $(POWER_OUT)/$(ENGINE)_$*.units.txt; exit 1; }
 	$(PYTHON) -c 'import json, sys; print("# written by make from " + sys.argv[1] + "\n[power.macro_mw]\n$(ENGINE) = " + repr(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"]))' \
 		$(POWER_OUT)/$(ENGINE)_$*/report.json > $(POWER_OUT)/$(ENGINE)_$*.toml
-	signoff run signoff/$(TOP).toml --only $(POWER_TOP_CHECKS) -j $(POWER_JOBS) -D power=$* -D top_dir=$(POWER_TOP_DIR) \
+	signoff run $(POWER_TOP_CONFIG) --only $(POWER_TOP_CHECKS) -j $(POWER_JOBS) -D power=$* -D top_dir=$(POWER_TOP_DIR) \
 		-D engine_power=$(POWER_OUT)/$(ENGINE)_$*.toml -D case_root=$(POWER_TOP_CASES) $(POWER_TOP_DEFINES) \
 		--out $(POWER_OUT)/$(TOP)_$* > $(POWER_OUT)/$(TOP)_$*.log 2>&1 || { tail -n 20 $(POWER_OUT)/$(TOP)_$*.log; exit 1; }
 	$(call power_passed,$(POWER_OUT)/$(TOP)_$*,$*,$(POWER_TOP_CASES))

@@ -274,10 +274,10 @@ index 240ebc8..1aae063 100644
    localparam logic [39:0] TIME_INC_RESET = 40'h37fa8d65b;
  
 diff --git a/rtl/top/timescale.sv b/rtl/top/timescale.sv
-index 4166c49..2c3c00c 100644
+index 4166c49..ade4380 100644
 --- a/rtl/top/timescale.sv
 +++ b/rtl/top/timescale.sv
-@@ -66,6 +66,14 @@ module timescale (
+@@ -66,6 +66,16 @@ module timescale (
    logic second_crossed;
    logic [1:0] pps_enable_stage;
    logic [2:0] pps_remaining;
@@ -288,11 +288,13 @@ index 4166c49..2c3c00c 100644
 +  logic [1:0] lead_carry;
 +  logic [1:0] correction_carry;
 +  logic [1:0] correction_carry_before;
++  logic first_pulse;
++  logic lead_pulse;
 +  logic pulse_start;
  
    // narrow_enabled is the pll_lo enable of the glitch-free mux, taken without
    // a synchronizer so that the first edge of the new source already counts in
-@@ -265,6 +273,22 @@ module timescale (
+@@ -265,6 +275,27 @@ module timescale (
  
    assign time_now = {segment_upper, segment_middle_delayed};
  
@@ -309,13 +311,18 @@ index 4166c49..2c3c00c 100644
 +  assign lead_carry = {1'b0, lead_fraction[32]} + {1'b0, ~lead_shifted[13]};
 +  assign correction_carry = switching ? first_carry : lead_carry;
 +
-+  assign pulse_start = (second_crossed & (correction_carry == correction_carry_before))
-+                     | (second_held & (correction_carry == correction_carry_before + 2'd1));
++  // the pll_lo enable arrives late in the cycle, so it picks between the two
++  // finished decisions rather than feeding the compares
++  assign first_pulse = (second_crossed & (first_carry == correction_carry_before))
++                     | (second_held & (first_carry == correction_carry_before + 2'd1));
++  assign lead_pulse = (second_crossed & (lead_carry == correction_carry_before))
++                    | (second_held & (lead_carry == correction_carry_before + 2'd1));
++  assign pulse_start = switching ? first_pulse : lead_pulse;
 +
    // PPS three cycles after the count's seconds field increments. The enable
    // is taken in the cycle of that increment, at the low segment, and carried
    // down the carry pipeline to the crossing flag two cycles later.
-@@ -272,18 +296,22 @@ module timescale (
+@@ -272,18 +303,22 @@ module timescale (
      if (!core_reset_n) begin
        pps_enable_stage <= '0;
        second_crossed <= 1'b0;
@@ -340,10 +347,10 @@ index 4166c49..2c3c00c 100644
          pps_remaining <= 3'd7;
        end else if (pps_remaining != 3'd0) begin
 diff --git a/tb/tests.mk b/tb/tests.mk
-index 48b048b..31d7f4f 100644
+index 48b048b..a143069 100644
 --- a/tb/tests.mk
 +++ b/tb/tests.mk
-@@ -91,3 +91,61 @@ mode-change-sim: $(BENCH_DIR)/mode_change_tb.f
+@@ -91,3 +91,62 @@ mode-change-sim: $(BENCH_DIR)/mode_change_tb.f
  	  > $(BENCH_DIR)/logs/mode_change.sim.log 2>&1; \
  	  status=$$?; sed -n '/^mode change results/,$$p' $(BENCH_DIR)/logs/mode_change.sim.log; \
  	  [ $$status -eq 0 ] && grep -v '^- ' $(BENCH_DIR)/logs/mode_change.sim.log | tail -n 1 | grep -qx 'MODE TEST PASS'
@@ -385,17 +392,18 @@ index 48b048b..31d7f4f 100644
 +unit-timescale:
 +	@$(MAKE) --no-print-directory unit UNIT_BENCHES=timescale_tb
 +
-+# the timescale's unit bench and the case pps_switch on the RTL of an earlier commit, release 1.2 by default, taken
-+# into a folder outside the tree. Both must fail there: the bench with a stretched pulse in its sweep of switches to
-+# wide mode, the case with a PPS error before any other.
-+EARLIER_COMMIT ?= a9a7096
-+EARLIER_DIR ?= $(BUILD)/repro/$(EARLIER_COMMIT)
++# the timescale's unit bench and the case pps_switch on an earlier release's RTL (EARLIER_RTL, a folder laid out as
++# rtl/), copied into a folder outside the tree. Both must fail there: the bench with a stretched pulse in its sweep
++# of switches to wide mode, the case with a PPS error before any other.
++EARLIER_RTL ?=
++EARLIER_DIR ?= $(BUILD)/repro
 +
 +.PHONY: pps-switch-earlier
 +
 +pps-switch-earlier:
++	@test -d "$(EARLIER_RTL)" || { echo "give EARLIER_RTL, the rtl folder of the earlier release"; exit 1; }
 +	rm -rf $(EARLIER_DIR) && mkdir -p $(EARLIER_DIR)
-+	git archive $(EARLIER_COMMIT) rtl | tar -x -C $(EARLIER_DIR)
++	cp -r $(EARLIER_RTL) $(EARLIER_DIR)/rtl
 +	-@$(MAKE) --no-print-directory unit-timescale RTL_ROOT=$(EARLIER_DIR)/rtl UNIT_DIR=$(EARLIER_DIR)/unit
 +	-@$(MAKE) --no-print-directory bench BENCH_RTL="$(patsubst rtl/%,$(EARLIER_DIR)/rtl/%,$(BENCH_RTL))" \
 +	  BENCH_DIR=$(EARLIER_DIR)/bench BENCH_CASES=pps_switch

@@ -35,15 +35,32 @@ $(ECO_DIR)/tree.done: $(ECO_DIR)/tree.md5 | eco-given
 
 # the bench and the mode-change test of the changed release, in the tree, on its RTL or on the ECO's routed netlists
 eco-bench: $(ECO_DIR)/tree.done
-	$(MAKE) -C $(ECO_TREE) model-test cases bench THREADS=$(THREADS)
+	$(MAKE) -C $(ECO_TREE) BUILD=build ECO= model-test cases bench THREADS=$(THREADS)
 
 eco-mode-change: $(ECO_DIR)/tree.done
-	$(MAKE) -C $(ECO_TREE) mode-change THREADS=$(THREADS)
+	$(MAKE) -C $(ECO_TREE) BUILD=build ECO= mode-change THREADS=$(THREADS)
 
 # the routed netlists are only read, so that this test never starts a layout
 eco-mode-change-netlist: $(ECO_DIR)/tree.done
-	$(MAKE) -C $(ECO_TREE) mode-change-netlist THREADS=$(THREADS) \
+	$(MAKE) -C $(ECO_TREE) BUILD=build ECO= mode-change-netlist THREADS=$(THREADS) \
 		MODE_NETLISTS='$(abspath $(ENGINE_DIR)/final.v $(ECO_DIR)/final.v)'
+
+# the tree's unit testbenches, and the reproduction of the fixed fault with the tree's tests on this checkout's RTL,
+# which must fail there (ECO_REPRODUCE, a target of the tree)
+.PHONY: eco-unit eco-reproduce eco-start
+
+eco-unit: $(ECO_DIR)/tree.done
+	$(MAKE) -C $(ECO_TREE) BUILD=build ECO= unit THREADS=$(THREADS)
+
+eco-reproduce: $(ECO_DIR)/tree.done
+	@test -n "$(ECO_REPRODUCE)" || { echo "ECO $(ECO): no ECO_REPRODUCE"; exit 1; }
+	$(MAKE) -C $(ECO_TREE) BUILD=build ECO= $(ECO_REPRODUCE) THREADS=$(THREADS) EARLIER_RTL=$(CURDIR)/rtl \
+		EARLIER_DIR=$(abspath $(ECO_DIR))/reproduce
+
+# the start is the routed top of the release that the ECO changes, rebuilt identically: its layout, netlist, GDS
+# and parasitics must match the checksums of eco/NAME.start.md5, taken from that release's sign-off run
+eco-start: $(ECO_START_DIR)/final.def $(ECO_START_DIR)/final.gds
+	cd $(ECO_START_DIR) && md5sum -c $(CURDIR)/eco/$(ECO).start.md5
 
 # the four-state check of an ECO's top runs the tree's bench
 ifeq ($(SIGNED_TOP_DIR),$(ECO_DIR))
@@ -90,6 +107,7 @@ $(ECO_DIR)/%: export CLOCK_LAYERS := $(TOP_CLOCK_LAYERS)
 $(ECO_DIR)/%: export FILL_CELLS := $(TOP_FILL_CELLS)
 $(ECO_DIR)/%: export SETUP_MARGIN := $(TOP_SETUP_MARGIN)
 $(ECO_DIR)/%: export HOLD_MARGIN := $(TOP_HOLD_MARGIN)
+$(ECO_DIR)/%: export CLOCK_DELAY_BUFFER := $(TOP_CLOCK_DELAY_BUFFER)
 
 $(eval $(call content_stamp,$(ECO_DIR)/cones.md5,$(ECO_DIR)/synth.v flow/eco_cones.tcl flow/scan_cells.tcl,\
 	$(ECO_REGISTERS)))
@@ -97,7 +115,8 @@ $(eval $(call content_stamp,$(ECO_DIR)/route.md5,$(ECO_DIR)/cones.tcl $(ECO_STAR
 	$(ECO_START_DIR)/final.spef \
 	$(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) flow/eco_top.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS) \
 	$(ECO_CLOCK_SCRIPT),\
-	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(ECO_NEIGHBOURS)))
+	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(ECO_NEIGHBOURS) \
+	$(TOP_CLOCK_DELAY_BUFFER)))
 $(eval $(call content_stamp,$(ECO_DIR)/finish.md5,$(ECO_DIR)/route.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) \
 	$(TOP_SCAN_IDLE_SDC) $(TOP_FINISH_SCRIPTS),$(TOP_FILL_CELLS)))
 $(eval $(call content_stamp,$(ECO_DIR)/gds.md5,$(ECO_DIR)/final.def $(TOP_DIR)/memories.gds $(TOP_ENGINE_GDS) \
@@ -132,6 +151,14 @@ $(ECO_DIR)/eco.png: $(ECO_DIR)/final.def $(ECO_START_DIR)/final.def flow/eco_ima
 	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 	IMAGE_DEF='$<' START_DEF='$(ECO_START_DIR)/final.def' IMAGE_PNG='$@' $(OPENROAD) flow/eco_image.tcl > $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
+
+# each buffer that the ECO's repairs added, with its worst paths
+.PHONY: eco-buffers
+eco-buffers: $(ECO_DIR)/buffers.txt
+
+$(ECO_DIR)/buffers.txt: export ECO_START_DEF := $(ECO_START_DIR)/final.def
+$(ECO_DIR)/buffers.txt: $(ECO_DIR)/final.def $(ECO_START_DIR)/final.def flow/eco_buffers.tcl
+	$(call layout,flow/eco_buffers.tcl,$(ECO_DIR),buffers)
 
 # the release's chain list, which its placement writes
 $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/place.odb

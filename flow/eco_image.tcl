@@ -56,4 +56,29 @@ foreach net [$block getNets] {
   }
 }
 puts "eco picture: [dict size $eco_nets] nets of the ECO's cells"
+
 save_image -width 1600 $::env(IMAGE_PNG)
+
+# a second picture around the ECO's clock-tree cells, which keep the tree step's core_ prefix, and the gates they feed
+set dbu [$block getDbUnitsPerMicron]
+set clock_area {}
+foreach inst [$block getInsts] {
+  if {![string match core_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend clock_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  puts "eco picture: clock cell [$inst getName]"
+}
+if {[llength $clock_area] > 0} {
+  set xs [lmap {x0 y0 x1 y1} $clock_area {list $x0 $x1}]
+  set ys [lmap {x0 y0 x1 y1} $clock_area {list $y0 $y1}]
+  set margin [expr {10.0 * $dbu}]
+  set x0 [expr {([tcl::mathfunc::min {*}[join $xs]] - $margin) / $dbu}]
+  set x1 [expr {([tcl::mathfunc::max {*}[join $xs]] + $margin) / $dbu}]
+  set y0 [expr {([tcl::mathfunc::min {*}[join $ys]] - $margin) / $dbu}]
+  set y1 [expr {([tcl::mathfunc::max {*}[join $ys]] + $margin) / $dbu}]
+  save_image -area [list $x0 $y0 $x1 $y1] -width 800 [file rootname $::env(IMAGE_PNG)]_clock.png
+}

@@ -318,20 +318,37 @@ proc new_cells {} {
   return $cells
 }
 
+proc hold_release {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::release_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      $inst setDoNotTouch 1
+    }
+  }
+  set ::held_nets {}
+  foreach net [$::block getNets] {
+    if {![dict exists $::touched_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+      lappend ::held_nets $net
+    }
+  }
+}
+
+proc free_release {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::release_cells [$inst getName]]} {
+      lassign [dict get $::release_cells [$inst getName]] status dont_touch
+      $inst setDoNotTouch $dont_touch
+      $inst setPlacementStatus $status
+    }
+  }
+  foreach net $::held_nets {
+    $net setDoNotTouch 0
+  }
+}
+
 remove_fillers
-foreach inst [$block getInsts] {
-  if {[dict exists $release_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    $inst setDoNotTouch 1
-  }
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
+hold_release
 detailed_placement
 route_touched
 
@@ -347,18 +364,9 @@ detailed_placement
 check_placement
 route_touched
 
-foreach inst [$block getInsts] {
-  if {[dict exists $release_cells [$inst getName]]} {
-    lassign [dict get $release_cells [$inst getName]] status dont_touch
-    $inst setDoNotTouch $dont_touch
-    $inst setPlacementStatus $status
-  }
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+free_release
 puts "eco: [dict size [new_cells]] cells added in all, with the repairs' buffers"
-puts "eco: [dict size $touched_nets] nets rerouted"
+puts "eco: [dict size $touched_nets] nets rerouted before the last repair"
 
 estimate_parasitics -global_routing
 foreach scene {slow fast narrow_slow narrow_fast shift_slow shift_fast} {
@@ -371,18 +379,46 @@ dict for {name entry} $eco_registers {
 write_db $out/steps/eco_global_route.odb
 
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
-  -output_drc $out/route_drc.rpt \
-  -verbose 1
+proc route_detail {} {
+  detailed_route \
+    -bottom_routing_layer $::bottom_layer \
+    -top_routing_layer $::top_layer \
+    -output_drc $::out/route_drc.rpt \
+    -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "router markers: $markers"
+  if {$markers > 0} {
+    error "detailed route left $markers markers, see $::out/route_drc.rpt"
+  }
+}
+route_detail
+
+# last setup misses on extracted wires
+# Global-route estimates miss a path of the new cells by a few picoseconds that the routed wires show, so the new
+# cells are repaired once more on extracted parasitics, with the release held as before, and the touched nets are
+# routed again.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/steps/eco_route.spef
+read_spef $out/steps/eco_route.spef
+puts "setup on extracted wires before the last repair"
+report_worst_slack -max
+set touched_before [dict size $touched_nets]
+hold_release
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+route_touched
+free_release
+puts "eco: [dict size [new_cells]] cells after the last repair, [dict size $touched_nets] nets rerouted"
+route_detail
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/steps/eco_route.spef
+read_spef $out/steps/eco_route.spef
+puts "setup on extracted wires after the last repair"
+report_worst_slack -max
 
 check_antennas -report_file $out/antenna.rpt
-set markers [detailed_route_num_drvs]
-puts "router markers: $markers"
-if {$markers > 0} {
-  error "detailed route left $markers markers, see $out/route_drc.rpt"
-}
 write_db $out/route.odb
 
 # the release's chain list with each new register ahead of its neighbour; the list names registers as the

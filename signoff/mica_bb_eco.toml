@@ -23,33 +23,34 @@ gds = "$top_dir/final.gds"
 [frozen]
 start = "build/mica_bb/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the two new registers on the core clock tree, the SRAM gates' branch buffer, and the old fan-in cones' cells that
-# drive nothing once the new cones are in; the ECO stage lists each as it removes it
+# the three new registers on the core clock tree, the loop processor's clock gate with the delay buffer ahead of it,
+# and the old fan-in cones' cells that drive nothing once the new cones are in; the ECO stage lists each as it
+# removes it
 except = [
   "u_timescale.correction_carry_before[0]$_SDFF_PP1_", "u_timescale.correction_carry_before[1]$_SDFF_PP0_",
-  "u_timescale.second_held$_SDFF_PP0_", "core_memory_branch", "clkbuf_2_0_0__10865_",
-  "clkbuf_2_0_0__10865__replaced", "_47850_", "_47851_", "_47854_", "_47855_", "_47856_", "_47857_", "_47863_",
-  "_47915_", "_47916_", "_47917_", "_47918_", "_47920_", "_47921_", "_47927_", "_47928_", "_47929_", "_47930_",
-  "_47931_", "_47934_", "_47956_", "_47957_", "_71283_", "_71284_", "_71285_", "_71286_", "_71287_", "_71288_",
-  "_71289_", "_71290_", "_71291_", "_71781_", "core_memory_delay28758", "load_slew35290", "load_slew39303",
-  "load_slew40526", "rebuffer1033", "rebuffer13001", "rebuffer13002", "rebuffer15554", "rebuffer19648",
-  "rebuffer4061", "rebuffer44071", "rebuffer44186", "rebuffer44350", "remap27392", "remap30325", "remap31826",
-  "remap44568"
+  "u_timescale.second_held$_SDFF_PP0_", "core_gate_delay_u_loop_u_clock_gate_u_icg", "u_loop.u_clock_gate.u_icg",
+  "_47850_", "_47851_", "_47854_", "_47855_", "_47856_", "_47857_", "_47863_", "_47915_", "_47916_", "_47917_",
+  "_47918_", "_47920_", "_47921_", "_47927_", "_47928_", "_47929_", "_47930_", "_47931_", "_47934_", "_47956_",
+  "_47957_", "_71283_", "_71284_", "_71285_", "_71286_", "_71287_", "_71288_", "_71289_", "_71290_", "_71291_",
+  "_71781_", "load_slew35290", "load_slew39303", "load_slew40526", "rebuffer1033", "rebuffer13001", "rebuffer13002",
+  "rebuffer15554", "rebuffer19648", "rebuffer4061", "rebuffer44071", "rebuffer44186", "rebuffer44350", "remap27392",
+  "remap30325", "remap31826", "remap44568"
 ]
-reason = "the two stages that mark a switch to wide mode are new registers, sinks of the core tree; core_memory_branch takes the SRAM gates' feeds off the register tree's root; the other cells belong to the release's fan-in cones of the changed registers and are left without a load by the new cones"
+reason = "the seconds flag and the two bits of the correction's carry are new registers, sinks of the core tree; the loop processor's gate takes its clock through the new delay buffer; the other cells belong to the release's fan-in cones of the changed registers and are left without a load by the new cones"
 
-# The patch needs the new cones (155 cells, the two new registers among them, in 269 nets) and the SRAM branch
-# buffer. Up to two buffers a cone cell are allowed, as the ECO of release 1.1 needed, since the cones read register
-# and macro outputs across the top and their gates can only take the sites that the held release leaves free.
-# Rerouted nets are bounded at twice the patch's nets and buffers, for the router's rip-up around them. Only cells of
-# the old cones (333) may go, and no cell of the release may move or change size.
+# The patch needs the new cones (263 cells, the three new registers among them, in 441 nets, and the new registers'
+# clock, scan enable and chain nets) and the clock step's delay buffer. Up to two buffers a cone cell are allowed, as
+# the ECO of release 1.1 needed, since the cones read register and macro outputs across the top and their gates can
+# only take the sites that the held release leaves free. Rerouted nets are bounded at twice the patch's nets and
+# buffers, for the router's rip-up around them. Only cells of the old cones (314) may go, and no cell of the release
+# may move or change size.
 [[goal]]
 figure = "cells_added"
-max = 470
+max = 790
 
 [[goal]]
 figure = "cells_removed"
-max = 333
+max = 314
 
 [[goal]]
 figure = "cells_moved"
@@ -61,7 +62,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1176
+max = 1952
 
 # modes
 [[mode]]
