@@ -104,10 +104,11 @@ Top ports
      - ``scan_clk``
      - chain outputs, numbered as ``scan_in``
 
-``pps_out`` rises three core cycles after the cycle in which the seconds field
-of the timescale increments, and stays high for eight core cycles.
-``time_out`` carries the timescale of that same pipeline stage, so it shows the
-new second when ``pps_out`` rises.
+``pps_out`` rises on the core clock edge at which ``time_out`` shows a new
+second by a second crossing, and stays high for eight core cycles. Outside a
+switch of the core clock's source that edge comes three core cycles after the
+cycle in which the seconds field of the timescale increments, and
+``time_out`` carries the timescale of that same pipeline stage.
 
 A second crossing is a cycle in which the seconds field of the timescale
 increments by one through the carry of its fraction, while everything added to
@@ -120,8 +121,29 @@ in the cycle in which they land, even where the seconds field moves on by one.
 A second that a negative step has taken the timescale back below is crossed
 again when the timescale reaches it.
 
+Across a switch ``time_out`` is corrected for the mux dead time until the
+switch has reached the timescale, so it can show a new second a few cycles
+before or after the timescale's own crossing. On a switch to ``pll_hi`` whose
+first edge comes in the cycle of a crossing or the cycle before, the
+timescale crosses the second, falls back below it and crosses it again.
+``time_out`` never moves back across a switch and shows each new second once,
+and ``pps_out`` follows it, with one pulse rising with that new second in
+either direction of the switch. A pulse that is high while the source changes
+runs its eight core cycles across the switch, in both modes and the dead time.
+A step back across a second is different. After a ``TIME_STEP`` or a step of
+the clock filter that takes the timescale back below a second, ``time_out``
+shows the earlier second, with no pulse, and when the timescale reaches the
+second again that crossing pulses again. A crossing while a pulse is high
+starts its eight cycles again. In release 1.2 the strobe followed the
+timescale's crossings, so the switch to ``pll_hi`` above stretched the pulse
+to between 11 and 15 core cycles, and a switch near a crossing in either
+direction could pulse up to five core cycles away from the new second on
+``time_out``.
+
 A pulse starts at a second crossing only if ``CONTROL`` bit 5 (PPS enable) is
-set in the cycle in which the seconds field increments. The bit is clear after
+set in the cycle in which the seconds field increments, which for a new second
+that ``time_out`` shows across a switch is the cycle three core cycles before
+it shows it. The bit is clear after
 reset, so no strobe is given for a timescale that software has not yet set or
 steered. A pulse that has started always runs its eight core cycles. Clearing
 the bit never shortens a pulse, and setting it never starts one between
@@ -365,9 +387,10 @@ All top registers are in the core domain.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4d49434142420102
-     - block identity and version (release 1.2; release 1.1 reads
-       0x4d49434142420101 and release 1.0 reads 0x4d49434142420100)
+     - 0x4d49434142420103
+     - block identity and version (release 1.3; release 1.2 reads
+       0x4d49434142420102, release 1.1 reads 0x4d49434142420101 and
+       release 1.0 reads 0x4d49434142420100)
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -694,7 +717,9 @@ chunk periods after it clears ``CONTROL`` bit 0.
 Changes between releases
 ------------------------
 
-Release 1.2 has the function and register map of release 1.1 and reads
+Release 1.3 reads 0x4d49434142420103 at ``ID`` and takes ``pps_out`` from the
+new seconds that ``time_out`` shows across a switch, as described under Top
+ports. Release 1.2 has the function and register map of release 1.1 and reads
 0x4d49434142420102 at ``ID``. Release 1.1 adds ``CONTROL`` bit 5 (PPS enable) and reads 0x4d49434142420101
 at ``ID``. In release 1.0 ``CONTROL`` bit 5 is not stored (it reads 0),
 ``pps_out`` pulses at every second crossing from reset, and ``ID`` reads

@@ -610,9 +610,58 @@ four on a switch to ``pll_lo``, depending on where the switch falls within a
 ``pll_lo`` period.
 Across a switch the directed mode-change test sees ``time_out`` spread by
 1.16 ns against real time when the source changes to ``pll_lo`` and 0.23 ns
-when it changes to ``pll_hi`` (run 007). ``pps_out`` rises a fixed number of
-core cycles, at most four and the same in both modes, after the cycle in
-which the seconds field increments, and stays high for eight core cycles.
+when it changes to ``pll_hi`` (run 007).
+
+``pps_out`` follows the seconds field of ``time_out``. It rises on the core
+clock edge at which ``time_out`` shows a new second, one more than the last,
+through the carry of its fraction, and stays high for eight core cycles.
+Outside a switch that edge comes three core cycles after the cycle in which
+the count's seconds field increments, the same in both modes. While a switch
+is on its way ``time_out`` is the count plus the switch's correction, and the
+correction can carry into the seconds field or borrow from it. The strobe
+therefore compares the correction's carry on each edge with that of the edge
+before, and starts a pulse where a crossing of the count leaves the carry
+unchanged or where the carry rises by one while the count's seconds field
+stays.
+
+Around a switch and a step back the count and ``time_out`` can meet a second
+at different cycles, or the count can meet the same second twice. Each new
+second that ``time_out`` shows still gives one pulse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Count
+     - ``time_out`` and ``pps_out``
+   * - switch to ``pll_hi`` near a crossing
+     - adds three ``TIME_INC`` on the first two new edges and takes six back
+       on the third, so it runs up to seven ``TIME_INC`` ahead of real time.
+       Where the first new edge comes in the cycle of a crossing or the cycle
+       before, it crosses the second, falls back below it and crosses it
+       again.
+     - ``time_out`` shows the new second once, and one pulse of eight
+       ``pll_hi`` cycles rises with it, up to three core cycles after the
+       edge three cycles after the count's last crossing
+   * - switch to ``pll_lo`` near a crossing
+     - lags real time by up to 14 ``TIME_INC`` until the step of 16
+       ``TIME_INC`` on the third new edge, and crosses the second later than
+       ``time_out`` shows it
+     - the pulse rises with the new second on ``time_out``, up to five core
+       cycles before the edge three cycles after the count's crossing
+   * - ``TIME_STEP`` back across a second
+     - falls below the second and crosses it again when it reaches it
+     - ``time_out`` shows the earlier second from the step on, with no pulse,
+       and the new crossing pulses as any other
+   * - step of the clock filter back across a second
+     - as for ``TIME_STEP``
+     - as for ``TIME_STEP``
+
+A crossing while a pulse is high starts its eight cycles again. In release
+1.2 the strobe followed the count's crossings, so the switch to ``pll_hi`` in
+the first row stretched the pulse to between 11 and 15 core cycles, and
+switches near a crossing in either direction could pulse up to five core
+cycles away from the new second on ``time_out``.
 
 In release 1.1 the strobe is gated by ``CONTROL`` bit 5 (PPS enable), which
 is clear after reset. The enable is taken in the cycle in which the count's
@@ -620,7 +669,9 @@ seconds field increments, at the low segment of the carry pipeline, and
 carried two stages down to the crossing flag, which starts a pulse only when
 that taken value is set. The register that drives ``pps_out``, its clock and
 its path to the pin stay as they are. A started pulse always runs its eight
-cycles. Release 1.0 pulses at every crossing from reset.
+cycles. Release 1.0 pulses at every crossing from reset. From release 1.3 a
+pulse that the correction's carry starts takes the enable of the cycle three
+core cycles before its rise, as a crossing of the count does.
 
 Mode change
 ~~~~~~~~~~~

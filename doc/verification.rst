@@ -13,14 +13,18 @@ Test cases
 A case is a folder ``tests/cases/NAME/`` with two files. Both are made by the
 case generator of the model and committed with it.
 
-The generator writes the cases of one release, by default those of release
-1.2, which ``tests/cases`` holds. Those of release 1.1 (``--release 1.1``)
-differ only in the ``ID`` lines. Release 1.1's cases read the new ``ID``, check
+The generator writes the cases of one release. In this checkout
+``tests/cases`` holds those of release 1.2, and the patch of release 1.3's ECO
+(``eco/pps_once.patch``) adds release 1.3 to the model and the generator and
+writes its cases into the ECO's copy of the tree. Release 1.3's cases read its
+``ID`` and add the case ``pps_switch``. Those of release 1.2 (``--release
+1.2``) leave ``pps_switch`` out, and those of release 1.1 (``--release 1.1``)
+differ from them only in the ``ID`` lines. Release 1.1's cases read the new ``ID``, check
 ``CONTROL`` bit 5 in every read of ``CONTROL``, set the bit in
 ``ring_registers`` and ``reset_core`` and add the case ``pps_enable``; those of
 release 1.0 (``--release 1.0``) have none of these. ``make cases`` compares
-``tests/cases`` with the generator's output for ``CASES_RELEASE``, 1.2 by
-default.
+``tests/cases`` with the generator's output for ``CASES_RELEASE``, which is
+1.2 in this checkout and 1.3 in the ECO's tree.
 
 ``samples.hex`` holds one converter sample per line, four hex digits in the
 port's format ``{Q1, I1, Q0, I0}``. After ``adc_rst_n`` is released, the
@@ -138,6 +142,36 @@ At the end the testbench prints ``FIGURE channels_per_chunk N``, where ``N``
 counts the channels whose attributed reads all matched (every chunk serves
 every channel, so this is the number of channels processed correctly in each
 chunk), then ``BENCH PASS`` if every command passed.
+
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+The patch of release 1.3 adds ``make unit``, which the ECO's tree runs (``make
+ECO=pps_once eco-unit``). It runs each testbench in ``tb/unit`` on the design's
+file list in the simulator, except that of the loop processor, which takes its vectors
+from its own generator. A testbench passes when the simulator exits with 0 and
+its last line is ``TEST PASS`` or a count of passes with none failed.
+``make unit-timescale`` runs the timescale's alone, and ``RTL_ROOT`` runs them
+on the RTL of another folder. The glitch-free mux's testbench still connects
+the timescale as it was before the count took the new source from its first
+edge, and fails. It runs as a listed miss, which fails the target only if it
+passes.
+
+.. list-table:: ``make unit`` in the ECO's tree, seed 1 (run 020)
+   :header-rows: 1
+
+   * - Testbench
+     - Result
+   * - ``async_fifo_tb``, ``capture_tb``, ``code_window_tb``,
+       ``corr_engine_unit_tb``, ``mode_controller_advance_tb``,
+       ``mode_controller_tb``, ``register_block_tb``, ``timescale_tb``,
+       ``turnaround_tb``
+     - pass
+   * - ``glitch_free_mux_tb``
+     - fails to compile (the timescale has no port ``narrow_selected``),
+       listed miss. A copy with the port renamed, outside the repository,
+       compiled and failed its own check of ``time_out`` after a switch
+       (4.73 ``pll_hi`` periods off).
 
 Traffic for power
 ~~~~~~~~~~~~~~~~~
@@ -276,7 +310,7 @@ second.
    * - Step
      - Check
    * - ``ID`` polled at the start and read at the end
-     - 0x4d49434142420102 (0x4d49434142420101 in release 1.1's cases)
+     - the ``ID`` of the release whose cases these are
    * - the enable clear from reset, a crossing 2,000 cycles after a
        ``TIME_SET``
      - ``pps_seen 1 0``: ``time_out`` shows the new second, and no pulse
@@ -359,22 +393,102 @@ These are not covered:
   increment cycle in two stages, and passes.
 * The enable is changed only in wide mode.
 * A core reset during a pulse is not run with the enable.
-* Steps across a second are run only in wide mode, with the timescale a
-  quarter of a second or more from a whole second before and after each
-  step. A step
-  that lands in the same cycle as a carry of the increment, and a step of
-  the clock filter across a second, are not run. The timescale's unit bench
-  has a forward step across the second and a step back.
-* A switch to wide mode whose first ``pll_hi`` edge comes in the cycle of a
-  crossing of the count or the cycle before it stretches the pulse to 12 or
-  14 core cycles, against the eight that the interface gives. The switch's
-  step of -6 ``TIME_INC`` takes the count back below the second, which it
-  then crosses a second time, and the crossing flag reloads the pulse
-  counter. ``time_out`` shows the new second once. A copy of the timescale's
-  unit bench, run outside the repository, swept the switch over 13 cycles
-  around a crossing in narrow mode and saw this in two of them. No bench of
-  the repository places a switch there, since the window is two narrow
-  cycles a second.
+* At the top, steps across a second are run only in wide mode, with the
+  timescale a quarter of a second or more from a whole second before and
+  after each step, and no step of the clock filter crosses a second. A step
+  that lands in the same cycle as a carry of the increment is not run
+  anywhere. The timescale's unit bench has a forward step across the second
+  and, in both modes, a ``TIME_STEP`` and a clock filter step back across
+  the second just crossed (see Switches and steps at a crossing).
+* A step back that lands within eight cycles of the crossing before it, so
+  that the next crossing comes while the pulse is high, is not run. The RTL
+  starts the pulse's eight cycles again there.
+
+Switches and steps at a crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A switch of the core clock's source changes the count's increment four edges
+ahead of ``time_out`` and corrects ``time_out`` on the first five new edges,
+so near a crossing the count and ``time_out`` can reach the second at
+different edges, and on a switch to ``pll_hi`` the count can cross the same
+second twice. The timescale's unit bench (``make unit-timescale``) sweeps
+both directions over every edge from 20 before the crossing that the old
+mode would make to 8 after it, with each dead time that the specification
+allows (3 and 4 ``pll_hi`` periods to ``pll_hi``, 2 to 4 to ``pll_lo``), the
+measured dead time arriving 2 to 5 edges after the first new edge, and two
+phases of the count within an increment: 464 switches to ``pll_hi`` and 696
+to ``pll_lo``. For every switch it requires:
+
+* exactly one rise of ``pps_out`` for the second, and a pulse of eight core
+  cycles,
+* the rise on the edge at which ``time_out`` first shows the new second, and
+  ``time_out`` showing it exactly once,
+* where the count's last crossing is not among the edges that ``time_out``
+  shows corrected (three before the first new edge to four after it), the
+  rise three edges after that crossing, as outside a switch.
+
+It also steps the timescale back across the second it has just crossed, by
+``TIME_STEP`` and by the clock filter, in each mode, and requires one new
+pulse of eight cycles three edges after the count crosses the second again,
+with ``time_out`` showing it.
+
+The case ``pps_switch`` runs the same switch to wide mode through the
+top-level testbench, with the converter in reset and ``TIME_INC`` at 2^39.
+In each of eight attempts the host sets the time in narrow mode and requests
+wide mode 50 ring cycles after the set, with the crossing placed one narrow
+cycle later in each attempt. The testbench's own checks apply: a pulse with
+each new second on ``time_out`` and eight core cycles wide, and ``pps_seen 1
+1`` after each attempt. ``ID`` is read last, so that a failure of the strobe
+comes first in the log. The first attempt puts the crossing just after the
+first ``pll_hi`` edge, because a pulse that rose before it would span both
+modes and the dead time, which the testbench does not accept as eight core
+cycles.
+
+.. list-table:: PPS at a switch, seed 1 (run 020)
+   :header-rows: 1
+
+   * - RTL
+     - Unit bench, switches with one pulse at the new second on ``time_out``
+     - ``pps_switch``
+   * - release 1.2
+     - 400 of 464 to ``pll_hi``, 288 of 696 to ``pll_lo``
+     - fails (19 errors), the first at attempt 1: ``pps_out`` rose before
+       ``time_out`` showed the new second, then pulses of 10.6 ns and
+       12.2 ns in attempts 3 and 4
+   * - release 1.3
+     - all 1,160
+     - passes, 46.0 us simulated
+
+On release 1.2 the unit bench saw pulses of 11 to 15 cycles in the 32
+switches to ``pll_hi`` whose first edge came in the crossing's cycle or the
+cycle before, a rise one to three edges away from the new second on
+``time_out`` in the 32 whose first edge came one or two edges after the
+crossing, and a rise one to five edges after it in the 408 switches to
+``pll_lo`` from 14 edges before the crossing to 2 after it. Both runs on
+release 1.2's RTL are made by ``make ECO=pps_once eco-reproduce``, which runs
+the tree's ``pps-switch-earlier`` on a copy of this checkout's RTL, release
+1.2's, and passes only if the unit bench fails with a stretched pulse and
+``pps_switch`` fails first on a PPS error. On release 1.3 the rise came from two edges before to six edges
+after the count's last crossing, where that crossing was among the corrected
+edges. ``pps_switch`` passed with seeds 1
+to 60, and failed on release 1.2 with seeds 1 to 12.
+
+These are not covered:
+
+* A pulse that spans a switch, from a crossing a few cycles before the first
+  new edge, is not placed at the top, because the testbench requires eight
+  cycles of one mode. The unit bench counts its eight core cycles.
+* ``pps_switch`` runs switches to wide mode only. The switches to narrow
+  mode near a crossing, where release 1.2 pulsed after the new second, are
+  run in the unit bench alone.
+* At the top the attempts of ``pps_switch`` are placed to a narrow cycle
+  either way by the ring's crossing into the core and the seed's ``pll_lo``
+  phase, so which attempt meets the switch's first edges varies with the
+  seed.
+* ``pps_switch`` is not in the sign-off command's bench, which holds twelve
+  runs, its limit.
+* A ``TIME_SET``, ``TIME_STEP`` or clock filter step that lands while a
+  switch is on its way is not run.
 
 Responses, sum window and changes with capture stopped
 -------------------------------------------------------
