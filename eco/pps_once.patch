@@ -274,7 +274,7 @@ index 240ebc8..1aae063 100644
    localparam logic [39:0] TIME_INC_RESET = 40'h37fa8d65b;
  
 diff --git a/rtl/top/timescale.sv b/rtl/top/timescale.sv
-index 4166c49..ade4380 100644
+index 4166c49..62050e5 100644
 --- a/rtl/top/timescale.sv
 +++ b/rtl/top/timescale.sv
 @@ -66,6 +66,16 @@ module timescale (
@@ -288,13 +288,13 @@ index 4166c49..ade4380 100644
 +  logic [1:0] lead_carry;
 +  logic [1:0] correction_carry;
 +  logic [1:0] correction_carry_before;
-+  logic first_pulse;
-+  logic lead_pulse;
++  (* keep *) logic first_pulse;
++  (* keep *) logic lead_pulse;
 +  logic pulse_start;
  
    // narrow_enabled is the pll_lo enable of the glitch-free mux, taken without
    // a synchronizer so that the first edge of the new source already counts in
-@@ -265,6 +275,27 @@ module timescale (
+@@ -265,6 +275,28 @@ module timescale (
  
    assign time_now = {segment_upper, segment_middle_delayed};
  
@@ -312,7 +312,8 @@ index 4166c49..ade4380 100644
 +  assign correction_carry = switching ? first_carry : lead_carry;
 +
 +  // the pll_lo enable arrives late in the cycle, so it picks between the two
-+  // finished decisions rather than feeding the compares
++  // finished decisions rather than feeding the compares; both are kept, or
++  // synthesis shares the carry selection and puts the enable first again
 +  assign first_pulse = (second_crossed & (first_carry == correction_carry_before))
 +                     | (second_held & (first_carry == correction_carry_before + 2'd1));
 +  assign lead_pulse = (second_crossed & (lead_carry == correction_carry_before))
@@ -322,7 +323,7 @@ index 4166c49..ade4380 100644
    // PPS three cycles after the count's seconds field increments. The enable
    // is taken in the cycle of that increment, at the low segment, and carried
    // down the carry pipeline to the crossing flag two cycles later.
-@@ -272,18 +303,22 @@ module timescale (
+@@ -272,18 +304,22 @@ module timescale (
      if (!core_reset_n) begin
        pps_enable_stage <= '0;
        second_crossed <= 1'b0;

@@ -38,7 +38,7 @@ except = [
 ]
 reason = "the seconds flag and the two bits of the correction's carry are new registers, sinks of the core tree; the loop processor's gate takes its clock through the new delay buffer; the other cells belong to the release's fan-in cones of the changed registers and are left without a load by the new cones"
 
-# The patch needs the new cones (263 cells, the three new registers among them, in 441 nets, and the new registers'
+# The patch needs the new cones (355 cells, the three new registers among them, in 535 nets, and the new registers'
 # clock, scan enable and chain nets) and the clock step's delay buffer. Up to two buffers a cone cell are allowed, as
 # the ECO of release 1.1 needed, since the cones read register and macro outputs across the top and their gates can
 # only take the sites that the held release leaves free. Rerouted nets are bounded at twice the patch's nets and
@@ -46,7 +46,7 @@ reason = "the seconds flag and the two bits of the correction's carry are new re
 # may move or change size.
 [[goal]]
 figure = "cells_added"
-max = 790
+max = 1066
 
 [[goal]]
 figure = "cells_removed"
@@ -62,7 +62,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1952
+max = 2510
 
 # modes
 [[mode]]
