@@ -10,8 +10,10 @@ Views
 
 ``make views`` builds every view from the repository into ``build/``, one
 corner per session. The views of each release come from the run named in the
-README's release section, at the commit it gives; those of release 1.2 are
-written from the top in ``build/mica_bb/``. Two builds of one commit give the
+README's release section, at the commit it gives. Those of release 1.3 are
+written from the ECO's top in ``build/mica_bb_eco/`` by ``make views
+ECO=pps_once``, and those of release 1.2 from the top in ``build/mica_bb/`` by
+``make views``. Two builds of one commit give the
 same views byte for byte (run 017), except the order of some lines in the
 top's constraints: in two builds of release 1.2 (run 019), three of the top's
 nine constraint files listed the SRAMs' ``set_timing_derate -cell_delay``
@@ -29,7 +31,7 @@ where a path meets an SRAM.
 
    * - View
      - Engine (``build/corr_engine/``)
-     - Top (``build/mica_bb/``)
+     - Top (``build/mica_bb_eco/`` for release 1.3, ``build/mica_bb/`` for 1.2)
    * - routed database, DEF
      - ``final.odb``, ``final.def``
      - ``final.odb``, ``final.def``
@@ -259,7 +261,16 @@ Release 1.2 gives the following (run 019):
      - +198.0 ps
      - +7.4 ps
 
-The worst setup path ends at the top's ``u_adc_fifo.word_data[18]``, and the
+Release 1.3's top, the ECO's, gives +24.5 ps of setup in wide mode (worst at
+``u_timescale.lead_correction[21]``), +57.2 ps in narrow mode and +196.4 ps in
+shift mode at SS, and +13.2 ps of hold in wide and narrow mode and +7.5 ps in
+shift mode at FF (run 023). Its sessions
+report 505 drivers without parasitics: the 503 of release 1.2 and the sum
+outputs of two full adders of the ECO's new logic (``eco_pps_once_43829``
+and ``eco_pps_once_43830``), whose carries alone are used, listed in a
+session with the run's inputs as above. Neither has a load.
+
+In release 1.2, the worst setup path ends at the top's ``u_adc_fifo.word_data[18]``, and the
 worst inside an engine copy keeps +27.6 ps, as the engine alone does. The
 worst hold, in shift mode, is at ``u_engine4/u_ring_node.payload[22]``,
 4.0 ps less than in the engine timed alone (+11.4 ps).
@@ -541,6 +552,50 @@ saving is what the SRAM views charge, and a production SRAM keeps only part
 of it (SRAM clock power, under Power). The engines are unchanged and are
 40.7% of the top's wide-mode power.
 
+Release 1.3
+-----------
+
+Release 1.3 is an ECO on release 1.2's routed top (``eco/pps_once.patch`` and
+``eco/pps_once.mk``, built by ``make ECO=pps_once``). It reads
+0x4d49434142420103 at ``ID`` and gives ``pps_out`` exactly one pulse of eight
+core cycles for each new second that ``time_out`` shows, also where a switch
+of the core clock's source meets a second's crossing (Mica-BB interface, Top
+ports). In release 1.2 a switch to wide mode in the cycle of a crossing or
+the cycle before stretched that pulse to between 11 and 15 core cycles, and a
+switch near a crossing in either direction could pulse up to five core cycles
+away from the new second on ``time_out`` (run 020). A step back across a
+second by ``TIME_STEP`` or the clock filter still gives a second pulse when
+the timescale crosses that second again, as in every release. The register
+that drives ``pps_out``, its clock and its path to the pin are those of
+release 1.2, and the ports, register map and port timing are unchanged.
+
+The engine is release 1.2's, rebuilt identically. At the top the ECO changes
+the following, and every other cell of release 1.2 keeps its place, size and
+wires:
+
+* The fan-in of the pulse counter and of ``pps_out``'s register and the
+  response bit that reads the new ``ID`` are new logic, with three new
+  registers (the seconds flag and the two bits of the correction's carry),
+  each in the scan chain of the timescale register beside it.
+* The loop processor's clock gate takes its clock through a new delay buffer
+  (``core_gate_delay_u_loop_u_clock_gate_u_icg``, a ``BUFx4``) from the feed
+  buffer that the tree step gave it. Its 1,345 registers came 52 ps before the
+  register tree's mean and were the block's earliest; they now come about 25
+  ps later at SS, which takes the block's ``core_clk`` skew from 99.2 ps to
+  72.0 ps at SS and from 76.2 ps to 66.3 ps at FF (run 023). The tree script
+  of this checkout (``flow/top_cts.tcl``) still builds release 1.2's tree
+  without that buffer, so a top laid out afresh from it has release 1.2's skew
+  until the script takes the step.
+
+The netlist, DEF, GDS, SPEF, Liberty, LEF, constraints and chain lists of the
+top are new files, written from ``build/mica_bb_eco/``. The top's chains hold
+three more flops than release 1.2's.
+
+On sustained traffic and idle, release 1.3 draws what release 1.2 did, to
+0.04 mW (run 023, TT, estimates as for release 1.2): 124.23 mW in wide mode,
+74.51 mW in narrow mode and 71.09 mW idle at the top (release 1.2: 124.19,
+74.49 and 71.06 mW), with 6.32, 2.15 and 0.69 mW in each engine.
+
 Making an ECO
 -------------
 
@@ -555,18 +610,21 @@ stop with a message.
 * ``eco/NAME.mk`` sets ``ECO_REGISTERS``, the registers whose next state the
   patch changes, as synthesis names them, and ``ECO_NEIGHBOURS``, which pairs
   each new register with the register whose clock leaf, scan enable and chain
-  it joins.
+  it joins. It can name a clock script (``ECO_CLOCK_SCRIPT``) that the route
+  stage runs once the new cones are in, the ECO's own target settings
+  (``TARGET_SETTINGS``) and the tree's target that reproduces the fixed fault
+  on this checkout's RTL (``ECO_REPRODUCE``).
 
 The ECO starts from the routed top in ``ECO_START_DIR``, by default the
 top of this checkout's build (``build/mica_bb``). It is signed off with a
 configuration of its own, ``signoff/mica_bb_eco.toml``, and its own design
-description, ``designs/mica_bb_eco.json``, which the ECO adds. The
-configuration takes the top's limits, a ``[frozen]`` table that starts from
-the release's DEF and lists the new registers and the removed cells as its
+description, ``designs/mica_bb_eco.json``. The configuration takes the
+top's limits, a ``[frozen]`` table that starts from the release's DEF and
+lists the new registers, the changed clock cells and the removed cells as its
 exceptions, and goals of its own for the cells added, removed, moved and
-resized and the nets rerouted. Release 1.1 was made this way (run 014),
-and its patch and configuration were removed when release 1.2 took the
-change into the RTL.
+resized and the nets rerouted. Release 1.1 was made this way (run 014), and
+its patch and configuration were removed when release 1.2 took the change
+into the RTL. Release 1.3 is made this way (runs 020 to 023).
 
 .. list-table::
    :header-rows: 1
@@ -602,15 +660,27 @@ change into the RTL.
      - the sign-off command's lock, design, bench, coverage and mutant checks
        of the ECO's top, from the patched copy
 
-The project's own checks judge the ECO's top when make is also given
-``SIGNED_TOP_DIR=build/mica_bb_eco``, and the four-state check then runs the
-patched copy's bench.
+With ``ECO=NAME`` the ECO's top is the one that the project's own checks,
+``make power``, ``make views`` and ``make signoff`` judge, and the four-state
+check runs the patched copy's bench. ``make signoff ECO=NAME`` also checks
+that the start is the release it should be (``eco-start``, against the
+checksums in ``eco/NAME.start.md5``), runs the tree's tests and unit
+testbenches (``eco-bench``, ``eco-unit``), the reproduction of the fixed fault
+(``eco-reproduce``) and the mode-change test on the patched RTL and on the
+ECO's routed netlist. ``make eco-buffers`` lists each buffer that the ECO's
+repairs added, with the worst setup and hold paths through it.
+
+The route stage repairs the new cells twice: on global-route parasitics
+before detailed routing, and once more on extracted parasitics after it,
+with the release's cells and untouched nets held both times, after which the
+nets that the repairs touched are routed again.
 
 Known limits
 ------------
 
-Release 1.2 signs off at both levels (run 019), as release 1.1 did (run
-015) and release 1.0 (run 012). What integration should know:
+Release 1.3 signs off at both levels (run 023), as release 1.2 did (run
+019), release 1.1 (run 015) and release 1.0 (run 012). What integration
+should know:
 
 * The SRAMs have typical views only. Timing into and out of them at SS and FF
   takes twice the derate, and the power and static drop figures count the
@@ -619,25 +689,29 @@ Release 1.2 signs off at both levels (run 019), as release 1.1 did (run
   synchronizer, which is safe only because the enable changes while
   ``core_clk`` is stopped or on a falling edge of ``pll_lo``. A change to the
   mux must keep that property (specification, Timescale and PPS).
-* ``make flat-timing`` of the top with its eight engines leaves +26.3 ps of
-  setup (wide, SS) and +7.4 ps of hold (shift, FF; +13.2 ps in wide and
-  narrow mode), from the flow's parasitics with 503 drivers not annotated
-  (run 019). Each of the 503 is a full adder's carry output without a load,
+* ``make flat-timing`` of the ECO's top with its eight engines leaves
+  +24.5 ps of setup (wide, SS) and +7.5 ps of hold (shift, FF; +13.2 ps in
+  wide and narrow mode), from the flow's parasitics with 505 drivers not
+  annotated (run 023). Each is an output of a full adder without a load,
   which needs none (Flat timing).
-* ``core_clk`` skew across the block is 99.2 ps against the limit of 100 ps
-  (slow corner, narrow mode; run 019), against 61.7 ps in release 1.1. The
-  latest register is ``g_sum[4].u_sum_ram.read_data[13]``, a read-data
-  register of sum memory 4, behind a second-level tree buffer that takes
-  27 ps more than that of a neighbouring branch, under a root buffer that
-  most of the SRAM gates' feeds load. The margin is 0.8 ps.
-* A switch to wide mode whose first ``pll_hi`` edge comes in the cycle of a
-  crossing of the second or the cycle before it stretches that PPS pulse to
-  12 or 14 core cycles, against eight. The window is two narrow cycles a
-  second, and no bench of the repository places a switch there (Mica-BB
-  verification plan, PPS strobe).
-* The kit's DRC deck reports 102,977 markers at the top and 19,855 in the
+* The path of the new PPS logic from the ``pll_lo`` enable, launched on a
+  falling edge of ``pll_lo`` within a maximum delay of one core period,
+  through the pulse decision to ``pps_remaining``, met timing only once both
+  decisions were kept through synthesis (runs 021 and 022). A change to that
+  logic must keep them.
+* ``core_clk`` skew across the block is 72.0 ps at SS (limit 100 ps, the
+  ECO's goal 80 ps; release 1.2: 99.2 ps). The earliest registers are now an
+  engine's and the latest the read-data registers of sum memory 4, behind a
+  ``BUFx8`` second-level buffer of the register tree. The loop processor's
+  delay buffer exists only in the ECO's layout; the tree script of this
+  checkout builds release 1.2's tree (Release 1.3).
+* A pulse that spans a switch of the core clock's source, a step back that
+  lands within eight cycles of the crossing before it, and a set or step
+  during a switch are not run by any bench (Mica-BB verification plan, PPS
+  strobe).
+* The kit's DRC deck reports 103,657 markers at the top and 19,855 in the
   engine, in rule classes that the kit's own blocks also break, which the
-  sign-off command does not judge (run 019).
+  sign-off command does not judge (run 023).
 * Scan has been shown to shift through every chain. No capture pattern or
   fault coverage exists.
 * The top's Liberty and LEF views have no reader in this repository. Its

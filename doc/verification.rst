@@ -473,6 +473,16 @@ after the count's last crossing, where that crossing was among the corrected
 edges. ``pps_switch`` passed with seeds 1
 to 60, and failed on release 1.2 with seeds 1 to 12.
 
+The ECO's own sign-off configuration runs ``pps_switch`` in place of
+``code_wrap_narrow``, since the sign-off command takes twelve runs. Its
+coverage and mutant checks of release 1.3's RTL gave 98.9% of lines and 98.2%
+of branches and caught 27 of 30 and 16 of 20 mutants, with the survivors of
+release 1.2 (run 023). The draw put one mutant in the new logic of the
+timescale, the first pulse decision inverted (control mutant 91), and
+``pps_switch`` caught it. A development run of the same checks on an earlier
+layout drew none there. The unit bench's sweep remains the new logic's main
+test.
+
 These are not covered:
 
 * A pulse that spans a switch, from a crossing a few cycles before the first

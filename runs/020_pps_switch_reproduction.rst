@@ -80,7 +80,8 @@ unchanged, or where the carry rises by one while the count's seconds field
 stays. Outside a switch the carry is always "none", so the strobe is as
 before. A later change let the ``pll_lo`` enable pick between the two
 finished decisions, after the sign-off timing of the first routed ECO showed
-its half-cycle path to ``pps_remaining`` 4.0 ps short (run 021).
+its half-cycle path to ``pps_remaining`` 4.0 ps short (run 021), and commit
+ad62279 keeps both decisions through synthesis (run 022).
 
 On release 1.3's RTL in the ECO's tree the same tests pass (``make
 ECO=pps_once eco-bench eco-unit``, one thread, 49 s and 5 s)::
@@ -93,7 +94,7 @@ ECO=pps_once eco-bench eco-unit``, one thread, 49 s and 5 s)::
 ``eco-bench`` passes the model's tests, the case check (release 1.3's cases
 equal the generator's output) and all 17 cases. ``eco-unit`` passes nine unit
 benches; ``glitch_free_mux_tb`` fails as a listed miss, since it still
-connects a timescale port that was renamed before release 1.0, and fails on
+connects a timescale port that release 1.0 renamed, and fails on
 release 1.2 too. ``pps_switch`` also passed with seeds 1 to 60 on release
 1.3 and failed with seeds 1 to 12 on release 1.2, in runs outside the
 repository.

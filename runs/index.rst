@@ -219,3 +219,52 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers; DRC and LVS pass
      - 13,891 engine cells; 71,943 top cells, 9,703 um2
+   * - :doc:`020_pps_switch_reproduction`
+     - 56ea5a2 (the ECO's tree)
+     - ``mica_bb`` RTL
+     - release 1.3's timescale unit bench and case ``pps_switch`` on release
+       1.2's RTL: 472 and 19 errors (stretched and misplaced pulses); on
+       release 1.3's RTL both pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`021_eco_pps_once`
+     - 48229f8, b398c2d, ad62279 (development builds)
+     - ``mica_bb_eco``
+     - ECO on release 1.2's routed top: 263 cone cells, 498 added, 47
+       removed; six clock steps tried, block skew 71.7 ps (99.2 in release
+       1.2) with the loop gate's delay buffer
+     - +2.6 (first -4.0)
+     - 0
+     - +16.8
+     - 0
+     - 0 router markers
+     - as release 1.2, and the ECO's cells
+   * - :doc:`022_release_1_3_first`
+     - 56ea5a2
+     - ``corr_engine``, ``mica_bb_eco``
+     - ``make signoff ECO=pps_once`` from a fresh clone, stopped after flat
+       timing: SIGNOFF PASS at both levels, flat timing -0.24 ps on the new
+       PPS path
+     - +2.6 (top), +33.2 (engine); flat -0.24
+     - 0; flat -0.24
+     - +16.8 (top), +11.5 (engine)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 498 cells added, 47 removed
+   * - :doc:`023_release_1_3`
+     - ad62279
+     - ``corr_engine``, ``mica_bb_eco``
+     - ``make signoff ECO=pps_once`` from a fresh clone: SIGNOFF PASS for the
+       engine and the ECO's top, every own check, power, the ECO's tests and
+       the mode-change test passing; block skew 72.0 ps; 124.2, 74.5 and
+       71.1 mW (TT, estimates)
+     - +30.0 (top), +33.2 (engine); flat +24.5
+     - 0
+     - +16.8 (top), +11.5 (engine)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 570 cells added, 47 removed, 0 moved

@@ -28,16 +28,16 @@ mica_bb,synth_cells,38903
 mica_bb,timed_endpoints,61166
 mica_bb,wire_length_um,880794
 mica_bb_eco,bench_channels_per_chunk,128
-mica_bb_eco,cell_area_um2,9329.01
+mica_bb_eco,cell_area_um2,9749.27
 mica_bb_eco,core_area_um2,81776.8
 mica_bb_eco,die_area_um2,83027.6
-mica_bb_eco,excepted_endpoints,2544
+mica_bb_eco,excepted_endpoints,2568
 mica_bb_eco,exceptions,39
-mica_bb_eco,hold_slack_ns,0.01691
+mica_bb_eco,hold_slack_ns,0.016761
 mica_bb_eco,max_delays_ns,62.3592
 mica_bb_eco,period_ns,0.8146
-mica_bb_eco,power_mw,129.069
-mica_bb_eco,setup_slack_ns,0.040718
-mica_bb_eco,synth_cells,39107
-mica_bb_eco,timed_endpoints,61043
-mica_bb_eco,wire_length_um,825423
+mica_bb_eco,power_mw,124.226
+mica_bb_eco,setup_slack_ns,0.029987
+mica_bb_eco,synth_cells,39275
+mica_bb_eco,timed_endpoints,61184
+mica_bb_eco,wire_length_um,888253
