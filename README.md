@@ -184,11 +184,12 @@ engine (4 cores), a lane that runs the model tests, the case check, the
 bench, the engine's placement with its floorplan check, the equivalence proof
 and early sign-off, and the top's placement, floorplan check and early
 sign-off, and a lane with release 1.3's tests in the ECO's tree and the
-reproduction of the PPS fault. From a clean clone of ad62279 with an empty
-HOME it passed in 12.6 minutes (755 s) on 15 cores, while the release run
-rebuilt release 1.2's top beside it; the layout lane was the longest (749 s,
-of which the top's early sign-off took 350 s), the top's function checks took
-549 s, the engine's 438 s and the ECO's lane 98 s.
+reproduction of the PPS fault. From a clean clone of a37966b with an empty
+HOME it passed in 13.0 minutes (782 s) on 15 cores with nothing else
+running; the layout lane was the longest (775 s, of which the top's early
+sign-off took 447 s), the top's function checks took 549 s, the engine's
+395 s and the ECO's lane 92 s. A run from ad62279, beside the release run,
+took 755 s.
 
 The tools, their versions and the step each one runs are in
 [tools/README.rst](tools/README.rst). The machine's `signoff` command is the
