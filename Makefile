@@ -16,7 +16,7 @@ SIGNED_TOP_DIR ?= $(ECO_TOP_DIR)
 TOP_VIEW_DIR ?= $(ECO_TOP_DIR)
 POWER_TOP_DIR ?= $(ECO_TOP_DIR)
 POWER_TOP_CASES ?= $(ECO_TOP_DIR)/tree/tests/cases
-POWER_TOP_CONFIG ?= signoff/mica_bb_eco.toml
+POWER_TOP_CONFIG ?= $(ECO_SIGNOFF_CONFIG)
 POWER_TOP_CHECKS ?= power,bench,placement,frozen,goals
 SIGNOFF_STEPS ?= signoff-engine eco-start signoff-eco scan-shift four-state targets flat-timing views-sdc power \
 	eco-bench eco-unit eco-reproduce eco-mode-change eco-mode-change-netlist
@@ -47,7 +47,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # the committed cases must equal what the generator makes now, for the release that tests/cases holds
-CASES_RELEASE ?= 1.2
+CASES_RELEASE ?= 1.4
 
 cases:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
@@ -73,7 +73,7 @@ signoff-function-top:
 
 # an ECO's top, from the ECO's tree (make ECO=NAME)
 signoff-function-eco: eco-tree
-	signoff run signoff/$(TOP)_eco.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_TOP_JOBS) \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_TOP_JOBS) \
 		--out $(BUILD)/signoff/ci_$(TOP)_eco
 
 test: model-test cases bench
@@ -102,18 +102,18 @@ signoff-top: engine-finish engine-views top-finish
 
 # an ECO's top, on this checkout's routed top (make ECO=NAME)
 signoff-eco: engine-finish engine-views eco-finish
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
 # four lanes side by side, for 15 cores: the function checks of the top, those of the engine, the model, the cases
 # and bench with the layout through placement, its checks, the equivalence proof and the early sign-off of both
-# levels, and the tests of release 1.3's ECO in its tree with the reproduction of the fault that it fixes
+# levels, and the unit testbenches
 CI_LAYOUT_THREADS ?= 3
 
 ci:
 	checks/ci_lanes.sh signoff-function-top signoff-function-engine \
 		"THREADS=$(CI_LAYOUT_THREADS) model-test cases bench engine-place engine-check engine-equivalence engine-early \
 		top-place top-check top-early" \
-		"ECO=pps_once THREADS=1 eco-bench eco-unit eco-reproduce"
+		"THREADS=1 unit"
 
 clean:
 	rm -rf $(BUILD)/*

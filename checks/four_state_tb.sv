@@ -43,7 +43,7 @@ module four_state_tb;
   localparam logic [15:0] ENGINE_INFO = 16'h0000;
   localparam logic [15:0] PASS_COUNT = 16'h0001;
 
-  localparam logic [63:0] ID_VALUE = 64'h4d49434142420102;
+  localparam logic [63:0] ID_VALUE = 64'h4d49434142420104;
   localparam logic [63:0] ENGINE_INFO_VALUE = 64'h7;
 
   // CONTROL words

@@ -1,5 +1,11 @@
+# An ECO is eco/NAME.patch with eco/NAME.mk, which names the registers whose next state the patch changes
+# (ECO_REGISTERS), the sign-off configuration of the ECO's top (ECO_SIGNOFF_CONFIG, whose [frozen] table gives the
+# start and the goals), the checksums of the start (eco/NAME.start.md5) and, where the ECO needs them, a clock step
+# (ECO_CLOCK_SCRIPT), the targets' settings (TARGET_SETTINGS) and the tree's target that reproduces the fault that
+# it fixes (ECO_REPRODUCE). No ECO is open on this checkout; release 1.3's, pps_once, is at commit ad62279.
 ECO ?=
 ECO_CLOCK_SCRIPT ?=
+ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
 ECO_DIR := $(BUILD)/$(TOP)_eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCH := eco/$(ECO).patch

@@ -4,10 +4,11 @@ from engine import Engine
 from loop import advance_steps, run_epoch, write_back
 from scheduler import CHANNELS, ENGINES, run_chunk
 
-RELEASES = ("1.0", "1.1", "1.2")
-IDENTITY = {"1.0": 0x4D49434142420100, "1.1": 0x4D49434142420101, "1.2": 0x4D49434142420102}
-# release 1.1 stores bit 5 of CONTROL, the PPS enable; release 1.2 has the register map of 1.1
-CONTROL_BITS = {"1.0": 0x1F, "1.1": 0x3F, "1.2": 0x3F}
+RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4")
+IDENTITY = {"1.0": 0x4D49434142420100, "1.1": 0x4D49434142420101, "1.2": 0x4D49434142420102,
+            "1.3": 0x4D49434142420103, "1.4": 0x4D49434142420104}
+# release 1.1 stores bit 5 of CONTROL, the PPS enable; releases 1.2 to 1.4 have the register map of 1.1
+CONTROL_BITS = {"1.0": 0x1F, "1.1": 0x3F, "1.2": 0x3F, "1.3": 0x3F, "1.4": 0x3F}
 EPOCH_CHUNKS_RESET = 0x2878
 TIME_INC_RESET = 0x37FA8D65B
 

@@ -79,3 +79,51 @@ def pps_levels(crossings, enables, release="1.0"):
             for high in range(cycle + PPS_DELAY, min(cycle + PPS_DELAY + PPS_WIDTH, len(levels))):
                 levels[high] = 1
     return levels
+
+
+# a switch as the timescale makes it, with the dead time of three pll_hi periods that it assumes: the count adds the
+# old mode's increment on the first two new edges, while it is still in the base register, and the switch's step on
+# the third, and time_out, which shows the count of three edges back, carries a correction on the first five new
+# edges; all in TIME_INC
+SWITCH_ADDENDS = {False: (3, 3, -6), True: (1, 1, 16)}
+SWITCH_CORRECTIONS = {False: (1, -1, -3, -5, -7), True: (5, 7, 9, 11, 13)}
+TIME_OUT_DELAY = 3
+
+
+def switch_timeline(start, time_inc, narrow, first_edge, edges):
+    """the count and time_out, in 2^-64 s, at each core edge of a switch to narrow or to wide mode"""
+    old, new = (1, 3) if narrow else (3, 1)
+    counts = []
+    count = start
+    for edge in range(edges):
+        step = edge - first_edge
+        if step < 0:
+            count += old * time_inc
+        elif step < len(SWITCH_ADDENDS[narrow]):
+            count += SWITCH_ADDENDS[narrow][step] * time_inc
+        else:
+            count += new * time_inc
+        counts.append(count)
+    times = []
+    for edge in range(TIME_OUT_DELAY, edges):
+        step = edge - first_edge
+        correction = SWITCH_CORRECTIONS[narrow][step] if 0 <= step < len(SWITCH_CORRECTIONS[narrow]) else 0
+        times.append(counts[edge - TIME_OUT_DELAY] + correction * time_inc)
+    return counts[:len(counts) - TIME_OUT_DELAY], times
+
+
+def second_crossings(values):
+    """cycles in which the seconds field (bits 95:64 of a value in 2^-64 s) moves on by one through the carry of
+    its fraction"""
+    return [cycle > 0 and values[cycle] >> 64 == (values[cycle - 1] >> 64) + 1
+            and 0 <= values[cycle] - values[cycle - 1] < 1 << 64 for cycle in range(len(values))]
+
+
+def pps_across_switch(counts, times, enables, release):
+    """pps_out at each core cycle, aligned with time_out: releases 1.3 and later pulse where time_out shows a new
+    second, earlier releases three cycles after each crossing of the count"""
+    if release in ("1.3", "1.4"):
+        crossings = second_crossings(times)
+    else:
+        crossings = second_crossings(counts)
+    return pps_levels(crossings, enables, release)

@@ -1209,6 +1209,49 @@ def pps_enable_case(taps):
     return case
 
 
+# PPS across a switch to wide mode, release 1.3: each attempt sets the time in narrow mode and requests wide mode a
+# fixed number of ring cycles after the set, and the set puts the crossing of the second about SHIFT narrow cycles
+# after the first pll_hi edge, one cycle later in each attempt. The ring's crossing into the core and the phase of
+# pll_lo move that by a cycle either way. The first four attempts put the crossing among the switch's first edges.
+# A pulse that rose before the first pll_hi edge would span both modes, so no attempt is placed there (Verification
+# plan, PPS strobe).
+SWITCH_SPACING = 50
+SWITCH_LEAD_CYCLES = 408
+SWITCH_FIRST_SHIFT = -1
+SWITCH_LAST_SHIFT = 6
+SWITCH_SETTLE_RING = 60
+
+
+def narrow_time_before_second(second, cycles):
+    return (second << 32) - 3 * cycles * PPS_UNITS_PER_CYCLE
+
+
+def pps_switch_case(taps):
+    case = Case("pps_switch", "pps_switch: switches to wide mode swept across a crossing of the second, each with "
+                "one pulse of eight core cycles that rises with the new second on time_out; the converter stays in "
+                "reset, and ID is read last", taps)
+    case.poll(CONTROL, MASK64, 100)
+    case.write(TIME_INC, PPS_TIME_INC)
+    case.write(CONTROL, PPS_ENABLE | NARROW_REQUEST)
+    case.poll(STATUS, 0x6, 50)
+    case.pps_seen(0, 0)
+
+    case.comment("a switch to wide mode placed ever later against the crossing, each followed by a switch back")
+    for attempt, shift in enumerate(range(SWITCH_FIRST_SHIFT, SWITCH_LAST_SHIFT + 1)):
+        case.write(TIME_SET, narrow_time_before_second(20 + attempt, SWITCH_LEAD_CYCLES + shift))
+        case.write_spaced(CONTROL, PPS_ENABLE, SWITCH_SPACING)
+        case.poll(STATUS, 0x6, 50)
+        case.wait_ring(SWITCH_SETTLE_RING)
+        case.pps_seen(1, 1)
+        case.write(CONTROL, PPS_ENABLE | NARROW_REQUEST)
+        case.poll(STATUS, 0x6, 50)
+    case.read(CONTROL)
+    case.read(0x0000)
+    case.end()
+    case.add_samples(np.zeros(16, dtype=np.int64))
+    return case
+
+
 # sustained traffic for power. Only the settings, codes and contexts that 128 tracking channels need are written, and
 # the epoch keeps its reset length, so no epoch ends within the case. The samples end with chunk SUSTAINED_CHUNKS - 1.
 SUSTAINED_CHUNKS = 8
@@ -1305,6 +1348,9 @@ CASES = {
 RELEASE_CASES = {
     "pps_enable": pps_enable_case,
 }
+SWITCH_CASES = {
+    "pps_switch": pps_switch_case,
+}
 
 
 def main(argv=None):
@@ -1313,12 +1359,14 @@ def main(argv=None):
     parser.add_argument("--taps", type=int, help="overrides TAPS of the package")
     parser.add_argument("--out", default=ROOT)
     parser.add_argument("--release", choices=RELEASES, default=RELEASES[-1],
-                        help="register map and cases of this release; 1.1 adds the case pps_enable, and 1.2 "
-                        "differs from 1.1 only in ID")
+                        help="register map and cases of this release; 1.1 adds the case pps_enable, 1.2 "
+                        "differs from 1.1 only in ID, 1.3 adds the case pps_switch, and 1.4 differs from 1.3 only in ID")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args(argv)
     host.RELEASE = arguments.release
     cases = dict(CASES, **(RELEASE_CASES if arguments.release != "1.0" else {}))
+    if RELEASES.index(arguments.release) >= RELEASES.index("1.3"):
+        cases.update(SWITCH_CASES)
     taps = package_taps(arguments.package) if arguments.taps is None else arguments.taps
     if not 3 <= taps <= 7:
         raise SystemExit(f"TAPS {taps} is outside 3 to 7")

@@ -15,7 +15,8 @@ from block import (
     signal_b,
     sum_register,
 )
-from clock_filter import PPS_DELAY, PPS_WIDTH, ClockFilter, Timescale, pps_levels, switch_time_error
+from clock_filter import (PPS_DELAY, PPS_WIDTH, ClockFilter, Timescale, pps_across_switch, pps_levels,
+                          second_crossings, switch_time_error, switch_timeline)
 from engine import (
     ADDRESS_CODE,
     ADDRESS_CODE_INC,
@@ -466,6 +467,8 @@ def test_identity_and_pps_enable_by_release():
     assert old.ring_read(0, 0x0000) == (0, 0x4D49434142420100)
     assert new.ring_read(0, 0x0000) == (0, 0x4D49434142420101)
     assert now.ring_read(0, 0x0000) == (0, 0x4D49434142420102)
+    assert Block(release="1.3").ring_read(0, 0x0000) == (0, 0x4D49434142420103)
+    assert Block(release="1.4").ring_read(0, 0x0000) == (0, 0x4D49434142420104)
     for block in (old, new, now):
         assert block.ring_read(0, 0x0001) == (0, 0)
         assert block.ring_write(0, 0x0001, (1 << 64) - 1 & ~0x2) == 0
@@ -475,7 +478,7 @@ def test_identity_and_pps_enable_by_release():
     new.reset_core()
     assert new.ring_read(0, 0x0001) == (0, 0)
     try:
-        Block(release="1.3")
+        Block(release="1.5")
     except ValueError:
         return
     raise AssertionError("an unknown release was accepted")
@@ -508,6 +511,47 @@ def test_pps_enable():
     # set in the crossing cycle alone is enough
     only = [cycle == 40 for cycle in range(cycles)]
     assert pulses(pps_levels(crossings, only, "1.1")) == [(40 + PPS_DELAY, PPS_WIDTH)]
+
+
+def test_pps_across_a_switch():
+    inc = 0x37FA8D65B
+    second = 20 << 64
+    cycles = 150
+    enables = [True] * cycles
+    stretched = set()
+    misplaced = set()
+    for narrow in (False, True):
+        old, new = (1, 3) if narrow else (3, 1)
+        # left alone, the count would cross the second at edge 40
+        start = second - 40 * old * inc + inc // 2
+        for first_edge in range(20, 49):
+            counts, times = switch_timeline(start, inc, narrow, first_edge, cycles + 3)
+            # time_out follows real time, in which the first new edge comes a period and the dead time after the
+            # last old one, and never moves back
+            real = start
+            for edge, shown in enumerate(times):
+                real += (old if edge < first_edge - 3 else new + 3 if edge == first_edge - 3 else new) * inc
+                assert shown == real
+            rises = [cycle + PPS_DELAY for cycle, crossed in enumerate(second_crossings(times)) if crossed]
+            assert len(rises) == 1
+            assert pulses(pps_across_switch(counts, times, enables, "1.3")) == [(rises[0], PPS_WIDTH)]
+            earlier = pulses(pps_across_switch(counts, times, enables, "1.2"))
+            assert len(earlier) == 1
+            if earlier[0][1] > PPS_WIDTH:
+                stretched.add(narrow)
+            elif earlier[0][0] != rises[0]:
+                misplaced.add(narrow)
+    # release 1.2 stretches the pulse in a switch to wide mode, where the count crosses the second twice, and in
+    # both directions can pulse away from time_out's new second
+    assert stretched == {False} and misplaced == {False, True}
+
+    # a step back across a second that time_out has shown is crossed again, and pulses again, in every release
+    times = [second - 2 * inc + cycle * inc for cycle in range(12)]
+    times += [times[-1] - 20 * inc + cycle * inc for cycle in range(1, 40)]
+    for release in ("1.2", "1.3", "1.4"):
+        found = pulses(pps_across_switch(times, times, [True] * len(times), release))
+        assert [width for _, width in found] == [PPS_WIDTH, PPS_WIDTH]
+        assert found[1][0] - found[0][0] == 12 + 1 + 7
 
 
 if __name__ == "__main__":

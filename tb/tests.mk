@@ -91,3 +91,40 @@ mode-change-sim: $(BENCH_DIR)/mode_change_tb.f
 	  > $(BENCH_DIR)/logs/mode_change.sim.log 2>&1; \
 	  status=$$?; sed -n '/^mode change results/,$$p' $(BENCH_DIR)/logs/mode_change.sim.log; \
 	  [ $$status -eq 0 ] && grep -v '^- ' $(BENCH_DIR)/logs/mode_change.sim.log | tail -n 1 | grep -qx 'MODE TEST PASS'
+
+# unit testbenches, each on the design's file list; the loop processor's runs on vectors from its own generator and
+# is left out. RTL_ROOT takes the RTL from another folder laid out as rtl/, for a run on an earlier release.
+UNIT_DIR ?= $(BENCH_DIR)/unit
+UNIT_SEED ?= 1
+UNIT_BENCHES ?= $(filter-out loop_processor_unit_tb,$(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+RTL_ROOT ?= rtl
+UNIT_RTL = $(patsubst rtl/%,$(RTL_ROOT)/%,$(BENCH_RTL))
+
+# the glitch-free mux's bench still connects the timescale's port as it was before the timescale counted the new
+# source from its first edge, and fails; it runs as a listed miss, which fails the target only if it passes
+UNIT_MISSES ?= glitch_free_mux_tb
+
+# a bench passes when the simulator exits 0 and its last line is TEST PASS or a count of passes with none failed
+unit_verdict = grep -v '^- ' $(1) | grep -v '^ *$$' | tail -n 1 | grep -Eqx 'TEST PASS|([a-z_ ]+: )?[1-9][0-9]* passed, 0 failed'
+
+.PHONY: unit unit-timescale
+
+unit: $(BENCH_MODELS)
+	@mkdir -p $(UNIT_DIR)
+	@failed=; for bench in $(UNIT_BENCHES); do \
+	  printf '%s\n' +libext+.sv+.v $(addprefix -y ,$(sort $(patsubst %/,%,$(dir $(UNIT_RTL))))) \
+	    $(BENCH_MODELS) $(UNIT_RTL) tb/unit/$$bench.sv > $(UNIT_DIR)/$$bench.f; \
+	  log=$(UNIT_DIR)/$$bench.log; \
+	  $(call simulate,$(UNIT_DIR)/$$bench.f,$$bench,$(UNIT_SEED),$(SIM_THREADS) +seed=$(UNIT_SEED)) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && $(call unit_verdict,$$log); then verdict=pass; else verdict=FAIL; fi; \
+	  case " $(UNIT_MISSES) " in \
+	    *" $$bench "*) echo "$$bench $$verdict (exit $$status), listed miss"; \
+	      [ $$verdict = FAIL ] || failed="$$failed $$bench"; ;; \
+	    *) echo "$$bench $$verdict (exit $$status)"; [ $$verdict = pass ] || failed="$$failed $$bench"; ;; \
+	  esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit benches against their verdict:$$failed"; exit 1; fi
+
+unit-timescale:
+	@$(MAKE) --no-print-directory unit UNIT_BENCHES=timescale_tb

@@ -90,7 +90,7 @@ module register_block
   input  logic [63:0]         code_read_data
 );
 
-  localparam logic [63:0] IDENTITY = 64'h4d49434142420102;
+  localparam logic [63:0] IDENTITY = 64'h4d49434142420104;
   localparam logic [15:0] EPOCH_CHUNKS_RESET = 16'h2878;
   localparam logic [39:0] TIME_INC_RESET = 40'h37fa8d65b;
 

@@ -66,6 +66,16 @@ module timescale (
   logic second_crossed;
   logic [1:0] pps_enable_stage;
   logic [2:0] pps_remaining;
+  logic second_held;
+  logic [32:0] first_fraction;
+  logic [32:0] lead_fraction;
+  logic [1:0] first_carry;
+  logic [1:0] lead_carry;
+  logic [1:0] correction_carry;
+  logic [1:0] correction_carry_before;
+  (* keep *) logic first_pulse;
+  (* keep *) logic lead_pulse;
+  logic pulse_start;
 
   // narrow_enabled is the pll_lo enable of the glitch-free mux, taken without
   // a synchronizer so that the first edge of the new source already counts in
@@ -265,6 +275,28 @@ module timescale (
 
   assign time_now = {segment_upper, segment_middle_delayed};
 
+  // while a switch is on its way time_out is the count plus a correction,
+  // which can carry into the seconds field or borrow from it, so time_out's
+  // new second can come up to six edges away from the count's crossing. the
+  // pulse follows time_out: it starts at a crossing with the correction's
+  // carry unchanged, or where that carry rises by one and the count's seconds
+  // field stays. the carry is 0 for a borrow, 1 for none (always, outside a
+  // switch) and 2 for a carry.
+  assign first_fraction = {1'b0, time_now[31:0]} + {1'b0, {18{first_shifted[13]}}, first_shifted};
+  assign lead_fraction = {1'b0, time_now[31:0]} + {1'b0, {18{lead_shifted[13]}}, lead_shifted};
+  assign first_carry = {1'b0, first_fraction[32]} + {1'b0, ~first_shifted[13]};
+  assign lead_carry = {1'b0, lead_fraction[32]} + {1'b0, ~lead_shifted[13]};
+  assign correction_carry = switching ? first_carry : lead_carry;
+
+  // the pll_lo enable arrives late in the cycle, so it picks between the two
+  // finished decisions rather than feeding the compares; both are kept, or
+  // synthesis shares the carry selection and puts the enable first again
+  assign first_pulse = (second_crossed & (first_carry == correction_carry_before))
+                     | (second_held & (first_carry == correction_carry_before + 2'd1));
+  assign lead_pulse = (second_crossed & (lead_carry == correction_carry_before))
+                    | (second_held & (lead_carry == correction_carry_before + 2'd1));
+  assign pulse_start = switching ? first_pulse : lead_pulse;
+
   // PPS three cycles after the count's seconds field increments. The enable
   // is taken in the cycle of that increment, at the low segment, and carried
   // down the carry pipeline to the crossing flag two cycles later.
@@ -272,18 +304,22 @@ module timescale (
     if (!core_reset_n) begin
       pps_enable_stage <= '0;
       second_crossed <= 1'b0;
+      second_held <= 1'b0;
+      correction_carry_before <= 2'd1;
       pps_remaining <= '0;
       pps_out <= 1'b0;
       time_out <= '0;
     end else begin
       pps_enable_stage <= {pps_enable_stage[0], pps_enable};
       second_crossed <= pps_enable_stage[1] & ~set_upper & carry_middle & (addend_upper == 32'd0);
+      second_held <= pps_enable_stage[1] & ~set_upper & (addend_upper == {32{carry_middle}});
+      correction_carry_before <= correction_carry;
       if (switching) begin
         time_out <= time_first;
       end else begin
         time_out <= time_lead;
       end
-      if (second_crossed) begin
+      if (pulse_start) begin
         pps_out <= 1'b1;
         pps_remaining <= 3'd7;
       end else if (pps_remaining != 3'd0) begin

@@ -460,7 +460,7 @@ module register_block_tb;
     reset_n = 1'b1;
 
     // identity and reset values
-    expect_read(16'h0000, 64'h4d49434142420102);
+    expect_read(16'h0000, 64'h4d49434142420104);
     expect_read(16'h0001, 64'd0);
     expect_read(16'h0003, 64'h2878);
     expect_read(16'h000d, 64'h37fa8d65b);
@@ -525,7 +525,7 @@ module register_block_tb;
     expect_write(16'h0007, 64'd1, STATUS_NO_REGISTER);
     expect_write(16'h000c, 64'd1, STATUS_NO_REGISTER);
     expect_write(16'h0010, 64'd1, STATUS_NO_REGISTER);
-    expect_read(16'h0000, 64'h4d49434142420102);
+    expect_read(16'h0000, 64'h4d49434142420104);
 
     // write-only registers give pulses and read as zero
     expect_write(16'h000b, 64'h0000_0000_fedc_ba98);

@@ -160,8 +160,9 @@ module timescale_tb;
     time_now_before = time_now;
     if (pps_out === 1'b1 && !pps_was) begin
       pps_rise_edges.push_back(edge_number);
-      // the strobe rises with the new second on time_out
-      if (time_out !== reference[reference.size() - 4][95:32]) begin
+      // the strobe rises with the new second on time_out, which is exact
+      // outside a switch and held to the switch's bound above inside one
+      if (quiet >= 16 && time_out !== reference[reference.size() - 4][95:32]) begin
         $error("time_out %h when PPS rises, the count of the crossing is %h", time_out,
                reference[reference.size() - 4][95:32]);
         errors++;
@@ -226,8 +227,12 @@ module timescale_tb;
   endtask
 
   // a switch: the first new edge four edges on, with the enable changing just
-  // before it, and the measured dead time a few edges after it
+  // before it, and the measured dead time 2 to 5 edges after it
   task automatic switch_source(input logic narrow, input logic [7:0] dead);
+    switch_source_at(narrow, dead, 2 + $urandom % 4);
+  endtask
+
+  task automatic switch_source_at(input logic narrow, input logic [7:0] dead, input int arrival);
     @(negedge core_clk);
     quiet = 0;
     since_switch = 0;
@@ -238,7 +243,7 @@ module timescale_tb;
     cycles(3);
     @(negedge core_clk);
     narrow_enabled = narrow;
-    cycles(2 + $urandom % 4);
+    cycles(arrival);
     @(negedge core_clk);
     dead_time = dead;
     dead_time_valid = 1'b1;
@@ -332,6 +337,208 @@ module timescale_tb;
     end
   endtask
 
+  // seconds as the count, time_out and pps_out show them; time_now shows the
+  // count of two edges back, so a crossing of the count is dated two edges
+  // earlier
+  logic [31:0] count_seconds_before = '0;
+  logic [31:0] out_seconds_before = '0;
+  int count_second_edges [$];
+  int out_second_edges [$];
+  int pulse_widths [$];
+  int pulse_width = 0;
+
+  always @(posedge core_clk) begin
+    #3;
+    if (core_reset_n) begin
+      if (time_now[63:32] == count_seconds_before + 32'd1) begin
+        count_second_edges.push_back(edge_number - 2);
+      end
+      if (time_out[63:32] == out_seconds_before + 32'd1) begin
+        out_second_edges.push_back(edge_number);
+      end
+      if (pps_out === 1'b1) begin
+        pulse_width++;
+      end else if (pulse_width != 0) begin
+        pulse_widths.push_back(pulse_width);
+        pulse_width = 0;
+      end
+    end
+    count_seconds_before = time_now[63:32];
+    out_seconds_before = time_out[63:32];
+  end
+
+  function automatic void clear_seconds();
+    count_second_edges.delete();
+    out_second_edges.delete();
+    pps_rise_edges.delete();
+    pulse_widths.delete();
+  endfunction
+
+  // exactly one pulse for the second, eight cycles wide, rising with the
+  // only change of time_out to the new second and, where asked, three edges
+  // after the count's last crossing
+  function automatic bit check_one_pulse(input string where, input bit after_count);
+    int crossing;
+    int rise;
+    if (count_second_edges.size() == 0 || pps_rise_edges.size() != 1 || pulse_widths.size() != 1
+        || out_second_edges.size() != 1) begin
+      $error("%s: %0d crossings of the count, %0d PPS rises, %0d pulses, time_out shows %0d new seconds", where,
+             count_second_edges.size(), pps_rise_edges.size(), pulse_widths.size(), out_second_edges.size());
+      errors++;
+      return 1'b0;
+    end
+    crossing = count_second_edges[count_second_edges.size() - 1];
+    rise = pps_rise_edges[0];
+    if (pulse_widths[0] != 8) begin
+      $error("%s: PPS high for %0d cycles", where, pulse_widths[0]);
+      errors++;
+      return 1'b0;
+    end
+    if (out_second_edges[0] != rise) begin
+      $error("%s: time_out shows the new second at edge %0d, PPS rises at edge %0d", where, out_second_edges[0], rise);
+      errors++;
+      return 1'b0;
+    end
+    if (after_count && rise - crossing != 3) begin
+      $error("%s: PPS rises %0d edges after the count's last crossing", where, rise - crossing);
+      errors++;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // switch sweep: a set places the count below a second so that, left alone,
+  // it crosses a known number of edges later, and each run moves the first
+  // new edge from 20 edges before that crossing to 8 after it. each run has
+  // its own second, four on from the last, so that no set looks like a
+  // crossing.
+  localparam int SWEEP_BEFORE = 20;
+  localparam int SWEEP_AFTER = 8;
+  logic [31:0] sweep_second = 32'h100;
+
+  // the second phase puts the count about half an increment further from the
+  // second at each edge
+  function automatic logic [63:0] below_second(input logic narrow, input int phase);
+    return {sweep_second, 32'd0} - (narrow ? 64'h1c0 : 64'ha0) - 64'(phase * (narrow ? 5 : 2));
+  endfunction
+
+  task automatic find_sweep_crossing(input logic narrow, input int phase, output int offset);
+    int start;
+    sweep_second += 32'd4;
+    @(negedge core_clk);
+    start = edge_number;
+    set_time(below_second(narrow, phase));
+    cycles(8);
+    clear_seconds();
+    cycles(80);
+    offset = 0;
+    if (count_second_edges.size() != 1) begin
+      $error("sweep calibration: %0d crossings", count_second_edges.size());
+      errors++;
+      return;
+    end
+    offset = count_second_edges[0] - start;
+  endtask
+
+  task automatic sweep_run(input logic narrow, input int phase, input int offset, input int shift, input logic [7:0] dead,
+                           input int arrival, inout int passed, inout int doubled, inout int rise_after [int]);
+    int start;
+    int first_edge;
+    int crossing;
+    bit corrected;
+    string where;
+    sweep_second += 32'd4;
+    @(negedge core_clk);
+    start = edge_number;
+    set_time(below_second(~narrow, phase));
+    cycles(8);
+    clear_seconds();
+    first_edge = start + offset + shift;
+    do
+      @(negedge core_clk);
+    while (edge_number < first_edge - 5);
+    switch_source_at(narrow, dead, arrival);
+    cycles(70);
+    where = $sformatf("switch to %s at %0d from the crossing, phase %0d, dead time %0d measured %0d edges on",
+                      narrow ? "narrow" : "wide", shift, phase, dead, arrival);
+    if (count_second_edges.size() != 0) begin
+      crossing = count_second_edges[count_second_edges.size() - 1] - first_edge;
+    end
+    corrected = crossing >= -3 && crossing <= 4;
+    if (check_one_pulse(where, !corrected)) begin
+      passed++;
+      if (corrected) begin
+        rise_after[pps_rise_edges[0] - first_edge - crossing]++;
+      end
+    end
+    if (count_second_edges.size() > 1) begin
+      doubled++;
+    end
+    switch_source(~narrow, 8'd3);
+    cycles(10);
+  endtask
+
+  // dead times to pll_hi 3 or 4, to pll_lo 2 to 4. where the count's last
+  // crossing is in the edges that time_out shows corrected, from three before
+  // the first new edge to four after it, time_out's new second may come
+  // earlier or later than the count's, and the pulse follows time_out.
+  task automatic switch_sweep(input logic narrow);
+    int offset;
+    int runs;
+    int passed;
+    int doubled;
+    int dead_low;
+    int rise_after [int];
+    string spread;
+    string mode;
+    mode = narrow ? "narrow" : "wide";
+    runs = 0;
+    passed = 0;
+    doubled = 0;
+    dead_low = narrow ? 2 : 3;
+    switch_source(~narrow, 8'd3);
+    cycles(20);
+    for (int phase = 0; phase < 2; phase++) begin
+      find_sweep_crossing(~narrow, phase, offset);
+      for (int shift = -SWEEP_BEFORE; shift <= SWEEP_AFTER; shift++) begin
+        for (int dead = dead_low; dead <= 4; dead++) begin
+          for (int arrival = 2; arrival <= 5; arrival++) begin
+            sweep_run(narrow, phase, offset, shift, 8'(dead), arrival, passed, doubled, rise_after);
+            runs++;
+          end
+        end
+      end
+    end
+    spread = "";
+    foreach (rise_after[after]) begin
+      spread = {spread, $sformatf(" %0d:%0d", after, rise_after[after])};
+    end
+    $display("switch to %s: %0d runs, %0d with one pulse of 8 cycles with time_out's new second, %0d with the count crossing twice",
+             mode, runs, passed, doubled);
+    $display("switch to %s: PPS rise against the count's last crossing in the corrected edges, edges:runs%s", mode, spread);
+  endtask
+
+  // a step back across the second just crossed: the count crosses it again,
+  // and that crossing pulses again
+  task automatic step_back_run(input string where, input logic clock_filter);
+    sweep_second += 32'd4;
+    set_time({sweep_second, 32'd0} - 64'h40);
+    cycles(8);
+    clear_seconds();
+    cycles(30);
+    void'(check_one_pulse({where, ", first crossing"}, 1'b1));
+    clear_seconds();
+    if (clock_filter) begin
+      step_time(64'd0, 1'b1, 32'hffff_fe00, 1'b0, 64'd0);
+    end else begin
+      step_time(64'hffff_ffff_ffff_fe00, 1'b0, 32'd0, 1'b0, 64'd0);
+    end
+    cycles(150);
+    if (check_one_pulse({where, ", crossing after the step"}, 1'b1)) begin
+      $display("%s: PPS rises at edge %0d, 3 after the count crosses the second again", where, pps_rise_edges[0]);
+    end
+  endtask
+
   initial begin
     cycles(5);
     @(negedge core_clk);
@@ -420,6 +627,17 @@ module timescale_tb;
     pps_enable = 1'b1;
     switch_source(1'b0, 8'd4);
     cycles(40);
+
+    // switches around a crossing, and steps back across a second
+    switch_sweep(1'b0);
+    switch_sweep(1'b1);
+    step_back_run("time step back in wide mode", 1'b0);
+    step_back_run("clock filter step back in wide mode", 1'b1);
+    switch_source(1'b1, 8'd3);
+    cycles(20);
+    step_back_run("time step back in narrow mode", 1'b0);
+    step_back_run("clock filter step back in narrow mode", 1'b1);
+    cycles(20);
 
     $display("%0d edges compared, %0d in switches", checked, transient_checked);
     if (checked < 300 || transient_checked < 80) begin
