@@ -1,8 +1,8 @@
 include = "signoff/power/wide.toml"
 
-# Release 1.2's goal: logic power, the top's power less the SRAMs' fixed 46 mW of the limits, at most 80% of release
-# 1.1's on the same traffic, window and corner. Release 1.1's routed top gives 175.90 mW here (run 016), so its logic
-# power is 129.90 mW, and 46 + 0.8 x 129.90 = 149.92 mW.
+# Release 1.4's goal: logic power, the top's power less the SRAMs' fixed 46 mW of the limits, at most 97% of release
+# 1.3's on the same traffic, window and corner. Release 1.3's routed top gives 124.23 mW here (run 023), so its logic
+# power is 78.23 mW, and 46 + 0.97 x 78.23 = 121.88 mW.
 [[goal]]
 figure = "power_mw"
-max = 149.92
+max = 121.88
