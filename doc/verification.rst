@@ -152,12 +152,10 @@ file list in the simulator, except that of the loop processor, which takes its v
 from its own generator. A testbench passes when the simulator exits with 0 and
 its last line is ``TEST PASS`` or a count of passes with none failed.
 ``make unit-timescale`` runs the timescale's alone, and ``RTL_ROOT`` runs them
-on the RTL of another folder. The glitch-free mux's testbench still connects
-the timescale as it was before the count took the new source from its first
-edge, and fails. It runs as a listed miss, which fails the target only if it
-passes.
+on the RTL of another folder. ``UNIT_MISSES`` lists benches that run as listed
+misses, each of which fails the target only if it passes. It is empty.
 
-.. list-table:: ``make unit`` in the ECO's tree, seed 1 (run 020)
+.. list-table:: ``make unit THREADS=2``, seed 1
    :header-rows: 1
 
    * - Testbench
@@ -168,10 +166,69 @@ passes.
        ``turnaround_tb``
      - pass
    * - ``glitch_free_mux_tb``
-     - fails to compile (the timescale has no port ``narrow_selected``),
-       listed miss. A copy with the port renamed, outside the repository,
-       compiled and failed its own check of ``time_out`` after a switch
-       (4.73 ``pll_hi`` periods off).
+     - pass. Worst ``time_out`` error 0.73 ``pll_hi`` periods outside a
+       switch, 1.85 during one and 0.15 in wide mode, shortest ``core_clk``
+       phases 407.3 ps, dead times to ``pll_lo`` of 2 (once), 3 (six times)
+       and 4 (once)
+
+The glitch-free mux's testbench runs the clock and reset unit with the
+timescale behind it, ``pll_lo`` at a phase drawn from the seed (or given as
+``+phase`` in tenths of a picosecond). It makes eight switches each way at
+random moments and requires of each:
+
+* no high or low phase of ``core_clk`` shorter than the high phase of
+  ``pll_hi`` and no unknown value on it, from the end of the first reset on
+* the switch ends within 1,000 core cycles, with a dead time of 2 to 4
+  ``pll_hi`` cycles to ``pll_lo`` and 3 or 4 to ``pll_hi``, and each of 2, 3
+  and 4 is seen to ``pll_lo`` in the run
+* ``time_out`` against real time, from a reference taken in wide mode before
+  the first switch, within one ``pll_hi`` period outside a switch and two
+  from the first edge of the new source until the dead time is paid out (the
+  limits of Mica-BB specification, Timescale and PPS), with one unit of
+  2^-32 s added for the cut of ``time_out`` and a second one during a switch
+  for the cut of the correction, so 1.29 and 2.57 periods
+* in wide mode, whose edges fall on whole ``pll_hi`` periods, no error beyond
+  0.6 periods, so that the round trips lose or gain no period
+
+It then checks that ``core_clk`` keeps running from ``pll_hi`` through a core
+reset in narrow mode, with the request still at narrow, and that test mode
+puts ``scan_clk`` on every root and drives the core reset from its pin.
+
+From release 1.0 to 1.3 this testbench failed, and release 1.3 ran it as a
+listed miss. It connected the timescale's port under its name from before the
+count took the new source from its first edge, and did not compile.
+Connected instead to the synchronized selection, as the old timescale read
+it, it failed its check outside a switch by 4.73 periods, because the count
+then takes each switch two core edges late. The testbench now connects the mux's ``pll_lo`` enable
+(``narrow_enabled``), as the top does, and the design meets both limits.
+Three copies outside the repository failed as they must, each with exit code
+1:
+
+.. list-table:: ``glitch_free_mux_tb`` on copies, seed 1
+   :header-rows: 1
+
+   * - Copy
+     - Messages
+   * - the timescale fed from ``narrow_selected``
+     - ``timescale off by 4.73 pll_hi periods after a switch`` and
+       ``timescale off by 8.71 pll_hi periods during a switch``
+   * - the timescale's first correction to ``pll_lo`` of two ``TIME_INC``
+       instead of five
+     - ``timescale off by 4.99 pll_hi periods during a switch``, the only
+       error
+   * - the mux reporting a dead time of two to ``pll_hi``
+     - ``dead time 2 on a switch to narrow=0`` on each of the eight
+       switches to ``pll_hi``, and all three ``time_out`` checks, with
+       ``timescale drifts by 8.15 pll_hi periods over switches`` (11 errors)
+
+With seed 1 and the phase of ``pll_lo`` stepped from 0 to 2443 ps in 5 ps
+steps (489 runs with the same switch moments), the worst errors were 1.14
+periods outside a switch, 2.27 during one and 0.15 in wide mode, and no
+phase or dead time check failed. The run at phase 0, where the edges of both
+sources coincide, saw no dead time of two to ``pll_lo`` and failed on that
+alone. The other 488 passed. A dead time of four to ``pll_hi`` needs the
+mux's two ``pll_hi`` synchronizers of the ``pll_lo`` enable to resolve on
+different edges, which simulation does not make, so it is never run.
 
 Traffic for power
 ~~~~~~~~~~~~~~~~~

@@ -100,9 +100,8 @@ UNIT_BENCHES ?= $(filter-out loop_processor_unit_tb,$(basename $(notdir $(wildca
 RTL_ROOT ?= rtl
 UNIT_RTL = $(patsubst rtl/%,$(RTL_ROOT)/%,$(BENCH_RTL))
 
-# the glitch-free mux's bench still connects the timescale's port as it was before the timescale counted the new
-# source from its first edge, and fails; it runs as a listed miss, which fails the target only if it passes
-UNIT_MISSES ?= glitch_free_mux_tb
+# benches run as listed misses, each of which fails the target only if it passes
+UNIT_MISSES ?=
 
 # a bench passes when the simulator exits 0 and its last line is TEST PASS or a count of passes with none failed
 unit_verdict = grep -v '^- ' $(1) | grep -v '^ *$$' | tail -n 1 | grep -Eqx 'TEST PASS|([a-z_ ]+: )?[1-9][0-9]* passed, 0 failed'

@@ -5,6 +5,7 @@ module glitch_free_mux_tb;
   localparam real HI_PERIOD = 814.6;
   localparam real LO_PERIOD = 3.0 * HI_PERIOD;
   localparam real MIN_PHASE = HI_PERIOD / 2.0 - 0.05;
+  localparam real TIME_LSB = 1.0e12 / 4294967296.0 / HI_PERIOD;
   localparam logic [39:0] TIME_INC = 40'h3_7fa8_d65b;
   localparam int SWITCHES = 8;
 
@@ -28,6 +29,7 @@ module glitch_free_mux_tb;
   logic ring_reset_n;
   logic pll_hi_reset_n;
   logic narrow_selected;
+  logic narrow_enabled;
   logic [7:0] dead_time;
   logic dead_time_valid;
   logic [63:0] time_out;
@@ -45,6 +47,7 @@ module glitch_free_mux_tb;
   bit watch_phases = 1'b0;
   bit watch_unknown = 1'b0;
   int reset_edges = 0;
+  int lo_dead_seen [2:4] = '{0, 0, 0};
 
   clock_reset_unit dut (
     .pll_hi          (pll_hi),
@@ -66,6 +69,7 @@ module glitch_free_mux_tb;
     .ring_reset_n    (ring_reset_n),
     .pll_hi_reset_n  (pll_hi_reset_n),
     .narrow_selected (narrow_selected),
+    .narrow_enabled  (narrow_enabled),
     .dead_time       (dead_time),
     .dead_time_valid (dead_time_valid)
   );
@@ -74,7 +78,7 @@ module glitch_free_mux_tb;
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
     .time_inc         (TIME_INC),
-    .narrow_selected  (narrow_selected),
+    .narrow_enabled   (narrow_enabled),
     .dead_time        (dead_time),
     .dead_time_valid  (dead_time_valid),
     .time_set_valid   (1'b0),
@@ -83,6 +87,7 @@ module glitch_free_mux_tb;
     .time_step_value  (64'd0),
     .clock_step_valid (1'b0),
     .clock_step_value (32'd0),
+    .pps_enable       (1'b0),
     .time_out         (time_out),
     .pps_out          (pps_out),
     .time_now         (time_now)
@@ -239,6 +244,14 @@ module glitch_free_mux_tb;
       errors++;
     end
     $display("%t switched to narrow=%0d, dead time %0d pll_hi cycles", $realtime, narrow, dead_time);
+
+    // dead time range by direction
+    if (narrow && dead_time >= 8'd2 && dead_time <= 8'd4) begin
+      lo_dead_seen[dead_time]++;
+    end else if (narrow || dead_time < 8'd3 || dead_time > 8'd4) begin
+      $error("dead time %0d on a switch to narrow=%0d", dead_time, narrow);
+      errors++;
+    end
   endtask
 
   initial begin
@@ -266,20 +279,34 @@ module glitch_free_mux_tb;
       switch_to(1'b0);
       wait_core(100 + $urandom % 200);
     end
-    // narrow mode shows the phase of pll_lo against pll_hi; the round trip
-    // cancels it, leaving the 2^-32 s resolution of time_now
+    // limits of the specification, Timescale and PPS: one pll_hi period
+    // outside a switch, and a dead time differing from three by at most one
+    // period until it is paid out. each time_out is cut to 2^-32 s, and the
+    // correction on the way is cut again.
     $display("timescale error: settled %.2f, in wide mode %.2f, transient %.2f pll_hi periods",
              worst_settled, worst_wide, worst_transient);
-    if (worst_settled > 1.3) begin
+    if (worst_settled > 1.0 + TIME_LSB) begin
       $error("timescale off by %.2f pll_hi periods after a switch", worst_settled);
       errors++;
     end
+    if (worst_transient > 2.0 + 2.0 * TIME_LSB) begin
+      $error("timescale off by %.2f pll_hi periods during a switch", worst_transient);
+      errors++;
+    end
+
+    // wide mode runs on whole pll_hi periods, so any error beyond the
+    // resolution is a period lost or gained over the round trips
     if (worst_wide > 0.6) begin
       $error("timescale drifts by %.2f pll_hi periods over switches", worst_wide);
       errors++;
     end
     if (!reference_taken) begin
       $error("timescale never compared");
+      errors++;
+    end
+    $display("dead times to pll_lo: %0d of 2, %0d of 3, %0d of 4", lo_dead_seen[2], lo_dead_seen[3], lo_dead_seen[4]);
+    if (lo_dead_seen[2] == 0 || lo_dead_seen[3] == 0 || lo_dead_seen[4] == 0) begin
+      $error("switches to pll_lo missed a dead time");
       errors++;
     end
 
