@@ -109,7 +109,7 @@
     "plusargs": [
       "+case=workload",
       "+case=code_wrap_wide",
-      "+case=code_wrap_narrow",
+      "+case=pps_switch",
       "+case=doppler",
       "+case=reset_core",
       "+case=reset_adc",

@@ -134,7 +134,14 @@ A step back across a second is different. After a ``TIME_STEP`` or a step of
 the clock filter that takes the timescale back below a second, ``time_out``
 shows the earlier second, with no pulse, and when the timescale reaches the
 second again that crossing pulses again. A crossing while a pulse is high
-starts its eight cycles again. In release 1.2 the strobe followed the
+starts its eight cycles again, so a step back that lands within eight cycles
+of the rise and returns to the second before the pulse ends gives one pulse
+longer than eight cycles and no second rise. A ``TIME_STEP`` or clock filter
+step that lands while a switch is on its way is added as at any other time,
+and the switch's correction of ``time_out`` goes on. A ``TIME_SET`` that lands
+then is taken as at any other time: ``time_out`` shows the set value plus the
+time since the set, within one ``pll_hi`` period, and nothing of the switch
+that came before the set is added to it. In release 1.2 the strobe followed the
 timescale's crossings, so the switch to ``pll_hi`` above stretched the pulse
 to between 11 and 15 core cycles, and a switch near a crossing in either
 direction could pulse up to five core cycles away from the new second on

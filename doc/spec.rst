@@ -656,6 +656,24 @@ second that ``time_out`` shows still gives one pulse:
    * - step of the clock filter back across a second
      - as for ``TIME_STEP``
      - as for ``TIME_STEP``
+   * - ``TIME_STEP`` back that lands while the pulse of the second is high
+     - as for ``TIME_STEP``
+     - the pulse runs on while ``time_out`` shows the earlier second. Where
+       ``time_out`` shows the second again within eight cycles of the rise,
+       the pulse's eight cycles start again and no new rise is seen
+   * - ``TIME_STEP`` or clock filter step that lands while a switch is on
+       its way
+     - takes the step as at any other time, and the switch's step and
+       dead time payment go on
+     - ``time_out`` shows the count with the step and the switch's
+       correction, and each new second pulses by the rules above
+   * - ``TIME_SET`` that lands while a switch is on its way
+     - starts from the set value and then counts real time, so any part of
+       the switch's step or dead time payment that falls before the set is
+       dropped
+     - ``time_out`` shows the set value plus the time since the set, within
+       one ``pll_hi`` period, and each new second after the set pulses by
+       the rules above
 
 A crossing while a pulse is high starts its eight cycles again. In release
 1.2 the strobe followed the count's crossings, so the switch to ``pll_hi`` in

@@ -245,7 +245,11 @@ channels are kept. No epoch ends in these cases, so the loops do not run.
 
 The sign-off bench holds twelve runs, its limit, so these three cases are not
 in it. ``make bench`` runs them with the others, and the power runs of the
-sign-off command run them on the routed netlists. The sums of the sustained
+sign-off command run them on the routed netlists. For the same limit
+``code_wrap_narrow`` runs only in ``make bench``, and ``pps_switch`` takes its
+place in the sign-off bench, since no other case switches the source near a
+crossing of the second while ``code_wrap_wide`` runs the same code wraps in
+wide mode. The sums of the sustained
 cases depend on the samples: ``sustained_wide`` run with the samples of
 ``sustained_narrow`` failed all 112 sum reads, while every context read
 matched, since the phases do not depend on the samples.
@@ -470,11 +474,11 @@ so near a crossing the count and ``time_out`` can reach the second at
 different edges, and on a switch to ``pll_hi`` the count can cross the same
 second twice. The timescale's unit bench (``make unit-timescale``) sweeps
 both directions over every edge from 20 before the crossing that the old
-mode would make to 8 after it, with each dead time that the specification
+mode would make to 11 after it, with each dead time that the specification
 allows (3 and 4 ``pll_hi`` periods to ``pll_hi``, 2 to 4 to ``pll_lo``), the
 measured dead time arriving 2 to 5 edges after the first new edge, and two
-phases of the count within an increment: 464 switches to ``pll_hi`` and 696
-to ``pll_lo``. For every switch it requires:
+phases of the count within an increment: 512 switches to ``pll_hi`` and 768
+to ``pll_lo`` (464 and 696 in run 020, whose sweep ended 8 edges after it). For every switch it requires:
 
 * exactly one rise of ``pps_out`` for the second, and a pulse of eight core
   cycles,
@@ -530,8 +534,9 @@ after the count's last crossing, where that crossing was among the corrected
 edges. ``pps_switch`` passed with seeds 1
 to 60, and failed on release 1.2 with seeds 1 to 12.
 
-The ECO's own sign-off configuration runs ``pps_switch`` in place of
-``code_wrap_narrow``, since the sign-off command takes twelve runs. Its
+The ECO's own sign-off configuration ran ``pps_switch`` in place of
+``code_wrap_narrow``, since the sign-off command takes twelve runs, and the
+block's configuration now does the same. Its
 coverage and mutant checks of release 1.3's RTL gave 98.9% of lines and 98.2%
 of branches and caught 27 of 30 and 16 of 20 mutants, with the survivors of
 release 1.2 (run 023). The draw put one mutant in the new logic of the
@@ -540,11 +545,72 @@ timescale, the first pulse decision inverted (control mutant 91), and
 layout drew none there. The unit bench's sweep remains the new logic's main
 test.
 
+The unit bench also runs these, each checked against the reference count
+and against a pulse rising with every new second on ``time_out``:
+
+.. list-table:: Further timescale runs, seed 1
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - switch sweep to 11 edges after the crossing, so that the first new
+       edge comes while the pulse is high (112 switches to ``pll_hi``, 168
+       to ``pll_lo``)
+     - pass, every pulse eight core cycles
+   * - ``TIME_STEP`` and clock filter step back landing 1 to 10 edges after
+       the crossing and returning to the second 1 to 10 increments later,
+       40 in each mode
+     - pass, 12 in each mode give one pulse started again
+   * - step forward across the second, step forward to below it, and
+       ``TIME_STEP`` and clock filter step back across it, landing from 6
+       edges before the first new edge of a switch to 8 after it (270
+       switches to ``pll_lo`` and 180 to ``pll_hi`` of each)
+     - pass
+   * - ``TIME_SET`` below the second at the same places
+       (``timescale_set_tb``)
+     - fails, listed miss
+
+A ``TIME_SET`` that reaches the count from three edges before the first new
+edge to one after it leaves ``time_out`` behind the set value plus the time
+since the set by the part of the switch's step that falls before the set:
+14 to 49 units of 2^-32 s (3.3 to 11.4 ns) on a switch to ``pll_lo`` and 3
+to 25 units on a switch to ``pll_hi``. A set two to four edges after the
+first new edge that comes before the measured dead time leaves one
+``TIME_INC`` of it. In 60 of the 270 sets in a switch to ``pll_lo``
+``time_out`` showed the new second after the set with no pulse. The
+timescale must drop the part of the switch before the set, that is, shorten
+the step by the increments that the set overwrote and discard the dead time
+payment of a switch whose first new edge came before the set.
+
+Each new check was seen to fail on a copy of the RTL outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - First failure
+   * - a crossing while the pulse is high starts no new pulse
+     - step back near the crossing, 28 of 40 in each mode: the pulse ends
+       after eight cycles where ``time_out`` showed the second again
+   * - the pulse's count held during the switch's first cycle
+     - switch sweep, first new edge 4 edges after the crossing: pulse high
+       for 1 cycle
+   * - ``TIME_STEP`` dropped while the switch's correction runs
+     - step forward across the second in a switch: ``time_out`` 3979 units
+       off after the sixth new edge
+
 These are not covered:
 
 * A pulse that spans a switch, from a crossing a few cycles before the first
   new edge, is not placed at the top, because the testbench requires eight
   cycles of one mode. The unit bench counts its eight core cycles.
+* A step back whose second returns while the pulse is high is not placed at
+  the top, because the testbench requires eight cycles. The unit bench runs
+  it.
+* A ``TIME_SET`` or step in a switch is not placed at the top. The
+  testbench does not require a pulse within 200 ns of the write's response,
+  and takes its time reference anew after each set, so it could not see the
+  set's miss there.
 * ``pps_switch`` runs switches to wide mode only. The switches to narrow
   mode near a crossing, where release 1.2 pulsed after the new second, are
   run in the unit bench alone.
@@ -552,10 +618,6 @@ These are not covered:
   either way by the ring's crossing into the core and the seed's ``pll_lo``
   phase, so which attempt meets the switch's first edges varies with the
   seed.
-* ``pps_switch`` is not in the sign-off command's bench, which holds twelve
-  runs, its limit.
-* A ``TIME_SET``, ``TIME_STEP`` or clock filter step that lands while a
-  switch is on its way is not run.
 
 Responses, sum window and changes with capture stopped
 -------------------------------------------------------

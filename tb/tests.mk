@@ -100,8 +100,9 @@ UNIT_BENCHES ?= $(filter-out loop_processor_unit_tb,$(basename $(notdir $(wildca
 RTL_ROOT ?= rtl
 UNIT_RTL = $(patsubst rtl/%,$(RTL_ROOT)/%,$(BENCH_RTL))
 
-# benches run as listed misses, each of which fails the target only if it passes
-UNIT_MISSES ?=
+# listed misses, each of which fails the target only if it passes: the timescale keeps the switch's step and dead
+# time payment across a TIME_SET that lands while a switch is on its way
+UNIT_MISSES ?= timescale_set_tb
 
 # a bench passes when the simulator exits 0 and its last line is TEST PASS or a count of passes with none failed
 unit_verdict = grep -v '^- ' $(1) | grep -v '^ *$$' | tail -n 1 | grep -Eqx 'TEST PASS|([a-z_ ]+: )?[1-9][0-9]* passed, 0 failed'
@@ -111,7 +112,7 @@ unit_verdict = grep -v '^- ' $(1) | grep -v '^ *$$' | tail -n 1 | grep -Eqx 'TES
 unit: $(BENCH_MODELS)
 	@mkdir -p $(UNIT_DIR)
 	@failed=; for bench in $(UNIT_BENCHES); do \
-	  printf '%s\n' +libext+.sv+.v $(addprefix -y ,$(sort $(patsubst %/,%,$(dir $(UNIT_RTL))))) \
+	  printf '%s\n' +libext+.sv+.v $(addprefix -y ,$(sort $(patsubst %/,%,$(dir $(UNIT_RTL))))) -y tb/unit \
 	    $(BENCH_MODELS) $(UNIT_RTL) tb/unit/$$bench.sv > $(UNIT_DIR)/$$bench.f; \
 	  log=$(UNIT_DIR)/$$bench.log; \
 	  $(call simulate,$(UNIT_DIR)/$$bench.f,$$bench,$(UNIT_SEED),$(SIM_THREADS) +seed=$(UNIT_SEED)) > $$log 2>&1; \

@@ -1,6 +1,8 @@
 `timescale 1ps / 1ps
 
-module timescale_tb;
+module timescale_tb #(
+  parameter bit SETS_IN_SWITCH = 1'b0
+);
 
   localparam logic [39:0] RESET_INC = 40'h3_7fa8_d65b;
 
@@ -22,6 +24,7 @@ module timescale_tb;
   logic [63:0] time_now;
 
   int errors = 0;
+  int time_errors = 0;
 
   timescale dut (
     .core_clk         (core_clk),
@@ -130,10 +133,12 @@ module timescale_tb;
         if (difference != 0) begin
           $error("edge %0d: time_out %h, expected %h", edge_number, time_out, reference[reference.size() - 4][95:32]);
           errors++;
+          time_errors++;
         end
         if (time_now !== reference[reference.size() - 3][95:32]) begin
           $error("edge %0d: time_now %h, expected %h", edge_number, time_now, reference[reference.size() - 3][95:32]);
           errors++;
+          time_errors++;
         end
         if (time_out !== time_now_before) begin
           $error("edge %0d: time_out %h, time_now a cycle earlier %h", edge_number, time_out, time_now_before);
@@ -147,6 +152,7 @@ module timescale_tb;
           $error("edge %0d, %0d after the first new edge: time_out %h off by %0d, more than %0d", edge_number,
                  edge_number - switch_edge, time_out, difference, bound);
           errors++;
+          time_errors++;
         end
       end else begin
         transient_checked++;
@@ -154,6 +160,7 @@ module timescale_tb;
           $error("edge %0d, %0d after the first new edge: time_out %h off by %0d", edge_number,
                  edge_number - switch_edge, time_out, difference);
           errors++;
+          time_errors++;
         end
       end
     end
@@ -409,11 +416,12 @@ module timescale_tb;
 
   // switch sweep: a set places the count below a second so that, left alone,
   // it crosses a known number of edges later, and each run moves the first
-  // new edge from 20 edges before that crossing to 8 after it. each run has
+  // new edge from 20 edges before that crossing to 11 after it, the last
+  // eight of which come while the pulse is high. each run has
   // its own second, four on from the last, so that no set looks like a
   // crossing.
   localparam int SWEEP_BEFORE = 20;
-  localparam int SWEEP_AFTER = 8;
+  localparam int SWEEP_AFTER = 11;
   logic [31:0] sweep_second = 32'h100;
 
   // the second phase puts the count about half an increment further from the
@@ -441,7 +449,8 @@ module timescale_tb;
   endtask
 
   task automatic sweep_run(input logic narrow, input int phase, input int offset, input int shift, input logic [7:0] dead,
-                           input int arrival, inout int passed, inout int doubled, inout int rise_after [int]);
+                           input int arrival, inout int passed, inout int doubled, inout int spanned,
+                           inout int rise_after [int]);
     int start;
     int first_edge;
     int crossing;
@@ -474,6 +483,9 @@ module timescale_tb;
     if (count_second_edges.size() > 1) begin
       doubled++;
     end
+    if (pps_rise_edges.size() == 1 && first_edge > pps_rise_edges[0] && first_edge <= pps_rise_edges[0] + 7) begin
+      spanned++;
+    end
     switch_source(~narrow, 8'd3);
     cycles(10);
   endtask
@@ -487,6 +499,7 @@ module timescale_tb;
     int runs;
     int passed;
     int doubled;
+    int spanned;
     int dead_low;
     int rise_after [int];
     string spread;
@@ -495,6 +508,7 @@ module timescale_tb;
     runs = 0;
     passed = 0;
     doubled = 0;
+    spanned = 0;
     dead_low = narrow ? 2 : 3;
     switch_source(~narrow, 8'd3);
     cycles(20);
@@ -503,7 +517,7 @@ module timescale_tb;
       for (int shift = -SWEEP_BEFORE; shift <= SWEEP_AFTER; shift++) begin
         for (int dead = dead_low; dead <= 4; dead++) begin
           for (int arrival = 2; arrival <= 5; arrival++) begin
-            sweep_run(narrow, phase, offset, shift, 8'(dead), arrival, passed, doubled, rise_after);
+            sweep_run(narrow, phase, offset, shift, 8'(dead), arrival, passed, doubled, spanned, rise_after);
             runs++;
           end
         end
@@ -515,6 +529,11 @@ module timescale_tb;
     end
     $display("switch to %s: %0d runs, %0d with one pulse of 8 cycles with time_out's new second, %0d with the count crossing twice",
              mode, runs, passed, doubled);
+    $display("switch to %s: %0d runs with the first new edge inside the pulse", mode, spanned);
+    if (spanned == 0) begin
+      $error("switch to %s: no pulse spanned the switch", mode);
+      errors++;
+    end
     $display("switch to %s: PPS rise against the count's last crossing in the corrected edges, edges:runs%s", mode, spread);
   endtask
 
@@ -539,12 +558,210 @@ module timescale_tb;
     end
   endtask
 
+  // pulses for the new seconds that time_out shows: each rises with its
+  // second, and one that comes while the pulse before is high, at most eight
+  // edges after its rise, starts that pulse's eight cycles again
+  function automatic bit check_pulses(input string where);
+    int widths [$];
+    int rises [$];
+    int rise;
+    if (out_second_edges.size() == 0) begin
+      $error("%s: time_out shows no new second", where);
+      errors++;
+      return 1'b0;
+    end
+    rise = out_second_edges[0];
+    rises.push_back(rise);
+    for (int i = 1; i < out_second_edges.size(); i++) begin
+      if (out_second_edges[i] - out_second_edges[i - 1] > 8) begin
+        widths.push_back(out_second_edges[i - 1] - rise + 8);
+        rise = out_second_edges[i];
+        rises.push_back(rise);
+      end
+    end
+    widths.push_back(out_second_edges[out_second_edges.size() - 1] - rise + 8);
+    if (pps_rise_edges != rises || pulse_widths != widths) begin
+      $error("%s: time_out shows new seconds at edges %p, PPS rises at %p with widths %p, expected %p and %p", where,
+             out_second_edges, pps_rise_edges, pulse_widths, rises, widths);
+      errors++;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // a step back that lands a few edges after the crossing before it: the
+  // step is that many increments and a few more, so that the count crosses
+  // the second again one or two edges after those few
+  task automatic step_back_near_run(input logic narrow, input int landing, input int again, input logic clock_filter,
+                                    inout int passed, inout int merged);
+    int offset;
+    int start;
+    int crossing;
+    logic [63:0] back;
+    string where;
+    find_sweep_crossing(narrow, 0, offset);
+    sweep_second += 32'd4;
+    @(negedge core_clk);
+    start = edge_number;
+    set_time(below_second(narrow, 0));
+    crossing = start + offset;
+    cycles(6);
+    clear_seconds();
+    back = 64'((96'(landing + again) * (narrow ? 3 : 1) * RESET_INC + 96'hffff_ffff) >> 32);
+    while (edge_number < crossing + landing - 4) begin
+      @(negedge core_clk);
+    end
+    if (clock_filter) begin
+      step_time(64'd0, 1'b1, -32'(back), 1'b0, 64'd0);
+    end else begin
+      step_time(-back, 1'b0, 32'd0, 1'b0, 64'd0);
+    end
+    cycles(60);
+    where = $sformatf("%s step back of %0d in %s mode landing %0d edges after the crossing",
+                      clock_filter ? "clock filter" : "time", back, narrow ? "narrow" : "wide", landing);
+    if (count_second_edges.size() != 2 || count_second_edges[0] != crossing) begin
+      $error("%s: the count crosses at edges %p, expected %0d and once more", where, count_second_edges, crossing);
+      errors++;
+    end else if (check_pulses(where)) begin
+      passed++;
+      if (pulse_widths.size() == 1) begin
+        merged++;
+      end
+    end
+  endtask
+
+  task automatic step_back_near(input logic narrow);
+    int runs;
+    int passed;
+    int merged;
+    runs = 0;
+    passed = 0;
+    merged = 0;
+    for (int landing = 1; landing <= 10; landing++) begin
+      for (int again = 1; again <= 10; again += 3) begin
+        step_back_near_run(narrow, landing, again, landing % 2 == 1, passed, merged);
+        runs++;
+      end
+    end
+    $display("step back near the crossing in %s mode: %0d runs, %0d with a pulse for each new second on time_out, %0d of them one pulse started again",
+             narrow ? "narrow" : "wide", runs, passed, merged);
+    if (merged == 0 || merged == runs) begin
+      $error("step back near the crossing: %0d of %0d runs with one pulse started again", merged, runs);
+      errors++;
+    end
+  endtask
+
+  // a set or a step that reaches the count at a given edge from the first
+  // new edge of a switch. both requests start from one falling edge, from
+  // which a set or step reaches the count four edges on and the switch's
+  // first new edge comes five edges on. a step's value is taken from the
+  // reference count four edges before it lands, which then moves on by at
+  // most 0x40 (2^-32 s).
+  task automatic request_in_switch(input logic narrow, input int offset, input logic [7:0] dead, input int arrival,
+                                   input int kind, input logic [63:0] second, input logic [63:0] distance);
+    logic [63:0] now;
+    fork
+      begin
+        repeat ((offset < -1) ? -1 - offset : 0) @(negedge core_clk);
+        switch_source_at(narrow, dead, arrival);
+      end
+      begin
+        repeat ((offset > -1) ? offset + 1 : 0) @(negedge core_clk);
+        now = count[95:32];
+        case (kind)
+          0: set_time(second - distance - 64'd4);
+          1: step_time(second - now + distance + 64'd1, 1'b0, 32'd0, 1'b0, 64'd0);
+          2: step_time(second - now - distance - 64'h40, 1'b0, 32'd0, 1'b0, 64'd0);
+          3: step_time(second - now - distance - 64'h40, 1'b0, 32'd0, 1'b0, 64'd0);
+          default: step_time(64'd0, 1'b1, 32'(second - now - distance - 64'h40), 1'b0, 64'd0);
+        endcase
+      end
+    join
+  endtask
+
+  // kinds: a set to below the second, a step forward across it, a step
+  // forward to below it, and a time step and a clock filter step back across
+  // it after the count has crossed it. time_out is checked against the
+  // reference throughout.
+  localparam int REQUEST_KINDS = 5;
+
+  function automatic string request_name(input int kind);
+    case (kind)
+      0: return "set to below the second";
+      1: return "step forward across the second";
+      2: return "step forward to below the second";
+      3: return "time step back across the second";
+      default: return "clock filter step back across the second";
+    endcase
+  endfunction
+
+  task automatic request_in_switch_run(input logic narrow, input int offset, input logic [7:0] dead, input int arrival,
+                                       input int kind, input int distance, inout int passed, inout int exact);
+    logic [63:0] second;
+    int time_errors_before;
+    string where;
+    sweep_second += 32'd4;
+    second = {sweep_second, 32'd0};
+    set_time(second - (kind >= 3 ? 64'h10 : 64'h1000));
+    cycles(24);
+    clear_seconds();
+    time_errors_before = time_errors;
+    request_in_switch(narrow, offset, dead, arrival, kind, second, 64'(distance * 4));
+    cycles(70);
+    where = $sformatf("%s %0d edges from the first new edge of a switch to %s, dead time %0d measured %0d edges on, distance %0d",
+                      request_name(kind), offset, narrow ? "narrow" : "wide", dead, arrival, distance);
+    if (check_pulses(where)) begin
+      passed++;
+    end
+    if (time_errors == time_errors_before) begin
+      exact++;
+    end else begin
+      $display("%s: %0d mismatches of time_out or time_now", where, time_errors - time_errors_before);
+    end
+    switch_source(~narrow, 8'd3);
+    cycles(10);
+  endtask
+
+  task automatic requests_in_switch(input logic narrow, input int first_kind, input int last_kind);
+    int runs;
+    int passed;
+    int exact;
+    if (narrow_enabled == narrow) begin
+      switch_source(~narrow, 8'd3);
+    end
+    cycles(20);
+    for (int kind = first_kind; kind <= last_kind; kind++) begin
+      runs = 0;
+      passed = 0;
+      exact = 0;
+      for (int offset = -6; offset <= 8; offset++) begin
+        for (int dead = narrow ? 2 : 3; dead <= 4; dead++) begin
+          for (int arrival = 2; arrival <= 5; arrival += 3) begin
+            for (int distance = 0; distance <= 12; distance += 6) begin
+              request_in_switch_run(narrow, offset, 8'(dead), arrival, kind, distance, passed, exact);
+              runs++;
+            end
+          end
+        end
+      end
+      $display("%s in a switch to %s: %0d runs, %0d with a pulse for each new second on time_out, %0d with time_out on the reference",
+               request_name(kind), narrow ? "narrow" : "wide", runs, passed, exact);
+    end
+  endtask
+
   initial begin
     cycles(5);
     @(negedge core_clk);
     core_reset_n = 1'b1;
     compare = 1'b1;
     cycles(30);
+
+    // sets in a switch run alone, as timescale_set_tb
+    if (SETS_IN_SWITCH) begin
+      requests_in_switch(1'b1, 0, 0);
+      requests_in_switch(1'b0, 0, 0);
+      finish_test(250);
+    end
 
     // plain increments, wide then narrow, with a change of TIME_INC
     cycles(50);
@@ -639,8 +856,20 @@ module timescale_tb;
     step_back_run("clock filter step back in narrow mode", 1'b1);
     cycles(20);
 
+    // steps back within eight edges of the crossing, and sets and steps in a switch
+    step_back_near(1'b1);
+    switch_source(1'b0, 8'd3);
+    cycles(20);
+    step_back_near(1'b0);
+    requests_in_switch(1'b1, 1, REQUEST_KINDS - 1);
+    requests_in_switch(1'b0, 1, REQUEST_KINDS - 1);
+    cycles(20);
+    finish_test(300);
+  end
+
+  task automatic finish_test(input int least);
     $display("%0d edges compared, %0d in switches", checked, transient_checked);
-    if (checked < 300 || transient_checked < 80) begin
+    if (checked < least || transient_checked < 80) begin
       $error("too few comparisons");
       errors++;
     end
@@ -651,6 +880,6 @@ module timescale_tb;
       $fatal(1);
     end
     $finish;
-  end
+  endtask
 
 endmodule
