@@ -18,8 +18,8 @@ POWER_TOP_DIR ?= $(ECO_TOP_DIR)
 POWER_TOP_CASES ?= $(ECO_TOP_DIR)/tree/tests/cases
 POWER_TOP_CONFIG ?= $(ECO_SIGNOFF_CONFIG)
 POWER_TOP_CHECKS ?= power,bench,placement,frozen,goals
-SIGNOFF_STEPS ?= signoff-engine eco-start signoff-eco scan-shift four-state targets flat-timing views-sdc power \
-	eco-bench eco-unit eco-reproduce eco-mode-change eco-mode-change-netlist
+SIGNOFF_STEPS ?= signoff-engine eco-start signoff-eco scan-shift four-state targets flat-timing views-sdc views-read \
+	power eco-bench eco-unit eco-reproduce eco-mode-change eco-mode-change-netlist
 endif
 
 include tools/tools.mk
@@ -29,6 +29,7 @@ include flow/eco.mk
 include tb/tests.mk
 include checks/targets.mk
 include checks/views_sdc.mk
+include checks/views_read.mk
 include checks/scan.mk
 include checks/four_state.mk
 include checks/power.mk
@@ -88,8 +89,8 @@ views: engine-finish engine-views $(TOP_VIEW_DIR)/final.def top-views
 SIGNOFF_WHOLE_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_STEPS ?= signoff-engine signoff-top scan-shift four-state targets flat-timing views-sdc power mode-change \
-	mode-change-netlist
+SIGNOFF_STEPS ?= signoff-engine signoff-top scan-shift four-state targets flat-timing views-sdc views-read power \
+	mode-change mode-change-netlist
 
 signoff:
 	STEP_LOG_DIR=$(BUILD)/signoff/steps checks/ci_steps.sh $(SIGNOFF_STEPS)

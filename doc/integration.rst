@@ -64,9 +64,10 @@ differ only in the core period and its setup uncertainty, which a timing model
 does not hold, and its view, written with ``scan_en`` free, has the shift arcs
 as well. The top's modes differ in where the core clock comes from
 (``pll_hi`` in wide mode, ``pll_lo`` in narrow mode, ``scan_clk`` in shift), so
-it has a view for each mode. Nothing in this repository reads the top's
-Liberty or LEF, so they have not been checked by a consumer. Its SPEF is read
-only by the check of the constraints below.
+it has a view for each mode. ``make views-read`` reads the LEF and Liberty
+of both levels back in the router with each mode's hand-off constraints
+(Mica-BB verification plan, Hand-off views read back). The SPEF is read only
+by the check of the constraints below.
 
 Constraints
 -----------
@@ -714,7 +715,9 @@ should know:
   sign-off command does not judge (run 023).
 * Scan has been shown to shift through every chain. No capture pattern or
   fault coverage exists.
-* The top's Liberty and LEF views have no reader in this repository. Its
-  SPEF and the hand-off constraints are read back by ``make views-sdc`` only.
+* The top's Liberty and LEF views are read back only by ``make
+  views-read``, which checks their pins, the constraints that name them and
+  that paths are timed, not their timing. Its SPEF is read back by ``make
+  views-sdc`` only.
 * The four-state runs and the directed mode-change test each run one seed;
   the verification plan lists what they leave out.

@@ -866,7 +866,7 @@ model's.
 Checks beyond the testbench
 ---------------------------
 
-Six checks of the project's own cover what the sign-off command does not.
+Seven checks of the project's own cover what the sign-off command does not.
 Each has a target that feeds it a bad input and passes only when the check
 reports it.
 
@@ -918,6 +918,13 @@ reports it.
        equal the report's. ``make power`` runs it on every power run.
      - ``power-units-bad``: a copy of the table with a line cut short, one
        with an SRAM's power doubled, and a run without the table.
+   * - ``make views-read``
+     - Reads each level's LEF, Liberty and hand-off constraints back in the
+       router for every mode and corner, as the chip will (see Hand-off
+       views read back).
+     - ``views-read-bad``: the top's LEF without ``ring_out_valid``, its
+       Liberty with ``pps_out`` renamed, and its constraints with an output
+       delay on a port that does not exist.
 
 Their weaknesses, all known and not yet covered:
 
@@ -941,6 +948,47 @@ Their weaknesses, all known and not yet covered:
   power check's own session log, so it repeats that grouping rather than
   judging it. The SRAM clock-pin figure uses the mean of the Liberty energy
   table, which is flat in these views.
+
+Hand-off views read back
+------------------------
+
+``make views-read`` reads the views of both levels in openroad, one session
+for each level, mode and corner and two sessions each. The first places the
+level as a macro from its LEF and the mode's Liberty in a wrapper netlist,
+which instantiates it once with every port tied to a port of the same name,
+and times it under the mode's hand-off constraints for that corner. The
+second reads the level's final netlist under the same file unchanged. The
+check fails when:
+
+* a port of the final netlist is missing from the LEF, the Liberty or the
+  linked instance, or differs there in direction or bus width
+* a session logs any warning or error, "not found" included, beyond the
+  kit's own Liberty warnings and its filler and tap cells without Liberty
+* a session ends early or leaves a section of its report unwritten
+* either session finds no setup or no hold path.
+
+The hand-off files are written from the final netlist, so most of their port
+delays count from a register's clock pin inside the block
+(``-reference_pin``), and a few lines name its cells and pins. A timing
+model has neither, so the macro session reads the file in the form that
+applies at the model's pins. The reference pin is dropped, a clock generated
+inside the block is created on the block's pin of its source, and every
+line that names the block's own pins or cells is left to the netlist
+session. The split is made by ``checks/views_read.py``, which fails on a
+command that it cannot read, and the summary gives the count of each kind.
+The engine has no generated clock.
+
+The check does not judge slack. Without the reference pins the macro
+session counts the port budgets from the clock at the port, not from the
+mean arrival at the registers, so its slacks are not the block's. The
+netlist session reads no parasitics.
+``make views-sdc`` compares the hand-off files with the project's
+constraints, and only sign-off judges the block's timing. The unconstrained
+endpoints and inputs without a delay that ``check_setup`` reports are
+printed and not judged. They include the reset inputs, which carry only a
+maximum delay, and the clock inputs that a mode does not use. The check does not read the GDS, the SPEF or the
+LEF's geometry, and it does not compare the Liberty's arcs with the
+netlist's timing.
 
 Four-state runs
 ---------------
