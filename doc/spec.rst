@@ -839,8 +839,354 @@ Every flip-flop is a scan flip-flop. Each engine has four chains and the top
 four, 36 in all. No chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx1`` cells behind a wrapper, with the test enable driven by
 ``test_mode``. They gate the engines' NCOs and accumulators outside passes and
-their own load and swap beats, the loop processor outside its epoch work, and
-each SRAM outside its accesses.
+their own load and swap beats, the loop processor outside its epoch work,
+each SRAM outside its accesses, and the top's registers by function (Clock
+gating of the top).
+
+Clock gating of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the top's registers are gated by function, so that an idle
+block (capture stopped, converter running) clocks little more than the
+timescale, the synchronizers and the flags that open the gates. Each gate is
+a ``clock_gate`` in the unit whose registers it clocks, named after the group
+that it serves. Its test enable is ``test_mode``, so every gate is open in
+shift and in every test mode, and every enable contains the synchronized
+reset of the gate's domain, so gated registers see each reset of their own
+domain. A reset of another domain alone opens no gate. Sustained wide and
+narrow traffic differ only in the clock rate, so each gate opens in the same
+cycles of a chunk in both modes.
+
+A gated register keeps its own load condition, and the gate's enable covers
+every cycle in which a register behind it can load or reset. Such a register
+holds the value that it would hold without the gate in every cycle. The
+exceptions are the pipeline registers listed below the tables, which loaded
+every cycle before release 1.4 and now hold their last value in cycles in
+which nothing reads them.
+
+.. list-table:: Clock gates of the chunk path
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Open in
+   * - ``u_scheduler.u_sequence_gate``
+     - ``held``, ``start_check``, ``running``, ``slot`` (5), ``tick`` (10),
+       ``turnaround_open``, ``running_delayed``, ``stage_write``,
+       ``stage_applied``, ``stage_late``, ``chunk_index`` (8),
+       ``restart_epoch``, ``epoch_first``, ``epoch_last``, ``epoch_end``,
+       ``loop_overrun``, ``epoch_slot_valid``, ``loop_pending``,
+       ``epoch_slot`` (4), ``replay_read``, ``replay_address`` (9),
+       ``replay_buffer``, ``replay_ram`` (2): 55
+     - core reset, or ``chunk_valid``, ``held``, ``running``,
+       ``running_delayed``, ``epoch_done`` or ``new_epoch_after_change``
+     - every turnaround and pass of a chunk, from its hand-over to the cycle
+       after T16 (about 9,284 of the 10,240 cycles of a chunk in sustained
+       wide and narrow traffic), the cycle of each ``epoch_done`` and of
+       each ``new_epoch_after_change``, core reset, shift. Closed in the
+       spare slots after T16 and in idle.
+   * - ``u_scheduler.u_epoch_gate``
+     - ``epoch_stamp`` (48), ``epoch_time`` (64), ``epoch_count`` (32),
+       ``epoch_index`` (4), ``stage_match``, ``stage_passed``,
+       ``epoch_done_delayed``: 151
+     - core reset, or ``held``, ``epoch_done`` or ``epoch_done_delayed``
+     - while a complete chunk waits to start (two cycles a chunk, longer
+       while a mode change or a loop processor context request holds the
+       start), the cycle of each ``epoch_done`` and the cycle after, core
+       reset, shift. Closed in turnarounds, passes, spare slots and idle.
+   * - ``u_scheduler.u_turnaround_gate``
+     - ``lane_*`` (126), ``carrier_offset``, ``carrier_doppler``,
+       ``carrier_increment`` (96), ``ratio_digits``, ``digit_product``,
+       ``accumulating``, ``accumulate_first``, ``aiding``, ``aiding_base``,
+       ``code_increment``, ``dither`` (197), ``control_fields`` (208),
+       ``beat_*`` and ``lane_word`` (109), ``load_valid``, ``load_address``,
+       ``load_data`` (312), ``sum_read``, ``sum_capture``, ``sum_write``,
+       ``sum_engine``, ``sum_read_address``, ``sum_write_address`` (154),
+       the context strobes and channels, ``code_fetch`` and the three
+       ``*_reserved`` flags (25): 1,227
+     - core reset, or ``turnaround_open``, a flip-flop that is set exactly
+       in cycles 0 to 45 of every turnaround
+     - cycles 0 to 45 of T0 to T16 (782 of the 10,240 cycles of a chunk,
+       7.6%, in sustained wide and narrow traffic), core reset, shift.
+       Closed in cycles 46 to 63 of each turnaround, in passes, spare slots
+       and idle.
+   * - ``u_chunk.u_word_gate``
+     - ``filling``, ``fill_count`` (9), ``write_now``, ``first_write``,
+       ``last_word``, ``write_address`` (9), ``ram_write_data`` (32): 54
+     - core reset, or ``word_valid`` or ``write_now``
+     - the cycle of each word from the converter FIFO and the cycle after
+       (2 of every 20 core cycles while capture runs, in both modes, spare
+       slots included), core reset, shift. Closed in idle and while an
+       ``adc_rst_n`` reset keeps the FIFO empty.
+   * - ``u_chunk.u_handover_gate``
+     - ``fill_tag`` (48), ``fill_time`` (64), ``fill_buffer``,
+       ``chunk_valid``, ``chunk_overrun``, ``chunk_buffer``, ``chunk_tag``
+       (48), ``chunk_time`` (64): 228
+     - core reset, or ``word_chunk_start``, ``first_write``, ``last_word``,
+       ``chunk_valid`` or ``chunk_overrun``
+     - the cycles around the first and the last word of each chunk (four a
+       chunk), core reset, shift. Closed otherwise, in traffic and in idle.
+   * - ``u_replay.u_root_gate``
+     - ``read_delay`` (2), ``ram_delay`` (4), ``root_valid``, ``root_data``
+       (32): 39
+     - core reset, or ``replay_read``, ``read_delay[0]``, ``read_delay[1]``
+       or ``root_valid``
+     - the replay reads of P0 to P15, from cycle 60 of each turnaround, and
+       three cycles after (about 8,240 of the 10,240 cycles of a chunk),
+       core reset, shift. Closed in cycles 0 to 59 of T0 to T15, in T16,
+       spare slots and idle.
+   * - ``u_replay.u_branch_gate``
+     - ``branch_valid`` (2), ``branch_data`` (64): 66
+     - core reset, or ``root_valid``, ``branch_valid[0]`` or
+       ``branch_valid[1]``
+     - as ``u_root_gate``, two cycles later
+   * - ``u_chunk_ram0`` to ``u_chunk_ram3`` ``.u_read_gate``, 4 gates
+     - ``read_data`` (32 each, 128)
+     - core reset, or ``access_done`` (the macro's chip enable of the cycle
+       before)
+     - the cycle after each access of that SRAM: its half of every pass
+       while its buffer is replayed, and one cycle in 20 for half a chunk
+       while its buffer fills (about 21% of the cycles over two chunks),
+       core reset, shift. Closed in idle.
+
+.. list-table:: Clock gates of the memory units
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Open in
+   * - ``u_sums.u_access_gate``
+     - ``ram_address`` (56), ``ram_write_data`` (448), ``loop_tap_delay``
+       (9), ``ring_tap_latched`` (3): 516
+     - core reset, or any sum read, capture or write strobe of the
+       turnaround, or a loop processor sum request, or the loop processor's
+       read in its first two cycles of latency, or a ring sum request
+     - the sum beats of each turnaround (about 42 cycles of T1 to T15, every
+       other cycle of T0's reads, 36 cycles of T16), the loop processor's
+       sum reads, ring sum accesses, core reset, shift. Closed in passes,
+       spare slots and idle.
+   * - ``g_sum[k].u_sum_ram.u_read_gate``, 7 gates
+     - ``read_data`` (64 each, 448)
+     - core reset, or ``read_done``
+     - the cycle after each read of that sum memory, core reset, shift
+   * - ``u_code.u_window_gate``
+     - ``start*`` (35), ``plan_*`` (26), ``data_offset``,
+       ``data_distance``, ``data_wrap`` (30), ``read_memory`` (6),
+       ``segment`` (128), ``window`` (64), ``ram_address`` (8): 297
+     - core reset, or ``fetch``, or any stage of the fetch pipeline
+       (``start_valid``, ``plan_valid``, ``read_step``, ``data_valid``), or
+       a ring code request, or the first two cycles of a ring read's
+       latency
+     - the window fetches of T0 to T15 (about 35 cycles each), ring code
+       accesses, core reset, shift. Closed in passes, T16, spare slots and
+       idle.
+   * - ``u_code.u_ring_gate``
+     - ``held`` (192), ``ring_quarter_latched`` (2): 194
+     - core reset, or a ring code request
+     - ring code accesses, core reset, shift. Closed in all traffic and in
+       idle.
+   * - ``u_code_ram0`` to ``u_code_ram2`` ``.u_read_gate``, 3 gates
+     - ``read_data`` (256 each, 768)
+     - core reset, or ``access_done`` (the macro enable of the cycle
+       before)
+     - the cycle after each access of that code memory, core reset, shift
+   * - ``u_context.u_access_gate``
+     - ``carrier_phase`` (32), ``ram_address`` (7), ``ram_write_data``
+       (128), ``ring_word_latched`` (1): 168
+     - core reset, or ``new_read``, ``merge_read``, ``merge_write``,
+       ``stage_write`` or ``capture_carrier``, or a loop processor or ring
+       context request
+     - the context reads and merges of each turnaround (about 26 cycles of
+       T1 to T15, 8 of T0, 24 of T16), the staged write, the loop
+       processor's context work and the mode-change advance, ring context
+       accesses, core reset, shift. Closed in passes, spare slots and idle.
+   * - ``u_context_ram0``, ``u_context_ram1`` ``.u_read_gate``, 2 gates
+     - ``read_data`` (64 each, 128)
+     - core reset, or ``read_done``
+     - the cycle after each read of that context memory, core reset, shift
+   * - ``u_history.u_access_gate``
+     - ``ram_address`` (11), ``ram_write_data`` (39): 50
+     - core reset, or a loop processor or ring history request
+     - the loop processor's history writes, ring history reads, core reset,
+       shift. Closed in all traffic and in idle.
+   * - ``u_history_ram.u_read_gate``
+     - ``read_data`` (39)
+     - core reset, or ``access_done``
+     - the cycle after each access of the history memory, core reset, shift
+
+.. list-table:: Clock gates of the register, time, mode and converter units
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Gate
+     - Registers
+     - Enable
+     - Open in
+   * - ``u_registers.u_setting_gate`` (``core_clk``)
+     - the writable registers: ``control``, ``epoch_chunks``, the three
+       gains, ``time_inc``, ``signal_*``, ``stage_words``, ``stage_target``,
+       ``stage_channel`` (745)
+     - ``~reset_n | register_write``, where ``register_write`` is the
+       access state ``ACCESS_REGISTER`` with a writable register as target,
+       all from registers (exact)
+     - one cycle per ring write to a register and every core reset cycle.
+       Closed in traffic, turnarounds, spare passes and idle, and in an
+       ``adc_rst_n`` or ``ring_rst_n`` reset. Open in shift
+   * - ``u_registers.u_access_gate`` (``core_clk``)
+     - the access in flight: ``write``, ``address``, ``data``, ``target``,
+       ``read_only``, ``response_status``, ``response_data``, the write
+       strobes (``clock_measure_valid``, ``time_set_valid``,
+       ``time_step_valid``, new ``time_inc_valid``) and the four memory
+       requests (159)
+     - ``~reset_n | request_valid | (state != ACCESS_IDLE)``, where
+       ``request_valid`` is the ring handshake's register (exact superset:
+       the capture loads only on ``request_valid`` in ``ACCESS_IDLE``, every
+       other load and strobe falls in a state other than ``ACCESS_IDLE``)
+     - from the request of a ring access to its response, and every core
+       reset cycle. Closed in traffic, turnarounds, spare passes and idle,
+       and in an ``adc_rst_n`` reset. A ``ring_rst_n`` reset opens it only
+       for an access already on the register port. Open in shift
+   * - ``u_timescale.u_adjust_gate`` (``core_clk``)
+     - the set and step pipeline: ``set_value``, ``step_a``, ``step_b``,
+       ``step_low``, ``step_carry``, ``step_high_a``, ``step_b_negative``,
+       ``step_high``. The increment: ``switch_step``, ``first_correction``,
+       ``base``, ``base_negative``, ``addend_middle``, ``addend_carry``,
+       ``addend_upper`` (439)
+     - ``~core_reset_n | adjust_event | (|adjust_stage)``. ``adjust_event``
+       is the OR of ``time_set_valid``, ``time_step_valid``,
+       ``clock_step_valid``, ``time_inc_valid``, ``switch_pending``,
+       ``dead_time_valid`` and ``dead_active`` (``dead_remaining`` was not
+       zero in the cycle before). ``adjust_stage`` is a four-stage shift of
+       ``adjust_event``, set to all ones by the core reset, because the
+       deepest register (``addend_upper``) changes four cycles after the
+       event that starts it (exact superset, all terms from registers)
+     - five cycles from a TIME_SET, TIME_STEP or TIME_INC write or a step of
+       the clock filter, from the cycle after a source switch until its dead
+       time is paid out and four cycles more, every core reset cycle and the
+       four after it. Closed in traffic, turnarounds, spare passes and idle
+       (no epoch ends in the traffic windows), and in an ``adc_rst_n`` or
+       ``ring_rst_n`` reset. Open in shift
+   * - ``u_mode.u_change_gate`` (``core_clk``)
+     - ``gap_value``, ``advance_samples``, ``old_narrow``, ``dead_seen``
+       (90)
+     - ``~core_reset_n | change_busy | (mode_request_narrow ^
+       narrow_request)``, with ``change_busy`` the state register not
+       ``IDLE`` and the request from ``CONTROL`` bit 1 (exact superset)
+     - from a mode-change request to the end of the change, and every core
+       reset cycle. Closed in traffic, turnarounds, spare passes and idle,
+       and in an ``adc_rst_n`` or ``ring_rst_n`` reset outside a change.
+       Open in shift
+   * - ``u_adc_fifo.u_word_gate`` (``core_clk``)
+     - the read side's word and tag: ``word_data``, ``word_chunk_tag`` (80)
+     - ``~core_reset_n | (~read_held & (read_gray != write_gray_seen))``,
+       the FIFO not empty: a 4-bit compare of a register and a
+       synchronizer output, and the held flag (exact)
+     - one core cycle per word, which is one cycle in 20 in both modes while
+       capture runs, and every core reset cycle. Closed in idle, in
+       turnarounds and spare passes between words, and in an ``adc_rst_n``
+       reset, which holds the read side. Open in shift
+   * - ``u_adc_fifo.u_memory_gate`` (``adc_clk``)
+     - the eight FIFO words, ``memory`` (264)
+     - ``~adc_reset_n | (write_valid & write_ready)`` (exact)
+     - every other ``adc_clk`` cycle while capture runs, and every
+       ``adc_rst_n`` reset cycle. Closed in idle and in a core reset, which
+       holds the write side. Open in shift
+   * - ``u_capture.u_tag_gate`` (``adc_clk``)
+     - ``start_count``, ``chunk_tag`` (96)
+     - ``~count_reset_n | ~write_reset_n | restart_now | (position ==
+       1023) | gap_arrived | (word_valid & write_chunk_start)``, from
+       registers and the FIFO's held flag (exact superset: the next
+       position is 0 only at position 1023 or a restart)
+     - two ``adc_clk`` cycles in 1,024 (the last sample of a chunk and the
+       first word of the next) whether capture runs or not, the cycle a
+       gap arrives after a mode change, every ``adc_rst_n`` reset cycle and
+       a core reset while it holds the write side. Open in shift
+   * - ``u_capture.u_pack_gate`` (``adc_clk``)
+     - the word being packed: ``earlier``, ``write_data``,
+       ``write_chunk_start`` (49)
+     - ``~count_reset_n | ~write_reset_n | sample_writing`` (not exact, see
+       below)
+     - while capture writes a chunk, every ``adc_rst_n`` reset cycle and a
+       core reset while it holds the write side. Closed in idle. Open in
+       shift
+   * - ``u_rate_monitor.u_gap_gate`` (``pll_hi``)
+     - ``gap``, ``gap_tens``, ``gap_toggle`` (62)
+     - ``~pll_hi_reset_n | restart_seen``, the XOR of a synchronizer output
+       and its previous value (exact)
+     - one ``pll_hi`` cycle at each capture restart and every core reset
+       cycle. Closed in traffic, turnarounds, spare passes and idle, in both
+       modes. Open in shift
+
+Pipeline registers behind a gate hold their last value where they loaded
+every cycle before, and each is read only in a cycle that its gate's enable
+covered at its load:
+
+* In the scheduler, ``sum_read_address``, ``sum_write_address``,
+  ``context_new_channel``, ``load_address`` and ``load_data``, and the stages
+  before them (``carrier_offset``, ``carrier_doppler``,
+  ``carrier_increment``, ``lane_word`` and the ``beat_*`` registers). Their
+  strobes fall in cycles 2 to 45 of a turnaround, no chain is more than two
+  registers deep, and the turnaround gate opens in cycle 0. The engines' pin
+  registers copy ``load_address`` and ``load_data`` every cycle, but the
+  sequencer decodes them only with ``load_valid``.
+* In the replay tree, ``ram_delay``, ``root_data`` and ``branch_data``. A
+  word read at cycle c is selected at c + 2 and reaches ``branch_data`` at
+  c + 4, inside the root gate's and the branch gate's enables. The engines
+  use the replay word only with ``replay_valid``, so their sample registers
+  now hold the last word of a pass between passes.
+* ``ram_address`` of the sum, code, context and history units, and
+  ``ram_write_data`` of the context and history units. The SRAM samples them
+  only with its chip enable or write enable, in the cycle after a strobe or
+  grant that opened the gate.
+* ``loop_tap_delay`` of the sum unit and ``read_memory`` of the code unit,
+  whose reads come three cycles after a take that opens the gate for those
+  three cycles.
+* In capture, ``earlier``, ``write_data`` and ``write_chunk_start``, read
+  only under ``word_valid``, which rises an edge after a load with
+  ``sample_writing`` set.
+
+The read-data registers of the SRAM wrappers copy the macro output, which
+changes only at a macro clock edge, so gating them with the chip enable of
+the cycle before (``access_done`` or ``read_done``) is exact.
+
+These registers stay on the ungated tree:
+
+* The timescale's count segments, carries, ``time_out`` and the PPS
+  pipeline, which change every cycle, and ``narrow_now``,
+  ``switch_pending``, ``dead_remaining`` and the set strobes, which form the
+  adjust gate's enable. ``lead_correction`` and ``lead_steps`` load in the
+  cycle of a switch, which only the unsynchronized ``pll_lo`` enable shows,
+  and that enable must not reach a gate's enable pin.
+* The flags from which the enables are made: the register block's access
+  state, ``response_valid``, its sticky status bits and staged-write flags;
+  the mode controller's state, request and pulse registers; the memory units'
+  ``ram_enable``, ``ram_write``, grants and read delays; the wrappers'
+  ``access_done`` and ``read_done``.
+* Every synchronizer, the FIFO's pointers, Gray codes and clear handshake,
+  capture's input sample, count, position, ``last_count`` and status bits,
+  and the rate monitor's period and gap counters, which count ``pll_hi``
+  cycles whether or not a mode change is under way.
+* The clock and reset unit, the reset pipelines to the engines, the ring
+  entry and exit stages on ``ring_clk`` and the top's ring node, whose
+  module the engines share. The loop processor and the SRAMs keep their
+  gates of release 1.2.
+
+A gate sits higher in the tree than its registers, so its enable is timed
+against a clock that comes 100 to 150 ps earlier, with the gate's setup on
+top. Every enable is an OR of flip-flop outputs and the synchronized reset,
+through at most four gate levels, with no SRAM output, adder or compare wider
+than four bits in its cone. Where the exact condition is deeper, a flag one
+cycle ahead holds it: ``turnaround_open`` in the scheduler, set exactly in
+cycles 0 to 45 of a turnaround, and ``dead_active`` and the four-stage
+``adjust_stage`` in the timescale. The read gates of the wrappers take their
+enable from a flip-flop beside them.
+
+The tree builder hangs each gate near its registers, balances the gated
+subtrees against the register tree, and builds trees below the gates on
+``adc_clk`` and on the ``pll_hi`` registers as it does on ``core_clk``
+(Clock trees).
 
 Power
 -----
@@ -903,10 +1249,32 @@ traffic. The windows leave out the loop processor, which runs at most 72
 cycles a channel once an epoch (9,216 of the 1,228,800 core cycles of a wide
 epoch, 0.75%), and ring traffic.
 
-Release 1.2 must draw at most 80% of release 1.1's logic power in wide mode
-and in narrow mode, in the same window of the same case at the same corner.
-Logic power is the top's power less the 46 mW of fixed SRAM power, with the
-engines counted as above. Idle power is reported beside the goals.
+Release 1.4 must draw at most 97% of release 1.3's logic power in wide mode
+and in narrow mode, and at most 60% of it idle, in the same window of the same
+case at the same corner. Logic power is the top's power less the 46 mW of
+fixed SRAM power, with the engines counted as above. Release 1.2's goals, 80%
+of release 1.1's logic power in wide and narrow mode, follow the table of
+release 1.4's.
+
+.. list-table:: Power goals of release 1.4, from release 1.3 (run 023)
+   :header-rows: 1
+
+   * - Traffic
+     - Release 1.3, top
+     - Release 1.3, logic
+     - Goal, top
+   * - wide
+     - 124.23 mW
+     - 78.23 mW
+     - 121.88 mW
+   * - narrow
+     - 74.51 mW
+     - 28.51 mW
+     - 73.65 mW
+   * - idle
+     - 71.09 mW
+     - 25.09 mW
+     - 61.05 mW
 
 .. list-table:: Power goals of release 1.2, from release 1.1 (run 016)
    :header-rows: 1
