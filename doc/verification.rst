@@ -462,8 +462,8 @@ These are not covered:
   and, in both modes, a ``TIME_STEP`` and a clock filter step back across
   the second just crossed (see Switches and steps at a crossing).
 * A step back that lands within eight cycles of the crossing before it, so
-  that the next crossing comes while the pulse is high, is not run. The RTL
-  starts the pulse's eight cycles again there.
+  that the next crossing comes while the pulse is high, is run only in the
+  timescale's unit bench (see Switches and steps at a crossing).
 
 Switches and steps at a crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,17 +493,23 @@ It also steps the timescale back across the second it has just crossed, by
 pulse of eight cycles three edges after the count crosses the second again,
 with ``time_out`` showing it.
 
-The case ``pps_switch`` runs the same switch to wide mode through the
-top-level testbench, with the converter in reset and ``TIME_INC`` at 2^39.
-In each of eight attempts the host sets the time in narrow mode and requests
-wide mode 50 ring cycles after the set, with the crossing placed one narrow
-cycle later in each attempt. The testbench's own checks apply: a pulse with
+The case ``pps_switch`` runs the same switches through the top-level
+testbench, with the converter in reset and ``TIME_INC`` at 2^39. In each of
+eight attempts the host sets the time in narrow mode and requests wide mode
+50 ring cycles after the set, with the crossing placed one narrow cycle
+later in each attempt. From release 1.4 nine more attempts set the time in
+wide mode and request narrow mode 50 ring cycles after the set, which puts
+the first ``pll_lo`` edge 1,228 wide cycles after it, with the crossing
+placed two wide cycles later in each attempt. With seed 1, and equally with
+seeds 2 to 7, ``time_out`` showed the new second 0, 0, 1, 1, 2, 3, 3, 4 and
+4 edges after the first ``pll_lo`` edge, so that every edge that carries the
+switch's correction is met. The testbench's own checks apply: a pulse with
 each new second on ``time_out`` and eight core cycles wide, and ``pps_seen 1
 1`` after each attempt. ``ID`` is read last, so that a failure of the strobe
-comes first in the log. The first attempt puts the crossing just after the
-first ``pll_hi`` edge, because a pulse that rose before it would span both
-modes and the dead time, which the testbench does not accept as eight core
-cycles.
+comes first in the log. No attempt lets the pulse rise before the first new
+edge, because it would then span both modes and the dead time, which the
+testbench does not accept as eight core cycles. Two wide cycles before the
+first narrow attempt the new second already comes on a wide edge.
 
 .. list-table:: PPS at a switch, seed 1 (run 020)
    :header-rows: 1
@@ -568,19 +574,63 @@ and against a pulse rising with every new second on ``time_out``:
      - pass
    * - ``TIME_SET`` below the second at the same places
        (``timescale_set_tb``)
-     - fails, listed miss
+     - pass, 270 sets in switches to ``pll_lo`` and 180 to ``pll_hi``,
+       each with ``time_out`` on the reference count
 
-A ``TIME_SET`` that reaches the count from three edges before the first new
-edge to one after it leaves ``time_out`` behind the set value plus the time
-since the set by the part of the switch's step that falls before the set:
-14 to 49 units of 2^-32 s (3.3 to 11.4 ns) on a switch to ``pll_lo`` and 3
-to 25 units on a switch to ``pll_hi``. A set two to four edges after the
-first new edge that comes before the measured dead time leaves one
-``TIME_INC`` of it. In 60 of the 270 sets in a switch to ``pll_lo``
+Until release 1.4 a ``TIME_SET`` that reached the count from three edges
+before the first new edge to one after it left ``time_out`` off the set
+value plus the time since the set by the part of the switch's step that
+fell before the set, 14 to 49 units of 2^-32 s (3.3 to 11.4 ns) on a switch
+to ``pll_lo`` and 3 to 25 units on a switch to ``pll_hi``. A set two to four
+edges after the first new edge that came before the measured dead time left
+one ``TIME_INC`` of it, and in 48 of the 270 sets in a switch to ``pll_lo``
 ``time_out`` showed the new second after the set with no pulse. The
-timescale must drop the part of the switch before the set, that is, shorten
-the step by the increments that the set overwrote and discard the dead time
-payment of a switch whose first new edge came before the set.
+timescale now takes a step of only the new increment and one change of
+increment for each old increment added since the set, starts the
+correction of ``time_out`` again from zero on the edge that shows the set,
+and drops the measured dead time of a switch that the set has overwritten.
+The same bench on the earlier RTL (``RTL_ROOT``, seed 1) still fails with
+these figures: 162 of the 270 sets to ``pll_lo`` and 117 of the 180 to
+``pll_hi`` kept ``time_out`` on the reference count.
+
+The model's tests (``make model-test``) give the same rules at the cycle
+level. The model's switch timeline takes a step or a set on any edge, and
+the tests require its ``time_out`` to equal the specification's real time
+for a set, a step forward across the second, a step forward to below it and
+a step back across it, each from six edges before the first new edge to
+eight after it in both directions. They require a pulse for each new second
+on ``time_out``, which starts its eight cycles again where the second comes
+within eight cycles of the rise, and a pulse that spans the first new edge
+in both directions. A set in the switch drops the dead time payment. A copy
+of the model whose set left the step whole failed the set's test, and one
+whose crossing while the pulse is high started nothing failed the step back
+test.
+
+Three checks of the specification's rules for ``pps_out`` in a switch
+cannot be made with the top-level testbench as it stands, which is locked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Why the top-level testbench cannot make it
+     - Where it runs
+   * - a pulse that spans the first new edge of a switch
+     - every pulse must last eight core cycles of one mode
+     - ``timescale_tb``, switch sweep to 11 edges after the crossing
+   * - a step back within eight cycles of the crossing before it, which
+       starts the pulse's eight cycles again
+     - the pulse is then longer than eight cycles
+     - ``timescale_tb``, step back near the crossing
+   * - a ``TIME_STEP``, clock filter step or ``TIME_SET`` that lands while
+       a switch is on its way
+     - the host makes one request at a time, and a ``CONTROL`` write is
+       answered about 37 ring cycles after its first flit, by which time
+       the switch it requests is over when capture is stopped. Each step
+       or set also stops the time reference, which starts again only
+       from the value that ``time_out`` then shows.
+     - ``timescale_tb`` (steps) and ``timescale_set_tb`` (sets), from six
+       edges before the first new edge to eight after it
 
 Each new check was seen to fail on a copy of the RTL outside the repository:
 
@@ -598,6 +648,11 @@ Each new check was seen to fail on a copy of the RTL outside the repository:
    * - ``TIME_STEP`` dropped while the switch's correction runs
      - step forward across the second in a switch: ``time_out`` 3979 units
        off after the sixth new edge
+   * - the pulse decision of the first new edge taken from the following
+       edges' correction (``pulse_start`` always ``lead_pulse``)
+     - ``pps_switch``, first switch to ``pll_lo``: ``pps_out did not rise
+       with second 40 although the PPS enable was set``, and the same in
+       the second attempt (6 errors, all in the switches to ``pll_lo``)
 
 These are not covered:
 

@@ -1226,10 +1226,37 @@ def narrow_time_before_second(second, cycles):
     return (second << 32) - 3 * cycles * PPS_UNITS_PER_CYCLE
 
 
+# Switches to narrow mode, release 1.4: the same from wide mode, where the first pll_lo edge comes 1,228 wide cycles
+# after the set. Each attempt puts the crossing two wide cycles later than the one before, so that time_out shows the
+# new second on each of the first five pll_lo edges, which carry the switch's correction. The first pll_lo edge adds
+# the dead time, so a crossing two wide cycles before the first attempt's would raise the pulse in wide mode, and it
+# would span both modes (Verification plan, PPS strobe).
+NARROW_SWITCH_LEAD_CYCLES = 1226
+NARROW_SWITCH_STEP = 2
+NARROW_SWITCH_ATTEMPTS = 9
+
+
+def switches_to_narrow(case):
+    case.comment("a switch to narrow mode placed ever later against the crossing, each followed by a switch back")
+    case.write(CONTROL, PPS_ENABLE)
+    case.poll(STATUS, 0x6, 50)
+    for attempt in range(NARROW_SWITCH_ATTEMPTS):
+        case.write(TIME_SET, time_before_second(40 + attempt, NARROW_SWITCH_LEAD_CYCLES + NARROW_SWITCH_STEP * attempt))
+        case.write_spaced(CONTROL, PPS_ENABLE | NARROW_REQUEST, SWITCH_SPACING)
+        case.poll(STATUS, 0x6, 50)
+        case.wait_ring(SWITCH_SETTLE_RING)
+        case.pps_seen(1, 1)
+        case.write(CONTROL, PPS_ENABLE)
+        case.poll(STATUS, 0x6, 50)
+
+
 def pps_switch_case(taps):
-    case = Case("pps_switch", "pps_switch: switches to wide mode swept across a crossing of the second, each with "
-                "one pulse of eight core cycles that rises with the new second on time_out; the converter stays in "
-                "reset, and ID is read last", taps)
+    if host.RELEASE == "1.3":
+        summary = "switches to wide mode swept across a crossing of the second"
+    else:
+        summary = "switches to wide and to narrow mode swept across a crossing of the second"
+    case = Case("pps_switch", f"pps_switch: {summary}, each with one pulse of eight core cycles that rises with the "
+                "new second on time_out; the converter stays in reset, and ID is read last", taps)
     case.poll(CONTROL, MASK64, 100)
     case.write(TIME_INC, PPS_TIME_INC)
     case.write(CONTROL, PPS_ENABLE | NARROW_REQUEST)
@@ -1245,6 +1272,8 @@ def pps_switch_case(taps):
         case.pps_seen(1, 1)
         case.write(CONTROL, PPS_ENABLE | NARROW_REQUEST)
         case.poll(STATUS, 0x6, 50)
+    if host.RELEASE != "1.3":
+        switches_to_narrow(case)
     case.read(CONTROL)
     case.read(0x0000)
     case.end()

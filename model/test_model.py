@@ -460,6 +460,12 @@ def test_time_out_across_a_switch():
     assert late[:7] == [-inc] * 7 and late[7:] == [0] * 13
     early = switch_time_error(inc, 1, 4, 20)
     assert early[:9] == [2 * inc] * 9 and early[9] == inc and early[10:] == [0] * 10
+    # a set in the switch drops the payment, whether it lands before the measured dead time or after it
+    for set_edge in (-3, 1, 2, 4, 6):
+        dropped = switch_time_error(inc, 4, 2, 20, set_edge)
+        shown = set_edge + 3
+        assert dropped[:shown] == late[:shown] and dropped[shown:] == [0] * (20 - shown)
+    assert switch_time_error(inc, 4, 2, 20, -4) == late
 
 
 def test_identity_and_pps_enable_by_release():
@@ -520,6 +526,7 @@ def test_pps_across_a_switch():
     enables = [True] * cycles
     stretched = set()
     misplaced = set()
+    spanned = set()
     for narrow in (False, True):
         old, new = (1, 3) if narrow else (3, 1)
         # left alone, the count would cross the second at edge 40
@@ -535,6 +542,9 @@ def test_pps_across_a_switch():
             rises = [cycle + PPS_DELAY for cycle, crossed in enumerate(second_crossings(times)) if crossed]
             assert len(rises) == 1
             assert pulses(pps_across_switch(counts, times, enables, "1.3")) == [(rises[0], PPS_WIDTH)]
+            # pulses and edges are counted alike on either side of the first new edge
+            if rises[0] < first_edge < rises[0] + PPS_WIDTH:
+                spanned.add(narrow)
             earlier = pulses(pps_across_switch(counts, times, enables, "1.2"))
             assert len(earlier) == 1
             if earlier[0][1] > PPS_WIDTH:
@@ -544,6 +554,7 @@ def test_pps_across_a_switch():
     # release 1.2 stretches the pulse in a switch to wide mode, where the count crosses the second twice, and in
     # both directions can pulse away from time_out's new second
     assert stretched == {False} and misplaced == {False, True}
+    assert spanned == {False, True}
 
     # a step back across a second that time_out has shown is crossed again, and pulses again, in every release
     times = [second - 2 * inc + cycle * inc for cycle in range(12)]
@@ -552,6 +563,95 @@ def test_pps_across_a_switch():
         found = pulses(pps_across_switch(times, times, [True] * len(times), release))
         assert [width for _, width in found] == [PPS_WIDTH, PPS_WIDTH]
         assert found[1][0] - found[0][0] == 12 + 1 + 7
+
+
+
+def pulses_for_seconds(times, sets=()):
+    """(first cycle, width) of the pulses that the new seconds on time_out give, where a new second at most eight
+    cycles after the rise before starts that pulse's eight cycles again"""
+    rises = [cycle + PPS_DELAY for cycle, crossed in enumerate(second_crossings(times, sets)) if crossed]
+    expected = []
+    for rise in rises:
+        if expected and rise - expected[-1][0] <= PPS_WIDTH:
+            expected[-1][1] = rise - expected[-1][0] + PPS_WIDTH
+        else:
+            expected.append([rise, PPS_WIDTH])
+    return [tuple(pulse) for pulse in expected]
+
+
+def test_step_back_near_a_crossing():
+    inc = 0x37FA8D65B
+    second = 20 << 64
+    merged = 0
+    runs = 0
+    for landing in range(1, 11):
+        for again in range(1, 11, 3):
+            # time_out crosses at cycle 10, and a step back lands landing cycles later, so that it shows the second
+            # again again cycles after that
+            times = [second - 10 * inc + cycle * inc for cycle in range(10 + landing)]
+            times += [second - again * inc + cycle * inc for cycle in range(40)]
+            found = pulses(pps_across_switch(times, times, [True] * len(times), "1.4"))
+            assert found == pulses_for_seconds(times)
+            assert len(found) in (1, 2) and found[0][0] == 10 + PPS_DELAY
+            if len(found) == 1:
+                assert found[0][1] == landing + again + PPS_WIDTH
+                merged += 1
+            runs += 1
+    assert 0 < merged < runs
+
+
+def real_time(start, inc, narrow, first_edge, edges, requests):
+    """real time at each edge as the specification counts it: the first new edge comes a period and three pll_hi
+    periods of dead time after the last old one, a step adds to it and a set starts it again"""
+    old, new = (1, 3) if narrow else (3, 1)
+    real = []
+    now = start
+    for edge in range(edges):
+        kind, value = requests.get(edge, (None, 0))
+        if kind == "set":
+            now = value
+        else:
+            now += (old if edge < first_edge - 3 else new + 3 if edge == first_edge - 3 else new) * inc
+            now += value
+        real.append(now)
+    return real
+
+
+def test_requests_in_a_switch():
+    inc = 0x37FA8D65B
+    cycles = 80
+    first_edge = 30
+    for narrow in (False, True):
+        for offset in range(-6, 9):
+            edge = first_edge + offset
+            for distance in (0, 1, 4):
+                second = (40 + distance) << 64
+                start = second - (2 << 60)
+                # a set to below the second, and a step forward across it, a step to below it and a step back across
+                # it after time_out has shown it
+                below = second - (distance + 1) * inc
+                requests = (
+                    {edge: ("set", below)},
+                    {edge: ("step", second - start + distance * inc)},
+                    {edge: ("step", below - start - (edge + 2) * inc)},
+                )
+                for request in requests:
+                    counts, times = switch_timeline(start, inc, narrow, first_edge, cycles + 3, request)
+                    sets = [edge] if request[edge][0] == "set" else []
+                    assert times == real_time(start, inc, narrow, first_edge, cycles, request)
+                    found = pulses(pps_across_switch(counts, times, [True] * cycles, "1.4", sets))
+                    assert found == pulses_for_seconds(times, sets) and len(found) == 1
+            # a step back across a second that the count crossed a few edges before the first new edge, to four
+            # increments below it, so that the second is shown twice
+            second = 50 << 64
+            start = second - (first_edge - 3) * (1 if narrow else 3) * inc
+            back = edge + 5
+            ahead = real_time(start, inc, narrow, first_edge, cycles, {})[back] - second
+            request = {back: ("step", -ahead - 4 * inc)}
+            counts, times = switch_timeline(start, inc, narrow, first_edge, cycles + 3, request)
+            assert times == real_time(start, inc, narrow, first_edge, cycles, request)
+            found = pulses(pps_across_switch(counts, times, [True] * cycles, "1.4"))
+            assert found == pulses_for_seconds(times) and sum(second_crossings(times)) == 2
 
 
 if __name__ == "__main__":

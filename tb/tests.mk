@@ -100,9 +100,8 @@ UNIT_BENCHES ?= $(filter-out loop_processor_unit_tb,$(basename $(notdir $(wildca
 RTL_ROOT ?= rtl
 UNIT_RTL = $(patsubst rtl/%,$(RTL_ROOT)/%,$(BENCH_RTL))
 
-# listed misses, each of which fails the target only if it passes: the timescale keeps the switch's step and dead
-# time payment across a TIME_SET that lands while a switch is on its way
-UNIT_MISSES ?= timescale_set_tb
+# listed misses, each of which fails the target only if it passes; none is listed at present
+UNIT_MISSES ?=
 
 # a bench passes when the simulator exits 0 and its last line is TEST PASS or a count of passes with none failed
 unit_verdict = grep -v '^- ' $(1) | grep -v '^ *$$' | tail -n 1 | grep -Eqx 'TEST PASS|([a-z_ ]+: )?[1-9][0-9]* passed, 0 failed'

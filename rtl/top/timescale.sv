@@ -22,6 +22,13 @@ module timescale (
   logic switch_pending;
   logic [42:0] inc_six;
   logic [46:0] switch_step;
+  logic [46:0] switch_major;
+  logic switch_major_negative;
+  logic switch_minor;
+  logic switch_minor_negative;
+  logic [46:0] switch_major_term;
+  logic [46:0] switch_minor_term;
+  logic dead_discard;
   logic [17:0] inc_two;
   logic [19:0] inc_five;
   logic signed [21:0] first_correction;
@@ -52,6 +59,7 @@ module timescale (
   logic [31:0] step_high;
   logic set_middle;
   logic set_upper;
+  logic set_done;
   logic [31:0] segment_low;
   logic [31:0] segment_middle;
   logic [31:0] segment_upper;
@@ -115,25 +123,72 @@ module timescale (
   // -6 to pll_hi
   assign inc_six = {1'b0, time_inc, 2'd0} + {2'd0, time_inc, 1'b0};
 
+  // a set that lands from three edges before the first new edge to one edge
+  // after it has overwritten part of the switch, so the step is only the new
+  // increment and one change of increment for each edge between the set and
+  // the step: 3, 5, 7, 9 or 11 TIME_INC to pll_lo and 1, -1, -3, -5 or -7 to
+  // pll_hi. each step is a multiple of TIME_INC and at most one TIME_INC more
+  // or less, with at most one of the two negated, so it stays one add.
+  always_comb begin
+    switch_major = {3'd0, time_inc, 4'd0};
+    switch_major_negative = narrow_now;
+    switch_minor = 1'b0;
+    switch_minor_negative = 1'b0;
+    if (narrow_now) begin
+      switch_major = {4'd0, inc_six};
+    end
+    if (set_request) begin
+      switch_major = narrow_now ? 47'd0 : {5'd0, time_inc, 2'd0};
+      switch_minor = 1'b1;
+      switch_minor_negative = ~narrow_now;
+    end else if (set_staged) begin
+      switch_major = narrow_now ? 47'd0 : {4'd0, inc_six};
+      switch_minor = 1'b1;
+      switch_minor_negative = 1'b1;
+    end else if (set_middle) begin
+      switch_major = narrow_now ? {5'd0, time_inc, 2'd0} : {4'd0, inc_six};
+      switch_minor = 1'b1;
+    end else if (set_upper) begin
+      switch_major = narrow_now ? {4'd0, inc_six} : {4'd0, time_inc, 3'd0};
+      switch_minor = 1'b1;
+    end else if (set_done) begin
+      switch_major = narrow_now ? {4'd0, time_inc, 3'd0} : {3'd0, inc_six, 1'b0};
+      switch_minor = 1'b1;
+      switch_minor_negative = ~narrow_now;
+    end
+    if (set_request | set_staged) begin
+      switch_major_negative = 1'b0;
+    end
+  end
+
+  assign switch_major_term = {47{switch_major_negative}} ^ switch_major;
+  assign switch_minor_term = {47{switch_minor_negative}} ^ (switch_minor ? {7'd0, time_inc} : 47'd0);
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       narrow_now <= 1'b0;
       switch_pending <= 1'b0;
       switch_step <= '0;
+      dead_discard <= 1'b0;
       dead_remaining <= '0;
       base <= '0;
     end else begin
       narrow_now <= narrow_enabled;
       switch_pending <= switching;
-      if (narrow_now) begin
-        switch_step <= -{4'd0, inc_six};
-      end else begin
-        switch_step <= {3'd0, time_inc, 4'd0};
+      switch_step <= switch_major_term + switch_minor_term + {46'd0, switch_major_negative | switch_minor_negative};
+
+      // the dead time of a switch that a set has overwritten is dropped
+      if (dead_time_valid) begin
+        dead_discard <= 1'b0;
+      end else if (switching) begin
+        dead_discard <= set_staged | set_middle | set_upper | set_done;
+      end else if (set_staged) begin
+        dead_discard <= 1'b1;
       end
 
       if (set_staged) begin
         dead_remaining <= '0;
-      end else if (dead_time_valid) begin
+      end else if (dead_time_valid & ~dead_discard) begin
         dead_remaining <= dead_remaining + {dead_owed[8], dead_owed};
       end else if (paying_up) begin
         dead_remaining <= dead_remaining - 10'sd1;
@@ -155,8 +210,13 @@ module timescale (
   assign inc_two = {1'b0, time_inc[39:24], 1'b0};
   assign inc_five = {2'd0, time_inc[39:24], 2'd0} + {4'd0, time_inc[39:24]};
 
+  // from the edge at which time_out shows a set the correction starts again
+  // from zero, since the count then lags only by the changes of increment
+  // since the set
   always_ff @(posedge core_clk) begin
-    if (narrow_now) begin
+    if (set_upper) begin
+      first_correction <= '0;
+    end else if (narrow_now) begin
       first_correction <= $signed({6'd0, time_inc[39:24]});
     end else begin
       first_correction <= $signed({2'd0, inc_five});
@@ -168,14 +228,18 @@ module timescale (
       lead_correction <= '0;
       lead_steps <= '0;
     end else if (switching) begin
-      if (narrow_now) begin
+      if (set_upper) begin
+        lead_correction <= '0;
+      end else if (narrow_now) begin
         lead_correction <= first_correction - $signed({4'd0, inc_two});
       end else begin
         lead_correction <= first_correction + $signed({4'd0, inc_two});
       end
       lead_steps <= 3'd4;
     end else if (lead_steps > 3'd1) begin
-      if (narrow_now) begin
+      if (set_upper) begin
+        lead_correction <= '0;
+      end else if (narrow_now) begin
         lead_correction <= lead_correction + $signed({4'd0, inc_two});
       end else begin
         lead_correction <= lead_correction - $signed({4'd0, inc_two});
@@ -241,6 +305,7 @@ module timescale (
       carry_middle <= 1'b0;
       addend_upper <= '0;
       set_upper <= 1'b0;
+      set_done <= 1'b0;
       segment_upper <= '0;
       segment_middle_delayed <= '0;
     end else begin
@@ -263,6 +328,7 @@ module timescale (
       carry_middle <= middle_sum[32];
       addend_upper <= step_high + {{31{base_negative & ~addend_carry}}, base_negative ^ addend_carry};
       set_upper <= set_middle;
+      set_done <= set_upper;
 
       if (set_upper) begin
         segment_upper <= set_value[63:32];
