@@ -1,6 +1,7 @@
 module code_unit (
   input  logic                clock,
   input  logic                reset_n,
+  input  logic                test_mode,
 
   // code memories, 16 codes of 16 words each
   output logic [2:0]          ram_enable,
@@ -73,6 +74,29 @@ module code_unit (
   logic [2:0] ring_read_delay;
   logic [1:0] ring_quarter_latched;
 
+  logic window_enable;
+  logic window_clock;
+  logic quarter_enable;
+  logic quarter_clock;
+
+  // clocks of the window fetch with the memory pins, and of the ring quarters
+  assign window_enable = ~reset_n | fetch | start_valid | plan_valid | (|read_step) | (|data_valid) | ring_request | ring_read_delay[0] | ring_read_delay[1];
+  assign quarter_enable = ~reset_n | ring_request;
+
+  clock_gate u_window_gate (
+    .clock       (clock),
+    .enable      (window_enable),
+    .test_enable (test_mode),
+    .gated_clock (window_clock)
+  );
+
+  clock_gate u_ring_gate (
+    .clock       (clock),
+    .enable      (quarter_enable),
+    .test_enable (test_mode),
+    .gated_clock (quarter_clock)
+  );
+
   // window start, (index - 4) mod L, with both sums formed side by side
   assign fetch_length = {1'b0, fetch_length_m1} + 13'd1;
   assign index_back = fetch_index - 12'd4;
@@ -87,7 +111,7 @@ module code_unit (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge window_clock) begin
     if (fetch) begin
       start <= fetch_start;
       start_length <= fetch_length;
@@ -108,7 +132,7 @@ module code_unit (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge window_clock) begin
     if (start_valid) begin
       plan_select <= start_select;
       plan_word <= start[11:8] + 4'd1;
@@ -133,7 +157,7 @@ module code_unit (
   assign ring_hold_write = ring_request & ~ring_grant & ~ring_memory_access;
   assign ring_take = ring_request & ~ring_grant & ring_memory_access & ~reserved & ~turn_access;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge quarter_clock) begin
     if (ring_hold_write) begin
       held[ring_quarter] <= ring_write_data;
     end
@@ -155,7 +179,9 @@ module code_unit (
     end
   end
 
-  always_ff @(posedge clock) begin
+  // the memories sample the address only with their enable, which follows a
+  // cycle that opened the gate.
+  always_ff @(posedge window_clock) begin
     if (start_valid) begin
       ram_address <= {start_select[3:0], start[11:8]};
     end else if (plan_valid) begin
@@ -179,7 +205,7 @@ module code_unit (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge window_clock) begin
     if (read_step[1]) begin
       data_offset[0] <= plan_offset;
       data_distance[0] <= plan_distance;
@@ -190,8 +216,10 @@ module code_unit (
     data_wrap[1] <= data_wrap[0];
   end
 
-  // one word a cycle comes back, from the memory read two cycles before
-  always_ff @(posedge clock) begin
+  // one word a cycle comes back, from the memory read two cycles before.
+  // The select shifts only while the gate is open, which covers each read
+  // and the two cycles after it.
+  always_ff @(posedge window_clock) begin
     read_memory[0] <= turn_read ? turn_memory : ring_memory;
     read_memory[2:1] <= read_memory[1:0];
   end
@@ -200,7 +228,7 @@ module code_unit (
 
   // the segment takes 128 chips from the first word, and its upper half
   // from the next word when the window starts in the last quarter.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge window_clock) begin
     if (read_step[1]) begin
       case (plan_offset[7:6])
         2'd0: segment <= code_word[127:0];
@@ -218,7 +246,7 @@ module code_unit (
   assign wrapped = code_word[63:0] << data_distance[1];
   assign keep = ~(64'hffff_ffff_ffff_ffff << data_distance[1]);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge window_clock) begin
     if (data_valid[1]) begin
       if (data_wrap[1]) begin
         window <= (straight & keep) | (wrapped & ~keep);
@@ -239,7 +267,7 @@ module code_unit (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge quarter_clock) begin
     if (ring_take) begin
       ring_quarter_latched <= ring_quarter;
     end

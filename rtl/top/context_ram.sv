@@ -1,5 +1,6 @@
 module context_ram (
   input  logic         clock,
+  input  logic         reset_n,
   input  logic         test_mode,
   input  logic         enable,
   input  logic         write,
@@ -11,6 +12,8 @@ module context_ram (
   logic macro_clock;
   logic [63:0] macro_data;
   logic read_done;
+  logic read_enable;
+  logic read_clock;
 
   // the macro sees a clock edge only in a cycle in which it is accessed
   clock_gate u_clock_gate (
@@ -35,7 +38,16 @@ module context_ram (
     read_done <= enable & ~write;
   end
 
-  always_ff @(posedge clock) begin
+  assign read_enable = read_done | ~reset_n;
+
+  clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (read_enable),
+    .test_enable (test_mode),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (read_done) begin
       read_data <= macro_data;
     end

@@ -1,6 +1,7 @@
 module context_unit (
   input  logic               clock,
   input  logic               reset_n,
+  input  logic               test_mode,
 
   // context memories, word 0 and word 1
   output logic [1:0]         ram_enable,
@@ -51,6 +52,8 @@ module context_unit (
   logic [2:0] loop_read_delay;
   logic [2:0] ring_read_delay;
   logic ring_word_latched;
+  logic access_enable;
+  logic access_clock;
 
   // arbitration: turnaround, then loop processor, then ring. The ring also
   // waits in the loop processor's grant cycles, because the loop processor
@@ -59,11 +62,21 @@ module context_unit (
   assign loop_take = loop_request & ~loop_grant & ~turnaround & ~reserved;
   assign ring_take = ring_request & ~ring_grant & ~turnaround & ~reserved & ~loop_request;
 
+  // clock of the access registers, open in any cycle that can load one
+  assign access_enable = ~reset_n | turnaround | capture_carrier | loop_request | ring_request;
+
+  clock_gate u_access_gate (
+    .clock       (clock),
+    .enable      (access_enable),
+    .test_enable (test_mode),
+    .gated_clock (access_clock)
+  );
+
   // stored phases of the channel leaving the engine; the code phase comes
   // in the cycle of the merge itself
   assign engine_data = store_data[capture_engine];
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge access_clock) begin
     if (capture_carrier) begin
       carrier_phase <= engine_data;
     end
@@ -89,7 +102,10 @@ module context_unit (
     end
   end
 
-  always_ff @(posedge clock) begin
+  // the address and write data load in every open cycle, but the memories
+  // sample them only with their enables, which follow a cycle that opened
+  // the gate.
+  always_ff @(posedge access_clock) begin
     if (new_read) begin
       ram_address <= new_channel;
     end else if (merge_read | merge_write) begin
@@ -105,7 +121,7 @@ module context_unit (
 
   // the merge keeps bits 63:32 as read in the same turnaround, so a ring
   // write to any other field of the channel survives the store.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge access_clock) begin
     if (merge_write) begin
       ram_write_data[0] <= {ram_read_data[0][63:32], carrier_phase};
       ram_write_data[1] <= {ram_read_data[1][63:32], engine_data};
@@ -133,7 +149,7 @@ module context_unit (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge access_clock) begin
     if (ring_take) begin
       ring_word_latched <= ring_word;
     end

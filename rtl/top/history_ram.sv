@@ -1,5 +1,6 @@
 module history_ram (
   input  logic         clock,
+  input  logic         reset_n,
   input  logic         test_mode,
   input  logic         enable,
   input  logic         write,
@@ -10,6 +11,9 @@ module history_ram (
 
   logic macro_clock;
   logic [38:0] macro_data;
+  logic access_done;
+  logic read_enable;
+  logic read_clock;
 
   // the macro sees a clock edge only in a cycle in which it is accessed
   clock_gate u_clock_gate (
@@ -28,9 +32,23 @@ module history_ram (
     .rd_out  (macro_data)
   );
 
-  // readers take the output register exactly two cycles after their read,
-  // so it loads every cycle and holds nothing.
+  // readers take the output register exactly two cycles after their read.
+  // The macro output changes only at an access, and the register is clocked
+  // only in the cycle after one.
   always_ff @(posedge clock) begin
+    access_done <= enable;
+  end
+
+  assign read_enable = access_done | ~reset_n;
+
+  clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (read_enable),
+    .test_enable (test_mode),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_data <= macro_data;
   end
 

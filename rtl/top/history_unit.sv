@@ -1,6 +1,7 @@
 module history_unit (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         test_mode,
 
   // phase history memory, address {epoch mod 16, channel}
   output logic         ram_enable,
@@ -26,6 +27,8 @@ module history_unit (
   logic loop_take;
   logic ring_take;
   logic [2:0] ring_read_delay;
+  logic access_enable;
+  logic access_clock;
 
   // the loop processor goes first, so a ring read of the entry written in
   // the same cycle is served after the write and returns the new entry.
@@ -42,7 +45,18 @@ module history_unit (
     end
   end
 
-  always_ff @(posedge clock) begin
+  // the address and entry load in every open cycle, but the memory samples
+  // them only with its enable, which follows a cycle that opened the gate.
+  assign access_enable = ~reset_n | loop_request | ring_request;
+
+  clock_gate u_access_gate (
+    .clock       (clock),
+    .enable      (access_enable),
+    .test_enable (test_mode),
+    .gated_clock (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
     if (loop_take) begin
       ram_address <= loop_address;
     end else begin

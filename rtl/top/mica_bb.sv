@@ -644,6 +644,7 @@ module mica_bb
   context_unit u_context (
     .clock           (core_clock),
     .reset_n         (core_reset_n),
+    .test_mode       (test_mode),
     .ram_enable      (context_enable),
     .ram_write       (context_write),
     .ram_address     (context_address),
@@ -680,6 +681,7 @@ module mica_bb
 
   context_ram u_context_ram0 (
     .clock      (core_clock),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
     .enable     (context_enable[0]),
     .write      (context_write[0]),
@@ -690,6 +692,7 @@ module mica_bb
 
   context_ram u_context_ram1 (
     .clock      (core_clock),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
     .enable     (context_enable[1]),
     .write      (context_write[1]),
@@ -702,6 +705,7 @@ module mica_bb
   sum_unit u_sums (
     .clock              (core_clock),
     .reset_n            (core_reset_n),
+    .test_mode          (test_mode),
     .ram_enable         (sum_enable),
     .ram_write          (sum_write),
     .ram_address        (sum_address),
@@ -734,6 +738,7 @@ module mica_bb
   for (genvar k = 0; k < TAPS; k++) begin : g_sum
     sum_ram u_sum_ram (
       .clock      (core_clock),
+      .reset_n    (core_reset_n),
       .test_mode  (test_mode),
       .enable     (sum_enable[k]),
       .write      (sum_write[k]),
@@ -747,6 +752,7 @@ module mica_bb
   code_unit u_code (
     .clock           (core_clock),
     .reset_n         (core_reset_n),
+    .test_mode       (test_mode),
     .ram_enable      (code_enable),
     .ram_write       (code_write),
     .ram_address     (code_address),
@@ -771,6 +777,7 @@ module mica_bb
 
   code_ram u_code_ram0 (
     .clock      (core_clock),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
     .enable     (code_enable[0]),
     .write      (code_write[0]),
@@ -781,6 +788,7 @@ module mica_bb
 
   code_ram u_code_ram1 (
     .clock      (core_clock),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
     .enable     (code_enable[1]),
     .write      (code_write[1]),
@@ -791,6 +799,7 @@ module mica_bb
 
   code_ram u_code_ram2 (
     .clock      (core_clock),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
     .enable     (code_enable[2]),
     .write      (code_write[2]),
@@ -803,6 +812,7 @@ module mica_bb
   history_unit u_history (
     .clock           (core_clock),
     .reset_n         (core_reset_n),
+    .test_mode       (test_mode),
     .ram_enable      (history_enable),
     .ram_write       (history_write),
     .ram_address     (history_address),
@@ -821,6 +831,7 @@ module mica_bb
 
   history_ram u_history_ram (
     .clock      (core_clock),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
     .enable     (history_enable),
     .write      (history_write),

@@ -3,6 +3,7 @@ module sum_unit
 (
   input  logic                     clock,
   input  logic                     reset_n,
+  input  logic                     test_mode,
 
   // one sum memory per tap, address {channel, antenna}, word {Q, I}
   output logic [TAPS-1:0]          ram_enable,
@@ -49,6 +50,8 @@ module sum_unit
   logic [2:0] ring_read_delay;
   logic [2:0][2:0] loop_tap_delay;
   logic [2:0] ring_tap_latched;
+  logic access_enable;
+  logic access_clock;
 
   // arbitration: turnaround, then loop processor, then ring
   always_comb begin
@@ -68,6 +71,16 @@ module sum_unit
     end
   end
 
+  // clock of the access registers, open in any cycle that can load one
+  assign access_enable = ~reset_n | (|turn_read) | (|turn_capture) | (|turn_write) | loop_request | loop_read_delay[0] | loop_read_delay[1] | ring_request;
+
+  clock_gate u_access_gate (
+    .clock       (clock),
+    .enable      (access_enable),
+    .test_enable (test_mode),
+    .gated_clock (access_clock)
+  );
+
   // memory pins
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -81,7 +94,9 @@ module sum_unit
     end
   end
 
-  always_ff @(posedge clock) begin
+  // the address loads in every open cycle, but the memory samples it only
+  // with its enable, which follows a cycle that opened the gate.
+  always_ff @(posedge access_clock) begin
     for (int k = 0; k < TAPS; k++) begin
       if (turn_read[k]) begin
         ram_address[k] <= turn_read_address[k];
@@ -96,7 +111,7 @@ module sum_unit
   end
 
   // I waits in the write register until Q arrives the next cycle
-  always_ff @(posedge clock) begin
+  always_ff @(posedge access_clock) begin
     for (int k = 0; k < TAPS; k++) begin
       if (turn_capture[k]) begin
         ram_write_data[k][31:0] <= engine_data[k];
@@ -122,7 +137,9 @@ module sum_unit
     end
   end
 
-  always_ff @(posedge clock) begin
+  // the tap shifts only while the gate is open, which covers the take and
+  // the two cycles after it, the only shifts that a loop read uses.
+  always_ff @(posedge access_clock) begin
     loop_tap_delay <= {loop_tap_delay[1:0], loop_tap};
     if (ring_take) begin
       ring_tap_latched <= ring_tap;

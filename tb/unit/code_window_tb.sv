@@ -41,6 +41,7 @@ module code_window_tb;
   code_unit dut (
     .clock           (clock),
     .reset_n         (reset_n),
+    .test_mode       (1'b0),
     .ram_enable      (ram_enable),
     .ram_write       (ram_write),
     .ram_address     (ram_address),
@@ -66,6 +67,8 @@ module code_window_tb;
   for (genvar m = 0; m < 3; m++) begin : g_ram
     code_ram u_code_ram (
       .clock      (clock),
+      .reset_n    (reset_n),
+      .test_mode  (1'b0),
       .enable     (ram_enable[m]),
       .write      (ram_write[m]),
       .address    (ram_address),

@@ -212,6 +212,7 @@ module register_block_tb;
   context_unit u_context (
     .clock           (clock),
     .reset_n         (reset_n),
+    .test_mode       (1'b0),
     .ram_enable      (context_enable),
     .ram_write       (context_ram_write),
     .ram_address     (context_address),
@@ -248,6 +249,8 @@ module register_block_tb;
 
   context_ram u_context_ram0 (
     .clock      (clock),
+    .reset_n    (reset_n),
+    .test_mode  (1'b0),
     .enable     (context_enable[0]),
     .write      (context_ram_write[0]),
     .address    (context_address),
@@ -257,6 +260,8 @@ module register_block_tb;
 
   context_ram u_context_ram1 (
     .clock      (clock),
+    .reset_n    (reset_n),
+    .test_mode  (1'b0),
     .enable     (context_enable[1]),
     .write      (context_ram_write[1]),
     .address    (context_address),
@@ -267,6 +272,7 @@ module register_block_tb;
   sum_unit u_sums (
     .clock              (clock),
     .reset_n            (reset_n),
+    .test_mode          (1'b0),
     .ram_enable         (sum_enable),
     .ram_write          (sum_ram_write),
     .ram_address        (sum_address),
@@ -299,6 +305,8 @@ module register_block_tb;
   for (genvar k = 0; k < TAPS; k++) begin : g_sum
     sum_ram u_sum_ram (
       .clock      (clock),
+      .reset_n    (reset_n),
+      .test_mode  (1'b0),
       .enable     (sum_enable[k]),
       .write      (sum_ram_write[k]),
       .address    (sum_address[k]),
@@ -314,6 +322,7 @@ module register_block_tb;
   code_unit u_code (
     .clock           (clock),
     .reset_n         (reset_n),
+    .test_mode       (1'b0),
     .ram_enable      (code_enable),
     .ram_write       (code_ram_write),
     .ram_address     (code_address),
@@ -339,6 +348,8 @@ module register_block_tb;
   for (genvar m = 0; m < 3; m++) begin : g_code
     code_ram u_code_ram (
       .clock      (clock),
+      .reset_n    (reset_n),
+      .test_mode  (1'b0),
       .enable     (code_enable[m]),
       .write      (code_ram_write[m]),
       .address    (code_address),
@@ -350,6 +361,7 @@ module register_block_tb;
   history_unit u_history (
     .clock           (clock),
     .reset_n         (reset_n),
+    .test_mode       (1'b0),
     .ram_enable      (history_enable),
     .ram_write       (history_ram_write),
     .ram_address     (history_ram_address),
@@ -368,6 +380,8 @@ module register_block_tb;
 
   history_ram u_history_ram (
     .clock      (clock),
+    .reset_n    (reset_n),
+    .test_mode  (1'b0),
     .enable     (history_enable),
     .write      (history_ram_write),
     .address    (history_ram_address),

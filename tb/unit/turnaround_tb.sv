@@ -262,6 +262,7 @@ module turnaround_tb;
   context_unit u_context (
     .clock           (clock),
     .reset_n         (reset_n),
+    .test_mode       (1'b0),
     .ram_enable      (context_enable),
     .ram_write       (context_write),
     .ram_address     (context_address),
@@ -299,6 +300,8 @@ module turnaround_tb;
   for (genvar w = 0; w < 2; w++) begin : g_context
     context_ram u_context_ram (
       .clock      (clock),
+      .reset_n    (reset_n),
+      .test_mode  (1'b0),
       .enable     (context_enable[w]),
       .write      (context_write[w]),
       .address    (context_address),
@@ -310,6 +313,7 @@ module turnaround_tb;
   sum_unit u_sums (
     .clock              (clock),
     .reset_n            (reset_n),
+    .test_mode          (1'b0),
     .ram_enable         (sum_enable),
     .ram_write          (sum_write),
     .ram_address        (sum_address),
@@ -342,6 +346,8 @@ module turnaround_tb;
   for (genvar k = 0; k < TAPS; k++) begin : g_sum
     sum_ram u_sum_ram (
       .clock      (clock),
+      .reset_n    (reset_n),
+      .test_mode  (1'b0),
       .enable     (sum_enable[k]),
       .write      (sum_write[k]),
       .address    (sum_address[k]),
@@ -353,6 +359,7 @@ module turnaround_tb;
   code_unit u_code (
     .clock           (clock),
     .reset_n         (reset_n),
+    .test_mode       (1'b0),
     .ram_enable      (code_enable),
     .ram_write       (code_write),
     .ram_address     (code_address),
@@ -378,6 +385,8 @@ module turnaround_tb;
   for (genvar m = 0; m < 3; m++) begin : g_code
     code_ram u_code_ram (
       .clock      (clock),
+      .reset_n    (reset_n),
+      .test_mode  (1'b0),
       .enable     (code_enable[m]),
       .write      (code_write[m]),
       .address    (code_address),
