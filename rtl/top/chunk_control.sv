@@ -1,6 +1,7 @@
 module chunk_control (
   input  logic               clock,
   input  logic               reset_n,
+  input  logic               test_mode,
 
   // converter words, one at a time and never held back
   input  logic               word_valid,
@@ -38,10 +39,32 @@ module chunk_control (
   logic write_now;
   logic [8:0] write_address;
   logic last_word;
+  logic word_enable;
+  logic handover_enable;
+  logic word_clock;
+  logic handover_clock;
+
+  // clock gates
+  assign word_enable = ~reset_n | word_valid | write_now;
+  assign handover_enable = ~reset_n | word_chunk_start | first_write | last_word | chunk_valid | chunk_overrun;
+
+  clock_gate u_word_gate (
+    .clock       (clock),
+    .enable      (word_enable),
+    .test_enable (test_mode),
+    .gated_clock (word_clock)
+  );
+
+  clock_gate u_handover_gate (
+    .clock       (clock),
+    .enable      (handover_enable),
+    .test_enable (test_mode),
+    .gated_clock (handover_clock)
+  );
 
   // a chunk-start word restarts the chunk wherever the count stands, which
   // discards a chunk cut short by a converter reset or a FIFO overflow.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge word_clock) begin
     if (!reset_n) begin
       filling <= 1'b0;
       fill_count <= 9'd0;
@@ -56,14 +79,14 @@ module chunk_control (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge handover_clock) begin
     if (word_valid & word_chunk_start) begin
       fill_tag <= word_chunk_tag;
     end
   end
 
   // write stage
-  always_ff @(posedge clock) begin
+  always_ff @(posedge word_clock) begin
     if (!reset_n) begin
       write_now <= 1'b0;
       first_write <= 1'b0;
@@ -75,7 +98,7 @@ module chunk_control (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge word_clock) begin
     if (word_valid) begin
       write_address <= word_chunk_start ? 9'd0 : fill_count;
       ram_write_data <= word_data;
@@ -83,14 +106,14 @@ module chunk_control (
   end
 
   // timescale of the first word, taken in its write cycle
-  always_ff @(posedge clock) begin
+  always_ff @(posedge handover_clock) begin
     if (first_write) begin
       fill_time <= time_now;
     end
   end
 
   // hand-over, or a drop while the scheduler still works on the last chunk
-  always_ff @(posedge clock) begin
+  always_ff @(posedge handover_clock) begin
     if (!reset_n) begin
       fill_buffer <= 1'b0;
       chunk_valid <= 1'b0;
@@ -105,7 +128,7 @@ module chunk_control (
   end
 
   // the handed-over chunk's buffer, tag and time hold until the next one
-  always_ff @(posedge clock) begin
+  always_ff @(posedge handover_clock) begin
     if (last_word & ~scheduler_busy) begin
       chunk_buffer <= fill_buffer;
       chunk_tag <= fill_tag;

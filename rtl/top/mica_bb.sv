@@ -504,6 +504,7 @@ module mica_bb
   chunk_control u_chunk (
     .clock            (core_clock),
     .reset_n          (core_reset_n),
+    .test_mode        (test_mode),
     .word_valid       (word_valid),
     .word_data        (word_data),
     .word_chunk_start (word_chunk_start),
@@ -526,6 +527,7 @@ module mica_bb
 
   chunk_ram u_chunk_ram0 (
     .clock      (core_clock),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
     .enable     (chunk_enable[0]),
     .write      (chunk_write[0]),
@@ -536,6 +538,7 @@ module mica_bb
 
   chunk_ram u_chunk_ram1 (
     .clock      (core_clock),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
     .enable     (chunk_enable[1]),
     .write      (chunk_write[1]),
@@ -546,6 +549,7 @@ module mica_bb
 
   chunk_ram u_chunk_ram2 (
     .clock      (core_clock),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
     .enable     (chunk_enable[2]),
     .write      (chunk_write[2]),
@@ -556,6 +560,7 @@ module mica_bb
 
   chunk_ram u_chunk_ram3 (
     .clock      (core_clock),
+    .reset_n    (core_reset_n),
     .test_mode  (test_mode),
     .enable     (chunk_enable[3]),
     .write      (chunk_write[3]),
@@ -567,6 +572,7 @@ module mica_bb
   pass_scheduler u_scheduler (
     .clock                   (core_clock),
     .reset_n                 (core_reset_n),
+    .test_mode               (test_mode),
     .chunk_valid             (chunk_valid),
     .chunk_buffer            (chunk_buffer),
     .chunk_tag               (chunk_tag),
@@ -633,6 +639,7 @@ module mica_bb
   replay_tree u_replay (
     .clock               (core_clock),
     .reset_n             (core_reset_n),
+    .test_mode           (test_mode),
     .replay_read         (replay_read),
     .replay_ram          (replay_ram),
     .chunk_data          (chunk_read_data),

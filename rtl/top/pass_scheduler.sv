@@ -3,6 +3,7 @@ module pass_scheduler
 (
   input  logic                   clock,
   input  logic                   reset_n,
+  input  logic                   test_mode,
 
   // chunks
   input  logic                   chunk_valid,
@@ -120,6 +121,7 @@ module pass_scheduler
   localparam logic [9:0] REPLAY_LAST = 10'd570;
   localparam logic [9:0] SLOT_LAST = 10'd575;
   localparam logic [4:0] FINAL_SLOT = 5'd16;
+  localparam logic [9:0] TURNAROUND_OPEN_LAST = SUM_RESERVED_LAST + 10'd1;
 
   typedef enum logic [1:0] {
     BEAT_NONE,
@@ -127,6 +129,17 @@ module pass_scheduler
     BEAT_LANE,
     BEAT_CONTROL
   } beat_kind_t;
+
+  // clock gates
+  logic sequence_enable;
+  logic epoch_enable;
+  logic turnaround_enable;
+  logic sequence_clock;
+  logic epoch_clock;
+  logic turnaround_clock;
+  logic turnaround_open;
+  logic running_delayed;
+  logic epoch_done_delayed;
 
   // chunk sequence
   logic held;
@@ -247,6 +260,52 @@ module pass_scheduler
     endcase
   endfunction
 
+  // clock gates
+  assign sequence_enable = ~reset_n | chunk_valid | held | running | running_delayed | epoch_done | new_epoch_after_change;
+  assign epoch_enable = ~reset_n | held | epoch_done | epoch_done_delayed;
+  assign turnaround_enable = ~reset_n | turnaround_open;
+
+  clock_gate u_sequence_gate (
+    .clock       (clock),
+    .enable      (sequence_enable),
+    .test_enable (test_mode),
+    .gated_clock (sequence_clock)
+  );
+
+  clock_gate u_epoch_gate (
+    .clock       (clock),
+    .enable      (epoch_enable),
+    .test_enable (test_mode),
+    .gated_clock (epoch_clock)
+  );
+
+  clock_gate u_turnaround_gate (
+    .clock       (clock),
+    .enable      (turnaround_enable),
+    .test_enable (test_mode),
+    .gated_clock (turnaround_clock)
+  );
+
+  // the turnaround gate's enable is decided a cycle ahead, to keep the tick
+  // compare out of the enable path
+  always_ff @(posedge sequence_clock) begin
+    if (!reset_n) begin
+      turnaround_open <= 1'b0;
+      running_delayed <= 1'b0;
+    end else begin
+      turnaround_open <= start_check | (running & ((tick == SLOT_LAST) | (tick < TURNAROUND_OPEN_LAST)));
+      running_delayed <= running;
+    end
+  end
+
+  always_ff @(posedge epoch_clock) begin
+    if (!reset_n) begin
+      epoch_done_delayed <= 1'b0;
+    end else begin
+      epoch_done_delayed <= epoch_done;
+    end
+  end
+
   // chunk hand-over and start
   assign busy = held | running;
   assign loop_idle = ~running & ~loop_pending;
@@ -257,7 +316,7 @@ module pass_scheduler
   // and its write of the same channel.
   assign starting = held & ~running & ~start_check & ~change_busy & ~loop_context_request;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sequence_clock) begin
     if (!reset_n) begin
       held <= 1'b0;
       start_check <= 1'b0;
@@ -290,14 +349,14 @@ module pass_scheduler
 
   assign turnaround_end = running & (tick == TURNAROUND_LAST);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge epoch_clock) begin
     if (starting) begin
       stage_match <= stage_armed & (chunk_tag == stage_target);
       stage_passed <= stage_armed & (chunk_tag > stage_target);
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sequence_clock) begin
     if (!reset_n) begin
       stage_write <= 1'b0;
       stage_applied <= 1'b0;
@@ -310,15 +369,13 @@ module pass_scheduler
   end
 
   // epochs
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sequence_clock) begin
     if (!reset_n) begin
       chunk_index <= 8'd0;
       restart_epoch <= 1'b0;
       epoch_first <= 1'b0;
       epoch_last <= 1'b0;
       epoch_end <= 1'b0;
-      epoch_stamp <= 48'd0;
-      epoch_time <= 64'd0;
       loop_overrun <= 1'b0;
     end else begin
       epoch_end <= 1'b0;
@@ -333,8 +390,6 @@ module pass_scheduler
         loop_overrun <= loop_pending;
         if (restart_epoch | (chunk_index == 8'd0)) begin
           chunk_index <= 8'd0;
-          epoch_stamp <= chunk_tag;
-          epoch_time <= chunk_time;
         end
       end
       if (turnaround_end & (slot == FINAL_SLOT)) begin
@@ -344,12 +399,21 @@ module pass_scheduler
     end
   end
 
+  always_ff @(posedge epoch_clock) begin
+    if (!reset_n) begin
+      epoch_stamp <= 48'd0;
+      epoch_time <= 64'd0;
+    end else if (start_check & (restart_epoch | (chunk_index == 8'd0))) begin
+      epoch_stamp <= chunk_tag;
+      epoch_time <= chunk_time;
+    end
+  end
+
   // loop processor slots, each after the turnaround that stores it
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sequence_clock) begin
     if (!reset_n) begin
       epoch_slot_valid <= 1'b0;
       loop_pending <= 1'b0;
-      epoch_count <= 32'd0;
     end else begin
       epoch_slot_valid <= running & epoch_last & storing & (tick == SLOT_NOTICE);
       if (running & epoch_last & storing & (tick == SLOT_NOTICE)) begin
@@ -357,14 +421,22 @@ module pass_scheduler
       end else if (epoch_done) begin
         loop_pending <= 1'b0;
       end
-      if (epoch_done) begin
-        epoch_count <= epoch_count + 32'd1;
-      end
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge epoch_clock) begin
+    if (!reset_n) begin
+      epoch_count <= 32'd0;
+    end else if (epoch_done) begin
+      epoch_count <= epoch_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge sequence_clock) begin
     epoch_slot <= old_slot;
+  end
+
+  always_ff @(posedge epoch_clock) begin
     epoch_index <= epoch_count[3:0];
   end
 
@@ -378,7 +450,7 @@ module pass_scheduler
   // replay reads, reaching the engine pins four cycles later
   assign replay_word = 9'(tick - REPLAY_FIRST);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sequence_clock) begin
     if (!reset_n) begin
       replay_read <= 1'b0;
     end else begin
@@ -386,7 +458,7 @@ module pass_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sequence_clock) begin
     replay_address <= replay_word;
     replay_buffer <= chunk_buffer;
     replay_ram <= {chunk_buffer, replay_word[8]};
@@ -422,7 +494,7 @@ module pass_scheduler
   assign control_now = running & (tick == CONTROL_BEAT);
 
   // reserved windows keep the loop processor and the ring off each memory
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (!reset_n) begin
       context_reserved <= 1'b0;
       sum_reserved <= 1'b0;
@@ -443,7 +515,7 @@ module pass_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (!reset_n) begin
       sum_read <= '0;
       sum_capture <= '0;
@@ -457,7 +529,7 @@ module pass_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     for (int k = 0; k < TAPS; k++) begin
       sum_read_address[k] <= {new_slot, read_engine[k][2:0], sum_read_offset[1]};
       sum_write_address[k] <= {old_slot, write_engine[k][2:0], sum_write_offset[1]};
@@ -468,7 +540,7 @@ module pass_scheduler
   end
 
   // context strobes
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (!reset_n) begin
       context_new_read <= 1'b0;
       context_merge_read <= 1'b0;
@@ -484,7 +556,7 @@ module pass_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     context_new_channel <= {new_slot, lane_read_offset[4:2]};
     if (merge_read_now) begin
       context_merge_channel <= {old_slot, merge_read_offset[4:2]};
@@ -497,7 +569,7 @@ module pass_scheduler
   end
 
   // lane: the context words of the engine's next channel
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (lane_take_now) begin
       lane_engine <= lane_take_offset[4:2];
     end
@@ -518,7 +590,7 @@ module pass_scheduler
   assign code_length_m1 = lane_length_m1;
 
   // carrier increment, offset plus Doppler in NCO units, in two stages
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     carrier_offset <= signal_offset[lane_type];
     carrier_doppler <= 32'($signed(lane_doppler[29:10]));
     carrier_increment <= carrier_offset + carrier_doppler;
@@ -527,7 +599,7 @@ module pass_scheduler
   // code increment with carrier aiding: Doppler times ratio, rounded with
   // dither. One 6-bit digit of the ratio, most significant first, is
   // multiplied in each of the lane's four cycles and added one cycle later.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (lane_take_now & loading) begin
       ratio_digits <= signal_ratio[context_data[1][37:36]];
     end else if (lane_multiply_now) begin
@@ -535,13 +607,13 @@ module pass_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (lane_multiply_now) begin
       digit_product <= 36'($signed(lane_doppler) * $signed({1'b0, ratio_digits[23:18]}));
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (!reset_n) begin
       accumulating <= 1'b0;
       accumulate_first <= 1'b0;
@@ -553,7 +625,7 @@ module pass_scheduler
 
   assign aiding_addend = accumulate_first ? (55'(dither) << 8) : (aiding << 6);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (accumulating) begin
       aiding <= aiding_addend + 55'($signed(digit_product));
     end
@@ -562,7 +634,7 @@ module pass_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (aiding_done_now) begin
       code_increment <= aiding_base + 32'($signed(aiding[54:42]));
     end
@@ -571,7 +643,7 @@ module pass_scheduler
   // dither register, advanced once for each channel loaded
   assign dither_feedback = dither[15] ^ dither[13] ^ dither[12] ^ dither[10];
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (!reset_n) begin
       dither <= DITHER_SEED;
     end else if (accumulate_first) begin
@@ -580,7 +652,7 @@ module pass_scheduler
   end
 
   // control word fields, held for every engine until the control beat
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (lane_hold_now) begin
       if (loading) begin
         control_fields[lane_engine] <= {lane_enable, signal_spacing[lane_type], lane_length_m1, lane_offset, signal_boc[lane_type]};
@@ -597,7 +669,7 @@ module pass_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     for (int p = 0; p < 2; p++) begin
       lane_word[p] <= lane_beat_offset[p][2:0];
     end
@@ -624,7 +696,7 @@ module pass_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (!reset_n) begin
       beat_kind <= {8{BEAT_NONE}};
     end else begin
@@ -643,7 +715,7 @@ module pass_scheduler
   end
 
   // the half and zero selects are kept once a sum memory, so that each drives only its own tap's 32 bits
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     beat_zero <= {TAPS{zero_sums}};
     beat_loading <= loading;
     beat_quadrature <= {TAPS{sum_beat_offset[0]}};
@@ -674,7 +746,7 @@ module pass_scheduler
 
   // beat registers, which drive the engine pins. The last turnaround of a
   // chunk loads zeros and a control word with the channel disabled.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     if (!reset_n) begin
       load_valid <= '0;
     end else begin
@@ -684,7 +756,7 @@ module pass_scheduler
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge turnaround_clock) begin
     for (int e = 0; e < 8; e++) begin
       load_address[e] <= beat_address[e];
       case (beat_kind[e])

@@ -1,6 +1,7 @@
 module replay_tree (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 test_mode,
   input  logic                 replay_read,
   input  logic [1:0]           replay_ram,
   input  logic [3:0][31:0]     chunk_data,
@@ -14,9 +15,31 @@ module replay_tree (
   logic [31:0] root_data;
   logic [1:0] branch_valid;
   logic [1:0][31:0] branch_data;
+  logic root_enable;
+  logic branch_enable;
+  logic root_clock;
+  logic branch_clock;
+
+  // clock gates
+  assign root_enable = ~reset_n | replay_read | read_delay[0] | read_delay[1] | root_valid;
+  assign branch_enable = ~reset_n | root_valid | branch_valid[0] | branch_valid[1];
+
+  clock_gate u_root_gate (
+    .clock       (clock),
+    .enable      (root_enable),
+    .test_enable (test_mode),
+    .gated_clock (root_clock)
+  );
+
+  clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_enable),
+    .test_enable (test_mode),
+    .gated_clock (branch_clock)
+  );
 
   // align the read with the chunk buffer output register
-  always_ff @(posedge clock) begin
+  always_ff @(posedge root_clock) begin
     if (!reset_n) begin
       read_delay <= '0;
     end else begin
@@ -24,12 +47,12 @@ module replay_tree (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge root_clock) begin
     ram_delay <= {ram_delay[0], replay_ram};
   end
 
   // root
-  always_ff @(posedge clock) begin
+  always_ff @(posedge root_clock) begin
     if (!reset_n) begin
       root_valid <= 1'b0;
     end else begin
@@ -37,13 +60,13 @@ module replay_tree (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge root_clock) begin
     root_data <= chunk_data[ram_delay[1]];
   end
 
   // one branch for each column of four engines. The two are equal by
   // design and must be kept apart in synthesis.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge branch_clock) begin
     if (!reset_n) begin
       branch_valid <= 2'b00;
     end else begin
@@ -51,7 +74,7 @@ module replay_tree (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge branch_clock) begin
     branch_data <= {2{root_data}};
   end
 

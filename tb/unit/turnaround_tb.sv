@@ -152,6 +152,7 @@ module turnaround_tb;
   pass_scheduler u_scheduler (
     .clock                   (clock),
     .reset_n                 (reset_n),
+    .test_mode               (1'b0),
     .chunk_valid             (chunk_valid),
     .chunk_buffer            (chunk_buffer),
     .chunk_tag               (chunk_tag),
@@ -218,6 +219,7 @@ module turnaround_tb;
   chunk_control u_chunk (
     .clock            (clock),
     .reset_n          (reset_n),
+    .test_mode        (1'b0),
     .word_valid       (word_valid),
     .word_data        (word_data),
     .word_chunk_start (word_chunk_start),
@@ -241,6 +243,8 @@ module turnaround_tb;
   for (genvar m = 0; m < 4; m++) begin : g_chunk
     chunk_ram u_chunk_ram (
       .clock      (clock),
+      .reset_n    (reset_n),
+      .test_mode  (1'b0),
       .enable     (chunk_enable[m]),
       .write      (chunk_write[m]),
       .address    (chunk_address[m]),
@@ -252,6 +256,7 @@ module turnaround_tb;
   replay_tree u_replay (
     .clock               (clock),
     .reset_n             (reset_n),
+    .test_mode           (1'b0),
     .replay_read         (replay_read),
     .replay_ram          (replay_ram),
     .chunk_data          (chunk_read_data),
