@@ -853,9 +853,10 @@ a ``clock_gate`` in the unit whose registers it clocks, named after the group
 that it serves. Its test enable is ``test_mode``, so every gate is open in
 shift and in every test mode, and every enable contains the synchronized
 reset of the gate's domain, so gated registers see each reset of their own
-domain. A reset of another domain alone opens no gate. Sustained wide and
-narrow traffic differ only in the clock rate, so each gate opens in the same
-cycles of a chunk in both modes.
+domain. A reset of another domain alone opens no gate, except capture's two
+gates, whose registers also take the FIFO clear that a core reset starts.
+Sustained wide and narrow traffic differ only in the clock rate, so each
+gate opens in the same cycles of a chunk in both modes.
 
 A gated register keeps its own load condition, and the gate's enable covers
 every cycle in which a register behind it can load or reset. Such a register
@@ -1036,18 +1037,16 @@ which nothing reads them.
        ``adc_rst_n`` or ``ring_rst_n`` reset. Open in shift
    * - ``u_registers.u_access_gate`` (``core_clk``)
      - the access in flight: ``write``, ``address``, ``data``, ``target``,
-       ``read_only``, ``response_status``, ``response_data``, the write
-       strobes (``clock_measure_valid``, ``time_set_valid``,
-       ``time_step_valid``, new ``time_inc_valid``) and the four memory
-       requests (159)
+       ``read_only``, ``response_status``, ``response_data`` (151)
      - ``~reset_n | request_valid | (state != ACCESS_IDLE)``, where
        ``request_valid`` is the ring handshake's register (exact superset:
        the capture loads only on ``request_valid`` in ``ACCESS_IDLE``, every
-       other load and strobe falls in a state other than ``ACCESS_IDLE``)
+       other load falls in a state other than ``ACCESS_IDLE``)
      - from the request of a ring access to its response, and every core
        reset cycle. Closed in traffic, turnarounds, spare passes and idle,
-       and in an ``adc_rst_n`` reset. A ``ring_rst_n`` reset opens it only
-       for an access already on the register port. Open in shift
+       and in an ``adc_rst_n`` reset. The register block takes only the core
+       reset, so an access already on the register port at a ``ring_rst_n``
+       reset runs to its response with the gate open. Open in shift
    * - ``u_timescale.u_adjust_gate`` (``core_clk``)
      - the set and step pipeline: ``set_value``, ``step_a``, ``step_b``,
        ``step_low``, ``step_carry``, ``step_high_a``, ``step_b_negative``,
@@ -1055,14 +1054,16 @@ which nothing reads them.
        ``base``, ``base_negative``, ``addend_middle``, ``addend_carry``,
        ``addend_upper`` (439)
      - ``~core_reset_n | adjust_event | (|adjust_stage)``. ``adjust_event``
-       is the OR of ``time_set_valid``, ``time_step_valid``,
-       ``clock_step_valid``, ``time_inc_valid``, ``switch_pending``,
-       ``dead_time_valid`` and ``dead_active`` (``dead_remaining`` was not
-       zero in the cycle before). ``adjust_stage`` is a four-stage shift of
+       is the OR of ``time_set_valid``, the set stages ``set_request`` to
+       ``set_done``, ``time_step_valid``, ``clock_step_valid``,
+       ``time_inc_valid`` (high in the first cycle that shows a new
+       ``TIME_INC``), ``switch_pending``, ``dead_time_valid`` and
+       ``dead_active`` (``dead_remaining`` was not zero in the cycle
+       before). ``adjust_stage`` is a four-stage shift of
        ``adjust_event``, set to all ones by the core reset, because the
        deepest register (``addend_upper``) changes four cycles after the
        event that starts it (exact superset, all terms from registers)
-     - five cycles from a TIME_SET, TIME_STEP or TIME_INC write or a step of
+     - ten cycles from a TIME_SET, five from a TIME_STEP or TIME_INC write or a step of
        the clock filter, from the cycle after a source switch until its dead
        time is paid out and four cycles more, every core reset cycle and the
        four after it. Closed in traffic, turnarounds, spare passes and idle
@@ -1095,10 +1096,11 @@ which nothing reads them.
        holds the write side. Open in shift
    * - ``u_capture.u_tag_gate`` (``adc_clk``)
      - ``start_count``, ``chunk_tag`` (96)
-     - ``~count_reset_n | ~write_reset_n | restart_now | (position ==
-       1023) | gap_arrived | (word_valid & write_chunk_start)``, from
-       registers and the FIFO's held flag (exact superset: the next
-       position is 0 only at position 1023 or a restart)
+     - ``~count_reset_n | ~write_reset_n | restart_now | position_last |
+       gap_arrived | (word_valid & write_chunk_start)``, from registers and
+       the FIFO's held flag. ``position_last`` is set at position 1023,
+       loaded a sample ahead (exact superset: the next position is 0 only at
+       position 1023 or a restart)
      - two ``adc_clk`` cycles in 1,024 (the last sample of a chunk and the
        first word of the next) whether capture runs or not, the cycle a
        gap arrives after a mode change, every ``adc_rst_n`` reset cycle and
@@ -1155,17 +1157,19 @@ These registers stay on the ungated tree:
 
 * The timescale's count segments, carries, ``time_out`` and the PPS
   pipeline, which change every cycle, and ``narrow_now``,
-  ``switch_pending``, ``dead_remaining`` and the set strobes, which form the
-  adjust gate's enable. ``lead_correction`` and ``lead_steps`` load in the
+  ``switch_pending``, ``dead_remaining``, ``dead_discard`` and the five set
+  stages, which form the adjust gate's enable. ``lead_correction`` and ``lead_steps`` load in the
   cycle of a switch, which only the unsynchronized ``pll_lo`` enable shows,
   and that enable must not reach a gate's enable pin.
 * The flags from which the enables are made: the register block's access
-  state, ``response_valid``, its sticky status bits and staged-write flags;
+  state, ``response_valid``, its sticky status bits and staged-write flags,
+  its four write strobes and four memory requests;
   the mode controller's state, request and pulse registers; the memory units'
   ``ram_enable``, ``ram_write``, grants and read delays; the wrappers'
   ``access_done`` and ``read_done``.
 * Every synchronizer, the FIFO's pointers, Gray codes and clear handshake,
-  capture's input sample, count, position, ``last_count`` and status bits,
+  capture's input sample, count, position, ``position_last``,
+  ``last_count`` and status bits,
   and the rate monitor's period and gap counters, which count ``pll_hi``
   cycles whether or not a mode change is under way.
 * The clock and reset unit, the reset pipelines to the engines, the ring
@@ -1179,8 +1183,8 @@ top. Every enable is an OR of flip-flop outputs and the synchronized reset,
 through at most four gate levels, with no SRAM output, adder or compare wider
 than four bits in its cone. Where the exact condition is deeper, a flag one
 cycle ahead holds it: ``turnaround_open`` in the scheduler, set exactly in
-cycles 0 to 45 of a turnaround, and ``dead_active`` and the four-stage
-``adjust_stage`` in the timescale. The read gates of the wrappers take their
+cycles 0 to 45 of a turnaround, ``dead_active`` and the four-stage
+``adjust_stage`` in the timescale, and ``position_last`` in capture. The read gates of the wrappers take their
 enable from a flip-flop beside them.
 
 The tree builder hangs each gate near its registers, balances the gated

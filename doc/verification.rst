@@ -162,14 +162,38 @@ misses, each of which fails the target only if it passes. It is empty.
      - Result
    * - ``async_fifo_tb``, ``capture_tb``, ``code_window_tb``,
        ``corr_engine_unit_tb``, ``mode_controller_advance_tb``,
-       ``mode_controller_tb``, ``register_block_tb``, ``timescale_tb``,
-       ``turnaround_tb``
+       ``mode_controller_tb``, ``rate_monitor_tb``, ``register_block_tb``,
+       ``timescale_tb``, ``timescale_set_tb``, ``turnaround_tb``
      - pass
    * - ``glitch_free_mux_tb``
      - pass. Worst ``time_out`` error 0.73 ``pll_hi`` periods outside a
        switch, 1.85 during one and 0.15 in wide mode, shortest ``core_clk``
        phases 407.3 ps, dead times to ``pll_lo`` of 2 (once), 3 (six times)
        and 4 (once)
+
+The testbenches of the register block, the timescale, the mode controller
+(``mode_controller_advance_tb``), the rate monitor, the converter FIFO and
+capture check their units' clock gates (Mica-BB specification, Clock gating
+of the top). Each runs a second copy of its unit with ``test_mode`` high, so
+that every gate is open as before release 1.4, on the same inputs, and
+compares every output on every edge out of reset, and the registers behind
+the gates where they are not outputs. Capture's packed word and its
+chunk-start mark are compared only under ``word_valid``, and a word that
+enters the FIFO must have been packed from two loads with the pack gate
+open. The register block's testbench also requires each write strobe to be
+high for one cycle at a time. Each of these testbenches requires its gates to
+be seen closed, and prints the number of closed edges and of differences
+(``timescale_tb``: 484,703 edges, 397,029 closed, no difference). Each was
+seen failing on a narrowed enable: ``adjust_stage`` cut to three stages or
+``dead_active`` left out (the latter only with the dead times of 12 and 15
+periods, beyond the specification's, that the timescale's testbench runs at
+its end against the open copy alone), the mode request term left out of the
+change gate, ``request_valid`` left out of the access gate, the core reset
+left out of the FIFO's word gate, ``position_last`` left out of the tag gate
+and the reset left out of the gap gate. Leaving the resets out of the pack
+gate is not seen, because the pack registers take no reset and capture sets
+``sample_writing`` during the converter reset whenever a word can follow.
+``rate_monitor_tb`` is new in release 1.4.
 
 The glitch-free mux's testbench runs the clock and reset unit with the
 timescale behind it, ``pll_lo`` at a phase drawn from the seed (or given as

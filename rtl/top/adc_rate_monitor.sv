@@ -1,6 +1,7 @@
 module adc_rate_monitor (
   input  logic        pll_hi_clock,
   input  logic        pll_hi_reset_n,
+  input  logic        test_mode,
   input  logic        adc_edge_toggle,
   input  logic        marker_toggle,
   input  logic        restart_toggle,
@@ -28,6 +29,8 @@ module adc_rate_monitor (
   logic [3:0] gap_phase;
   logic [28:0] gap_count_tens;
   logic gap_full;
+  logic gap_enable;
+  logic gap_clock;
 
   sync_bits #(
     .WIDTH (3)
@@ -96,9 +99,6 @@ module adc_rate_monitor (
       gap_count <= '0;
       gap_phase <= 4'd5;
       gap_count_tens <= '0;
-      gap <= '0;
-      gap_tens <= '0;
-      gap_toggle <= 1'b0;
     end else begin
       if (marker_seen) begin
         gap_count <= '0;
@@ -113,7 +113,25 @@ module adc_rate_monitor (
           gap_phase <= gap_phase + 4'd1;
         end
       end
+    end
+  end
 
+  // gap results, clocked only at a restart
+  assign gap_enable = ~pll_hi_reset_n | restart_seen;
+
+  clock_gate u_gap_gate (
+    .clock       (pll_hi_clock),
+    .enable      (gap_enable),
+    .test_enable (test_mode),
+    .gated_clock (gap_clock)
+  );
+
+  always_ff @(posedge gap_clock) begin
+    if (!pll_hi_reset_n) begin
+      gap <= '0;
+      gap_tens <= '0;
+      gap_toggle <= 1'b0;
+    end else begin
       if (restart_seen) begin
         gap <= gap_full ? gap_count : gap_count + 32'd1;
         gap_tens <= (gap_phase == 4'd9) & ~gap_full ? gap_count_tens + 29'd1 : gap_count_tens;

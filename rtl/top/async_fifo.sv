@@ -1,4 +1,5 @@
 module async_fifo (
+  input  logic        test_mode,
   input  logic        write_clock,
   input  logic        adc_reset_n,
   input  logic        write_valid,
@@ -36,6 +37,10 @@ module async_fifo (
   logic [3:0] read_pointer_next;
   logic [3:0] write_gray_seen;
   logic [32:0] read_word;
+  logic memory_enable;
+  logic memory_clock;
+  logic word_enable;
+  logic word_clock;
 
   // clearing is led from the core side, so that neither pointer jumps while the
   // other side reads it: the core holds its side and asks for a clear, the
@@ -106,7 +111,17 @@ module async_fifo (
     end
   end
 
-  always_ff @(posedge write_clock) begin
+  // the words, clocked only for a write
+  assign memory_enable = ~adc_reset_n | (write_valid & write_ready);
+
+  clock_gate u_memory_gate (
+    .clock       (write_clock),
+    .enable      (memory_enable),
+    .test_enable (test_mode),
+    .gated_clock (memory_clock)
+  );
+
+  always_ff @(posedge memory_clock) begin
     if (write_valid & write_ready) begin
       memory[write_pointer[2:0]] <= {write_chunk_start, write_data};
     end
@@ -156,14 +171,24 @@ module async_fifo (
     end
   end
 
-  always_ff @(posedge read_clock) begin
+  // the word and tag taken from the FIFO, clocked while it holds a word
+  assign word_enable = ~core_reset_n | (~read_held & (read_gray != write_gray_seen));
+
+  clock_gate u_word_gate (
+    .clock       (read_clock),
+    .enable      (word_enable),
+    .test_enable (test_mode),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     if (~read_held & (read_gray != write_gray_seen)) begin
       word_data <= read_word[31:0];
     end
   end
 
   // tag of the chunk, held by capture from before its first word was written
-  always_ff @(posedge read_clock) begin
+  always_ff @(posedge word_clock) begin
     if (!core_reset_n) begin
       word_chunk_tag <= '0;
     end else if (~read_held & (read_gray != write_gray_seen) & read_word[32]) begin

@@ -1,4 +1,5 @@
 module capture (
+  input  logic        test_mode,
   input  logic        adc_clock,
   input  logic [15:0] adc_data,
   input  logic        count_reset_n,
@@ -58,6 +59,11 @@ module capture (
   logic running;
   logic [2:0] status_seen;
   logic acknowledge;
+  logic position_last;
+  logic tag_enable;
+  logic tag_clock;
+  logic pack_enable;
+  logic pack_clock;
 
   // requests from the core: levels of core registers, not cleared by a reset
   // of this side, so that they hold on its first edge out of reset
@@ -133,6 +139,7 @@ module capture (
   always_ff @(posedge adc_clock) begin
     if (!count_reset_n) begin
       position <= 10'd1;
+      position_last <= 1'b0;
       count <= step;
       last_count <= '0;
       adc_edge_toggle <= 1'b0;
@@ -140,6 +147,7 @@ module capture (
       restart_toggle <= 1'b0;
     end else begin
       position <= position_next;
+      position_last <= position_next == 10'd1023;
       count <= count_next;
       adc_edge_toggle <= ~adc_edge_toggle;
       if (marker_next) begin
@@ -152,6 +160,29 @@ module capture (
     end
   end
 
+  // start count and chunk tag change only where a chunk starts, at a restart
+  // or when the gap arrives. position_last keeps the position compare out of
+  // the enable.
+  assign tag_enable = ~count_reset_n | ~write_reset_n | restart_now | position_last | gap_arrived
+                    | (word_valid & write_chunk_start);
+
+  clock_gate u_tag_gate (
+    .clock       (adc_clock),
+    .enable      (tag_enable),
+    .test_enable (test_mode),
+    .gated_clock (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock) begin
+    if (!write_reset_n) begin
+      start_count <= '0;
+    end else if (writing_next & (position_next == 10'd0)) begin
+      start_count <= count_next;
+    end else begin
+      start_count <= start_count_now;
+    end
+  end
+
   // run state. chunk 0 is set to be written during the converter reset; a
   // write side held longer than the count, by a FIFO clear, waits for the next chunk
   always_ff @(posedge adc_clock) begin
@@ -161,7 +192,6 @@ module capture (
       writing <= writing_next & ~count_reset_n;
       sample_writing <= writing_next & ~count_reset_n;
       rebase_pending <= 1'b0;
-      start_count <= '0;
       overflow_flag <= 1'b0;
     end else begin
       gap_previous <= gap_seen;
@@ -173,12 +203,6 @@ module capture (
         rebase_pending <= 1'b1;
       end else if (gap_arrived) begin
         rebase_pending <= 1'b0;
-      end
-
-      if (writing_next & (position_next == 10'd0)) begin
-        start_count <= count_next;
-      end else begin
-        start_count <= start_count_now;
       end
 
       // an overflow while the last one is still being answered is already reported
@@ -195,8 +219,18 @@ module capture (
     running <= enable_seen & ~hold_seen;
   end
 
-  // two samples to a word, the earlier in 15:0
-  always_ff @(posedge adc_clock) begin
+  // two samples to a word, the earlier in 15:0. outside a chunk being written
+  // the pack registers hold, because no word is taken from them then.
+  assign pack_enable = ~count_reset_n | ~write_reset_n | sample_writing;
+
+  clock_gate u_pack_gate (
+    .clock       (adc_clock),
+    .enable      (pack_enable),
+    .test_enable (test_mode),
+    .gated_clock (pack_clock)
+  );
+
+  always_ff @(posedge pack_clock) begin
     if (!count_reset_n | !position[0]) begin
       earlier <= sample;
     end else begin
@@ -214,7 +248,7 @@ module capture (
   end
 
   // tag of the chunk whose first word enters the FIFO
-  always_ff @(posedge adc_clock) begin
+  always_ff @(posedge tag_clock) begin
     if (!count_reset_n) begin
       chunk_tag <= '0;
     end else if (write_valid & write_ready & write_chunk_start) begin

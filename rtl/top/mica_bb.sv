@@ -94,6 +94,7 @@ module mica_bb
   logic [63:0] time_set_value;
   logic time_step_valid;
   logic [63:0] time_step_value;
+  logic time_inc_valid;
   logic stage_armed;
   logic [6:0] stage_channel;
   logic [47:0] stage_target;
@@ -284,6 +285,7 @@ module mica_bb
 
   // converter path
   capture u_capture (
+    .test_mode         (test_mode),
     .adc_clock         (adc_clock),
     .adc_data          (adc_data),
     .count_reset_n     (count_reset_n),
@@ -309,6 +311,7 @@ module mica_bb
   );
 
   async_fifo u_adc_fifo (
+    .test_mode         (test_mode),
     .write_clock       (adc_clock),
     .adc_reset_n       (adc_reset_n),
     .write_valid       (write_valid),
@@ -330,6 +333,7 @@ module mica_bb
   adc_rate_monitor u_rate_monitor (
     .pll_hi_clock    (pll_hi_clock),
     .pll_hi_reset_n  (pll_hi_reset_n),
+    .test_mode       (test_mode),
     .adc_edge_toggle (adc_edge_toggle),
     .marker_toggle   (marker_toggle),
     .restart_toggle  (restart_toggle),
@@ -344,6 +348,7 @@ module mica_bb
   mode_controller u_mode (
     .core_clk               (core_clock),
     .core_reset_n           (core_reset_n),
+    .test_mode              (test_mode),
     .mode_request_narrow    (control[1]),
     .epoch_end              (epoch_end),
     .loop_idle              (loop_idle),
@@ -370,7 +375,9 @@ module mica_bb
   timescale u_timescale (
     .core_clk         (core_clock),
     .core_reset_n     (core_reset_n),
+    .test_mode        (test_mode),
     .time_inc         (time_inc),
+    .time_inc_valid   (time_inc_valid),
     .narrow_enabled   (narrow_enabled),
     .dead_time        (dead_time),
     .dead_time_valid  (dead_time_valid),
@@ -425,6 +432,7 @@ module mica_bb
   register_block u_registers (
     .clock               (core_clock),
     .reset_n             (core_reset_n),
+    .test_mode           (test_mode),
     .request_valid       (register_request_valid),
     .request_write       (register_request_write),
     .request_address     (register_request_address),
@@ -450,6 +458,7 @@ module mica_bb
     .time_set_value      (time_set_value),
     .time_step_valid     (time_step_valid),
     .time_step_value     (time_step_value),
+    .time_inc_valid      (time_inc_valid),
     .stage_armed         (stage_armed),
     .stage_channel       (stage_channel),
     .stage_target        (stage_target),

@@ -1,6 +1,7 @@
 module mode_controller (
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        test_mode,
   input  logic        mode_request_narrow,
   input  logic        epoch_end,
   input  logic        loop_idle,
@@ -49,6 +50,8 @@ module mode_controller (
   logic tens_high;
   logic tens_just_high;
   logic [23:0] advance;
+  logic change_enable;
+  logic change_clock;
 
   sync_bits #(
     .WIDTH (2)
@@ -86,6 +89,62 @@ module mode_controller (
   // passes go on up to the epoch end and wait from then until the channels are advanced
   assign passes_held = (state != IDLE) & (state != WAIT_EPOCH) & (state != SWITCHING_ONLY);
 
+  // the change's own records, open from the request to the end of the change
+  assign change_enable = ~core_reset_n | change_busy | (mode_request_narrow ^ narrow_request);
+
+  clock_gate u_change_gate (
+    .clock       (core_clk),
+    .enable      (change_enable),
+    .test_enable (test_mode),
+    .gated_clock (change_clock)
+  );
+
+  always_ff @(posedge change_clock) begin
+    if (!core_reset_n) begin
+      old_narrow <= 1'b0;
+      dead_seen <= 1'b0;
+      advance_samples <= '0;
+      gap_value <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (mode_request_narrow != narrow_request) begin
+            old_narrow <= narrow_request;
+          end
+        end
+
+        STOPPING: begin
+          if (capture_held & loop_idle) begin
+            dead_seen <= 1'b0;
+          end
+        end
+
+        SWITCHING_ONLY: begin
+          if (dead_time_valid) begin
+            gap_value <= {24'd0, dead_time, 32'd0};
+          end
+        end
+
+        SWITCHING: begin
+          if (dead_time_valid) begin
+            dead_seen <= 1'b1;
+            gap_value[63:32] <= {24'd0, dead_time};
+          end
+        end
+
+        GAP_WAIT: begin
+          if (gap_arrived) begin
+            gap_value[31:0] <= gap;
+            advance_samples <= advance;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       state <= IDLE;
@@ -93,12 +152,8 @@ module mode_controller (
       narrow_request <= 1'b0;
       capture_hold <= 1'b0;
       rate_check <= 1'b0;
-      old_narrow <= 1'b0;
-      dead_seen <= 1'b0;
       advance_valid <= 1'b0;
-      advance_samples <= '0;
       new_epoch_after_change <= 1'b0;
-      gap_value <= '0;
     end else begin
       gap_previous <= gap_seen;
       advance_valid <= 1'b0;
@@ -109,7 +164,6 @@ module mode_controller (
         // converter side is waited for, since the converter may be in reset
         IDLE: begin
           if (mode_request_narrow != narrow_request) begin
-            old_narrow <= narrow_request;
             if (capture_running) begin
               state <= WAIT_EPOCH;
             end else begin
@@ -136,14 +190,12 @@ module mode_controller (
         STOPPING: begin
           if (capture_held & loop_idle) begin
             narrow_request <= ~narrow_request;
-            dead_seen <= 1'b0;
             state <= SWITCHING;
           end
         end
 
         SWITCHING_ONLY: begin
           if (dead_time_valid) begin
-            gap_value <= {24'd0, dead_time, 32'd0};
             capture_hold <= 1'b0;
             new_epoch_after_change <= 1'b1;
             state <= IDLE;
@@ -152,10 +204,6 @@ module mode_controller (
 
         // the dead time comes once the new source runs
         SWITCHING: begin
-          if (dead_time_valid) begin
-            dead_seen <= 1'b1;
-            gap_value[63:32] <= {24'd0, dead_time};
-          end
           if ((dead_seen | dead_time_valid) & ~stable_seen) begin
             rate_check <= 1'b1;
             state <= RATE;
@@ -172,8 +220,6 @@ module mode_controller (
 
         GAP_WAIT: begin
           if (gap_arrived) begin
-            gap_value[31:0] <= gap;
-            advance_samples <= advance;
             advance_valid <= 1'b1;
             state <= ADVANCE;
           end

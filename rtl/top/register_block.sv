@@ -3,6 +3,7 @@ module register_block
 (
   input  logic                clock,
   input  logic                reset_n,
+  input  logic                test_mode,
 
   // register port of the ring node
   input  logic                request_valid,
@@ -34,6 +35,7 @@ module register_block
   output logic [63:0]         time_set_value,
   output logic                time_step_valid,
   output logic [63:0]         time_step_value,
+  output logic                time_inc_valid,
 
   // staged context write
   output logic                stage_armed,
@@ -150,9 +152,33 @@ module register_block
   logic [2:0] status_sticky;
   logic stage_applied_flag;
   logic stage_late_flag;
+  logic access_enable;
+  logic access_clock;
+  logic setting_enable;
+  logic setting_clock;
+
+  // access in flight
+  assign access_enable = ~reset_n | request_valid | (state != ACCESS_IDLE);
+
+  clock_gate u_access_gate (
+    .clock       (clock),
+    .enable      (access_enable),
+    .test_enable (test_mode),
+    .gated_clock (access_clock)
+  );
+
+  // writable registers, open for a write to one
+  assign setting_enable = ~reset_n | register_write;
+
+  clock_gate u_setting_gate (
+    .clock       (clock),
+    .enable      (setting_enable),
+    .test_enable (test_mode),
+    .gated_clock (setting_clock)
+  );
 
   // request capture
-  always_ff @(posedge clock) begin
+  always_ff @(posedge access_clock) begin
     if (request_valid & (state == ACCESS_IDLE)) begin
       write <= request_write;
       address <= request_address;
@@ -183,7 +209,7 @@ module register_block
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge access_clock) begin
     if (state == ACCESS_DECODE) begin
       target <= TARGET_NONE;
       read_only <= 1'b0;
@@ -252,7 +278,7 @@ module register_block
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge access_clock) begin
     if (state == ACCESS_REGISTER) begin
       if ((target == TARGET_NONE) | (write & read_only)) begin
         response_status <= STATUS_NO_REGISTER;
@@ -304,7 +330,7 @@ module register_block
   end
 
   // writable registers
-  always_ff @(posedge clock) begin
+  always_ff @(posedge setting_clock) begin
     if (!reset_n) begin
       control <= '0;
       epoch_chunks <= EPOCH_CHUNKS_RESET;
@@ -357,10 +383,12 @@ module register_block
       clock_measure_valid <= 1'b0;
       time_set_valid <= 1'b0;
       time_step_valid <= 1'b0;
+      time_inc_valid <= 1'b0;
     end else begin
       clock_measure_valid <= register_write & (offset == REGISTER_CLOCK_MEAS);
       time_set_valid <= register_write & (offset == REGISTER_TIME_SET);
       time_step_valid <= register_write & (offset == REGISTER_TIME_STEP);
+      time_inc_valid <= register_write & (offset == REGISTER_TIME_INC);
     end
   end
 

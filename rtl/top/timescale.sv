@@ -1,7 +1,9 @@
 module timescale (
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        test_mode,
   input  logic [39:0] time_inc,
+  input  logic        time_inc_valid,
   input  logic        narrow_enabled,
   input  logic [7:0]  dead_time,
   input  logic        dead_time_valid,
@@ -84,6 +86,11 @@ module timescale (
   (* keep *) logic first_pulse;
   (* keep *) logic lead_pulse;
   logic pulse_start;
+  logic dead_active;
+  logic [3:0] adjust_stage;
+  logic adjust_event;
+  logic adjust_enable;
+  logic adjust_clock;
 
   // narrow_enabled is the pll_lo enable of the glitch-free mux, taken without
   // a synchronizer so that the first edge of the new source already counts in
@@ -164,18 +171,40 @@ module timescale (
   assign switch_major_term = {47{switch_major_negative}} ^ switch_major;
   assign switch_minor_term = {47{switch_minor_negative}} ^ (switch_minor ? {7'd0, time_inc} : 47'd0);
 
+  // the increment, its switch step and the set and step pipeline change only
+  // after one of these events, and addend_upper, the last of them, four edges
+  // after it. the reset fills the stages, so the first edges after it load too.
+  assign adjust_event = time_set_valid | set_request | set_staged | set_middle | set_upper | set_done
+                      | time_step_valid | clock_step_valid | time_inc_valid
+                      | switch_pending | dead_time_valid | dead_active;
+  assign adjust_enable = ~core_reset_n | adjust_event | (adjust_stage != 4'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      adjust_stage <= '1;
+      dead_active <= 1'b0;
+    end else begin
+      adjust_stage <= {adjust_stage[2:0], adjust_event};
+      dead_active <= dead_remaining != 10'sd0;
+    end
+  end
+
+  clock_gate u_adjust_gate (
+    .clock       (core_clk),
+    .enable      (adjust_enable),
+    .test_enable (test_mode),
+    .gated_clock (adjust_clock)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       narrow_now <= 1'b0;
       switch_pending <= 1'b0;
-      switch_step <= '0;
       dead_discard <= 1'b0;
       dead_remaining <= '0;
-      base <= '0;
     end else begin
       narrow_now <= narrow_enabled;
       switch_pending <= switching;
-      switch_step <= switch_major_term + switch_minor_term + {46'd0, switch_major_negative | switch_minor_negative};
 
       // the dead time of a switch that a set has overwritten is dropped
       if (dead_time_valid) begin
@@ -195,7 +224,15 @@ module timescale (
       end else if (paying_down) begin
         dead_remaining <= dead_remaining + 10'sd1;
       end
+    end
+  end
 
+  always_ff @(posedge adjust_clock) begin
+    if (!core_reset_n) begin
+      switch_step <= '0;
+      base <= '0;
+    end else begin
+      switch_step <= switch_major_term + switch_minor_term + {46'd0, switch_major_negative | switch_minor_negative};
       if (switch_pending) begin
         base <= switch_step;
       end else begin
@@ -213,7 +250,7 @@ module timescale (
   // from the edge at which time_out shows a set the correction starts again
   // from zero, since the count then lags only by the changes of increment
   // since the set
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge adjust_clock) begin
     if (set_upper) begin
       first_correction <= '0;
     end else if (narrow_now) begin
@@ -262,23 +299,29 @@ module timescale (
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       set_request <= 1'b0;
+      set_staged <= 1'b0;
+    end else begin
+      set_request <= time_set_valid;
+      set_staged <= set_request;
+    end
+  end
+
+  always_ff @(posedge adjust_clock) begin
+    if (!core_reset_n) begin
       set_value <= '0;
       step_a <= '0;
       step_b <= '0;
-      set_staged <= 1'b0;
       step_low <= '0;
       step_carry <= 1'b0;
       step_high_a <= '0;
       step_b_negative <= 1'b0;
     end else begin
-      set_request <= time_set_valid;
       if (time_set_valid) begin
         set_value <= time_set_value;
       end
       step_a <= time_step_valid ? time_step_value : 64'd0;
       step_b <= clock_step_valid ? clock_step_value : 32'd0;
 
-      set_staged <= set_request;
       {step_carry, step_low} <= {1'b0, step_a[31:0]} + {1'b0, step_b};
       step_high_a <= step_a[63:32];
       step_b_negative <= step_b[31];
@@ -292,18 +335,28 @@ module timescale (
   assign low_sum = {1'b0, segment_low} + {1'b0, base[31:0]};
   assign middle_sum = {1'b0, segment_middle} + {1'b0, addend_middle} + {32'd0, carry_low};
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge adjust_clock) begin
     if (!core_reset_n) begin
-      segment_low <= '0;
-      carry_low <= 1'b0;
       addend_middle <= '0;
       addend_carry <= 1'b0;
       base_negative <= 1'b0;
       step_high <= '0;
+      addend_upper <= '0;
+    end else begin
+      {addend_carry, addend_middle} <= {1'b0, {17{base[46]}}, base[46:32]} + {1'b0, step_low};
+      base_negative <= base[46];
+      step_high <= step_high_a + {32{step_b_negative}} + {31'd0, step_carry};
+      addend_upper <= step_high + {{31{base_negative & ~addend_carry}}, base_negative ^ addend_carry};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      segment_low <= '0;
+      carry_low <= 1'b0;
       set_middle <= 1'b0;
       segment_middle <= '0;
       carry_middle <= 1'b0;
-      addend_upper <= '0;
       set_upper <= 1'b0;
       set_done <= 1'b0;
       segment_upper <= '0;
@@ -315,9 +368,6 @@ module timescale (
         segment_low <= low_sum[31:0];
       end
       carry_low <= low_sum[32];
-      {addend_carry, addend_middle} <= {1'b0, {17{base[46]}}, base[46:32]} + {1'b0, step_low};
-      base_negative <= base[46];
-      step_high <= step_high_a + {32{step_b_negative}} + {31'd0, step_carry};
       set_middle <= set_staged;
 
       if (set_middle) begin
@@ -326,7 +376,6 @@ module timescale (
         segment_middle <= middle_sum[31:0];
       end
       carry_middle <= middle_sum[32];
-      addend_upper <= step_high + {{31{base_negative & ~addend_carry}}, base_negative ^ addend_carry};
       set_upper <= set_middle;
       set_done <= set_upper;
 

@@ -25,6 +25,7 @@ module async_fifo_tb;
   int errors = 0;
 
   async_fifo dut (
+    .test_mode         (1'b0),
     .write_clock       (adc_clock),
     .adc_reset_n       (adc_reset_n),
     .write_valid       (write_valid),
@@ -42,6 +43,69 @@ module async_fifo_tb;
     .word_chunk_start  (word_chunk_start),
     .word_chunk_tag    (word_chunk_tag)
   );
+
+  // the same FIFO with its gates held open, compared at every edge of each side
+  logic open_write_ready;
+  logic open_count_reset_n;
+  logic open_write_reset_n;
+  logic open_read_reset_n;
+  logic open_word_valid;
+  logic [31:0] open_word_data;
+  logic open_word_chunk_start;
+  logic [47:0] open_word_chunk_tag;
+  int gate_errors = 0;
+  int word_gate_closed = 0;
+  int memory_gate_closed = 0;
+
+  async_fifo open_gate (
+    .test_mode         (1'b1),
+    .write_clock       (adc_clock),
+    .adc_reset_n       (adc_reset_n),
+    .write_valid       (write_valid),
+    .write_data        (write_data),
+    .write_chunk_start (write_chunk_start),
+    .write_ready       (open_write_ready),
+    .chunk_tag         (chunk_tag),
+    .count_reset_n     (open_count_reset_n),
+    .write_reset_n     (open_write_reset_n),
+    .read_clock        (core_clk),
+    .core_reset_n      (core_reset_n),
+    .read_reset_n      (open_read_reset_n),
+    .word_valid        (open_word_valid),
+    .word_data         (open_word_data),
+    .word_chunk_start  (open_word_chunk_start),
+    .word_chunk_tag    (open_word_chunk_tag)
+  );
+
+  always @(negedge core_clk) begin
+    if (dut.word_enable === 1'b0) begin
+      word_gate_closed++;
+    end
+    if ({read_reset_n, word_valid, word_data, word_chunk_start, word_chunk_tag}
+        !== {open_read_reset_n, open_word_valid, open_word_data, open_word_chunk_start, open_word_chunk_tag}) begin
+      if (gate_errors < 10) begin
+        $error("gated FIFO read side differs from the open one at %0t", $time);
+      end
+      gate_errors++;
+    end
+  end
+
+  always @(negedge adc_clock) begin
+    if (dut.memory_enable === 1'b0) begin
+      memory_gate_closed++;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (dut.memory[i] !== open_gate.memory[i]) begin
+        if (gate_errors < 10) begin
+          $error("gated FIFO word %0d differs from the open one at %0t", i, $time);
+        end
+        gate_errors++;
+      end
+    end
+    if ({write_ready, count_reset_n, write_reset_n} !== {open_write_ready, open_count_reset_n, open_write_reset_n}) begin
+      gate_errors++;
+    end
+  end
 
   initial forever #(adc_half) adc_clock = ~adc_clock;
   initial forever #(core_half) core_clk = core_running ? ~core_clk : 1'b0;
@@ -302,6 +366,11 @@ module async_fifo_tb;
              accepted, popped, lost, reset_seen_writes);
     if (popped < 400 || reset_seen_writes < 40 || long_resets < 2) begin
       $error("too little traffic");
+      errors++;
+    end
+    $display("FIFO gates: %0d core edges with the word gate closed, %0d converter edges with the memory gate closed, %0d differences from the open twin",
+             word_gate_closed, memory_gate_closed, gate_errors);
+    if (gate_errors != 0 || word_gate_closed == 0 || memory_gate_closed == 0) begin
       errors++;
     end
     if (errors == 0) begin

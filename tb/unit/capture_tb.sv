@@ -37,6 +37,7 @@ module capture_tb;
   int errors = 0;
 
   capture dut (
+    .test_mode         (1'b0),
     .adc_clock         (adc_clock),
     .adc_data          (adc_data),
     .count_reset_n     (count_reset_n),
@@ -69,6 +70,7 @@ module capture_tb;
   );
 
   async_fifo u_fifo (
+    .test_mode         (1'b0),
     .write_clock       (adc_clock),
     .adc_reset_n       (adc_reset_n),
     .write_valid       (write_valid),
@@ -86,6 +88,83 @@ module capture_tb;
     .word_chunk_start  (word_chunk_start),
     .word_chunk_tag    (word_chunk_tag)
   );
+
+  // the same capture with its gates held open. every output and the start
+  // count agree on every edge; the packed word and its chunk-start mark are
+  // read only under word_valid, so they are compared only then, and a word
+  // taken by the FIFO was packed from two loads with the pack gate open.
+  logic open_write_valid;
+  logic [31:0] open_write_data;
+  logic open_write_chunk_start;
+  logic [47:0] open_chunk_tag;
+  logic open_adc_edge_toggle;
+  logic open_marker_toggle;
+  logic open_restart_toggle;
+  logic open_capture_running;
+  logic open_capture_held;
+  logic open_fifo_overflow;
+  logic [1:0] pack_open_before = '0;
+  int gate_errors = 0;
+  int tag_gate_closed = 0;
+  int pack_gate_closed = 0;
+
+  capture open_gate (
+    .test_mode         (1'b1),
+    .adc_clock         (adc_clock),
+    .adc_data          (adc_data),
+    .count_reset_n     (count_reset_n),
+    .write_reset_n     (write_reset_n),
+    .core_clk          (core_clk),
+    .read_reset_n      (read_reset_n),
+    .capture_enable    (capture_enable),
+    .capture_hold      (capture_hold),
+    .narrow_request    (narrow_request),
+    .gap_toggle        (gap_toggle),
+    .gap_tens          (gap_tens),
+    .write_valid       (open_write_valid),
+    .write_data        (open_write_data),
+    .write_chunk_start (open_write_chunk_start),
+    .write_ready       (write_ready),
+    .chunk_tag         (open_chunk_tag),
+    .adc_edge_toggle   (open_adc_edge_toggle),
+    .marker_toggle     (open_marker_toggle),
+    .restart_toggle    (open_restart_toggle),
+    .capture_running   (open_capture_running),
+    .capture_held      (open_capture_held),
+    .fifo_overflow     (open_fifo_overflow)
+  );
+
+  always @(negedge adc_clock) begin
+    if (dut.tag_enable === 1'b0) begin
+      tag_gate_closed++;
+    end
+    if (dut.pack_enable === 1'b0) begin
+      pack_gate_closed++;
+    end
+    if ({write_valid, chunk_tag, adc_edge_toggle, marker_toggle, restart_toggle, dut.start_count}
+        !== {open_write_valid, open_chunk_tag, open_adc_edge_toggle, open_marker_toggle, open_restart_toggle,
+             open_gate.start_count}
+        || (dut.word_valid === 1'b1 && {write_data, write_chunk_start} !== {open_write_data, open_write_chunk_start})) begin
+      if (gate_errors < 10) begin
+        $error("gated capture differs from the open one at %0t", $time);
+      end
+      gate_errors++;
+    end
+    if (write_valid === 1'b1 && pack_open_before !== 2'b11) begin
+      $error("a word reached the FIFO from a load with the pack gate closed at %0t", $time);
+      gate_errors++;
+    end
+  end
+
+  always @(posedge adc_clock) begin
+    pack_open_before <= {pack_open_before[0], dut.pack_enable};
+  end
+
+  always @(negedge core_clk) begin
+    if ({capture_running, capture_held, fifo_overflow} !== {open_capture_running, open_capture_held, open_fifo_overflow}) begin
+      gate_errors++;
+    end
+  end
 
   initial forever #(adc_half) adc_clock = ~adc_clock;
   initial forever #407 core_clk = core_running ? ~core_clk : 1'b0;
@@ -408,6 +487,11 @@ module capture_tb;
     $display("%0d words, %0d whole chunks, %0d restarts, %0d overflows", words, chunks, restarts, overflows);
     if (overflows != 1) begin
       $error("%0d overflow flags for one overflow", overflows);
+      errors++;
+    end
+    $display("capture gates: %0d edges with the tag gate closed, %0d with the pack gate closed, %0d differences",
+             tag_gate_closed, pack_gate_closed, gate_errors);
+    if (gate_errors != 0 || tag_gate_closed == 0 || pack_gate_closed == 0) begin
       errors++;
     end
     if (errors == 0) begin

@@ -77,7 +77,9 @@ module glitch_free_mux_tb;
   timescale u_timescale (
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
+    .test_mode        (1'b0),
     .time_inc         (TIME_INC),
+    .time_inc_valid   (1'b0),
     .narrow_enabled   (narrow_enabled),
     .dead_time        (dead_time),
     .dead_time_valid  (dead_time_valid),

@@ -28,6 +28,7 @@ module mode_controller_advance_tb;
   mode_controller dut (
     .core_clk               (core_clk),
     .core_reset_n           (core_reset_n),
+    .test_mode              (1'b0),
     .mode_request_narrow    (mode_request_narrow),
     .epoch_end              (epoch_end),
     .loop_idle              (1'b1),
@@ -49,6 +50,52 @@ module mode_controller_advance_tb;
     .new_epoch_after_change (new_epoch_after_change),
     .gap_value              (gap_value)
   );
+
+  // the same controller with its gate held open, compared on every edge
+  logic [119:0] open_outputs;
+  int gate_errors = 0;
+  int gate_closed = 0;
+
+  mode_controller open_gate (
+    .core_clk               (core_clk),
+    .core_reset_n           (core_reset_n),
+    .test_mode              (1'b1),
+    .mode_request_narrow    (mode_request_narrow),
+    .epoch_end              (epoch_end),
+    .loop_idle              (1'b1),
+    .advance_done           (advance_done),
+    .capture_running        (capture_running),
+    .capture_held           (capture_held),
+    .dead_time              (8'd3),
+    .dead_time_valid        (dead_time_valid),
+    .rate_stable            (rate_stable),
+    .gap                    (gap),
+    .gap_tens               (gap_tens),
+    .gap_toggle             (gap_toggle),
+    .narrow_request         (open_outputs[0]),
+    .capture_hold           (open_outputs[1]),
+    .rate_check             (open_outputs[2]),
+    .change_busy            (open_outputs[3]),
+    .advance_valid          (open_outputs[4]),
+    .advance_samples        (open_outputs[28:5]),
+    .new_epoch_after_change (open_outputs[29]),
+    .gap_value              (open_outputs[93:30])
+  );
+
+  assign open_outputs[119:94] = {open_gate.old_narrow, open_gate.dead_seen, 24'd0};
+
+  always @(negedge core_clk) begin
+    if (core_reset_n === 1'b1) begin
+      if (dut.change_enable === 1'b0) begin
+        gate_closed++;
+      end
+      if ({dut.old_narrow, dut.dead_seen, 24'd0, gap_value, new_epoch_after_change, advance_samples, advance_valid,
+           change_busy, rate_check, capture_hold, narrow_request} !== open_outputs) begin
+        $error("gated controller differs from the open one at %0t", $time);
+        gate_errors++;
+      end
+    end
+  end
 
   always #407 core_clk = ~core_clk;
 
@@ -207,6 +254,10 @@ module mode_controller_advance_tb;
       errors++;
     end
 
+    $display("change gate: %0d edges closed, %0d differences from the open twin", gate_closed, gate_errors);
+    if (gate_errors != 0 || gate_closed == 0) begin
+      errors++;
+    end
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin

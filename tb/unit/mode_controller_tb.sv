@@ -95,6 +95,7 @@ module mode_controller_tb;
   );
 
   capture u_capture (
+    .test_mode         (1'b0),
     .adc_clock         (adc_clock),
     .adc_data          (adc_data),
     .count_reset_n     (count_reset_n),
@@ -120,6 +121,7 @@ module mode_controller_tb;
   );
 
   async_fifo u_converter_fifo (
+    .test_mode         (1'b0),
     .write_clock       (adc_clock),
     .adc_reset_n       (adc_reset_n),
     .write_valid       (write_valid),
@@ -141,6 +143,7 @@ module mode_controller_tb;
   adc_rate_monitor u_rate_monitor (
     .pll_hi_clock    (pll_hi_clock),
     .pll_hi_reset_n  (pll_hi_reset_n),
+    .test_mode       (1'b0),
     .adc_edge_toggle (adc_edge_toggle),
     .marker_toggle   (marker_toggle),
     .restart_toggle  (restart_toggle),
@@ -155,6 +158,7 @@ module mode_controller_tb;
   mode_controller u_mode_controller (
     .core_clk               (core_clk),
     .core_reset_n           (core_reset_n),
+    .test_mode              (1'b0),
     .mode_request_narrow    (mode_request_narrow),
     .epoch_end              (epoch_end),
     .loop_idle              (loop_idle),
@@ -180,7 +184,9 @@ module mode_controller_tb;
   timescale u_timescale (
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
+    .test_mode        (1'b0),
     .time_inc         (TIME_INC),
+    .time_inc_valid   (1'b0),
     .narrow_enabled   (narrow_enabled),
     .dead_time        (dead_time),
     .dead_time_valid  (dead_time_valid),

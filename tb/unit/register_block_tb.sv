@@ -34,6 +34,7 @@ module register_block_tb;
   logic [63:0] time_set_value;
   logic time_step_valid;
   logic [63:0] time_step_value;
+  logic time_inc_valid;
   logic stage_armed;
   logic [6:0] stage_channel;
   logic [47:0] stage_target;
@@ -134,6 +135,7 @@ module register_block_tb;
   register_block dut (
     .clock               (clock),
     .reset_n             (reset_n),
+    .test_mode           (1'b0),
     .request_valid       (request_valid),
     .request_write       (request_write),
     .request_address     (request_address),
@@ -159,6 +161,7 @@ module register_block_tb;
     .time_set_value      (time_set_value),
     .time_step_valid     (time_step_valid),
     .time_step_value     (time_step_value),
+    .time_inc_valid      (time_inc_valid),
     .stage_armed         (stage_armed),
     .stage_channel       (stage_channel),
     .stage_target        (stage_target),
@@ -208,6 +211,175 @@ module register_block_tb;
     .code_read_valid     (code_read_valid),
     .code_read_data      (code_read_data)
   );
+
+  // the same register block with its gates held open, compared on every edge,
+  // and every write strobe high for one cycle at a time
+  logic open_response_valid;
+  logic [1:0] open_response_status;
+  logic [63:0] open_response_data;
+  logic [5:0] open_control;
+  logic [15:0] open_epoch_chunks;
+  logic [31:0] open_carrier_gain;
+  logic [15:0] open_code_gain;
+  logic [31:0] open_clock_gain;
+  logic [39:0] open_time_inc;
+  logic [3:0][31:0] open_signal_offset;
+  logic [3:0][31:0] open_signal_code_inc;
+  logic [3:0][11:0] open_signal_length_m1;
+  logic [3:0] open_signal_boc;
+  logic [3:0][23:0] open_signal_ratio;
+  logic [3:0][3:0] open_signal_spacing;
+  logic open_clock_measure_valid;
+  logic [31:0] open_clock_measure;
+  logic open_time_set_valid;
+  logic [63:0] open_time_set_value;
+  logic open_time_step_valid;
+  logic [63:0] open_time_step_value;
+  logic open_time_inc_valid;
+  logic open_stage_armed;
+  logic [6:0] open_stage_channel;
+  logic [47:0] open_stage_target;
+  logic [1:0][63:0] open_stage_words;
+  logic open_context_request;
+  logic open_context_write;
+  logic open_context_word;
+  logic [6:0] open_context_channel;
+  logic [63:0] open_context_write_data;
+  logic open_history_request;
+  logic [10:0] open_history_address;
+  logic open_sum_request;
+  logic [2:0] open_sum_tap;
+  logic [6:0] open_sum_channel;
+  logic open_sum_antenna;
+  logic open_code_request;
+  logic open_code_write;
+  logic [1:0] open_code_memory;
+  logic [7:0] open_code_word;
+  logic [1:0] open_code_quarter;
+  logic [63:0] open_code_write_data;
+  int gate_errors = 0;
+  int gate_closed = 0;
+  int strobe_errors = 0;
+
+  register_block open_gate (
+    .clock               (clock),
+    .reset_n             (reset_n),
+    .test_mode           (1'b1),
+    .request_valid       (request_valid),
+    .request_write       (request_write),
+    .request_address     (request_address),
+    .request_data        (request_data),
+    .response_valid      (open_response_valid),
+    .response_status     (open_response_status),
+    .response_data       (open_response_data),
+    .control             (open_control),
+    .epoch_chunks        (open_epoch_chunks),
+    .carrier_gain        (open_carrier_gain),
+    .code_gain           (open_code_gain),
+    .clock_gain          (open_clock_gain),
+    .time_inc            (open_time_inc),
+    .signal_offset       (open_signal_offset),
+    .signal_code_inc     (open_signal_code_inc),
+    .signal_length_m1    (open_signal_length_m1),
+    .signal_boc          (open_signal_boc),
+    .signal_ratio        (open_signal_ratio),
+    .signal_spacing      (open_signal_spacing),
+    .clock_measure_valid (open_clock_measure_valid),
+    .clock_measure       (open_clock_measure),
+    .time_set_valid      (open_time_set_valid),
+    .time_set_value      (open_time_set_value),
+    .time_step_valid     (open_time_step_valid),
+    .time_step_value     (open_time_step_value),
+    .time_inc_valid      (open_time_inc_valid),
+    .stage_armed         (open_stage_armed),
+    .stage_channel       (open_stage_channel),
+    .stage_target        (open_stage_target),
+    .stage_words         (open_stage_words),
+    .stage_applied       (stage_applied),
+    .stage_late          (stage_late),
+    .capture_running     (capture_running),
+    .narrow_selected     (narrow_selected),
+    .change_busy         (change_busy),
+    .loop_overrun        (loop_overrun),
+    .chunk_overrun       (chunk_overrun),
+    .fifo_overflow       (fifo_overflow),
+    .epoch_count         (epoch_count),
+    .epoch_stamp         (epoch_stamp),
+    .epoch_time          (epoch_time),
+    .gap                 (gap),
+    .clock_bias          (clock_bias),
+    .clock_drift         (clock_drift),
+    .time_now            (time_now),
+    .context_request     (open_context_request),
+    .context_write       (open_context_write),
+    .context_word        (open_context_word),
+    .context_channel     (open_context_channel),
+    .context_write_data  (open_context_write_data),
+    .context_grant       (context_grant),
+    .context_read_valid  (context_read_valid),
+    .context_read_data   (context_read_data),
+    .history_request     (open_history_request),
+    .history_address     (open_history_address),
+    .history_grant       (history_grant),
+    .history_read_valid  (history_read_valid),
+    .history_read_data   (history_read_data),
+    .sum_request         (open_sum_request),
+    .sum_tap             (open_sum_tap),
+    .sum_channel         (open_sum_channel),
+    .sum_antenna         (open_sum_antenna),
+    .sum_grant           (sum_grant),
+    .sum_read_valid      (sum_read_valid),
+    .sum_read_data       (sum_read_data),
+    .code_request        (open_code_request),
+    .code_write          (open_code_write),
+    .code_memory         (open_code_memory),
+    .code_word           (open_code_word),
+    .code_quarter        (open_code_quarter),
+    .code_write_data     (open_code_write_data),
+    .code_grant          (code_grant),
+    .code_read_valid     (code_read_valid),
+    .code_read_data      (code_read_data)
+  );
+
+  always @(negedge clock) begin
+    if (reset_n === 1'b1) begin
+      if (dut.access_enable === 1'b0 && dut.setting_enable === 1'b0) begin
+        gate_closed++;
+      end
+      if ({response_valid, response_status, response_data, control, epoch_chunks, carrier_gain, code_gain,
+          clock_gain, time_inc, signal_offset, signal_code_inc, signal_length_m1, signal_boc, signal_ratio,
+          signal_spacing, clock_measure_valid, clock_measure, time_set_valid, time_set_value,
+          time_step_valid, time_step_value, time_inc_valid, stage_armed, stage_channel, stage_target,
+          stage_words, context_request, context_write, context_word, context_channel, context_write_data,
+          history_request, history_address, sum_request, sum_tap, sum_channel, sum_antenna, code_request,
+          code_write, code_memory, code_word, code_quarter, code_write_data}
+          !== {open_response_valid, open_response_status, open_response_data, open_control, open_epoch_chunks,
+              open_carrier_gain, open_code_gain, open_clock_gain, open_time_inc, open_signal_offset,
+              open_signal_code_inc, open_signal_length_m1, open_signal_boc, open_signal_ratio,
+              open_signal_spacing, open_clock_measure_valid, open_clock_measure, open_time_set_valid,
+              open_time_set_value, open_time_step_valid, open_time_step_value, open_time_inc_valid,
+              open_stage_armed, open_stage_channel, open_stage_target, open_stage_words,
+              open_context_request, open_context_write, open_context_word, open_context_channel,
+              open_context_write_data, open_history_request, open_history_address, open_sum_request,
+              open_sum_tap, open_sum_channel, open_sum_antenna, open_code_request, open_code_write,
+              open_code_memory, open_code_word, open_code_quarter, open_code_write_data}) begin
+        if (gate_errors < 10) begin
+          $error("gated register block differs from the open one at %0t", $time);
+        end
+        gate_errors++;
+      end
+    end
+  end
+
+  logic [3:0] strobes_before = '0;
+
+  always @(posedge clock) begin
+    if (reset_n === 1'b1 && ((strobes_before & {clock_measure_valid, time_set_valid, time_step_valid, time_inc_valid}) != 4'd0)) begin
+      $error("a write strobe stayed high for a second cycle");
+      strobe_errors++;
+    end
+    strobes_before <= {clock_measure_valid, time_set_valid, time_step_valid, time_inc_valid};
+  end
 
   context_unit u_context (
     .clock           (clock),
@@ -675,6 +847,11 @@ module register_block_tb;
 
     repeat (4) @(negedge clock);
     $display("register access: %0d checks", checks);
+    $display("register gates: %0d edges with both closed, %0d differences from the open twin, %0d long strobes",
+             gate_closed, gate_errors, strobe_errors);
+    if (gate_errors != 0 || strobe_errors != 0 || gate_closed == 0) begin
+      errors++;
+    end
     $display("%0d passed, %0d failed", (errors == 0) ? 1 : 0, (errors == 0) ? 0 : 1);
     if (errors != 0) begin
       $error("register access test failed with %0d errors", errors);

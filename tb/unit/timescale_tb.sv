@@ -26,10 +26,23 @@ module timescale_tb #(
   int errors = 0;
   int time_errors = 0;
 
+  // the register block raises time_inc_valid in the first cycle that shows a
+  // new TIME_INC, which this bench changes between edges
+  logic [39:0] time_inc_taken = RESET_INC;
+  logic time_inc_valid;
+
+  always @(posedge core_clk) begin
+    time_inc_taken <= time_inc;
+  end
+
+  assign time_inc_valid = time_inc != time_inc_taken;
+
   timescale dut (
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
+    .test_mode        (1'b0),
     .time_inc         (time_inc),
+    .time_inc_valid   (time_inc_valid),
     .narrow_enabled   (narrow_enabled),
     .dead_time        (dead_time),
     .dead_time_valid  (dead_time_valid),
@@ -45,7 +58,67 @@ module timescale_tb #(
     .time_now         (time_now)
   );
 
+  // the same timescale with its gate held open, as it was before release 1.4
+  logic [63:0] open_time_out;
+  logic open_pps_out;
+  logic [63:0] open_time_now;
+
+  timescale open_gate (
+    .core_clk         (core_clk),
+    .core_reset_n     (core_reset_n),
+    .test_mode        (1'b1),
+    .time_inc         (time_inc),
+    .time_inc_valid   (time_inc_valid),
+    .narrow_enabled   (narrow_enabled),
+    .dead_time        (dead_time),
+    .dead_time_valid  (dead_time_valid),
+    .time_set_valid   (time_set_valid),
+    .time_set_value   (time_set_value),
+    .time_step_valid  (time_step_valid),
+    .time_step_value  (time_step_value),
+    .clock_step_valid (clock_step_valid),
+    .clock_step_value (clock_step_value),
+    .pps_enable       (pps_enable),
+    .time_out         (open_time_out),
+    .pps_out          (open_pps_out),
+    .time_now         (open_time_now)
+  );
+
   always #407 core_clk = ~core_clk;
+
+  // every register behind the adjust gate, and the outputs, equal those of the
+  // open twin on every edge out of reset
+  int gate_errors = 0;
+  int gate_closed = 0;
+  int gate_compared = 0;
+
+  logic [440:0] gated_registers;
+  logic [440:0] open_registers;
+
+  assign gated_registers = {dut.set_value, dut.step_a, dut.step_b, dut.step_low, dut.step_carry, dut.step_high_a,
+                            dut.step_b_negative, dut.step_high, dut.switch_step, dut.first_correction, dut.base,
+                            dut.base_negative, dut.addend_middle, dut.addend_carry, dut.addend_upper};
+  assign open_registers = {open_gate.set_value, open_gate.step_a, open_gate.step_b, open_gate.step_low,
+                           open_gate.step_carry, open_gate.step_high_a, open_gate.step_b_negative,
+                           open_gate.step_high, open_gate.switch_step, open_gate.first_correction, open_gate.base,
+                           open_gate.base_negative, open_gate.addend_middle, open_gate.addend_carry,
+                           open_gate.addend_upper};
+
+  always @(negedge core_clk) begin
+    if (core_reset_n === 1'b1) begin
+      gate_compared++;
+      if (dut.adjust_enable === 1'b0) begin
+        gate_closed++;
+      end
+      if (gated_registers !== open_registers || time_out !== open_time_out || pps_out !== open_pps_out
+          || time_now !== open_time_now) begin
+        if (gate_errors < 10) begin
+          $error("gated timescale differs from the open one at %0t", $time);
+        end
+        gate_errors++;
+      end
+    end
+  end
 
   // reference count: every edge adds the increment of the core period that
   // ends three edges later, so that time_out, which shows the count three
@@ -864,6 +937,14 @@ module timescale_tb #(
     requests_in_switch(1'b1, 1, REQUEST_KINDS - 1);
     requests_in_switch(1'b0, 1, REQUEST_KINDS - 1);
     cycles(20);
+
+    // dead times beyond the specification's, whose payment outlasts the
+    // adjust gate's stages, judged against the open twin alone
+    compare = 1'b0;
+    switch_source(1'b1, 8'd12);
+    cycles(40);
+    switch_source(1'b0, 8'd15);
+    cycles(40);
     finish_test(300);
   end
 
@@ -871,6 +952,11 @@ module timescale_tb #(
     $display("%0d edges compared, %0d in switches", checked, transient_checked);
     if (checked < least || transient_checked < 80) begin
       $error("too few comparisons");
+      errors++;
+    end
+    $display("adjust gate: %0d edges against the open twin, %0d with the gate closed, %0d differences",
+             gate_compared, gate_closed, gate_errors);
+    if (gate_errors != 0 || gate_closed < gate_compared / 4) begin
       errors++;
     end
     if (errors == 0) begin
