@@ -215,6 +215,62 @@ reviewed before its RTL was written, with these findings.
        12.4 ps before the mean register. The sign-off clock checks passed.
        The block skew rose to 99.2 ps against the limit of 100 ps, which the
        run traces to the feeds' load on the root buffer (run 019).
+   * - 21
+     - Release 1.4's clock gating of the top, reviewed from the requirements
+       and the specification alone: the register block's write strobes and
+       memory requests sit behind its access gate. If the access state
+       returned to idle in the edge that sets a strobe, the gate would close
+       with the strobe high, and the timescale would add a step every cycle.
+     - high
+     - The eight strobes and requests stay on the ungated tree, since they
+       form the enables of the timescale's and the memory units' gates. The
+       register block takes only the core reset, so the state does not leave
+       an access early.
+     - ``register_block_tb`` asserts that every strobe is high for one cycle
+       only and compares the gated block with a twin whose gates are open.
+   * - 22
+     - The rate monitor's gap gate opens on the ``pll_hi`` reset and on a
+       restart, not on ``adc_rst_n``, so ``gap_toggle`` keeps a value that a
+       converter reset cleared on capture's side and capture could see a
+       false gap arrival.
+     - medium
+     - None needed for the gating: ``gap_toggle`` is reset by the core reset
+       only, as in release 1.3, and capture takes a gap arrival only while a
+       restart is pending, which the converter reset clears. That the
+       ``pll_hi`` half of the gap handshake ignores ``adc_rst_n`` departs from
+       the Resets section and predates release 1.4 (integration notes, Known
+       limits).
+     - ``rate_monitor_tb`` and ``capture_tb`` compare each unit with a twin
+       whose gates are open, across restarts and resets.
+   * - 23
+     - Every gate's test enable is ``test_mode``, so a gate passes the clock
+       in capture as in shift, and a stuck enable is not seen by any scan
+       pattern.
+     - medium
+     - None in release 1.4. The engine's gates, whose RTL does not change,
+       take ``test_mode`` too, and the block has no capture patterns. Known
+       limit in the integration notes.
+     - Not covered. The scan shift simulation runs every chain with every
+       gate open.
+   * - 24
+     - The capture tag gate's enable holds a 10-bit compare of the sample
+       position, against the plan's rule of no compare wider than four bits
+       in an enable.
+     - low
+     - A flag registered one sample ahead (``position_last``).
+     - ``capture_tb`` against its open twin.
+   * - 25
+     - Open points: the loop processor's take of slot 15 after T16 with the
+       sequence gate closed, a partial chunk dropped without a word, the
+       dead time of a mode change with capture stopped, and
+       ``EPOCH_STAMP`` at T0 with the epoch gate closed in turnarounds.
+     - low
+     - No scheduler register loads on the take; chunk control takes no
+       discard signal and restarts on the next chunk-start word; the mode
+       controller stays busy until the dead time is recorded; the epoch
+       registers load while ``held`` is set.
+     - ``chunk_path_gating_tb`` (late ``epoch_done``, overruns, cut-short
+       chunks), ``mode_controller_tb`` and the mode-change test.
 
 The enable of each gate is taken at the gate's clock pin, which the SRAM's
 clock trails by the gate and its buffer, so the enable paths lose about 86 ps
