@@ -99,7 +99,7 @@ def clock_sessions(paths, level):
     return sessions
 
 
-def check_skew(report, name, paths, level, limit):
+def check_skew(report, name, paths, level, limit, goal=None):
     sessions = clock_sessions(paths, level)
     worst = None
     for (corner, mode), (path, figures) in sorted(sessions.items()):
@@ -115,6 +115,9 @@ def check_skew(report, name, paths, level, limit):
         if worst is None or skew > worst[0]:
             worst = (skew, corner, mode)
     report.add(name, "%.1f ps" % worst[0], "%g ps" % limit, worst[0] <= limit, "worst at %s, %s mode" % worst[1:])
+    if goal is not None:
+        report.add("%s_goal" % name, "%.1f ps" % worst[0], "%g ps" % goal, worst[0] <= goal,
+                   "the tree's own goal, inside the limit; worst at %s, %s mode" % worst[1:])
 
 
 def check_insertion(report, paths, limit):
@@ -349,7 +352,7 @@ def judge_targets(arguments):
     measure(report, "engine_skew", lambda: check_skew(report, "engine_skew", arguments.engine_clock, "engine",
                                                       settings["skew"]["engine_ps"]))
     measure(report, "block_skew", lambda: check_skew(report, "block_skew", arguments.block_clock, "block",
-                                                     settings["skew"]["block_ps"]))
+                                                     settings["skew"]["block_ps"], settings["skew"]["block_goal_ps"]))
     measure(report, "insertion", lambda: check_insertion(report, arguments.block_clock,
                                                          settings["insertion"]["most_ps"]))
     measure(report, "pps_match", lambda: check_pps(report, arguments.block_clock, settings["pps"]["match_ps"]))

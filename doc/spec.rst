@@ -1387,9 +1387,27 @@ a buffer midway between each pair of engines. The top's registers hang on a
 tree of their own from the same root. Each SRAM clock gate stands beside its
 SRAM, drives the clock pin through a branch buffer and takes a buffer of its
 own from the register tree, so that the SRAM is clocked 5 ps ahead of the mean
-register. The loop processor's clock gate takes its clock from a buffer at the
-root. ``adc_clk``,
-``ring_clk`` and ``scan_clk`` have small trees of their own from their test
-clock muxes. In shift mode, delay buffers on ``scan_clk`` bring every tree to
-the core tree's mean arrival, so the paths between trees need no hold
-buffers.
+register.
+
+Every other clock gate on ``core_clk`` is found by its cell and placed at the
+centroid of its registers before the trees are built. Its tree is about as
+deep as the register tree, so it takes its clock from a feed buffer of its own
+at the root, with relay buffers at most 45 um apart on the way to the gate.
+After the SRAM gates are hung, the mean arrival of each gate's registers and
+of the engines' registers is compared with that of the register tree, and
+every branch that comes early gets delay buffers at its input until the next
+would overshoot the latest branch. The route stage repeats this comparison on
+the global routes, after setup repair and before hold repair. There it pads
+the register tree and the gates' branches only to within 25 ps of the latest,
+because the global routes price the tree builder's nets late against the
+hand-built ones, and it leaves the engines' H-tree as the tree stage balanced
+it. It also pads each SRAM that comes more than its lead ahead of the mean
+register. Both stages print every branch against the register tree in their
+logs. The project's target check holds the block's ``core_clk`` skew to a goal
+of 80 ps, inside the limit of 100 ps, so that the clock gates still to come
+find room.
+
+``adc_clk``, ``ring_clk`` and ``scan_clk`` have small trees of their own from
+their test clock muxes. In shift mode, delay buffers on ``scan_clk`` bring
+every tree to the core tree's mean arrival, so the paths between trees need no
+hold buffers.

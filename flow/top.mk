@@ -41,7 +41,7 @@ TOP_CTS_SCRIPTS := flow/top_cts.tcl flow/top_clock_balance.tcl flow/scan_cells.t
 
 # routing, fill and the layout
 TOP_ROUTE_ADJUSTMENT := 0.25
-TOP_ROUTE_SCRIPTS := flow/top_route.tcl $(TOP_CORNER_SCRIPTS)
+TOP_ROUTE_SCRIPTS := flow/top_route.tcl flow/top_clock_balance.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS)
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_FINISH_SCRIPTS := flow/top_finish.tcl $(TOP_CORNER_SCRIPTS)
 TOP_ENGINE_FAST_LIB ?= $(ENGINE_DIR)/$(ENGINE)_fast.lib
@@ -138,7 +138,8 @@ $(eval $(call content_stamp,$(TOP_DIR)/cts.md5,$(TOP_DIR)/place.odb $(TOP_MODE_S
 	$(TOP_CLOCK_MAX_SKEW) $(TOP_MEMORY_CLOCK_LEAD) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)))
 $(eval $(call content_stamp,$(TOP_DIR)/route.md5,$(TOP_DIR)/cts.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) \
 	$(TOP_ROUTE_SCRIPTS),\
-	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)))
+	$(PNR_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_ADJUSTMENT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) \
+	$(TOP_CLOCK_DELAY_BUFFER) $(TOP_MEMORY_CLOCK_LEAD)))
 $(eval $(call content_stamp,$(TOP_DIR)/finish.md5,$(TOP_DIR)/route.odb $(TOP_MODE_SDCS) $(TOP_SDC_FILES) $(TOP_SCAN_IDLE_SDC) \
 	$(TOP_FINISH_SCRIPTS),$(TOP_FILL_CELLS)))
 $(eval $(call content_stamp,$(TOP_VIEW_DIR)/views.md5,$(TOP_VIEW_DIR)/final.odb $(TOP_SDC_FILES) $(TOP_MODE_SDCS) \

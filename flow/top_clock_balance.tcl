@@ -70,51 +70,136 @@ proc engine_arrival {pins} {
 }
 
 # A branch that arrives early gets delay buffers at its input, one at a time, until the next would overshoot the
-# latest branch.
-proc pad_branch {name input measure latest wires} {
+# target arrival. A net held from the repairs stays held across the edit, and so do the buffers put on it.
+proc pad_branch {name input measure target wires} {
   while 1 {
     set arrival [{*}$measure]
     set pin_name [[$input getInst] getName]/[[$input getMTerm] getName]
     lassign [pin_center $input] x y
+    set net [$input getNet]
+    set load [$input getInst]
+    set held [$net isDoNotTouch]
+    set load_held [$load isDoNotTouch]
+    $net setDoNotTouch 0
+    $load setDoNotTouch 0
     set step [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [list $pin_name] \
       -location [list $x $y] -buffer_name ${name}_delay -net_name ${name}_delay]
     estimate_parasitics $wires
     set delayed [{*}$measure]
-    if {$delayed - $latest > $latest - $arrival} {
+    if {$delayed - $target > $target - $arrival} {
       remove_buffers [list [$step getName]]
+      [$input getNet] setDoNotTouch $held
+      $load setDoNotTouch $load_held
       estimate_parasitics $wires
-      puts [format "branch %s: %.1f ps, latest %.1f ps" $name $arrival $latest]
+      puts [format "branch %s: %.1f ps, target %.1f ps" $name $arrival $target]
       return
     }
+    foreach object [list $net [output_net $step] $step] {
+      $object setDoNotTouch $held
+    }
+    $load setDoNotTouch $load_held
     set input [$step findITerm A]
   }
 }
 
 # The core tree's branches leave the root at its register root, its clock gate feeds and its engine root, found
-# by name, and end at the top's registers and the engines' registers.
-proc balance_core_branches {{wires -placement}} {
+# by name, and end at the top's registers and the engines' registers. Each is printed against the register tree
+# before and after, so that the log shows every gate's branch. An early branch of the kinds padded is padded to
+# within allowance ps of the latest one.
+proc core_branches {} {
   set branches {}
   set engine_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[string match core_register_root* $name]} {
-      lappend branches [list core_registers [$inst findITerm A] [list mean_arrival [tree_registers [output_net $inst]]]]
+      set branches [linsert $branches 0 [list core_registers registers [$inst findITerm A] \
+        [list mean_arrival [tree_registers [output_net $inst]]]]]
     } elseif {[string match core_gate_feed* $name]} {
-      lappend branches [list core_gate [$inst findITerm A] [list mean_arrival [tree_registers [output_net $inst]]]]
+      set gate [lindex [tree_gates [output_net $inst]] 0]
+      lappend branches [list core_gate [$gate getName] [$inst findITerm A] \
+        [list mean_arrival [tree_registers [output_net $inst]]]]
     } elseif {[string match core_engine_root* $name]} {
       set engine_root $inst
     } elseif {[[$inst getMaster] getName] eq "corr_engine"} {
       lappend engine_pins $name/core_clk
     }
   }
-  lappend branches [list core_engines [$engine_root findITerm A] [list engine_arrival $engine_pins]]
+  lappend branches [list core_engines engines [$engine_root findITerm A] [list engine_arrival $engine_pins]]
+  return $branches
+}
+
+proc report_core_branches {branches when} {
+  set register_mean [{*}[lindex $branches 0 3]]
+  foreach branch $branches {
+    set arrival [{*}[lindex $branch 3]]
+    puts [format "core branch %s %s: %.1f ps, %+.1f ps from the register tree" $when [lindex $branch 1] $arrival \
+      [expr {$arrival - $register_mean}]]
+  }
+}
+
+proc balance_core_branches {{wires -placement} {allowance 0.0} {padded {core_registers core_gate core_engines}}} {
   estimate_parasitics $wires
+  set branches [core_branches]
+  report_core_branches $branches before
   set latest 0.0
   foreach branch $branches {
-    set latest [expr {max($latest, [{*}[lindex $branch 2]])}]
+    set latest [expr {max($latest, [{*}[lindex $branch 3]])}]
   }
   foreach branch $branches {
-    pad_branch {*}$branch $latest $wires
+    lassign $branch name label input measure
+    if {$name in $padded} {
+      pad_branch $name $input $measure [expr {$latest - $allowance}] $wires
+    }
+  }
+  report_core_branches [core_branches] after
+}
+
+# clock gates below a clock net, through buffers
+proc tree_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match ICG* $master]} {
+      lappend gates $inst
+    } elseif {[regexp {^BUF} $master]} {
+      set gates [concat $gates [tree_gates [output_net $inst]]]
+    }
+  }
+  return $gates
+}
+
+# An SRAM that comes more than memory_lead ps before the mean register gets delay buffers ahead of its own buffer
+# on the register tree. One that comes later is only reported, since its feed is fixed by then.
+proc balance_memory_branches {memory_lead wires} {
+  set block [ord::get_db_block]
+  set register_mean ""
+  foreach inst [$block getInsts] {
+    if {[string match core_register_root* [$inst getName]]} {
+      set register_mean [mean_arrival [tree_registers [output_net $inst]]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match core_memory_clock* [$inst getName]]} {
+      continue
+    }
+    set gate [lindex [tree_gates [output_net $inst]] 0]
+    foreach load [[output_net $gate] getITerms] {
+      if {[$load isInputSignal]} {
+        set buffer [$load getInst]
+      }
+    }
+    set pins {}
+    foreach load [[output_net $buffer] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend pins [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+    pad_branch core_memory [$inst findITerm A] [list mean_arrival $pins] [expr {$register_mean - $memory_lead}] $wires
+    puts [format "%s: %+.1f ps from the mean register" [join $pins] [expr {[mean_arrival $pins] - $register_mean}]]
   }
 }
 

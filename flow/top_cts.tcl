@@ -253,25 +253,52 @@ $engine_root_input disconnect
 $engine_root_input connect $root_net
 
 # clock gates
-# Each clock gate on the register net stays by its enable logic and takes its clock from a buffer of its own at
-# the root, because the tree behind it is about as deep as the register tree and would otherwise come a whole
-# gate and tree late.
+# Each clock gate on the register net is placed at the centroid of its registers and takes its clock from a feed of
+# its own at the root, because the tree behind it is about as deep as the register tree and would otherwise come a
+# whole gate and tree late. The feed runs to the gate through relay buffers at most feed_step um apart. One long
+# clock wire is priced far slower on the placement than the router makes it, so an unbuffered feed balanced here
+# came out early after routing.
 set register_net [output_net $register_root]
 set gates {}
-set gate_feeds {}
 foreach iterm [$register_net getITerms] {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
+set feed_count 0
 foreach gate $gates {
-  set feed [clock_buffer core_gate_feed $branch_buffer [list [$gate getName]/CLK] \
-    [expr {$trunk_x - 3.0}] [expr {$root_y + 0.27 * (1 + [llength $gate_feeds])}]]
+  set loads [lmap iterm [[output_net $gate] getITerms] {
+    expr {[$iterm isInputSignal] ? [pin_center $iterm] : [continue]}
+  }]
+  set gate_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+  set gate_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  # a centroid on an SRAM or engine has no row, so the gate then goes to the register nearest to it
+  if {[catch {fix_clock_cell $gate $gate_x $gate_y}]} {
+    set nearest [lindex [lsort -real -index 2 [lmap load $loads {
+      list {*}$load [expr {abs([lindex $load 0] - $gate_x) + abs([lindex $load 1] - $gate_y)}]
+    }]] 0]
+    fix_clock_cell $gate {*}[lrange $nearest 0 1]
+  }
+  lassign [pin_center [$gate findITerm CLK]] gate_x gate_y
+
+  set feed_x [expr {$trunk_x - 3.0}]
+  set feed_y [expr {$root_y + 0.27 * [incr feed_count]}]
+  set stages [expr {max(1, int(ceil((abs($gate_x - $feed_x) + abs($gate_y - $feed_y)) / $feed_step)))}]
+  set loads [list [$gate getName]/CLK]
+  for {set stage [expr {$stages - 1}]} {$stage > 0} {incr stage -1} {
+    set x [expr {$feed_x + ($gate_x - $feed_x) * $stage / $stages}]
+    set y [expr {$feed_y + ($gate_y - $feed_y) * $stage / $stages}]
+    set relay [insert_buffer -buffer_cell $branch_buffer -load_pins $loads -location [list $x $y] \
+      -buffer_name core_gate_relay -net_name core_gate_relay]
+    set loads [list [$relay getName]/A]
+  }
+  set feed [clock_buffer core_gate_feed $branch_buffer $loads $feed_x $feed_y]
   set feed_input [$feed findITerm A]
   $feed_input disconnect
   $feed_input connect $root_net
-  lappend gate_feeds $feed
+  puts [format "clock gate %s: %d registers, at %.1f %.1f um, %d relays" [$gate getName] \
+    [llength [tree_registers [output_net $gate]]] $gate_x $gate_y [expr {$stages - 1}]]
 }
 
 # PLL clock registers
@@ -385,6 +412,7 @@ foreach pair $memory_pins {
 
 # branch balance on the placed wires; the route stage balances again on the global routes
 balance_core_branches
+balance_memory_branches $memory_lead -placement
 
 detailed_placement
 write_db $out/steps/4_1_cts.odb
@@ -447,6 +475,7 @@ foreach inst [$block getInsts] {
 foreach mux {core pll_hi pll_lo} {
   lappend hand_built [$block findInst u_clock_reset.u_${mux}_test_mux.u_cell]
 }
+lappend hand_built {*}$gates
 foreach inst $hand_built {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[output_net $inst] getName]]

@@ -1,4 +1,6 @@
 source flow/top_corners.tcl
+source flow/scan_cells.tcl
+source flow/top_clock_balance.tcl
 
 set out $::env(OUT_DIR)
 read_db $out/cts.odb
@@ -15,10 +17,19 @@ global_route -congestion_report_file $out/congestion.rpt
 write_db $out/steps/5_1_global_route.odb
 
 # repair on the global routes, then route the changed nets again
+# The clock branches are balanced again once setup repair has had its turn at the trees, and before hold repair,
+# because the placement priced the clock wires of each branch differently from the router. The global routes in
+# turn price the tree builder's nets later than extraction does, by about one delay buffer against a gate's feed,
+# so an early branch is padded only to within route_allowance ps of the latest. The engines' H-tree is left as the
+# tree stage balanced it, because the error against it is twice that, and padding it cost the paths from the
+# engines into the top their setup.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set route_allowance 25.0
+balance_core_branches -global_routing $route_allowance {core_registers core_gate}
+balance_memory_branches $::env(MEMORY_CLOCK_LEAD) -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

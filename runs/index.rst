@@ -268,3 +268,15 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers; DRC and LVS pass
      - 570 cells added, 47 removed, 0 moved
+   * - :doc:`024_clock_gate_branches`
+     - 55b7e42 and the tree change
+     - ``mica_bb``
+     - development build to the finish: clock gates at their registers,
+       relayed feeds and a second balance on the global routes; block skew
+       73.0 ps (goal 80)
+     - +23.3 (sign-off ``slack``)
+     - 0
+     - +7.2 (sign-off ``slack``)
+     - 0
+     - 0 router markers
+     - 58,108
