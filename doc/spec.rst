@@ -836,7 +836,9 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop. Each engine has four chains and the top
-four, 36 in all. No chain ends on a synchronizer's first stage. Clock gates are
+four, 36 in all. No chain ends on a synchronizer's first stage. In the top's
+chains the flops behind one clock gate follow each other within each half of a
+chain's band, so that few shift paths run between gated subtrees. Clock gates are
 ``ICGx1`` cells behind a wrapper, with the test enable driven by
 ``test_mode``. They gate the engines' NCOs and accumulators outside passes and
 their own load and swap beats, the loop processor outside its epoch work,
@@ -1404,10 +1406,11 @@ hand-built ones, and it leaves the engines' H-tree as the tree stage balanced
 it. It also pads each SRAM that comes more than its lead ahead of the mean
 register. Both stages print every branch against the register tree in their
 logs. The project's target check holds the block's ``core_clk`` skew to a goal
-of 80 ps, inside the limit of 100 ps, so that the clock gates still to come
-find room.
+of 80 ps, inside the limit of 100 ps.
 
 ``adc_clk``, ``ring_clk`` and ``scan_clk`` have small trees of their own from
-their test clock muxes. In shift mode, delay buffers on ``scan_clk`` bring
+their test clock muxes. The clock gates on ``adc_clk`` and on the ``pll_hi``
+registers stay beside their registers, where placement puts them, and the tree
+builder builds a tree below each of them as below the roots. In shift mode, delay buffers on ``scan_clk`` bring
 every tree to the core tree's mean arrival, so the paths between trees need no
 hold buffers.

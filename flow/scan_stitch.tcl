@@ -1,13 +1,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# settings that a calling step may give: the edge of the scan pins, and cells that root a clock tree below the
-# ports, such as test clock muxes
+# settings that a calling step may give: the edge of the scan pins, cells that root a clock tree below the ports,
+# such as test clock muxes, and whether the flops behind each clock gate follow each other
 if {![info exists scan_pin_edge]} {
     set scan_pin_edge east
 }
 if {![info exists tree_roots]} {
     set tree_roots {}
+}
+if {![info exists group_by_gate]} {
+    set group_by_gate 0
 }
 
 # root of the clock tree behind a clock pin, through clock gates, buffers and inverters: a clock port or a
@@ -47,6 +50,32 @@ proc clock_root {iterm} {
         }
     }
     error "scan stitch: clock of [[$iterm getInst] getName] has no source"
+}
+
+# the clock gate nearest above a clock pin, through buffers and inverters, or none
+proc clock_gate_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
 }
 
 # clocks that reach a data pin within a few gates, from registers and from timed input ports
@@ -135,7 +164,8 @@ foreach inst [$block getInsts] {
     if {$scan_pin_edge eq "south"} {
         lassign [list [expr {-$y}] $x] x y
     }
-    lappend flops [list $inst $clock $x $y]
+    set gate [expr {$::group_by_gate ? [clock_gate_above [$inst findITerm CLK]] : ""}]
+    lappend flops [list $inst $clock $x $y $gate]
 }
 
 # synchronizer first stages take a signal of another clock
@@ -246,23 +276,40 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     incr first $size
     set half [expr {[llength $band] / 2}]
     set order {}
+    # Within each half band the flops behind one clock gate, or on the free tree, follow each other, groups in
+    # the order of their mean x, so that a shift path leaves a gated subtree only once there. Paths between
+    # subtrees need hold buffers for the subtrees' skew, which paths inside one do not.
     foreach part [list [lrange $band $half end] [lrange $band 0 [expr {$half - 1}]]] direction {-1 1} {
-        set columns [dict create]
+        set groups [dict create]
         foreach flop $part {
-            dict lappend columns [expr {int(floor([lindex $flop 2] / $column_width))}] $flop
+            dict lappend groups [lindex $flop 4] $flop
         }
-        set keys [lsort -integer [dict keys $columns]]
-        if {$direction < 0} {
-            set keys [lreverse $keys]
+        set group_x {}
+        dict for {gate group} $groups {
+            set x 0.0
+            foreach flop $group {
+                set x [expr {$x + [lindex $flop 2] / [llength $group]}]
+            }
+            lappend group_x [list $gate [expr {$direction * $x}]]
         }
         set up 1
-        foreach key $keys {
-            set column [lsort -real -index 3 [dict get $columns $key]]
-            if {!$up} {
-                set column [lreverse $column]
+        foreach entry [lsort -real -index 1 $group_x] {
+            set columns [dict create]
+            foreach flop [dict get $groups [lindex $entry 0]] {
+                dict lappend columns [expr {int(floor([lindex $flop 2] / $column_width))}] $flop
             }
-            lappend order {*}$column
-            set up [expr {!$up}]
+            set keys [lsort -integer [dict keys $columns]]
+            if {$direction < 0} {
+                set keys [lreverse $keys]
+            }
+            foreach key $keys {
+                set column [lsort -real -index 3 [dict get $columns $key]]
+                if {!$up} {
+                    set column [lreverse $column]
+                }
+                lappend order {*}$column
+                set up [expr {!$up}]
+            }
         }
     }
 

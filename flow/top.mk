@@ -41,7 +41,7 @@ TOP_CTS_SCRIPTS := flow/top_cts.tcl flow/top_clock_balance.tcl flow/scan_cells.t
 
 # routing, fill and the layout
 TOP_ROUTE_ADJUSTMENT := 0.25
-TOP_ROUTE_SCRIPTS := flow/top_route.tcl flow/top_clock_balance.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS)
+TOP_ROUTE_SCRIPTS := flow/top_global_route.tcl flow/top_route.tcl flow/top_clock_balance.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS)
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_FINISH_SCRIPTS := flow/top_finish.tcl $(TOP_CORNER_SCRIPTS)
 TOP_ENGINE_FAST_LIB ?= $(ENGINE_DIR)/$(ENGINE)_fast.lib
@@ -165,6 +165,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.md5 | $(LIBS_SS) $(LIBS_FF)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5 | $(LIBS_SS) $(LIBS_FF)
 	@mkdir -p $(TOP_DIR)/steps
+	$(call layout,flow/top_global_route.tcl,$(TOP_DIR),global_route)
 	$(call layout,flow/top_route.tcl,$(TOP_DIR),route)
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/finish.md5 | $(LIBS_SS) $(LIBS_FF)

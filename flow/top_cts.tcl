@@ -273,12 +273,21 @@ foreach gate $gates {
   }]
   set gate_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
   set gate_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-  # a centroid on an SRAM or engine has no row, so the gate then goes to the register nearest to it
+  # A centroid on an SRAM or engine has no row, and the rows around a busy unit can be full, so the gate goes to
+  # the first of its registers, nearest first, with a free site in its row.
   if {[catch {fix_clock_cell $gate $gate_x $gate_y}]} {
-    set nearest [lindex [lsort -real -index 2 [lmap load $loads {
+    set placed 0
+    foreach load [lsort -real -index 2 [lmap load $loads {
       list {*}$load [expr {abs([lindex $load 0] - $gate_x) + abs([lindex $load 1] - $gate_y)}]
-    }]] 0]
-    fix_clock_cell $gate {*}[lrange $nearest 0 1]
+    }]] {
+      if {![catch {fix_clock_cell $gate {*}[lrange $load 0 1]}]} {
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "no free sites for [$gate getName] near its registers"
+    }
   }
   lassign [pin_center [$gate findITerm CLK]] gate_x gate_y
 
@@ -335,6 +344,19 @@ foreach source {hi lo} {
 # trees below the hand-built roots, and the other clocks from their test clock muxes
 foreach mux {adc ring} {
   lappend tree_nets [output_net [$block findInst u_clock_reset.u_${mux}_test_mux.u_cell]]
+}
+
+# Gates on the converter tree and on the pll_hi registers stay where the placer put them, beside their registers,
+# and their outputs are given to the tree builder too, which buffers only the nets that it is given.
+foreach net [lrange $tree_nets [llength $gates] end] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] && $inst ni $gates} {
+      lappend tree_nets [output_net $inst]
+      puts [format "clock gate %s on %s: %d registers" [$inst getName] [$net getName] \
+        [llength [tree_registers [output_net $inst]]]]
+    }
+  }
 }
 detailed_placement
 clock_tree_synthesis \

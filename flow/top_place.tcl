@@ -18,6 +18,7 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 set scan_chain_count 4
 set scan_pin_edge south
 set tree_roots {u_clock_reset.*_test_mux.u_cell}
+set group_by_gate 1
 set input_clocks {
     asynchronous {core_rst_n adc_rst_n ring_rst_n}
     u_clock_reset.u_adc_test_mux.u_cell {adc_data*}

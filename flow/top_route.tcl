@@ -2,19 +2,17 @@ source flow/top_corners.tcl
 source flow/scan_cells.tcl
 source flow/top_clock_balance.tcl
 
+# The repair runs in a session of its own on the stored global routes. In the session that made them, repair_design
+# on the gated top of release 1.4 ran away and inserted 148,087 buffers, where it inserts about 9,000 on the stored
+# routes (run 026).
 set out $::env(OUT_DIR)
-read_db $out/cts.odb
+read_db $out/steps/5_1_global_route.odb
 source flow/top_modes.tcl
 source $::env(RC_SCRIPT)
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-
-# global route
-# without -allow_congestion the router stops on any overflow, so a routed database has none
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-global_route -congestion_report_file $out/congestion.rpt
-write_db $out/steps/5_1_global_route.odb
 
 # repair on the global routes, then route the changed nets again
 # The clock branches are balanced again once setup repair has had its turn at the trees, and before hold repair,
