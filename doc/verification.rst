@@ -146,8 +146,7 @@ chunk), then ``BENCH PASS`` if every command passed.
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
-The patch of release 1.3 adds ``make unit``, which the ECO's tree runs (``make
-ECO=pps_once eco-unit``). It runs each testbench in ``tb/unit`` on the design's
+``make unit`` runs in CI. It runs each testbench in ``tb/unit`` on the design's
 file list in the simulator, except that of the loop processor, which takes its vectors
 from its own generator. A testbench passes when the simulator exits with 0 and
 its last line is ``TEST PASS`` or a count of passes with none failed.
@@ -160,10 +159,11 @@ misses, each of which fails the target only if it passes. It is empty.
 
    * - Testbench
      - Result
-   * - ``async_fifo_tb``, ``capture_tb``, ``code_window_tb``,
-       ``corr_engine_unit_tb``, ``mode_controller_advance_tb``,
-       ``mode_controller_tb``, ``rate_monitor_tb``, ``register_block_tb``,
-       ``timescale_tb``, ``timescale_set_tb``, ``turnaround_tb``
+   * - ``async_fifo_tb``, ``capture_tb``, ``chunk_path_gating_tb``,
+       ``code_window_tb``, ``corr_engine_unit_tb``, ``memory_gating_tb``,
+       ``mode_controller_advance_tb``, ``mode_controller_tb``,
+       ``rate_monitor_tb``, ``register_block_tb``, ``timescale_tb``,
+       ``timescale_set_tb``, ``turnaround_tb``
      - pass
    * - ``glitch_free_mux_tb``
      - pass. Worst ``time_out`` error 0.73 ``pll_hi`` periods outside a
@@ -194,6 +194,23 @@ and the reset left out of the gap gate. Leaving the resets out of the pack
 gate is not seen, because the pack registers take no reset and capture sets
 ``sample_writing`` during the converter reset whenever a word can follow.
 ``rate_monitor_tb`` is new in release 1.4.
+
+Two more testbenches, new in release 1.4, check the gates of the chunk path
+and of the memory units in the same way. ``chunk_path_gating_tb`` builds
+chunk control, the four chunk buffers, the pass scheduler and the replay tree
+twice, one copy with ``test_mode`` high, and runs 1.2 million cycles of
+converter words, chunk overruns, chunks cut short, capture stopped for whole
+chunk periods, two-chunk epochs with a loop processor stand-in that answers
+late, mode changes, staged writes and core resets in mid-turnaround, mid-pass
+and idle. It compares every exactly gated register and output on every cycle
+and each pipeline register in the cycles that read it, requires each read
+strobe of a pipeline register to follow two open cycles of its gate, and
+checks that every gate closes. ``memory_gating_tb`` does the same for the
+sum, code, context and history units with their SRAM wrappers, on turnaround
+strobes, fetches, staged writes and loop processor and ring requests held to
+their grants, with core resets in mid-traffic, and compares each wrapper's
+read data with a model of the ungated register. Both were seen failing on
+copies with one enable term removed (four copies and sixteen copies).
 
 The glitch-free mux's testbench runs the clock and reset unit with the
 timescale behind it, ``pll_lo`` at a phase drawn from the seed (or given as
