@@ -225,3 +225,12 @@ $(TOP_DIR)/floorplan_check.log: $(TOP_DIR)/place.def checks/top_floorplan_check.
 $(BUILD)/signoff_early_top/report.json: $(TOP_DIR)/place.def $(TOP_MODE_SDCS) constraints/mica_bb_functional.sdc \
 		constraints/mica_bb_scan_idle.sdc signoff/mica_bb.toml $(ENGINE_VIEWS)
 	signoff run signoff/mica_bb.toml --early $< --out $(BUILD)/signoff_early_top -j $(THREADS) $(TOP_SIGNOFF_DEFINES)
+
+# pictures of the top's clock: the clock gates with their feeds from the root, and the whole clock tree
+.PHONY: top-clock-images
+top-clock-images: $(TOP_DIR)/clock_gates.png $(TOP_DIR)/clock_tree.png
+
+$(TOP_DIR)/clock_gates.png $(TOP_DIR)/clock_tree.png: $(TOP_DIR)/%.png: $(TOP_DIR)/final.def flow/top_clock_image.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	ENGINE_LEF='$(TOP_ENGINE_LEF)' IMAGE_DEF='$<' IMAGE_PNG='$@' GATES_ONLY=$(if $(filter clock_gates,$*),1,0) \
+		$(OPENROAD) flow/top_clock_image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
