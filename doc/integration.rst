@@ -10,10 +10,10 @@ Views
 
 ``make views`` builds every view from the repository into ``build/``, one
 corner per session. The views of each release come from the run named in the
-README's release section, at the commit it gives. Those of release 1.3 are
-written from the ECO's top in ``build/mica_bb_eco/`` by ``make views
-ECO=pps_once``, and those of release 1.2 from the top in ``build/mica_bb/`` by
-``make views``. Two builds of one commit give the
+README's release section, at the commit it gives. Those of release 1.4 are
+written from the top in ``build/mica_bb/`` by ``make views``, those of release
+1.3 from the ECO's top in ``build/mica_bb_eco/`` by ``make views ECO=pps_once``
+at commit ad62279. Two builds of one commit give the
 same views byte for byte (run 017), except the order of some lines in the
 top's constraints: in two builds of release 1.2 (run 019), three of the top's
 nine constraint files listed the SRAMs' ``set_timing_derate -cell_delay``
@@ -31,7 +31,7 @@ where a path meets an SRAM.
 
    * - View
      - Engine (``build/corr_engine/``)
-     - Top (``build/mica_bb_eco/`` for release 1.3, ``build/mica_bb/`` for 1.2)
+     - Top (``build/mica_bb/``)
    * - routed database, DEF
      - ``final.odb``, ``final.def``
      - ``final.odb``, ``final.def``
@@ -167,8 +167,8 @@ asynchronous to each other, and the block synchronizes every crossing.
 Each PLL pin meets a buffer in the row just north of the keep-out, and the two
 legs run in mirrored places to the mux, so that the chip sees the same load
 and the same delay on both. From the mux one trunk runs north on the die's
-axis to an H-tree that reaches the eight engines' clock pins and to the tree
-of the top's own registers.
+axis to an H-tree that reaches the eight engines' clock pins, to the tree of
+the top's own registers and to a feed for each of the top's clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -178,16 +178,16 @@ of the top's own registers.
      - Measured
    * - insertion from ``pll_hi`` to the latest register, slow corner
      - 700 ps
-     - 548.9 ps (run 019)
+     - 584.1 ps (run 027)
    * - insertion from ``pll_lo`` to the latest register, slow corner
      - 700 ps
-     - 538.0 ps (run 019)
+     - 589.8 ps (run 027)
    * - ``core_clk`` skew across the block, registers of the top and engines
      - 100 ps
-     - 99.2 ps (run 019)
+     - 52.7 ps at SS, 42.4 ps at FF (run 027)
    * - PPS clock to pin, wide against narrow
      - 20 ps at each corner
-     - 10.9 ps at SS, 4.9 ps at FF (run 019)
+     - 5.7 ps at SS, 1.8 ps at FF (run 027)
 
 The chip balances its own registers that talk to the block against these
 insertion figures. Only ``adc_clk`` is timed against its pin.
@@ -557,7 +557,7 @@ Release 1.3
 -----------
 
 Release 1.3 is an ECO on release 1.2's routed top (``eco/pps_once.patch`` and
-``eco/pps_once.mk``, built by ``make ECO=pps_once``). It reads
+``eco/pps_once.mk``, built by ``make ECO=pps_once`` at commit ad62279). It reads
 0x4d49434142420103 at ``ID`` and gives ``pps_out`` exactly one pulse of eight
 core cycles for each new second that ``time_out`` shows, also where a switch
 of the core clock's source meets a second's crossing (Mica-BB interface, Top
@@ -583,10 +583,8 @@ wires:
   buffer that the tree step gave it. Its 1,345 registers came 52 ps before the
   register tree's mean and were the block's earliest; they now come about 25
   ps later at SS, which takes the block's ``core_clk`` skew from 99.2 ps to
-  72.0 ps at SS and from 76.2 ps to 66.3 ps at FF (run 023). The tree script
-  of this checkout (``flow/top_cts.tcl``) still builds release 1.2's tree
-  without that buffer, so a top laid out afresh from it has release 1.2's skew
-  until the script takes the step.
+  72.0 ps at SS and from 76.2 ps to 66.3 ps at FF (run 023). Release 1.4's
+  tree script mends the cause instead (Release 1.4).
 
 The netlist, DEF, GDS, SPEF, Liberty, LEF, constraints and chain lists of the
 top are new files, written from ``build/mica_bb_eco/``. The top's chains hold
@@ -596,6 +594,100 @@ On sustained traffic and idle, release 1.3 draws what release 1.2 did, to
 0.04 mW (run 023, TT, estimates as for release 1.2): 124.23 mW in wide mode,
 74.51 mW in narrow mode and 71.09 mW idle at the top (release 1.2: 124.19,
 74.49 and 71.06 mW), with 6.32, 2.15 and 0.69 mW in each engine.
+
+Release 1.4
+-----------
+
+Release 1.4 is laid out afresh from its RTL. It reads 0x4d49434142420104 at
+``ID``. Its function is release 1.3's with one fault mended: a ``TIME_SET``
+that lands while a switch of the core clock's source is on its way no longer
+leaves ``time_out`` off by the switch's step or dead time (up to 49 units of
+2^-32 s in release 1.3), and the next second after it pulses (Mica-BB
+interface, Top ports). The ports, register map and port timing are
+unchanged. The engine is release 1.3's, rebuilt identically (``make
+engine-identical``).
+
+The top's registers are clock-gated by function (Mica-BB specification,
+Clock gating of the top). 38 new gates join the loop processor's and the
+SRAMs' gates: 34 on ``core_clk``, three on ``adc_clk`` and one on the
+``pll_hi`` registers. Of the top's 7,993 ``core_clk`` registers, 7,403
+(92.6%) sit behind a gate.
+
+.. list-table:: ``core_clk`` registers behind a gate, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gated
+   * - ``u_scheduler``, ``u_chunk``, ``u_replay``
+     - 1,433, 282, 105
+     - all
+   * - ``u_loop``
+     - 1,456
+     - 1,345 (92.4%)
+   * - ``u_registers``
+     - 914
+     - 896 (98.0%)
+   * - SRAM wrappers' read data (code, sum, chunk, context, history)
+     - 1,528
+     - 1,511 (98.9%)
+   * - ``u_sums``, ``u_code``, ``u_context``, ``u_history``
+     - 538, 504, 180, 57
+     - 516, 488, 168, 50
+   * - ``u_timescale``
+     - 690
+     - 439 (63.6%); the count and PPS pipeline run every cycle
+   * - ``u_mode``, ``u_adc_fifo`` (core side)
+     - 103, 103
+     - 90, 80
+   * - ``u_ring``, ``u_clock_reset``, ``u_capture`` (core side), reset
+       pipeline
+     - 74, 16, 8, 2
+     - none
+
+Each gate on ``core_clk`` stands at the centroid of its registers and takes
+its clock from a feed of its own at the tree's root, through relay buffers at
+most 45 um apart. The branches are balanced at the tree stage and again on
+the global routes, which takes the block's ``core_clk`` skew to 52.7 ps at SS
+and 42.4 ps at FF (goal 80 ps, limit 100 ps), with insertion 584.1 ps from
+``pll_hi`` and 589.8 ps from ``pll_lo``. The top's scan chains keep the flops
+of each gate together. Every gate is open in shift and in every test mode
+(``test_mode``), and is open while the reset of its domain is asserted.
+
+Power at TT, by the method of the specification, with release 1.3's figures:
+
+.. list-table:: Release 1.4 on sustained traffic and idle
+   :header-rows: 1
+
+   * - Traffic
+     - Top
+     - Logic power
+     - Release 1.3, top
+     - Goal, top
+     - Each engine
+   * - wide mode, 128 channels
+     - 111.78 mW
+     - 65.78 mW
+     - 124.23 mW
+     - 121.88 mW
+     - 6.30 mW
+   * - narrow mode, 128 channels
+     - 70.28 mW
+     - 24.28 mW
+     - 74.51 mW
+     - 73.65 mW
+     - 2.15 mW
+   * - idle, wide mode, capture stopped
+     - 59.14 mW
+     - 13.14 mW
+     - 71.09 mW
+     - 61.05 mW
+     - 0.68 mW
+
+Idle, the top's clock power fell from 6.01 to 3.56 mW and its sequential
+power from 10.91 to 1.36 mW. The hand-built clock cells above the gates (the
+gates' feeds, relays and delay buffers) draw 2.41 mW, which runs with any
+traffic.
 
 Making an ECO
 -------------
@@ -679,9 +771,9 @@ nets that the repairs touched are routed again.
 Known limits
 ------------
 
-Release 1.3 signs off at both levels (run 023), as release 1.2 did (run
-019), release 1.1 (run 015) and release 1.0 (run 012). What integration
-should know:
+Release 1.4 signs off at both levels (run 027), as release 1.3 did (run
+023), release 1.2 (run 019), release 1.1 (run 015) and release 1.0 (run 012).
+What integration should know:
 
 * The SRAMs have typical views only. Timing into and out of them at SS and FF
   takes twice the derate, and the power and static drop figures count the
@@ -690,31 +782,33 @@ should know:
   synchronizer, which is safe only because the enable changes while
   ``core_clk`` is stopped or on a falling edge of ``pll_lo``. A change to the
   mux must keep that property (specification, Timescale and PPS).
-* ``make flat-timing`` of the ECO's top with its eight engines leaves
-  +24.5 ps of setup (wide, SS) and +7.5 ps of hold (shift, FF; +13.2 ps in
-  wide and narrow mode), from the flow's parasitics with 505 drivers not
-  annotated (run 023). Each is an output of a full adder without a load,
-  which needs none (Flat timing).
-* The path of the new PPS logic from the ``pll_lo`` enable, launched on a
-  falling edge of ``pll_lo`` within a maximum delay of one core period,
-  through the pulse decision to ``pps_remaining``, met timing only once both
-  decisions were kept through synthesis (runs 021 and 022). A change to that
-  logic must keep them.
-* ``core_clk`` skew across the block is 72.0 ps at SS (limit 100 ps, the
-  ECO's goal 80 ps; release 1.2: 99.2 ps). The earliest registers are now an
-  engine's and the latest the read-data registers of sum memory 4, behind a
-  ``BUFx8`` second-level buffer of the register tree. The loop processor's
-  delay buffer exists only in the ECO's layout; the tree script of this
-  checkout builds release 1.2's tree (Release 1.3).
-* A pulse that spans a switch of the core clock's source, a step back that
-  lands within eight cycles of the crossing before it, and a set or step
-  during a switch are not run by any bench (Mica-BB verification plan, PPS
-  strobe).
-* The kit's DRC deck reports 103,657 markers at the top and 19,855 in the
-  engine, in rule classes that the kit's own blocks also break, which the
-  sign-off command does not judge (run 023).
-* Scan has been shown to shift through every chain. No capture pattern or
-  fault coverage exists.
+* The top's worst setup path is the timescale's count, from
+  ``u_timescale.base[3]`` behind the adjust gate to ``segment_low[31]`` on
+  the free tree: +4.1 ps at sign-off and +0.16 ps in ``make flat-timing`` with
+  the eight engines, whose worst hold is +1.4 ps in shift at FF (run 027).
+  Flat timing runs on the flow's parasitics with 474 drivers not annotated,
+  each an output of a full adder without a load, which needs none (Flat
+  timing). A change near the timescale or its gate must keep that margin.
+* The path of the PPS logic from the ``pll_lo`` enable, launched on a falling
+  edge of ``pll_lo`` within a maximum delay of one core period, through the
+  pulse decision to ``pps_remaining``, met timing only once both decisions
+  were kept through synthesis (runs 021 and 022). A change to that logic must
+  keep them.
+* Every clock gate's test enable is ``test_mode``, so a gate passes the clock
+  in capture as in shift, and no scan pattern can see a stuck enable (design
+  review, row 23). Scan has been shown to shift through every chain. No
+  capture pattern or fault coverage exists.
+* The ``pll_hi`` half of the rate monitor's gap handshake is reset by the core
+  reset only, not by ``adc_rst_n``, unlike the rule of the specification's
+  Resets section. Capture ignores a gap arrival unless a restart is pending,
+  which the converter reset clears (design review, row 22).
+* A pulse that spans a switch of the core clock's source, the restarted pulse
+  of a step back within eight cycles of a crossing, and a step or set during a
+  switch are run by the timescale's unit benches only, because the locked
+  testbench wants eight cycles of one mode for every pulse and re-anchors its
+  time after a set (Mica-BB verification plan, PPS strobe).
+* The kit's DRC deck reports markers in rule classes that the kit's own
+  blocks also break, which the sign-off command does not judge (run 027).
 * The top's Liberty and LEF views are read back only by ``make
   views-read``, which checks their pins, the constraints that name them and
   that paths are timed, not their timing. Its SPEF is read back by ``make

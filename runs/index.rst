@@ -280,3 +280,27 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers
      - 58,108
+   * - :doc:`025_fold_1_3`
+     - 55b7e42 to 035341e
+     - ``mica_bb``
+     - release 1.3 folded into the RTL; cases differ from 1.3's only in the
+       ``ID`` lines; glitch-free mux bench on the current ports; PPS tests
+       across a switch, and the fault of a set in a switch found and mended
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`026_top_clock_gating`
+     - c880545
+     - ``mica_bb``
+     - development build of the gated top to the finish: 38 new gates, power
+       111.8, 70.3 and 59.1 mW (TT, estimates), block skew 52.7 ps; chains
+       by gate take hold buffers from 16,391 to 8,061
+     - +4.1 (sign-off ``slack``); flat +0.16
+     - 0
+     - +15.0 (sign-off ``slack``)
+     - 0
+     - 0 router markers
+     - top cells 10,196 (56.1%)
