@@ -720,9 +720,10 @@ Responses, sum window and changes with capture stopped
 
 The outcomes that the interface gives for responses, for the sum memories'
 window and for a mode change with capture stopped are checked in three of the
-cases, and the steps across a second in ``pps_enable`` (see PPS strobe). Each
-check was run once on a broken copy of the RTL, in a copy of the tree outside
-the repository, and failed there.
+cases, and the steps across a second in ``pps_enable`` (see PPS strobe).
+From release 1.4 the two code-wrap cases also check which word of a chunk
+gives ``EPOCH_TIME``. Each check was run once on a broken copy of the RTL, in
+a copy of the tree outside the repository, and failed there.
 
 .. list-table::
    :header-rows: 1
@@ -764,6 +765,15 @@ the repository, and failed there.
        eight channels that stand still equal those of one chunk.
      - no new epoch after a change with capture stopped
      - ``EPOCH_COUNT`` 4, and prompt sums of two chunks
+   * - ``code_wrap_wide``, ``code_wrap_narrow``
+     - A ``TIME_SET`` to 256 s a quarter of the way into chunk 2, the first
+       chunk of the second epoch, after its first word and before its last.
+       Once two epochs have ended, ``EPOCH_TIME`` reads 0 in its seconds
+       field: the time of the chunk's first word, from before the set
+       (Mica-BB specification, Chunk control).
+     - chunk control's first-write flag held at 1, so that the chunk's time
+       is taken again at every word
+     - ``EPOCH_TIME`` seconds 256, in both cases (1 error each)
 
 In ``mode_round_trip`` capture runs for exactly one chunk each time. The host
 stops it once ``PASS_COUNT`` of engine 0 shows that chunk's pass 8, a little

@@ -326,6 +326,25 @@ def workload(taps):
     return case
 
 
+# EPOCH_TIME is the timescale in the cycle in which the first word of an epoch's first chunk is written
+# (Specification, Chunk control). A TIME_SET a quarter of the way into that chunk, which no other check of the case
+# reads, moves the seconds by EPOCH_TIME_SET_SECONDS: EPOCH_TIME keeps the seconds from before the set, about 100 us
+# after reset and so 0, whereas a time taken at any later word of the chunk would carry the new seconds.
+EPOCH_TIME_SET_LINE = LINES_PER_CHUNK // 4
+EPOCH_TIME_SET_SECONDS = 0x100
+
+
+def set_time_in_epoch_chunk(case, chunk):
+    case.comment("a TIME_SET a quarter of the way into the first chunk of the second epoch, after its first word")
+    case.wait_samples(chunk * LINES_PER_CHUNK + EPOCH_TIME_SET_LINE)
+    case.write(TIME_SET, EPOCH_TIME_SET_SECONDS << 32)
+
+
+def read_epoch_time_seconds(case):
+    case.comment("EPOCH_TIME carries the seconds of its chunk's first word, from before the TIME_SET")
+    case.read_range(EPOCH_TIME, 32, 32, 0, 0)
+
+
 # code wrap
 def wrap_channels(kind, narrow, satellites, first_channel, rounding_channel):
     pass_sat, step_up_sat, step_down_sat = satellites
@@ -422,10 +441,14 @@ def code_wrap(taps, narrow):
     signal_satellites = [sat for _, group in satellites for sat in group]
     case.add_samples(synthesize(signal_satellites, chunks * LINES_PER_CHUNK, period, 1.0, 23 + narrow))
     case.release_adc()
-    case.run_chunks(0, chunks, 0, 3 * LINES_PER_CHUNK if narrow else LINES_PER_CHUNK)
+    tag_step = 3 * LINES_PER_CHUNK if narrow else LINES_PER_CHUNK
+    case.run_chunks(0, 2, 0, tag_step)
+    set_time_in_epoch_chunk(case, 2)
+    case.run_chunks(2 * LINES_PER_CHUNK, chunks - 2, 2 * tag_step, tag_step)
     case.wait_epochs(2)
     case.wait_ring(SETTLE_NARROW if narrow else SETTLE_WIDE)
     read_summary(case)
+    read_epoch_time_seconds(case)
     read_channels(case, sorted(channels), 1)
     case.end()
     lengths = (1023, 2046, 4092)
