@@ -1381,6 +1381,28 @@ case, with the same five errors, and caught 27 of 30 and 16 of 20 (15 of 20
 before), with every other verdict unchanged. Their twelve bench runs took 32.3 s together
 on a shared machine, of which the workload took 7.9 s.
 
+Release 1.4
+~~~~~~~~~~~
+
+In the release run of release 1.4 (run 027) the top's draw caught 27 of 30
+and 15 of 20, with control survivors 94, 95, 99, 106 and 108 and none proved
+equivalent. The same checks alone at the same commit, with 4 jobs on an
+otherwise idle machine (``signoff run signoff/mica_bb.toml --only
+design,bench,mutants -j 4``), proved mutant 95 (``'state == COMPUTE'`` stuck
+at 1 in the loop processor's ``first_select``) and the next draw, 110,
+equivalent and caught 16 of 20; in the release run the proof of 95 ran beside
+the deck check and did not end within the command's minute. Mutant 100,
+chunk control's ``first_write`` stuck at 1, which takes a chunk's time at its
+last word, survived a first draft of the release, since no case read
+``EPOCH_TIME``; the code-wrap cases now catch it (Responses, sum window and
+changes with capture stopped).
+
+The engine's draw in run 027 caught 30 of 30 and 15 of 20. Mutant 102, which
+``doppler`` caught in releases 1.0 to 1.3 (see Engine survivors), survives:
+from release 1.4 the scheduler holds the engines' load pins behind its clock
+gate after the control beat, so in pass 5 of the last chunk the mutated
+engine reloads the same control word and no input at the top tells it apart.
+
 Mutants that survive in the engine
 ----------------------------------
 
