@@ -184,7 +184,7 @@ the top's own registers and to a feed for each of the top's clock gates.
      - 589.8 ps (run 027)
    * - ``core_clk`` skew across the block, registers of the top and engines
      - 100 ps
-     - 52.7 ps at SS, 42.4 ps at FF (run 027)
+     - 52.7 ps at SS, 36.7 ps at FF (run 027)
    * - PPS clock to pin, wide against narrow
      - 20 ps at each corner
      - 5.7 ps at SS, 1.8 ps at FF (run 027)
@@ -649,7 +649,7 @@ Each gate on ``core_clk`` stands at the centroid of its registers and takes
 its clock from a feed of its own at the tree's root, through relay buffers at
 most 45 um apart. The branches are balanced at the tree stage and again on
 the global routes, which takes the block's ``core_clk`` skew to 52.7 ps at SS
-and 42.4 ps at FF (goal 80 ps, limit 100 ps), with insertion 584.1 ps from
+and 36.7 ps at FF (goal 80 ps, limit 100 ps), with insertion 584.1 ps from
 ``pll_hi`` and 589.8 ps from ``pll_lo``. The top's scan chains keep the flops
 of each gate together. Every gate is open in shift and in every test mode
 (``test_mode``), and is open while the reset of its domain is asserted.

@@ -161,7 +161,7 @@ hold buffers to 8,061.
    * - block skew, SS / FF
      - 72.0 / 66.3 ps
      - 56.6 ps (SS)
-     - 52.7 / 42.4 ps
+     - 52.7 / 36.7 ps
    * - insertion, pll_hi / pll_lo
      - 549.0 / 538.1 ps
      - 588.7 / 594.4 ps

@@ -304,3 +304,16 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers
      - top cells 10,196 (56.1%)
+   * - :doc:`027_release_1_4`
+     - 3248680
+     - ``corr_engine``, ``mica_bb``
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels, the
+       engine equal to release 1.3's by checksum, every own check, power
+       111.8, 70.3 and 59.1 mW (TT, estimates) within the goals, and the
+       mode-change test passing; block skew 52.7 ps at SS, 36.7 ps at FF
+     - +4.1 (top), +33.2 (engine); flat +0.16
+     - 0
+     - +15.0 (top), +11.5 (engine)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - top cells 10,196 (56.1%)

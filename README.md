@@ -7,92 +7,88 @@ mode or 409.2 MHz in narrow mode, closes the code and carrier loops once per
 epoch, and steers a 64-bit timescale with a PPS strobe that software enables.
 The top `mica_bb` holds the loop processor, the pass scheduler, the timescale
 and 17 SRAMs. The correlator engine `corr_engine` is hardened once and placed
-eight times. This checkout builds release 1.3 with `make ECO=pps_once`: an
-ECO on release 1.2's routed top that gives `pps_out` exactly one pulse of
-eight core cycles for each new second that `time_out` shows, also across a
-switch of the core clock's source, reads 0x4d49434142420103 at `ID`, and
-brings the block's `core_clk` skew from 99.2 ps to 72.0 ps. Without `ECO`,
-`make` builds release 1.2, whose RTL, scripts and benches this checkout keeps.
+eight times. This checkout builds release 1.4, which reads
+0x4d49434142420104 at `ID`: release 1.3's function, with `pps_out` giving one
+pulse of eight core cycles for each new second that `time_out` shows across a
+switch of the core clock's source, laid out afresh from the RTL, with the
+top's registers clock-gated by function.
 
-![Top level of release 1.3 after routing](runs/img/mica_bb_1_3_final.png)
+![Top level of release 1.4 after routing](runs/img/mica_bb_1_4_final.png)
 
-![Correlator engine after routing, releases 1.0 to 1.3](runs/img/corr_engine_final.png)
+![Correlator engine after routing, releases 1.0 to 1.4](runs/img/corr_engine_final.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +30.0 ps top, +33.2 ps engine | sign-off, 023 |
-| hold, every mode, FF | 0 ps | +16.8 ps top, +11.5 ps engine | sign-off, 023 |
-| flat timing, every mode, SS and FF | 0 ps | setup +24.5 ps, hold +7.5 ps | `make flat-timing`, 023 |
-| core_clk skew in an engine | 80 ps | 6.7 ps | `make targets`, 023 |
-| core_clk skew across the block | 100 ps; the ECO's goal 80 ps | 72.0 ps at SS, 66.3 ps at FF (release 1.2: 99.2 ps) | `make targets`, 023 |
-| insertion from either PLL pin | 700 ps | 549.0 ps (pll_hi), 538.1 ps (pll_lo) | `make targets`, 023 |
-| PPS clock to pin across modes | 20 ps at each corner | 10.9 ps SS, 4.9 ps FF | `make targets`, 023 |
-| SLVT share of cells | at most 35% | engine 4.8%, top 15.8%, block 9.2% | `make targets`, 023 |
-| engine utilization | 58% of the rows, from the cell area after the scan swap, sizes the floorplan; the placed and routed engine is held to 57% to 63% | 60.3% placed, 62.3% routed | floorplan check (`make engine-check`), 019, and `make targets`, 023 |
-| top utilization, flat | 52% of the core, from the cell areas after the scan swap, sizes the outline; the placed and routed top is held to 50% to 57% | 54.2% placed (release 1.2), 55.9% routed | floorplan check (`make top-check`), 019, and `make targets`, 023 |
-| outline | 1.3:1, wider east-west | 328.536 x 252.720 um (1.30:1), 83,027.6 um2 | sign-off goals, 023 |
-| channels between partitions | at most 12 um | 11.07 um | `make targets`, 023 |
-| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 023 |
-| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off, 023 |
-| static IR drop | 0.6% engine, 1.4% top | engine 0.15% (VSS), 0.14% (VDD); top 0.91% (VDD), 0.81% (VSS), on sustained wide traffic | sign-off, 023 |
-| DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 023 |
-| ECO size | the ECO's goals: at most 1,066 cells added, 314 removed, 2,510 nets rerouted, none moved or resized | 570 added, 47 removed, 1,223 nets rerouted, 0 moved, 0 resized | sign-off `frozen`, 023 |
-| coverage | 90% of lines and branches | top 98.9%, 98.2%; engine 98.1%, 97.4% | sign-off, 023 |
-| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 16 of 20; engine 30 of 30, 16 of 20 | sign-off, 023 |
-| channels per chunk | at least 128 | 128 | sign-off bench, 023 |
-| PPS across a mode switch | one pulse of 8 core cycles with the new second on time_out | all 1,160 switches of the unit bench's sweep and the case pps_switch; release 1.2 fails both | `make ECO=pps_once eco-unit eco-bench eco-reproduce`, 023 |
-| time_out across a mode change | 3 ns (directed test) | 1.164 ns to narrow, 0.233 ns to wide, on the ECO's RTL and on the routed netlists (engine `fcfbb00c`, top `35cc33ec`) | `make ECO=pps_once eco-mode-change eco-mode-change-netlist`, 023 |
-| power, sustained wide traffic, TT | top at most 149.92 mW (release 1.2's goal) | 124.2 mW top, logic 78.2 mW (release 1.2: 124.2 mW, logic 78.2 mW; 1.1: 175.9, 129.9 mW); engine 6.32 mW | sign-off, 023; 1.2: 019 |
-| power, sustained narrow traffic, TT | top at most 82.58 mW | 74.5 mW top, logic 28.5 mW (release 1.2: 74.5 mW, 28.5 mW); engine 2.15 mW | `make power`, 023; 1.2: 019 |
-| power, idle (capture stopped), TT | reported | 71.1 mW top, logic 25.1 mW (release 1.2: 71.1 mW, 25.1 mW); engine 0.69 mW | `make power`, 023; 1.2: 019 |
+| setup, every mode, SS, 5% OCV | 0 ps | +4.1 ps top, +33.2 ps engine | sign-off, 027 |
+| hold, every mode, FF | 0 ps | +15.0 ps top, +11.5 ps engine | sign-off, 027 |
+| flat timing, every mode, SS and FF | 0 ps | setup +0.16 ps, hold +1.4 ps | `make flat-timing`, 027 |
+| core_clk skew in an engine | 80 ps | 6.7 ps | `make targets`, 027 |
+| core_clk skew across the block | 100 ps; the project's goal 80 ps | 52.7 ps at SS, 36.7 ps at FF (release 1.3: 72.0 ps, 1.2: 99.2 ps) | `make targets`, 027 |
+| insertion from either PLL pin | 700 ps | 584.1 ps (pll_hi), 589.8 ps (pll_lo) | `make targets`, 027 |
+| PPS clock to pin across modes | 20 ps at each corner | 5.7 ps SS, 1.8 ps FF | `make targets`, 027 |
+| SLVT share of cells | at most 35% | engine 4.8%, top 16.7%, block 9.6% | `make targets`, 027 |
+| engine utilization | 58% of the rows, from the cell area after the scan swap, sizes the floorplan; the placed and routed engine is held to 57% to 63% | 62.3% routed | `make targets`, 027 |
+| top utilization, flat | 52% of the core, from the cell areas after the scan swap, sizes the outline; the placed and routed top is held to 50% to 57% | 56.1% routed | `make targets`, 027 |
+| outline | 1.3:1, wider east-west | 328.536 x 252.720 um (1.30:1), 83,027.6 um2 | sign-off goals, 027 |
+| channels between partitions | at most 12 um | 11.07 um | `make targets`, 027 |
+| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 027 |
+| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off, 027 |
+| static IR drop | 0.6% engine, 1.4% top | engine 0.15% (VSS), 0.14% (VDD); top 1.02% (VDD), 0.85% (VSS), on sustained wide traffic | sign-off, 027 |
+| DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 027 |
+| coverage | 90% of lines and branches; release 1.3's figures as the project's bar | top 98.8%, 97.9% (1.3: 98.9%, 98.2%); engine 98.1%, 97.4% | sign-off, 027; pending |
+| mutants caught | 26 of 30, 14 of 20; release 1.3's figures as the project's bar | top 27 of 30, 15 of 20 (1.3: 27, 16; 16 of 20 in the mutant check alone at the same commit, see Status); engine 30 of 30, 15 of 20 (1.3: 30, 16) | sign-off, 027; pending |
+| channels per chunk | at least 128 | 128 | sign-off bench, 027 |
+| PPS across a mode switch | one pulse of 8 core cycles with the new second on time_out | every run of the timescale's unit benches and the case pps_switch | `make unit`, sign-off bench, 027 |
+| time_out across a mode change | 3 ns (directed test) | 1.164 ns to narrow, 0.233 ns to wide, on the RTL and on the routed netlists; 128 of 128 channels locked after each change | `make mode-change mode-change-netlist`, 027 |
+| power, sustained wide traffic, TT | top at most 121.88 mW (97% of release 1.3's logic power) | 111.78 mW top, logic 65.78 mW (release 1.3: 124.23, 78.23 mW); engine 6.30 mW | sign-off, 027 |
+| power, sustained narrow traffic, TT | top at most 73.65 mW (97%) | 70.28 mW top, logic 24.28 mW (release 1.3: 74.51, 28.51 mW); engine 2.15 mW | `make power`, 027 |
+| power, idle (capture stopped), TT | top at most 61.05 mW (60%) | 59.14 mW top, logic 13.14 mW (release 1.3: 71.09, 25.09 mW); engine 0.68 mW | `make power`, 027 |
 
-Every figure above comes from the release run of release 1.3 (run 023,
-`make signoff ECO=pps_once` from a fresh clone of commit ad62279 with an
-empty build folder), except the placed utilizations, which the floorplan
-checks gave on release 1.2 (run 019), whose placement the ECO keeps. Power
-and drop figures rest on the SRAMs' typical-only views and the engine's own
-figure, so they are estimates; logic power is the top's power less the 46 mW
-of fixed SRAM power of the specification's limits.
+Every figure above comes from the release run of release 1.4 (run 027,
+`make signoff` from a fresh clone of commit 3248680 with an empty build
+folder). Power and drop figures rest on the SRAMs' typical-only views and the
+engine's own figure, so they are estimates; logic power is the top's power
+less the 46 mW of fixed SRAM power of the specification's limits.
 
 ## Status
 
-Release 1.3 is signed off. One `make signoff ECO=pps_once`, run from a fresh
-clone of commit ad62279 with an empty build folder (run 023, 109 minutes),
-rebuilt the engine and release 1.2's top from the RTL, checked the top
-against release 1.2's checksums, made the ECO on it and gave SIGNOFF PASS for
-`corr_engine` and for the ECO's top `mica_bb_eco`. The project's own checks
-passed on them: the scan shift through every chain list, the four-state runs
-of the routed netlists, the target checks with the ECO's skew goal of 80 ps,
-flat timing and the check of the hand-off constraints. `make power` measured
-sustained wide and narrow traffic and idle at both levels. The ECO's tests
-passed in its tree, and its unit bench and the case `pps_switch` failed on
-release 1.2's RTL, as they must. The directed mode-change test passed on the
-ECO's RTL and routed netlists. `signoff/pending` is empty. The commits
-after ad62279 add the run records and documents and change no RTL,
-constraint, script or setting; `runs/signoff.csv` now holds the run's
-figures.
+Release 1.4 is signed off. One `make signoff`, run from a fresh clone of
+commit 3248680 with an empty build folder (run 027, 201 minutes),
+rebuilt the engine and the top from the RTL and gave SIGNOFF PASS for
+`corr_engine` and `mica_bb`. The engine equals release 1.3's by checksum. The
+project's own checks passed: the scan shift through every chain, the
+four-state runs of the routed netlists, the target checks with the skew goal
+of 80 ps, flat timing, the check of the hand-off constraints and the read-back
+of the hand-off LEF and Liberty. `make power` met the three power goals, and
+the directed mode-change test passed on the RTL and on the routed netlists.
+The commits after 3248680 add the run records, documents, pictures and
+`signoff/pending`; they change no RTL, case, constraint, layout stage or
+setting.
 
-The PPS fault was reproduced on release 1.2 before the fix (run 020), and the
-ECO's steps, among them six clock steps for the block skew, are in run 021. A
-first release run at commit 56ea5a2 (run 022) signed both levels off but
-failed flat timing by 0.24 ps on the new PPS path; commit ad62279 fixed the
-cause and run 023 is the release.
+Open, each in `signoff/pending` or the integration notes (Known limits):
 
-Open, each with its figure in the integration notes (Known limits):
-
-- The tree script of this checkout builds release 1.2's tree; the loop
-  processor's delay buffer exists only in the ECO's layout.
-- The sign-off command's mutant draw put one mutant in the new PPS logic,
-  which `pps_switch` caught; the timescale's unit bench sweep is that
-  logic's main test. `glitch_free_mux_tb` fails as a listed miss, and the
-  unit benches are not run on release 1.2's checkout.
-- The engines (about 40% of wide power) and the top's clock trees, but for
-  the loop processor's delay buffer, are those of release 1.2.
+- Control mutants are 15 of 20 at both levels and coverage of the top 98.8%
+  and 97.9%, below release 1.3's 16 of 20 and 98.9%, 98.2%, though above the
+  specification's limits. At the top the shortfall is the sign-off command's
+  verdict on one mutant under load: the mutant check alone at the same commit
+  proved survivor 95 equivalent and caught 16 of 20 (run 027). Each survivor
+  and uncovered branch is named with its cause in `signoff/pending`, in rows
+  keyed `bar:`, which are the project's own and which the sign-off command
+  does not read.
+- The top's setup margin is +4.1 ps at sign-off and +0.16 ps in flat timing,
+  on the timescale's count.
+- A stuck clock-gate enable cannot be seen by scan: every gate's test enable
+  is `test_mode`, and scan has no capture patterns.
+- A pulse that spans a source switch, the restarted pulse of a step back near
+  a crossing and a step or set during a switch are run by the unit benches
+  only, since the locked testbench cannot judge them.
 - The top's hand-off constraints repeat from build to build except for the
-  order of the SRAMs' derate lines in some files.
-- Scan has no capture patterns; the top's Liberty and LEF views have no
-  reader here; SRAM timing and all power and drop figures rest on the SRAMs'
-  typical-only views and are estimates.
+  order of the SRAMs' derate lines in some files. SRAM timing and all power
+  and drop figures rest on the SRAMs' typical-only views and are estimates.
+
+The fold of release 1.3 and the new PPS and mux tests are in run 025, the
+tree's fix of the block skew at its cause in run 024, the clock gating with
+its power by unit in run 026, and the release in run 027.
 
 ## Releases
 
@@ -100,8 +96,9 @@ Open, each with its figure in the integration notes (Known limits):
 |---|---|---|---|
 | 1.0 | 50f8b4c | `make signoff` at that commit | 012 |
 | 1.1 | b583ac4 | `make signoff` at that commit | 015, rebuilt by 017 |
-| 1.2 | a9a7096 | `make signoff` at that commit; this checkout rebuilds its layout identically as the ECO's start | 019, 023 |
-| 1.3 | ad62279 | `make signoff ECO=pps_once` at that commit or at this checkout | 023 (first run 022 at 56ea5a2) |
+| 1.2 | a9a7096 | `make signoff` at that commit | 019, 023 |
+| 1.3 | ad62279 | `make signoff ECO=pps_once` at that commit | 023 (first run 022 at 56ea5a2) |
+| 1.4 | 3248680 | `make signoff` at that commit or at this checkout | 027 |
 
 Release 1.0 is the RTL of both levels, the reference model and test cases,
 the testbenches, the constraints of the wide, narrow and shift modes, the
@@ -125,14 +122,19 @@ rebuilt identically. Its test cases differ from release 1.1's only in the
 `ID` lines (run 019).
 
 Release 1.3 is an ECO on release 1.2's routed top (`eco/pps_once.patch`,
-`eco/pps_once.mk`, `signoff/mica_bb_eco.toml`): `pps_out` follows the new
-seconds of `time_out` across a mode switch, `ID` reads 0x4d49434142420103,
-and the loop processor's gated clock tree takes a delay buffer that brings
-the block skew under the ECO's goal of 80 ps. No cell of release 1.2 moved or
-changed size, and the engine is release 1.2's. The patch holds the RTL, the
-timescale's unit bench with its sweep, `make unit`, the case `pps_switch` and
-the model and generator of release 1.3; `rtl/`, `tb/` and `tests/cases/` of
-this checkout stay release 1.2's.
+`eco/pps_once.mk` and `signoff/mica_bb_eco.toml` at ad62279): `pps_out`
+follows the new seconds of `time_out` across a mode switch, `ID` reads
+0x4d49434142420103, and the loop processor's gated clock tree takes a delay
+buffer that brings the block skew under the ECO's goal of 80 ps. No cell of
+release 1.2 moved or changed size.
+
+Release 1.4 folds release 1.3's patch into the RTL, benches, cases, model and
+generator (its cases differ from 1.3's only in the `ID` lines, the new
+switches of `pps_switch` and the `EPOCH_TIME` check of the two code-wrap
+cases), mends the timescale for a `TIME_SET` during a
+source switch, gates the top's registers by function with 38 new clock gates,
+and builds the block-skew fix in the tree script at its cause. The top was
+laid out afresh; the engine is release 1.3's, rebuilt identically.
 
 The known limits, each with its figure, are in the integration notes (Known
 limits).
@@ -155,23 +157,23 @@ Synthesis and layout run at a fixed thread count (`LAYOUT_THREADS`, 4), and
 each stage is redone only when the contents of its inputs or settings change,
 so a rebuild repeats the layout exactly, in any folder. `make signoff` does
 the same, runs the sign-off command on the engine and on the top, then the
-project's own checks (`make scan-shift`, `make four-state`, `make targets`,
-`make flat-timing`, `make views-sdc`), the power of each traffic (`make
-power`) and the directed mode-change test on the RTL and on the routed
-netlists (`make mode-change`, `make mode-change-netlist`), and fails if any
-step failed; `SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv`. Each own
-check has a `-bad` target that shows it failing on a bad input.
+check that the engine equals release 1.3's by checksum (`make
+engine-identical`), the project's own checks (`make scan-shift`, `make
+four-state`, `make targets`, `make flat-timing`, `make views-sdc`, `make
+views-read`), the power of each traffic with its goal (`make power`) and the
+directed mode-change test on the RTL and on the routed netlists (`make
+mode-change`, `make mode-change-netlist`), and fails if any step failed;
+`SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv`. Each own check has a
+`-bad` target that shows it failing on a bad input, but for
+`engine-identical`, which was seen failing on one changed checksum (run
+027).
 
-`make ECO=pps_once` builds release 1.3: the ECO's tree (`build/mica_bb_eco/tree`,
-a copy of the committed files with `eco/pps_once.patch` applied), its
-synthesis and the ECO on release 1.2's routed top, in `build/mica_bb_eco/`.
-With `ECO=pps_once`, `make signoff`, `make views`, `make power` and the own
-checks judge the ECO's top, and `make signoff` also runs `eco-start` (release
-1.2's layout by checksum), the sign-off command on the ECO's top, the tests
-and unit testbenches of the tree (`eco-bench`, `eco-unit`), the reproduction
-of the PPS fault on release 1.2's RTL (`eco-reproduce`) and the mode-change
-test on the ECO's RTL and routed netlists. The integration notes (Making an
-ECO) describe the stage.
+`make ECO=NAME` makes an ECO on this checkout's routed top from
+`eco/NAME.patch` and `eco/NAME.mk`; no ECO is open on this checkout, and
+release 1.3's, `pps_once`, builds at commit ad62279. The integration notes
+(Making an ECO) describe the stage. `make unit` runs the unit testbenches,
+`make top-clock-images` draws the top's clock gates with their feeds and its
+clock tree.
 
 `make test` runs the model's tests, checks that the committed test cases
 equal what the generator makes, and runs the testbench on every case.
@@ -179,17 +181,15 @@ equal what the generator makes, and runs the testbench on every case.
 undone, which its context check must report.
 
 `.ci/run` runs `make ci` in four lanes: the sign-off command's lock, design,
-bench, coverage and mutant checks of release 1.2's top (8 cores) and of the
-engine (4 cores), a lane that runs the model tests, the case check, the
-bench, the engine's placement with its floorplan check, the equivalence proof
-and early sign-off, and the top's placement, floorplan check and early
-sign-off, and a lane with release 1.3's tests in the ECO's tree and the
-reproduction of the PPS fault. From a clean clone of a37966b with an empty
-HOME it passed in 13.0 minutes (782 s) on 15 cores with nothing else
-running; the layout lane was the longest (775 s, of which the top's early
-sign-off took 447 s), the top's function checks took 549 s, the engine's
-395 s and the ECO's lane 92 s. A run from ad62279, beside the release run,
-took 755 s.
+bench, coverage and mutant checks of the top (8 cores) and of the engine (4
+cores), a lane that runs the model tests, the case check, the bench, the
+engine's placement with its floorplan check, the equivalence proof and early
+sign-off, and the top's placement, floorplan check and early sign-off, and a
+lane with the unit testbenches. From a clean clone of 5ee8f2d with an empty
+HOME it passed in 16.6 minutes (995 s) on 15 cores beside the release run;
+the layout lane was the longest (995 s, of which the top's early sign-off
+took 407 s), the top's function checks took 730 s, the engine's 625 s and
+the unit lane 10 s.
 
 The tools, their versions and the step each one runs are in
 [tools/README.rst](tools/README.rst). The machine's `signoff` command is the
