@@ -113,16 +113,16 @@ signoff-top: engine-finish engine-views top-finish
 signoff-eco: engine-finish engine-views eco-finish
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
-# four lanes side by side, for 15 cores: the function checks of the top, those of the engine, the model, the cases
-# and bench with the layout through placement, its checks, the equivalence proof and the early sign-off of both
-# levels, and the unit testbenches
+# five lanes side by side, for 15 cores: the function checks of the top, those of the engine, the engine's
+# placement with the top's placement, checks and early sign-off, which is the longest, the engine's equivalence proof
+# and early sign-off once the engine is placed, and the unit testbenches, model tests, cases and bench
 CI_LAYOUT_THREADS ?= 3
 
 ci:
 	checks/ci_lanes.sh signoff-function-top signoff-function-engine \
-		"THREADS=$(CI_LAYOUT_THREADS) model-test cases bench engine-place engine-check engine-equivalence engine-early \
-		top-place top-check top-early" \
-		"THREADS=1 unit"
+		"THREADS=$(CI_LAYOUT_THREADS) engine-place engine-check top-place top-check top-early" \
+		"THREADS=$(CI_LAYOUT_THREADS) after=engine-place engine-equivalence engine-early" \
+		"THREADS=1 unit model-test cases bench"
 
 clean:
 	rm -rf $(BUILD)/*
