@@ -221,10 +221,13 @@ $(TOP_DIR)/floorplan_check.log: $(TOP_DIR)/place.def checks/top_floorplan_check.
 	mv $@.part $@
 	cat $@
 
-# constraints and taps of the placed top, before routing
+# constraints and taps of the placed top, before routing: nine timing runs, a mode and a corner each, then an audit of
+# each mode's constraints, one after another
+TOP_EARLY_JOBS ?= $(THREADS)
+
 $(BUILD)/signoff_early_top/report.json: $(TOP_DIR)/place.def $(TOP_MODE_SDCS) constraints/mica_bb_functional.sdc \
 		constraints/mica_bb_scan_idle.sdc signoff/mica_bb.toml $(ENGINE_VIEWS)
-	signoff run signoff/mica_bb.toml --early $< --out $(BUILD)/signoff_early_top -j $(THREADS) $(TOP_SIGNOFF_DEFINES)
+	signoff run signoff/mica_bb.toml --early $< --out $(BUILD)/signoff_early_top -j $(TOP_EARLY_JOBS) $(TOP_SIGNOFF_DEFINES)
 
 # pictures of the top's clock: the clock gates with their feeds from the root, and the whole clock tree
 .PHONY: top-clock-images
