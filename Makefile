@@ -116,7 +116,8 @@ signoff-eco: engine-finish engine-views eco-finish
 # five lanes side by side, for 15 cores: the function checks of the top, those of the engine, the engine's
 # placement with the top's placement, checks and early sign-off, which is the longest, the engine's equivalence proof
 # and early sign-off once the engine is placed, and the unit testbenches, model tests, cases and bench. The top's
-# early sign-off runs its nine timing runs at once, since the function lanes leave cores free by then
+# early sign-off runs its nine timing runs and then its three audits side by side, since the function lanes leave
+# cores free by then
 CI_LAYOUT_THREADS ?= 3
 
 ci:

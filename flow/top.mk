@@ -221,8 +221,8 @@ $(TOP_DIR)/floorplan_check.log: $(TOP_DIR)/place.def checks/top_floorplan_check.
 	mv $@.part $@
 	cat $@
 
-# constraints and taps of the placed top, before routing: nine timing runs, a mode and a corner each, then an audit of
-# each mode's constraints, one after another
+# constraints and taps of the placed top, before routing: nine timing runs, a mode and a corner each, and an audit of
+# each mode's constraints once that mode's runs are done, all from one pool of jobs
 TOP_EARLY_JOBS ?= $(THREADS)
 
 $(BUILD)/signoff_early_top/report.json: $(TOP_DIR)/place.def $(TOP_MODE_SDCS) constraints/mica_bb_functional.sdc \

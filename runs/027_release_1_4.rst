@@ -189,6 +189,39 @@ proved equivalent. Coverage of the top is 98.81% of lines (2,239 of 2,266)
 and 97.88% of branches (1,062 of 1,085); five of the 23 branches not reached
 are new in release 1.4, and ``signoff/pending`` names them.
 
+CI
+--
+
+CI (``.ci/run`` from a clean clone with an empty HOME, 15 cores, nothing else
+running) passed at each of the commits that followed the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Lanes
+     - Wall time
+     - Top's early sign-off
+   * - beb1d60
+     - four, as at 5ee8f2d
+     - 1,459 s, over the 20 minutes
+     - 736 s, its three audits one after another at three jobs
+   * - 6120ee0
+     - five, the engine's proof and early sign-off and the bench out of the
+       layout lane
+     - 1,179 s
+     - 880 s
+   * - 589a6be
+     - five, the top's early sign-off at nine jobs
+     - 823 s
+     - 362 s, its three audits side by side
+
+``checks/ci_lanes.sh`` gained ``after=STEP``, which holds a lane until a step
+of another lane has its verdict. Run with a lane that fails on an unknown
+target and a lane that waits for it, it reported the waiting lane's step as
+``FAIL model-test (not run: no-such-target failed)`` and exited 1; a lane
+that waits for a step no lane runs stops the script before any lane starts.
+
 What failed or went unchecked
 -----------------------------
 
@@ -206,3 +239,6 @@ What failed or went unchecked
 * No capture pattern tests any clock gate's enable (design review row 23).
 * The deck's markers fall in the rule classes that the kit's own blocks
   break, which the sign-off command does not judge.
+* The release run did not run ``make unit``, which ``make signoff`` leaves to
+  CI; the unit testbenches, the glitch-free mux's among them, passed in CI at
+  589a6be.

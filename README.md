@@ -38,7 +38,7 @@ top's registers clock-gated by function.
 | coverage | 90% of lines and branches; release 1.3's figures as the project's bar | top 98.8%, 97.9% (1.3: 98.9%, 98.2%); engine 98.1%, 97.4% | sign-off, 027; pending |
 | mutants caught | 26 of 30, 14 of 20; release 1.3's figures as the project's bar | top 27 of 30, 15 of 20 (1.3: 27, 16; 16 of 20 in the mutant check alone at the same commit, see Status); engine 30 of 30, 15 of 20 (1.3: 30, 16) | sign-off, 027; pending |
 | channels per chunk | at least 128 | 128 | sign-off bench, 027 |
-| PPS across a mode switch | one pulse of 8 core cycles with the new second on time_out | every run of the timescale's unit benches and the case pps_switch | `make unit`, sign-off bench, 027 |
+| PPS across a mode switch | one pulse of 8 core cycles with the new second on time_out | every run of the timescale's unit benches and the case pps_switch | sign-off bench, 027; `make unit` in CI (589a6be) |
 | time_out across a mode change | 3 ns (directed test) | 1.164 ns to narrow, 0.233 ns to wide, on the RTL and on the routed netlists; 128 of 128 channels locked after each change | `make mode-change mode-change-netlist`, 027 |
 | power, sustained wide traffic, TT | top at most 121.88 mW (97% of release 1.3's logic power) | 111.78 mW top, logic 65.78 mW (release 1.3: 124.23, 78.23 mW); engine 6.30 mW | sign-off, 027 |
 | power, sustained narrow traffic, TT | top at most 73.65 mW (97%) | 70.28 mW top, logic 24.28 mW (release 1.3: 74.51, 28.51 mW); engine 2.15 mW | `make power`, 027 |
@@ -61,9 +61,13 @@ four-state runs of the routed netlists, the target checks with the skew goal
 of 80 ps, flat timing, the check of the hand-off constraints and the read-back
 of the hand-off LEF and Liberty. `make power` met the three power goals, and
 the directed mode-change test passed on the RTL and on the routed netlists.
+`make unit`, which CI runs and `make signoff` does not, passes every unit
+testbench, the glitch-free mux's among them (CI from a clean clone of
+589a6be).
 The commits after 3248680 add the run records, documents, pictures and
-`signoff/pending`; they change no RTL, case, constraint, layout stage or
-setting.
+`signoff/pending`, and split CI into five lanes (`checks/ci_lanes.sh`, `make
+ci` and the job count of the top's early sign-off); they change no RTL, case,
+constraint, layout stage or layout setting.
 
 Open, each in `signoff/pending` or the integration notes (Known limits):
 
@@ -180,16 +184,23 @@ equal what the generator makes, and runs the testbench on every case.
 `make mode-change-bad` runs the mode-change test with one context store
 undone, which its context check must report.
 
-`.ci/run` runs `make ci` in four lanes: the sign-off command's lock, design,
-bench, coverage and mutant checks of the top (8 cores) and of the engine (4
-cores), a lane that runs the model tests, the case check, the bench, the
-engine's placement with its floorplan check, the equivalence proof and early
-sign-off, and the top's placement, floorplan check and early sign-off, and a
-lane with the unit testbenches. From a clean clone of 5ee8f2d with an empty
-HOME it passed in 16.6 minutes (995 s) on 15 cores beside the release run;
-the layout lane was the longest (995 s, of which the top's early sign-off
-took 407 s), the top's function checks took 730 s, the engine's 625 s and
-the unit lane 10 s.
+`.ci/run` runs `make ci` in five lanes: the sign-off command's lock,
+design, bench, coverage and mutant checks of the top (8 cores) and of the
+engine (4 cores); the engine's placement with its floorplan check, then the
+top's placement, floorplan check and early sign-off; the engine's equivalence
+proof and early sign-off, which wait until the engine is placed; and the unit
+testbenches, the model tests, the case check and the bench. From a clean
+clone of 589a6be with an empty HOME it passed in 823 s (13.7 minutes) on 15
+cores. The top's function checks were the longest lane (810 s), then the
+engine's (739 s), the placements with the top's early sign-off (636 s, of
+which the early sign-off took 362 s), the engine's proof and early sign-off
+(355 s) and the lane of the unit testbenches, model tests, cases and bench
+(207 s).
+The top's early sign-off now takes its nine timing runs and its three
+audits of each mode's constraints side by side (`TOP_EARLY_JOBS=9`): with
+three jobs the audits, about three minutes each, waited for one another, the
+step took 736 s, and CI at beb1d60, in the four lanes of before, took 1,459
+s, over its 20 minutes.
 
 The tools, their versions and the step each one runs are in
 [tools/README.rst](tools/README.rst). The machine's `signoff` command is the
