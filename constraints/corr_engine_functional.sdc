@@ -2,7 +2,8 @@ set ring_period 20000.0
 
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
+# setup uncertainty is 3% of the period, rounded up to 0.1 ps
+set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks core_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
 
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

@@ -10,7 +10,7 @@ ir_drop_pct = 0.6
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# clocks: setup uncertainty 3% of each period, hold 8 ps
+# clocks: setup uncertainty 3% of each period, rounded up to 0.1 ps, hold 8 ps
 [[timing.clock]]
 name = "*"
 modes = ["shift"]
@@ -21,13 +21,13 @@ uncertainty_ns = [0.008, 0.3]
 name = "core_clk"
 modes = ["wide"]
 period_ns = 0.8146
-uncertainty_ns = [0.008, 0.0244]
+uncertainty_ns = [0.008, 0.0245]
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["narrow"]
 period_ns = 2.4438
-uncertainty_ns = [0.008, 0.0733]
+uncertainty_ns = [0.008, 0.0734]
 
 [[timing.clock]]
 name = "ring_clk"

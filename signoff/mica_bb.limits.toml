@@ -17,16 +17,16 @@ fakeram_256x64 = 2.0
 fakeram7_256x256 = 5.0
 fakeram7_2048x39 = 5.0
 
-# clocks: setup uncertainty 3% of each period, hold 8 ps
+# clocks: setup uncertainty 3% of each period, rounded up to 0.1 ps, hold 8 ps
 [[timing.clock]]
 name = "pll_hi"
 period_ns = 0.8146
-uncertainty_ns = [0.008, 0.0244]
+uncertainty_ns = [0.008, 0.0245]
 
 [[timing.clock]]
 name = "pll_lo"
 period_ns = 2.4438
-uncertainty_ns = [0.008, 0.0733]
+uncertainty_ns = [0.008, 0.0734]
 
 [[timing.clock]]
 name = "*"
@@ -38,13 +38,13 @@ uncertainty_ns = [0.008, 0.3]
 name = "core_clk"
 modes = ["wide"]
 period_ns = 0.8146
-uncertainty_ns = [0.008, 0.0244]
+uncertainty_ns = [0.008, 0.0245]
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["narrow"]
 period_ns = 2.4438
-uncertainty_ns = [0.008, 0.0733]
+uncertainty_ns = [0.008, 0.0734]
 
 [[timing.clock]]
 name = "adc_clk"
@@ -56,7 +56,7 @@ uncertainty_ns = [0.008, 0.2444]
 name = "adc_clk"
 modes = ["narrow"]
 period_ns = 24.438
-uncertainty_ns = [0.008, 0.7331]
+uncertainty_ns = [0.008, 0.7332]
 
 [[timing.clock]]
 name = "ring_clk"
