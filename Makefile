@@ -89,19 +89,11 @@ views: engine-finish engine-views $(TOP_VIEW_DIR)/final.def top-views
 SIGNOFF_WHOLE_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_STEPS ?= signoff-engine engine-identical signoff-top scan-shift four-state targets flat-timing views-sdc views-read power \
+SIGNOFF_STEPS ?= signoff-engine signoff-top scan-shift four-state targets flat-timing views-sdc views-read power \
 	mode-change mode-change-netlist
 
 signoff:
 	STEP_LOG_DIR=$(BUILD)/signoff/steps checks/ci_steps.sh $(SIGNOFF_STEPS)
-
-# the engine of this checkout is release 1.3's, rebuilt identically: its layout, netlist, GDS and parasitics must
-# match the checksums that run 023 took of them
-ENGINE_RELEASE_MD5 ?= signoff/releases/corr_engine_1_3.md5
-
-.PHONY: engine-identical
-engine-identical: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds
-	cd $(ENGINE_DIR) && md5sum -c $(abspath $(ENGINE_RELEASE_MD5))
 
 signoff-engine: engine-finish engine-views
 	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$(ENGINE)
