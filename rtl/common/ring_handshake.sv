@@ -1,4 +1,6 @@
-module ring_handshake (
+module ring_handshake
+  import mica_pkg::*;
+(
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        send,
@@ -23,6 +25,9 @@ module ring_handshake (
   logic acknowledge_level;
   logic issued;
   logic abandoned;
+  logic [4:0] settle;
+  logic stale;
+  logic stale_answer;
   logic start;
   logic accept;
   logic [1:0] held_status;
@@ -77,13 +82,33 @@ module ring_handshake (
     .q       (request_seen)
   );
 
-  assign start = request_seen & ~acknowledge_level & ~issued;
+  // a request seen within 32 cycles of the core reset's release is answered with status 1 and not
+  // issued, because the core may have taken it before the reset, or the ring side may still see the
+  // reset a ring cycle late and answer it with status 1 itself
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      settle <= 5'd0;
+    end else if (~&settle) begin
+      settle <= settle + 5'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_side_reset_n) begin
+      stale <= 1'b1;
+    end else if (&settle & ~request_seen) begin
+      stale <= 1'b0;
+    end
+  end
+
+  assign stale_answer = stale & request_seen & ~acknowledge_level;
+  assign start = request_seen & ~acknowledge_level & ~issued & ~stale;
   assign accept = response_valid & issued & ~abandoned & request_seen;
 
   always_ff @(posedge core_clk) begin
     if (!core_side_reset_n) begin
       acknowledge_level <= 1'b0;
-    end else if (accept) begin
+    end else if (accept | stale_answer) begin
       acknowledge_level <= 1'b1;
     end else if (~request_seen) begin
       acknowledge_level <= 1'b0;
@@ -116,6 +141,8 @@ module ring_handshake (
     if (accept) begin
       held_status <= response_status;
       held_data <= response_data;
+    end else if (stale_answer) begin
+      held_status <= STATUS_NOT_READY;
     end
   end
 
