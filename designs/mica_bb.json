@@ -33,6 +33,7 @@
     "rtl/top/context_update.sv",
     "rtl/top/cordic_vector.sv",
     "rtl/top/glitch_free_mux.sv",
+    "rtl/top/handover_sync.sv",
     "rtl/top/history_ram.sv",
     "rtl/top/history_unit.sv",
     "rtl/top/loop_divider.sv",

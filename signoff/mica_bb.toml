@@ -75,8 +75,8 @@ reason = "outside pins, asserted asynchronously and synchronized in every domain
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.u_core_reset_sync.u_sync.stage*", "u_clock_reset.u_ring_reset_sync.u_sync.stage*"]
-reason = "a synchronized reset into the other domain of a FIFO or handshake, so that both halves clear together"
+from = ["u_clock_reset.u_core_reset_sync.u_sync.stage*", "u_clock_reset.u_ring_reset_sync.u_sync.stage*", "u_clock_reset.u_adc_reset_sync.u_sync.stage*"]
+reason = "a synchronized reset into the other domain of a FIFO or handshake, so that both halves clear together, and the converter reset level into the capture status of the core"
 
 # converter FIFO
 [[crossing]]
@@ -126,10 +126,10 @@ reason = "gap results held from before the gap toggle until the next restart"
 # glitch-free mux and mode controller
 [[crossing]]
 scheme = "other"
-from = ["u_mode.narrow_request*", "u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
+from = ["u_mode.narrow_request*", "u_clock_reset.u_pll_hi_reset_sync.u_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
 to = ["u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
 modes = ["wide", "narrow"]
-reason = "the mux handover: each enable synchronizer takes the select with the other source's enable, so that a source starts only after the other is seen stopped; the mode-change test covers it"
+reason = "the mux handover: each enable synchronizer takes the select with the other synchronizer's first stage and enable, so that a source starts only after the other is seen stopped with no handover under way; the mode-change test and the mux unit test, which sweeps a core reset through a switch, cover it"
 
 [[crossing]]
 scheme = "other"
@@ -137,6 +137,13 @@ from = ["u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
 to = ["u_timescale.*"]
 modes = ["wide", "narrow"]
 reason = "the pll_lo enable, read by the timescale without a synchronizer so that the first edge of the new source counts in its mode: it rises only while core_clk is stopped, half a pll_lo period before the first pll_lo edge, and falls only on a falling edge of pll_lo while pll_lo drives core_clk, so it is settled at every core_clk edge; the mode-change test and the timescale and mode controller unit tests cover it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_pll_hi_reset_sync.u_sync.stage*"]
+to = ["u_clock_reset.u_glitch_free_mux.u_lo_reset_sync.stage*"]
+modes = ["wide", "narrow"]
+reason = "the core reset taken on pll_hi into the pll_lo synchronizer that disarms the pll_lo enable synchronizer's hold"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -17,6 +17,9 @@ module glitch_free_mux (
   logic lo_falling_clock;
   logic hi_request;
   logic hi_enable;
+  logic hi_busy;
+  logic lo_busy;
+  logic lo_armed;
   logic hi_gated;
   logic lo_gated;
   logic lo_seen;
@@ -28,22 +31,36 @@ module glitch_free_mux (
   assign hi_falling_clock = ~pll_hi_clock;
   assign lo_falling_clock = ~pll_lo_clock;
 
-  // pll_hi is forced from the pin, so core_clk runs through every core reset
-  assign hi_request = ~narrow_request | ~core_rst_n;
+  // pll_hi is forced by the core reset, so core_clk runs through every core reset.
+  // the reset is taken on pll_hi, so that the request changes half a pll_hi cycle
+  // away from the pll_hi synchronizer's edge and a pll_lo handover that it meets
+  // is seen busy there.
+  assign hi_request = ~narrow_request | ~pll_hi_reset_n;
 
-  // enable synchronizers, never reset; the request to pll_hi clears pll_lo from any start
-  sync_bits u_hi_sync (
-    .clock   (hi_falling_clock),
-    .reset_n (1'b1),
-    .d       (hi_request & ~lo_enable),
-    .q       (hi_enable)
-  );
-
-  sync_bits u_lo_sync (
+  // the pll_lo synchronizer's hold is disarmed two pll_lo edges into a core reset
+  sync_bits u_lo_reset_sync (
     .clock   (lo_falling_clock),
     .reset_n (1'b1),
-    .d       (~hi_request & ~hi_enable),
-    .q       (lo_enable)
+    .d       (pll_hi_reset_n),
+    .q       (lo_armed)
+  );
+
+  // enable synchronizers. a source is requested only while the other's synchronizer
+  // is empty, so the forced request to pll_hi waits for a handover already taken
+  handover_sync u_hi_sync (
+    .clock   (hi_falling_clock),
+    .armed   (pll_hi_reset_n),
+    .request (hi_request & ~lo_busy),
+    .enable  (hi_enable),
+    .busy    (hi_busy)
+  );
+
+  handover_sync u_lo_sync (
+    .clock   (lo_falling_clock),
+    .armed   (lo_armed),
+    .request (~hi_request & ~hi_busy),
+    .enable  (lo_enable),
+    .busy    (lo_busy)
   );
 
   clock_gate u_hi_gate (

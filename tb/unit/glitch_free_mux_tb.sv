@@ -8,6 +8,9 @@ module glitch_free_mux_tb;
   localparam real TIME_LSB = 1.0e12 / 4294967296.0 / HI_PERIOD;
   localparam logic [39:0] TIME_INC = 40'h3_7fa8_d65b;
   localparam int SWITCHES = 8;
+  localparam int SWEEP_STEPS = 32;
+  localparam real SWEEP_STEP = 301.3;
+  localparam real SWEEP_RELATIONS [4] = '{80.0, 300.0, 566.7, 740.0};
 
   logic pll_hi = 1'b0;
   logic pll_lo = 1'b0;
@@ -45,6 +48,8 @@ module glitch_free_mux_tb;
   real shortest_high = 1.0e9;
   real shortest_low = 1.0e9;
   bit watch_phases = 1'b0;
+  int short_phases = 0;
+  real sweep_shortest = 1.0e9;
   bit watch_unknown = 1'b0;
   int reset_edges = 0;
   int lo_dead_seen [2:4] = '{0, 0, 0};
@@ -106,7 +111,11 @@ module glitch_free_mux_tb;
     end
   end
 
-  // sources from one VCO, pll_lo at a random phase
+  // sources from one VCO, pll_lo at a random phase. a lo_target moves the next
+  // falling edge of pll_lo to that delay after a falling edge of pll_hi, by a
+  // longer low phase
+  real lo_target = -1.0;
+
   initial begin
     forever #(HI_PERIOD / 2.0) pll_hi = ~pll_hi;
   end
@@ -121,7 +130,13 @@ module glitch_free_mux_tb;
     end
     $display("pll_lo phase %.1f ps", lo_phase);
     #(lo_phase);
-    forever #(LO_PERIOD / 2.0) pll_lo = ~pll_lo;
+    forever begin
+      #(LO_PERIOD / 2.0) pll_lo = ~pll_lo;
+      if (!pll_lo && lo_target >= 0.0) begin
+        #(HI_PERIOD - (($realtime - lo_target) - HI_PERIOD * $floor(($realtime - lo_target) / HI_PERIOD)));
+        lo_target = -1.0;
+      end
+    end
   end
 
   bit functional_clocks = 1'b1;
@@ -143,6 +158,10 @@ module glitch_free_mux_tb;
         if ($realtime - last_fall < MIN_PHASE) begin
           $error("low phase of %.1f ps at %t", $realtime - last_fall, $realtime);
           errors++;
+          short_phases++;
+        end
+        if ($realtime - last_fall < sweep_shortest) begin
+          sweep_shortest = $realtime - last_fall;
         end
       end
       last_rise = $realtime;
@@ -154,6 +173,10 @@ module glitch_free_mux_tb;
         if ($realtime - last_rise < MIN_PHASE) begin
           $error("high phase of %.1f ps at %t", $realtime - last_rise, $realtime);
           errors++;
+          short_phases++;
+        end
+        if ($realtime - last_rise < sweep_shortest) begin
+          sweep_shortest = $realtime - last_rise;
         end
       end
       last_fall = $realtime;
@@ -220,6 +243,75 @@ module glitch_free_mux_tb;
     end
   end
 
+  // mux enables and the overlap record
+  wire hi_enabled = dut.u_glitch_free_mux.hi_enable;
+  wire lo_enabled = dut.u_glitch_free_mux.lo_enable;
+  wire lo_first = dut.u_glitch_free_mux.u_lo_sync.stage[0];
+  bit powered_up = 1'b0;
+  int overlaps = 0;
+  real overlap_start = -1.0;
+  real longest_overlap = 0.0;
+
+  // core reset asserted at one point of a switch to pll_lo, timed from the core_clk
+  // edge that takes the request; the mux must end on pll_hi with the reset held
+  int sweep_before = 0;
+  int sweep_dead = 0;
+  int sweep_taken = 0;
+  int sweep_after = 0;
+  int sweep_failed = 0;
+
+  task automatic reset_during_switch(input real relation, input real offset);
+    int overlaps_before;
+    int short_before;
+    int edges;
+    overlaps_before = overlaps;
+    short_before = short_phases;
+    @(posedge core_clk);
+    narrow_wanted = 1'b1;
+    #(offset);
+    core_rst_n = 1'b0;
+    if (hi_enabled === 1'b1) begin
+      sweep_before++;
+    end else if (lo_enabled === 1'b1) begin
+      sweep_after++;
+    end else begin
+      sweep_dead++;
+      if (lo_first === 1'b1) begin
+        sweep_taken++;
+      end
+    end
+    narrow_wanted = 1'b0;
+
+    // reset held, last ten pll_hi periods counted
+    #(40.0 * HI_PERIOD);
+    edges = 0;
+    fork
+      begin
+        #(10.0 * HI_PERIOD);
+      end
+      forever begin
+        @(posedge core_clk);
+        edges++;
+      end
+    join_any
+    disable fork;
+    if (hi_enabled !== 1'b1 || lo_enabled !== 1'b0 || edges < 9) begin
+      $error("reset %.1f ps into a switch: enables %b%b and %0d core_clk edges in ten pll_hi periods at the end",
+             offset, hi_enabled, lo_enabled, edges);
+      errors++;
+    end
+    if (overlaps != overlaps_before || short_phases != short_before || hi_enabled !== 1'b1 || lo_enabled !== 1'b0
+        || edges < 9) begin
+      $display("reset %.1f ps into a switch, pll_lo %.1f ps after pll_hi: %0d overlaps, %0d short phases",
+               offset, relation, overlaps - overlaps_before, short_phases - short_before);
+      sweep_failed++;
+    end
+
+    core_rst_n = 1'b1;
+    wait (core_reset_n === 1'b1);
+    wait_core(20);
+  endtask
+
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -269,6 +361,7 @@ module glitch_free_mux_tb;
     adc_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     wait_core(50);
+    powered_up = 1'b1;
     if (narrow_selected !== 1'b0) begin
       $error("narrow selected after reset");
       errors++;
@@ -333,6 +426,32 @@ module glitch_free_mux_tb;
     core_rst_n = 1'b1;
     wait_core(20);
 
+    // core reset swept through a switch to pll_lo, from before the pll_hi enable
+    // falls to after the pll_lo enable rises, at four phases of pll_lo
+    sweep_shortest = 1.0e9;
+    foreach (SWEEP_RELATIONS[i]) begin
+      int first_before;
+      int first_taken;
+      int first_after;
+      first_before = sweep_before;
+      first_taken = sweep_taken;
+      first_after = sweep_after;
+      lo_target = SWEEP_RELATIONS[i];
+      wait (lo_target < 0.0);
+      wait_core(4);
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        reset_during_switch(SWEEP_RELATIONS[i], 13.7 + step * SWEEP_STEP);
+      end
+      if (sweep_before == first_before || sweep_taken == first_taken || sweep_after == first_after) begin
+        $error("reset sweep with pll_lo %.1f ps after pll_hi missed part of the switch", SWEEP_RELATIONS[i]);
+        errors++;
+      end
+    end
+    $display("reset sweep: %0d trials, %0d before the pll_hi enable fell, %0d in the dead time (%0d after the first pll_lo stage took it), %0d after the pll_lo enable rose",
+             SWEEP_STEPS * SWEEP_RELATIONS.size(), sweep_before, sweep_dead, sweep_taken, sweep_after);
+    $display("reset sweep: %0d trials failed, longest overlap %.1f ps, shortest phase %.1f ps",
+             sweep_failed, longest_overlap, sweep_shortest);
+
     // test mode puts scan_clk on every root
     test_mode = 1'b1;
     watch_phases = 1'b0;
@@ -361,6 +480,22 @@ module glitch_free_mux_tb;
       $fatal(1);
     end
     $finish;
+  end
+
+  // the two enables are never high together once power-up is over. this block
+  // follows the main sequence so that the processes above keep their random seeds
+  always @(hi_enabled or lo_enabled) begin
+    if (powered_up && hi_enabled === 1'b1 && lo_enabled === 1'b1) begin
+      overlap_start = $realtime;
+      overlaps++;
+      $error("both sources enabled at %t, core_rst_n %b", $realtime, core_rst_n);
+      errors++;
+    end else if (powered_up && overlap_start >= 0.0) begin
+      if ($realtime - overlap_start > longest_overlap) begin
+        longest_overlap = $realtime - overlap_start;
+      end
+      overlap_start = -1.0;
+    end
   end
 
 endmodule
