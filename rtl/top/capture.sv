@@ -21,6 +21,7 @@ module capture (
   output logic        restart_toggle,
   output logic        capture_running,
   output logic        capture_held,
+  output logic        converter_ready,
   output logic        fifo_overflow
 );
 
@@ -46,6 +47,7 @@ module capture (
   logic [47:0] count_next;
   logic writing_next;
   logic marker_next;
+  logic count_started;
   logic [47:0] last_count;
   logic [47:0] start_count;
   logic [47:0] start_count_now;
@@ -57,7 +59,7 @@ module capture (
   logic overflow_flag;
   logic acknowledge_seen;
   logic running;
-  logic [2:0] status_seen;
+  logic [3:0] status_seen;
   logic acknowledge;
   logic position_last;
   logic tag_enable;
@@ -126,7 +128,9 @@ module capture (
     end
   end
 
-  assign marker_next = live & (~writing_next | (position_next == 10'd1023));
+  // a converter reset while capture is held marks the third sample after it,
+  // whose count is two steps, so that the gap to the restart runs from there
+  assign marker_next = (live & (~writing_next | (position_next == 10'd1023))) | (~live & ~count_started);
 
   // sample count and chunk position. the converter reset leaves this side two
   // edges after the pin, when the first two samples since the pin's release
@@ -140,6 +144,7 @@ module capture (
     if (!count_reset_n) begin
       position <= 10'd1;
       position_last <= 1'b0;
+      count_started <= 1'b0;
       count <= step;
       last_count <= '0;
       adc_edge_toggle <= 1'b0;
@@ -148,6 +153,7 @@ module capture (
     end else begin
       position <= position_next;
       position_last <= position_next == 10'd1023;
+      count_started <= 1'b1;
       count <= count_next;
       adc_edge_toggle <= ~adc_edge_toggle;
       if (marker_next) begin
@@ -259,16 +265,17 @@ module capture (
   // status for the core; the overflow is a level answered from the core, so
   // that a reset of either side alone cannot make one
   sync_bits #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) u_status_sync (
     .clock   (core_clk),
     .reset_n (read_reset_n),
-    .d       ({overflow_flag, holding, running}),
+    .d       ({count_reset_n, overflow_flag, holding, running}),
     .q       (status_seen)
   );
 
   assign capture_running = status_seen[0];
   assign capture_held = status_seen[1];
+  assign converter_ready = status_seen[3];
 
   always_ff @(posedge core_clk) begin
     if (!read_reset_n) begin

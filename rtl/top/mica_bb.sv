@@ -52,6 +52,7 @@ module mica_bb
   logic restart_toggle;
   logic capture_running;
   logic capture_held;
+  logic converter_ready;
   logic fifo_overflow;
   logic word_valid;
   logic [31:0] word_data;
@@ -307,6 +308,7 @@ module mica_bb
     .restart_toggle    (restart_toggle),
     .capture_running   (capture_running),
     .capture_held      (capture_held),
+    .converter_ready   (converter_ready),
     .fifo_overflow     (fifo_overflow)
   );
 
@@ -355,6 +357,7 @@ module mica_bb
     .advance_done           (advance_done),
     .capture_running        (capture_running),
     .capture_held           (capture_held),
+    .converter_ready        (converter_ready),
     .dead_time              (dead_time),
     .dead_time_valid        (dead_time_valid),
     .rate_stable            (rate_stable),

@@ -8,6 +8,7 @@ module mode_controller (
   input  logic        advance_done,
   input  logic        capture_running,
   input  logic        capture_held,
+  input  logic        converter_ready,
   input  logic [7:0]  dead_time,
   input  logic        dead_time_valid,
   input  logic        rate_stable,
@@ -52,6 +53,7 @@ module mode_controller (
   logic [23:0] advance;
   logic change_enable;
   logic change_clock;
+  logic rate_wait;
 
   sync_bits #(
     .WIDTH (2)
@@ -152,6 +154,7 @@ module mode_controller (
       narrow_request <= 1'b0;
       capture_hold <= 1'b0;
       rate_check <= 1'b0;
+      rate_wait <= 1'b0;
       advance_valid <= 1'b0;
       new_epoch_after_change <= 1'b0;
     end else begin
@@ -160,16 +163,28 @@ module mode_controller (
       new_epoch_after_change <= 1'b0;
 
       case (state)
-        // with capture stopped only the source changes, and nothing from the
-        // converter side is waited for, since the converter may be in reset
+        // with capture stopped the change ends once the source has switched.
+        // capture stays held until the converter runs at the new rate, so that
+        // the count steps by the rate of its samples, or until the converter is
+        // seen in reset, from which the count starts afresh.
         IDLE: begin
           if (mode_request_narrow != narrow_request) begin
+            rate_check <= 1'b0;
+            rate_wait <= 1'b0;
             if (capture_running) begin
               state <= WAIT_EPOCH;
             end else begin
               capture_hold <= 1'b1;
               narrow_request <= ~narrow_request;
               state <= SWITCHING_ONLY;
+            end
+          end else if (rate_wait) begin
+            if (!converter_ready | (rate_check & stable_seen)) begin
+              rate_check <= 1'b0;
+              capture_hold <= 1'b0;
+              rate_wait <= 1'b0;
+            end else if (!stable_seen) begin
+              rate_check <= 1'b1;
             end
           end
         end
@@ -196,7 +211,7 @@ module mode_controller (
 
         SWITCHING_ONLY: begin
           if (dead_time_valid) begin
-            capture_hold <= 1'b0;
+            rate_wait <= 1'b1;
             new_epoch_after_change <= 1'b1;
             state <= IDLE;
           end

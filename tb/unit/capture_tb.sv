@@ -27,6 +27,7 @@ module capture_tb;
   logic restart_toggle;
   logic capture_running;
   logic capture_held;
+  logic converter_ready;
   logic fifo_overflow;
   logic word_valid;
   logic [31:0] word_data;
@@ -59,6 +60,7 @@ module capture_tb;
     .restart_toggle    (restart_toggle),
     .capture_running   (capture_running),
     .capture_held      (capture_held),
+    .converter_ready   (converter_ready),
     .fifo_overflow     (fifo_overflow)
   );
 
@@ -102,6 +104,7 @@ module capture_tb;
   logic open_restart_toggle;
   logic open_capture_running;
   logic open_capture_held;
+  logic open_converter_ready;
   logic open_fifo_overflow;
   logic [1:0] pack_open_before = '0;
   int gate_errors = 0;
@@ -131,6 +134,7 @@ module capture_tb;
     .restart_toggle    (open_restart_toggle),
     .capture_running   (open_capture_running),
     .capture_held      (open_capture_held),
+    .converter_ready   (open_converter_ready),
     .fifo_overflow     (open_fifo_overflow)
   );
 
@@ -161,7 +165,8 @@ module capture_tb;
   end
 
   always @(negedge core_clk) begin
-    if ({capture_running, capture_held, fifo_overflow} !== {open_capture_running, open_capture_held, open_fifo_overflow}) begin
+    if ({capture_running, capture_held, converter_ready, fifo_overflow}
+        !== {open_capture_running, open_capture_held, open_converter_ready, open_fifo_overflow}) begin
       gate_errors++;
     end
   end

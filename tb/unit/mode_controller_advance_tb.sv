@@ -8,6 +8,7 @@ module mode_controller_advance_tb;
   logic epoch_end = 1'b0;
   logic capture_running = 1'b1;
   logic capture_held = 1'b0;
+  logic converter_ready = 1'b1;
   logic dead_time_valid = 1'b0;
   logic rate_stable = 1'b0;
   logic [31:0] gap = '0;
@@ -35,6 +36,7 @@ module mode_controller_advance_tb;
     .advance_done           (advance_done),
     .capture_running        (capture_running),
     .capture_held           (capture_held),
+    .converter_ready        (converter_ready),
     .dead_time              (8'd3),
     .dead_time_valid        (dead_time_valid),
     .rate_stable            (rate_stable),
@@ -66,6 +68,7 @@ module mode_controller_advance_tb;
     .advance_done           (advance_done),
     .capture_running        (capture_running),
     .capture_held           (capture_held),
+    .converter_ready        (converter_ready),
     .dead_time              (8'd3),
     .dead_time_valid        (dead_time_valid),
     .rate_stable            (rate_stable),
@@ -228,6 +231,7 @@ module mode_controller_advance_tb;
     // capture stopped and the converter in reset: only the source changes,
     // with a gap of 0 and no advance, and nothing is waited for from the converter
     capture_running = 1'b0;
+    converter_ready = 1'b0;
     stopped_change(1'b1);
     stopped_change(1'b0);
 
@@ -237,6 +241,49 @@ module mode_controller_advance_tb;
     cycles(5);
     capture_running = 1'b0;
     stopped_tail(1'b1);
+    capture_running = 1'b1;
+    converter_ready = 1'b1;
+
+    // capture stopped and the converter running: the change ends at the dead
+    // time, and capture stays held until the new rate is stable
+    capture_running = 1'b0;
+    mode_request_narrow = 1'b0;
+    cycles(8);
+    dead_time_valid = 1'b1;
+    cycles(1);
+    dead_time_valid = 1'b0;
+    cycles(4);
+    if (change_busy !== 1'b0 || capture_hold !== 1'b1 || rate_check !== 1'b1) begin
+      $error("stopped change with the converter running: busy %b, hold %b, rate check %b", change_busy, capture_hold,
+             rate_check);
+      errors++;
+    end
+    rate_stable = 1'b1;
+    cycles(4);
+    if (capture_hold !== 1'b0 || rate_check !== 1'b0) begin
+      $error("stopped change: hold %b, rate check %b after the rate is stable", capture_hold, rate_check);
+      errors++;
+    end
+    rate_stable = 1'b0;
+
+    // the converter reset while capture waits for the rate ends the hold
+    mode_request_narrow = 1'b1;
+    cycles(8);
+    dead_time_valid = 1'b1;
+    cycles(1);
+    dead_time_valid = 1'b0;
+    cycles(20);
+    if (capture_hold !== 1'b1) begin
+      $error("stopped change: hold %b while the rate is not yet stable", capture_hold);
+      errors++;
+    end
+    converter_ready = 1'b0;
+    cycles(4);
+    if (capture_hold !== 1'b0 || rate_check !== 1'b0) begin
+      $error("stopped change: hold %b, rate check %b with the converter in reset", capture_hold, rate_check);
+      errors++;
+    end
+    converter_ready = 1'b1;
     capture_running = 1'b1;
 
     // a core reset in the middle of a change returns to wide mode at once

@@ -54,6 +54,7 @@ module mode_controller_tb;
   logic restart_toggle;
   logic capture_running;
   logic capture_held;
+  logic converter_ready;
   logic fifo_overflow;
   logic word_valid;
   logic [31:0] word_data;
@@ -117,6 +118,7 @@ module mode_controller_tb;
     .restart_toggle    (restart_toggle),
     .capture_running   (capture_running),
     .capture_held      (capture_held),
+    .converter_ready   (converter_ready),
     .fifo_overflow     (fifo_overflow)
   );
 
@@ -165,6 +167,7 @@ module mode_controller_tb;
     .advance_done           (advance_done),
     .capture_running        (capture_running),
     .capture_held           (capture_held),
+    .converter_ready        (converter_ready),
     .dead_time              (dead_time),
     .dead_time_valid        (dead_time_valid),
     .rate_stable            (rate_stable),
@@ -229,6 +232,13 @@ module mode_controller_tb;
   int divide = 10;
   int settle_left = 0;
   logic converter_narrow = 1'b0;
+  int switch_delay = 20000;
+  int switch_spread = 20000;
+  int converter_switches = 0;
+  int switch_edge = 0;
+  real switch_time = 0.0;
+  int zero_edge = 0;
+  bit zero_pending = 1'b0;
 
   initial begin
     forever begin
@@ -243,6 +253,10 @@ module mode_controller_tb;
       adc_clk = 1'b1;
       edge_index++;
       edge_time[edge_index] = $realtime;
+      if (zero_pending) begin
+        zero_edge = edge_index;
+        zero_pending = 1'b0;
+      end
       #1;
       adc_data = 16'(edge_index);
       repeat (period - period / 2) @(posedge pll_hi);
@@ -254,9 +268,12 @@ module mode_controller_tb;
   always @(narrow_selected) begin
     if (narrow_selected !== converter_narrow && core_rst_n === 1'b1) begin
       converter_narrow = narrow_selected;
-      #(20000 + $urandom % 20000);
+      #(switch_delay + $urandom % switch_spread);
       settle_left = 3;
       divide = narrow_selected ? 30 : 10;
+      switch_edge = edge_index;
+      switch_time = $realtime;
+      converter_switches++;
     end else if (core_rst_n !== 1'b1) begin
       converter_narrow = narrow_selected;
       divide = 10;
@@ -275,13 +292,20 @@ module mode_controller_tb;
   int new_chunk_start [$];
   logic [47:0] new_chunk_tag [$];
 
+  // samples carry 16 bits of their edge number, which is a few edges behind
+  function automatic int edge_of_sample(input logic [15:0] sample);
+    logic [15:0] behind;
+    behind = 16'(edge_index) - sample;
+    return edge_index - int'(behind);
+  endfunction
+
   always @(posedge core_clk) begin
     #1;
     if (word_valid === 1'b1) begin
       if (word_chunk_start) begin
         words_in_chunk = 1;
         current_tag = word_chunk_tag;
-        first_sample_of_chunk = int'(word_data[15:0]);
+        first_sample_of_chunk = edge_of_sample(word_data[15:0]);
         new_chunk_start.push_back(first_sample_of_chunk);
         new_chunk_tag.push_back(word_chunk_tag);
       end else if (words_in_chunk > 0) begin
@@ -289,7 +313,7 @@ module mode_controller_tb;
         if (words_in_chunk == 512) begin
           chunks_done++;
           last_complete_tag = current_tag;
-          last_complete_end = int'(word_data[31:16]);
+          last_complete_end = edge_of_sample(word_data[31:16]);
           epoch_chunk++;
           if (epoch_chunk == EPOCH_CHUNKS) begin
             epoch_chunk = 0;
@@ -474,6 +498,253 @@ module mode_controller_tb;
     end
   endtask
 
+  // restarts of the chunk grid, each by the edge that takes its first sample
+  int restarts = 0;
+  int restart_edge = 0;
+  logic restart_previous = 1'b0;
+
+  always @(posedge adc_clk) begin
+    #2;
+    if (count_reset_n === 1'b1 && restart_toggle !== restart_previous) begin
+      restarts++;
+      restart_edge = edge_index;
+    end
+    restart_previous = restart_toggle;
+  end
+
+  // converter reset on the pin, away from the adc_clk edges; the count-0 sample
+  // is taken at the first edge after the release
+  task automatic converter_reset(input int periods);
+    @(negedge pll_hi);
+    adc_rst_n = 1'b0;
+    repeat (periods) @(posedge adc_clk);
+    @(negedge pll_hi);
+    adc_rst_n = 1'b1;
+    zero_pending = 1'b1;
+  endtask
+
+  // a sample is taken at the edge after the one that set it up
+  function automatic real periods_since_zero(input int sample);
+    return (edge_time[sample + 1] - edge_time[zero_edge]) / (10.0 * HI_PERIOD);
+  endfunction
+
+  // the 16 periods up to the restart are at the new rate
+  task automatic check_restart_rate(input string name, input logic narrow);
+    for (int j = restart_edge - 15; j <= restart_edge; j++) begin
+      real period;
+      period = (edge_time[j] - edge_time[j - 1]) / HI_PERIOD;
+      if (period < (narrow ? 29.0 : 9.0) || period > (narrow ? 31.0 : 11.0)) begin
+        $error("%s: restart %0d edges after the converter switched, after a period of %.1f pll_hi cycles", name,
+               restart_edge - switch_edge, period);
+        errors++;
+        break;
+      end
+    end
+  endtask
+
+  // the first chunk from chunks_before on: its tag is the time of its first
+  // sample since the count-0 sample, within the rounding of one gap
+  task automatic check_first_chunk(input string name, input int chunks_before, output int first_sample);
+    int waited;
+    longint tag;
+    real expected;
+
+    waited = 0;
+    first_sample = -1;
+    while (new_chunk_start.size() == chunks_before && waited < 100000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (new_chunk_start.size() == chunks_before) begin
+      $error("%s: no chunk", name);
+      errors++;
+      return;
+    end
+    first_sample = new_chunk_start[chunks_before];
+    tag = longint'(new_chunk_tag[chunks_before]);
+    expected = periods_since_zero(first_sample);
+    $display("%s: first chunk at edge %0d, tag %0d, taken %.2f wide periods after the count-0 sample", name,
+             first_sample + 1, tag, expected);
+    if (real'(tag) - expected > 0.61 || expected - real'(tag) > 0.61) begin
+      $error("%s: tag %0d, the first sample was taken %.2f wide periods after the count-0 sample", name, tag,
+             expected);
+      errors++;
+    end
+  endtask
+
+  // a change with capture stopped, the converter following 2 to 8 us after the
+  // switch; capture is enabled once the change is over
+  task automatic stopped_change_timed(input logic narrow, input int phase);
+    string name;
+    int restarts_before;
+    int switches_before;
+    int chunks_before;
+    int first_sample;
+    int waited;
+    real request_time;
+
+    $sformat(name, "stopped change to narrow=%0d, request %0d ps after adc_clk", narrow, phase);
+    converter_reset(16);
+    core_cycles(600);
+    restarts_before = restarts;
+    switches_before = converter_switches;
+    @(posedge adc_clk);
+    #(phase);
+    @(posedge core_clk);
+    mode_request_narrow <= narrow;
+    request_time = $realtime;
+    waited = 0;
+    while (dead_time_valid !== 1'b1 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (dead_time_valid !== 1'b1) begin
+      $error("%s: no dead time", name);
+      errors++;
+    end
+    core_cycles(4);
+    if (change_busy !== 1'b0) begin
+      $error("%s: change still busy four cycles after the dead time", name);
+      errors++;
+    end
+    waited = 0;
+    while ((capture_hold === 1'b1 || converter_switches == switches_before) && waited < 40000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (8) @(posedge adc_clk);
+    $display("%s: adc_clk switched %.2f us after the request", name, (switch_time - request_time) / 1.0e6);
+    if (capture_hold !== 1'b0) begin
+      $error("%s: capture still held", name);
+      errors++;
+    end
+    if (restarts == restarts_before) begin
+      $error("%s: no restart of the chunk grid", name);
+      errors++;
+    end else begin
+      check_restart_rate(name, narrow);
+    end
+
+    @(posedge core_clk);
+    capture_enable <= 1'b1;
+    chunks_before = new_chunk_start.size();
+    check_first_chunk(name, chunks_before, first_sample);
+    if (first_sample >= 0 && restarts > restarts_before && (first_sample + 1 - restart_edge) % 1024 != 0) begin
+      $error("%s: chunk at edge %0d, not 1,024 samples on from the restart at edge %0d", name, first_sample + 1,
+             restart_edge);
+      errors++;
+    end
+    @(posedge core_clk);
+    capture_enable <= 1'b0;
+    core_cycles(500);
+  endtask
+
+  // a change under capture with the converter reset within 14 periods of the
+  // switch of adc_clk
+  task automatic change_with_reset(input logic narrow, input int periods_after_switch);
+    string name;
+    int restarts_before;
+    int switches_before;
+    int chunks_before;
+    int first_sample;
+    int waited;
+
+    $sformat(name, "change to narrow=%0d under capture, converter reset %0d periods after the switch", narrow,
+             periods_after_switch);
+    converter_reset(16);
+    core_cycles(600);
+    @(posedge core_clk);
+    capture_enable <= 1'b1;
+    core_cycles(2000);
+    switches_before = converter_switches;
+    @(posedge core_clk);
+    mode_request_narrow <= narrow;
+    waited = 0;
+    while (converter_switches == switches_before && waited < 400000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    chunks_before = new_chunk_start.size();
+    restarts_before = restarts;
+    repeat (periods_after_switch) @(posedge adc_clk);
+    converter_reset(20);
+    while (change_busy === 1'b1 && waited < 400000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (change_busy === 1'b1) begin
+      $error("%s: change did not finish", name);
+      errors++;
+    end
+    if (restarts == restarts_before) begin
+      $error("%s: no restart of the chunk grid", name);
+      errors++;
+    end else begin
+      check_restart_rate(name, narrow);
+    end
+    check_first_chunk(name, chunks_before, first_sample);
+    if (first_sample >= 0 && restarts > restarts_before && first_sample + 1 != restart_edge) begin
+      $error("%s: first chunk at edge %0d, the restart at edge %0d", name, first_sample + 1, restart_edge);
+      errors++;
+    end
+    @(posedge core_clk);
+    capture_enable <= 1'b0;
+    core_cycles(3000);
+  endtask
+
+  // capture stopped and the converter in reset through the change: nothing
+  // waits for the converter, and the count starts afresh at its release
+  task automatic change_in_converter_reset(input logic narrow);
+    string name;
+    int switches_before;
+    int chunks_before;
+    int first_sample;
+    int waited;
+
+    $sformat(name, "stopped change to narrow=%0d, converter in reset", narrow);
+    @(negedge pll_hi);
+    adc_rst_n = 1'b0;
+    core_cycles(100);
+    switches_before = converter_switches;
+    @(posedge core_clk);
+    mode_request_narrow <= narrow;
+    waited = 0;
+    while (dead_time_valid !== 1'b1 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (dead_time_valid !== 1'b1) begin
+      $error("%s: no dead time", name);
+      errors++;
+    end
+    core_cycles(4);
+    if (change_busy !== 1'b0 || capture_hold !== 1'b0) begin
+      $error("%s: busy %b, hold %b four cycles after the dead time", name, change_busy, capture_hold);
+      errors++;
+    end
+    while (converter_switches == switches_before && waited < 40000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (40) @(posedge adc_clk);
+    @(negedge pll_hi);
+    adc_rst_n = 1'b1;
+    zero_pending = 1'b1;
+    core_cycles(200);
+    @(posedge core_clk);
+    capture_enable <= 1'b1;
+    chunks_before = new_chunk_start.size();
+    check_first_chunk(name, chunks_before, first_sample);
+    if (first_sample >= 0 && (first_sample + 1 - zero_edge) % 1024 != 0) begin
+      $error("%s: chunk at edge %0d, not on the grid from the count-0 sample at edge %0d", name, first_sample + 1,
+             zero_edge);
+      errors++;
+    end
+    @(posedge core_clk);
+    capture_enable <= 1'b0;
+    core_cycles(500);
+  endtask
+
   // timescale against real time over the whole run
   real edge_times [$];
   real reference_time;
@@ -535,6 +806,7 @@ module mode_controller_tb;
     #30000;
     core_rst_n = 1'b1;
     adc_rst_n = 1'b1;
+    zero_pending = 1'b1;
     core_cycles(100);
 
     // no control output is unknown once the resets are over
@@ -549,6 +821,11 @@ module mode_controller_tb;
     @(posedge core_clk);
     capture_enable <= 1'b1;
     core_cycles(30000);
+    if (new_chunk_start.size() == 0 || real'(new_chunk_tag[0]) - periods_since_zero(new_chunk_start[0]) > 0.01
+        || periods_since_zero(new_chunk_start[0]) - real'(new_chunk_tag[0]) > 0.01) begin
+      $error("first chunk's tag is not the time since the count-0 sample");
+      errors++;
+    end
 
     // twice each way under capture, then once with capture stopped
     change_mode(1'b1, 1'b1);
@@ -609,6 +886,18 @@ module mode_controller_tb;
       $error("core reset did not return to wide mode");
       errors++;
     end
+
+    // the converter follows 2 to 8 us after the switch, as the chip does
+    switch_delay = 2000000;
+    switch_spread = 6000000;
+    for (int phase = 0; phase < 6; phase++) begin
+      stopped_change_timed(1'b1, phase * 4073);
+      stopped_change_timed(1'b0, phase * 4073);
+    end
+    change_with_reset(1'b1, 4);
+    change_with_reset(1'b0, 13);
+    change_in_converter_reset(1'b1);
+    change_in_converter_reset(1'b0);
 
     if (errors == 0) begin
       $display("TEST PASS");
