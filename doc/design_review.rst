@@ -139,9 +139,11 @@ that covers it. A row whose test has not run yet says so.
        stops ``core_clk`` during reset.
      - medium
      - The synchronizers have no reset, and only the request is forced to
-       ``pll_hi`` during core reset.
-     - Glitch-free mux unit test with random source phases and an unknown
-       start, passing.
+       ``pll_hi`` during core reset. A synchronizer that has taken its
+       request keeps it until its enable rises, so the forced request waits
+       for a switch under way.
+     - Glitch-free mux unit test with random source phases, an unknown
+       start and a core reset swept through a switch to ``pll_lo``, passing.
    * - 16
      - A 20-bit Doppler integrator rounds a phase error below 0.25 rad to no
        change at a 10 Hz loop bandwidth, so the loop acts as first order.

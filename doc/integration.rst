@@ -815,3 +815,16 @@ What integration should know:
   views-sdc`` only.
 * The four-state runs and the directed mode-change test each run one seed;
   the verification plan lists what they leave out.
+* The sample count is a time base after a converter reset only if
+  ``adc_clk`` runs at the rate of the selected source when ``adc_rst_n`` is
+  released. A reset released during a change under capture before the chip
+  has switched ``adc_clk`` leaves the count off by up to four wide-mode
+  periods, because the two samples after the reset are counted at the new
+  mode's step (specification, Mode change, step 4). One released during the
+  wait of a change with capture stopped before the switch of ``adc_clk``
+  counts every sample at the new step until the next converter reset.
+* A stale request that the core side answers after a core reset that the
+  ring side never saw rewrites the handshake's held status within about a
+  ring cycle of the node taking an earlier answer. The change from 0 to 1 is
+  one bit, but one from 2 to 1 could be read as 0 or 3 if both come
+  together. No testbench models metastability there.

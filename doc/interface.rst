@@ -118,7 +118,8 @@ than a second that carries the fraction over is therefore a crossing and
 pulses as one, and ``time_out`` shows its new second as ``pps_out`` rises. A
 step of one second or more, a negative step and a ``TIME_SET`` start no pulse
 in the cycle in which they land, even where the seconds field moves on by one.
-A second that a negative step has taken the timescale back below is crossed
+The seconds field counts modulo 2^32, so its step from 0xffffffff to 0 is a
+crossing and pulses. A second that a negative step has taken the timescale back below is crossed
 again when the timescale reaches it.
 
 Across a switch ``time_out`` is corrected for the mux dead time until the
@@ -347,7 +348,11 @@ status 1 to a request when it sees the core reset asserted at the request's
 last flit, or in any cycle after that until the core's answer arrives. A
 request that the node receives while it sees the core reset changes nothing.
 A write that has reached the core before the core reset is asserted can still
-be done although it is answered with status 1. The reset clears every
+be done before the reset although it is answered with status 1, and it is
+never done after the reset. A request that the core sees within 32 core
+cycles of the release of its reset, one pending from before the reset or one
+the node raised without seeing a short reset included, is answered with
+status 1 and changes nothing. The reset clears every
 register, so this matters only for the context and code memories, and the
 host reads such a word back after the reset. A node sees the end of the core
 reset within four ring cycles of the release of ``core_rst_n``, before the
@@ -381,7 +386,8 @@ Engine registers
 Top registers
 -------------
 
-All top registers are in the core domain.
+All top registers are in the core domain. Bits outside a register's fields
+read 0.
 
 .. list-table::
    :header-rows: 1
@@ -394,10 +400,11 @@ All top registers are in the core domain.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4d49434142420103
-     - block identity and version (release 1.3; release 1.2 reads
-       0x4d49434142420102, release 1.1 reads 0x4d49434142420101 and
-       release 1.0 reads 0x4d49434142420100)
+     - 0x4d49434142420104
+     - block identity and version (release 1.4; release 1.3 reads
+       0x4d49434142420103, release 1.2 reads 0x4d49434142420102, release
+       1.1 reads 0x4d49434142420101 and release 1.0 reads
+       0x4d49434142420100)
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -418,7 +425,10 @@ All top registers are in the core domain.
      - RW
      - 0x2878
      - 7:0 chunks per epoch in wide mode (120), 15:8 in narrow mode (40); 0
-       acts as 1
+       acts as 1. A chunk ends its epoch when its place in the epoch,
+       counted from 1, is at least the field's value when the chunk starts,
+       so a value written below the current place ends the epoch with the
+       next chunk
    * - 0x0004
      - ``EPOCH_COUNT``
      - RO
@@ -545,7 +555,9 @@ The signal type of a channel is bits 5 and 4 of its code select. Code ``n``
 ``16 * (n mod 16) + 15``, chip ``i`` in bit ``i mod 256`` of word
 ``16 * (n mod 16) + i / 256``. A chip bit of 1 means -1. Writes to quarters 0
 to 2 of a code word are held, and a write to quarter 3 writes the held
-quarters and itself to the memory. A read returns the memory's quarter.
+quarters and itself to the memory. One set of held quarters serves every code
+word, so a quarter 3 write commits the quarters last written, to whatever
+word they were written for. A read returns the memory's quarter.
 
 Channel context
 ~~~~~~~~~~~~~~~
@@ -572,8 +584,13 @@ Channel context
    * - 1
      - 31:0
      - code phase, chip index in 31:20 and fraction in 19:0; the index must
-       be below the code length of the channel's signal, and the block keeps
-       it there
+       be below the code length of the channel's signal. A write that
+       changes the code select while the channel's pass or loop work is
+       under way can leave an index at or above the new code length, since
+       the store writes back the phase that the work took at the old length.
+       Later stores reduce such an index by the new length until the host
+       sets the phase, so the host changes a channel's signal type with a
+       staged write
    * - 1
      - 37:32
      - code select
@@ -711,11 +728,15 @@ across the switch.
      - Not advanced.
    * - ``GAP``
      - Bits 31:0 read 0 and bits 63:32 the dead time.
-   * - sample count
-     - With the converter running, the first sample after the switch starts
-       a chunk. Its count is that of the last sample before the request plus
-       ``(G + 5) / 10``, with ``G`` measured as in a change under capture,
-       although ``GAP`` does not show it.
+   * - capture and sample count
+     - With the converter running, capture stays held after ``STATUS`` bit 2
+       clears, and ``STATUS`` bit 0 stays clear, until 16 converter periods
+       measure the rate of the new source. The first new sample is the one
+       after that, and it starts a chunk. Its count is that of the last
+       sample before the request plus ``(G + 5) / 10``, with ``G`` measured
+       as in a change under capture, although ``GAP`` does not show it. With
+       the converter in reset when ``STATUS`` bit 2 clears, nothing is held,
+       and the count and chunks start from the end of the reset.
 
 To keep the results of every channel, the host requests such a change only
 after the passes of the last chunk captured are over, which is at most two
@@ -724,7 +745,8 @@ chunk periods after it clears ``CONTROL`` bit 0.
 Changes between releases
 ------------------------
 
-Release 1.3 reads 0x4d49434142420103 at ``ID`` and takes ``pps_out`` from the
+Release 1.4 reads 0x4d49434142420104 at ``ID`` and has the function and
+register map of release 1.3. Release 1.3 reads 0x4d49434142420103 at ``ID`` and takes ``pps_out`` from the
 new seconds that ``time_out`` shows across a switch, as described under Top
 ports. Release 1.2 has the function and register map of release 1.1 and reads
 0x4d49434142420102 at ``ID``. Release 1.1 adds ``CONTROL`` bit 5 (PPS enable) and reads 0x4d49434142420101

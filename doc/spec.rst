@@ -123,7 +123,8 @@ Sample count
 The sample count is a 48-bit counter in wide-mode sample periods (8.146 ns).
 Every ``adc_clk`` edge advances it, by one in wide mode and by three in narrow
 mode, whether capture runs or not, so the first sample after ``adc_rst_n``
-ends has the count 0. The first sample of every chunk is tagged with its count
+ends has the count 0. While a mode change holds capture, from the request
+until the converter runs at the new rate, the count does not step. The first sample of every chunk is tagged with its count
 (the chunk tag). Chunk boundaries fall every 1,024 samples, counted from the
 first sample after ``adc_rst_n`` ends and, after a mode change, from the first
 new sample. Capture always starts on a chunk boundary. Across a
@@ -180,7 +181,9 @@ default (1.000977 ms, 1,024 chips of a 1.023 Mchip/s code). The numbers are
 registers, so tests can use short epochs. In the first chunk of an epoch the
 engines start every channel from zero sums. After T(s+1) of the last chunk of
 an epoch, the completed sums of the slot ``s`` channels are in the sum memory,
-and the loop processor takes them.
+and the loop processor takes them. A converter reset and a stop and restart of
+capture leave the epoch's chunk count as it is. Only a mode change and a core
+reset start a new epoch.
 
 Correlator engine
 -----------------
@@ -552,7 +555,9 @@ context words again and writes them in the next cycles, holding the context
 memory in between, and adds the phase steps and the Doppler change to the
 values read then. The lock flags are replaced and every other field keeps the
 value read again. A ring write between the first read and the write-back is
-therefore kept.
+therefore kept. ``KP``, ``KI``, ``KC`` and the two loop enables are each taken
+at their own step of a channel's work, so a register write that lands during
+that work can apply to some of the channel's steps and not to others.
 
 Mode change advance. The advance of step 6 of the mode change is applied to
 every channel, enabled or not, with the rates taken modulo 2^32 and the code
@@ -697,10 +702,15 @@ Mode change
 A mode change is requested by writing ``CONTROL`` bit 1. It runs as follows.
 
 1. At the next epoch end, capture stops on a chunk boundary. The chunk being
-   filled is discarded. If capture is not running (``STATUS`` bit 0 clear)
-   when the request is seen, or stops before that epoch end, only steps 3
-   and 7 are taken: the change ends when the mux has switched, ``GAP``
-   records a gap of 0 and the dead time, and no channel is advanced.
+   filled is discarded. A request that lands after the last chunk of an
+   epoch was captured but before that epoch's loop work is over takes that
+   epoch's end. If capture is not running (``STATUS`` bit 0 clear) when the
+   request is seen, or stops before that epoch end, only steps 3, 4, 5 and 7
+   are taken, and no pass waits: the change ends when the mux has switched,
+   ``GAP`` records a gap of 0 and the dead time, and no channel is advanced.
+   Capture stays held after that end until step 4 restarts it, unless the
+   converter is in reset then, in which case the count starts from the reset
+   and nothing is held.
 2. The scheduler finishes the last chunk of the epoch and the loop processor
    finishes its epoch work.
 3. The mode controller selects the other source. The glitch-free mux releases
@@ -709,7 +719,10 @@ A mode change is requested by writing ``CONTROL`` bit 1. It runs as follows.
    ``pll_hi``.
 4. Capture waits until 16 consecutive ``adc_clk`` periods measure 10
    ``pll_hi`` cycles (wide) or 30 (narrow), within one, and then restarts at
-   the next sample, which starts a chunk.
+   the next sample, which starts a chunk. If ``adc_rst_n`` is asserted while
+   capture waits, the count restarts from the reset, and the third sample
+   after the reset, whose count is two steps of the new mode, stands for the
+   last kept sample in step 5.
 5. The capture gap ``G`` is the number of ``pll_hi`` cycles between the
    ``adc_clk`` edge of the last kept sample and that of the first new sample.
    The first new sample gets the count ``last + (G + 5) / 10``, rounded down.
@@ -776,9 +789,18 @@ Glitch-free mux
 
 Each source has an enable synchronizer of two flip-flops on its own falling
 edge and a clock gate. The request for ``pll_hi`` is ``not narrow or core
-reset``, so ``core_clk`` runs from ``pll_hi`` from power-up and during every
-core reset. An enable rises only after the other source's enable has been seen
-low through the synchronizer. The synchronizers have no reset. Resetting them
+reset``, with the core reset taken through its synchronizer on ``pll_hi``, so
+``core_clk`` runs from ``pll_hi`` from power-up and during every core reset,
+and the request changes half a ``pll_hi`` cycle away from the edge of the
+``pll_hi`` enable synchronizer. A synchronizer takes its request only while
+both flip-flops of the other synchronizer are low, so an enable rises only
+after the other source's enable has been seen low and no handover to the
+other source is under way. Once its first flip-flop has taken the request, a
+synchronizer keeps it until its enable has risen, so a core reset that forces
+the request to ``pll_hi`` during a switch to ``pll_lo`` waits for that switch
+to finish. This hold is disarmed while the core reset is asserted, after two
+edges of the synchronizer's own clock, so that each synchronizer then simply
+follows its request. The synchronizers have no reset. Resetting them
 would either overlap the two sources or stop ``core_clk`` during reset, while
 with the request forced to ``pll_hi`` the normal release-then-enable handover
 clears ``pll_lo`` first and brings the mux to a known state from any start.
@@ -813,6 +835,11 @@ that reset synchronized into its own domain.
      - Stops passes and the loop processor, clears ``CONTROL`` (so capture
        stays stopped until the host restarts it) and returns the block to
        wide mode. Contexts, sums, codes and history in the SRAMs are kept.
+       After a reset in narrow mode ``adc_clk`` runs at the narrow rate until
+       the chip follows ``STATUS``, and the count meanwhile steps by one at
+       each converter edge with the chunk grid running on, so the count is a
+       time base again only after ``adc_rst_n``, which the host asserts once
+       ``adc_clk`` runs at the wide rate.
        In the last chunk of an epoch the loop processor has already updated
        the contexts of the slots stored before the reset, and those updates
        stay although ``EPOCH_COUNT`` does not advance. Ring accesses answer

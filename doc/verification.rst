@@ -162,8 +162,8 @@ misses, each of which fails the target only if it passes. It is empty.
    * - ``async_fifo_tb``, ``capture_tb``, ``chunk_path_gating_tb``,
        ``code_window_tb``, ``corr_engine_unit_tb``, ``memory_gating_tb``,
        ``mode_controller_advance_tb``, ``mode_controller_tb``,
-       ``rate_monitor_tb``, ``register_block_tb``, ``timescale_tb``,
-       ``timescale_set_tb``, ``turnaround_tb``
+       ``rate_monitor_tb``, ``register_block_tb``, ``ring_handshake_tb``,
+       ``timescale_tb``, ``timescale_set_tb``, ``turnaround_tb``
      - pass
    * - ``glitch_free_mux_tb``
      - pass. Worst ``time_out`` error 0.73 ``pll_hi`` periods outside a
@@ -234,6 +234,55 @@ random moments and requires of each:
 It then checks that ``core_clk`` keeps running from ``pll_hi`` through a core
 reset in narrow mode, with the request still at narrow, and that test mode
 puts ``scan_clk`` on every root and drives the core reset from its pin.
+
+Last, it sweeps a core reset through a switch to ``pll_lo``: four phases of
+``pll_lo`` against ``pll_hi`` (its falling edge 80, 300, 566.7 and 740 ps
+after one of ``pll_hi``), each with 32 reset times 301.3 ps apart from the
+request on, so that each phase has resets before the ``pll_hi`` enable
+falls, after the first stage of the ``pll_lo`` synchronizer has taken the
+request and after the ``pll_lo`` enable has risen. Each reset is held for 50
+``pll_hi`` periods. The two enables must never be high together once
+power-up is over, the phase check above holds throughout, and the mux must
+end on ``pll_hi`` with ``core_clk`` running. On the RTL of release 1.4 this
+sweep failed 23 of 128 trials, with overlaps up to 1,549.2 ps and phases
+down to 159.4 ps. It passes on the mended mux (no overlap, shortest phase
+407.3 ps).
+
+The ring handshake's testbench (``ring_handshake_tb``) drives the handshake
+as a node does, with a register model on the core side that is cleared by
+the core reset, at 1227.6 and 409.2 MHz against a 20 ns ring clock. It
+asserts core resets of 16 to 60 core cycles at every core-cycle offset from
+one ring cycle before a request to past its answer, 300 random short resets
+at each rate, and ring resets of one to three ring cycles. Each request must
+be answered within 40 ring cycles with status 0 or 1, a write must be done at
+most once, never after a reset that it preceded, and only with status 0 when
+done after one, and the next request must be served with status 0. The
+testbench counts the resets that the ring side never sees (202 at 1227.6
+MHz). On release 1.4 it failed 1,049 of 2,966 trials, first with a write of
+``0x7e0dc9f6`` done again 17.3 ns after a reset of 16 cycles. It passes on
+the mended handshake, seeds 1 to 3.
+
+The mode controller's testbench (``mode_controller_tb``) runs capture, the
+rate monitor and the mode controller with a converter clock that the
+testbench switches between 122.76 and 40.92 MHz, and computes every expected
+chunk tag from the simulation time of the chunk's first sample since the
+count-0 sample of the last converter reset, in wide-mode periods within
+0.61. It runs changes with capture stopped in both directions at six request
+phases against ``adc_clk``, with the converter clock switched 2 to 8 us after
+the mux, and requires that the change ends at the dead time, that capture
+restarts after 16 periods at the new rate, that the first chunk after capture
+is enabled lies a whole number of chunks after the restart, and that its tag
+is the time of its first sample. It runs changes under capture with a
+converter reset of 20 periods starting 4 and 13 converter periods after the
+converter clock switched, and requires the tag of the first chunk after the
+change to be the time since the reset. With the converter held in reset
+through a change, nothing may wait. On release 1.4 it failed 26 times, among
+them ``no restart of the chunk grid`` in five of six changes to wide mode,
+tags 1,231 periods off, and tags of 1,220 and 1,644 for first samples 63 and
+21 periods after the reset. ``mode_controller_advance_tb`` checks that a
+change with capture stopped clears ``STATUS`` bit 2 at the dead time while
+capture stays held until the rate is stable, and that a converter reset ends
+the hold, both of which failed on release 1.4.
 
 From release 1.0 to 1.3 this testbench failed, and release 1.3 ran it as a
 listed miss. It connected the timescale's port under its name from before the
