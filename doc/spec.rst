@@ -789,10 +789,10 @@ Glitch-free mux
 
 Each source has an enable synchronizer of two flip-flops on its own falling
 edge and a clock gate. The request for ``pll_hi`` is ``not narrow or core
-reset``, with the core reset taken through its synchronizer on ``pll_hi``, so
-``core_clk`` runs from ``pll_hi`` from power-up and during every core reset,
-and the request changes half a ``pll_hi`` cycle away from the edge of the
-``pll_hi`` enable synchronizer. A synchronizer takes its request only while
+reset``, with the core reset taken through a synchronizer on the falling edge
+of ``pll_hi``, so ``core_clk`` runs from ``pll_hi`` from power-up and during
+every core reset, and the request changes a whole ``pll_hi`` cycle before the
+``pll_hi`` enable synchronizer samples it. A synchronizer takes its request only while
 both flip-flops of the other synchronizer are low, so an enable rises only
 after the other source's enable has been seen low and no handover to the
 other source is under way. Once its first flip-flop has taken the request, a

@@ -126,7 +126,7 @@ reason = "gap results held from before the gap toggle until the next restart"
 # glitch-free mux and mode controller
 [[crossing]]
 scheme = "other"
-from = ["u_mode.narrow_request*", "u_clock_reset.u_pll_hi_reset_sync.u_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
+from = ["u_mode.narrow_request*", "u_clock_reset.u_glitch_free_mux.u_hi_reset_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
 to = ["u_clock_reset.u_glitch_free_mux.u_hi_sync.stage*", "u_clock_reset.u_glitch_free_mux.u_lo_sync.stage*"]
 modes = ["wide", "narrow"]
 reason = "the mux handover: each enable synchronizer takes the select with the other synchronizer's first stage and enable, so that a source starts only after the other is seen stopped with no handover under way; the mode-change test and the mux unit test, which sweeps a core reset through a switch, cover it"
@@ -140,10 +140,10 @@ reason = "the pll_lo enable, read by the timescale without a synchronizer so tha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.u_pll_hi_reset_sync.u_sync.stage*"]
+from = ["u_clock_reset.u_glitch_free_mux.u_hi_reset_sync.stage*"]
 to = ["u_clock_reset.u_glitch_free_mux.u_lo_reset_sync.stage*"]
 modes = ["wide", "narrow"]
-reason = "the core reset taken on pll_hi into the pll_lo synchronizer that disarms the pll_lo enable synchronizer's hold"
+reason = "the core reset taken on the falling edge of pll_hi into the pll_lo synchronizer that disarms the pll_lo enable synchronizer's hold"
 
 [[crossing]]
 scheme = "synchroniser"

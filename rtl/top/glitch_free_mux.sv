@@ -19,6 +19,7 @@ module glitch_free_mux (
   logic hi_enable;
   logic hi_busy;
   logic lo_busy;
+  logic hi_reset_n;
   logic lo_armed;
   logic hi_gated;
   logic lo_gated;
@@ -32,16 +33,23 @@ module glitch_free_mux (
   assign lo_falling_clock = ~pll_lo_clock;
 
   // pll_hi is forced by the core reset, so core_clk runs through every core reset.
-  // the reset is taken on pll_hi, so that the request changes half a pll_hi cycle
-  // away from the pll_hi synchronizer's edge and a pll_lo handover that it meets
-  // is seen busy there.
-  assign hi_request = ~narrow_request | ~pll_hi_reset_n;
+  // the reset is taken on the pll_hi synchronizer's own edge, so that the request
+  // changes a whole pll_hi cycle before that edge samples it and a pll_lo handover
+  // that it meets is seen busy there.
+  sync_bits u_hi_reset_sync (
+    .clock   (hi_falling_clock),
+    .reset_n (1'b1),
+    .d       (core_rst_n),
+    .q       (hi_reset_n)
+  );
+
+  assign hi_request = ~narrow_request | ~hi_reset_n;
 
   // the pll_lo synchronizer's hold is disarmed two pll_lo edges into a core reset
   sync_bits u_lo_reset_sync (
     .clock   (lo_falling_clock),
     .reset_n (1'b1),
-    .d       (pll_hi_reset_n),
+    .d       (hi_reset_n),
     .q       (lo_armed)
   );
 
@@ -49,7 +57,7 @@ module glitch_free_mux (
   // is empty, so the forced request to pll_hi waits for a handover already taken
   handover_sync u_hi_sync (
     .clock   (hi_falling_clock),
-    .armed   (pll_hi_reset_n),
+    .armed   (hi_reset_n),
     .request (hi_request & ~lo_busy),
     .enable  (hi_enable),
     .busy    (hi_busy)
