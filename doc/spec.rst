@@ -1338,8 +1338,11 @@ Outline
 The outline follows from the measured cell areas, the utilization targets
 (58% in the engine, 52% at the top) and the 1.3:1 aspect. Areas are those of
 the synthesized netlists after every flip-flop is swapped for its scan twin,
-so scan is counted. The floorplan scripts compute the same figures from the
-netlist on every run.
+so scan is counted. The top's floorplan script computes the same figures from
+the netlist on every run. The engine's takes the outline frozen at RTL freeze
+and reports the share of its rows that the cells fill, 58.3% since the ring
+handshake's reset mend added 12.7 um2 of cells (1,977.7 um2 after the scan
+swap).
 
 .. list-table::
    :header-rows: 1

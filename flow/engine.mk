@@ -10,8 +10,8 @@ ENGINE_MODE_SDC_FILES := $(ENGINE_SDC_FILES) $(ENGINE_SHIFT_SDC)
 
 # floorplan
 ENGINE_UTILIZATION := 58
-ENGINE_PLAN_WIDTH := 93
-ENGINE_PLAN_HEIGHT := 61
+ENGINE_DIE_WIDTH := 73.926
+ENGINE_DIE_HEIGHT := 49.410
 ENGINE_CORE_MARGIN := 1.08
 ENGINE_PIN_EDGE := east
 ENGINE_PIN_LAYER := M4
@@ -78,9 +78,8 @@ endef
 $(ENGINE_DIR)/%: export DESIGN := $(ENGINE)
 $(ENGINE_DIR)/%: export SDC_FILE := $(ENGINE_SDC)
 $(ENGINE_DIR)/%: export SHIFT_SDC_FILE := $(ENGINE_SHIFT_SDC)
-$(ENGINE_DIR)/%: export UTILIZATION := $(ENGINE_UTILIZATION)
-$(ENGINE_DIR)/%: export PLAN_WIDTH := $(ENGINE_PLAN_WIDTH)
-$(ENGINE_DIR)/%: export PLAN_HEIGHT := $(ENGINE_PLAN_HEIGHT)
+$(ENGINE_DIR)/%: export DIE_WIDTH := $(ENGINE_DIE_WIDTH)
+$(ENGINE_DIR)/%: export DIE_HEIGHT := $(ENGINE_DIE_HEIGHT)
 $(ENGINE_DIR)/%: export CORE_MARGIN := $(ENGINE_CORE_MARGIN)
 $(ENGINE_DIR)/%: export PIN_EDGE := $(ENGINE_PIN_EDGE)
 $(ENGINE_DIR)/%: export PIN_LAYER := $(ENGINE_PIN_LAYER)
@@ -128,7 +127,7 @@ engine-early: $(ENGINE_DIR)/place.def
 # each stage is redone when the content of its inputs or settings changes, not their dates
 $(eval $(call content_stamp,$(ENGINE_DIR)/synth.md5,$(ENGINE_RTL) $(ENGINE_SDC_FILES) tools/synth.tcl,\
 	$(SYNTH_DONT_USE) $(LIBS_SS)))
-$(eval $(call content_stamp,$(ENGINE_DIR)/floorplan.md5,$(ENGINE_DIR)/synth.v $(ENGINE_FLOORPLAN_SCRIPTS),$(PNR_DONT_USE) $(ENGINE_UTILIZATION) $(ENGINE_PLAN_WIDTH) $(ENGINE_PLAN_HEIGHT) \
+$(eval $(call content_stamp,$(ENGINE_DIR)/floorplan.md5,$(ENGINE_DIR)/synth.v $(ENGINE_FLOORPLAN_SCRIPTS),$(PNR_DONT_USE) $(ENGINE_DIE_WIDTH) $(ENGINE_DIE_HEIGHT) \
 	$(ENGINE_CORE_MARGIN) $(ENGINE_PIN_EDGE) $(ENGINE_PIN_LAYER) $(ENGINE_SIGNAL_LAYERS) $(ENGINE_CLOCK_LAYERS) \
 	$(ENGINE_TAP_CELL) $(ENGINE_TAP_DISTANCE)))
 $(eval $(call content_stamp,$(ENGINE_DIR)/place.md5,$(ENGINE_DIR)/floorplan.odb $(ENGINE_SDC_FILES) \

@@ -9,7 +9,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core from the cell area after the scan swap, at the planned utilization and aspect
+# the outline frozen at RTL freeze, which 58% of the cell area after the scan swap sized then
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -19,20 +19,13 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area * 100.0 / $::env(UTILIZATION)}]
-set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set aspect [expr {double($::env(PLAN_HEIGHT)) / $::env(PLAN_WIDTH)}]
-set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set margin $::env(CORE_MARGIN)
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cell area %.1f um2 after scan, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "floorplan: cell area %.1f um2 after scan, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um" \
+    $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -75,8 +75,8 @@ reason = "outside pins, asserted asynchronously and synchronized in every domain
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.u_core_reset_sync.u_sync.stage*", "u_clock_reset.u_ring_reset_sync.u_sync.stage*", "u_clock_reset.u_adc_reset_sync.u_sync.stage*"]
-reason = "a synchronized reset into the other domain of a FIFO or handshake, so that both halves clear together, and the converter reset level into the capture status of the core"
+from = ["u_clock_reset.u_core_reset_sync.u_sync.stage*", "u_clock_reset.u_ring_reset_sync.u_sync.stage*"]
+reason = "a synchronized reset into the other domain of a FIFO or handshake, so that both halves clear together"
 
 # converter FIFO
 [[crossing]]
@@ -97,9 +97,9 @@ reason = "FIFO words written before the write pointer moves, and the chunk tag h
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.overflow_flag*", "u_capture.holding*", "u_capture.running*", "u_capture.acknowledge*"]
+from = ["u_capture.overflow_flag*", "u_capture.holding*", "u_capture.running*", "u_capture.count_started*", "u_capture.acknowledge*"]
 gated_by = ["u_adc_fifo.clear", "u_adc_fifo.u_clear_sync.stage*", "u_adc_fifo.adc_request", "u_adc_fifo.u_acknowledge_sync.stage*"]
-reason = "capture status levels into the core and the overflow acknowledge back; the FIFO clear of the receiving half clears each synchronizer"
+reason = "capture status levels, the converter's count out of reset among them, into the core and the overflow acknowledge back; the FIFO clear of the receiving half clears each synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

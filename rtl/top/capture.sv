@@ -269,7 +269,7 @@ module capture (
   ) u_status_sync (
     .clock   (core_clk),
     .reset_n (read_reset_n),
-    .d       ({count_reset_n, overflow_flag, holding, running}),
+    .d       ({count_started, overflow_flag, holding, running}),
     .q       (status_seen)
   );
 
