@@ -1189,7 +1189,11 @@ These registers stay on the ungated tree:
   ``switch_pending``, ``dead_remaining``, ``dead_discard`` and the five set
   stages, which form the adjust gate's enable. ``lead_correction`` and ``lead_steps`` load in the
   cycle of a switch, which only the unsynchronized ``pll_lo`` enable shows,
-  and that enable must not reach a gate's enable pin.
+  and that enable must not reach a gate's enable pin. The count's addends
+  (``base``, ``addend_middle``, ``addend_upper``) and ``first_correction``
+  load under the adjust gate's enable on the ungated tree, because a launch
+  from behind the gate leaves the count's 32-bit adders too little of the
+  cycle.
 * The flags from which the enables are made: the register block's access
   state, ``response_valid``, its sticky status bits and staged-write flags,
   its four write strobes and four memory requests;

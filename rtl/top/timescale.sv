@@ -230,9 +230,16 @@ module timescale (
   always_ff @(posedge adjust_clock) begin
     if (!core_reset_n) begin
       switch_step <= '0;
-      base <= '0;
     end else begin
       switch_step <= switch_major_term + switch_minor_term + {46'd0, switch_major_negative | switch_minor_negative};
+    end
+  end
+
+  // the base feeds the count, so it stays on the free tree as well
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      base <= '0;
+    end else if (adjust_enable) begin
       if (switch_pending) begin
         base <= switch_step;
       end else begin
@@ -250,13 +257,15 @@ module timescale (
   // from the edge at which time_out shows a set the correction starts again
   // from zero, since the count then lags only by the changes of increment
   // since the set
-  always_ff @(posedge adjust_clock) begin
-    if (set_upper) begin
-      first_correction <= '0;
-    end else if (narrow_now) begin
-      first_correction <= $signed({6'd0, time_inc[39:24]});
-    end else begin
-      first_correction <= $signed({2'd0, inc_five});
+  always_ff @(posedge core_clk) begin
+    if (adjust_enable) begin
+      if (set_upper) begin
+        first_correction <= '0;
+      end else if (narrow_now) begin
+        first_correction <= $signed({6'd0, time_inc[39:24]});
+      end else begin
+        first_correction <= $signed({2'd0, inc_five});
+      end
     end
   end
 
@@ -309,16 +318,23 @@ module timescale (
   always_ff @(posedge adjust_clock) begin
     if (!core_reset_n) begin
       set_value <= '0;
+    end else if (time_set_valid) begin
+      set_value <= time_set_value;
+    end
+  end
+
+  // the step and addend pipeline stays on the free tree, with the gate's
+  // enable, because its adders and those of the count take a whole cycle and
+  // a launch from behind the gate comes too late for them
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
       step_a <= '0;
       step_b <= '0;
       step_low <= '0;
       step_carry <= 1'b0;
       step_high_a <= '0;
       step_b_negative <= 1'b0;
-    end else begin
-      if (time_set_valid) begin
-        set_value <= time_set_value;
-      end
+    end else if (adjust_enable) begin
       step_a <= time_step_valid ? time_step_value : 64'd0;
       step_b <= clock_step_valid ? clock_step_value : 32'd0;
 
@@ -335,14 +351,14 @@ module timescale (
   assign low_sum = {1'b0, segment_low} + {1'b0, base[31:0]};
   assign middle_sum = {1'b0, segment_middle} + {1'b0, addend_middle} + {32'd0, carry_low};
 
-  always_ff @(posedge adjust_clock) begin
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       addend_middle <= '0;
       addend_carry <= 1'b0;
       base_negative <= 1'b0;
       step_high <= '0;
       addend_upper <= '0;
-    end else begin
+    end else if (adjust_enable) begin
       {addend_carry, addend_middle} <= {1'b0, {17{base[46]}}, base[46:32]} + {1'b0, step_low};
       base_negative <= base[46];
       step_high <= step_high_a + {32{step_b_negative}} + {31'd0, step_carry};
