@@ -34,7 +34,9 @@ TOP_CLOCK_BRANCH_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 TOP_CLOCK_MAX_SKEW := 30
 TOP_MEMORY_CLOCK_LEAD := 5
-TOP_SETUP_MARGIN := 10
+# the setup margin covers what extraction adds to the global routes' estimate on long wires, 11 ps on the
+# path from scan_in[32] to an engine's scan input in the development build of the mended release 1.4
+TOP_SETUP_MARGIN := 20
 TOP_HOLD_MARGIN := 20
 TOP_CORNER_SCRIPTS := flow/top_corners.tcl flow/top_modes.tcl
 TOP_CTS_SCRIPTS := flow/top_cts.tcl flow/top_clock_balance.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS)
@@ -43,7 +45,7 @@ TOP_CTS_SCRIPTS := flow/top_cts.tcl flow/top_clock_balance.tcl flow/scan_cells.t
 TOP_ROUTE_ADJUSTMENT := 0.25
 TOP_ROUTE_SCRIPTS := flow/top_global_route.tcl flow/top_route.tcl flow/top_clock_balance.tcl flow/scan_cells.tcl $(TOP_CORNER_SCRIPTS)
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-TOP_FINISH_SCRIPTS := flow/top_finish.tcl $(TOP_CORNER_SCRIPTS)
+TOP_FINISH_SCRIPTS := flow/top_finish.tcl flow/top_timing_eco.tcl $(TOP_CORNER_SCRIPTS)
 TOP_ENGINE_FAST_LIB ?= $(ENGINE_DIR)/$(ENGINE)_fast.lib
 TOP_ENGINE_GDS ?= $(ENGINE_DIR)/final.gds
 TOP_MEMORY_LEFS := $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)

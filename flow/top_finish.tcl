@@ -2,6 +2,14 @@ source flow/top_corners.tcl
 
 set out $::env(OUT_DIR)
 read_db $out/route.odb
+source flow/top_modes.tcl
+source $::env(RC_SCRIPT)
+
+# last setup misses on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef $out/route.spef
+source flow/top_timing_eco.tcl
 
 # fill every row; fillers carry only the rails, so they go in after routing
 filler_placement $::env(FILL_CELLS)
@@ -13,8 +21,6 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # timing on extracted wires, written after the database, since extraction drops the router's patches
-source flow/top_modes.tcl
-source $::env(RC_SCRIPT)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
