@@ -3,13 +3,14 @@ set scan_period 10000.0
 # clocks
 # The top selects scan_clk at the root of every tree, and reaches these two pins through separate test clock
 # muxes and trees, whose arrivals it matches only to within tens of ps, with derates on each tree apart. Each
-# pin carries its own copy of the scan clock, and paths between them take 80 ps more hold uncertainty.
+# pin carries its own copy of the scan clock, and paths between them take 100 ps more hold uncertainty, which
+# covers the difference between the top's two arrivals in shift at FF.
 create_clock -name scan_clk -period $scan_period [get_ports core_clk]
 create_clock -name scan_ring_clk -period $scan_period [get_ports ring_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks {scan_clk scan_ring_clk}]
 set_clock_uncertainty -hold 8.0 [get_clocks {scan_clk scan_ring_clk}]
-set_clock_uncertainty -hold 88.0 -from [get_clocks scan_clk] -to [get_clocks scan_ring_clk]
-set_clock_uncertainty -hold 88.0 -from [get_clocks scan_ring_clk] -to [get_clocks scan_clk]
+set_clock_uncertainty -hold 108.0 -from [get_clocks scan_clk] -to [get_clocks scan_ring_clk]
+set_clock_uncertainty -hold 108.0 -from [get_clocks scan_ring_clk] -to [get_clocks scan_clk]
 
 # test_mode is static and high in shift; it opens every clock gate
 set_case_analysis 1 [get_ports test_mode]
