@@ -330,7 +330,10 @@ capture stopped, and keeps the contexts, sums, codes and history.
 A mode change is requested by the host through ``CONTROL`` bit 1 and runs by
 itself. The chip switches ``adc_clk`` to the new rate once ``STATUS`` shows the
 new source, and capture restarts when 16 converter periods measure the new
-rate. ``time_out`` stays within one ``pll_hi`` period of real time outside a
+rate, also in a change made with capture stopped, which clears ``STATUS`` bit 2
+at the switch and holds capture until then. A core reset in narrow mode leaves
+the count without a time base until the chip has switched ``adc_clk`` to the
+wide rate and asserted ``adc_rst_n``. ``time_out`` stays within one ``pll_hi`` period of real time outside a
 switch and within 1.16 ns of it across a switch to narrow mode and 0.23 ns across a switch to wide mode (run 007).
 
 Power
@@ -771,8 +774,9 @@ nets that the repairs touched are routed again.
 Known limits
 ------------
 
-Release 1.4 signs off at both levels (run 027), as release 1.3 did (run
-023), release 1.2 (run 019), release 1.1 (run 015) and release 1.0 (run 012).
+Release 1.4 with its mends signs off at both levels (run 029), as release 1.4
+first did (run 027), release 1.3 (run 023), release 1.2 (run 019), release 1.1
+(run 015) and release 1.0 (run 012).
 What integration should know:
 
 * The SRAMs have typical views only. Timing into and out of them at SS and FF
@@ -782,13 +786,17 @@ What integration should know:
   synchronizer, which is safe only because the enable changes while
   ``core_clk`` is stopped or on a falling edge of ``pll_lo``. A change to the
   mux must keep that property (specification, Timescale and PPS).
-* The top's worst setup path is the timescale's count, from
-  ``u_timescale.base[3]`` behind the adjust gate to ``segment_low[31]`` on
-  the free tree: +4.1 ps at sign-off and +0.16 ps in ``make flat-timing`` with
-  the eight engines, whose worst hold is +1.4 ps in shift at FF (run 027).
-  Flat timing runs on the flow's parasitics with 474 drivers not annotated,
-  each an output of a full adder without a load, which needs none (Flat
-  timing). A change near the timescale or its gate must keep that margin.
+* The top's setup margin is +9.3 ps (wide, SS, the timescale's ``carry_middle`` into
+  ``segment_upper``) at sign-off and +3.3 ps in
+  ``make flat-timing`` with the eight engines, whose worst hold there is
+  +14.5 ps (run 029). A launch from a gated register comes about 110 ps
+  after a capture at a free one once derates are taken, so single-cycle
+  paths from gated registers into free ones are the top's tightest; the
+  timescale's step pipeline stays on the free tree for that reason. The
+  finish stage swaps the cells of any path still missing setup for their
+  super-low-Vt twins (none in run 029). Flat timing runs on the flow's
+  parasitics with 490 drivers not annotated, each an output of a full adder
+  without a load, which needs none (Flat timing).
 * The path of the PPS logic from the ``pll_lo`` enable, launched on a falling
   edge of ``pll_lo`` within a maximum delay of one core period, through the
   pulse decision to ``pps_remaining``, met timing only once both decisions

@@ -1452,6 +1452,18 @@ from release 1.4 the scheduler holds the engines' load pins behind its clock
 gate after the control beat, so in pass 5 of the last chunk the mutated
 engine reloads the same control word and no input at the top tells it apart.
 
+In the release run of release 1.4 with its mends (run 029) the draws changed
+with both netlists. The top's caught 26 of 30 (2 proved equivalent) and 15
+of 20 (1 proved equivalent), with survivors 7, 13, 21 and 31 of all modules
+and 92, 95, 100, 107 and 109 of control logic. The engine's caught 30 of 30
+and 14 of 20, with control survivors 90, 96, 97, 104, 106 and 107. Survivors
+92 and 97 leave the handshake's stale answer out, and 107 at the top its
+abandoned access, which only a request held across the end of a core reset
+or a ring reset during an issued access shows; ``ring_handshake_tb`` makes
+both, while the locked testbench's cases do neither. Survivors 96 and 104
+are of the kind of release 1.4's survivor 102. ``signoff/pending`` names
+the cause of each.
+
 Mutants that survive in the engine
 ----------------------------------
 
