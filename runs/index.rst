@@ -317,3 +317,30 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers; DRC and LVS pass
      - top cells 10,196 (56.1%)
+   * - :doc:`028_release_1_4_mends`
+     - 07f6f89 to 65c65f1
+     - ``corr_engine``, ``mica_bb``
+     - development builds of the mends of release 1.4's defects: mux reset
+       synchronizer on its own edge, converter status from its own
+       register, engine outline frozen, the timescale's step pipeline on the
+       free tree, a super-low-Vt swap at the finish and the engine's shift
+       hold allowance
+     - -332.3 to +3.1 (top, finish); +28.7 (engine)
+     - -7.1 before the swap, 0 after
+     - +4.4 (top), +11.8 (engine); flat +14.5
+     - 0
+     - 0 router markers
+     - engine die 3,653 um2 (58.3% at the floorplan)
+   * - :doc:`029_release_1_4_mended`
+     - 65c65f1
+     - ``corr_engine``, ``mica_bb``
+     - the steps of ``make signoff`` in three lanes from a fresh clone:
+       SIGNOFF PASS at both levels, every own check, power 113.2, 70.8 and
+       60.0 mW (TT, estimates) within the goals, and the mode-change test
+       passing; block skew 47.1 ps at SS, 29.6 ps at FF
+     - +9.3 (top), +38.6 (engine); flat +3.28
+     - 0
+     - +18.3 (top), +12.0 (engine)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - engine die 3,652.7 um2; top cells 10,042 um2 (56.4%)

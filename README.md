@@ -10,77 +10,100 @@ and 17 SRAMs. The correlator engine `corr_engine` is hardened once and placed
 eight times. This checkout builds release 1.4, which reads
 0x4d49434142420104 at `ID`: release 1.3's function, with `pps_out` giving one
 pulse of eight core cycles for each new second that `time_out` shows across a
-switch of the core clock's source, laid out afresh from the RTL, with the
-top's registers clock-gated by function.
+switch of the core clock's source and the top's registers clock-gated by
+function, with the mends of five defects found after its first sign-off, and
+both levels laid out afresh from the RTL.
 
-![Top level of release 1.4 after routing](runs/img/mica_bb_1_4_final.png)
+![Top level of release 1.4 with its mends, after routing](runs/img/mica_bb_1_4_mended_final.png)
 
-![Correlator engine after routing, releases 1.0 to 1.4](runs/img/corr_engine_final.png)
+![Correlator engine of release 1.4 with its mends, after routing](runs/img/corr_engine_1_4_final.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +4.1 ps top, +33.2 ps engine | sign-off, 027 |
-| hold, every mode, FF | 0 ps | +15.0 ps top, +11.5 ps engine | sign-off, 027 |
-| flat timing, every mode, SS and FF | 0 ps | setup +0.16 ps, hold +1.4 ps | `make flat-timing`, 027 |
-| core_clk skew in an engine | 80 ps | 6.7 ps | `make targets`, 027 |
-| core_clk skew across the block | 100 ps; the project's goal 80 ps | 52.7 ps at SS, 36.7 ps at FF (release 1.3: 72.0 ps, 1.2: 99.2 ps) | `make targets`, 027 |
-| insertion from either PLL pin | 700 ps | 584.1 ps (pll_hi), 589.8 ps (pll_lo) | `make targets`, 027 |
-| PPS clock to pin across modes | 20 ps at each corner | 5.7 ps SS, 1.8 ps FF | `make targets`, 027 |
-| SLVT share of cells | at most 35% | engine 4.8%, top 16.7%, block 9.6% | `make targets`, 027 |
-| engine utilization | 58% of the rows, from the cell area after the scan swap, sizes the floorplan; the placed and routed engine is held to 57% to 63% | 62.3% routed | `make targets`, 027 |
-| top utilization, flat | 52% of the core, from the cell areas after the scan swap, sizes the outline; the placed and routed top is held to 50% to 57% | 56.1% routed | `make targets`, 027 |
-| outline | 1.3:1, wider east-west | 328.536 x 252.720 um (1.30:1), 83,027.6 um2 | sign-off goals, 027 |
-| channels between partitions | at most 12 um | 11.07 um | `make targets`, 027 |
-| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 027 |
-| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off, 027 |
-| static IR drop | 0.6% engine, 1.4% top | engine 0.15% (VSS), 0.14% (VDD); top 1.02% (VDD), 0.85% (VSS), on sustained wide traffic | sign-off, 027 |
-| DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 027 |
-| coverage | 90% of lines and branches; release 1.3's figures as the project's bar | top 98.8%, 97.9% (1.3: 98.9%, 98.2%); engine 98.1%, 97.4% | sign-off, 027; pending |
-| mutants caught | 26 of 30, 14 of 20; release 1.3's figures as the project's bar | top 27 of 30, 15 of 20 (1.3: 27, 16; 16 of 20 in the mutant check alone at the same commit, see Status); engine 30 of 30, 15 of 20 (1.3: 30, 16) | sign-off, 027; pending |
-| channels per chunk | at least 128 | 128 | sign-off bench, 027 |
-| PPS across a mode switch | one pulse of 8 core cycles with the new second on time_out | every run of the timescale's unit benches and the case pps_switch | sign-off bench, 027; `make unit` in CI (589a6be) |
-| time_out across a mode change | 3 ns (directed test) | 1.164 ns to narrow, 0.233 ns to wide, on the RTL and on the routed netlists; 128 of 128 channels locked after each change | `make mode-change mode-change-netlist`, 027 |
-| power, sustained wide traffic, TT | top at most 121.88 mW (97% of release 1.3's logic power) | 111.78 mW top, logic 65.78 mW (release 1.3: 124.23, 78.23 mW); engine 6.30 mW | sign-off, 027 |
-| power, sustained narrow traffic, TT | top at most 73.65 mW (97%) | 70.28 mW top, logic 24.28 mW (release 1.3: 74.51, 28.51 mW); engine 2.15 mW | `make power`, 027 |
-| power, idle (capture stopped), TT | top at most 61.05 mW (60%) | 59.14 mW top, logic 13.14 mW (release 1.3: 71.09, 25.09 mW); engine 0.68 mW | `make power`, 027 |
+| setup, every mode, SS, 5% OCV | 0 ps | +9.3 ps top, +38.6 ps engine | sign-off, 029 |
+| hold, every mode, FF | 0 ps | +18.3 ps top, +12.0 ps engine | sign-off, 029 |
+| flat timing, every mode, SS and FF | 0 ps | setup +3.3 ps, hold +14.5 ps | `make flat-timing`, 029 |
+| core_clk skew in an engine | 80 ps | 6.4 ps | `make targets`, 029 |
+| core_clk skew across the block | 100 ps; the project's goal 80 ps | 47.1 ps at SS, 29.6 ps at FF | `make targets`, 029 |
+| insertion from either PLL pin | 700 ps | 558.0 ps (pll_hi), 555.6 ps (pll_lo) | `make targets`, 029 |
+| PPS clock to pin across modes | 20 ps at each corner | 2.4 ps SS, 1.5 ps FF | `make targets`, 029 |
+| SLVT share of cells | at most 35% | engine 5.4%, top 15.0%, block 9.3% | `make targets`, 029 |
+| engine utilization | 58% of the rows, from the cell area after the scan swap, sized the outline frozen at RTL freeze; the placed and routed engine is held to 57% to 63% | 58.3% at the floorplan, 62.9% routed | `make targets`, 029 |
+| top utilization, flat | 52% of the core, from the cell areas after the scan swap, sizes the outline; the placed and routed top is held to 50% to 57% | 56.4% routed | `make targets`, 029 |
+| outline | 1.3:1, wider east-west; engine 3,653 um2 | top 328.536 x 252.720 um (1.30:1), 83,027.6 um2; engine 73.926 x 49.410 um, 3,652.7 um2 | sign-off goals, 029 |
+| channels between partitions | at most 12 um | 11.07 um | `make targets`, 029 |
+| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 029 |
+| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off, 029 |
+| static IR drop | 0.6% engine, 1.4% top | engine 0.16% (VSS), 0.16% (VDD); top 0.73% (VDD), 0.72% (VSS), on sustained wide traffic | sign-off, 029 |
+| DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 029 |
+| coverage | 90% of lines and branches; release 1.3's figures as the project's bar | top 98.7%, 97.7% (1.3: 98.9%, 98.2%); engine 97.7%, 96.9% | sign-off, 029; pending |
+| mutants caught | 26 of 30, 14 of 20; release 1.3's figures as the project's bar | top 26 of 30, 15 of 20 (1.3: 27, 16); engine 30 of 30, 14 of 20 (1.3: 30, 16) | sign-off, 029; pending |
+| channels per chunk | at least 128 | 128 | sign-off bench, 029 |
+| PPS across a mode switch | one pulse of 8 core cycles with the new second on time_out | every run of the timescale's unit benches and the case pps_switch | sign-off bench, 029; `make unit` in CI (65c65f1) |
+| time_out across a mode change | 3 ns (directed test) | 1.164 ns to narrow, 0.233 ns to wide, on the RTL and on the routed netlists; 128 of 128 channels locked after each change | `make mode-change mode-change-netlist`, 029 |
+| power, sustained wide traffic, TT | top at most 121.88 mW (97% of release 1.3's logic power) | 113.17 mW top, logic 67.17 mW (release 1.3: 124.23, 78.23 mW); engine 6.41 mW | `make power`, 029 |
+| power, sustained narrow traffic, TT | top at most 73.65 mW (97%) | 70.78 mW top, logic 24.78 mW (release 1.3: 74.51, 28.51 mW); engine 2.18 mW | `make power`, 029 |
+| power, idle (capture stopped), TT | top at most 61.05 mW (60%) | 60.03 mW top, logic 14.03 mW (release 1.3: 71.09, 25.09 mW); engine 0.74 mW | `make power`, 029 |
 
-Every figure above comes from the release run of release 1.4 (run 027,
-`make signoff` from a fresh clone of commit 3248680 with an empty build
-folder). Power and drop figures rest on the SRAMs' typical-only views and the
-engine's own figure, so they are estimates; logic power is the top's power
-less the 46 mW of fixed SRAM power of the specification's limits.
+Every figure above comes from the release run of release 1.4 with its mends
+(run 029: the steps of `make signoff`, in three lanes, from a fresh clone of
+commit 65c65f1 with an empty build folder). Power and drop figures rest on
+the SRAMs' typical-only views and the engine's own figure, so they are
+estimates; logic power is the top's power less the 46 mW of fixed SRAM power
+of the specification's limits.
 
 ## Status
 
-Release 1.4 is signed off. One `make signoff`, run from a fresh clone of
-commit 3248680 with an empty build folder (run 027, 201 minutes),
-rebuilt the engine and the top from the RTL and gave SIGNOFF PASS for
-`corr_engine` and `mica_bb`. The engine equals release 1.3's by checksum. The
-project's own checks passed: the scan shift through every chain, the
-four-state runs of the routed netlists, the target checks with the skew goal
-of 80 ps, flat timing, the check of the hand-off constraints and the read-back
-of the hand-off LEF and Liberty. `make power` met the three power goals, and
-the directed mode-change test passed on the RTL and on the routed netlists.
-`make unit`, which CI runs and `make signoff` does not, passes every unit
-testbench, the glitch-free mux's among them (CI from a clean clone of
-589a6be).
-The commits after 3248680 add the run records, documents, pictures and
-`signoff/pending`, and split CI into five lanes (`checks/ci_lanes.sh`, `make
-ci` and the job count of the top's early sign-off); they change no RTL, case,
-constraint, layout stage or layout setting.
+Release 1.4 with its mends is signed off. The steps of `make
+signoff`, run in three lanes side by side from a fresh clone of commit
+65c65f1 with an empty build folder (run 029, 76 minutes), rebuilt the
+engine and the top from the RTL and gave SIGNOFF PASS for `corr_engine` and
+for `mica_bb`. The project's own checks passed: the scan shift
+through every chain, the four-state runs of the routed netlists, the target
+checks with the skew goal of 80 ps, flat timing, the check of the hand-off
+constraints and the read-back of the hand-off LEF and Liberty. `make power`
+met the three power goals, and the directed mode-change test passed on the
+RTL and on the routed netlists. `make unit`, which CI runs and `make signoff`
+does not, passes every unit testbench, among them the new sweeps of a core
+reset through a ring access and through a switch to `pll_lo`, and the mode
+changes with capture stopped and with a converter reset (CI from a clean
+clone of 65c65f1, 780 s, 13 passed). The commits after 65c65f1 add the run
+records, documents, pictures and `signoff/pending`; they change no RTL,
+case, constraint, layout stage or layout setting.
+
+The five defects of release 1.4's first sign-off (run 027, commit 3248680)
+are mended. Each of the four in the RTL has a unit testbench that fails on
+that RTL (run 028): a write done again after a short core reset (ring
+handshake), both sources enabled by a core reset during a switch to `pll_lo`
+(glitch-free mux), and the sample count across a mode change with capture
+stopped and across a converter reset while a change waits for the new rate
+(capture and mode controller). The fifth was the engine's setup uncertainty
+of 24.4 and 73.3 ps, now 24.5 and 73.4 ps as the renewed locked limits of
+both levels hold. Both
+levels were laid out again: the engine in the outline frozen at RTL freeze,
+the top with the timescale's step pipeline on the free clock tree and a
+super-low-Vt swap of the paths that still missed setup at the finish (none
+in this layout).
 
 Open, each in `signoff/pending` or the integration notes (Known limits):
 
-- Control mutants are 15 of 20 at both levels and coverage of the top 98.8%
-  and 97.9%, below release 1.3's 16 of 20 and 98.9%, 98.2%, though above the
-  specification's limits. At the top the shortfall is the sign-off command's
-  verdict on one mutant under load: the mutant check alone at the same commit
-  proved survivor 95 equivalent and caught 16 of 20 (run 027). Each survivor
-  and uncovered branch is named with its cause in `signoff/pending`, in rows
-  keyed `bar:`, which are the project's own and which the sign-off command
-  does not read.
-- The top's setup margin is +4.1 ps at sign-off and +0.16 ps in flat timing,
-  on the timescale's count.
+- Mutants and coverage meet the specification's limits but miss the
+  project's own bars of release 1.3's figures: the top catches 26 of 30 and
+  15 of 20 (1.3: 27, 16), the engine 30 of 30 and 14 of 20 (1.3: 30, 16);
+  the top covers 98.7% of lines and 97.7% of branches (1.3: 98.9%, 98.2%),
+  the engine 97.7% and 96.9% (run 027: 98.1%, 97.4%). The new unreached
+  code is the handshake's stale answer and the rate wait of a change with
+  capture stopped and the converter running, which the locked testbench's
+  cases never make and the unit testbenches run. Each survivor and branch is
+  named in `signoff/pending`, in rows keyed `bar:`, which are the project's
+  own and which the sign-off command does not read.
+- The top's setup margin is +9.3 ps at sign-off, on the timescale's count,
+  and +3.3 ps in flat timing.
+- The count is a time base after a converter reset only if `adc_clk` runs at
+  the selected source's rate when `adc_rst_n` is released; one released
+  before the chip switches `adc_clk` during a change leaves the count off
+  (up to four wide-mode periods under capture, every sample after it with
+  capture stopped).
 - A stuck clock-gate enable cannot be seen by scan: every gate's test enable
   is `test_mode`, and scan has no capture patterns.
 - A pulse that spans a source switch, the restarted pulse of a step back near
@@ -90,9 +113,8 @@ Open, each in `signoff/pending` or the integration notes (Known limits):
   order of the SRAMs' derate lines in some files. SRAM timing and all power
   and drop figures rest on the SRAMs' typical-only views and are estimates.
 
-The fold of release 1.3 and the new PPS and mux tests are in run 025, the
-tree's fix of the block skew at its cause in run 024, the clock gating with
-its power by unit in run 026, and the release in run 027.
+The development builds of the mends are in run 028 and the release in run
+029. Release 1.4's first sign-off is run 027.
 
 ## Releases
 
@@ -102,7 +124,8 @@ its power by unit in run 026, and the release in run 027.
 | 1.1 | b583ac4 | `make signoff` at that commit | 015, rebuilt by 017 |
 | 1.2 | a9a7096 | `make signoff` at that commit | 019, 023 |
 | 1.3 | ad62279 | `make signoff ECO=pps_once` at that commit | 023 (first run 022 at 56ea5a2) |
-| 1.4 | 3248680 | `make signoff` at that commit or at this checkout | 027 |
+| 1.4 | 3248680 | `make signoff` at that commit | 027 |
+| 1.4 with its mends | 65c65f1 | the steps of `make signoff` at that commit or at this checkout | 029 |
 
 Release 1.0 is the RTL of both levels, the reference model and test cases,
 the testbenches, the constraints of the wide, narrow and shift modes, the
@@ -138,7 +161,15 @@ switches of `pps_switch` and the `EPOCH_TIME` check of the two code-wrap
 cases), mends the timescale for a `TIME_SET` during a
 source switch, gates the top's registers by function with 38 new clock gates,
 and builds the block-skew fix in the tree script at its cause. The top was
-laid out afresh; the engine is release 1.3's, rebuilt identically.
+laid out afresh; the engine is release 1.3's, rebuilt identically, which
+`make engine-identical` checks by checksum at commit 3248680.
+
+Release 1.4 with its mends keeps `ID` and the register map. It mends the
+ring handshake for a short core reset, the glitch-free mux for a core reset
+during a switch, the sample count across a mode change with capture stopped
+and across a converter reset during a change, and the engine's setup
+uncertainty. Both levels were laid out afresh, the engine in its frozen
+outline.
 
 The known limits, each with its figure, are in the integration notes (Known
 limits).
@@ -161,16 +192,15 @@ Synthesis and layout run at a fixed thread count (`LAYOUT_THREADS`, 4), and
 each stage is redone only when the contents of its inputs or settings change,
 so a rebuild repeats the layout exactly, in any folder. `make signoff` does
 the same, runs the sign-off command on the engine and on the top, then the
-check that the engine equals release 1.3's by checksum (`make
-engine-identical`), the project's own checks (`make scan-shift`, `make
+project's own checks (`make scan-shift`, `make
 four-state`, `make targets`, `make flat-timing`, `make views-sdc`, `make
 views-read`), the power of each traffic with its goal (`make power`) and the
 directed mode-change test on the RTL and on the routed netlists (`make
 mode-change`, `make mode-change-netlist`), and fails if any step failed;
 `SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv`. Each own check has a
-`-bad` target that shows it failing on a bad input, but for
-`engine-identical`, which was seen failing on one changed checksum (run
-027).
+`-bad` target that shows it failing on a bad input. The release run of this
+checkout ran the same steps in three lanes with `checks/ci_lanes.sh` (run
+029).
 
 `make ECO=NAME` makes an ECO on this checkout's routed top from
 `eco/NAME.patch` and `eco/NAME.mk`; no ECO is open on this checkout, and
@@ -190,17 +220,15 @@ engine (4 cores); the engine's placement with its floorplan check, then the
 top's placement, floorplan check and early sign-off; the engine's equivalence
 proof and early sign-off, which wait until the engine is placed; and the unit
 testbenches, the model tests, the case check and the bench. From a clean
-clone of 589a6be with an empty HOME it passed in 823 s (13.7 minutes) on 15
-cores. The top's function checks were the longest lane (810 s), then the
-engine's (739 s), the placements with the top's early sign-off (636 s, of
-which the early sign-off took 362 s), the engine's proof and early sign-off
-(355 s) and the lane of the unit testbenches, model tests, cases and bench
-(207 s).
-The top's early sign-off now takes its nine timing runs and its three
-audits of each mode's constraints side by side (`TOP_EARLY_JOBS=9`): with
-three jobs the audits, about three minutes each, waited for one another, the
-step took 736 s, and CI at beb1d60, in the four lanes of before, took 1,459
-s, over its 20 minutes.
+clone of 65c65f1 with an empty HOME it passed in 780 s (13 minutes) on 15
+cores, beside the release run's sign-off of the top. The top's function
+checks were the longest lane (780 s), then the engine's (664 s), the
+placements with the top's early sign-off (496 s, of which the early sign-off
+took 306 s), the engine's proof and early sign-off (296 s) and the lane of
+the unit testbenches, model tests, cases and bench (172 s). The top's early
+sign-off takes its nine timing runs and its three audits of each mode's
+constraints side by side (`TOP_EARLY_JOBS=9`), since with three jobs the
+audits waited for one another and CI took over its 20 minutes.
 
 The tools, their versions and the step each one runs are in
 [tools/README.rst](tools/README.rst). The machine's `signoff` command is the
