@@ -28,6 +28,8 @@ module ring_handshake
   logic [4:0] settle;
   logic stale;
   logic stale_answer;
+  logic request_settled;
+  logic answer_out;
   logic start;
   logic accept;
   logic [1:0] held_status;
@@ -82,9 +84,10 @@ module ring_handshake
     .q       (request_seen)
   );
 
-  // a request seen within 32 cycles of the core reset's release is answered with status 1 and not
-  // issued, because the core may have taken it before the reset, or the ring side may still see the
-  // reset a ring cycle late and answer it with status 1 itself
+  // a request seen within 32 cycles of the core reset's release is answered and not issued, because
+  // the core may have taken it before the reset, or the ring side may still see the reset a ring cycle
+  // late and answer it with status 1 itself: with the answer still out from before the reset, or else
+  // with status 1
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       settle <= 5'd0;
@@ -102,6 +105,7 @@ module ring_handshake
   end
 
   assign stale_answer = stale & request_seen & ~acknowledge_level;
+  assign request_settled = settle[4] | settle[3];
   assign start = request_seen & ~acknowledge_level & ~issued & ~stale;
   assign accept = response_valid & issued & ~abandoned & request_seen;
 
@@ -137,11 +141,23 @@ module ring_handshake
     end
   end
 
+  // an answer is out from the rise of its acknowledge until the request is seen low, eight cycles or more
+  // after a core reset's release, when the request synchronizer has filled again. a core reset leaves the
+  // flag, since the ring side may still be taking that answer: a request seen after the reset is then
+  // answered again with the held status and data unchanged, and status 1 is written only while no answer is out
+  always_ff @(posedge core_clk) begin
+    if (accept | stale_answer) begin
+      answer_out <= 1'b1;
+    end else if (~request_seen & request_settled) begin
+      answer_out <= 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (accept) begin
       held_status <= response_status;
       held_data <= response_data;
-    end else if (stale_answer) begin
+    end else if (stale_answer & ~answer_out) begin
       held_status <= STATUS_NOT_READY;
     end
   end

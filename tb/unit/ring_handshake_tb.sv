@@ -124,6 +124,31 @@ module ring_handshake_tb;
     end
   end
 
+  // the node takes done_status and done_data at the first ring edge at which done is high, so from the rise
+  // of the acknowledge until that edge, or until a ring edge without a request, the held answer must not change
+  realtime acknowledge_rise = 0.0;
+  bit answer_in_flight = 1'b0;
+  int held_rewrites = 0;
+  realtime held_rewrite_after = 0.0;
+
+  always @(posedge dut.acknowledge_level) begin
+    acknowledge_rise = $realtime;
+    answer_in_flight = 1'b1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (done === 1'b1 || dut.request_level !== 1'b1) begin
+      answer_in_flight = 1'b0;
+    end
+  end
+
+  always @(dut.held_status or dut.held_data) begin
+    if (answer_in_flight && $realtime > acknowledge_rise) begin
+      held_rewrites++;
+      held_rewrite_after = $realtime - acknowledge_rise;
+    end
+  end
+
   // one write as the node makes it: status 1 while core_ready is low, else the handshake's answer; a ring reset loses it
   task automatic access(input int id, input logic [63:0] value, output int status, output logic [63:0] data,
                         output bit answered, output bit lost, output int cycles);
@@ -243,8 +268,10 @@ module ring_handshake_tb;
     bit written_after;
     bit ok;
     bit later_ok;
+    int rewrites_before;
 
     id = new_id();
+    rewrites_before = held_rewrites;
     write_delay = $urandom % 3;
     response_delay = write_delay + $urandom % 3;
     ready_fell = 1'b0;
@@ -314,6 +341,12 @@ module ring_handshake_tb;
     end
 
     follow_up(later_ok);
+    if (held_rewrites != rewrites_before) begin
+      ok = 1'b0;
+      trial_error($sformatf({"write %0d, reset of %0d cycles at %0d: held answer rewritten %.1f ps after its ",
+                             "acknowledge rose, while the ring side may take it"}, id, length, offset,
+                            held_rewrite_after));
+    end
     if (ok && later_ok) begin
       passed++;
     end else begin
@@ -356,8 +389,10 @@ module ring_handshake_tb;
     int cycles;
     bit ok;
     bit later_ok;
+    int rewrites_before;
 
     id = new_id();
+    rewrites_before = held_rewrites;
     write_delay = $urandom % 3;
     response_delay = write_delay + $urandom % 3;
     wait (core_ready === 1'b1);
@@ -385,6 +420,11 @@ module ring_handshake_tb;
     end
 
     follow_up(later_ok);
+    if (held_rewrites != rewrites_before) begin
+      ok = 1'b0;
+      trial_error($sformatf("write %0d, ring reset at %0d: held answer rewritten while the ring side may take it", id,
+                            offset));
+    end
     if (ok && later_ok) begin
       passed++;
     end else begin
@@ -470,6 +510,7 @@ module ring_handshake_tb;
       $display("%s: ring reset trials %0d, writes lost %0d", name, ring_trials[rate], ring_lost[rate]);
     end
     $display("register model: %0d requests while one was open", overlaps);
+    $display("held answer rewritten while on its way to the ring side: %0d times", held_rewrites);
 
     // every place of the reset reached, and short resets unseen by the ring side in wide mode
     coverage_ok = overlaps == 0 && unseen_by_place[0][WAITING] > 0 && unseen_by_place[0][ISSUED] > 0
