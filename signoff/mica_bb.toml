@@ -109,8 +109,8 @@ reason = "capture enable, hold and rate check levels from the core"
 # rate monitor
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.adc_edge_toggle*", "u_capture.marker_toggle*", "u_capture.restart_toggle*"]
-reason = "converter edge, marker and restart toggles into the pll_hi counters"
+from = ["u_capture.adc_edge_toggle*", "u_capture.marker_toggle*", "u_capture.start_toggle*", "u_capture.restart_toggle*"]
+reason = "converter edge, marker, start and restart toggles into the pll_hi counters"
 
 [[crossing]]
 scheme = "synchroniser"

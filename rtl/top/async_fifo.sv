@@ -9,6 +9,7 @@ module async_fifo (
   input  logic [47:0] chunk_tag,
   output logic        count_reset_n,
   output logic        write_reset_n,
+  output logic        write_clear,
   input  logic        read_clock,
   input  logic        core_reset_n,
   output logic        read_reset_n,
@@ -87,6 +88,7 @@ module async_fifo (
   assign write_held = ~adc_reset_n | adc_request | clear_seen;
   assign write_reset_n = ~write_held;
   assign count_reset_n = adc_reset_n;
+  assign write_clear = clear_seen;
 
   sync_bits #(
     .WIDTH (4)

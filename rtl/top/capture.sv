@@ -4,6 +4,7 @@ module capture (
   input  logic [15:0] adc_data,
   input  logic        count_reset_n,
   input  logic        write_reset_n,
+  input  logic        write_clear,
   input  logic        core_clk,
   input  logic        read_reset_n,
   input  logic        capture_enable,
@@ -18,6 +19,7 @@ module capture (
   output logic [47:0] chunk_tag,
   output logic        adc_edge_toggle,
   output logic        marker_toggle,
+  output logic        start_toggle,
   output logic        restart_toggle,
   output logic        capture_running,
   output logic        capture_held,
@@ -128,9 +130,10 @@ module capture (
     end
   end
 
-  // a converter reset while capture is held marks the third sample after it,
-  // whose count is two steps, so that the gap to the restart runs from there
-  assign marker_next = (live & (~writing_next | (position_next == 10'd1023))) | (~live & ~count_started);
+  // the last sample before a hold or a chunk marks the gap's start. the first edge out of a converter reset
+  // gives the start marker instead, for the count-0 sample two edges before it, so that a restart after the
+  // reset counts from the reset whether capture was held, running or stopped
+  assign marker_next = count_started & live & (~writing_next | (position_next == 10'd1023));
 
   // sample count and chunk position. the converter reset leaves this side two
   // edges after the pin, when the first two samples since the pin's release
@@ -147,15 +150,17 @@ module capture (
       count_started <= 1'b0;
       count <= step;
       last_count <= '0;
-      adc_edge_toggle <= 1'b0;
       marker_toggle <= 1'b0;
+      start_toggle <= 1'b0;
       restart_toggle <= 1'b0;
     end else begin
       position <= position_next;
       position_last <= position_next == 10'd1023;
       count_started <= 1'b1;
       count <= count_next;
-      adc_edge_toggle <= ~adc_edge_toggle;
+      if (!count_started) begin
+        start_toggle <= ~start_toggle;
+      end
       if (marker_next) begin
         last_count <= count_next;
         marker_toggle <= ~marker_toggle;
@@ -163,6 +168,17 @@ module capture (
       if (restart_now) begin
         restart_toggle <= ~restart_toggle;
       end
+    end
+  end
+
+  // converter edges for the rate monitor, also while the converter is in reset, so that the new rate of a
+  // mode change can be measured before the count starts. the FIFO clear that starts each converter reset
+  // gives the toggle a known value.
+  always_ff @(posedge adc_clock) begin
+    if (!count_reset_n & write_clear) begin
+      adc_edge_toggle <= 1'b0;
+    end else begin
+      adc_edge_toggle <= ~adc_edge_toggle;
     end
   end
 

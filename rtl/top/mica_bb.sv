@@ -41,6 +41,7 @@ module mica_bb
   // capture, converter FIFO and rate monitor
   logic count_reset_n;
   logic write_reset_n;
+  logic write_clear;
   logic read_reset_n;
   logic write_valid;
   logic [31:0] write_data;
@@ -49,6 +50,7 @@ module mica_bb
   logic [47:0] capture_tag;
   logic adc_edge_toggle;
   logic marker_toggle;
+  logic start_toggle;
   logic restart_toggle;
   logic capture_running;
   logic capture_held;
@@ -291,6 +293,7 @@ module mica_bb
     .adc_data          (adc_data),
     .count_reset_n     (count_reset_n),
     .write_reset_n     (write_reset_n),
+    .write_clear       (write_clear),
     .core_clk          (core_clock),
     .read_reset_n      (read_reset_n),
     .capture_enable    (control[0]),
@@ -305,6 +308,7 @@ module mica_bb
     .chunk_tag         (capture_tag),
     .adc_edge_toggle   (adc_edge_toggle),
     .marker_toggle     (marker_toggle),
+    .start_toggle      (start_toggle),
     .restart_toggle    (restart_toggle),
     .capture_running   (capture_running),
     .capture_held      (capture_held),
@@ -323,6 +327,7 @@ module mica_bb
     .chunk_tag         (capture_tag),
     .count_reset_n     (count_reset_n),
     .write_reset_n     (write_reset_n),
+    .write_clear       (write_clear),
     .read_clock        (core_clock),
     .core_reset_n      (core_reset_n),
     .read_reset_n      (read_reset_n),
@@ -338,6 +343,7 @@ module mica_bb
     .test_mode       (test_mode),
     .adc_edge_toggle (adc_edge_toggle),
     .marker_toggle   (marker_toggle),
+    .start_toggle    (start_toggle),
     .restart_toggle  (restart_toggle),
     .rate_check      (rate_check),
     .expect_narrow   (narrow_request),

@@ -135,7 +135,9 @@ module mode_controller (
         end
 
         GAP_WAIT: begin
-          if (gap_arrived) begin
+          if (!converter_ready) begin
+            gap_value[31:0] <= '0;
+          end else if (gap_arrived) begin
             gap_value[31:0] <= gap;
             advance_samples <= advance;
           end
@@ -165,8 +167,9 @@ module mode_controller (
       case (state)
         // with capture stopped the change ends once the source has switched.
         // capture stays held until the converter runs at the new rate, so that
-        // the count steps by the rate of its samples, or until the converter is
-        // seen in reset, from which the count starts afresh.
+        // the count steps by the rate of its samples. the rate monitor sees the
+        // converter's edges also while it is in reset, so a converter that runs
+        // at the new rate before its reset ends starts from the reset.
         IDLE: begin
           if (mode_request_narrow != narrow_request) begin
             rate_check <= 1'b0;
@@ -179,7 +182,7 @@ module mode_controller (
               state <= SWITCHING_ONLY;
             end
           end else if (rate_wait) begin
-            if (!converter_ready | (rate_check & stable_seen)) begin
+            if (rate_check & stable_seen) begin
               rate_check <= 1'b0;
               capture_hold <= 1'b0;
               rate_wait <= 1'b0;
@@ -233,8 +236,13 @@ module mode_controller (
           end
         end
 
+        // a converter reset from the release on, or a release while the
+        // converter is in reset, starts the count afresh: no channel is advanced
         GAP_WAIT: begin
-          if (gap_arrived) begin
+          if (!converter_ready) begin
+            new_epoch_after_change <= 1'b1;
+            state <= IDLE;
+          end else if (gap_arrived) begin
             advance_valid <= 1'b1;
             state <= ADVANCE;
           end

@@ -14,6 +14,7 @@ module async_fifo_tb;
   logic [47:0] chunk_tag = '0;
   logic count_reset_n;
   logic write_reset_n;
+  logic write_clear;
   logic read_reset_n;
   logic word_valid;
   logic [31:0] word_data;
@@ -35,6 +36,7 @@ module async_fifo_tb;
     .chunk_tag         (chunk_tag),
     .count_reset_n     (count_reset_n),
     .write_reset_n     (write_reset_n),
+    .write_clear       (write_clear),
     .read_clock        (core_clk),
     .core_reset_n      (core_reset_n),
     .read_reset_n      (read_reset_n),
@@ -48,6 +50,7 @@ module async_fifo_tb;
   logic open_write_ready;
   logic open_count_reset_n;
   logic open_write_reset_n;
+  logic open_write_clear;
   logic open_read_reset_n;
   logic open_word_valid;
   logic [31:0] open_word_data;
@@ -68,6 +71,7 @@ module async_fifo_tb;
     .chunk_tag         (chunk_tag),
     .count_reset_n     (open_count_reset_n),
     .write_reset_n     (open_write_reset_n),
+    .write_clear       (open_write_clear),
     .read_clock        (core_clk),
     .core_reset_n      (core_reset_n),
     .read_reset_n      (open_read_reset_n),
@@ -102,7 +106,8 @@ module async_fifo_tb;
         gate_errors++;
       end
     end
-    if ({write_ready, count_reset_n, write_reset_n} !== {open_write_ready, open_count_reset_n, open_write_reset_n}) begin
+    if ({write_ready, count_reset_n, write_reset_n, write_clear}
+        !== {open_write_ready, open_count_reset_n, open_write_reset_n, open_write_clear}) begin
       gate_errors++;
     end
   end

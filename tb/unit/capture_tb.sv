@@ -16,6 +16,7 @@ module capture_tb;
   logic [28:0] gap_tens = '0;
   logic count_reset_n;
   logic write_reset_n;
+  logic write_clear;
   logic read_reset_n;
   logic write_valid;
   logic [31:0] write_data;
@@ -24,6 +25,7 @@ module capture_tb;
   logic [47:0] chunk_tag;
   logic adc_edge_toggle;
   logic marker_toggle;
+  logic start_toggle;
   logic restart_toggle;
   logic capture_running;
   logic capture_held;
@@ -43,6 +45,7 @@ module capture_tb;
     .adc_data          (adc_data),
     .count_reset_n     (count_reset_n),
     .write_reset_n     (write_reset_n),
+    .write_clear       (write_clear),
     .core_clk          (core_clk),
     .read_reset_n      (read_reset_n),
     .capture_enable    (capture_enable),
@@ -57,6 +60,7 @@ module capture_tb;
     .chunk_tag         (chunk_tag),
     .adc_edge_toggle   (adc_edge_toggle),
     .marker_toggle     (marker_toggle),
+    .start_toggle      (start_toggle),
     .restart_toggle    (restart_toggle),
     .capture_running   (capture_running),
     .capture_held      (capture_held),
@@ -82,6 +86,7 @@ module capture_tb;
     .chunk_tag         (chunk_tag),
     .count_reset_n     (count_reset_n),
     .write_reset_n     (write_reset_n),
+    .write_clear       (write_clear),
     .read_clock        (core_clk),
     .core_reset_n      (core_reset_n),
     .read_reset_n      (read_reset_n),
@@ -101,6 +106,7 @@ module capture_tb;
   logic [47:0] open_chunk_tag;
   logic open_adc_edge_toggle;
   logic open_marker_toggle;
+  logic open_start_toggle;
   logic open_restart_toggle;
   logic open_capture_running;
   logic open_capture_held;
@@ -117,6 +123,7 @@ module capture_tb;
     .adc_data          (adc_data),
     .count_reset_n     (count_reset_n),
     .write_reset_n     (write_reset_n),
+    .write_clear       (write_clear),
     .core_clk          (core_clk),
     .read_reset_n      (read_reset_n),
     .capture_enable    (capture_enable),
@@ -131,6 +138,7 @@ module capture_tb;
     .chunk_tag         (open_chunk_tag),
     .adc_edge_toggle   (open_adc_edge_toggle),
     .marker_toggle     (open_marker_toggle),
+    .start_toggle      (open_start_toggle),
     .restart_toggle    (open_restart_toggle),
     .capture_running   (open_capture_running),
     .capture_held      (open_capture_held),
@@ -145,9 +153,9 @@ module capture_tb;
     if (dut.pack_enable === 1'b0) begin
       pack_gate_closed++;
     end
-    if ({write_valid, chunk_tag, adc_edge_toggle, marker_toggle, restart_toggle, dut.start_count}
-        !== {open_write_valid, open_chunk_tag, open_adc_edge_toggle, open_marker_toggle, open_restart_toggle,
-             open_gate.start_count}
+    if ({write_valid, chunk_tag, adc_edge_toggle, marker_toggle, start_toggle, restart_toggle, dut.start_count}
+        !== {open_write_valid, open_chunk_tag, open_adc_edge_toggle, open_marker_toggle, open_start_toggle,
+             open_restart_toggle, open_gate.start_count}
         || (dut.word_valid === 1'b1 && {write_data, write_chunk_start} !== {open_write_data, open_write_chunk_start})) begin
       if (gate_errors < 10) begin
         $error("gated capture differs from the open one at %0t", $time);

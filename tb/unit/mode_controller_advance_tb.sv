@@ -173,6 +173,23 @@ module mode_controller_advance_tb;
     end
   end
 
+  // capture held with the rate check after a change with capture stopped, whatever the converter's reset,
+  // until the rate is stable
+  task automatic rate_wait_ends(input string name);
+    cycles(4);
+    if (capture_hold !== 1'b1 || rate_check !== 1'b1) begin
+      $error("%s: hold %b, rate check %b before the rate is stable", name, capture_hold, rate_check);
+      errors++;
+    end
+    rate_stable = 1'b1;
+    cycles(4);
+    if (capture_hold !== 1'b0 || rate_check !== 1'b0) begin
+      $error("%s: hold %b, rate check %b after the rate is stable", name, capture_hold, rate_check);
+      errors++;
+    end
+    rate_stable = 1'b0;
+  endtask
+
   // the source has been requested; the dead time ends the change
   task automatic stopped_tail(input logic narrow);
     int advances_before;
@@ -189,7 +206,7 @@ module mode_controller_advance_tb;
     cycles(1);
     dead_time_valid = 1'b0;
     cycles(2);
-    if (change_busy !== 1'b0 || capture_hold !== 1'b0 || gap_value !== {32'd3, 32'd0}) begin
+    if (change_busy !== 1'b0 || capture_hold !== 1'b1 || gap_value !== {32'd3, 32'd0}) begin
       $error("stopped change to narrow=%0d: busy %b, hold %b, GAP %h", narrow, change_busy, capture_hold, gap_value);
       errors++;
     end
@@ -198,6 +215,7 @@ module mode_controller_advance_tb;
              new_epochs - new_epochs_before);
       errors++;
     end
+    rate_wait_ends($sformatf("stopped change to narrow=%0d", narrow));
   endtask
 
   task automatic stopped_change(input logic narrow);
@@ -229,7 +247,7 @@ module mode_controller_advance_tb;
     change(1'b0, 29'h100_0000, 24'hff_fffd);
 
     // capture stopped and the converter in reset: only the source changes,
-    // with a gap of 0 and no advance, and nothing is waited for from the converter
+    // with a gap of 0 and no advance, and capture waits for the new rate
     capture_running = 1'b0;
     converter_ready = 1'b0;
     stopped_change(1'b1);
@@ -266,7 +284,7 @@ module mode_controller_advance_tb;
     end
     rate_stable = 1'b0;
 
-    // the converter reset while capture waits for the rate ends the hold
+    // a converter reset while capture waits for the rate keeps the hold
     mode_request_narrow = 1'b1;
     cycles(8);
     dead_time_valid = 1'b1;
@@ -278,13 +296,45 @@ module mode_controller_advance_tb;
       errors++;
     end
     converter_ready = 1'b0;
-    cycles(4);
-    if (capture_hold !== 1'b0 || rate_check !== 1'b0) begin
-      $error("stopped change: hold %b, rate check %b with the converter in reset", capture_hold, rate_check);
-      errors++;
-    end
+    rate_wait_ends("stopped change, converter in reset while capture waits");
     converter_ready = 1'b1;
     capture_running = 1'b1;
+
+    // under capture, a converter reset after the release and before the gap: the change ends with no advance
+    begin
+      int advances_before;
+      int new_epochs_before;
+      advances_before = advances;
+      new_epochs_before = new_epochs;
+      mode_request_narrow = 1'b0;
+      cycles(3);
+      pulse_epoch_end();
+      capture_held = 1'b1;
+      cycles(4);
+      dead_time_valid = 1'b1;
+      cycles(1);
+      dead_time_valid = 1'b0;
+      cycles(3);
+      rate_stable = 1'b1;
+      cycles(4);
+      rate_stable = 1'b0;
+      capture_held = 1'b0;
+      converter_ready = 1'b0;
+      cycles(4);
+      if (change_busy !== 1'b0 || advances != advances_before || new_epochs != new_epochs_before + 1
+          || gap_value !== {32'd3, 32'd0}) begin
+        $error("converter reset before the gap: busy %b, %0d advances, %0d new epochs, GAP %h", change_busy,
+               advances - advances_before, new_epochs - new_epochs_before, gap_value);
+        errors++;
+      end
+      gap_toggle = ~gap_toggle;
+      cycles(4);
+      if (advances != advances_before || change_busy !== 1'b0) begin
+        $error("a gap after the change's end was taken");
+        errors++;
+      end
+      converter_ready = 1'b1;
+    end
 
     // a core reset in the middle of a change returns to wide mode at once
     mode_request_narrow = 1'b0;

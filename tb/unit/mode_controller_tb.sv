@@ -43,6 +43,7 @@ module mode_controller_tb;
   logic [63:0] gap_value;
   logic count_reset_n;
   logic write_reset_n;
+  logic write_clear;
   logic read_reset_n;
   logic write_valid;
   logic [31:0] write_data;
@@ -51,6 +52,7 @@ module mode_controller_tb;
   logic [47:0] chunk_tag;
   logic adc_edge_toggle;
   logic marker_toggle;
+  logic start_toggle;
   logic restart_toggle;
   logic capture_running;
   logic capture_held;
@@ -101,6 +103,7 @@ module mode_controller_tb;
     .adc_data          (adc_data),
     .count_reset_n     (count_reset_n),
     .write_reset_n     (write_reset_n),
+    .write_clear       (write_clear),
     .core_clk          (core_clk),
     .read_reset_n      (read_reset_n),
     .capture_enable    (capture_enable),
@@ -115,6 +118,7 @@ module mode_controller_tb;
     .chunk_tag         (chunk_tag),
     .adc_edge_toggle   (adc_edge_toggle),
     .marker_toggle     (marker_toggle),
+    .start_toggle      (start_toggle),
     .restart_toggle    (restart_toggle),
     .capture_running   (capture_running),
     .capture_held      (capture_held),
@@ -133,6 +137,7 @@ module mode_controller_tb;
     .chunk_tag         (chunk_tag),
     .count_reset_n     (count_reset_n),
     .write_reset_n     (write_reset_n),
+    .write_clear       (write_clear),
     .read_clock        (core_clk),
     .core_reset_n      (core_reset_n),
     .read_reset_n      (read_reset_n),
@@ -148,6 +153,7 @@ module mode_controller_tb;
     .test_mode       (1'b0),
     .adc_edge_toggle (adc_edge_toggle),
     .marker_toggle   (marker_toggle),
+    .start_toggle    (start_toggle),
     .restart_toggle  (restart_toggle),
     .rate_check      (rate_check),
     .expect_narrow   (narrow_request),
@@ -265,8 +271,21 @@ module mode_controller_tb;
     end
   end
 
+  // a task may switch the converter itself, at a time of its own against the converter reset
+  bit converter_by_task = 1'b0;
+
+  task automatic switch_converter(input logic narrow);
+    converter_narrow = narrow;
+    settle_left = 3;
+    divide = narrow ? 30 : 10;
+    switch_edge = edge_index;
+    switch_time = $realtime;
+    converter_switches++;
+  endtask
+
   always @(narrow_selected) begin
-    if (narrow_selected !== converter_narrow && core_rst_n === 1'b1) begin
+    if (converter_by_task) begin
+    end else if (narrow_selected !== converter_narrow && core_rst_n === 1'b1) begin
       converter_narrow = narrow_selected;
       #(switch_delay + $urandom % switch_spread);
       settle_left = 3;
@@ -692,8 +711,9 @@ module mode_controller_tb;
     core_cycles(3000);
   endtask
 
-  // capture stopped and the converter in reset through the change: nothing
-  // waits for the converter, and the count starts afresh at its release
+  // capture stopped and the converter in reset through the change, switched
+  // before the release: the rate is measured during the reset, so capture is
+  // released before the reset ends and the count starts afresh at the release
   task automatic change_in_converter_reset(input logic narrow);
     string name;
     int switches_before;
@@ -718,7 +738,7 @@ module mode_controller_tb;
       errors++;
     end
     core_cycles(4);
-    if (change_busy !== 1'b0 || capture_hold !== 1'b0) begin
+    if (change_busy !== 1'b0 || capture_hold !== 1'b1) begin
       $error("%s: busy %b, hold %b four cycles after the dead time", name, change_busy, capture_hold);
       errors++;
     end
@@ -727,6 +747,10 @@ module mode_controller_tb;
       waited++;
     end
     repeat (40) @(posedge adc_clk);
+    if (capture_hold !== 1'b0) begin
+      $error("%s: capture still held 40 periods after the converter switched in its reset", name);
+      errors++;
+    end
     @(negedge pll_hi);
     adc_rst_n = 1'b1;
     zero_pending = 1'b1;
@@ -743,6 +767,168 @@ module mode_controller_tb;
     @(posedge core_clk);
     capture_enable <= 1'b0;
     core_cycles(500);
+  endtask
+
+  // wait for a condition on core_clk edges, with a bound
+  task automatic wait_status(input string name, input string what, input logic narrow, input bit idle);
+    int waited;
+    waited = 0;
+    while ((narrow_selected !== narrow || (idle && change_busy !== 1'b0)) && waited < 400000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (narrow_selected !== narrow) begin
+      $error("%s: %s not seen", name, what);
+      errors++;
+    end
+  endtask
+
+  task automatic wait_released(input string name);
+    int waited;
+    waited = 0;
+    while ((change_busy === 1'b1 || capture_hold === 1'b1) && waited < 400000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (change_busy === 1'b1 || capture_hold === 1'b1) begin
+      $error("%s: busy %b, hold %b, change not over", name, change_busy, capture_hold);
+      errors++;
+    end
+    repeat (8) @(posedge adc_clk);
+  endtask
+
+  // every chunk from chunks_before on, once one has come: each tag is the time of the chunk's first sample since
+  // the count-0 sample, within the gap's rounding
+  task automatic check_chunks_since(input string name, input int chunks_before);
+    int first_sample;
+    check_first_chunk(name, chunks_before, first_sample);
+    core_cycles(12000);
+    for (int i = chunks_before + 1; i < new_chunk_start.size(); i++) begin
+      real expected;
+      expected = periods_since_zero(new_chunk_start[i]);
+      if (real'(new_chunk_tag[i]) - expected > 0.61 || expected - real'(new_chunk_tag[i]) > 0.61) begin
+        $error("%s: chunk %0d after the change has tag %0d, taken %.2f wide periods after the count-0 sample", name,
+               i - chunks_before, new_chunk_tag[i], expected);
+        errors++;
+      end
+    end
+  endtask
+
+  // under capture: the converter reset comes after STATUS shows the new source and ends before the converter
+  // switches, which it does delay ps after the release
+  task automatic reset_before_switch(input logic narrow, input int offset, input int delay);
+    string name;
+    int chunks_before;
+    int restarts_before;
+
+    $sformat(name, "change to narrow=%0d under capture, converter reset %0d periods after the source, switched %.1f us after the release",
+             narrow, offset, real'(delay) / 1.0e6);
+    converter_reset(16);
+    core_cycles(600);
+    @(posedge core_clk);
+    capture_enable <= 1'b1;
+    core_cycles(2000);
+    converter_by_task = 1'b1;
+    @(posedge core_clk);
+    mode_request_narrow <= narrow;
+    wait_status(name, "new source", narrow, 1'b0);
+    chunks_before = new_chunk_start.size();
+    restarts_before = restarts;
+    repeat (offset) @(posedge adc_clk);
+    converter_reset(20);
+    #(delay);
+    switch_converter(narrow);
+    wait_released(name);
+    if (restarts == restarts_before) begin
+      $error("%s: no restart of the chunk grid", name);
+      errors++;
+    end else begin
+      check_restart_rate(name, narrow);
+    end
+    check_chunks_since(name, chunks_before);
+    @(posedge core_clk);
+    capture_enable <= 1'b0;
+    converter_by_task = 1'b0;
+    core_cycles(3000);
+  endtask
+
+  // capture stopped: the converter reset is released at the old rate, delay ps before the converter switches. In
+  // the first variant the reset is asserted before the request and released 20 periods after STATUS shows the
+  // change over; in the second it is asserted for 20 periods once the change is over, while capture is held.
+  task automatic stopped_reset_before_switch(input logic narrow, input bit reset_first, input int delay);
+    string name;
+    int chunks_before;
+
+    $sformat(name, "stopped change to narrow=%0d, converter reset %s, switched %.1f us after the release", narrow,
+             reset_first ? "from before the request" : "after the change", real'(delay) / 1.0e6);
+    converter_reset(16);
+    core_cycles(600);
+    converter_by_task = 1'b1;
+    if (reset_first) begin
+      @(negedge pll_hi);
+      adc_rst_n = 1'b0;
+      core_cycles(100);
+    end
+    @(posedge core_clk);
+    mode_request_narrow <= narrow;
+    wait_status(name, "new source with the change over", narrow, 1'b1);
+    if (reset_first) begin
+      repeat (20) @(posedge adc_clk);
+      @(negedge pll_hi);
+      adc_rst_n = 1'b1;
+      zero_pending = 1'b1;
+    end else begin
+      converter_reset(20);
+    end
+    #(delay);
+    switch_converter(narrow);
+    wait_released(name);
+    @(posedge core_clk);
+    capture_enable <= 1'b1;
+    chunks_before = new_chunk_start.size();
+    check_chunks_since(name, chunks_before);
+    @(posedge core_clk);
+    capture_enable <= 1'b0;
+    converter_by_task = 1'b0;
+    core_cycles(3000);
+  endtask
+
+  // under capture: the converter reset comes while the change waits for the epoch end, which stops capture, so
+  // the source switches at once; the reset ends delay ps before the converter switches
+  task automatic reset_in_epoch_wait(input logic narrow, input int after_request, input int delay);
+    string name;
+    int chunks_before;
+    int ends_before;
+
+    $sformat(name, "change to narrow=%0d under capture, converter reset %.1f us after the request, switched %.1f us after the release",
+             narrow, real'(after_request) / 1.0e6, real'(delay) / 1.0e6);
+    converter_reset(16);
+    core_cycles(600);
+    @(posedge core_clk);
+    capture_enable <= 1'b1;
+    converter_by_task = 1'b1;
+    ends_before = epoch_ends_seen;
+    while (epoch_ends_seen == ends_before) begin
+      @(posedge core_clk);
+    end
+    core_cycles(200);
+    @(posedge core_clk);
+    mode_request_narrow <= narrow;
+    #(after_request);
+    chunks_before = new_chunk_start.size();
+    if (epoch_ends_seen != ends_before + 1) begin
+      $error("%s: an epoch ended before the reset", name);
+      errors++;
+    end
+    converter_reset(20);
+    #(delay);
+    switch_converter(narrow);
+    wait_released(name);
+    check_chunks_since(name, chunks_before);
+    @(posedge core_clk);
+    capture_enable <= 1'b0;
+    converter_by_task = 1'b0;
+    core_cycles(3000);
   endtask
 
   // timescale against real time over the whole run
@@ -898,6 +1084,22 @@ module mode_controller_tb;
     change_with_reset(1'b0, 13);
     change_in_converter_reset(1'b1);
     change_in_converter_reset(1'b0);
+
+    // converter resets that end before the converter switches
+    for (int i = 0; i < 3; i++) begin
+      reset_before_switch(1'b1, 20 * i, 500000 + 1000000 * i);
+      reset_before_switch(1'b0, 40 - 20 * i, 2500000 - 1000000 * i);
+    end
+    for (int i = 0; i < 3; i++) begin
+      stopped_reset_before_switch(1'b1, 1'b1, 500000 + 1000000 * i);
+      stopped_reset_before_switch(1'b0, 1'b1, 2500000 - 1000000 * i);
+      stopped_reset_before_switch(1'b1, 1'b0, 2500000 - 1000000 * i);
+      stopped_reset_before_switch(1'b0, 1'b0, 500000 + 1000000 * i);
+    end
+    for (int i = 0; i < 3; i++) begin
+      reset_in_epoch_wait(1'b1, 300000 + 1500000 * i, 500000 + 1000000 * i);
+      reset_in_epoch_wait(1'b0, 3300000 - 1500000 * i, 2500000 - 1000000 * i);
+    end
 
     if (errors == 0) begin
       $display("TEST PASS");

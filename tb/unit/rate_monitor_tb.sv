@@ -6,6 +6,7 @@ module rate_monitor_tb;
   logic pll_hi_reset_n = 1'b0;
   logic adc_edge_toggle = 1'b0;
   logic marker_toggle = 1'b0;
+  logic start_toggle = 1'b0;
   logic restart_toggle = 1'b0;
   logic rate_check = 1'b0;
   logic expect_narrow = 1'b0;
@@ -29,6 +30,7 @@ module rate_monitor_tb;
     .test_mode       (1'b0),
     .adc_edge_toggle (adc_edge_toggle),
     .marker_toggle   (marker_toggle),
+    .start_toggle    (start_toggle),
     .restart_toggle  (restart_toggle),
     .rate_check      (rate_check),
     .expect_narrow   (expect_narrow),
@@ -45,6 +47,7 @@ module rate_monitor_tb;
     .test_mode       (1'b1),
     .adc_edge_toggle (adc_edge_toggle),
     .marker_toggle   (marker_toggle),
+    .start_toggle    (start_toggle),
     .restart_toggle  (restart_toggle),
     .rate_check      (rate_check),
     .expect_narrow   (expect_narrow),
