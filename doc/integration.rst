@@ -607,8 +607,9 @@ that lands while a switch of the core clock's source is on its way no longer
 leaves ``time_out`` off by the switch's step or dead time (up to 49 units of
 2^-32 s in release 1.3), and the next second after it pulses (Mica-BB
 interface, Top ports). The ports, register map and port timing are
-unchanged. The engine is release 1.3's, rebuilt identically (``make
-engine-identical``).
+unchanged. Its first layout (run 027) has release 1.3's engine, rebuilt
+identically; the layout with its mends has an engine laid out afresh in its
+frozen outline with the mended ring handshake.
 
 The top's registers are clock-gated by function (Mica-BB specification,
 Clock gating of the top). 38 new gates join the loop processor's and the
@@ -823,16 +824,15 @@ What integration should know:
   views-sdc`` only.
 * The four-state runs and the directed mode-change test each run one seed;
   the verification plan lists what they leave out.
-* The sample count is a time base after a converter reset only if
-  ``adc_clk`` runs at the rate of the selected source when ``adc_rst_n`` is
-  released. A reset released during a change under capture before the chip
-  has switched ``adc_clk`` leaves the count off by up to four wide-mode
-  periods, because the two samples after the reset are counted at the new
-  mode's step (specification, Mode change, step 4). One released during the
-  wait of a change with capture stopped before the switch of ``adc_clk``
-  counts every sample at the new step until the next converter reset.
-* A stale request that the core side answers after a core reset that the
-  ring side never saw rewrites the handshake's held status within about a
-  ring cycle of the node taking an earlier answer. The change from 0 to 1 is
-  one bit, but one from 2 to 1 could be read as 0 or 3 if both come
-  together. No testbench models metastability there.
+* After a converter reset during a change, the count takes the two
+  converter periods from the count-0 sample to the third sample as twice the
+  period that follows (Mica-BB specification, Mode change, step 4). If the
+  chip switches ``adc_clk`` within those three periods, the first tag after
+  the change can be off by up to four wide-mode periods. No bench switches
+  ``adc_clk`` there.
+* Under capture, a converter reset that comes as capture restarts ends the
+  change without an advance because the core sees the converter's reset
+  before the gap that the reset of the converter's restart toggle can send;
+  the converter's status crosses two synchronizer stages and that gap five,
+  so this holds unless a synchronizer stage resolves a cycle late. No bench
+  models that.

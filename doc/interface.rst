@@ -351,8 +351,9 @@ A write that has reached the core before the core reset is asserted can still
 be done before the reset although it is answered with status 1, and it is
 never done after the reset. A request that the core sees within 32 core
 cycles of the release of its reset, one pending from before the reset or one
-the node raised without seeing a short reset included, is answered with
-status 1 and changes nothing. The reset clears every
+the node raised without seeing a short reset included, changes nothing: it is
+answered with status 1, or, if the core had answered it before the reset,
+with that answer again. The reset clears every
 register, so this matters only for the context and code memories, and the
 host reads such a word back after the reset. A node sees the end of the core
 reset within four ring cycles of the release of ``core_rst_n``, before the
@@ -734,9 +735,13 @@ across the switch.
        measure the rate of the new source. The first new sample is the one
        after that, and it starts a chunk. Its count is that of the last
        sample before the request plus ``(G + 5) / 10``, with ``G`` measured
-       as in a change under capture, although ``GAP`` does not show it. With
-       the converter in reset when ``STATUS`` bit 2 clears, nothing is held,
-       and the count and chunks start from the end of the reset.
+       as in a change under capture, although ``GAP`` does not show it. The
+       16 periods are measured also while ``adc_rst_n`` is asserted: if they
+       end before the reset does, nothing is held after it, and the count and
+       chunks start from the end of the reset. Otherwise the count starts from
+       the reset and the first new sample's count is ``(G + 5) / 10``, with
+       ``G`` measured from the first sample after the reset (Mica-BB
+       specification, Mode change, step 4).
 
 To keep the results of every channel, the host requests such a change only
 after the passes of the last chunk captured are over, which is at most two

@@ -708,9 +708,7 @@ A mode change is requested by writing ``CONTROL`` bit 1. It runs as follows.
    request is seen, or stops before that epoch end, only steps 3, 4, 5 and 7
    are taken, and no pass waits: the change ends when the mux has switched,
    ``GAP`` records a gap of 0 and the dead time, and no channel is advanced.
-   Capture stays held after that end until step 4 restarts it, unless the
-   converter is in reset then, in which case the count starts from the reset
-   and nothing is held.
+   Capture stays held after that end until step 4 restarts it.
 2. The scheduler finishes the last chunk of the epoch and the loop processor
    finishes its epoch work.
 3. The mode controller selects the other source. The glitch-free mux releases
@@ -719,10 +717,16 @@ A mode change is requested by writing ``CONTROL`` bit 1. It runs as follows.
    ``pll_hi``.
 4. Capture waits until 16 consecutive ``adc_clk`` periods measure 10
    ``pll_hi`` cycles (wide) or 30 (narrow), within one, and then restarts at
-   the next sample, which starts a chunk. If ``adc_rst_n`` is asserted while
-   capture waits, the count restarts from the reset, and the third sample
-   after the reset, whose count is two steps of the new mode, stands for the
-   last kept sample in step 5.
+   the next sample, which starts a chunk. The periods are measured also while
+   ``adc_rst_n`` is asserted; if the 16 end before the reset does, nothing is
+   held after it and the count starts from the reset. If ``adc_rst_n`` is
+   asserted while capture waits, the count restarts from the reset, and the
+   first sample after the reset, whose count is 0, stands for the last kept
+   sample in step 5. From the third sample after the reset, ``G`` counts the
+   next ``adc_clk`` period three times, for the two periods before it. Under
+   capture, a converter reset from the restart until ``G`` is measured, or a
+   restart due while the converter is in reset, ends the change with a gap of
+   0 in ``GAP`` and no channel advanced, and the count runs from the reset.
 5. The capture gap ``G`` is the number of ``pll_hi`` cycles between the
    ``adc_clk`` edge of the last kept sample and that of the first new sample.
    The first new sample gets the count ``last + (G + 5) / 10``, rounded down.
@@ -1344,9 +1348,8 @@ The outline follows from the measured cell areas, the utilization targets
 the synthesized netlists after every flip-flop is swapped for its scan twin,
 so scan is counted. The top's floorplan script computes the same figures from
 the netlist on every run. The engine's takes the outline frozen at RTL freeze
-and reports the share of its rows that the cells fill, 58.3% since the ring
-handshake's reset mend added 12.7 um2 of cells (1,977.7 um2 after the scan
-swap).
+and reports the share of its rows that the cells fill: 58.2%, with 1,973.5
+um2 of cells after the scan swap.
 
 .. list-table::
    :header-rows: 1

@@ -248,19 +248,22 @@ sweep failed 23 of 128 trials, with overlaps up to 1,549.2 ps and phases
 down to 159.4 ps. It passes on the mended mux (no overlap, shortest phase
 407.3 ps).
 
-The ring handshake's testbench (``ring_handshake_tb``) drives the handshake
-as a node does, with a register model on the core side that is cleared by
-the core reset, at 1227.6 and 409.2 MHz against a 20 ns ring clock. It
-asserts core resets of 16 to 60 core cycles at every core-cycle offset from
-one ring cycle before a request to past its answer, 300 random short resets
-at each rate, and ring resets of one to three ring cycles. Each request must
-be answered within 40 ring cycles with status 0 or 1, a write must be done at
+The ring handshake's testbench (``ring_handshake_tb``) drives the handshake as
+a node does, with a register model on the core side that is cleared by the
+core reset, at 1227.6 and 409.2 MHz against a 20 ns ring clock. It asserts
+core resets of 16 to 60 core cycles at every core-cycle offset from one ring
+cycle before a request to past its answer, 300 random short resets at each
+rate, and ring resets of one to three ring cycles. Each request must be
+answered within 40 ring cycles with status 0 or 1, a write must be done at
 most once, never after a reset that it preceded, and only with status 0 when
-done after one, and the next request must be served with status 0. The
-testbench counts the resets that the ring side never sees (202 at 1227.6
-MHz). On release 1.4 it failed 1,049 of 2,966 trials, first with a write of
-``0x7e0dc9f6`` done again 17.3 ns after a reset of 16 cycles. It passes on
-the mended handshake, seeds 1 to 3.
+done after one, and the next request must be served with status 0. From each
+rise of the acknowledge to the ring edge at which the node takes the answer,
+the held status and data must not change. The testbench counts the resets that
+the ring side never sees (209 at 1227.6 MHz). On release 1.4 it failed 1,049
+of 2,966 trials, first with a write of ``0x7e0dc9f6`` done again 17.3 ns after
+a reset of 16 cycles; on the RTL of commit 65c65f1 it failed 308, each a held
+answer rewritten after its acknowledge rose. It passes on the handshake of
+this checkout, seed 1.
 
 The mode controller's testbench (``mode_controller_tb``) runs capture, the
 rate monitor and the mode controller with a converter clock that the
@@ -275,14 +278,22 @@ is enabled lies a whole number of chunks after the restart, and that its tag
 is the time of its first sample. It runs changes under capture with a
 converter reset of 20 periods starting 4 and 13 converter periods after the
 converter clock switched, and requires the tag of the first chunk after the
-change to be the time since the reset. With the converter held in reset
-through a change, nothing may wait. On release 1.4 it failed 26 times, among
-them ``no restart of the chunk grid`` in five of six changes to wide mode,
-tags 1,231 periods off, and tags of 1,220 and 1,644 for first samples 63 and
-21 periods after the reset. ``mode_controller_advance_tb`` checks that a
-change with capture stopped clears ``STATUS`` bit 2 at the dead time while
-capture stays held until the rate is stable, and that a converter reset ends
-the hold, both of which failed on release 1.4.
+change to be the time since the reset. It runs converter resets of 20
+periods that end 0.5 to 2.5 us before the converter clock switches: under
+capture 0, 20 and 40 periods after the new source is selected, and during
+the wait for the epoch end; with capture stopped from before the request,
+or once the change is over. Every chunk tag after such a change must be the
+time since the reset. With the converter held in reset through a change and
+switched 40 periods before its release, capture must be released before the
+reset ends. On release 1.4 it failed 26 times, among them ``no restart of
+the chunk grid`` in five of six changes to wide mode. On the RTL of commit
+65c65f1 it failed 44 times, with first tags 4.2 periods ahead to narrow mode
+and 4.0 behind to wide under capture, and 124 to 620 ahead to narrow mode or
+40 to 207 behind to wide with capture stopped. ``mode_controller_advance_tb`` checks that a change with
+capture stopped clears ``STATUS`` bit 2 at the dead time while capture stays
+held until the rate is stable, also with the converter in reset, and that a
+converter reset after the restart of a change under capture ends it with no
+advance and a gap of 0; it failed 9 times on the RTL of commit 65c65f1.
 
 From release 1.0 to 1.3 this testbench failed, and release 1.3 ran it as a
 listed miss. It connected the timescale's port under its name from before the
