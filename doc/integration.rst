@@ -178,16 +178,16 @@ the top's own registers and to a feed for each of the top's clock gates.
      - Measured
    * - insertion from ``pll_hi`` to the latest register, slow corner
      - 700 ps
-     - 584.1 ps (run 027)
+     - 602.6 ps (run 030)
    * - insertion from ``pll_lo`` to the latest register, slow corner
      - 700 ps
-     - 589.8 ps (run 027)
+     - 608.7 ps (run 030)
    * - ``core_clk`` skew across the block, registers of the top and engines
      - 100 ps
-     - 52.7 ps at SS, 36.7 ps at FF (run 027)
+     - 83.8 ps at SS, 63.9 ps at FF (run 030)
    * - PPS clock to pin, wide against narrow
      - 20 ps at each corner
-     - 5.7 ps at SS, 1.8 ps at FF (run 027)
+     - 6.1 ps at SS, 1.9 ps at FF (run 030)
 
 The chip balances its own registers that talk to the block against these
 insertion figures. Only ``adc_clk`` is timed against its pin.
@@ -652,13 +652,16 @@ SRAMs' gates: 34 on ``core_clk``, three on ``adc_clk`` and one on the
 Each gate on ``core_clk`` stands at the centroid of its registers and takes
 its clock from a feed of its own at the tree's root, through relay buffers at
 most 45 um apart. The branches are balanced at the tree stage and again on
-the global routes, which takes the block's ``core_clk`` skew to 52.7 ps at SS
-and 36.7 ps at FF (goal 80 ps, limit 100 ps), with insertion 584.1 ps from
-``pll_hi`` and 589.8 ps from ``pll_lo``. The top's scan chains keep the flops
+the global routes. In the layout handed over the block's ``core_clk`` skew is
+83.8 ps at SS and 63.9 ps at FF (goal 80 ps, limit 100 ps), with insertion
+602.6 ps from ``pll_hi`` and 608.7 ps from ``pll_lo`` (run 030); twelve free
+registers below one misplaced buffer of the tree builder set the SS figure
+(Known limits). The top's scan chains keep the flops
 of each gate together. Every gate is open in shift and in every test mode
 (``test_mode``), and is open while the reset of its domain is asserted.
 
-Power at TT, by the method of the specification, with release 1.3's figures:
+Power at TT, by the method of the specification, of the layout handed over
+(run 030), with release 1.3's figures:
 
 .. list-table:: Release 1.4 on sustained traffic and idle
    :header-rows: 1
@@ -670,28 +673,28 @@ Power at TT, by the method of the specification, with release 1.3's figures:
      - Goal, top
      - Each engine
    * - wide mode, 128 channels
-     - 111.78 mW
-     - 65.78 mW
+     - 113.33 mW
+     - 67.33 mW
      - 124.23 mW
      - 121.88 mW
-     - 6.30 mW
+     - 6.39 mW
    * - narrow mode, 128 channels
-     - 70.28 mW
-     - 24.28 mW
+     - 70.88 mW
+     - 24.88 mW
      - 74.51 mW
      - 73.65 mW
-     - 2.15 mW
+     - 2.18 mW
    * - idle, wide mode, capture stopped
-     - 59.14 mW
-     - 13.14 mW
+     - 60.24 mW
+     - 14.24 mW
      - 71.09 mW
      - 61.05 mW
-     - 0.68 mW
+     - 0.73 mW
 
-Idle, the top's clock power fell from 6.01 to 3.56 mW and its sequential
-power from 10.91 to 1.36 mW. The hand-built clock cells above the gates (the
-gates' feeds, relays and delay buffers) draw 2.41 mW, which runs with any
-traffic.
+In release 1.4's first layout (run 027), idle, the top's clock power fell from
+6.01 to 3.56 mW and its sequential power from 10.91 to 1.36 mW. The hand-built
+clock cells above the gates (the gates' feeds, relays and delay buffers) draw
+2.41 mW, which runs with any traffic.
 
 Making an ECO
 -------------
@@ -775,9 +778,11 @@ nets that the repairs touched are routed again.
 Known limits
 ------------
 
-Release 1.4 with its mends signs off at both levels (run 029), as release 1.4
-first did (run 027), release 1.3 (run 023), release 1.2 (run 019), release 1.1
-(run 015) and release 1.0 (run 012).
+The layout handed over, release 1.4 with its mends (run 030), signs off the
+engine; the top passes every check of the sign-off command but the mutant
+draw, which catches 25 of 30 against the specification's 85%. Release 1.4
+first signed off at both levels (run 027), as did release 1.3 (run 023),
+release 1.2 (run 019), release 1.1 (run 015) and release 1.0 (run 012).
 What integration should know:
 
 * The SRAMs have typical views only. Timing into and out of them at SS and FF
@@ -787,15 +792,15 @@ What integration should know:
   synchronizer, which is safe only because the enable changes while
   ``core_clk`` is stopped or on a falling edge of ``pll_lo``. A change to the
   mux must keep that property (specification, Timescale and PPS).
-* The top's setup margin is +9.3 ps (wide, SS, the timescale's ``carry_middle`` into
-  ``segment_upper``) at sign-off and +3.3 ps in
-  ``make flat-timing`` with the eight engines, whose worst hold there is
-  +14.5 ps (run 029). A launch from a gated register comes about 110 ps
+* The top's setup margin is +34.3 ps (wide, SS, an engine's ``store_data``
+  into the context unit) at sign-off and +28.1 ps in ``make flat-timing``
+  with the eight engines, whose worst hold there is +3.0 ps, in shift at FF
+  inside an engine copy (run 030). A launch from a gated register comes about 110 ps
   after a capture at a free one once derates are taken, so single-cycle
   paths from gated registers into free ones are the top's tightest; the
   timescale's step pipeline stays on the free tree for that reason. The
   finish stage swaps the cells of any path still missing setup for their
-  super-low-Vt twins (none in run 029). Flat timing runs on the flow's
+  super-low-Vt twins (none in run 030). Flat timing runs on the flow's
   parasitics with 490 drivers not annotated, each an output of a full adder
   without a load, which needs none (Flat timing).
 * The path of the PPS logic from the ``pll_lo`` enable, launched on a falling
@@ -824,6 +829,13 @@ What integration should know:
   views-sdc`` only.
 * The four-state runs and the directed mode-change test each run one seed;
   the verification plan lists what they leave out.
+* The block's ``core_clk`` skew is 83.8 ps at SS, over the project's goal
+  of 80 ps and within the limit of 100 ps (run 030): twelve free registers
+  near the SRAMs' pins and the converter FIFO hang from one buffer that the
+  tree builder placed between leaves far apart, and come about 35 ps after
+  the rest of the register tree.
+* The top's mutant draw catches 25 of 30 (run 030), under the
+  specification's 85%; ``signoff/pending`` names each survivor.
 * After a converter reset during a change, the count takes the two
   converter periods from the count-0 sample to the third sample as twice the
   period that follows (Mica-BB specification, Mode change, step 4). If the

@@ -1383,8 +1383,8 @@ and the width is 1.3 times the height. Two columns of four engines need
 233.0 um with channels of at least 5 um, and the SRAM columns 221.3 um, so the
 area decides the height, and the engine channels open to 11.07 um, under the
 12 um limit. At the floorplan the flat utilization is 50.8%, which placement,
-the scan chains, the clock trees and repair raise to 56.4% when routed (run
-029); the engine goes from 58.3% to 62.9%.
+the scan chains, the clock trees and repair raise to 56.5% when routed (run
+030); the engine goes from 58.2% to 62.7%.
 
 The die outline of the top is 328.536 x 252.720 um (83,027 um2), wider
 east-west, and the engine's is 73.926 x 49.410 um. These are the goals that

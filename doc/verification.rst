@@ -1475,6 +1475,17 @@ both, while the locked testbench's cases do neither. Survivors 96 and 104
 are of the kind of release 1.4's survivor 102. ``signoff/pending`` names
 the cause of each.
 
+In the release run of the mends of the count after a converter reset and of
+the handshake's held answer (run 030) the top's draw caught 25 of 30 (2
+proved equivalent), under the specification's 85%, and 15 of 20 (1 proved
+equivalent); the engine's 30 of 30 and 14 of 20. The top's survivors of all
+modules are 5, 7, 13, 21 and 26. Survivor 5 inverts the set condition of the
+handshake's ``answer_out`` in engine 1, which matters only for a request that
+the core sees after a core reset; ``ring_handshake_tb`` failed 106 of 2,966
+trials with that change applied by hand to the RTL, but no case of the locked
+testbench makes such a request. Survivor 26 is of the kind of run 029's 31.
+No new case was written for them.
+
 Mutants that survive in the engine
 ----------------------------------
 
