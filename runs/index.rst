@@ -344,3 +344,19 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers; DRC and LVS pass
      - engine die 3,652.7 um2; top cells 10,042 um2 (56.4%)
+   * - :doc:`030_release_1_4_count_and_handshake`
+     - 36ce9b8
+     - ``corr_engine``, ``mica_bb``
+     - the mends of the count after a converter reset and of the
+       handshake's held answer, each test failing on 65c65f1's RTL; the
+       steps of ``make signoff`` in three lanes from a fresh clone: SIGNOFF
+       PASS for the engine, the top failing only on mutants (25 of 30 under
+       85%), ``make targets`` failing only on the block-skew goal (83.8 ps
+       against 80 ps), every other own check passing, power 113.3, 70.9 and
+       60.2 mW within the goals
+     - +34.3 (top), +40.7 (engine); flat +28.09
+     - 0
+     - +16.1 (top), +12.6 (engine); flat +2.99
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - engine 58.2% at the floorplan; top 56.5% routed

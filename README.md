@@ -11,99 +11,99 @@ eight times. This checkout builds release 1.4, which reads
 0x4d49434142420104 at `ID`: release 1.3's function, with `pps_out` giving one
 pulse of eight core cycles for each new second that `time_out` shows across a
 switch of the core clock's source and the top's registers clock-gated by
-function, with the mends of five defects found after its first sign-off, and
+function, with the mends of seven defects found after its first sign-off, and
 both levels laid out afresh from the RTL.
 
-![Top level of release 1.4 with its mends, after routing](runs/img/mica_bb_1_4_mended_final.png)
+![Top level of release 1.4 with its mends, after routing](runs/img/mica_bb_031_final.png)
 
-![Correlator engine of release 1.4 with its mends, after routing](runs/img/corr_engine_1_4_final.png)
+![Correlator engine of release 1.4 with its mends, after routing](runs/img/corr_engine_031_final.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +9.3 ps top, +38.6 ps engine | sign-off, 029 |
-| hold, every mode, FF | 0 ps | +18.3 ps top, +12.0 ps engine | sign-off, 029 |
-| flat timing, every mode, SS and FF | 0 ps | setup +3.3 ps, hold +14.5 ps | `make flat-timing`, 029 |
-| core_clk skew in an engine | 80 ps | 6.4 ps | `make targets`, 029 |
-| core_clk skew across the block | 100 ps; the project's goal 80 ps | 47.1 ps at SS, 29.6 ps at FF | `make targets`, 029 |
-| insertion from either PLL pin | 700 ps | 558.0 ps (pll_hi), 555.6 ps (pll_lo) | `make targets`, 029 |
-| PPS clock to pin across modes | 20 ps at each corner | 2.4 ps SS, 1.5 ps FF | `make targets`, 029 |
-| SLVT share of cells | at most 35% | engine 5.4%, top 15.0%, block 9.3% | `make targets`, 029 |
-| engine utilization | 58% of the rows, from the cell area after the scan swap, sized the outline frozen at RTL freeze; the placed and routed engine is held to 57% to 63% | 58.3% at the floorplan, 62.9% routed | `make targets`, 029 |
-| top utilization, flat | 52% of the core, from the cell areas after the scan swap, sizes the outline; the placed and routed top is held to 50% to 57% | 56.4% routed | `make targets`, 029 |
-| outline | 1.3:1, wider east-west; engine 3,653 um2 | top 328.536 x 252.720 um (1.30:1), 83,027.6 um2; engine 73.926 x 49.410 um, 3,652.7 um2 | sign-off goals, 029 |
-| channels between partitions | at most 12 um | 11.07 um | `make targets`, 029 |
-| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 029 |
-| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off, 029 |
-| static IR drop | 0.6% engine, 1.4% top | engine 0.16% (VSS), 0.16% (VDD); top 0.73% (VDD), 0.72% (VSS), on sustained wide traffic | sign-off, 029 |
-| DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 029 |
-| coverage | 90% of lines and branches; release 1.3's figures as the project's bar | top 98.7%, 97.7% (1.3: 98.9%, 98.2%); engine 97.7%, 96.9% | sign-off, 029; pending |
-| mutants caught | 26 of 30, 14 of 20; release 1.3's figures as the project's bar | top 26 of 30, 15 of 20 (1.3: 27, 16); engine 30 of 30, 14 of 20 (1.3: 30, 16) | sign-off, 029; pending |
-| channels per chunk | at least 128 | 128 | sign-off bench, 029 |
-| PPS across a mode switch | one pulse of 8 core cycles with the new second on time_out | every run of the timescale's unit benches and the case pps_switch | sign-off bench, 029; `make unit` in CI (65c65f1) |
-| time_out across a mode change | 3 ns (directed test) | 1.164 ns to narrow, 0.233 ns to wide, on the RTL and on the routed netlists; 128 of 128 channels locked after each change | `make mode-change mode-change-netlist`, 029 |
-| power, sustained wide traffic, TT | top at most 121.88 mW (97% of release 1.3's logic power) | 113.17 mW top, logic 67.17 mW (release 1.3: 124.23, 78.23 mW); engine 6.41 mW | `make power`, 029 |
-| power, sustained narrow traffic, TT | top at most 73.65 mW (97%) | 70.78 mW top, logic 24.78 mW (release 1.3: 74.51, 28.51 mW); engine 2.18 mW | `make power`, 029 |
-| power, idle (capture stopped), TT | top at most 61.05 mW (60%) | 60.03 mW top, logic 14.03 mW (release 1.3: 71.09, 25.09 mW); engine 0.74 mW | `make power`, 029 |
+| setup, every mode, SS, 5% OCV | 0 ps | +34.3 ps top, +40.7 ps engine | sign-off, 030 |
+| hold, every mode, FF | 0 ps | +16.1 ps top, +12.6 ps engine | sign-off, 030 |
+| flat timing, every mode, SS and FF | 0 ps | setup +28.1 ps, hold +3.0 ps | `make flat-timing`, 030 |
+| core_clk skew in an engine | 80 ps | 5.7 ps | `make targets`, 030 |
+| core_clk skew across the block | 100 ps; the project's goal 80 ps | 83.8 ps at SS (goal missed), 63.9 ps at FF | `make targets`, 030; pending |
+| insertion from either PLL pin | 700 ps | 602.6 ps (pll_hi), 608.7 ps (pll_lo) | `make targets`, 030 |
+| PPS clock to pin across modes | 20 ps at each corner | 6.1 ps SS, 1.9 ps FF | `make targets`, 030 |
+| SLVT share of cells | at most 35% | engine 6.5%, top 16.1%, block 10.3% | `make targets`, 030 |
+| engine utilization | 58% of the rows, from the cell area after the scan swap, sized the outline frozen at RTL freeze; the placed and routed engine is held to 57% to 63% | 58.2% at the floorplan, 62.7% routed | `make targets`, 030 |
+| top utilization, flat | 52% of the core, from the cell areas after the scan swap, sizes the outline; the placed and routed top is held to 50% to 57% | 56.5% routed | `make targets`, 030 |
+| outline | 1.3:1, wider east-west; engine 3,653 um2 | top 328.536 x 252.720 um (1.30:1), 83,027.6 um2; engine 73.926 x 49.410 um, 3,652.7 um2 | sign-off goals, 030 |
+| channels between partitions | at most 12 um | 11.07 um | `make targets`, 030 |
+| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 030 |
+| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off, 030 |
+| static IR drop | 0.6% engine, 1.4% top | engine 0.14% (VDD), 0.14% (VSS); top 0.84% (VDD), 0.93% (VSS), on sustained wide traffic | sign-off, 030 |
+| DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 030 |
+| coverage | 90% of lines and branches; release 1.3's figures as the project's bar | top 98.5%, 97.6% (1.3: 98.9%, 98.2%); engine 97.7%, 97.0% | sign-off, 030; pending |
+| mutants caught | 85% of all, 70% of control; release 1.3's figures as the project's bar | top 25 of 30 (83.3%, limit missed), 15 of 20 (1.3: 27, 16); engine 30 of 30, 14 of 20 (1.3: 30, 16) | sign-off, 030; pending |
+| channels per chunk | at least 128 | 128 | sign-off bench, 030 |
+| PPS across a mode switch | one pulse of 8 core cycles with the new second on time_out | every run of the timescale's unit benches and the case pps_switch | sign-off bench, 030; `make unit` |
+| time_out across a mode change | 3 ns (directed test) | 1.164 ns to narrow, 0.233 ns to wide, on the RTL and on the routed netlists; 128 of 128 channels locked after each change | `make mode-change mode-change-netlist`, 030 |
+| power, sustained wide traffic, TT | top at most 121.88 mW (97% of release 1.3's logic power) | 113.33 mW top, logic 67.33 mW (release 1.3: 124.23, 78.23 mW); engine 6.39 mW | `make power`, 030 |
+| power, sustained narrow traffic, TT | top at most 73.65 mW (97%) | 70.88 mW top, logic 24.88 mW (release 1.3: 74.51, 28.51 mW); engine 2.18 mW | `make power`, 030 |
+| power, idle (capture stopped), TT | top at most 61.05 mW (60%) | 60.24 mW top, logic 14.24 mW (release 1.3: 71.09, 25.09 mW); engine 0.73 mW | `make power`, 030 |
 
 Every figure above comes from the release run of release 1.4 with its mends
-(run 029: the steps of `make signoff`, in three lanes, from a fresh clone of
-commit 65c65f1 with an empty build folder). Power and drop figures rest on
-the SRAMs' typical-only views and the engine's own figure, so they are
-estimates; logic power is the top's power less the 46 mW of fixed SRAM power
-of the specification's limits.
+(run 030: `make views`, then the steps of `make signoff` in three lanes,
+from a fresh clone of commit 36ce9b8 with an empty build folder). Power and
+drop figures rest on the SRAMs' typical-only views and the engine's own
+figure, so they are estimates; logic power is the top's power less the 46 mW
+of fixed SRAM power of the specification's limits.
 
 ## Status
 
-Release 1.4 with its mends is signed off. The steps of `make
-signoff`, run in three lanes side by side from a fresh clone of commit
-65c65f1 with an empty build folder (run 029, 76 minutes), rebuilt the
-engine and the top from the RTL and gave SIGNOFF PASS for `corr_engine` and
-for `mica_bb`. The project's own checks passed: the scan shift
-through every chain, the four-state runs of the routed netlists, the target
-checks with the skew goal of 80 ps, flat timing, the check of the hand-off
-constraints and the read-back of the hand-off LEF and Liberty. `make power`
-met the three power goals, and the directed mode-change test passed on the
-RTL and on the routed netlists. `make unit`, which CI runs and `make signoff`
-does not, passes every unit testbench, among them the new sweeps of a core
-reset through a ring access and through a switch to `pll_lo`, and the mode
-changes with capture stopped and with a converter reset (CI from a clean
-clone of 65c65f1, 780 s, 13 passed). The commits after 65c65f1 add the run
-records, documents, pictures and `signoff/pending`; they change no RTL,
-case, constraint, layout stage or layout setting.
+The engine is signed off; the top is not. The steps of `make signoff`, run
+in three lanes side by side from a fresh clone of commit 36ce9b8 with an
+empty build folder (run 030, 15 minutes of `make views` and 55 of lanes),
+rebuilt both levels from the RTL and gave SIGNOFF PASS for `corr_engine`
+and SIGNOFF FAIL for `mica_bb`, whose only failed check is the mutant draw:
+25 of 30 caught, under the specification's 85% (`signoff/pending` now lists
+it, so the top's verdict is open). `make targets` failed only on the
+project's block-skew goal (83.8 ps at SS against 80 ps; the limit of 100 ps
+is met). Every other step passed: the scan shift through every chain, the
+four-state runs of the routed netlists, flat timing, the check of the
+hand-off constraints, the read-back of the hand-off LEF and Liberty, the
+three power goals and the directed mode-change test on the RTL and on the
+routed netlists. `make unit`, which CI runs and `make signoff` does not,
+passes every unit testbench. The commits after 36ce9b8 add the run record,
+documents, pictures and `signoff/pending`; they change no RTL, case,
+constraint, layout stage or layout setting.
 
-The five defects of release 1.4's first sign-off (run 027, commit 3248680)
-are mended. Each of the four in the RTL has a unit testbench that fails on
-that RTL (run 028): a write done again after a short core reset (ring
-handshake), both sources enabled by a core reset during a switch to `pll_lo`
-(glitch-free mux), and the sample count across a mode change with capture
-stopped and across a converter reset while a change waits for the new rate
-(capture and mode controller). The fifth was the engine's setup uncertainty
-of 24.4 and 73.3 ps, now 24.5 and 73.4 ps as the renewed locked limits of
-both levels hold. Both
-levels were laid out again: the engine in the outline frozen at RTL freeze,
-the top with the timescale's step pipeline on the free clock tree and a
-super-low-Vt swap of the paths that still missed setup at the finish (none
-in this layout).
+The seven defects found after release 1.4's first sign-off (run 027, commit
+3248680) are mended. The five of run 029: a write done again after a short
+core reset (ring handshake), both sources enabled by a core reset during a
+switch to `pll_lo` (glitch-free mux), the sample count across a mode change
+with capture stopped and across a converter reset while a change waits for
+the new rate, and the engine's setup uncertainty. The two of run 030: the
+count after a converter reset that ends before the chip switches `adc_clk`
+during a change (capture held until the new rate is measured, the rate
+monitor seeing the converter's edges during its reset, and the gap counted
+from the count-0 sample), and the handshake's held answer rewritten while
+the ring side takes it after a short core reset (the answer out before the
+reset is given again unchanged). Each mend of the RTL has a unit testbench
+that fails on the RTL before it (runs 028 and 030).
 
 Open, each in `signoff/pending` or the integration notes (Known limits):
 
-- Mutants and coverage meet the specification's limits but miss the
-  project's own bars of release 1.3's figures: the top catches 26 of 30 and
-  15 of 20 (1.3: 27, 16), the engine 30 of 30 and 14 of 20 (1.3: 30, 16);
-  the top covers 98.7% of lines and 97.7% of branches (1.3: 98.9%, 98.2%),
-  the engine 97.7% and 96.9% (run 027: 98.1%, 97.4%). The new unreached
-  code is the handshake's stale answer and the rate wait of a change with
-  capture stopped and the converter running, which the locked testbench's
-  cases never make and the unit testbenches run. Each survivor and branch is
-  named in `signoff/pending`, in rows keyed `bar:`, which are the project's
-  own and which the sign-off command does not read.
-- The top's setup margin is +9.3 ps at sign-off, on the timescale's count,
-  and +3.3 ps in flat timing.
-- The count is a time base after a converter reset only if `adc_clk` runs at
-  the selected source's rate when `adc_rst_n` is released; one released
-  before the chip switches `adc_clk` during a change leaves the count off
-  (up to four wide-mode periods under capture, every sample after it with
-  capture stopped).
+- The top's mutant draw catches 25 of 30 and 15 of 20: the first misses the
+  specification's 85%. Survivor 5, new with the handshake's mend, changes
+  only the answer to a request seen after a core reset, which the locked
+  testbench's cases never make (`ring_handshake_tb` catches it); 7, 13, 21
+  and 26 are older kinds. No new case was written for them.
+- The block's `core_clk` skew is 83.8 ps at SS against the project's goal of
+  80 ps: twelve free registers hang below one badly placed buffer of the
+  tree builder. A route-stage move of late leaves was tried and made it
+  worse (87.2 ps), and was not kept.
+- Coverage and the control draws meet the specification's limits but miss
+  the project's bars of release 1.3's figures (top 98.5% of lines and 97.6%
+  of branches against 98.9% and 98.2%; control 15 of 20 at the top and 14 of
+  20 in the engine against 16).
+- Flat hold is +3.0 ps (shift, FF, inside an engine copy).
+- After a converter reset during a change, the two periods from the count-0
+  sample are taken as twice the period that follows; a switch of `adc_clk`
+  within those three periods leaves up to four wide-mode periods of error.
 - A stuck clock-gate enable cannot be seen by scan: every gate's test enable
   is `test_mode`, and scan has no capture patterns.
 - A pulse that spans a source switch, the restarted pulse of a step back near
@@ -113,8 +113,9 @@ Open, each in `signoff/pending` or the integration notes (Known limits):
   order of the SRAMs' derate lines in some files. SRAM timing and all power
   and drop figures rest on the SRAMs' typical-only views and are estimates.
 
-The development builds of the mends are in run 028 and the release in run
-029. Release 1.4's first sign-off is run 027.
+The development builds of release 1.4's first mends are in run 028 and their
+release in run 029; the mends of run 030 and their release are in run 030.
+Release 1.4's first sign-off is run 027.
 
 ## Releases
 
@@ -125,7 +126,8 @@ The development builds of the mends are in run 028 and the release in run
 | 1.2 | a9a7096 | `make signoff` at that commit | 019, 023 |
 | 1.3 | ad62279 | `make signoff ECO=pps_once` at that commit | 023 (first run 022 at 56ea5a2) |
 | 1.4 | 3248680 | `make signoff` at that commit | 027 |
-| 1.4 with its mends | 65c65f1 | the steps of `make signoff` at that commit or at this checkout | 029 |
+| 1.4 with its first mends | 65c65f1 | the steps of `make signoff` at that commit | 029 |
+| 1.4 with its mends | 36ce9b8 | the steps of `make signoff` at that commit or at this checkout (the top's mutant draw fails) | 030 |
 
 Release 1.0 is the RTL of both levels, the reference model and test cases,
 the testbenches, the constraints of the wide, narrow and shift modes, the
@@ -161,15 +163,17 @@ switches of `pps_switch` and the `EPOCH_TIME` check of the two code-wrap
 cases), mends the timescale for a `TIME_SET` during a
 source switch, gates the top's registers by function with 38 new clock gates,
 and builds the block-skew fix in the tree script at its cause. The top was
-laid out afresh; the engine is release 1.3's, rebuilt identically, which
-`make engine-identical` checks by checksum at commit 3248680.
+laid out afresh; the engine is release 1.3's, rebuilt identically, which a
+checksum check at commit 3248680 confirmed.
 
 Release 1.4 with its mends keeps `ID` and the register map. It mends the
 ring handshake for a short core reset, the glitch-free mux for a core reset
 during a switch, the sample count across a mode change with capture stopped
 and across a converter reset during a change, and the engine's setup
-uncertainty. Both levels were laid out afresh, the engine in its frozen
-outline.
+uncertainty (commit 65c65f1, run 029); then the count after a converter
+reset released before the chip switches `adc_clk` and the handshake's held
+answer after a short core reset (commit 36ce9b8, run 030). Both levels were
+laid out afresh each time, the engine in its frozen outline.
 
 The known limits, each with its figure, are in the integration notes (Known
 limits).
@@ -200,7 +204,7 @@ mode-change`, `make mode-change-netlist`), and fails if any step failed;
 `SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv`. Each own check has a
 `-bad` target that shows it failing on a bad input. The release run of this
 checkout ran the same steps in three lanes with `checks/ci_lanes.sh` (run
-029).
+030).
 
 `make ECO=NAME` makes an ECO on this checkout's routed top from
 `eco/NAME.patch` and `eco/NAME.mk`; no ECO is open on this checkout, and
