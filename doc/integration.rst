@@ -842,9 +842,9 @@ What integration should know:
   chip switches ``adc_clk`` within those three periods, the first tag after
   the change can be off by up to four wide-mode periods. No bench switches
   ``adc_clk`` there.
-* Under capture, a converter reset that comes as capture restarts ends the
-  change without an advance because the core sees the converter's reset
-  before the gap that the reset of the converter's restart toggle can send;
-  the converter's status crosses two synchronizer stages and that gap five,
-  so this holds unless a synchronizer stage resolves a cycle late. No bench
-  models that.
+* A converter reset clears capture's restart toggle, which the rate monitor
+  can take for a restart and answer with a stale gap. Under capture, a change
+  waiting for its gap ends without an advance once the core sees the
+  converter in reset, and that status crosses two synchronizer stages where
+  the stale gap crosses five, so the stale gap is ignored unless a
+  synchronizer stage resolves a cycle late. No bench models that.
