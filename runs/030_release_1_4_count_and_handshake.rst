@@ -68,8 +68,23 @@ development build's byte for byte::
     SIGNOFF PASS corr_engine: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL mica_bb (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults, record
 
+In the same build folder, after the lanes, the ``-bad`` target of each own
+check ran in three lanes (159 s) and passed, each check failing on its bad
+input as it must::
+
+    PASS scan-shift-bad (9 s)
+    PASS views-read-bad (29 s)
+    PASS four-state-bad (60 s)
+    PASS targets-bad (6 s)
+    PASS views-sdc-bad (74 s)
+    PASS mode-change-bad (120 s)
+    PASS power-units-bad (9 s)
+    PASS power-windows-bad (30 s)
+
 The run was made before the row ``mica_bb:mutants:all`` stood in
-``signoff/pending``; with it the top's verdict is open, not signed off.
+``signoff/pending``; with it the top's verdict is open, not signed off. CI from a clean clone of commit 080dd23,
+with that row, passed 13 steps in 500 s, the top's function check open on
+the mutants.
 
 From the top's report::
 
