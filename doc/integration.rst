@@ -602,12 +602,9 @@ Release 1.4
 -----------
 
 Release 1.4 is laid out afresh from its RTL. It reads 0x4d49434142420104 at
-``ID``. Its function is release 1.3's with one fault mended: a ``TIME_SET``
-that lands while a switch of the core clock's source is on its way no longer
-leaves ``time_out`` off by the switch's step or dead time (up to 49 units of
-2^-32 s in release 1.3), and the next second after it pulses (Mica-BB
-interface, Top ports). The ports, register map and port timing are
-unchanged. Its first layout (run 027) has release 1.3's engine, rebuilt
+``ID``. Its changes of function from release 1.3 are listed in Mica-BB
+interface, Changes between releases. The ports, register map and port timing
+are unchanged. Its first layout (run 027) has release 1.3's engine, rebuilt
 identically; the layout with its mends has an engine laid out afresh in its
 frozen outline with the mended ring handshake.
 
@@ -837,11 +834,11 @@ What integration should know:
 * The top's mutant draw catches 25 of 30 (run 030), under the
   specification's 85%; ``signoff/pending`` names each survivor.
 * After a converter reset during a change, the count takes the two
-  converter periods from the count-0 sample to the third sample as twice the
-  period that follows (Mica-BB specification, Mode change, step 4). If the
-  chip switches ``adc_clk`` within those three periods, the first tag after
-  the change can be off by up to four wide-mode periods. No bench switches
-  ``adc_clk`` there.
+  converter periods from the count-0 sample to the third sample from the
+  period that follows (Mica-BB specification, Mode change, step 4), so the
+  chip keeps ``adc_clk`` at one rate, without a pause, from the release to
+  the fourth edge after it (Mica-BB interface, Resets). No bench pauses or
+  switches ``adc_clk`` there.
 * A converter reset clears capture's restart toggle, which the rate monitor
   can take for a restart and answer with a stale gap. Under capture, a change
   waiting for its gap ends without an advance once the core sees the

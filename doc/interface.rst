@@ -362,7 +362,12 @@ it, so that request is served at the top and at every engine.
 
 The converter reset reaches neither the ring nor the core side of any
 handshake. Requests while ``adc_rst_n`` is asserted, and in the first ring
-cycle after its release, are served as at any other time.
+cycle after its release, are served as at any other time. From a mode request
+until capture runs again, the chip keeps ``adc_clk`` at one rate, without a
+pause, from its release of ``adc_rst_n`` to the fourth ``adc_clk`` edge after
+it, since the count takes the first two periods after the reset from the
+third (Mica-BB specification, Mode change, step 4). A pause or a change of
+rate there puts an error into every tag until the next converter reset.
 
 Engine registers
 ----------------
@@ -750,8 +755,19 @@ chunk periods after it clears ``CONTROL`` bit 0.
 Changes between releases
 ------------------------
 
-Release 1.4 reads 0x4d49434142420104 at ``ID`` and has the function and
-register map of release 1.3. Release 1.3 reads 0x4d49434142420103 at ``ID`` and takes ``pps_out`` from the
+Release 1.4 reads 0x4d49434142420104 at ``ID`` and keeps the register map
+of release 1.3. Its function differs from release 1.3's in five points: a
+``TIME_SET`` that lands while a switch of the core clock's source is on its
+way leaves ``time_out`` right and the next second pulses (Top ports); after a
+change with capture stopped, capture stays held, with ``STATUS`` bit 0
+clear, until 16 converter periods measure the new rate (Mode change with
+capture stopped); a word-1 write that changes the code select during the
+channel's pass or loop work can leave a chip index at or above the new code
+length (Channel context); a request that the core sees within 32 core cycles
+of its reset's release is not issued, and is answered with status 1 or with
+the answer given before the reset (Resets); and after a converter reset
+during a mode change the count runs from the count-0 sample (Mica-BB
+specification, Mode change, step 4). Release 1.3 reads 0x4d49434142420103 at ``ID`` and takes ``pps_out`` from the
 new seconds that ``time_out`` shows across a switch, as described under Top
 ports. Release 1.2 has the function and register map of release 1.1 and reads
 0x4d49434142420102 at ``ID``. Release 1.1 adds ``CONTROL`` bit 5 (PPS enable) and reads 0x4d49434142420101

@@ -723,7 +723,9 @@ A mode change is requested by writing ``CONTROL`` bit 1. It runs as follows.
    asserted while capture waits, the count restarts from the reset, and the
    first sample after the reset, whose count is 0, stands for the last kept
    sample in step 5. From the third sample after the reset, ``G`` counts the
-   next ``adc_clk`` period three times, for the two periods before it. Under
+   next ``adc_clk`` period three times, for the two periods before it, so
+   ``adc_clk`` keeps one rate over those periods (Mica-BB interface,
+   Resets). Under
    capture, a converter reset from the restart until ``G`` is measured, or a
    restart due while the converter is in reset, ends the change with a gap of
    0 in ``GAP`` and no channel advanced, and the count runs from the reset.

@@ -8,11 +8,10 @@ epoch, and steers a 64-bit timescale with a PPS strobe that software enables.
 The top `mica_bb` holds the loop processor, the pass scheduler, the timescale
 and 17 SRAMs. The correlator engine `corr_engine` is hardened once and placed
 eight times. This checkout builds release 1.4, which reads
-0x4d49434142420104 at `ID`: release 1.3's function, with `pps_out` giving one
-pulse of eight core cycles for each new second that `time_out` shows across a
-switch of the core clock's source and the top's registers clock-gated by
-function, with the mends of seven defects found after its first sign-off, and
-both levels laid out afresh from the RTL.
+0x4d49434142420104 at `ID`: release 1.3's ports and register map, with the
+changes of function that Mica-BB interface, Changes between releases, lists,
+the top's registers clock-gated by function, and both levels laid out afresh
+from the RTL.
 
 ![Top level of release 1.4 with its mends, after routing](runs/img/mica_bb_031_final.png)
 
@@ -102,8 +101,9 @@ Open, each in `signoff/pending` or the integration notes (Known limits):
   20 in the engine against 16).
 - Flat hold is +3.0 ps (shift, FF, inside an engine copy).
 - After a converter reset during a change, the two periods from the count-0
-  sample are taken as twice the period that follows; a switch of `adc_clk`
-  within those three periods leaves up to four wide-mode periods of error.
+  sample are taken from the period that follows, so the chip must keep
+  `adc_clk` at one rate, without a pause, from the release to the fourth
+  edge after it (Mica-BB interface, Resets).
 - A stuck clock-gate enable cannot be seen by scan: every gate's test enable
   is `test_mode`, and scan has no capture patterns.
 - A pulse that spans a source switch, the restarted pulse of a step back near
