@@ -1019,6 +1019,34 @@ module mica_bb_tb;
     join_none
   endtask
 
+  // a reset pulse timed in picoseconds from a falling edge of ring_clk some ring cycles ahead, so that a core reset can
+  // be shorter than a ring cycle, down to the specification's 16 core cycles, and a node's ring side may miss it
+  task automatic command_reset_pulse(string domain, int cycles, int offset_ps, int length_ps);
+    if (!reset_domain_known(domain)) begin
+      fail($sformatf("unknown reset domain '%s'", domain));
+      return;
+    end
+    if (cycles < 1 || offset_ps < 0 || length_ps < 1) begin
+      fail("malformed reset_pulse");
+      return;
+    end
+    resets_scheduled++;
+    fork
+      automatic string scheduled_domain = domain;
+      automatic int scheduled_cycles = cycles;
+      automatic real scheduled_offset = offset_ps / 1000.0;
+      automatic real scheduled_length = length_ps / 1000.0;
+      begin
+        repeat (scheduled_cycles) @(negedge ring_clk);
+        #(scheduled_offset);
+        assert_reset(scheduled_domain);
+        #(scheduled_length);
+        release_reset(scheduled_domain);
+        resets_scheduled--;
+      end
+    join_none
+  endtask
+
   task automatic run_command(string text);
     string command;
     string word;
@@ -1143,6 +1171,12 @@ module mica_bb_tb;
         fail($sformatf("malformed %s", command));
       else
         command_reset_edge(action, command == "reset_release", number);
+    end else if (command == "reset_pulse") begin
+      fields = $sscanf(text, "%s %s %d %d %d", word, action, number, shift, width);
+      if (fields != 5)
+        fail("malformed reset_pulse");
+      else
+        command_reset_pulse(action, number, shift, width);
     end else if (command == "write_spaced" || command == "pps_seen" || command == "pps_sweep") begin
       run_pps_command(text, command);
     end else if (command == "end") begin
