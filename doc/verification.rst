@@ -121,6 +121,10 @@ comments.
        next command at once, so that the change lands in the accesses that
        follow; after a release with ``C`` of 0 the next command starts in the
        first ring cycle after it
+   * - ``reset_pulse R C O L``
+     - after ``C`` falling edges of ``ring_clk`` and ``O`` picoseconds more,
+       assert reset ``R`` (``core``, ``adc`` or ``ring``) for ``L``
+       picoseconds, and go on with the next command at once
    * - ``write_spaced A D K``
      - ring write of ``D`` to register ``A`` of the top, which must answer
        status 0, with its first flit ``K`` ring clock cycles after the first
@@ -415,6 +419,13 @@ sends the first request after each reset to engine 0 as well as to the top.
        history, the sums of a complete, an interrupted and an untouched pass
        and a code word equal the model's. A write to the top in the first
        ring cycle after a second core reset is served and read back.
+   * - ``core_rst_n``
+     - ``ring_registers``
+     - A core reset of 13.5 ns (16.6 wide-mode core cycles) while a read of
+       ``ENGINE_INFO`` is on its way from engine 1's ring side, which misses
+       the reset, to its core, which sees the request within 32 core cycles
+       of the release: the read is answered status 1, not with the data of
+       the read before it.
 
 These are not covered:
 

@@ -865,11 +865,30 @@ def ring_registers(taps):
     case.expect_status(0x0000, 3, hop=9)
     case.expect_status(0x0001, 3, hop=15)
     engine_writes(case)
+    short_core_reset(case)
     case.select_hop(0)
     case.read(0x0000)
     case.end()
     case.add_samples(np.zeros(16, dtype=np.int64))
     return case
+
+
+# a core reset of 13.5 ns (16.6 wide-mode core cycles, just over the specification's 16) that starts 10 ns after
+# the eleventh falling edge of ring_clk from the request, while the read is on its way from engine 1's ring side,
+# which misses the reset, to its core; the core sees the request within 32 core cycles of the release and
+# answers status 1
+SHORT_RESET_CYCLES = 11
+SHORT_RESET_OFFSET_PS = 10000
+SHORT_RESET_LENGTH_PS = 13500
+
+
+def short_core_reset(case):
+    case.comment("a core reset shorter than a ring cycle, which engine 1's ring side misses, while a read is on "
+                 "its way to engine 1's core: the request is answered with status 1, not with the previous read")
+    case.read(PASS_COUNT, hop=2)
+    case.lines.append(f"reset_pulse core {SHORT_RESET_CYCLES} {SHORT_RESET_OFFSET_PS} {SHORT_RESET_LENGTH_PS}")
+    case.block.reset_core()
+    refused_read(case, ENGINE_INFO, hop=2)
 
 
 READ_ONLY_REGISTERS = (0x0000, EPOCH_COUNT, EPOCH_STAMP, EPOCH_TIME, GAP, CLOCK_STATE, TIME_NOW)
