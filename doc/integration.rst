@@ -775,9 +775,9 @@ nets that the repairs touched are routed again.
 Known limits
 ------------
 
-The layout handed over, release 1.4 with its mends (run 030), signs off the
-engine; the top passes every check of the sign-off command but the mutant
-draw, which catches 25 of 30 against the specification's 85%. Release 1.4
+The layout handed over, release 1.4 with its mends, signs off at both levels
+(run 031, which rebuilt the layout of run 030 and repeated its figures but
+coverage and the mutant draws). Release 1.4
 first signed off at both levels (run 027), as did release 1.3 (run 023),
 release 1.2 (run 019), release 1.1 (run 015) and release 1.0 (run 012).
 What integration should know:
@@ -831,8 +831,6 @@ What integration should know:
   near the SRAMs' pins and the converter FIFO hang from one buffer that the
   tree builder placed between leaves far apart, and come about 35 ps after
   the rest of the register tree.
-* The top's mutant draw catches 25 of 30 (run 030), under the
-  specification's 85%; ``signoff/pending`` names each survivor.
 * After a converter reset during a change, the count takes the two
   converter periods from the count-0 sample to the third sample from the
   period that follows (Mica-BB specification, Mode change, step 4), so the

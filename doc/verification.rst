@@ -425,7 +425,9 @@ sends the first request after each reset to engine 0 as well as to the top.
        ``ENGINE_INFO`` is on its way from engine 1's ring side, which misses
        the reset, to its core, which sees the request within 32 core cycles
        of the release: the read is answered status 1, not with the data of
-       the read before it.
+       the read before it. With the set condition of the handshake's
+       ``answer_out`` inverted by hand in the RTL, that read was answered
+       status 0 and the case failed.
 
 These are not covered:
 
@@ -1486,16 +1488,19 @@ both, while the locked testbench's cases do neither. Survivors 96 and 104
 are of the kind of release 1.4's survivor 102. ``signoff/pending`` names
 the cause of each.
 
-In the release run of the mends of the count after a converter reset and of
-the handshake's held answer (run 030) the top's draw caught 25 of 30 (2
-proved equivalent), under the specification's 85%, and 15 of 20 (1 proved
-equivalent); the engine's 30 of 30 and 14 of 20. The top's survivors of all
-modules are 5, 7, 13, 21 and 26. Survivor 5 inverts the set condition of the
-handshake's ``answer_out`` in engine 1, which matters only for a request that
-the core sees after a core reset; ``ring_handshake_tb`` failed 106 of 2,966
-trials with that change applied by hand to the RTL, but no case of the locked
-testbench makes such a request. Survivor 26 is of the kind of run 029's 31.
-No new case was written for them.
+In the release run of release 1.4 with the short core reset in
+``ring_registers`` (run 031) the top's draw caught 26 of 30 (2 proved
+equivalent) and 14 of 20; the engine's 30 of 30 (3 proved equivalent) and 15
+of 20 (2 proved equivalent). Mutant 5, which inverts the set condition of the
+handshake's ``answer_out`` in engine 1, is caught by that case. The top's
+survivors of all modules are 7, 13, 21 and 26 (26 is of the kind of run
+029's 31); of control logic 92, 95, 96, 100, 107 and 109. Mutant 96
+(``'state == COMPUTE'`` stuck at 1 in the loop processor's
+``first_select``) is the one that the command proved equivalent in run 030,
+as the other 20 of the draw are the same; in run 031 its proof did not end
+within the command's time, so it counts as a survivor. The engine's control
+survivors are 90, 96, 104, 106 and 107; 97, the stale answer stuck at 0, is
+caught by the short core reset.
 
 Mutants that survive in the engine
 ----------------------------------

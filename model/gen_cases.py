@@ -865,7 +865,8 @@ def ring_registers(taps):
     case.expect_status(0x0000, 3, hop=9)
     case.expect_status(0x0001, 3, hop=15)
     engine_writes(case)
-    short_core_reset(case)
+    if RELEASES.index(host.RELEASE) >= RELEASES.index("1.4"):
+        short_core_reset(case)
     case.select_hop(0)
     case.read(0x0000)
     case.end()
@@ -873,7 +874,7 @@ def ring_registers(taps):
     return case
 
 
-# a core reset of 13.5 ns (16.6 wide-mode core cycles, just over the specification's 16) that starts 10 ns after
+# release 1.4: a core reset of 13.5 ns (16.6 wide-mode core cycles, just over the specification's 16) that starts 10 ns after
 # the eleventh falling edge of ring_clk from the request, while the read is on its way from engine 1's ring side,
 # which misses the reset, to its core; the core sees the request within 32 core cycles of the release and
 # answers status 1
@@ -1431,7 +1432,8 @@ def main(argv=None):
     parser.add_argument("--out", default=ROOT)
     parser.add_argument("--release", choices=RELEASES, default=RELEASES[-1],
                         help="register map and cases of this release; 1.1 adds the case pps_enable, 1.2 "
-                        "differs from 1.1 only in ID, 1.3 adds the case pps_switch, and 1.4 differs from 1.3 only in ID")
+                        "differs from 1.1 only in ID, 1.3 adds the case pps_switch, and 1.4 adds switches to narrow mode to "
+                        "pps_switch and a short core reset to ring_registers")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args(argv)
     host.RELEASE = arguments.release

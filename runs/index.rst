@@ -360,3 +360,18 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers; DRC and LVS pass
      - engine 58.2% at the floorplan; top 56.5% routed
+   * - :doc:`031_release_1_4_short_core_reset`
+     - b263a9c
+     - ``corr_engine``, ``mica_bb``
+     - the short core reset in ``ring_registers``, failing with mutant 5
+       applied by hand; the steps of ``make signoff`` from a fresh clone:
+       SIGNOFF PASS for both levels (top mutants 26 of 30), ``make
+       targets`` failing only on the block-skew goal (83.8 ps against
+       80 ps), every other own check passing, the layout and its figures
+       those of run 030
+     - +34.3 (top), +40.7 (engine); flat +28.09
+     - 0
+     - +16.1 (top), +12.6 (engine); flat +2.99
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - engine 58.2% at the floorplan; top 56.5% routed
