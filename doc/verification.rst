@@ -13,18 +13,17 @@ Test cases
 A case is a folder ``tests/cases/NAME/`` with two files. Both are made by the
 case generator of the model and committed with it.
 
-The generator writes the cases of one release. In this checkout
-``tests/cases`` holds those of release 1.2, and the patch of release 1.3's ECO
-(``eco/pps_once.patch``) adds release 1.3 to the model and the generator and
-writes its cases into the ECO's copy of the tree. Release 1.3's cases read its
-``ID`` and add the case ``pps_switch``. Those of release 1.2 (``--release
-1.2``) leave ``pps_switch`` out, and those of release 1.1 (``--release 1.1``)
-differ from them only in the ``ID`` lines. Release 1.1's cases read the new ``ID``, check
-``CONTROL`` bit 5 in every read of ``CONTROL``, set the bit in
-``ring_registers`` and ``reset_core`` and add the case ``pps_enable``; those of
-release 1.0 (``--release 1.0``) have none of these. ``make cases`` compares
-``tests/cases`` with the generator's output for ``CASES_RELEASE``, which is
-1.2 in this checkout and 1.3 in the ECO's tree.
+The generator writes the cases of one release (``--release``), by default
+release 1.4, whose cases ``tests/cases`` holds. Release 1.4's cases read its
+``ID``, add switches to narrow mode to ``pps_switch`` and a core reset shorter
+than a ring cycle to ``ring_registers``. Release 1.3's cases add the case
+``pps_switch``, with switches to wide mode only. Those of release 1.2 leave
+``pps_switch`` out, and those of release 1.1 differ from them only in the
+``ID`` lines. Release 1.1's cases read the new ``ID``, check ``CONTROL`` bit
+5 in every read of ``CONTROL``, set the bit in ``ring_registers`` and
+``reset_core`` and add the case ``pps_enable``; those of release 1.0 have
+none of these. ``make cases`` compares ``tests/cases`` with the generator's
+output for ``CASES_RELEASE``, which is 1.4.
 
 ``samples.hex`` holds one converter sample per line, four hex digits in the
 port's format ``{Q1, I1, Q0, I0}``. After ``adc_rst_n`` is released, the
