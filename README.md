@@ -70,7 +70,8 @@ constraints, the read-back of the hand-off LEF and Liberty, the three power
 goals and the directed mode-change test on the RTL and on the routed
 netlists. `make unit`, which CI runs and `make signoff` does not, passes
 every unit testbench. The commits after b263a9c add the run record and
-documents; they change no RTL, case, constraint, layout stage or layout
+documents, and limit the short core reset to release 1.4's cases in the
+generator; they change no RTL, case, constraint, layout stage or layout
 setting.
 
 The seven defects found after release 1.4's first sign-off (run 027, commit
