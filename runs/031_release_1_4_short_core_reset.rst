@@ -144,3 +144,7 @@ the command's time, which makes it a survivor. The engine's control draw
 caught 15 of 20 (survivors 90, 96, 104, 106 and 107), also under the bar of
 16. The block skew of 83.8 ps at SS still misses the project's goal of 80 ps
 (run 030 gives the cause). ``signoff/pending`` lists each.
+
+CI from a clean clone of commit c494cf6 (``.ci/run`` with an empty
+``HOME``) passed 13 steps in 819 s; its function check of the top caught 26
+of 30 and 14 of 20 mutants.
