@@ -262,6 +262,14 @@ def rewrite_registers(case):
     case.write(CODE_GAIN, code_gain(0.5))
 
 
+# The clock filter's measurement, about -0.5 s, makes the first epoch's bias -0.125 s and its drift -15.6 ms with the
+# workload's gains, so the steps that the filter hands the timescale at the two epoch ends add about +0.141 s. A set
+# 0.9375 s into a second before capture starts puts TIME_NOW's seconds one ahead after the two epochs, and leaves them
+# unchanged without either step; the simulated time of the case, well under a millisecond, moves neither.
+WORKLOAD_CLOCK_MEASURE = 0x80012345
+WORKLOAD_TIME_SET = 0x2A << 32 | 0xF000_0000
+
+
 # workload
 def workload(taps):
     case = Case("workload", "workload: 128 channels on both antennas, GPS L1 C/A, Galileo E1 and "
@@ -278,7 +286,8 @@ def workload(taps):
     case.write(CARRIER_GAIN, carrier_gains(2 * LINES_PER_CHUNK))
     case.write(CODE_GAIN, code_gain(0.5))
     case.write(CLOCK_GAIN, 0x0800 << 16 | 0x4000)
-    case.write(CLOCK_MEAS, 0x00012345)
+    case.write(CLOCK_MEAS, WORKLOAD_CLOCK_MEASURE)
+    case.write(TIME_SET, WORKLOAD_TIME_SET)
 
     case.comment("channels near their satellites, then channels off signal and at the Doppler limits")
     for channel in range(128):
@@ -315,6 +324,9 @@ def workload(taps):
     case.wait_ring(SETTLE_WIDE)
     read_summary(case)
     case.read(CLOCK_STATE)
+    case.comment("the clock filter's steps at the two epoch ends carry TIME_NOW into the next second")
+    assert case.block.timescale.count >> 64 == (WORKLOAD_TIME_SET >> 32) + 1
+    case.read(TIME_NOW, SECONDS)
     read_pass_counts(case)
     read_channels(case, range(128), 1)
     case.comment("every tap and antenna of a channel in each engine, one channel twice")
