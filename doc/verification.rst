@@ -567,11 +567,14 @@ These are not covered:
   increment cycle in two stages, and passes.
 * The enable is changed only in wide mode.
 * A core reset during a pulse is not run with the enable.
-* At the top, steps across a second are run only in wide mode, with the
-  timescale a quarter of a second or more from a whole second before and
-  after each step, and no step of the clock filter crosses a second. A step
-  that lands in the same cycle as a carry of the increment is not run
-  anywhere. The timescale's unit bench has a forward step across the second
+* At the top, ``TIME_STEP`` steps across a second are run only in wide
+  mode, in ``pps_enable``, with the timescale a quarter of a second or more
+  from a whole second before and after each step. One clock filter step
+  crosses a second, at the first epoch end of ``workload``: forward, from
+  about 0.06 s before the second to about 0.06 s after it, with the enable
+  clear, so the testbench requires no pulse. No case runs a clock filter
+  step across a second with the enable set. A step that lands in the same
+  cycle as a carry of the increment is not run anywhere. The timescale's unit bench has a forward step across the second
   and, in both modes, a ``TIME_STEP`` and a clock filter step back across
   the second just crossed (see Switches and steps at a crossing).
 * A step back that lands within eight cycles of the crossing before it, so
@@ -794,7 +797,8 @@ The outcomes that the interface gives for responses, for the sum memories'
 window and for a mode change with capture stopped are checked in three of the
 cases, and the steps across a second in ``pps_enable`` (see PPS strobe).
 From release 1.4 the two code-wrap cases also check which word of a chunk
-gives ``EPOCH_TIME``. Each check was run once on a broken copy of the RTL, in
+gives ``EPOCH_TIME``, and ``workload`` checks that the clock filter's steps
+reach the timescale. Each check was run once on a broken copy of the RTL, in
 a copy of the tree outside the repository, and failed there.
 
 .. list-table::
@@ -846,6 +850,19 @@ a copy of the tree outside the repository, and failed there.
      - chunk control's first-write flag held at 1, so that the chunk's time
        is taken again at every word
      - ``EPOCH_TIME`` seconds 256, in both cases (1 error each)
+   * - ``workload``
+     - Before capture starts, a bias measurement of 0x80012345 (about
+       -0.5 s) with ``GB`` of 0x4000 and ``GD`` of 0x0800, and a
+       ``TIME_SET`` to 42 s and 0xF0000000 (0.9375 s). The clock filter
+       then steps the timescale by about +0.125 s and +15.6 ms at the two
+       epoch ends (Mica-BB specification, Loop processor, clock-bias
+       filter), so ``TIME_NOW`` reads 43 in its seconds field after them.
+       Without either step it would read 42, since the case simulates
+       under a millisecond.
+     - reset condition of the clock filter's ``clock_step_valid`` register
+       inverted, so that no step leaves the filter while the core is out
+       of reset
+     - ``TIME_NOW`` seconds 42, fraction 0xF010A14B (1 error)
 
 In ``mode_round_trip`` capture runs for exactly one chunk each time. The host
 stops it once ``PASS_COUNT`` of engine 0 shows that chunk's pass 8, a little
