@@ -776,8 +776,8 @@ Known limits
 ------------
 
 The layout handed over, release 1.4 with its mends, signs off at both levels
-(run 031, which rebuilt the layout of run 030 and repeated its figures but
-coverage and the mutant draws). Release 1.4
+(run 032, which rebuilt the layout of runs 030 and 031 and repeated their
+figures but coverage and the mutant draws). Release 1.4
 first signed off at both levels (run 027), as did release 1.3 (run 023),
 release 1.2 (run 019), release 1.1 (run 015) and release 1.0 (run 012).
 What integration should know:

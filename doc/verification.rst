@@ -858,7 +858,8 @@ a copy of the tree outside the repository, and failed there.
        epoch ends (Mica-BB specification, Loop processor, clock-bias
        filter), so ``TIME_NOW`` reads 43 in its seconds field after them.
        Without either step it would read 42, since the case simulates
-       under a millisecond.
+       under a millisecond (741.7 us with seed 1, from 740.2 us before the
+       two writes and the read were added).
      - reset condition of the clock filter's ``clock_step_valid`` register
        inverted, so that no step leaves the filter while the core is out
        of reset
@@ -1517,6 +1518,13 @@ as the other 20 of the draw are the same; in run 031 its proof did not end
 within the command's time, so it counts as a survivor. The engine's control
 survivors are 90, 96, 104, 106 and 107; 97, the stale answer stuck at 0, is
 caught by the short core reset.
+
+In the release run with ``workload``'s check of the clock filter's steps
+(run 032) the survivors and counts of the draws were those of run 031 but
+for mutant 96. The top's draws caught 26 of 30 (2 proved equivalent) and 15
+of 20 (1 proved equivalent: mutant 96, whose proof ended within the
+command's time in this run); the engine's 30 of 30 and 15 of 20, with the
+survivors of run 031.
 
 Mutants that survive in the engine
 ----------------------------------

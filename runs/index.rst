@@ -375,3 +375,19 @@ the record says otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0 router markers; DRC and LVS pass
      - engine 58.2% at the floorplan; top 56.5% routed
+   * - :doc:`032_workload_clock_filter_step`
+     - c2c47db
+     - ``corr_engine``, ``mica_bb``
+     - ``workload`` checks that the clock filter's steps reach the
+       timescale, failing with ``clock_step_valid``'s reset condition
+       inverted by hand; the steps of ``make signoff`` from a fresh clone:
+       SIGNOFF PASS for both levels (top mutants 26 of 30 and 15 of 20),
+       ``make targets`` failing only on the block-skew goal (83.8 ps
+       against 80 ps), every other own check passing, the layout and its
+       figures those of run 031
+     - +34.3 (top), +40.7 (engine); flat +28.09
+     - 0
+     - +16.1 (top), +12.6 (engine); flat +2.99
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - engine 58.2% at the floorplan; top 56.5% routed

@@ -19,36 +19,36 @@ from the RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, every mode, SS, 5% OCV | 0 ps | +34.3 ps top, +40.7 ps engine | sign-off, 031 |
-| hold, every mode, FF | 0 ps | +16.1 ps top, +12.6 ps engine | sign-off, 031 |
-| flat timing, every mode, SS and FF | 0 ps | setup +28.1 ps, hold +3.0 ps | `make flat-timing`, 031 |
-| core_clk skew in an engine | 80 ps | 5.7 ps | `make targets`, 031 |
-| core_clk skew across the block | 100 ps; the project's goal 80 ps | 83.8 ps at SS (goal missed), 63.9 ps at FF | `make targets`, 031; pending |
-| insertion from either PLL pin | 700 ps | 602.6 ps (pll_hi), 608.7 ps (pll_lo) | `make targets`, 031 |
-| PPS clock to pin across modes | 20 ps at each corner | 6.1 ps SS, 1.9 ps FF | `make targets`, 031 |
-| SLVT share of cells | at most 35% | engine 6.5%, top 16.1%, block 10.3% | `make targets`, 031 |
-| engine utilization | 58% of the rows, from the cell area after the scan swap, sized the outline frozen at RTL freeze; the placed and routed engine is held to 57% to 63% | 58.2% at the floorplan, 62.7% routed | `make targets`, 031 |
-| top utilization, flat | 52% of the core, from the cell areas after the scan swap, sizes the outline; the placed and routed top is held to 50% to 57% | 56.5% routed | `make targets`, 031 |
-| outline | 1.3:1, wider east-west; engine 3,653 um2 | top 328.536 x 252.720 um (1.30:1), 83,027.6 um2; engine 73.926 x 49.410 um, 3,652.7 um2 | sign-off goals, 031 |
-| channels between partitions | at most 12 um | 11.07 um | `make targets`, 031 |
-| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 031 |
-| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off, 031 |
-| static IR drop | 0.6% engine, 1.4% top | engine 0.14% (VDD), 0.14% (VSS); top 0.84% (VDD), 0.93% (VSS), on sustained wide traffic | sign-off, 031 |
-| DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 031 |
-| coverage | 90% of lines and branches; release 1.3's figures as the project's bar | top 98.6%, 97.7% (1.3: 98.9%, 98.2%); engine 98.2%, 97.6% (1.4's first: 98.1%, 97.4%) | sign-off, 031; pending |
-| mutants caught | 85% of all, 70% of control; release 1.3's figures as the project's bar | top 26 of 30 (86.7%), 14 of 20 (1.3: 27, 16); engine 30 of 30, 15 of 20 (1.3: 30, 16) | sign-off, 031; pending |
-| channels per chunk | at least 128 | 128 | sign-off bench, 031 |
-| PPS across a mode switch | one pulse of 8 core cycles with the new second on time_out | every run of the timescale's unit benches and the case pps_switch | sign-off bench, 031; `make unit` |
-| time_out across a mode change | 3 ns (directed test) | 1.164 ns to narrow, 0.233 ns to wide, on the RTL and on the routed netlists; 128 of 128 channels locked after each change | `make mode-change mode-change-netlist`, 031 |
-| power, sustained wide traffic, TT | top at most 121.88 mW (97% of release 1.3's logic power) | 113.33 mW top, logic 67.33 mW (release 1.3: 124.23, 78.23 mW); engine 6.39 mW | `make power`, 031 |
-| power, sustained narrow traffic, TT | top at most 73.65 mW (97%) | 70.88 mW top, logic 24.88 mW (release 1.3: 74.51, 28.51 mW); engine 2.18 mW | `make power`, 031 |
-| power, idle (capture stopped), TT | top at most 61.05 mW (60%) | 60.24 mW top, logic 14.24 mW (release 1.3: 71.09, 25.09 mW); engine 0.73 mW | `make power`, 031 |
+| setup, every mode, SS, 5% OCV | 0 ps | +34.3 ps top, +40.7 ps engine | sign-off, 032 |
+| hold, every mode, FF | 0 ps | +16.1 ps top, +12.6 ps engine | sign-off, 032 |
+| flat timing, every mode, SS and FF | 0 ps | setup +28.1 ps, hold +3.0 ps | `make flat-timing`, 032 |
+| core_clk skew in an engine | 80 ps | 5.7 ps | `make targets`, 032 |
+| core_clk skew across the block | 100 ps; the project's goal 80 ps | 83.8 ps at SS (goal missed), 63.9 ps at FF | `make targets`, 032; pending |
+| insertion from either PLL pin | 700 ps | 602.6 ps (pll_hi), 608.7 ps (pll_lo) | `make targets`, 032 |
+| PPS clock to pin across modes | 20 ps at each corner | 6.1 ps SS, 1.9 ps FF | `make targets`, 032 |
+| SLVT share of cells | at most 35% | engine 6.5%, top 16.1%, block 10.3% | `make targets`, 032 |
+| engine utilization | 58% of the rows, from the cell area after the scan swap, sized the outline frozen at RTL freeze; the placed and routed engine is held to 57% to 63% | 58.2% at the floorplan, 62.7% routed | `make targets`, 032 |
+| top utilization, flat | 52% of the core, from the cell areas after the scan swap, sizes the outline; the placed and routed top is held to 50% to 57% | 56.5% routed | `make targets`, 032 |
+| outline | 1.3:1, wider east-west; engine 3,653 um2 | top 328.536 x 252.720 um (1.30:1), 83,027.6 um2; engine 73.926 x 49.410 um, 3,652.7 um2 | sign-off goals, 032 |
+| channels between partitions | at most 12 um | 11.07 um | `make targets`, 032 |
+| keep-out | 40 x 35 um, only pll_hi and pll_lo | no cell, no other wire | `make targets`, 032 |
+| layers | partitions M1-M6, top M1-M7 | engine M2-M6, top M2-M7 | sign-off, 032 |
+| static IR drop | 0.6% engine, 1.4% top | engine 0.14% (VDD), 0.14% (VSS); top 0.84% (VDD), 0.93% (VSS), on sustained wide traffic | sign-off, 032 |
+| DRC, LVS | clean | both levels pass; stock-block rule classes not judged | sign-off, 032 |
+| coverage | 90% of lines and branches; release 1.3's figures as the project's bar | top 98.6%, 97.7% (1.3: 98.9%, 98.2%); engine 98.2%, 97.6% (1.4's first: 98.1%, 97.4%) | sign-off, 032; pending |
+| mutants caught | 85% of all, 70% of control; release 1.3's figures as the project's bar | top 26 of 30 (86.7%), 15 of 20 (1.3: 27, 16); engine 30 of 30, 15 of 20 (1.3: 30, 16) | sign-off, 032; pending |
+| channels per chunk | at least 128 | 128 | sign-off bench, 032 |
+| PPS across a mode switch | one pulse of 8 core cycles with the new second on time_out | every run of the timescale's unit benches and the case pps_switch | sign-off bench, 032; `make unit` |
+| time_out across a mode change | 3 ns (directed test) | 1.164 ns to narrow, 0.233 ns to wide, on the RTL and on the routed netlists; 128 of 128 channels locked after each change | `make mode-change mode-change-netlist`, 032 |
+| power, sustained wide traffic, TT | top at most 121.88 mW (97% of release 1.3's logic power) | 113.33 mW top, logic 67.33 mW (release 1.3: 124.23, 78.23 mW); engine 6.39 mW | `make power`, 032 |
+| power, sustained narrow traffic, TT | top at most 73.65 mW (97%) | 70.88 mW top, logic 24.88 mW (release 1.3: 74.51, 28.51 mW); engine 2.18 mW | `make power`, 032 |
+| power, idle (capture stopped), TT | top at most 61.05 mW (60%) | 60.24 mW top, logic 14.24 mW (release 1.3: 71.09, 25.09 mW); engine 0.73 mW | `make power`, 032 |
 
 Every figure above comes from the release run of release 1.4 with its mends
-(run 031: `make views`, then the steps of `make signoff`, from a fresh clone
-of commit d70b85c with an empty build folder, brought to b263a9c, which
-changes only `signoff/pending`, before the sign-off steps). Only coverage
-and the mutant draws differ from run 030's. Power and
+(run 032: `make views`, then the steps of `make signoff`, from a fresh clone
+of commit 792cfef with an empty build folder, brought to c2c47db, which
+changes only the verification plan, before the sign-off steps). The layout
+and every figure but the top's control mutants equal run 031's. Power and
 drop figures rest on the SRAMs' typical-only views and the engine's own
 figure, so they are estimates; logic power is the top's power less the 46 mW
 of fixed SRAM power of the specification's limits.
@@ -56,22 +56,22 @@ of fixed SRAM power of the specification's limits.
 ## Status
 
 Both levels are signed off. The steps of `make signoff`, run from a fresh
-clone with an empty build folder (run 031: 35 minutes of `make views`, then
-the other steps in two lanes in 52 minutes and the two sign-offs alone in
-113), rebuilt both levels from the RTL, with pictures equal to run 030's
+clone with an empty build folder (run 032: 19 minutes of `make views`, then
+the other steps in two lanes in 27 minutes and the two sign-offs alone in
+56), rebuilt both levels from the RTL, with pictures equal to run 031's
 pixel for pixel, and gave SIGNOFF PASS for `corr_engine` (27 passed) and for
-`mica_bb` (29 passed). The top's mutant draw catches 26 of 30, with the case
-`ring_registers` giving a core reset shorter than a ring cycle that an
-engine's ring side misses. `make targets` failed only on the project's
+`mica_bb` (29 passed). The top's mutant draws catch 26 of 30 and 15 of 20.
+The case `workload` checks that the clock filter's steps reach the
+timescale: its measurement steps `TIME_NOW` across a second, which a read of
+its seconds field must show. `make targets` failed only on the project's
 block-skew goal (83.8 ps at SS against 80 ps; the limit of 100 ps is met).
 Every other step passed: the scan shift through every chain, the four-state
 runs of the routed netlists, flat timing, the check of the hand-off
 constraints, the read-back of the hand-off LEF and Liberty, the three power
 goals and the directed mode-change test on the RTL and on the routed
 netlists. `make unit`, which CI runs and `make signoff` does not, passes
-every unit testbench. The commits after b263a9c add the run record and
-documents, and limit the short core reset to release 1.4's cases in the
-generator; they change no RTL, case, constraint, layout stage or layout
+every unit testbench. The commits after c2c47db add the run record and
+documents; they change no RTL, case, constraint, layout stage or layout
 setting.
 
 The seven defects found after release 1.4's first sign-off (run 027, commit
@@ -96,10 +96,10 @@ Open, each in `signoff/pending` or the integration notes (Known limits):
   worse (87.2 ps), and was not kept.
 - Coverage and the control draws meet the specification's limits but miss
   the project's bars of release 1.3's figures (top 98.6% of lines and 97.7%
-  of branches against 98.9% and 98.2%; control 14 of 20 at the top and 15 of
-  20 in the engine against 16). The top's control figure counts mutant 96 as
-  a survivor, since its proof of equivalence, which ended in run 030, did
-  not end within the command's time in run 031.
+  of branches against 98.9% and 98.2%; control 15 of 20 at the top and in
+  the engine against 16). The top's control figure counts mutant 96 as
+  proved equivalent only when the command's proof of it ends within its
+  time, which it did in runs 030 and 032 and not in run 031.
 - Flat hold is +3.0 ps (shift, FF, inside an engine copy).
 - After a converter reset during a change, the two periods from the count-0
   sample are taken from the period that follows, so the chip must keep
@@ -116,7 +116,8 @@ Open, each in `signoff/pending` or the integration notes (Known limits):
 
 The development builds of release 1.4's first mends are in run 028 and their
 release in run 029; the mends of run 030 and their release are in run 030;
-the release with the short core reset in `ring_registers` is run 031.
+the release with the short core reset in `ring_registers` is run 031, and
+the release with `workload`'s check of the clock filter's steps is run 032.
 Release 1.4's first sign-off is run 027.
 
 ## Releases
@@ -130,7 +131,8 @@ Release 1.4's first sign-off is run 027.
 | 1.4 | 3248680 | `make signoff` at that commit | 027 |
 | 1.4 with its first mends | 65c65f1 | the steps of `make signoff` at that commit | 029 |
 | 1.4 with its mends | 36ce9b8 | the steps of `make signoff` at that commit (the top's mutant draw fails) | 030 |
-| 1.4 with its mends and the short core reset in `ring_registers` | b263a9c | the steps of `make signoff` at that commit or at this checkout | 031 |
+| 1.4 with its mends and the short core reset in `ring_registers` | b263a9c | the steps of `make signoff` at that commit | 031 |
+| 1.4 with its mends and `workload`'s check of the clock filter's steps | c2c47db | the steps of `make signoff` at that commit or at this checkout | 032 |
 
 Release 1.0 is the RTL of both levels, the reference model and test cases,
 the testbenches, the constraints of the wide, narrow and shift modes, the
