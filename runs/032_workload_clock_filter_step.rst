@@ -154,3 +154,7 @@ also under the bar. The top's coverage, 98.63% of lines and 97.70% of
 branches, is under the project's bar of 98.94% and 98.24%. The block skew of
 83.8 ps at SS still misses the project's goal of 80 ps (run 030 gives the
 cause). ``signoff/pending`` lists each.
+
+CI from a clean clone of commit 7bfc22e (``.ci/run`` with an empty
+``HOME``) passed 13 steps in 458 s; its function checks caught 26 of 30 and
+15 of 20 mutants at the top and 30 of 30 and 15 of 20 in the engine.
